@@ -58,14 +58,21 @@ set_timing_derate -late  1.05
 # ----------------------------------------------------------------------------
 # Tester
 # ----------------------------------------------------------------------------
-# Every pad is driven and strobed against scan_clk at its pin: scan inputs on
-# adc_a_data and scan outputs on out_data, the other pads alike.
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
-set inputs  [get_ports {adc_a_data* adc_b_data* spi_cs_n spi_mosi}]
-set outputs [all_outputs]
-set_input_delay  -clock scan_clk -max 16.0 $inputs
-set_input_delay  -clock scan_clk -min 0.0  $inputs
-set_output_delay -clock scan_clk -max 20.0 $outputs
-set_output_delay -clock scan_clk -min 0.0  $outputs
+# Each pad is timed against the group clock that captures or launches it. The
+# branch A pads (the scan inputs) and the SPI inputs are read in G3, the
+# branch B pads in G2, and every output is launched in G0. The scan budgets
+# count from the clock's edge at its pin, which for a group clock is the root
+# mux where it is created, so no reference pin is given.
+set tester_inputs {
+  scan_g3 {adc_a_data* spi_mosi spi_cs_n}
+  scan_g2 {adc_b_data*}
+}
+foreach {clock ports} $tester_inputs {
+  set_input_delay -clock $clock -max 16.0 [get_ports $ports]
+  set_input_delay -clock $clock -min 0.0  [get_ports $ports]
+}
+set_output_delay -clock scan_g0 -max 20.0 [all_outputs]
+set_output_delay -clock scan_g0 -min 0.0  [all_outputs]

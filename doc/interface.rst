@@ -499,8 +499,42 @@ outcome given for each.
 ============
 
 ``test_mode`` selects the scan group clocks at every clock root and bypasses
-the reset synchronizers. ``scan_en`` selects shift. The tester drives and
-strobes every pad with 16 ns of input and 20 ns of output delay in the 40 ns
-scan period. ``scan_en`` must change only while ``scan_clk`` is low, at least
-40 ns after its last falling edge and at least 40 ns before its next rising
-edge, so the tester stretches the low phase around each change.
+the reset synchronizers. ``scan_en`` selects shift. ``scan_en`` must change
+only while ``scan_clk`` is low, at least 40 ns after its last falling edge
+and at least 40 ns before its next rising edge, so the tester stretches the
+low phase around each change.
+
+The tester times every pad against the group clock that reads or drives it,
+from that clock's edge at its group root (a clock mux in ``u_clkrst``), in
+the 40 ns scan period. An input may change from that edge on and must be
+stable 16 ns after it. An output is valid from 20 ns after the G0 edge until
+the G0 edge of the next period. The group of each pad and the delay from the
+``scan_clk`` pad to its group roots are given below, as measured in run
+``sdc_test_first`` on the routed database of the third RTL round. G2 and G3
+count from the falling edge of ``scan_clk``, and in shift the G3 roots lie
+behind the stagger delay D.
+
+.. list-table:: Tester timing by group
+   :header-rows: 1
+   :widths: 34 8 10 24 24
+
+   * - Pads
+     - Group
+     - ``scan_clk`` edge
+     - Root delay in shift, slow / fast (ns)
+     - Root delay in capture, slow / fast (ns)
+   * - ``adc_a_data[9:0]``, ``spi_mosi``, ``spi_cs_n``
+     - G3
+     - falling
+     - 14.4 to 15.8 / 6.4 to 6.9
+     - 4.7 to 6.1 / 2.3 to 2.9
+   * - ``adc_b_data[9:0]``
+     - G2
+     - falling
+     - 4.7 to 6.2 / 2.4 to 3.0
+     - 4.7 to 6.2 / 2.4 to 3.0
+   * - ``out_data[7:0]``, ``out_valid``, ``out_clk``, ``spi_miso``, ``irq``
+     - G0
+     - rising
+     - 1.9 to 3.2 / 0.9 to 1.4
+     - 1.9 to 3.2 / 0.9 to 1.4

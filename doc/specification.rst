@@ -822,7 +822,7 @@ SDC clock each one is timed against.
      - 20 ns input, 25 ns output of 50 ns
    * - Scan
      - every pad in the test modes
-     - ``scan_clk`` at its pin
+     - ``scan_g0`` to ``scan_g3`` at their group roots
      - 16 ns input, 20 ns output of 40 ns
 
 No board load is given by the requirements, so every output is specified to
