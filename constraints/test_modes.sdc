@@ -37,6 +37,8 @@ create_generated_clock -name scan_g3 -source [get_ports scan_clk] -divide_by 1 -
 
 # In shift, scan_en holds every clock gate open through its test enable, so
 # a gate's functional enable is never sampled. In capture the enables count.
+# Every test enable hangs on the scan_en pad through buffers alone (make
+# check-scan-en).
 if {$scan_enable} {
   set gate_enables {}
   foreach pin [get_pins -hierarchical */GATE] {
@@ -76,3 +78,23 @@ foreach {clock ports} $tester_inputs {
 }
 set_output_delay -clock scan_g0 -max 20.0 [all_outputs]
 set_output_delay -clock scan_g0 -min 0.0  [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Scan mux
+# ----------------------------------------------------------------------------
+# The kit's scan flops check both D and SCD against the clock whatever SCE
+# selects. scan_en reaches every SCE pin through buffers alone (make
+# check-scan-en), so shift reads only SCD and capture only D, and the paths to
+# the other input are false. A flop is cut only where the case analysis holds
+# its SCE at the mode's level.
+set unselected [expr {$scan_enable ? "D" : "SCD"}]
+set unread {}
+foreach pin [get_pins -hierarchical */SCD] {
+  set flop [regsub {/SCD$} [get_full_name $pin] ""]
+  if {[sta::pin_sim_logic_value [get_pins $flop/SCE]] eq $scan_enable} {
+    lappend unread [get_pins $flop/$unselected]
+  }
+}
+if {[llength $unread]} {
+  set_false_path -to $unread
+}
