@@ -109,3 +109,52 @@ foreach other {adc_a_clk adc_b_clk spi_sclk} {
   set_false_path -hold -from [get_clocks $other] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks $other]
 }
+
+# The ADC and SPI clocks meet each other only at chain links into SCD, which
+# is not read outside shift. Those links keep the same bound.
+foreach {from to} {adc_a_clk spi_sclk spi_sclk adc_a_clk adc_b_clk spi_sclk spi_sclk adc_b_clk} {
+  set_max_delay 8.203 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# ----------------------------------------------------------------------------
+# Scan data inputs
+# ----------------------------------------------------------------------------
+# The kit's scan flops check SCD against the clock whatever SCE selects. Here
+# scan_en is held at 0, and it reaches every SCE pin through buffers alone
+# (make check-scan-en), so each scan mux passes D and the paths to SCD are
+# false. A flop is cut only where the case analysis holds its SCE at 0, and
+# only where its chain link starts at a pad or inside its own clock family.
+# A link from another domain keeps the crossing bound above, because every
+# crossing keeps one. The flow's merged constraints keep their own cut.
+if {![info exists merged_modes]} {
+  proc clock_family {pin} {
+    set family {}
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      lappend family [expr {$name in {out_reg_clk out_clk} ? "clk" : $name}]
+    }
+    return [lsort -unique $family]
+  }
+
+  set scan_data {}
+  foreach pin [get_pins -quiet -hierarchical */SCD] {
+    set flop [regsub {/SCD$} [get_full_name $pin] ""]
+    if {[sta::pin_sim_logic_value [get_pins $flop/SCE]] ne "0"} continue
+    set own [clock_family [get_pins $flop/CLK]]
+    set inside 1
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {![get_property $start is_port] && [clock_family $start] ne $own} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      lappend scan_data $pin
+    }
+  }
+
+  # SCD cut where the scan mux passes D
+  if {[llength $scan_data]} {
+    set_false_path -to $scan_data
+  }
+}
