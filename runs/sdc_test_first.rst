@@ -141,10 +141,22 @@ branch. The last run failed the reasons item of ``exceptions``:
 
 The false path in ``func.sdc`` stood below a blank line with its reason
 above the loop that builds its pin list. A label now stands directly above
-it. Sign-off was not run again after that change, which touches no
-constraint. The exceptions check lists the cuts at ``func.sdc`` and
-``test_modes.sdc`` as false paths inside one clock, which rest on the
-``scan_en`` check named above.
+it. ``signoff run ... --only sdc,exceptions,constrained`` was run again on
+the same database with commit 1e68324 (out folder ``/var/cache/so-sdc-v``,
+30 minutes) and passed all three checks.
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 1792 s
+   PASS  constrained  33 of 33 items passed, 1794 s
+   PASS  sdc          42 of 42 items passed, 1795 s
+   figures: timed_endpoints=91033 exceptions=21 excepted_endpoints=59605 max_delays_ns=8.203
+
+The exceptions check lists the cuts at ``func.sdc:158``,
+``test_modes.sdc:49`` and ``test_modes.sdc:99`` as false paths inside one
+clock that need the project's own proof. They rest on the ``scan_en`` check
+named above, which shows that every SCE and test-enable pin hangs on the
+``scan_en`` pad through buffers alone.
 
 5 Not fixed here
 ================
