@@ -110,7 +110,7 @@ def time_corner(args):
         faults.append(f"no scan_en pad {SCAN_EN_PAD}")
         loads = {}
 
-    endpoints, unreached = [], []
+    endpoints, unreached, inverted = [], [], []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if not master.startswith(("sg13g2_sdf", "sg13g2_slgcp")):
@@ -124,6 +124,8 @@ def time_corner(args):
         if key not in loads:
             unreached.append(pin_name(inst))
             continue
+        if loads[key]:
+            inverted.append(pin_name(inst))
         endpoints.append((inst.findITerm("SCE"), GROUPS[ROOTS[root]], kind, loads[key]))
 
     mux = block.findInst(BYPASS_MUX)
@@ -189,6 +191,9 @@ def time_corner(args):
             gates = len(members) - flops
             lines.append(f"{group:<6} {change:<8} {flops:>6} {gates:>6} {worst['setup'][0]:>9.3f} "
                          f"{worst['hold'][0]:>9.3f}  {worst['setup'][1]} {worst['hold'][1]}")
+    # An odd number of inverters would select the scan input in functional mode
+    if inverted:
+        faults.append(f"{len(inverted)} SCE pins behind an odd number of inverters, such as {inverted[:3]}")
     if untimed:
         faults.append(f"{len(untimed)} SCE pins with no timed scan_en path, such as {sorted(untimed)[:3]}")
 

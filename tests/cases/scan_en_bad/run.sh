@@ -53,6 +53,7 @@ for case in "damaged:$scratch/loose.odb:$scratch/closed.sdc" "unread:$odb:$scrat
 done
 
 for case in "damaged:hold slack -" "damaged:1 SCE pins that no scan_en path reaches" \
+            "damaged:1 SCE pins behind an odd number of inverters" \
             "unread:missing $scratch/none.sdc"; do
   IFS=: read -r label expected <<< "$case"
   if [ "$(cat "$scratch/$label.status")" -eq 0 ] || ! grep -q -- "$expected" "$scratch/$label.log"; then
@@ -60,5 +61,5 @@ for case in "damaged:hold slack -" "damaged:1 SCE pins that no scan_en path reac
     failed=1
   fi
 done
-[ "$failed" -eq 0 ] && echo "cases: the scan_en check refused the closed window, the loose pin and the missing constraints, as it must"
+[ "$failed" -eq 0 ] && echo "cases: the scan_en check refused the closed window, the loose pin, the inverted pin and the missing constraints, as it must"
 exit "$failed"
