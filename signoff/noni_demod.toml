@@ -82,6 +82,15 @@ name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+# The extra rules are left out as at a release, which leaves them out for any
+# die of over 10,000 cells. On this die they ran for over an hour beside the
+# main deck.
+[decks]
+extra_rules = false
+
+# ---------------------------------------------------------------------------
 # Test logic
 # ---------------------------------------------------------------------------
 [[inserted]]
