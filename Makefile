@@ -175,14 +175,16 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 # Final layout: reports, seal ring, fill and GDS
 # ----------------------------------------------------------------------------
 # The kit's fill scripts fill inside the seal ring and leave out what the
-# no-fill markers cover, which here is the process-control keep-out. Activ
-# and poly fill are left out, because the kit's script for them does not end
-# in reasonable time on a die of this size.
+# no-fill markers cover, which here is the process-control keep-out. The
+# kit's Activ and poly fill does not end in reasonable time on a die of this
+# size, so the project's own fill adds Activ and GatPoly fill outside every
+# cell, and metal fill in the gaps that the kit's metal fill leaves.
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS  = $(KLAYOUT_TECH)/tech/scripts
 OBJECTS      = $(WORK)/objects/ihp-sg13g2/noni_demod/base
 KIT_KLAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/outline.tcl flow/keepout_nofill.py $(FLOW_SCRIPTS)
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/outline.tcl flow/keepout_nofill.py flow/fill_density.py \
+               $(FLOW_SCRIPTS)
 
 $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),$(FINAL_SETTINGS))
@@ -202,8 +204,10 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-gds-merged SEAL_GDS=$(WORK)/sealring.gds
 	klayout -zz -r flow/keepout_nofill.py -rd input=$(RESULTS)/6_1_merged.gds \
 	  -rd output=$(WORK)/nofill.gds -rd box="$$(sed -n 's/^KEEPOUT *= *//p' $(WORK)/outline.txt)"
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_final.gds -rd no_activ \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(WORK)/kitfill.gds -rd no_activ \
 	  $(WORK)/nofill.gds
+	python3 flow/fill_density.py --input $(WORK)/kitfill.gds --output $(RESULTS)/6_final.gds \
+	  --box "$$(sed -n 's/^KEEPOUT *= *//p' $(WORK)/outline.txt)" --threads $(THREADS)
 	touch $@
 
 # ----------------------------------------------------------------------------

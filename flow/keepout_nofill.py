@@ -7,9 +7,11 @@
 import pya
 
 # Fill layers and their no-fill markers (datatype 23), as the kit's fill
-# scripts read them
+# scripts read them. GFil.i allows a GatPoly no-fill marker of at most
+# 400 x 400 um, which the box exceeds, so GatPoly gets no marker and the
+# project's fill keeps its GatPoly fill out of the box by itself.
 NOFILL = {
-    "Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30,
+    "Activ": 1, "Metal1": 8, "Metal2": 10, "Metal3": 30,
     "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134,
 }
 
