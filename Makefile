@@ -232,6 +232,7 @@ check-bad-inputs: place
 	SCAN_ODB=$(SCAN_ODB) tests/cases/scan_bad/run.sh
 	tests/cases/shift_ir_bad/run.sh
 	tests/cases/scan_en_bad/run.sh
+	tests/cases/keepout_bad/run.sh
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -242,7 +243,7 @@ SCAN_ODB     ?= $(RESULTS)/3_place.odb
 SKEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: check-unknowns check-utilization check-hold-area check-group-skew check-scan check-shift-ir check-scan-en \
-  check-top-layer check-bist-gates check-targets
+  check-top-layer check-bist-gates check-keepout check-targets
 check-unknowns: synth
 	python3 scripts/check_unknowns.py --netlist $(NETLIST) --work $(WORK)/unknowns
 
@@ -296,8 +297,15 @@ NETLIST_FINAL ?= $(RESULTS)/6_final.v
 check-bist-gates:
 	python3 scripts/check_bist_gates.py --netlist $(NETLIST_FINAL) --work $(WORK)/bist_gates --threads 3
 
+# Nothing but the no-fill markers may reach into the process-control keep-out
+KEEPOUT_GDS ?= $(RESULTS)/6_final.gds
+
+check-keepout:
+	python3 scripts/check_keepout.py --gds $(KEEPOUT_GDS) \
+	  --box "$$(sed -n 's/^KEEPOUT *= *//p' $(WORK)/outline.txt)"
+
 check-targets: check-unknowns check-utilization check-hold-area check-group-skew check-scan \
-  check-shift-ir check-scan-en check-top-layer check-bist-gates
+  check-shift-ir check-scan-en check-top-layer check-bist-gates check-keepout
 
 # Bad inputs that need the routed database, and the gate-level BIST case,
 # whose netlist build alone takes about 25 minutes, too long for CI
