@@ -238,6 +238,12 @@ def metal_tile(name, window):
     # fall off the manufacturing grid.
     pieces = pieces.rectilinear()
 
+    # Where the opening cut a narrow neck, the pieces on either side can stay
+    # closer than MnFil.b, and pieces that meet at a corner are narrower than
+    # MnFil.a1, so every piece in such a pair is dropped.
+    faults = pieces.space_check(um(MFIL_B)).polygons(1) + pieces.width_check(um(MFIL_A1)).polygons(1)
+    pieces = pieces.not_interacting(faults)
+
     # Error diffusion over the pieces spreads the thinning evenly.
     ratio = need / max(pieces.area(), 1)
     if ratio >= 1.0:
