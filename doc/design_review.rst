@@ -213,7 +213,8 @@ says that the part is not built yet.
      - Moderate
      - The keep-out is covered with the kit's no-fill layers before fill,
        and the final GDS is checked to hold no shape in the square.
-     - Not built yet (fill). Planned: final GDS check
+     - ``make check-keepout`` on the final GDS, refusing
+       ``tests/cases/keepout_bad``
 
 2 Not taken up
 ==============

@@ -41,9 +41,13 @@ interface specification, section 8.
 4 Hand-off views
 ================
 
-``make handoff`` writes the final GDS (seal ring and metal fill included),
-the abstract LEF, one Liberty view for the slow and one for the fast corner,
+``make handoff`` writes the final GDS (seal ring and fill included), the
+abstract LEF, one Liberty view for the slow and one for the fast corner,
 each written with that corner alone loaded, the final netlist, the SPEF and
-the constraints of the four modes into ``build/flow/handoff``. Activ and
-poly fill are not inserted yet, and the views have not been produced from a
-routed database yet (see the README).
+the constraints of the four modes into ``build/flow/handoff``. The views
+have not been produced from a routed database yet (see the README).
+
+The final GDS carries the kit's metal and top-metal fill and the project's
+own Activ, GatPoly and metal top-up fill (``flow/fill_density.py``). Activ
+and GatPoly fill lie outside every cell, macro and pad, and no fill lies in
+the process-control keep-out.

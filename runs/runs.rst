@@ -171,3 +171,7 @@ trees, and OpenSTA on the global routes for pass D.
 The first runs of the gate-level BIST check, on a routed netlist and on the
 fifth round's synthesized netlist, are recorded under run
 ``bist_gates_first``.
+
+The project's Activ, GatPoly and metal top-up fill on an earlier round's
+routed chip, its densities before and after, and the kit's main deck on two
+clips of it are recorded under run ``fill_first``.

@@ -60,7 +60,7 @@ The project needs the installed tools below and builds from its own checkout.
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with slang | synthesis through routing, and the project's layout checks |
 | Verilator | the testbench, under `signoff`, and the scan shift simulation |
 | Icarus Verilog | the four-state checks after reset and in the scan shift simulation |
-| KLayout | the seal ring, metal fill, GDS and the layout picture |
+| KLayout | the seal ring, fill, GDS and the layout picture |
 | Python 3 with NumPy | the reference model and the analysis scripts |
 
 The IHP SG13G2 kit is read from `$PDK_ROOT`.
@@ -123,7 +123,7 @@ Closed:
 - The reference model and its generated cases, and the testbench, with all 9 runs passing on the RTL and 98% line and 97% branch coverage, both in CI.
 - Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check.
 - Scan: eight chains stitched by region after placement, four shift groups of a quarter each, balanced group clocks, a shift simulation of every chain, and a timing check of the `scan_en` rule.
-- The flow to the final GDS with seal ring and fill, and the project's checks for utilization, hold cells, group skew, shift-mode IR, four-state outputs and signal layers.
+- The flow to the final GDS with seal ring and fill, and the project's checks for utilization, hold cells, group skew, shift-mode IR, four-state outputs, signal layers and the keep-out in the GDS.
 
 Open (details in `signoff/pending`):
 
