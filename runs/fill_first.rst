@@ -2,9 +2,9 @@
 .. fill_first.rst  Own Activ, GatPoly and metal fill on a routed chip
 .. ===========================================================================
 
-=======================================================
+========================================================
 Run fill_first: own fill against the kit's density rules
-=======================================================
+========================================================
 
 1 What was run
 ==============
@@ -22,20 +22,23 @@ no_activ``), with two processes:
 The densities were measured before and after with a short KLayout script
 that computes them as the kit's density deck does: layer area over the
 EdgeSeal boundary, drawn and filler merged, slits taken out, and 800 um
-windows stepped by 400 um plus the deck's backup windows at the top and
-right edges. The kit's density deck then ran once on the filled GDS on one
-thread, and the kit's main deck (main and extra rules, density left out) on
-two 300 x 300 um clips of the GDS before and after fill.
+windows stepped by 400 um (the deck's backup windows at the top and right
+edges were measured before fill only). The kit's density deck was started on
+the filled GDS on one thread, and the kit's main deck (main and extra rules,
+density left out) ran on two 300 x 300 um clips of the GDS before and after
+fill.
 
 2 Cause
 =======
 
 The kit's Activ and poly fill did not end on this die, so the final stage
 left Activ and GatPoly out, and the kit's metal fill places 1 um squares 1.5
-um apart, which hardly reach into the routed core. Before the project's fill
-the kit's density deck failed AFil.g, GFil.g and M2.j globally, and MnFil.h
-(at least 25% in every 800 um window) in most windows of the core on Metal2
-to Metal5, which sit at 17 to 25%.
+um apart, which hardly reach into the routed core. On the first routed chip
+(run ``route_first``) the kit's density deck failed AFil.g (31.31%), GFil.g
+(10.94%) and M2.j (31.46%), AFil.g2 in 7 windows and MnFil.h (at least 25%
+in every 800 um window) in 3 to 24 windows on each of Metal1 to Metal5. The
+chip used here shows the same picture before the project's fill (table
+below).
 
 3 Fix
 =====
