@@ -58,6 +58,7 @@ GFIL_C  = 0.8    # GFil.c    min. space
 GFIL_D  = 1.1    # GFil.d    space to Activ, GatPoly, Cont, pSD, nSD:block, SalBlock
 GFIL_E  = 1.1    # GFil.e    space to NWell, nBuLay
 GFIL_F  = 1.1    # GFil.f    space to TRANS
+GFIL_J  = 0.18   # GFil.j    end cap over Activ:filler
 
 # Metal(n):filler, section 5.18
 MFIL_A1 = 1.0    # MnFil.a1  min. width
@@ -87,6 +88,24 @@ MACRO_SIZE = 20.0
 BOX_MARGIN  = 1.0
 CELL_MARGIN = max(AFIL_C, AFIL_C1, AFIL_D, AFIL_E, AFIL_I, GFIL_D, GFIL_E, GFIL_F)
 WORK_TILE   = 206.1
+
+
+# ----------------------------------------------------------------------------
+# Patterns against the fill rules
+# ----------------------------------------------------------------------------
+def span(box):
+    return box[2] - box[0], box[3] - box[1]
+
+
+activ_size = span(TILE_ACTIV)
+gatpoly_size = span(TILE_GATPOLY)
+activ_gap = min(TILE_PITCH[0] - activ_size[0], TILE_PITCH[1] - activ_size[1])
+gatpoly_gap = min(TILE_PITCH[0] - gatpoly_size[0], TILE_PITCH[1] - gatpoly_size[1])
+side_gap = min(TILE_GATPOLY[0] - TILE_ACTIV[2], TILE_PITCH[0] - TILE_GATPOLY[2] + TILE_ACTIV[0])
+if not (AFIL_A1 <= min(activ_size) and max(activ_size) <= AFIL_A and activ_gap >= AFIL_B
+        and GFIL_B <= min(gatpoly_size) and max(gatpoly_size) <= GFIL_A and gatpoly_gap >= GFIL_C
+        and side_gap > GFIL_J and CUT_PITCH - MFIL_B <= MFIL_A2 and CUT_PITCH - MFIL_B >= MFIL_A1):
+    raise SystemExit("fill_density: a fill pattern breaks a fill rule")
 
 start = time.time()
 
