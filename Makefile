@@ -175,14 +175,16 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 # Final layout: reports, seal ring, fill and GDS
 # ----------------------------------------------------------------------------
 # The kit's fill scripts fill inside the seal ring and leave out what the
-# no-fill markers cover, which here is the process-control keep-out. Activ
-# and poly fill are left out, because the kit's script for them does not end
-# in reasonable time on a die of this size.
+# no-fill markers cover, which here is the process-control keep-out. The
+# kit's Activ and poly fill does not end in reasonable time on a die of this
+# size, so the project's own fill adds Activ and GatPoly fill outside every
+# cell, and metal fill in the gaps that the kit's metal fill leaves.
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS  = $(KLAYOUT_TECH)/tech/scripts
 OBJECTS      = $(WORK)/objects/ihp-sg13g2/noni_demod/base
 KIT_KLAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/outline.tcl flow/keepout_nofill.py $(FLOW_SCRIPTS)
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/outline.tcl flow/keepout_nofill.py flow/fill_density.py \
+               $(FLOW_SCRIPTS)
 
 $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),$(FINAL_SETTINGS))
@@ -202,8 +204,10 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-gds-merged SEAL_GDS=$(WORK)/sealring.gds
 	klayout -zz -r flow/keepout_nofill.py -rd input=$(RESULTS)/6_1_merged.gds \
 	  -rd output=$(WORK)/nofill.gds -rd box="$$(sed -n 's/^KEEPOUT *= *//p' $(WORK)/outline.txt)"
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS)/6_final.gds -rd no_activ \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(WORK)/kitfill.gds -rd no_activ \
 	  $(WORK)/nofill.gds
+	python3 flow/fill_density.py --input $(WORK)/kitfill.gds --output $(RESULTS)/6_final.gds \
+	  --box "$$(sed -n 's/^KEEPOUT *= *//p' $(WORK)/outline.txt)" --threads $(THREADS)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -228,6 +232,7 @@ check-bad-inputs: place
 	SCAN_ODB=$(SCAN_ODB) tests/cases/scan_bad/run.sh
 	tests/cases/shift_ir_bad/run.sh
 	tests/cases/scan_en_bad/run.sh
+	tests/cases/keepout_bad/run.sh
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -238,7 +243,7 @@ SCAN_ODB     ?= $(RESULTS)/3_place.odb
 SKEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: check-unknowns check-utilization check-hold-area check-group-skew check-scan check-shift-ir check-scan-en \
-  check-top-layer check-bist-gates check-targets
+  check-top-layer check-bist-gates check-keepout check-targets
 check-unknowns: synth
 	python3 scripts/check_unknowns.py --netlist $(NETLIST) --work $(WORK)/unknowns
 
@@ -292,8 +297,15 @@ NETLIST_FINAL ?= $(RESULTS)/6_final.v
 check-bist-gates:
 	python3 scripts/check_bist_gates.py --netlist $(NETLIST_FINAL) --work $(WORK)/bist_gates --threads 3
 
+# Nothing but the no-fill markers may reach into the process-control keep-out
+KEEPOUT_GDS ?= $(RESULTS)/6_final.gds
+
+check-keepout:
+	python3 scripts/check_keepout.py --gds $(KEEPOUT_GDS) \
+	  --box "$$(sed -n 's/^KEEPOUT *= *//p' $(WORK)/outline.txt)"
+
 check-targets: check-unknowns check-utilization check-hold-area check-group-skew check-scan \
-  check-shift-ir check-scan-en check-top-layer check-bist-gates
+  check-shift-ir check-scan-en check-top-layer check-bist-gates check-keepout
 
 # Bad inputs that need the routed database, and the gate-level BIST case,
 # whose netlist build alone takes about 25 minutes, too long for CI
