@@ -28,8 +28,8 @@ measurement, with the run and commit that made it.
 |---|---|---|---|
 | Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,254 | `signoff --only lock,design,bench`, bd63ccb |
 | Bench runs on the RTL | 9 of 9 pass | 9 of 9 | `signoff --only lock,design,bench`, bd63ccb |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 20 of 30, 16 of 20 | `signoff --only mutants`, run `bench_third` (4e23785) |
-| Coverage | 90% of lines and of branches | 98.2% of lines, 97.0% of branches | `signoff --only coverage`, run `bench_third` (4474f20) |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 22 of 30, 16 of 20 | `signoff --only mutants`, run `bench_fourth` (985169c) |
+| Coverage | 90% of lines and of branches | 98.3% of lines, 97.1% of branches | `signoff --only coverage`, run `bench_fourth` (985169c) |
 | Size | about 32,000 cells | 86,264 logic cells at `INTERP_TAPS` = 6 (sign-off count 91,572, within 96,000) | run `synth_fifth` |
 | Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.093 ns, TNS -0.1 ns (placement parasitics); -4.26 ns on the global routes | run `route_second`, 738053a |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second`, 738053a |
@@ -130,7 +130,7 @@ Open (details in `signoff/pending`):
 - The first routed chip fails sign-off timing (slew and load limits, setup, shift-mode hold on functional inputs, test-mode port budgets), clock-pin slew and antennas. The flow changes made for each are in runs `route_first`, `route_second` and `clock_slew_first`, and the fifth round has not been routed with them yet.
 - The fifth round meets setup after the clock trees but misses by 4.26 ns on the global routes; repair on the global routes was added and has not been judged yet.
 - Sign-off's `rtl` check leaves 218 registers unmatched. Its gate simulation, functional power and IR, DRC and LVS have no finished run, and the workload is too slow on the final netlist for the power check.
-- The mutant check catches 20 of 30 mutants over all modules against 26. The survivors and their answers are in run `bench_third`.
-- The bench runs simulate 109 ms together and take about 470 s of processor time on this machine under load, against an aim of 40 s.
+- The mutant check catches 22 of 30 mutants over all modules against 26. The survivors and their answers are in run `bench_fourth`.
+- The bench runs simulate 127 ms together and take about 550 s of processor time on this machine under load (run `bench_fourth`), against an aim of 40 s.
 - A frame that spans the end of the pad reset is not covered (`spi_frame_across_reset`).
 - The design is 2.7 times its planned size.
