@@ -311,8 +311,8 @@ following budget shows.
    * - Total
      - about 44,000
 
-The bench (``signoff run --only bench``, run ``bench_third``) measures at
-most 44,819 cycles from the end of a symbol's capture on both branches to
+The bench (``signoff run --only bench`` on bd63ccb, the fifth RTL round)
+measures at most 45,254 cycles from the end of a symbol's capture on both branches to
 its last output byte, which matches the budget above. The earlier figure of
 76,187 cycles came from a first symbol that was sent alone after waiting
 the whole pairing window (31,680 cycles) for a partner that was not yet
