@@ -211,6 +211,19 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	touch $@
 
 # ----------------------------------------------------------------------------
+# ECO repair on the routed chip
+# ----------------------------------------------------------------------------
+# Slew, load, setup and hold repaired with the extracted wires, in a flow
+# variant of its own, so that the routed chip stays as it is
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/noni_demod/eco
+
+.PHONY: eco
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.spef $(ECO_RESULTS)/
+	$(ORFS) run FLOW_VARIANT=eco CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 .PHONY: early check-floorplan check-bad-inputs check-bad-inputs-routed
