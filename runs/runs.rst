@@ -150,6 +150,15 @@ parasitics are estimated from placement.
      - not routed
      - n/a
      - 738053a
+   * - ``route_third`` (pass D)
+     - final GDS, sign-off (extracted)
+     - -2.85
+     - -837.1
+     - -0.89 capture, -0.43 shift, -0.35 func
+     - 0
+     - 0 router, 0 antenna
+     - 1.960
+     - 738053a, d6ef3f5
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -168,6 +177,11 @@ The first routed chip and its sign-off groups are recorded under run
 ``route_second``. Their timing comes from different sources: sign-off's
 extracted parasitics for ``route_first``, the flow's repair log after the
 trees, and OpenSTA on the global routes for pass D.
+
+The fifth round's routed chip, its sign-off groups, the first ECO repair
+and the decks of pass B are recorded under run ``route_third``. Its figures
+come from sign-off's extracted parasitics. ``signoff.csv`` holds the figures
+that ``signoff run --record`` wrote in that run's groups.
 
 The first runs of the gate-level BIST check, on a routed netlist and on the
 fifth round's synthesized netlist, are recorded under run

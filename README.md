@@ -11,13 +11,15 @@ staggered-shift full scan and memory BIST.
 
 ![Routed chip](runs/routed_small.png)
 
-The design is **not signed off**. The first routed chip (third RTL round)
-has a final GDS with seal ring and fill, and sign-off's timing, layout,
-logic and deck checks were run on it in groups (run `route_first`). Its
-failures, and the open items of the later rounds, stand in
-`signoff/pending`. The RTL is frozen at the fifth round (below); its flow has
-met setup after the clock trees and reached global routing, but it was not
-routed in detail when this revision was recorded.
+The design is **not signed off**. The fifth RTL round, at which the RTL is
+frozen, is routed to a final GDS with seal ring and fill (run
+`route_third`). Sign-off's timing, layout and logic checks were run on it in
+groups. Its clocks, constraints, antennas, routing, placement, grid,
+equivalence and crossings pass. Setup misses by 2.85 ns at the slow corner,
+hold by up to 0.89 ns, and slew and load limits are broken on the nets that
+detailed routing lengthened. The decks passed LVS and all but density and
+one TopMetal2 rule on the previous round's chip. Every failure stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -31,24 +33,25 @@ measurement, with the run and commit that made it.
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 22 of 30, 16 of 20 | `signoff --only mutants`, run `bench_fourth` (985169c) |
 | Coverage | 90% of lines and of branches | 98.3% of lines, 97.1% of branches | `signoff --only coverage`, run `bench_fourth` (985169c) |
 | Size | about 32,000 cells | 86,264 logic cells at `INTERP_TAPS` = 6 (sign-off count 91,572, within 96,000) | run `synth_fifth` |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.093 ns, TNS -0.1 ns (placement parasitics); -4.26 ns on the global routes | run `route_second`, 738053a |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.093 ns (placement parasitics); -0.142 ns after repair on the global routes; -2.85 ns at sign-off after detailed routing | runs `route_second`, `route_third`, 738053a |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second`, 738053a |
-| Hold cells | under 8% of cell area | 2.63% | `make check-hold-area`, run `clock_slew_first` |
-| Skew within a shift group | 0.6 ns at every corner | at most 0.394 ns (G0, fast corner), placement parasitics | `make check-group-skew`, run `clock_slew_first` |
-| Clock-pin slew at the typical corner | 150 ps | 480.6 ps on the first routed chip; 65.2 ps on the new trees with placement parasitics | sign-off clocks, run `route_first`; run `clock_slew_first` |
+| Hold cells | under 8% of cell area | 2.85% on the routed chip | `make check-hold-area`, run `route_third` |
+| Skew within a shift group | 0.6 ns at every corner | fails on the routed chip: G2 1.135 ns (slow), G0 0.765 ns, G1 0.778 ns; G3 0.382 ns | `make check-group-skew` with extracted wires, run `route_third` |
+| Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` |
 | Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.84%, VSS 0.49% (clock-tree database, before repair) | `make check-shift-ir`, b4a6351 |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin, worst hold 27.0 ns (G3), worst setup 35.3 ns (G1 capture), slow corner; wires estimated from placement | `make check-scan-en`, run `scan_en_first` |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length | `make check-scan`, 738053a placement |
 | Starting utilization | 53% | 52.4% of the core less the keep-out | `scripts/count_cells.py`, 738053a |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass | `make check-floorplan`, 738053a placement |
-| Global routing | no overflow | 0 overflow, no antenna violation | run `route_second` |
-| Detailed routing | no violation | 0 router violations; 7 antenna nets left | run `route_first` |
-| Signal layers | Metal1 to Metal5 | no routed signal wire above Metal5 (`make check-top-layer`) | run `route_first` |
-| Sign-off timing, four modes, three corners | no negative slack | fails: setup -8.41 ns, shift hold -9.17 ns, slew and load limits | run `route_first` |
-| Clock-domain crossings | every crossing listed | 12 of 12 items | `signoff --only crossings`, run `route_first` |
+| Global routing | no overflow | 0 overflow, no antenna violation | run `route_third` |
+| Detailed routing | no violation | 0 router violations, 0 antenna violations after three diode rounds | run `route_third` |
+| Signal layers | Metal1 to Metal5 | 0 of 107,695 routed signal nets above Metal5 (`make check-top-layer`) | run `route_third` |
+| Sign-off timing, four modes, three corners | no negative slack | 54 of 72 slack items; setup -2.85 ns, hold -0.89 ns (capture), recovery -0.25 ns; 1,492 slew and 525 load misses at the slow corner; clocks, sdc, constrained and exceptions pass | run `route_third`, d6ef3f5 |
+| Clock-domain crossings | every crossing listed | 12 of 12 items | sign-off crossings, run `route_third` |
 | Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones, on an earlier round's routed netlist | `make check-bist-gates`, run `bist_gates_first` |
-| Functional power and IR drop | IR within the specification | no figure: the workload gave no verdict on the final netlist within the check's 40 minutes | run `route_first` |
-| DRC, LVS | clean | not finished when this revision was recorded | run `route_first` |
+| Functional power and IR drop | IR within the specification | no figure: the workload's gate-level activity run had not ended after 4.4 hours | run `route_third` |
+| DRC, LVS | clean | previous round's chip (pass B): LVS passes; DRC fails density in the 800 um windows over the keep-out, GFil.i (4) and TM2.bR (1); fifth round's chip not finished | run `route_third` |
+| Keep-out in the final GDS | nothing drawn in it | no fill, but row cells reach 0.22 um into its south and 0.24 um into its west edge | `make check-keepout`, run `route_third` |
 
 ## Tools
 
@@ -78,6 +81,7 @@ Other targets:
 | `make stimulus` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis through detailed placement, with the scan chains, in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees, global routing, detailed routing, and the final GDS with seal ring and fill |
+| `make eco` | slew, load, setup and hold repair on the routed chip with extracted wires, in the flow variant `eco` (first run not finished, run `route_third`) |
 | `make signoff` | everything to the final GDS, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty (slow, fast), netlist, SPEF and the mode constraints |
 | `make early` | `signoff run --early` on the placed database |
@@ -127,9 +131,9 @@ Closed:
 
 Open (details in `signoff/pending`):
 
-- The first routed chip fails sign-off timing (slew and load limits, setup, shift-mode hold on functional inputs, test-mode port budgets), clock-pin slew and antennas. The flow changes made for each are in runs `route_first`, `route_second` and `clock_slew_first`, and the fifth round has not been routed with them yet.
-- The fifth round meets setup after the clock trees but misses by 4.26 ns on the global routes; repair on the global routes was added and has not been judged yet.
-- Sign-off's `rtl` check leaves 218 registers unmatched. Its gate simulation, functional power and IR, DRC and LVS have no finished run, and the workload is too slow on the final netlist for the power check.
+- The fifth round's routed chip misses setup by 2.85 ns at the slow corner and hold by up to 0.89 ns, breaks the slew and load limits on 1,492 and 525 pins, and its shift groups spread by up to 1.135 ns (run `route_third`). The ECO repair on the routed database (`flow/eco_repair.tcl`) had not finished its first run.
+- Sign-off's `rtl` check leaves 2,581 registers unproved, behind the state registers that synthesis re-encodes. Gate simulation, functional power and IR have no run on a final netlist, because the workload takes over 4.4 hours there.
+- DRC misses density in the windows over the empty keep-out and one TopMetal2 spacing rule beside the north VDD pad; the row cells reach into the keep-out by up to 0.24 um. The decks on the fifth round's chip had not finished.
 - The mutant check catches 22 of 30 mutants over all modules against 26. The survivors and their answers are in run `bench_fourth`.
 - The bench runs simulate 127 ms together and take about 550 s of processor time on this machine under load (run `bench_fourth`), against an aim of 40 s.
 - A frame that spans the end of the pad reset is not covered (`spi_frame_across_reset`).
