@@ -168,8 +168,19 @@ next step; it was not tried here.
      - fail: G2 1.135, 1.000 and 0.896 ns (slow, typical, fast), G0 0.765
        and G1 0.778 ns at slow; G3 0.382 ns at most
    * - ``make check-shift-ir``
-     - 2% per rail
-     - running when this record was written
+     - 2% per rail at 1.25 times shift power
+     - pass: VDD 0.631%, VSS 0.940% at 1.25 times 86.9 mW
+
+Shift power comes from OpenSTA at the typical corner with every scan flop's
+Q and D at 0.5 toggles a cycle of the 40 ns ``scan_clk`` and the macros
+held, wires estimated from placement. The drop is solved on the routed grid,
+fed only at the core ring's top-layer nodes along each core supply pad:
+
+.. code-block:: text
+
+   Total                47.077        39.754      0.0319    86.862
+   VDD     86.90     6.06     0.505      7.58      0.631  u_mrc/u_multiplier/_3063_ (2179.4, 1651.5)
+   VSS     86.90     9.02     0.752     11.27      0.940  FILLER_363_3865 (2218.6, 1738.8)
 
 The group spreads were at most 0.394 ns on the clock-tree database with
 placement parasitics (run ``clock_slew_first``). Extracted, the routed

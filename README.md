@@ -38,7 +38,7 @@ measurement, with the run and commit that made it.
 | Hold cells | under 8% of cell area | 2.85% on the routed chip | `make check-hold-area`, run `route_third` |
 | Skew within a shift group | 0.6 ns at every corner | fails on the routed chip: G2 1.135 ns (slow), G0 0.765 ns, G1 0.778 ns; G3 0.382 ns | `make check-group-skew` with extracted wires, run `route_third` |
 | Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` |
-| Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.84%, VSS 0.49% (clock-tree database, before repair) | `make check-shift-ir`, b4a6351 |
+| Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.631%, VSS 0.940% at 1.25 times 86.9 mW, random patterns, core pads alone, on the routed chip | `make check-shift-ir`, run `route_third` |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin, worst hold 27.0 ns (G3), worst setup 35.3 ns (G1 capture), slow corner; wires estimated from placement | `make check-scan-en`, run `scan_en_first` |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length | `make check-scan`, 738053a placement |
 | Starting utilization | 53% | 52.4% of the core less the keep-out | `scripts/count_cells.py`, 738053a |
