@@ -156,6 +156,10 @@ next step; it was not tried here.
    * - ``make check-top-layer``
      - no signal wire above Metal5
      - pass, 0 of 107,695 routed nets
+   * - ``make check-scan`` on the final database
+     - every chain shifts its traced length
+     - pass: 8 of 8 chains, 1,859 and 1,860 flops, with the staggered
+       group clocks, two random seeds and a four-state run (638 s)
    * - ``make check-hold-area``
      - under 8% of cell area
      - pass, 2.85% (55,782 of 1,959,518 um2)

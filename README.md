@@ -40,7 +40,7 @@ measurement, with the run and commit that made it.
 | Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` |
 | Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.631%, VSS 0.940% at 1.25 times 86.9 mW, random patterns, core pads alone, on the routed chip | `make check-shift-ir`, run `route_third` |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin, worst hold 27.0 ns (G3), worst setup 35.3 ns (G1 capture), slow corner; wires estimated from placement | `make check-scan-en`, run `scan_en_first` |
-| Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length | `make check-scan`, 738053a placement |
+| Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` |
 | Starting utilization | 53% | 52.4% of the core less the keep-out | `scripts/count_cells.py`, 738053a |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass | `make check-floorplan`, 738053a placement |
 | Global routing | no overflow | 0 overflow, no antenna violation | run `route_third` |
