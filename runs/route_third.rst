@@ -160,6 +160,10 @@ next step; it was not tried here.
      - every chain shifts its traced length
      - pass: 8 of 8 chains, 1,859 and 1,860 flops, with the staggered
        group clocks, two random seeds and a four-state run (638 s)
+   * - ``make check-bist-gates`` on the final netlist
+     - ``bist`` and ``bist_fault`` pass on gates
+     - pass: 4 of 4 runs (each from a random start and from all ones),
+       1,162 s after a 744 s build
    * - ``make check-hold-area``
      - under 8% of cell area
      - pass, 2.85% (55,782 of 1,959,518 um2)
