@@ -125,8 +125,35 @@ margins, and routes only the nets that it touched. Its first run, in a
 flow variant of its own, brought the flow's slow-corner slack from -2.14 ns
 to -1.15 ns and hold from -0.32 ns to +0.15 ns, with 101 buffers, 341
 resized cells and 195 hold buffers; 3,831 nets were ripped up. Its
-detailed routing had 15,577 violations after the first pass and was still
-running when this record was written, so it has no sign-off figure.
+detailed routing went from 15,577 violations to 0 in five passes, and one
+antenna round (206 diodes) left 6 nets. The run took 74 minutes on 8
+threads. Sign-off timing on the ECO database (same constraints, its own out
+folder) gave the figures below. The final GDS was not made again from it.
+
+.. list-table:: Slow corner in func, before and after the ECO
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Pass D
+     - After the ECO
+   * - Setup WNS, failing endpoints, TNS
+     - -2.852 ns, 1,038, -837.1 ns
+     - -1.308 ns, 327, -124.2 ns
+   * - Hold WNS at slow, at fast
+     - -0.255 ns, -0.354 ns
+     - -0.200 ns (2 endpoints), -0.342 ns
+   * - Pins over the slew limit, over the load limit
+     - 1,492, 525
+     - 130, 144
+   * - Antenna nets
+     - 0
+     - 6 (worst ratio 477 on ``rst_finterp_n``)
+
+The ECO's hold repair ran at the slow corner alone, so the fast corner's
+hold is unchanged, and its single antenna round was not enough. Both need a
+second round at the fast corner and more antenna rounds before the ECO can
+replace the routed chip.
 
 The ``rtl`` check compares the same RTL as the layout. Outputs, clocks,
 resets and macro inputs pass, and ``equiv`` proves the final netlist equal
