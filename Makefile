@@ -47,6 +47,7 @@ SYNTH_SETTINGS  = sed -n '/^\# Sources/,/^\# Floorplan/p' flow/config.mk
 FLOOR_SETTINGS  = sed '/^\# Placement/,$$d' flow/config.mk
 PLACE_SETTINGS  = sed '/^\# Clock tree/,$$d' flow/config.mk
 CTS_SETTINGS    = sed '/^\# Routing/,$$d' flow/config.mk
+GRT_SETTINGS    = sed '/^\# Detailed routing/,$$d' flow/config.mk
 ROUTE_SETTINGS  = sed '/^\# Final layout/,$$d' flow/config.mk
 FINAL_SETTINGS  = cat flow/config.mk
 
@@ -158,7 +159,7 @@ GRT_INPUTS   = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl f
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
-	$(call hash_inputs,$(GRT_INPUTS),$(ROUTE_SETTINGS))
+	$(call hash_inputs,$(GRT_INPUTS),$(GRT_SETTINGS))
 
 $(STAMPS)/route.inputs: $(STAMPS)/grt.done FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))

@@ -101,15 +101,23 @@ export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Nets that global routing takes round an SRAM come out several times longer
 # than placement estimated (-0.09 ns after the trees, -4.26 ns at global
 # routing on the fifth round), so slew, load and setup are repaired again on
-# the global routes, at the slow corner alone. Detailed routing stops after
-# 30 iterations.
-export SKIP_INCREMENTAL_REPAIR      = 0
+# the global routes, at the slow corner alone.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# Each antenna round after detailed routing took about 45 minutes on pass D
+# (three rounds for 21 nets, run route_third). The ECO stage reroutes its
+# changed nets and repairs antennas in rounds of its own on the final wires,
+# so the route stage leaves them to it.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Decap cells break Metal1 rules beside some cells, so the rows are filled
 # with plain fill cells.

@@ -46,8 +46,23 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 
-# Bounded as after the trees, where the repair stalled after 200 iterations
-repair_timing_helper -max_iterations 500
+# Setup first, then hold, so that the setup result is saved and its paths
+# are read before the hold repair. With 500 iterations the rebuild's repair
+# was still gaining (-0.553 ns at 200, -0.471 ns at 557; run route_fourth),
+# so the bound is 1500.
+repair_timing_helper -setup -max_iterations 1500
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+orfs_write_db $::env(RESULTS_DIR)/5_1_3_grt_setup.odb
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+  -fields {fanout cap slew input_pins} -digits 3 \
+  > $::env(REPORTS_DIR)/5_1_setup_paths.rpt
+report_tns -digits 3
+report_worst_slack -max -digits 3
+
+repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
