@@ -81,7 +81,7 @@ COUNT_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 synth: $(STAMPS)/synth.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
-	rm -f $(STAMPS)/floorplan.done $(STAMPS)/place.done $(STAMPS)/cts.done $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/final.done
+	rm -f $(STAMPS)/floorplan.done $(STAMPS)/place.done $(STAMPS)/cts.done $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/fill.done $(STAMPS)/final.done
 	rm -f $(RESULTS)/1_* $(WORK)/outline.mk
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	python3 scripts/count_cells.py $(RESULTS)/1_2_yosys.v --liberty $(COUNT_LIBS) \
@@ -99,7 +99,7 @@ floorplan: $(STAMPS)/floorplan.done
 # Synthesis reads the functional constraints for its clock, and the rest of
 # the flow the merged ones, which also time the shift paths.
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
-	rm -f $(STAMPS)/place.done $(STAMPS)/cts.done $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/final.done
+	rm -f $(STAMPS)/place.done $(STAMPS)/cts.done $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/fill.done $(STAMPS)/final.done
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_*
 	cp constraints/flow.sdc $(RESULTS)/1_synth.sdc
 	$(ORFS) do-2_1_floorplan
@@ -114,7 +114,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
-	rm -f $(STAMPS)/cts.done $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/final.done
+	rm -f $(STAMPS)/cts.done $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/fill.done $(STAMPS)/final.done
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -140,7 +140,7 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 cts: $(STAMPS)/cts.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
-	rm -f $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/final.done
+	rm -f $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/fill.done $(STAMPS)/final.done
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	cp constraints/func.sdc $(RESULTS)/4_0_func.sdc
 	cp constraints/flow.sdc $(RESULTS)/4_0_flow.sdc
@@ -174,7 +174,7 @@ route: $(STAMPS)/route.done
 # aligned at their root muxes, and the flow's repair on the global routes is
 # held back until after both.
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
-	rm -f $(STAMPS)/route.done $(STAMPS)/final.done
+	rm -f $(STAMPS)/route.done $(STAMPS)/fill.done $(STAMPS)/final.done
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-5_1_grt CORNERS=slow SKIP_INCREMENTAL_REPAIR=1
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_0_grt.odb
@@ -184,7 +184,7 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
-	rm -f $(STAMPS)/final.done
+	rm -f $(STAMPS)/fill.done $(STAMPS)/final.done
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
@@ -204,10 +204,18 @@ KIT_KLAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/outline.tcl flow/keepout_nofill.py flow/fill_density.py \
                $(FLOW_SCRIPTS)
 
-$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
+# The ECO stage starts from the filled database alone, so it need not wait
+# for the routed chip's own reports and GDS.
+FILL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_SCRIPTS)
+
+$(STAMPS)/fill.inputs: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(FILL_INPUTS),$(FINAL_SETTINGS))
+
+$(STAMPS)/final.inputs: $(STAMPS)/fill.done FORCE
 	$(call hash_inputs,$(FINAL_INPUTS),$(FINAL_SETTINGS))
 
-.PHONY: final
+.PHONY: fill final
+fill: $(STAMPS)/fill.done
 final: $(STAMPS)/final.done
 
 # Seal ring, merged GDS and fill of a flow variant whose 6_final.odb and
@@ -230,9 +238,15 @@ define final_layout
 	  --box "$$(sed -n 's/^KEEPOUT *= *//p' $(4)/outline.txt)" --threads $(THREADS)
 endef
 
-$(STAMPS)/final.done: $(STAMPS)/final.inputs
+$(STAMPS)/fill.done: $(STAMPS)/fill.inputs
+	rm -f $(STAMPS)/final.done
 	rm -f $(RESULTS)/6_*
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	rm -f $(RESULTS)/6_final* $(RESULTS)/6_1_merged*
+	$(ORFS) do-6_final.sdc do-6_report
 	$(call final_layout,base,$(RESULTS),$(OBJECTS),$(WORK))
 	touch $@
 
@@ -271,7 +285,7 @@ define eco_extract
 	grep -q '^\*C_UNIT 0.88 PF$$' $(2)_fast.spef
 endef
 
-$(STAMPS)/eco.inputs: $(STAMPS)/final.done FORCE
+$(STAMPS)/eco.inputs: $(STAMPS)/fill.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS),$(FINAL_SETTINGS))
 
 .PHONY: eco

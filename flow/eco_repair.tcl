@@ -100,13 +100,34 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Reset distribution (slow corner, merged constraints)
 # ----------------------------------------------------------------------------
-# The global-route stage builds the trees already; they are built again here
-# because the ECO's repair sessions follow detailed routing.
+# The global-route stage builds the trees by position. Building one again
+# after detailed routing reroutes every net in it (8,949 changed nets on
+# pass D, whose reroute did not converge), so a tree is built again only
+# where it holds a buffer that the stage did not place.
 source $::env(FLOW_DIR)/reset_tree.tcl
+
+proc stale_reset_roots {} {
+  set stale {}
+  foreach root [reset_tree::roots] {
+    set names [lmap inst [lindex [reset_tree::collect $root] 0] { $inst getName }]
+    set foreign [lsearch -all -inline -not -glob $names reset_*]
+    puts [format "reset tree %-24s %4d buffers, %4d not placed by the tree" \
+      [$root getName] [llength $names] [llength $foreign]]
+    if {[llength $foreign] || ![llength $names]} {
+      lappend stale $root
+    }
+  }
+  return $stale
+}
 
 if {$mode eq "flow" && $corner eq "slow"} {
   remove_fillers
-  reset_tree::rebuild_all
+  set stale [stale_reset_roots]
+  if {[llength $stale]} {
+    rename reset_tree::roots {}
+    proc reset_tree::roots {} [list return $stale]
+    reset_tree::rebuild_all
+  }
 }
 
 # ----------------------------------------------------------------------------
