@@ -9,7 +9,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The nets that a session changes are timed from placement until they are
+# routed, with the wire RC fitted to sign-off's extraction rather than the
+# platform's, whose Metal5 capacitance reads 2.5 times low.
+source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
