@@ -409,14 +409,100 @@ following table, once, with the values that verification needs.
 --------
 
 From the RTL freeze on, the planned size is about 86,000 logic cells at
-``INTERP_TAPS`` = 6, plus the nine macros. Logic cells are counted by
-``scripts/count_cells.py`` without buffers and ties, which the flow removes
-and adds at will. Synthesis of the frozen RTL gives 86,264 logic cells, of
-which 14,881 are flops (run ``synth_fifth``), and the core of section 6 is
-sized for that count. The first estimate was about 32,000 cells.
+``INTERP_TAPS`` = 6, plus the nine macros. It replaces the first estimate of
+about 32,000 cells. Logic cells are counted by ``scripts/count_cells.py``
+without buffers and ties, which the flow removes and adds at will. Synthesis
+of the frozen RTL gives 86,264 logic cells, of which 14,881 are flops (run
+``synth_fifth``), and the core of section 6 is sized for that count. Every
+cell serves the function. No logic was added to bring the count towards
+the plan, and none was left out to bring it down.
 
-The estimate did not hold at the first synthesis (run ``synth_first``),
-which gave 101,541 cells at six taps, for the following reasons:
+The counts by unit at the freeze are given below, with the first estimate
+where it gave a figure for the unit.
+
+.. list-table:: Logic cells by unit at the freeze
+   :header-rows: 1
+   :widths: 30 14 10 14 32
+
+   * - Unit
+     - Logic cells
+     - Flops
+     - First estimate
+     - Main contents
+   * - ``u_chest_a``, ``u_chest_b``
+     - 18,920, 19,001
+     - 2,917 each
+     - 2,500 each
+     - Multiplier, offset search, time filter with pilot rotation, metrics
+   * - ``u_fft``
+     - 9,868
+     - 1,274
+     -
+     - Complex multiplier, butterfly and loader registers
+   * - ``u_finterp``
+     - 9,321
+     - 2,097
+     - 1,700 a tap (10,200 at six)
+     - Six taps, two branch windows
+   * - ``u_mrc``
+     - 8,614
+     - 941
+     - 3,000
+     - Multiplier, divider, demapper, serializer
+   * - ``u_corr_a``, ``u_corr_b``
+     - 3,051, 3,064
+     - 479 each
+     -
+     - Correlator, peak search, CORDIC
+   * - ``u_tmcc``
+     - 2,259
+     - 540
+     -
+     - Differential decoding, majority vote, frame sync
+   * - ``u_dec_a``, ``u_dec_b``
+     - 1,596 each
+     - 502 each
+     -
+     - FIR with one multiply-accumulate
+   * - ``u_nco_a``, ``u_nco_b``
+     - 1,568, 1,564
+     - 170 each
+     -
+     - Phase accumulator, CORDIC rotation
+   * - ``u_cap_a``, ``u_cap_b``
+     - 530 each
+     - 283 each
+     -
+     - Word assembly, port arbitration
+   * - ``u_adc_a``, ``u_adc_b``
+     - 394 each
+     - 108 each
+     -
+     - ADC registers, two-entry buffer, synchronizers
+   * - ``u_regs``, ``u_spi``, ``u_mbist``, ``u_out``
+     - 2,299
+     - 441
+     -
+     - Registers, SPI target, BIST controller, output FIFO
+   * - Register stages (``u_hop_*``)
+     - 1,394
+     - 606
+     -
+     - Stream skid buffers, bin and status stages
+   * - ``u_clkrst``, ``u_test``, unit synchronizers, top level
+     - 301
+     - 64
+     -
+     - Divider, soft reset stretch, clock and test multiplexers
+   * - Total
+     - 86,264
+     - 14,881
+     - about 32,000
+     -
+
+The first estimate did not hold at the first synthesis (run
+``synth_first``), which gave 107,511 cells at eight taps and 101,541 at six.
+The causes are the following:
 
 - The kit has no flop with an enable, so every register that holds its
   value needs a multiplexer of about three gates a bit. Gating the registers
@@ -424,58 +510,26 @@ which gave 101,541 cells at six taps, for the following reasons:
   ``synth_second``), and the rest of the hold logic stays.
 - Each channel estimator carries the noise measurement, the drift
   measurement and pilot rotation, and the integer offset search that the
-  plan's review added, with a three-stage 16 x 16 multiplier. The estimate
-  allowed 2,500 cells for one.
-- A tap of the frequency interpolator cost about 3,000 cells against the
-  estimate's 1,700. With fixed Lagrange weights made of shifts and adds
-  the six-tap interpolator is about 9,400 cells.
-- The combiner, with its shared 17 x 17 multiplier and serial divider,
-  came to about 9,300 cells against 3,000.
+  plan's review added, with a three-stage 16 x 16 multiplier and about
+  2,900 flops. The estimate allowed 2,500 cells for the whole unit.
+- A tap of the frequency interpolator cost about 3,000 cells at the first
+  synthesis. With fixed Lagrange weights made of shifts and adds, the
+  six-tap interpolator is now within its estimate.
+- The combiner, with its shared 17 x 17 multiplier, serial divider and
+  demapper, is 8,614 cells against 3,000.
 
-The counts by unit are given below for the second synthesis round (run
-``synth_second``), the last run that records them. Later rounds moved the
-total from 85,716 to the 86,264 of the freeze.
+The channel estimators and the combiner account for 46,535 cells against
+the 8,000 that the estimate gave them, so they carry most of the change.
 
-.. list-table:: Logic cells by unit, second round
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Unit
-     - Logic cells
-     - Main contents
-   * - ``u_chest_a``, ``u_chest_b``
-     - 18,894, 18,937
-     - Multiplier, offset search, time filter with pilot rotation, metrics
-   * - ``u_fft``
-     - 9,820
-     - Complex multiplier, butterfly and loader registers
-   * - ``u_finterp``
-     - 9,398
-     - Six taps, two branch windows
-   * - ``u_mrc``
-     - 8,629
-     - Multiplier, divider, demapper, serializer
-   * - ``u_corr_a``, ``u_corr_b``
-     - 3,031, 3,032
-     - Correlator, peak search, CORDIC
-   * - ``u_tmcc``
-     - 2,259
-     - Differential decoding, majority vote, frame sync
-   * - ``u_dec_a``, ``u_dec_b``
-     - 1,596 each
-     - FIR with one multiply-accumulate
-   * - ``u_nco_a``, ``u_nco_b``
-     - 1,568, 1,573
-     - Phase accumulator, CORDIC rotation
-   * - ``u_cap_a``, ``u_cap_b``
-     - 528 each
-     - Word assembly, port arbitration
-   * - Hops, registers, SPI, BIST, output, ADC capture, clocks
-     - 4,327
-     -
-   * - Total
-     - 85,716
-     -
+The rebuild of run ``route_fourth`` gives 87,079 logic cells and 14,995
+flops. The 815 cells above the freeze come almost all (772) from synthesis
+that keeps state encodings and unmerged flops, so that sign-off's ``rtl``
+check can pair every register (run ``rtl_check_first``). The outline of the
+freeze is unchanged. The locked cell setting of the sign-off configuration
+stays at 64,000, twice the first estimate, and its size check allows 1.5
+times that for the synthesized netlist (96,000 cells, against 91,572 at
+the freeze in run ``synth_fifth``). The open item ``cell_count_plan``
+records the count against the first estimate.
 
 3 Memories
 ==========
