@@ -1063,7 +1063,215 @@ own scripts measure the targets that sign-off does not: utilization, skew
 within each shift group (0.6 ns), hold buffers under 8% of cell area,
 shift-mode IR drop and the cell count.
 
-10 Verification plan
+10 Implementation
+=================
+
+10.1 Wire parasitics
+--------------------
+
+Every stage of the flow estimates wire parasitics with the project's own
+layer RC (``flow/set_rc.tcl``) in place of the platform's. The values are
+fitted to sign-off's OpenRCX extraction of pass D, the fifth round's routed
+chip, by least squares over 102,226 routed signal nets. Each net's extracted
+C and total R is fitted against its routed length on each layer and its cut
+count on each cut layer (run ``correlation_first``). R fits within 0.3% at
+the 5th and 95th percentiles. C spreads from 0.74 to 1.38 times the fit per
+net, because coupling varies with the neighbours. Sign-off times the slow
+corner with the nominal extraction's capacitance times 1.12 and its
+resistance unscaled, so the capacitances below are the nominal fit times
+1.12.
+
+The layer values are given in the following table, against the platform's.
+
+.. list-table:: Layer RC at the slow corner
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - Platform R
+     - Platform C
+   * - Metal1
+     - 0.6875
+     - 0.1623
+     - 8.546
+     - 0.0000001
+   * - Metal2
+     - 0.448
+     - 0.1623
+     - 2.535
+     - 0.1691
+   * - Metal3
+     - 0.442
+     - 0.1919
+     - 1.543
+     - 0.1828
+   * - Metal4
+     - 0.434
+     - 0.1742
+     - 0.631
+     - 0.1665
+   * - Metal5
+     - 0.441
+     - 0.2116
+     - 0.684
+     - 0.0857
+   * - Via1 to Via4
+     - 20 ohm a cut
+     -
+     - 2 ohm
+     -
+   * - TopVia1, TopVia2
+     - 4 and 2.2 ohm a cut
+     -
+     - 0.4 and 0.22 ohm
+     -
+
+Metal1 carries no routing, because the lowest routing layer is Metal2. Its
+R is taken from the kit's extraction rules and its C from Metal2, so that
+any Metal1 wire is still counted. The via resistances are those that
+sign-off sets, ten times the technology LEF's on Via1 to Via4.
+
+Before global routing the flow estimates each net from its Steiner length.
+The per-um values are sign-off's over the nets of 100 um and more, times
+the median ratio of routed to Steiner length, as given below.
+
+.. list-table:: Placement estimate per Steiner um
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Nets
+     - Sign-off per routed um
+     - Routed to Steiner length
+     - Estimate
+   * - Signal
+     - 1.457 ohm, 0.1919 fF
+     - 1.024
+     - 1.492 ohm, 0.1965 fF
+   * - Clock
+     - 1.774 ohm, 0.1832 fF
+     - 0.897
+     - 1.591 ohm, 0.1643 fF
+
+The platform's Metal5 capacitance is 2.5 times low, and Metal5 carries 30%
+of the routed length and most of the long nets. With the platform's values
+the estimate on pass D's global routes gave -0.73 ns of setup where sign-off
+found -2.85 ns. With the project's values it gives -3.12 ns. Over all
+30,787 endpoints the slack estimated on the global routes lies 0.20 ns
+below sign-off's at the median, and 0.13 ns above it at the 95th
+percentile.
+
+No per-um value can carry the nets that global routing takes round the
+SRAMs. On pass D, 814 nets have a global route over twice their Steiner
+length and 500 um longer, and the placement estimate sees none of that
+length. The global-route estimate does (routed over global length 0.97),
+so the flow repairs these nets on the global routes.
+
+``set_layer_rc`` and ``set_wire_rc`` read their values in the session's
+command units. Under ``set_cmd_units -capacitance fF`` the file would set
+1,000 times less capacitance, so it stops with an error in that case.
+
+An ECO on the routed chip reads the flow's own OpenRCX extraction, with
+sign-off's cut resistances set first (``flow/eco_extract.tcl``), and scales
+its ``*C_UNIT`` by 1.12 for the slow and 0.88 for the fast corner. This
+equals sign-off's extraction line by line (run ``eco_second``).
+
+10.2 Repair margins
+-------------------
+
+``repair_design`` tightens each slew and load limit to limit x (1 -
+margin/100). A net whose sign-off value is r times the estimate therefore
+needs a margin of 1 - 1/r. The margins on the global routes cover the 95th
+percentile of sign-off over the estimate with the project's RC, taken at
+sign-off's own misses on pass D (run ``correlation_first``). The 12 output
+pads and the 55 nets that detailed routing took over 1.3 times their global
+route are left out. The pads face the 10 pF board load, and with the
+detours included the slew margin would have to be 48%. The setup margin
+covers the 95th percentile by which the estimate was optimistic at the 893
+endpoints within 0.5 ns of zero slack at sign-off.
+
+.. list-table:: Derivation of the margins on the global routes
+   :header-rows: 1
+   :widths: 14 38 22 26
+
+   * - Limit
+     - Sample on pass D
+     - 95th percentile
+     - Margin
+   * - Slew
+     - 1,382 pins over the slew limit
+     - 1.293 times
+     - 1 - 1/1.293, so 23%
+   * - Load
+     - 497 drivers over the load limit
+     - 1.274 times
+     - 1 - 1/1.274, so 22%
+   * - Setup
+     - 893 endpoints within 0.5 ns of zero
+     - 0.192 ns optimistic
+     - 0.2 ns
+
+The placement estimate cannot be brought to sign-off by a margin, because
+its error at sign-off's misses comes almost all from the nets taken round
+the SRAMs (95th percentile 4.8 times for slew and 2.47 ns for setup). On
+the 5,970 signal nets of 100 um and more that are not taken round,
+sign-off's C was 1.315 times the placement estimate's at the 95th
+percentile, so the repair after the clock trees uses 24%. Its setup margin stays small, because the repair on
+the global routes closes the rest.
+
+The margins of every repair stage are listed below.
+
+.. list-table:: Repair margins by stage
+   :header-rows: 1
+   :widths: 30 11 11 11 11 26
+
+   * - Stage
+     - Slew
+     - Load
+     - Setup
+     - Hold
+     - Parasitics
+   * - After the clock trees, slow corner (``flow/cts_repair.tcl``)
+     - 24%
+     - 24%
+     - 0.05 ns
+     - 0.1 ns
+     - placement estimate
+   * - After the clock trees, fast corner (``flow/cts_hold.tcl``)
+     - 20%
+     - 10%
+     -
+     - 0.1 ns
+     - placement estimate
+   * - Global routes (``flow/config.mk``, ``flow/grt_repair.tcl``)
+     - 23%
+     - 22%
+     - 0.2 ns
+     - 0.1 ns
+     - global-route estimate
+   * - ECO (``flow/eco_repair.tcl``)
+     - 20%
+     - 15%
+     - 0.05 ns
+     - 0.1 ns
+     - sign-off's extraction, changed nets estimated from placement
+
+In the ECO the unchanged nets carry sign-off's own values, 1.12 times the
+nominal capacitance included, so its margins cover only the nets that a
+session adds or changes (run ``eco_second``). The fast corner is repaired
+for slew and load again after the clock trees, because the SRAM inputs allow
+only 0.38 ns of slew there. Antennas are repaired on the global routes with
+30% of the ratio to spare, because with a fifth to spare pass D still left
+21 nets over the cumulative ratio after detailed routing (run
+``route_third``).
+
+These margins were measured on pass D as it was routed. No chip repaired
+with them has been routed and extracted yet, so they are not yet confirmed
+by sign-off. The rebuild with them reads -0.584 ns after the clock trees and
+-0.471 ns on the global routes after setup repair (run ``route_fourth``).
+
+11 Verification plan
 ====================
 
 The top-level testbench is self-checking and runs on the RTL in Verilator
