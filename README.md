@@ -9,53 +9,130 @@ interpolator and a maximal-ratio combiner deliver soft decisions with CSI on
 an 8-bit bus. The core clock is 121.905 MHz. The chip holds nine SRAM macros,
 staggered-shift full scan and memory BIST.
 
-![Routed chip](runs/routed_small.png)
+![Routed chip, pass D](runs/routed_small.png)
 
-The design is **not signed off**. The RTL is frozen at its fifth round,
-with one change since, which makes the SPI target ignore a frame that is
-under way when the pad reset ends. The last chip routed to a final GDS
-(pass D, run `route_third`) misses sign-off on setup, hold, slew and load.
-The closure work that followed is in the flow: wire RC matched to
-sign-off's extraction, synthesis that keeps every register for the `rtl`
-check, shift-group balance and functional clock alignment on the global
-routes, reset trees built by position, a wider grid fed from every core
-supply pad, and an ECO stage that repairs every mode at both corners on
-sign-off's extraction. The rebuild with these changes has reached global
-routing (run `route_fourth`, -0.47 ns after setup repair) and has not
-been routed. Every open item
-stands in `signoff/pending`.
+The picture shows pass D, the fifth RTL round routed to its final GDS (run
+`route_third`).
+
+The chip is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
+command signs it off, and it is not signed off while any row stays in
+`signoff/pending`. The RTL is frozen at its fifth round, with one change
+since, which makes the SPI target ignore a frame that is under way when the
+pad reset ends. Pass D misses sign-off on setup, hold, slew and load. The
+closure work that followed is in the flow: wire RC matched to sign-off's
+extraction, synthesis that keeps every register for the `rtl` check,
+shift-group balance and functional clock alignment on the global routes,
+reset trees built by position, a wider grid fed from every core supply pad,
+and an ECO stage that repairs every mode at both corners on sign-off's
+extraction. The rebuild with these changes has reached global routing (run
+`route_fourth`, -0.47 ns after setup repair) and has not been routed.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run and commit that made it.
+The table gives every target of the specification and of
+`signoff/noni_demod.limits.toml` against the latest measurement. The
+commit is the one that the run measured, as the runs table (`runs/runs.rst`)
+or the run's record gives it. Runs on pass D give 738053a, the frozen RTL
+that pass D was built from.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,254 | `signoff --only lock,design,bench`, bd63ccb |
-| Bench runs on the RTL | every run passes | 10 of 10, with the new run `reset_edges` (frames across the pad reset, soft resets at minimum length) | `signoff --only lock,design,bench`, runs `tests_first`, `bench_fifth` |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 22 of 30, 16 of 20 | `signoff --only mutants`, run `bench_fourth` (985169c) |
-| Coverage | 90% of lines and of branches | 98.3% of lines, 97.1% of branches | `signoff --only coverage`, run `bench_fourth` (985169c) |
-| Size | about 32,000 cells | 87,079 logic cells at `INTERP_TAPS` = 6, with every register kept for the `rtl` check (86,264 at the freeze) | runs `rtl_check_first`, `route_fourth` |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.584 ns with wire RC matched to sign-off (placement estimate); on the global routes -0.471 ns after balance, alignment, rebuilt reset trees and setup repair | run `route_fourth` |
-| Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second`, 738053a |
-| Hold cells | under 8% of cell area | 2.53% on the clock-tree database | `make check-hold-area`, run `route_fourth` |
-| Skew within a shift group | 0.6 ns at every corner | pass D with sign-off's extraction: G2 1.237 ns (slow), G0 0.844 ns, G1 0.837 ns, G3 0.365 ns; on the rebuild's global routes after the new balance, 0.321, 0.323, 0.333 and 0.303 ns (slow), not yet routed | `make check-group-skew`, run `group_skew_second`; run `route_fourth` |
-| Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` |
-| Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.727%, VSS 1.083% at 1.25 times 86.9 mW, random patterns, fed from the core pads over the pad ring's bus, on the routed chip | `make check-shift-ir`, run `ir_second` |
-| `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the routed chip with sign-off's extraction, worst hold 22.1 ns (G3 into capture), worst setup 33.9 ns (bypass select into capture), slow corner | `make check-scan-en`, run `group_skew_second` |
-| Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` |
-| Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` |
-| Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement |
-| Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | run `route_fourth` |
-| Detailed routing | no violation | 0 router violations, 0 antenna violations after three diode rounds | run `route_third` |
-| Signal layers | Metal1 to Metal5 | 0 of 107,695 routed signal nets above Metal5 (`make check-top-layer`) | run `route_third` |
-| Sign-off timing, four modes, three corners | no negative slack | 54 of 72 slack items; setup -2.85 ns, hold -0.89 ns (capture), recovery -0.25 ns; 1,492 slew and 525 load misses at the slow corner; clocks, sdc, constrained and exceptions pass | run `route_third`, d6ef3f5 |
-| Clock-domain crossings | every crossing listed | 12 of 12 items | sign-off crossings, run `route_third` |
-| Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on the fifth round's routed netlist | `make check-bist-gates`, run `route_third` |
-| Functional power and IR drop | IR within the specification | sign-off's power check passed on pass D's routed netlist with the shortened workload at 103 mW; no sign-off IR figure yet; estimate on pass D at default activity, fed from the core pads over the pad bus: 2.48% (VDD) and 2.29% (VSS) at 1.25 times 219 mW, 1.76% and 1.11% with the wider top straps and pad straps now in the flow | runs `bench_fifth`, `ir_second` |
-| DRC, LVS | clean | previous round's chip (pass B): LVS passes; DRC fails density in the 800 um windows over the keep-out, GFil.i (4) and TM2.bR (1); fifth round's chip not finished; the ring conductors that broke TM2.bR are now 5 um apart (run `route_fourth`); with the denser fill round the keep-out on pass D, three Activ windows and one Metal1 window over it stay under 25%, which they cannot reach while it is empty | runs `route_third`, `fill_second` |
-| Keep-out in the final GDS | nothing drawn in it | pass D: no fill, but row cells reach 0.22 um into its south and 0.24 um into its west edge; the rows now end one site short of it, not yet in a GDS | `make check-keepout`, run `route_third`; run `route_fourth` |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,254 | `signoff --only lock,design,bench` | bd63ccb |
+| Bench runs on the RTL | every run passes | 10 of 10, with the new run `reset_edges` (frames across the pad reset, soft resets at minimum length) | `signoff --only lock,design,bench`, runs `tests_first`, `bench_fifth` | 02c2eb1 |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 22 of 30, 16 of 20 | `signoff --only mutants`, run `bench_fourth` | 985169c |
+| Coverage | 90% of lines and of branches | 98.3% of lines, 97.1% of branches | `signoff --only coverage`, run `bench_fourth` | 985169c |
+| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,079 logic cells, with every register kept for the `rtl` check (86,264 at the freeze) | runs `rtl_check_first`, `route_fourth`; `synth_fifth` | ce47853; 4d1ca76 |
+| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 91,572 at the freeze, 92,425 with every register kept | runs `synth_fifth`, `rtl_check_first` | 4d1ca76, ff9f10c |
+| Die area (goal `die_area_um2`) | at most 9,520,000 um2 | 9,514,017 um2, 3,084.48 um square | `scripts/count_cells.py`, run `synth_fifth`; unchanged in run `route_fourth` | 4d1ca76 |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.584 ns with wire RC matched to sign-off (placement estimate); on the global routes -0.471 ns after balance, alignment, rebuilt reset trees and setup repair | run `route_fourth` | ce47853, b21a648 |
+| Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
+| Hold cells | under 8% of cell area | 2.53% on the clock-tree database | `make check-hold-area`, run `route_fourth` | ce47853 |
+| Skew within a shift group | 0.6 ns at every corner | pass D with sign-off's extraction: G2 1.237 ns (slow), G0 0.844 ns, G1 0.837 ns, G3 0.365 ns; on the rebuild's global routes after the new balance, 0.321, 0.323, 0.333 and 0.303 ns (slow), not yet routed | `make check-group-skew`, run `group_skew_second`; run `route_fourth` | 738053a; ce47853 |
+| Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` | 738053a, d6ef3f5 |
+| Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
+| Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.727%, VSS 1.083% at 1.25 times 86.9 mW, random patterns, fed from the core pads over the pad ring's bus, on the routed chip | `make check-shift-ir`, run `ir_second` | 738053a |
+| `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the routed chip with sign-off's extraction, worst hold 22.1 ns (G3 into capture), worst setup 33.9 ns (bypass select into capture), slow corner | `make check-scan-en`, run `group_skew_second` | 738053a |
+| Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` | 738053a |
+| Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
+| Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement | ce47853 |
+| Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | run `route_fourth` | ce47853 |
+| Detailed routing | no violation | 0 router violations, 0 antenna violations after three diode rounds | run `route_third` | 738053a |
+| Signal layers | Metal1 to Metal5 | 0 of 107,695 routed signal nets above Metal5 (`make check-top-layer`) | run `route_third` | 738053a |
+| Sign-off timing, four modes, three corners | no negative slack | 54 of 72 slack items; setup -2.85 ns, hold -0.89 ns (capture), recovery -0.25 ns; 1,492 slew and 525 load misses at the slow corner; clocks, sdc, constrained and exceptions pass | run `route_third` | 738053a, d6ef3f5 |
+| Clock-domain crossings | every crossing listed | 12 of 12 items | sign-off crossings, run `route_third` | 738053a, d6ef3f5 |
+| Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on the fifth round's routed netlist | `make check-bist-gates`, run `route_third` | 738053a |
+| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | sign-off's power check passed on pass D's routed netlist with the shortened workload at 103 mW; no sign-off IR figure yet; estimate on pass D at default activity, fed from the core pads over the pad bus: 2.48% (VDD) and 2.29% (VSS) at 1.25 times 219 mW, 1.76% and 1.11% with the wider top straps and pad straps now in the flow | runs `bench_fifth`, `ir_second` | 738053a |
+| DRC, LVS | clean | previous round's chip (pass B): LVS passes; DRC fails density in the 800 um windows over the keep-out, GFil.i (4) and TM2.bR (1); fifth round's chip not finished; the ring conductors that broke TM2.bR are now 5 um apart (run `route_fourth`); with the denser fill round the keep-out on pass D, three Activ windows and one Metal1 window over it stay under 25%, which they cannot reach while it is empty | runs `route_third`, `fill_second` | 16fad29 (pass B); 738053a |
+| Keep-out in the final GDS | nothing drawn in it | pass D: no fill, but row cells reach 0.22 um into its south and 0.24 um into its west edge; the rows now end one site short of it, not yet in a GDS | `make check-keepout`, run `route_third`; run `route_fourth` | 738053a; ce47853 |
+| Hand-off views | every view reads back | 17 of 19 read-backs pass; no arc for `out_data` and `out_valid` in the slow and fast Liberty views | `make handoff`, run `handoff_first` | 738053a |
+
+## Status
+
+Closed:
+
+- The full-size RTL of every unit, with the nine macros and the pad ring, frozen at the fifth round, and the SPI target's release from the pad reset fixed since.
+- The specification, the interface specification, the integration notes with the pad list, and the review table in `doc/`.
+- The reference model, its generated cases and the testbench: 10 of 10 runs pass on the RTL, with 98.3% line and 97.0% branch coverage from the design's own bench (run `bench_fifth`).
+- Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check.
+- The flow to global routing with sign-off's wire RC, and the ECO stage, the final GDS and the hand-off views in make.
+- Synthesis that lets sign-off's `rtl` check prove all 14,951 registers of the synthesized netlist (run `rtl_check_first`).
+
+Open, one row each in `signoff/pending` with its figure:
+
+| Row | State |
+|---|---|
+| `noni_demod:slack` | pass D: setup -2.85 ns, hold down to -0.89 ns in capture, recovery -0.25 ns; the ECO stage reached -0.007 ns of setup and +0.1 ns of hold in every session before rerouting (run `eco_second`), but its detailed routing did not converge |
+| `noni_demod:electrical` | pass D: 1,492 slew and 525 load misses at the slow corner; 64 and 53 left after the second ECO stage, which now repairs them on the extracted wires (not yet run) |
+| `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below |
+| `noni_demod:rtl` | the new synthesis proves 14,951 of 14,951 registers, not yet on a routed chip of that synthesis |
+| `noni_demod:gatesim` | not run in full, estimated at about 19,400 s of processor time (run `bench_fifth`); no routed netlist of the current RTL |
+| `noni_demod:power` | passed on pass D with the four-frame workload (102.97 mW); the ten-frame window not run to its end |
+| `noni_demod:ir` | no sign-off figure; estimate 1.76% (VDD) and 1.11% (VSS) at 1.25 times 219 mW with the current grid (run `ir_second`) |
+| `noni_demod:drc` | not run on a chip with the current grid, rows and fill; three Activ windows and one Metal1 window over the empty keep-out stay under 25% (run `fill_second`) |
+| `noni_demod:lvs` | not run on a chip with the current grid; passed on pass B |
+| `noni_demod:mutants` | 22 of 30 caught against 26 (run `bench_fourth`); the survivors are answered in run `tests_first`, without new tests yet |
+| `placed_setup_within_5pct` | -0.584 ns after the clock trees, -0.471 ns on the global routes (run `route_fourth`) against -0.41 ns, so the rebuild was not routed |
+| `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
+| `group_skew` | pass D: G2 1.237 ns, G0 0.844 ns, G1 0.837 ns at the slow corner; the balanced rebuild is within 0.335 ns on the global routes, not yet routed |
+| `keepout_fill` | row cells 0.24 um inside the box on pass D; the rows now end one site short, not yet in a GDS |
+| `handoff_views` | no Liberty arc for `out_data` and `out_valid` (run `handoff_first`) |
+
+Besides these rows, the bench takes about 530 s of processor time on the RTL
+against an aim of 40 s, because each run needs about 11 ms of simulated time
+to reach its first frame, and CI takes about 43 minutes against its aim of
+20.
+
+## Release notes
+
+### Release 1.0
+
+Release 1.0 holds the frozen fifth RTL round (738053a) with the SPI reset
+change since, and everything that builds and judges it:
+
+- the RTL, the testbench, the reference model and its generated cases;
+- the constraints of the four modes and of the flow;
+- the flow from synthesis to the final GDS with seal ring and fill, the ECO stage, `make signoff` and `make handoff`;
+- the specification, the interface specification, the integration notes with the pad list, and the review table;
+- the run records and the runs table in `runs/`.
+
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the mode
+constraints) are built by `make handoff` from the routed database that
+`HANDOFF_RESULTS` names. They were last built and read back from pass D
+(run `handoff_first`). The scan shift and memory BIST simulations ran on
+pass D's routed netlist (run `route_third`), and the shift-mode IR report
+on pass D (run `ir_second`). Functional IR has an estimate only.
+
+| Item | Verdict |
+|---|---|
+| `signoff run signoff/noni_demod.toml --release` | not yet run |
+
+Release 1.0 is not signed off. Its open rows are the 15 rows of
+`signoff/pending` listed under Status: `noni_demod:slack`,
+`noni_demod:electrical`, `noni_demod:routing:top_layer` (a `tool:` row),
+`noni_demod:rtl`, `noni_demod:gatesim`, `noni_demod:power`,
+`noni_demod:ir`, `noni_demod:drc`, `noni_demod:lvs`, `noni_demod:mutants`,
+`placed_setup_within_5pct`, `cell_count_plan`, `group_skew`,
+`keepout_fill` and `handoff_views`.
 
 ## Tools
 
@@ -72,11 +149,29 @@ The project needs the installed tools below and builds from its own checkout.
 
 The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
+## Sign-off command
+
+`signoff` is a tool this project needs, and only `SIGNOFF PASS` signs the
+design off. While any row stays in `signoff/pending` the chip is not signed
+off. One of its items cannot serve this chip: the routing check counts the
+42 signal ports, which the kit's bond pads put on TopMetal2, against the
+Metal5 limit. That item stays open with a row starting with `tool:` in
+`signoff/pending` (`noni_demod:routing:top_layer`), and the project's own
+`make check-top-layer` stands in for it by checking that no routed signal
+wire lies above Metal5.
+
 ## Use
 
-The test command, which CI runs first:
+The test command is `.ci/run`, which CI runs on every landing (also
+`make ci`). It runs, in order:
 
     signoff run signoff/noni_demod.toml --only lock,design,bench
+    signoff run signoff/noni_demod.toml --only mutants      # beside the flow
+    signoff run signoff/noni_demod.toml --only coverage     # beside the flow
+    make place
+    signoff run signoff/noni_demod.toml --early build/flow/placed.odb
+    make check-floorplan
+    make check-bad-inputs
 
 Other targets:
 
@@ -115,32 +210,3 @@ below (`scripts/count_cells.py`, run `synth_fifth`).
 | Starting utilization of the core less the keep-out | 52.4% |
 | Die, with the pad ring | 3,084.48 um square, 9,514,017 um2 |
 
-## Sign-off command
-
-`signoff` is a tool this project needs, and only `SIGNOFF PASS` signs the
-design off. One of its items cannot serve this chip: the routing check
-counts the 42 signal ports, which the kit's bond pads put on TopMetal2,
-against the Metal5 limit. That item stays open with a row starting with
-`tool:` in `signoff/pending`, and `make check-top-layer` stands in for it by
-checking that no routed signal wire lies above Metal5.
-
-## Status
-
-Closed:
-
-- The full-size RTL of every unit, with the nine macros and the pad ring, within the size limit, frozen at the fifth round, and the SPI target's release from the pad reset fixed since.
-- The specification, the interface specification, the integration notes with the pad list, and the review table in `doc/`.
-- The reference model, its generated cases and the testbench: 10 of 10 runs pass on the RTL, with 98.3% line and 97.0% branch coverage from the design's own bench (run `bench_fifth`).
-- Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check on the rebuild's netlist.
-- The flow to global routing with sign-off's wire RC, and the ECO stage, the final GDS and the hand-off views in make.
-- Synthesis that lets sign-off's `rtl` check prove all 14,951 registers of the synthesized netlist (run `rtl_check_first`).
-
-Open (details in `signoff/pending`):
-
-- The rebuild reads -0.47 ns of setup on its global routes after setup repair (run `route_fourth`), short of the 0.1 ns that detailed routing waits for, so it was not routed. No chip with the closure changes has been through sign-off. Pass D's figures (setup -2.85 ns, hold -0.89 ns, 1,492 slew and 525 load misses) still stand in `signoff/pending`. The ECO stage took pass D to -0.007 ns of setup and +0.1 ns of hold in every mode and corner before rerouting (run `eco_second`), but its rerouting did not converge on pass D.
-- Gate simulation, power and functional IR have no sign-off verdict on a final netlist. The bench now fits the gate-level time-out run by run (run `bench_fifth`); the whole gatesim check is estimated at about 2 hours on 3 cores and was not run.
-- DRC and LVS have not run on a chip with the new grid, rows and fill. With the denser fill round the keep-out, three Activ windows and one Metal1 window over it still stay under their 25% minimum, which by calculation they cannot reach while the keep-out is empty (run `fill_second`, own density script; the kit's deck on it had not ended).
-- The mutant check catches 22 of 30 mutants over all modules against 26 (run `bench_fourth`). The survivors are answered in run `tests_first`, without new tests yet.
-- The bench takes about 530 s of processor time on the RTL, against an aim of 40 s, because each run needs about 11 ms of simulated time to reach its first frame. CI takes about 43 minutes against its aim of 20.
-- The design holds 87,079 logic cells against the first estimate of 32,000 cells; the specification takes about 86,000 as the planned size from the freeze on, and the row `cell_count_plan` stays open.
-- The hand-off Liberty views have no arc for `out_data` and `out_valid`, whose registers run on the divided clock (run `handoff_first`).
