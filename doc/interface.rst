@@ -218,7 +218,8 @@ sent, and ADC samples are dropped.
      - As RESET[0]
    * - RESET[2] (back end)
      - Transform, channel estimators, interpolator, combiner, TMCC decoder.
-       Locks and the TMCC state are lost; the front ends keep acquiring.
+       Locks and the TMCC state are lost, and SYMBOLS and the header's
+       symbol counter restart from 0. The front ends keep acquiring.
      - As RESET[0], without the ADC edges
    * - RESET[3] (output)
      - Output FIFO and registers. The bytes in flight are lost, and the
@@ -473,9 +474,17 @@ given below with their outcome.
    * - Stream against a write-back or an offset scan on the history
        macros
      - The stream stalls while either is under way and resumes after it.
-       In normal operation they do not meet, because the transform starts
-       a branch's next symbol only when that branch's estimator is idle
-       (no symbol waiting for the combiner and no stream running).
+       A carrier that the stream read before its write-back carries the
+       older symbol, and one read after it the newer symbol. The newer
+       symbol is evaluated only once the stream has ended. In normal
+       operation they do not meet, because the transform starts a
+       branch's next symbol only when that branch's estimator is idle (no
+       symbol waiting for the combiner and no stream running).
+   * - Time filter against the other history clients
+     - None can occur. The filter runs after the offset evaluation of a
+       symbol and before the symbol is ready, when no write-back, scan or
+       stream of that branch is under way. Each port takes one client a
+       cycle, which the RTL asserts in simulation.
    * - Both branches' windows queued, both estimators idle, in the same
        cycle
      - Branch A is transformed first, and branch B when the transform is
@@ -571,8 +580,13 @@ meets the hardware's own update are given below.
        the pass flag and BIST_FAIL_ADDRESS.
    * - SPI access during the pad reset
      - Ignored. MISO stays low.
-   * - SPI access during a soft reset
-     - Served normally. The registers are reset by the pad reset alone.
+   * - SPI access during a soft reset or a BIST run
+     - Served normally. The registers of section 5.2 that the host writes
+       are reset by the pad reset alone. A status value that comes from a
+       unit held in reset reads that unit's reset value, which is 0 except
+       for clock alive (1). OFFSET holds the last correction. An overrun
+       flag cleared by the reset of its front end raises no interrupt,
+       and a lock that falls sets its lock-changed bit.
 
 7.3 Memory BIST against function
 --------------------------------
@@ -599,9 +613,11 @@ where a BIST run meets the function are given below.
    * - Pad reset during the BIST
      - The run is aborted and BIST_STATUS reads 0.
    * - End of the BIST
-     - IRQ_STATUS[5] is set, parked CONTROL and RESET writes are applied,
-       and the data path leaves reset and acquires again. A new start is
-       accepted from the cycle after the end.
+     - Done and pass are set together in BIST_STATUS, and busy is
+       cleared. IRQ_STATUS[5] is set one core cycle later, parked CONTROL
+       and RESET writes take effect one cycle after that, and the data
+       path leaves reset as after a soft reset and acquires again. A start
+       is accepted from the cycle in which IRQ_STATUS[5] is set.
 
 8 Test modes
 ============
