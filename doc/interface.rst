@@ -219,7 +219,8 @@ sent, and ADC samples are dropped.
    * - RESET[2] (back end)
      - Transform, channel estimators, interpolator, combiner, TMCC decoder.
        Locks and the TMCC state are lost, and SYMBOLS and the header's
-       symbol counter restart from 0. The front ends keep acquiring.
+       symbol counter restart from 0. A frame under way is cut after the
+       bytes already in the output FIFO. The front ends keep acquiring.
      - As RESET[0], without the ADC edges
    * - RESET[3] (output)
      - Output FIFO and registers. The bytes in flight are lost, and the
@@ -504,6 +505,15 @@ given below with their outcome.
        than a symbol, for example while the output is held by RESET[3].
    * - Capture write against transform read on a capture buffer
      - The write has priority and the read waits one cycle.
+   * - Front-end reset of a branch (RESET[0] or [1], or its enable
+       cleared) while the transform loads that branch's window
+     - The reset drops the capture buffer's grants and the words in
+       flight. The transform abandons the load once no word has arrived
+       for 1,023 core cycles and returns to its queue, and the window's
+       symbol is lost. A load that completes anyway holds samples from
+       both sides of the reset, and its symbol is not sent, because the
+       reset clears the branch's timing lock and with it the estimator's
+       lock.
    * - A ready symbol that the combiner does not take
      - The estimator releases it after 65,536 cycles and the symbol is
        lost, so that the transform can deliver the next one.
@@ -511,6 +521,11 @@ given below with their outcome.
      - They are combined when both branches are locked and the symbols end
        within 31,680 cycles of each other. Otherwise the older symbol is
        sent first, and branch A first when both are equally old.
+   * - A symbol of one branch ready while the other branch is locked and
+       has none ready
+     - It waits for its partner for up to 31,680 cycles from its end, and
+       is then sent alone. A symbol whose other branch is unlocked is sent
+       alone at once.
    * - Combiner against a full output FIFO
      - The combiner waits and no byte is lost. The FIFO holds eight bytes
        and empties at one byte per ``out_clk`` period.
