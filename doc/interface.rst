@@ -341,15 +341,18 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x0B
      - NOISE_A
      - RO
-     - Noise power of branch A
+     - Noise power of branch A, the mean of abs(Y)^2 over the 64 null
+       bins smoothed by 1/4 a symbol and divided by 16, as the design
+       specification gives it in section 2.7
    * - 0x0C
      - NOISE_B
      - RO
-     - Noise power of branch B
+     - Same for branch B
    * - 0x0D
      - DOPPLER
      - RO
-     - [1:0] Doppler class A, [5:4] class B
+     - [1:0] Doppler class A, [5:4] class B, 0 to 3 from the slowest
+       fading to the fastest (design specification, section 2.7)
    * - 0x0E
      - SYMBOLS
      - RO
