@@ -109,11 +109,11 @@ to reach its first frame, and CI takes about 43 minutes against its aim of
 Release 1.0 holds the frozen fifth RTL round (738053a) with the SPI reset
 change since, and everything that builds and judges it:
 
-- the RTL, the testbench, the reference model and its generated cases;
-- the constraints of the four modes and of the flow;
-- the flow from synthesis to the final GDS with seal ring and fill, the ECO stage, `make signoff` and `make handoff`;
-- the specification, the interface specification, the integration notes with the pad list, and the review table;
-- the run records and the runs table in `runs/`.
+- the RTL, the testbench, the reference model and its generated cases
+- the constraints of the four modes and of the flow
+- the flow from synthesis to the final GDS with seal ring and fill, the ECO stage, `make signoff` and `make handoff`
+- the specification, the interface specification, the integration notes with the pad list, and the review table
+- the run records and the runs table in `runs/`
 
 The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the mode
 constraints) are built by `make handoff` from the routed database that
