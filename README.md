@@ -52,6 +52,7 @@ that pass D was built from.
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
 | Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.727%, VSS 1.083% at 1.25 times 86.9 mW, random patterns, fed from the core pads over the pad ring's bus, on the routed chip | `make check-shift-ir`, run `ir_second` | 738053a |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the routed chip with sign-off's extraction, worst hold 22.1 ns (G3 into capture), worst setup 33.9 ns (bypass select into capture), slow corner | `make check-scan-en`, run `group_skew_second` | 738053a |
+| Hold in shift at the fast corner | met on every chain link, links across groups included | pass D with sign-off's extraction: links across groups keep 5.308 ns or more, links within a group reach -0.395 ns; the ECO sessions repaired shift hold to +0.100 ns, not yet rerouted | `flow/eco_report.tcl`, run `eco_second` | 738053a, 68ea9d0 |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` | 738053a |
 | Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement | ce47853 |
