@@ -1069,8 +1069,8 @@ shift-mode IR drop and the cell count.
 10.1 Wire parasitics
 --------------------
 
-Every stage of the flow estimates wire parasitics with the project's own
-layer RC (``flow/set_rc.tcl``) in place of the platform's. The values are
+The flow estimates wire parasitics with the project's own layer RC
+(``flow/set_rc.tcl``) in place of the platform's. The values are
 fitted to sign-off's OpenRCX extraction of pass D, the fifth round's routed
 chip, by least squares over 102,226 routed signal nets. Each net's extracted
 C and total R is fitted against its routed length on each layer and its cut
@@ -1168,6 +1168,17 @@ length and 500 um longer, and the placement estimate sees none of that
 length. The global-route estimate does (routed over global length 0.97),
 so the flow repairs these nets on the global routes.
 
+Every stage reads the file through ORFS's ``load.tcl``
+(``LAYER_PARASITICS_FILE``). The shift-group balance and the functional
+clock alignment on the global routes then load the clock RC fitted to the
+extraction of the clock nets (``flow/clock_rc.tcl``, section 5). The ECO
+repair (``flow/eco_repair.tcl``) sources the platform's file after
+``load.tcl``, so the nets that a session adds or changes, which it
+estimates from placement, carry the platform's values. The project's own
+checks of group skew, ``scan_en`` timing and shift IR, and the placed
+report, also take the platform's values wherever they are given no
+extraction.
+
 ``set_layer_rc`` and ``set_wire_rc`` read their values in the session's
 command units. Under ``set_cmd_units -capacitance fF`` the file would set
 1,000 times less capacitance, so it stops with an error in that case.
@@ -1255,7 +1266,8 @@ The margins of every repair stage are listed below.
      - 15%
      - 0.05 ns
      - 0.1 ns
-     - sign-off's extraction, changed nets estimated from placement
+     - sign-off's extraction, changed nets estimated from placement with
+       the platform's RC
 
 In the ECO the unchanged nets carry sign-off's own values, 1.12 times the
 nominal capacitance included, so its margins cover only the nets that a
