@@ -218,7 +218,9 @@ sent, and ADC samples are dropped.
      - As RESET[0]
    * - RESET[2] (back end)
      - Transform, channel estimators, interpolator, combiner, TMCC decoder.
-       Locks and the TMCC state are lost; the front ends keep acquiring.
+       Locks and the TMCC state are lost, and SYMBOLS and the header's
+       symbol counter restart from 0. A frame under way is cut after the
+       bytes already in the output FIFO. The front ends keep acquiring.
      - As RESET[0], without the ADC edges
    * - RESET[3] (output)
      - Output FIFO and registers. The bytes in flight are lost, and the
@@ -339,15 +341,18 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x0B
      - NOISE_A
      - RO
-     - Noise power of branch A
+     - Noise power of branch A, the mean of abs(Y)^2 over the 64 null
+       bins smoothed by 1/4 a symbol and divided by 16, as the design
+       specification gives it in section 2.7
    * - 0x0C
      - NOISE_B
      - RO
-     - Noise power of branch B
+     - Same for branch B
    * - 0x0D
      - DOPPLER
      - RO
-     - [1:0] Doppler class A, [5:4] class B
+     - [1:0] Doppler class A, [5:4] class B, 0 to 3 from the slowest
+       fading to the fastest (design specification, section 2.7)
    * - 0x0E
      - SYMBOLS
      - RO
@@ -473,9 +478,17 @@ given below with their outcome.
    * - Stream against a write-back or an offset scan on the history
        macros
      - The stream stalls while either is under way and resumes after it.
-       In normal operation they do not meet, because the transform starts
-       a branch's next symbol only when that branch's estimator is idle
-       (no symbol waiting for the combiner and no stream running).
+       A carrier that the stream read before its write-back carries the
+       older symbol, and one read after it the newer symbol. The newer
+       symbol is evaluated only once the stream has ended. In normal
+       operation they do not meet, because the transform starts a
+       branch's next symbol only when that branch's estimator is idle (no
+       symbol waiting for the combiner and no stream running).
+   * - Time filter against the other history clients
+     - None can occur. The filter runs after the offset evaluation of a
+       symbol and before the symbol is ready, when no write-back, scan or
+       stream of that branch is under way. Each port takes one client a
+       cycle, which the RTL asserts in simulation.
    * - Both branches' windows queued, both estimators idle, in the same
        cycle
      - Branch A is transformed first, and branch B when the transform is
@@ -495,6 +508,15 @@ given below with their outcome.
        than a symbol, for example while the output is held by RESET[3].
    * - Capture write against transform read on a capture buffer
      - The write has priority and the read waits one cycle.
+   * - Front-end reset of a branch (RESET[0] or [1], or its enable
+       cleared) while the transform loads that branch's window
+     - The reset drops the capture buffer's grants and the words in
+       flight. The transform abandons the load once no word has arrived
+       for 1,023 core cycles and returns to its queue, and the window's
+       symbol is lost. A load that completes anyway holds samples from
+       both sides of the reset, and its symbol is not sent, because the
+       reset clears the branch's timing lock and with it the estimator's
+       lock.
    * - A ready symbol that the combiner does not take
      - The estimator releases it after 65,536 cycles and the symbol is
        lost, so that the transform can deliver the next one.
@@ -502,6 +524,11 @@ given below with their outcome.
      - They are combined when both branches are locked and the symbols end
        within 31,680 cycles of each other. Otherwise the older symbol is
        sent first, and branch A first when both are equally old.
+   * - A symbol of one branch ready while the other branch is locked and
+       has none ready
+     - It waits for its partner for up to 31,680 cycles from its end, and
+       is then sent alone. A symbol whose other branch is unlocked is sent
+       alone at once.
    * - Combiner against a full output FIFO
      - The combiner waits and no byte is lost. The FIFO holds eight bytes
        and empties at one byte per ``out_clk`` period.
@@ -571,8 +598,13 @@ meets the hardware's own update are given below.
        the pass flag and BIST_FAIL_ADDRESS.
    * - SPI access during the pad reset
      - Ignored. MISO stays low.
-   * - SPI access during a soft reset
-     - Served normally. The registers are reset by the pad reset alone.
+   * - SPI access during a soft reset or a BIST run
+     - Served normally. The registers of section 5.2 that the host writes
+       are reset by the pad reset alone. A status value that comes from a
+       unit held in reset reads that unit's reset value, which is 0 except
+       for clock alive (1). OFFSET holds the last correction. An overrun
+       flag cleared by the reset of its front end raises no interrupt,
+       and a lock that falls sets its lock-changed bit.
 
 7.3 Memory BIST against function
 --------------------------------
@@ -599,9 +631,11 @@ where a BIST run meets the function are given below.
    * - Pad reset during the BIST
      - The run is aborted and BIST_STATUS reads 0.
    * - End of the BIST
-     - IRQ_STATUS[5] is set, parked CONTROL and RESET writes are applied,
-       and the data path leaves reset and acquires again. A new start is
-       accepted from the cycle after the end.
+     - Done and pass are set together in BIST_STATUS, and busy is
+       cleared. IRQ_STATUS[5] is set one core cycle later, parked CONTROL
+       and RESET writes take effect one cycle after that, and the data
+       path leaves reset as after a soft reset and acquires again. A start
+       is accepted from the cycle in which IRQ_STATUS[5] is set.
 
 8 Test modes
 ============

@@ -409,14 +409,100 @@ following table, once, with the values that verification needs.
 --------
 
 From the RTL freeze on, the planned size is about 86,000 logic cells at
-``INTERP_TAPS`` = 6, plus the nine macros. Logic cells are counted by
-``scripts/count_cells.py`` without buffers and ties, which the flow removes
-and adds at will. Synthesis of the frozen RTL gives 86,264 logic cells, of
-which 14,881 are flops (run ``synth_fifth``), and the core of section 6 is
-sized for that count. The first estimate was about 32,000 cells.
+``INTERP_TAPS`` = 6, plus the nine macros. It replaces the first estimate of
+about 32,000 cells. Logic cells are counted by ``scripts/count_cells.py``
+without buffers and ties, which the flow removes and adds at will. Synthesis
+of the frozen RTL gives 86,264 logic cells, of which 14,881 are flops (run
+``synth_fifth``), and the core of section 6 is sized for that count. Every
+cell serves the function. No logic was added to bring the count towards
+the plan, and none was left out to bring it down.
 
-The estimate did not hold at the first synthesis (run ``synth_first``),
-which gave 101,541 cells at six taps, for the following reasons:
+The counts by unit at the freeze are given below, with the first estimate
+where it gave a figure for the unit.
+
+.. list-table:: Logic cells by unit at the freeze
+   :header-rows: 1
+   :widths: 30 14 10 14 32
+
+   * - Unit
+     - Logic cells
+     - Flops
+     - First estimate
+     - Main contents
+   * - ``u_chest_a``, ``u_chest_b``
+     - 18,920, 19,001
+     - 2,917 each
+     - 2,500 each
+     - Multiplier, offset search, time filter with pilot rotation, metrics
+   * - ``u_fft``
+     - 9,868
+     - 1,274
+     -
+     - Complex multiplier, butterfly and loader registers
+   * - ``u_finterp``
+     - 9,321
+     - 2,097
+     - 1,700 a tap (10,200 at six)
+     - Six taps, two branch windows
+   * - ``u_mrc``
+     - 8,614
+     - 941
+     - 3,000
+     - Multiplier, divider, demapper, serializer
+   * - ``u_corr_a``, ``u_corr_b``
+     - 3,051, 3,064
+     - 479 each
+     -
+     - Correlator, peak search, CORDIC
+   * - ``u_tmcc``
+     - 2,259
+     - 540
+     -
+     - Differential decoding, majority vote, frame sync
+   * - ``u_dec_a``, ``u_dec_b``
+     - 1,596 each
+     - 502 each
+     -
+     - FIR with one multiply-accumulate
+   * - ``u_nco_a``, ``u_nco_b``
+     - 1,568, 1,564
+     - 170 each
+     -
+     - Phase accumulator, CORDIC rotation
+   * - ``u_cap_a``, ``u_cap_b``
+     - 530 each
+     - 283 each
+     -
+     - Word assembly, port arbitration
+   * - ``u_adc_a``, ``u_adc_b``
+     - 394 each
+     - 108 each
+     -
+     - ADC registers, two-entry buffer, synchronizers
+   * - ``u_regs``, ``u_spi``, ``u_mbist``, ``u_out``
+     - 2,299
+     - 441
+     -
+     - Registers, SPI target, BIST controller, output FIFO
+   * - Register stages (``u_hop_*``)
+     - 1,394
+     - 606
+     -
+     - Stream skid buffers, bin and status stages
+   * - ``u_clkrst``, ``u_test``, unit synchronizers, top level
+     - 301
+     - 64
+     -
+     - Divider, soft reset stretch, clock and test multiplexers
+   * - Total
+     - 86,264
+     - 14,881
+     - about 32,000
+     -
+
+The first estimate did not hold at the first synthesis (run
+``synth_first``), which gave 107,511 cells at eight taps and 101,541 at six.
+The causes are the following:
 
 - The kit has no flop with an enable, so every register that holds its
   value needs a multiplexer of about three gates a bit. Gating the registers
@@ -424,58 +510,26 @@ which gave 101,541 cells at six taps, for the following reasons:
   ``synth_second``), and the rest of the hold logic stays.
 - Each channel estimator carries the noise measurement, the drift
   measurement and pilot rotation, and the integer offset search that the
-  plan's review added, with a three-stage 16 x 16 multiplier. The estimate
-  allowed 2,500 cells for one.
-- A tap of the frequency interpolator cost about 3,000 cells against the
-  estimate's 1,700. With fixed Lagrange weights made of shifts and adds
-  the six-tap interpolator is about 9,400 cells.
-- The combiner, with its shared 17 x 17 multiplier and serial divider,
-  came to about 9,300 cells against 3,000.
+  plan's review added, with a three-stage 16 x 16 multiplier and about
+  2,900 flops. The estimate allowed 2,500 cells for the whole unit.
+- A tap of the frequency interpolator cost about 3,000 cells at the first
+  synthesis. With fixed Lagrange weights made of shifts and adds, the
+  six-tap interpolator is now within its estimate.
+- The combiner, with its shared 17 x 17 multiplier, serial divider and
+  demapper, is 8,614 cells against 3,000.
 
-The counts by unit are given below for the second synthesis round (run
-``synth_second``), the last run that records them. Later rounds moved the
-total from 85,716 to the 86,264 of the freeze.
+The channel estimators and the combiner account for 46,535 cells against
+the 8,000 that the estimate gave them, so they carry most of the change.
 
-.. list-table:: Logic cells by unit, second round
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Unit
-     - Logic cells
-     - Main contents
-   * - ``u_chest_a``, ``u_chest_b``
-     - 18,894, 18,937
-     - Multiplier, offset search, time filter with pilot rotation, metrics
-   * - ``u_fft``
-     - 9,820
-     - Complex multiplier, butterfly and loader registers
-   * - ``u_finterp``
-     - 9,398
-     - Six taps, two branch windows
-   * - ``u_mrc``
-     - 8,629
-     - Multiplier, divider, demapper, serializer
-   * - ``u_corr_a``, ``u_corr_b``
-     - 3,031, 3,032
-     - Correlator, peak search, CORDIC
-   * - ``u_tmcc``
-     - 2,259
-     - Differential decoding, majority vote, frame sync
-   * - ``u_dec_a``, ``u_dec_b``
-     - 1,596 each
-     - FIR with one multiply-accumulate
-   * - ``u_nco_a``, ``u_nco_b``
-     - 1,568, 1,573
-     - Phase accumulator, CORDIC rotation
-   * - ``u_cap_a``, ``u_cap_b``
-     - 528 each
-     - Word assembly, port arbitration
-   * - Hops, registers, SPI, BIST, output, ADC capture, clocks
-     - 4,327
-     -
-   * - Total
-     - 85,716
-     -
+The rebuild of run ``route_fourth`` gives 87,079 logic cells and 14,995
+flops. The 815 cells above the freeze come almost all (772) from synthesis
+that keeps state encodings and unmerged flops, so that sign-off's ``rtl``
+check can pair every register (run ``rtl_check_first``). The outline of the
+freeze is unchanged. The locked cell setting of the sign-off configuration
+stays at 64,000, twice the first estimate, and its size check allows 1.5
+times that for the synthesized netlist (96,000 cells, against 91,572 at
+the freeze in run ``synth_fifth``). The open item ``cell_count_plan``
+records the count against the first estimate.
 
 3 Memories
 ==========
@@ -1009,7 +1063,227 @@ own scripts measure the targets that sign-off does not: utilization, skew
 within each shift group (0.6 ns), hold buffers under 8% of cell area,
 shift-mode IR drop and the cell count.
 
-10 Verification plan
+10 Implementation
+=================
+
+10.1 Wire parasitics
+--------------------
+
+The flow estimates wire parasitics with the project's own layer RC
+(``flow/set_rc.tcl``) in place of the platform's. The values are
+fitted to sign-off's OpenRCX extraction of pass D, the fifth round's routed
+chip, by least squares over 102,226 routed signal nets. Each net's extracted
+C and total R is fitted against its routed length on each layer and its cut
+count on each cut layer (run ``correlation_first``). R fits within 0.3% at
+the 5th and 95th percentiles. C spreads from 0.74 to 1.38 times the fit per
+net, because coupling varies with the neighbours. Sign-off times the slow
+corner with the nominal extraction's capacitance times 1.12 and its
+resistance unscaled, so the capacitances below are the nominal fit times
+1.12.
+
+The layer values are given in the following table, against the platform's.
+
+.. list-table:: Layer RC at the slow corner
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - Platform R
+     - Platform C
+   * - Metal1
+     - 0.6875
+     - 0.1623
+     - 8.546
+     - 0.0000001
+   * - Metal2
+     - 0.448
+     - 0.1623
+     - 2.535
+     - 0.1691
+   * - Metal3
+     - 0.442
+     - 0.1919
+     - 1.543
+     - 0.1828
+   * - Metal4
+     - 0.434
+     - 0.1742
+     - 0.631
+     - 0.1665
+   * - Metal5
+     - 0.441
+     - 0.2116
+     - 0.684
+     - 0.0857
+   * - Via1 to Via4
+     - 20 ohm a cut
+     -
+     - 2 ohm
+     -
+   * - TopVia1, TopVia2
+     - 4 and 2.2 ohm a cut
+     -
+     - 0.4 and 0.22 ohm
+     -
+
+Metal1 carries no routing, because the lowest routing layer is Metal2. Its
+R is taken from the kit's extraction rules and its C from Metal2, so that
+any Metal1 wire is still counted. The via resistances are those that
+sign-off sets, ten times the technology LEF's on Via1 to Via4.
+
+Before global routing the flow estimates each net from its Steiner length.
+The per-um values are sign-off's over the nets of 100 um and more, times
+the median ratio of routed to Steiner length, as given below.
+
+.. list-table:: Placement estimate per Steiner um
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Nets
+     - Sign-off per routed um
+     - Routed to Steiner length
+     - Estimate
+   * - Signal
+     - 1.457 ohm, 0.1919 fF
+     - 1.024
+     - 1.492 ohm, 0.1965 fF
+   * - Clock
+     - 1.774 ohm, 0.1832 fF
+     - 0.897
+     - 1.591 ohm, 0.1643 fF
+
+The platform's Metal5 capacitance is 2.5 times low, and Metal5 carries 30%
+of the routed length and most of the long nets. With the platform's values
+the estimate on pass D's global routes gave -0.73 ns of setup where sign-off
+found -2.85 ns. With the project's values it gives -3.12 ns. Over all
+30,787 endpoints the slack estimated on the global routes lies 0.20 ns
+below sign-off's at the median, and 0.13 ns above it at the 95th
+percentile.
+
+No per-um value can carry the nets that global routing takes round the
+SRAMs. On pass D, 814 nets have a global route over twice their Steiner
+length and 500 um longer, and the placement estimate sees none of that
+length. The global-route estimate does (routed over global length 0.97),
+so the flow repairs these nets on the global routes.
+
+Every stage reads the file through ORFS's ``load.tcl``
+(``LAYER_PARASITICS_FILE``). The shift-group balance and the functional
+clock alignment on the global routes then load the clock RC fitted to the
+extraction of the clock nets (``flow/clock_rc.tcl``, section 5). The ECO
+repair (``flow/eco_repair.tcl``) sources the platform's file after
+``load.tcl``, so the nets that a session adds or changes, which it
+estimates from placement, carry the platform's values. The project's own
+checks of group skew, ``scan_en`` timing and shift IR, and the placed
+report, also take the platform's values wherever they are given no
+extraction.
+
+``set_layer_rc`` and ``set_wire_rc`` read their values in the session's
+command units. Under ``set_cmd_units -capacitance fF`` the file would set
+1,000 times less capacitance, so it stops with an error in that case.
+
+An ECO on the routed chip reads the flow's own OpenRCX extraction, with
+sign-off's cut resistances set first (``flow/eco_extract.tcl``), and scales
+its ``*C_UNIT`` by 1.12 for the slow and 0.88 for the fast corner. This
+equals sign-off's extraction line by line (run ``eco_second``).
+
+10.2 Repair margins
+-------------------
+
+``repair_design`` tightens each slew and load limit to limit x (1 -
+margin/100). A net whose sign-off value is r times the estimate therefore
+needs a margin of 1 - 1/r. The margins on the global routes cover the 95th
+percentile of sign-off over the estimate with the project's RC, taken at
+sign-off's own misses on pass D (run ``correlation_first``). The 12 output
+pads and the 55 nets that detailed routing took over 1.3 times their global
+route are left out. The pads face the 10 pF board load, and with the
+detours included the slew margin would have to be 48%. The setup margin
+covers the 95th percentile by which the estimate was optimistic at the 893
+endpoints within 0.5 ns of zero slack at sign-off.
+
+.. list-table:: Derivation of the margins on the global routes
+   :header-rows: 1
+   :widths: 14 38 22 26
+
+   * - Limit
+     - Sample on pass D
+     - 95th percentile
+     - Margin
+   * - Slew
+     - 1,382 pins over the slew limit
+     - 1.293 times
+     - 1 - 1/1.293, so 23%
+   * - Load
+     - 497 drivers over the load limit
+     - 1.274 times
+     - 1 - 1/1.274, so 22%
+   * - Setup
+     - 893 endpoints within 0.5 ns of zero
+     - 0.192 ns optimistic
+     - 0.2 ns
+
+The placement estimate cannot be brought to sign-off by a margin, because
+its error at sign-off's misses comes almost all from the nets taken round
+the SRAMs (95th percentile 4.8 times for slew and 2.47 ns for setup). On
+the 5,970 signal nets of 100 um and more that are not taken round,
+sign-off's C was 1.315 times the placement estimate's at the 95th
+percentile, so the repair after the clock trees uses 24%. Its setup margin stays small, because the repair on
+the global routes closes the rest.
+
+The margins of every repair stage are listed below.
+
+.. list-table:: Repair margins by stage
+   :header-rows: 1
+   :widths: 30 11 11 11 11 26
+
+   * - Stage
+     - Slew
+     - Load
+     - Setup
+     - Hold
+     - Parasitics
+   * - After the clock trees, slow corner (``flow/cts_repair.tcl``)
+     - 24%
+     - 24%
+     - 0.05 ns
+     - 0.1 ns
+     - placement estimate
+   * - After the clock trees, fast corner (``flow/cts_hold.tcl``)
+     - 20%
+     - 10%
+     -
+     - 0.1 ns
+     - placement estimate
+   * - Global routes (``flow/config.mk``, ``flow/grt_repair.tcl``)
+     - 23%
+     - 22%
+     - 0.2 ns
+     - 0.1 ns
+     - global-route estimate
+   * - ECO (``flow/eco_repair.tcl``)
+     - 20%
+     - 15%
+     - 0.05 ns
+     - 0.1 ns
+     - sign-off's extraction, changed nets estimated from placement with
+       the platform's RC
+
+In the ECO the unchanged nets carry sign-off's own values, 1.12 times the
+nominal capacitance included, so its margins cover only the nets that a
+session adds or changes (run ``eco_second``). The fast corner is repaired
+for slew and load again after the clock trees, because the SRAM inputs allow
+only 0.38 ns of slew there. Antennas are repaired on the global routes with
+30% of the ratio to spare, because with a fifth to spare pass D still left
+21 nets over the cumulative ratio after detailed routing (run
+``route_third``).
+
+These margins were measured on pass D as it was routed. No chip repaired
+with them has been routed and extracted yet, so they are not yet confirmed
+by sign-off. The rebuild with them reads -0.584 ns after the clock trees and
+-0.471 ns on the global routes after setup repair (run ``route_fourth``).
+
+11 Verification plan
 ====================
 
 The top-level testbench is self-checking and runs on the RTL in Verilator
