@@ -1172,9 +1172,9 @@ Every stage reads the file through ORFS's ``load.tcl``
 (``LAYER_PARASITICS_FILE``). The shift-group balance and the functional
 clock alignment on the global routes then load the clock RC fitted to the
 extraction of the clock nets (``flow/clock_rc.tcl``, section 5). The ECO
-repair (``flow/eco_repair.tcl``) sources the platform's file after
-``load.tcl``, so the nets that a session adds or changes, which it
-estimates from placement, carry the platform's values. The project's own
+repair (``flow/eco_repair.tcl``) reads the same file, so the nets that a
+session adds or changes, which it estimates from placement, carry the
+project's values at the slow corner in every session. The project's own
 checks of group skew, ``scan_en`` timing and shift IR, and the placed
 report, also take the platform's values wherever they are given no
 extraction.
@@ -1267,7 +1267,7 @@ The margins of every repair stage are listed below.
      - 0.05 ns
      - 0.1 ns
      - sign-off's extraction, changed nets estimated from placement with
-       the platform's RC
+       the project's RC
 
 In the ECO the unchanged nets carry sign-off's own values, 1.12 times the
 nominal capacitance included, so its margins cover only the nets that a
