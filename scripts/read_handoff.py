@@ -17,6 +17,10 @@ MODES = ["func", "mbist", "shift", "capture"]
 SDC_FILES = ["func.sdc", "mbist.sdc", "shift.sdc", "capture.sdc", "test_modes.sdc"]
 TIMEOUT = 1800
 
+# Output bus, whose Liberty arcs are written from timing reports
+BUS = "out_data* out_valid"
+TOLERANCE = 0.005
+
 # Any message of these kinds fails the view
 PROBLEM = re.compile(r"^(Error|ERROR|\[ERROR|Warning|WARNING|\[WARNING|Traceback)")
 
@@ -124,9 +128,12 @@ def main():
                          {"READ_LIBERTY": str(path), "READ_NETLIST": str(netlist), "READ_WORK": str(work)}))
     for corner in corners:
         for mode in MODES:
+            environment = {"READ_LIBS": " ".join(libraries[corner]), "READ_NETLIST": str(netlist),
+                           "READ_SPEF": str(spef[corner]), "READ_SDC": str(sdc[f"{mode}.sdc"])}
+            if mode == "func":
+                environment["READ_OUTPUTS"] = BUS
             sessions.append((f"timing {mode} {corner}", ["sta", "-no_splash", "-exit", str(HERE / "read_timing.tcl")],
-                             {"READ_LIBS": " ".join(libraries[corner]), "READ_NETLIST": str(netlist),
-                              "READ_SPEF": str(spef[corner]), "READ_SDC": str(sdc[f"{mode}.sdc"])}))
+                             environment))
 
     if args.only:
         unknown = set(args.only) - {name.replace(" ", "_") for name, _, _ in sessions}
@@ -146,19 +153,46 @@ def main():
     # ------------------------------------------------------------------------
     # Views against each other
     # ------------------------------------------------------------------------
+    def clock_to_output(name):
+        figures = {}
+        for line in results.get(name, ([],))[0]:
+            match = re.match(r"clock-to-output (\S+) ([-\d.]+) ns", line)
+            if match:
+                figures[match.group(1)] = float(match.group(2))
+        return figures
+
     # A fast view written with the slow corner also loaded carries the slow
     # clock-to-output, so the fast figures must be the smaller.
     delays = {}
     for corner in liberty:
-        for line in results.get(f"liberty {corner}", ([],))[0]:
-            match = re.match(r"clock-to-output (\S+) ([-\d.]+) ns", line)
-            if match:
-                delays.setdefault(match.group(1), {})[corner] = float(match.group(2))
+        for port, value in clock_to_output(f"liberty {corner}").items():
+            delays.setdefault(port, {})[corner] = value
     slower = [port for port, value in delays.items() if len(value) == 2 and value["fast"] >= value["slow"]]
     if "liberty fast" in results and "liberty slow" in results and not delays:
         results["liberty fast"][1].append("no clock-to-output figure to compare with the slow view")
     if slower and "liberty fast" in results:
         results["liberty fast"][1].append(f"clock-to-output not below the slow view's at {' '.join(slower)}")
+
+    # The bus arcs at the board's load must give the flat netlist's figures
+    for corner in liberty:
+        name, flat_name = f"liberty {corner}", f"timing func {corner}"
+        if name not in results or flat_name not in results:
+            continue
+        view, flat = clock_to_output(name), clock_to_output(flat_name)
+        summary, problems = results[name][0], results[name][1]
+        if not flat:
+            problems.append(f"no clock-to-output figure from {flat_name}")
+        apart = []
+        for port, value in sorted(flat.items()):
+            if port not in view:
+                problems.append(f"no arc to {port}, which the flat netlist times")
+                continue
+            apart.append(abs(view[port] - value))
+            if apart[-1] > TOLERANCE:
+                problems.append(f"clock-to-output {port} {view[port]:.3f} ns against {value:.3f} ns flat")
+        if apart:
+            summary.append(f"bus against the flat netlist: {len(apart)} of {len(flat)} outputs compared, "
+                           f"at most {max(apart) * 1000:.1f} ps apart")
 
     # ------------------------------------------------------------------------
     # Report

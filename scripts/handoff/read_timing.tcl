@@ -83,6 +83,26 @@ set hold_worst  [figure report_worst_slack -min]
 set hold_total  [figure report_tns -min]
 puts "handoff: slack [llength [all_clocks]] clocks, setup worst $setup_worst total $setup_total, hold worst $hold_worst total $hold_total ns"
 
+# ----------------------------------------------------------------------------
+# Clock-to-output
+# ----------------------------------------------------------------------------
+# Taken without derating, as the Liberty views are written
+if {[info exists ::env(READ_OUTPUTS)]} {
+  unset_timing_derate
+  foreach port [get_ports $::env(READ_OUTPUTS)] {
+    set name [get_full_name $port]
+    sta::redirect_string_begin
+    report_checks -to $port -path_delay max -format full -digits 4
+    set report [sta::redirect_string_end]
+    if {[regexp {(-?[\d.]+)\s+clock \S+ \(rise edge\)} $report -> edge]
+        && [regexp {(-?[\d.]+)\s+data arrival time} $report -> arrival]} {
+      puts "handoff: clock-to-output $name [format %.4f [expr {$arrival - $edge}]] ns"
+    } else {
+      puts "handoff: FAIL no path from a rising clock edge to $name"
+    }
+  }
+}
+
 if {[llength $unannotated]} {
   puts "handoff: FAIL unannotated nets"
 }
