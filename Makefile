@@ -469,9 +469,10 @@ HANDOFF_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13
                     $(PLATFORM_DIR)/lef/sg13g2_io.lef $(foreach m,$(HANDOFF_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 HANDOFF_SDC       = func.sdc mbist.sdc shift.sdc capture.sdc test_modes.sdc
 
-# The extraction rules are nominal, so the slow and fast SPEF scale C as
-# sign-off's do. The flat names hold slashes, so each SPEF declares "|" as
-# its divider.
+# The ECO stage's extraction, with sign-off's cut resistances, runs on the
+# database with plain names. The extraction rules are nominal, so the slow and
+# fast SPEF scale C as sign-off's do. The flat names hold slashes, so each
+# SPEF declares "|" as its divider.
 HANDOFF_C_SCALE   = slow:1.12 typ:1 fast:0.88
 
 # One session a corner, so that no other corner's clock-to-output leaks
@@ -489,8 +490,10 @@ handoff: $(HANDOFF_BUILD)
 	mkdir -p $(HANDOFF)/constraints $(HANDOFF_WORK)
 	cp $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF)/constraints/
 	cp $(HANDOFF_GDS) $(HANDOFF)/noni_demod.gds
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_PLAIN_ODB=$(HANDOFF_WORK)/plain.odb HANDOFF_SPEF=$(HANDOFF_WORK)/nominal.spef \
-	  openroad -exit -no_init -threads 1 flow/handoff_extract.tcl | tee $(HANDOFF_WORK)/extract.log
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_PLAIN_ODB=$(HANDOFF_WORK)/plain.odb \
+	  openroad -exit -no_init -threads 1 flow/handoff_names.tcl | tee $(HANDOFF_WORK)/names.log
+	EXTRACT_ODB=$(HANDOFF_WORK)/plain.odb EXTRACT_SPEF=$(HANDOFF_WORK)/nominal.spef \
+	  openroad -exit -no_init -threads 1 flow/eco_extract.tcl | tee $(HANDOFF_WORK)/extract.log
 	HANDOFF_LIBS="$(HANDOFF_LIBS_typ)" HANDOFF_PLAIN_ODB=$(HANDOFF_WORK)/plain.odb \
 	  HANDOFF_NETLIST=$(HANDOFF)/noni_demod.v HANDOFF_LEF=$(HANDOFF)/noni_demod.lef \
 	  openroad -exit -no_init -threads 1 flow/handoff_views.tcl | tee $(HANDOFF_WORK)/views.log
