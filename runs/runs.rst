@@ -204,6 +204,15 @@ parasitics are estimated from placement.
      - n/a
      - 1.958 after the trees
      - b21a648
+   * - ``handoff_second`` (pass D)
+     - hand-off views, 19 of 19 read-backs
+     - -2.852 (hand-off netlist and SPEF)
+     - -838.9
+     - -0.891 capture, -0.431 shift, -0.354 func, every corner
+     - n/a
+     - n/a
+     - n/a
+     - e1e150a
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -256,7 +265,10 @@ The synthesis setting that keeps state encodings and unmerged flops
 synthesized netlist, are recorded under run ``rtl_check_first``.
 
 The hand-off views of pass D and their read-back by OpenROAD, OpenSTA and
-KLayout are recorded under run ``handoff_first``.
+KLayout are recorded under run ``handoff_first``. The output bus arcs
+added to the Liberty views, their comparison with the flat netlist and the
+extraction shared with the ECO stage are recorded under run
+``handoff_second``.
 
 The static drop of the core rails fed from the core supply pads on pass D,
 the wider top straps and pad straps that followed, sign-off's feed points
