@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh  Hand-off read-back against a lost net, cut LEF, missing arcs
+# run.sh  Hand-off read-back refuses bad views
 # ============================================================================
 set -uo pipefail
 
