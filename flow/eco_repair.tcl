@@ -73,6 +73,41 @@ proc extracted_wires {corner nets} {
   return $filtered
 }
 
+# ----------------------------------------------------------------------------
+# Rebuffer chains (slow corner, merged constraints)
+# ----------------------------------------------------------------------------
+# The setup repair on the global routes strings up to 16 single-sink rebuffer
+# cells in a row on the offset search's paths, about 2 ns of the rebuild's
+# worst path, and then stalls on it (run route_fifth). Every rebuffer cell
+# whose one load is another rebuffer cell is taken out before any repair, so
+# that each chain keeps its last cell.
+proc rebuffer_links {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [lindex [split [$inst getName] /] end]]} continue
+    if {[$inst isDoNotTouch] || ![regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set next [[lindex $loads 0] getInst]
+    if {[string match rebuffer* [lindex [split [$next getName] /] end]] &&
+        [regexp {^sg13g2_buf_[0-9]+$} [[$next getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+if {$mode eq "flow" && $corner eq "slow"} {
+  set links [rebuffer_links $block]
+  puts "eco: [llength $links] rebuffer cells in chains taken out"
+  # remove_buffers with no name strips every buffer, clock trees included
+  if {[llength $links]} {
+    remove_buffers {*}$links
+  }
+}
+
 # Slew and load are repaired on the extracted wires alone. Nets that an
 # earlier session changed are left out of the extraction and timed without
 # wires until they are routed.
@@ -83,7 +118,7 @@ if {[file exists $changed_file]} {
   set earlier [lsearch -all -inline -not -exact [split [read $file] \n] ""]
   close $file
 }
-read_spef [extracted_wires $corner $earlier]
+read_spef [extracted_wires $corner [concat $earlier [changed_nets $block $pins_before]]]
 
 proc report_state {label} {
   puts "eco $label:"
@@ -114,7 +149,9 @@ proc stale_reset_roots {} {
   set stale {}
   foreach root [reset_tree::roots] {
     set names [lmap inst [lindex [reset_tree::collect $root] 0] { $inst getName }]
-    set foreign [lsearch -all -inline -not -glob $names reset_*]
+    set foreign [lmap name $names {
+      expr {[string match reset_* [lindex [split $name /] end]] ? [continue] : $name}
+    }]
     puts [format "reset tree %-24s %4d buffers, %4d not placed by the tree" \
       [$root getName] [llength $names] [llength $foreign]]
     if {[llength $foreign] || ![llength $names]} {
