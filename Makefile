@@ -252,7 +252,7 @@ ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/noni_demod/eco
 ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/noni_demod/eco
 ECO_WORK    = $(WORK)/eco
 ECO_INPUTS  = $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/eco_extract.tcl flow/eco_repair.tcl flow/reset_tree.tcl \
-              flow/eco_route.tcl flow/eco_report.tcl constraints/capture.sdc constraints/test_modes.sdc \
+              flow/eco_route.tcl flow/eco_report.tcl flow/chain_links.tcl constraints/capture.sdc constraints/test_modes.sdc \
               $(FLOW_SCRIPTS) $(FINAL_INPUTS)
 ECO_RUN     = $(ORFS) run FLOW_VARIANT=eco
 

@@ -35,15 +35,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.ele
 # Worst hold of the links within a group and of those that cross from one
 # group to the next
 if {$mode eq "shift"} {
+  source $::env(FLOW_DIR)/chain_links.tcl
   set worst {}
-  set scan_inputs [get_pins -hierarchical */SCD]
-  foreach path [find_timing_paths -path_delay min -to $scan_inputs -group_path_count 100000 -endpoint_path_count 1] {
-    set from [get_name [get_property $path startpoint_clock]]
-    set to [get_name [$path target_clk]]
+  foreach link [chain_link_paths] {
+    lassign $link slack end start from to
     set kind [expr {$from eq $to ? "within" : "$from to $to"}]
-    set slack [expr {[$path slack] * 1e9}]
     if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
-      dict set worst $kind [list $slack [get_full_name [$path pin]] [get_full_name [get_property $path startpoint]]]
+      dict set worst $kind [list $slack $end $start]
     }
   }
   foreach kind [lsort [dict keys $worst]] {
