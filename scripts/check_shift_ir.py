@@ -339,6 +339,45 @@ def worst_instance(voltage_file, ground):
     return worst[1], worst[2], worst[3]
 
 
+def shift_timing(tcl, sdc, spef):
+    """Shift constraints, propagated clocks and wires; returns how the wires were found."""
+    tcl(f"read_sdc {sdc}")
+    tcl("set_propagated_clock [all_clocks]")
+    for line in (PLATFORM / "setRC.tcl").read_text().splitlines():
+        if line.startswith("set_wire_rc"):
+            tcl(line)
+    if spef:
+        tcl(f"read_spef {spef}")
+        return "extracted"
+    tcl("estimate_parasitics -placement")
+    return "estimated from placement"
+
+
+def shift_activity(design):
+    """Activity of a shift cycle with random patterns; returns the scan flop count and the period in ns."""
+    def tcl(command):
+        return design.evalTclString(command)
+
+    # The flop outputs and data inputs toggle with probability one half in
+    # every shift cycle, the logic between them follows by propagation, and
+    # the clock nets run at the group clocks. The macros are held off in test
+    # mode, so their inputs are quiet.
+    # -density, since -activity reads the clock period before timing is updated
+    tcl('set shift_period [get_property [get_clocks scan_clk] period]')
+    tcl(f'set shift_density [expr {{{TOGGLES_PER_CYCLE} / $shift_period}}]')
+    tcl('set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*"]')
+    tcl('set macros [get_cells -filter "ref_name =~ RM_IHPSG13*"]')
+    flops = int(tcl("llength $scan_flops"))
+    period = float(tcl("set shift_period"))
+    if flops == 0:
+        raise CheckError("no scan flops")
+    tcl("set_power_activity -input -density $shift_density")
+    tcl('set_power_activity -pins [get_pins -of_objects $scan_flops -filter "name == Q || name == D"] '
+        "-density $shift_density")
+    tcl('set_power_activity -pins [get_pins -of_objects $macros -filter "direction == input"] -density 0.0')
+    return flops, period
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=str(RESULTS / "6_final.odb"))
@@ -394,35 +433,8 @@ def check(args):
     # ------------------------------------------------------------------------
     # Shift power
     # ------------------------------------------------------------------------
-    # The flop outputs and data inputs toggle with probability one half in
-    # every shift cycle, the logic between them follows by propagation, and
-    # the clock nets run at the group clocks. The macros are held off in test
-    # mode, so their inputs are quiet.
-    tcl(f"read_sdc {args.sdc}")
-    tcl("set_propagated_clock [all_clocks]")
-    for line in (PLATFORM / "setRC.tcl").read_text().splitlines():
-        if line.startswith("set_wire_rc"):
-            tcl(line)
-    if args.spef:
-        tcl(f"read_spef {args.spef}")
-        wires = "extracted"
-    else:
-        tcl("estimate_parasitics -placement")
-        wires = "estimated from placement"
-
-    # -density, since -activity reads the clock period before timing is updated
-    tcl('set shift_period [get_property [get_clocks scan_clk] period]')
-    tcl(f'set shift_density [expr {{{TOGGLES_PER_CYCLE} / $shift_period}}]')
-    tcl('set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*"]')
-    tcl('set macros [get_cells -filter "ref_name =~ RM_IHPSG13*"]')
-    flops = int(design.evalTclString("llength $scan_flops"))
-    period = float(design.evalTclString("set shift_period"))
-    if flops == 0:
-        raise CheckError("no scan flops")
-    tcl("set_power_activity -input -density $shift_density")
-    tcl('set_power_activity -pins [get_pins -of_objects $scan_flops -filter "name == Q || name == D"] '
-        "-density $shift_density")
-    tcl('set_power_activity -pins [get_pins -of_objects $macros -filter "direction == input"] -density 0.0')
+    wires = shift_timing(tcl, args.sdc, args.spef)
+    flops, period = shift_activity(design)
     power = parse_power(captured("report_power -digits 6", work / "power.rpt"))
 
     print()
