@@ -370,10 +370,12 @@ check-hold-area:
 	openroad -exit -no_init -threads 2 -python scripts/check_hold_area.py -- --odb $(TREE_ODB)
 
 # One OpenROAD run a corner, so that no corner's latency leaks into another's
+SKEW_THREADS ?= 2
+
 check-group-skew:
 	status=0; \
 	for corner in $(SKEW_CORNERS); do \
-	  openroad -exit -no_init -threads 2 -python scripts/check_group_skew.py -- \
+	  openroad -exit -no_init -threads $(SKEW_THREADS) -python scripts/check_group_skew.py -- \
 	    --odb $(TREE_ODB) --corner $$corner $(if $(SPEF),--spef $(SPEF)) || status=1; \
 	done; \
 	exit $$status
@@ -386,8 +388,10 @@ check-scan:
 # Shift power at the typical corner on the routed database by default
 SHIFT_IR_ODB ?= $(RESULTS)/6_final.odb
 
+SHIFT_IR_THREADS ?= 3
+
 check-shift-ir:
-	openroad -exit -no_init -threads 3 -python scripts/check_shift_ir.py -- \
+	openroad -exit -no_init -threads $(SHIFT_IR_THREADS) -python scripts/check_shift_ir.py -- \
 	  --odb $(SHIFT_IR_ODB) --work $(WORK)/shift_ir --picture $(WORK)/shift_ir/drop_map.png \
 	  $(if $(SPEF),--spef $(SPEF))
 
@@ -395,9 +399,12 @@ check-shift-ir:
 # OpenROAD run each, on the clock-tree database by default
 SCAN_EN_SPEF ?= $(SPEF)
 
+SCAN_EN_WORK    ?= $(WORK)/scan_en
+SCAN_EN_THREADS ?= 2
+
 check-scan-en:
-	python3 scripts/check_scan_en.py --odb $(TREE_ODB) --work $(WORK)/scan_en --threads 2 \
-	  $(if $(SCAN_EN_SPEF),--spef $(SCAN_EN_SPEF))
+	python3 scripts/check_scan_en.py --odb $(TREE_ODB) --work $(SCAN_EN_WORK) --threads $(SCAN_EN_THREADS) \
+	  $(if $(SCAN_EN_SPEF),--spef $(SCAN_EN_SPEF)) $(if $(SCAN_EN_CORNERS),--corners $(SCAN_EN_CORNERS))
 
 # The bond pads put every signal port on TopMetal2, which the sign-off routing
 # check counts against the Metal5 limit, so the routed wires are checked here.
@@ -435,11 +442,14 @@ check-targets: check-unknowns check-utilization check-hold-area check-group-skew
   check-shift-ir check-scan-en check-top-layer check-bist-gates check-keepout check-supply-sources
 
 # Bad inputs that need the routed database, and the gate-level BIST case,
-# whose netlist build alone takes about 25 minutes, too long for CI
+# whose netlist build alone takes about 25 minutes, too long for CI. The
+# shift record's case damages copies of the last record's outputs.
 check-bad-inputs-routed: final
 	TOP_LAYER_ODB=$(TOP_LAYER_ODB) tests/cases/top_layer_bad/run.sh
 	tests/cases/bist_gates_bad/run.sh
 	HANDOFF=$(HANDOFF) tests/cases/handoff_bad/run.sh
+	SHIFT_RECORD_WORK=$(SHIFT_RECORD_WORK) SHIFT_RECORD_LAYOUT=$(SHIFT_RECORD_LAYOUT) \
+	  tests/cases/shift_record_bad/run.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -523,11 +533,74 @@ SIGNED_SPEF = $(ECO_RESULTS)/6_1_fill.spef
 signoff: eco
 	status=0; \
 	signoff run signoff/noni_demod.toml || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-targets check-bad-inputs-routed TREE_ODB=$(SIGNED_ODB) \
+	$(MAKE) --no-print-directory check-floorplan check-targets shift-record check-bad-inputs-routed TREE_ODB=$(SIGNED_ODB) \
 	  SCAN_ODB=$(SIGNED_ODB) NETLIST=$(ECO_RESULTS)/6_final.v NETLIST_FINAL=$(ECO_RESULTS)/6_final.v \
 	  SHIFT_IR_ODB=$(SIGNED_ODB) TOP_LAYER_ODB=$(SIGNED_ODB) KEEPOUT_GDS=$(ECO_RESULTS)/6_final.gds \
 	  SPEF=$(SIGNED_SPEF) SCAN_EN_SPEF=$(SIGNED_SPEF) || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Shift-mode record of the specification
+# ----------------------------------------------------------------------------
+# doc/shift_signoff.rst is written from the signed-off database, sign-off's
+# own extraction of each corner and its power and IR outputs. By default
+# these are the ECO result and the folder of the last full sign-off run.
+# SHIFT_RECORD_TIMING and SHIFT_RECORD_LAYOUT name sign-off's folders of a
+# run split by group, and SHIFT_RECORD_RUN the run record that it belongs to.
+SIGNOFF_OUT          ?= build/signoff/noni_demod
+SHIFT_RECORD_ODB     ?= $(SIGNED_ODB)
+SHIFT_RECORD_TIMING  ?= $(SIGNOFF_OUT)
+SHIFT_RECORD_LAYOUT  ?= $(SIGNOFF_OUT)
+SHIFT_RECORD_RUN     ?= shift_record
+SHIFT_RECORD_CHIP    ?= the ECO stage's result
+SHIFT_RECORD_WORK    ?= $(WORK)/shift_record
+SHIFT_RECORD_THREADS ?= 2
+SHIFT_PARASITICS     = $(SHIFT_RECORD_TIMING)/parasitics
+SHIFT_RECORD_CHECKS  = $(foreach corner,$(SKEW_CORNERS),$(SHIFT_RECORD_WORK)/timing_$(corner).json \
+                       $(SHIFT_RECORD_WORK)/skew_$(corner).log) \
+                       $(SHIFT_RECORD_WORK)/scan_en_slow_1p08V_125C.log $(SHIFT_RECORD_WORK)/scan_en_fast_1p32V_m40C.log \
+                       $(SHIFT_RECORD_WORK)/shift_ir.log $(SHIFT_RECORD_WORK)/supply_sources.log
+SHIFT_RECORD_SCRIPTS = scripts/shift_record.py flow/chain_links.tcl scripts/scan_chains.py \
+                       scripts/check_group_skew.py scripts/check_shift_ir.py constraints/shift.sdc \
+                       constraints/test_modes.sdc
+
+# A check's own verdict is written to its log with its exit status, and the
+# record is judged from those logs, so that a missed target is reported
+# while a check that could not run fails the record.
+define shift_record_log
+	mkdir -p $(SHIFT_RECORD_WORK)
+	status=0; $(MAKE) --no-print-directory $(1) > $@.part 2>&1 || status=$$?; \
+	  echo "exit $$status" >> $@.part; mv $@.part $@
+endef
+
+$(SHIFT_RECORD_WORK)/timing_%.json: $(SHIFT_RECORD_ODB) $(SHIFT_PARASITICS)/%.spef $(SHIFT_RECORD_SCRIPTS)
+	mkdir -p $(SHIFT_RECORD_WORK)
+	openroad -exit -no_init -threads $(SHIFT_RECORD_THREADS) -python scripts/shift_record.py -- --odb $(SHIFT_RECORD_ODB) \
+	  --corner $* --spef $(SHIFT_PARASITICS)/$*.spef --json $@.part $(if $(filter typ_%,$*),--power) \
+	  2>&1 | tee $(SHIFT_RECORD_WORK)/timing_$*.log
+	mv $@.part $@
+
+$(SHIFT_RECORD_WORK)/skew_%.log: $(SHIFT_RECORD_ODB) $(SHIFT_PARASITICS)/%.spef scripts/check_group_skew.py
+	$(call shift_record_log,check-group-skew SKEW_CORNERS=$* SKEW_THREADS=$(SHIFT_RECORD_THREADS) TREE_ODB=$(SHIFT_RECORD_ODB) SPEF=$(SHIFT_PARASITICS)/$*.spef)
+
+$(SHIFT_RECORD_WORK)/scan_en_%.log: $(SHIFT_RECORD_ODB) $(SHIFT_PARASITICS)/%.spef scripts/check_scan_en.py \
+  constraints/scan_en_rule.sdc
+	$(call shift_record_log,check-scan-en SCAN_EN_CORNERS=$* SCAN_EN_THREADS=$(SHIFT_RECORD_THREADS) TREE_ODB=$(SHIFT_RECORD_ODB) \
+	  SCAN_EN_SPEF=$(SHIFT_PARASITICS)/$*.spef SCAN_EN_WORK=$(SHIFT_RECORD_WORK)/scan_en)
+
+$(SHIFT_RECORD_WORK)/shift_ir.log: $(SHIFT_RECORD_ODB) $(SHIFT_PARASITICS)/typ_1p20V_25C.spef scripts/check_shift_ir.py
+	$(call shift_record_log,check-shift-ir SHIFT_IR_ODB=$(SHIFT_RECORD_ODB) SHIFT_IR_THREADS=$(SHIFT_RECORD_THREADS) \
+	  SPEF=$(SHIFT_PARASITICS)/typ_1p20V_25C.spef)
+
+$(SHIFT_RECORD_WORK)/supply_sources.log: $(SHIFT_RECORD_ODB) signoff/noni_demod.toml scripts/supply_sources.py
+	$(call shift_record_log,check-supply-sources SOURCES_ODB=$(SHIFT_RECORD_ODB))
+
+.PHONY: shift-record
+shift-record: $(SHIFT_RECORD_CHECKS)
+	openroad -exit -no_init -no_splash -threads 1 -python scripts/shift_record.py -- --write doc/shift_signoff.rst \
+	  --work $(SHIFT_RECORD_WORK) --layout $(SHIFT_RECORD_LAYOUT) --pictures runs/$(SHIFT_RECORD_RUN) \
+	  --run $(SHIFT_RECORD_RUN) --chip "$(SHIFT_RECORD_CHIP)" --odb-label $(SHIFT_RECORD_ODB) --timing-label $(SHIFT_RECORD_TIMING) \
+	  --layout-label $(SHIFT_RECORD_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Pictures and reports
