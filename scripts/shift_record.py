@@ -562,11 +562,12 @@ def layout(lines):
             line = title.group(2)
         if line.startswith(("..", "   ")) or len(line) <= 78:
             result.append(line)
-        elif line.startswith("- "):
-            result += textwrap.wrap(line, 78, subsequent_indent="  ", break_long_words=False,
-                                    break_on_hyphens=False)
-        else:
-            result += textwrap.wrap(line, 78, break_long_words=False, break_on_hyphens=False)
+            continue
+        # literals are never broken across lines
+        line = re.sub(r"``[^`]+``", lambda match: match.group(0).replace(" ", "\0"), line)
+        indent = "  " if line.startswith("- ") else ""
+        wrapped = textwrap.wrap(line, 78, subsequent_indent=indent, break_long_words=False, break_on_hyphens=False)
+        result += [piece.replace("\0", " ") for piece in wrapped]
     return result
 
 
@@ -619,6 +620,10 @@ def write(args):
 
     commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
                             text=True).stdout.strip() or "unknown"
+    changed = subprocess.run(["git", "-C", str(ROOT), "status", "--porcelain", "--", "Makefile", "scripts", "flow",
+                              "constraints"], capture_output=True, text=True).stdout.strip()
+    if changed:
+        commit += " with uncommitted changes to its scripts"
 
     # ------------------------------------------------------------------------
     # Document
