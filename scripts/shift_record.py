@@ -447,39 +447,27 @@ def read_signoff_ir(reader, folder, margin, nominal_v):
     result["ir_items"] = [(item["name"], item["status"], item["text"]) for item in ir.get("items", [])]
     result["ir_notes"] = ir.get("notes", [])
     for rail in RAILS:
+        item = next(((status, text) for name, status, text in result["ir_items"] if name == f"drop/{rail}"), None)
+        match = re.match(r"([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)$",
+                         item[1] if item else "")
+        if not match:
+            reader.fail(f"{folder / 'report.json'}: no drop item for {rail}")
+            continue
         voltage = folder / "ir" / f"{rail}.voltage.csv"
         if not voltage.is_file():
             reader.fail(f"missing {voltage}")
             continue
-        drop = None
-        worst = None
         with open(voltage) as rows:
-            header = next(rows, "")
-            if "voltage" not in header.lower():
-                reader.fail(f"{voltage}: unexpected header {header.strip()}")
+            header = next(rows, "").strip()
+            if header != "Instance,Terminal,Layer,X location,Y location,Voltage" or next(rows, None) is None:
+                reader.fail(f"{voltage}: no pin voltages under the expected header")
                 continue
-            for row in rows:
-                fields = row.rstrip("\n").rsplit(",", 5)
-                try:
-                    instance, x, y, value = fields[0], float(fields[3]), float(fields[4]), float(fields[5])
-                except (ValueError, IndexError):
-                    reader.fail(f"{voltage}: unreadable row {row.strip()}")
-                    break
-                here = value if rail == "VSS" else None
-                worst = (instance, x, y, value) if worst is None or (
-                    value > worst[3] if rail == "VSS" else value < worst[3]) else worst
-        if worst is None:
-            reader.fail(f"{voltage} lists no pins")
-            continue
-        item = next((text for name, status, text in result["ir_items"] if name.endswith(rail)), None)
-        match = re.search(r"([0-9.]+) mV", item or "")
-        if not match:
-            reader.fail(f"{folder / 'report.json'}: no drop in mV for {rail}")
-            continue
-        drop = float(match.group(1))
+        drop = float(match.group(3))
         result["rails"][rail] = {"drop_mv": drop, "scaled_mv": drop * margin,
                                  "scaled_pct": 100 * drop * margin / (nominal_v * 1e3),
-                                 "worst": plain(worst[0]), "x": worst[1], "y": worst[2], "voltage_file": str(voltage)}
+                                 "status": item[0], "own_limit_pct": float(match.group(2)),
+                                 "worst": plain(match.group(4)), "x": float(match.group(5)),
+                                 "y": float(match.group(6)), "voltage_file": str(voltage)}
     return result
 
 
@@ -811,8 +799,12 @@ def write(args):
                       ["Mode", "Rail", "Power (mW)", "Drop (mV)", f"x{POWER_MARGIN} (mV)", f"x{POWER_MARGIN} (%)",
                        "Worst pin (x, y um)"], rows)
     if signoff_ir:
+        own = {entry["own_limit_pct"] for entry in signoff_ir["rails"].values()}
+        states = {entry["status"] for entry in signoff_ir["rails"].values()}
         text = (f"The functional figures are sign-off's IR check at the power of its workload "
-                f"({signoff_ir['workload']}), {signoff_ir['ir_status']} by its own limit.")
+                f"({signoff_ir['workload']}), and its drop items "
+                f"{'pass' if states == {'pass'} else 'do not all pass'} against its own limit of "
+                f"{', '.join(f'{value}%' for value in sorted(own))} at that power.")
         if sources:
             counts = sources["counts"]
             listed = {rail: counts[(rail, "on ring")] + counts[(rail, "OFF WIRE")] for rail in RAILS}
@@ -827,19 +819,26 @@ def write(args):
                          " that it places from this database's ring are not the listed ones, which were placed "
                          "from another ring.")
         out += [text, ""]
+    verdicts = []
     for mode, result in (("func", signoff_ir), ("shift", shift_ir)):
         if result and len(result["rails"]) == len(RAILS):
             rail = max(RAILS, key=lambda name: result["rails"][name]["scaled_pct"])
             worst = result["rails"][rail]["scaled_pct"]
-            state = "within" if worst <= LIMIT_PCT else "over"
-            out += [f"In ``{mode}`` the worst rail is {rail} at {worst:.3f}%, {state} the limit.", ""]
+            verdicts.append((f"{rail} at {worst:.3f}% in ``{mode}``", worst <= LIMIT_PCT, mode))
+    if verdicts:
+        over = [mode for _, within, mode in verdicts if not within]
+        state = ("within the limit in every mode" if not over
+                 else "over the limit in " + " and ".join(f"``{mode}``" for mode in over))
+        out += [f"The worst rail is {' and '.join(text for text, _, _ in verdicts)}, {state}.", ""]
     if shift_ir:
         out += [f"The shift figures are ``make check-shift-ir`` at {shift_ir['total_mw']:.1f} mW of shift power "
                 f"({shift_ir['pad_mw']:.1f} mW of it in the pad cells), fed over the pad ring's bus at "
                 f"{shift_ir['pads']['VDD']} VDD and {shift_ir['pads']['VSS']} VSS pads.", ""]
-    for mode, path in pictures.items():
-        out += [f"The drop map in ``{mode}`` (VDD left, VSS right, blue to red from zero to the worst drop) is "
-                f"``{path.relative_to(ROOT) if path.is_absolute() and ROOT in path.parents else path}``.", ""]
+    if pictures:
+        names = [f"``{path.relative_to(ROOT) if path.is_absolute() and ROOT in path.parents else path}`` "
+                 f"(``{mode}``)" for mode, path in pictures.items()]
+        out += [f"The drop maps, with VDD on the left, VSS on the right and colours from blue at no drop to red at "
+                f"the worst, are {' and '.join(names)}.", ""]
 
     # scan_en
     rule = scan_en_rule(reader)
