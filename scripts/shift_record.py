@@ -623,7 +623,7 @@ def write(args):
            "5.1 Shift-mode results",
            "----------------------",
            "",
-           f"The shift-mode figures below were measured on {args.chip} by run ``{args.run}`` at commit "
+           f"The shift-mode figures below were measured on {args.chip}, by run ``{args.run}`` at commit "
            f"{commit}. Every corner was timed in an OpenROAD session of its own, with the shift constraints "
            "(``constraints/shift.sdc``), propagated clocks and sign-off's extraction of that corner.",
            "",
@@ -814,9 +814,9 @@ def write(args):
                      "on this database's core ring.")
             moved = {rail: counts[(rail, "MISSING")] for rail in RAILS if counts[(rail, "MISSING")]}
             if moved:
-                text += (" The check fails on this database, because " +
+                text += (" The check itself fails on this database, because the " +
                          " and ".join(f"{count} {rail} points" for rail, count in moved.items()) +
-                         " that it places from this database's ring are not the listed ones, which were placed "
+                         " that it places on this database's ring differ from the listed ones, which were placed "
                          "from another ring.")
         out += [text, ""]
     verdicts = []
