@@ -773,6 +773,8 @@ ends on the first stage of a synchronizer. The delay cells of D are marked
 untouchable from the floorplan on, so that neither buffer removal, the clock
 tree builder nor repair changes them.
 
+.. include:: shift_signoff.rst
+
 6 Floorplan
 ===========
 
