@@ -204,6 +204,15 @@ parasitics are estimated from placement.
      - n/a
      - 1.958 after the trees
      - b21a648
+   * - ``shift_record_first`` (pass D)
+     - shift-mode record on sign-off's extraction
+     - not read
+     - not read
+     - -0.385 slow, -0.395 fast, shift chain links
+     - n/a
+     - n/a
+     - not read
+     - e3bff8b, 8e2c920
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -276,3 +285,8 @@ The rebuild with the wire RC matched to sign-off, the synthesis that keeps
 every register, the new grid and rows, and the shift balance and functional
 clock alignment on the global routes is recorded under run
 ``route_fourth``. It was judged at global routing and not routed.
+
+The first shift-mode record of the specification (``make shift-record``) on
+pass D, with chain-link hold, group skew, the achieved stagger, the shift
+current with and without the stagger, static IR in both modes and the
+``scan_en`` rule, is recorded under run ``shift_record_first``.
