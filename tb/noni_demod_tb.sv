@@ -165,6 +165,7 @@ module noni_demod_tb;
       "freq_beyond":  test_stream("freq_beyond", "freq_beyond");
       "noisy_branch": test_stream("noisy_branch", "noisy_branch");
       "window_move":  test_stream("window_move", "window_move");
+      "alternate":    test_stream("alternate", "noisy_branch");
       "spi":          test_spi();
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();

@@ -46,6 +46,12 @@ bit   policy_no_lock_b          = 1'b0;
 bit   policy_against_branch_a   = 1'b0;
 int   policy_lost_branch        = -1;
 real  policy_lost_after         = 1.0e30;
+bit   policy_twice              = 1'b0;
+
+// Frames of a symbol that the other branch has already sent
+int   repeated_frames   = 0;
+int   highest_symbol    = -1;
+int   symbol_before_last = -1;
 
 function automatic void monitor_restart(input bit hunting);
   monitor_hunting    = hunting;
@@ -232,7 +238,11 @@ function automatic void check_frame();
       return;
     end
   end
-  if (last_symbol >= 0 && !after_resync && best_symbol != last_symbol + 1)
+  // With policy_twice the branches take turns once branch A has sent its
+  // first symbol, which is one that branch B has already sent
+  if (last_symbol >= 0 && !after_resync && best_symbol != last_symbol + 1
+      && !(policy_twice && best_symbol == symbol_before_last + 1)
+      && !(policy_twice && repeated_frames == 0 && best_symbol <= highest_symbol))
     report_error($sformatf("frame carries symbol %0d after symbol %0d", best_symbol, last_symbol));
   if (last_symbol >= 0 && after_resync && best_symbol <= last_symbol)
     report_error($sformatf("frame after resynchronisation repeats symbol %0d (last %0d)", best_symbol, last_symbol));
@@ -329,6 +339,11 @@ function automatic void check_frame();
   end
   seen_paired |= paired;
 
+  if (policy_twice && best_symbol <= highest_symbol)
+    repeated_frames++;
+  if (best_symbol > highest_symbol)
+    highest_symbol = best_symbol;
+
   // Cycles from the later end of capture to the last byte
   capture = 0.0;
   if ((paired || !alone_b) && capture_end_time[0][best_symbol] > capture)
@@ -349,6 +364,7 @@ function automatic void check_frame();
     first_symbol_since_reset = best_symbol;
   last_frame_end = frame_end_time;
   frame_symbol.push_back(best_symbol);
+  symbol_before_last = last_symbol;
   last_symbol  = best_symbol;
   last_counter = int'(counter);
   last_flags   = int'(flags);

@@ -15,6 +15,7 @@ bit          freq_expected [2] = '{1'b0, 1'b0};
 int          freq_tolerance   = 16;
 int          expected_offset [2] = '{0, 0};
 bit          sync_checked     = 1'b0;
+logic [31:0] tmcc_bits_before = '0;
 
 function automatic int frame_position(int symbol);
   return (case_frame_position + symbol) % 204;
@@ -58,6 +59,25 @@ task automatic check_tmcc(input logic [31:0] bits, input logic [15:0] tmcc_statu
     else if (tmcc_status[7:0] !== tmcc_memory[last_symbol][15:8])
       report_error($sformatf("TMCC frame index %0d, expected %0d", tmcc_status[7:0], tmcc_memory[last_symbol][15:8]));
   end
+  if (status[STATUS_FRAME_SYNC] !== tmcc_status[8])
+    report_error("STATUS frame sync differs from TMCC_STATUS");
+endtask
+
+// With each branch's symbols sent alone, TMCC_BITS either hold or take in
+// the bit sent in the frame's symbol. B0 is the frame's reference and is
+// not judged.
+task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc_status, input logic [15:0] status);
+  logic sent;
+  sent = tmcc_memory[last_symbol][0];
+  if (bits !== tmcc_bits_before) begin
+    if (bits[31:1] !== tmcc_bits_before[30:0])
+      report_error($sformatf("TMCC_BITS 0x%08h after 0x%08h in symbol %0d, not a shift by one place",
+                             bits, tmcc_bits_before, last_symbol));
+    else if (frame_position(last_symbol) != 0 && bits[0] !== sent)
+      report_error($sformatf("TMCC bit of symbol %0d (frame position %0d) decoded as %b, sent %b",
+                             last_symbol, frame_position(last_symbol), bits[0], sent));
+  end
+  tmcc_bits_before = bits;
   if (status[STATUS_FRAME_SYNC] !== tmcc_status[8])
     report_error("STATUS frame sync differs from TMCC_STATUS");
 endtask
@@ -116,7 +136,10 @@ task automatic follow_frame(input string test);
   spi_read(REG_TMCC_BITS_LO, bits_low);
   spi_read(REG_TMCC_BITS_HI, bits_high);
   spi_read(REG_TMCC_STATUS, tmcc_status);
-  check_tmcc({bits_high, bits_low}, tmcc_status, status);
+  if (policy_twice)
+    check_tmcc_steps({bits_high, bits_low}, tmcc_status, status);
+  else
+    check_tmcc({bits_high, bits_low}, tmcc_status, status);
 
   // Integer offset of a locked branch: the case's offset in carriers, or no
   // offset left once the NCO has taken it up
@@ -174,6 +197,8 @@ function automatic bit stream_done(string test, int frames_wanted, int frames_at
     return 1'b1;
   if (frames_wanted == 0)
     return 1'b0;
+  if (policy_twice)
+    return repeated_frames >= frames_wanted;
   if (stop_b)
     return frames_after_loss >= frames_wanted;
   if (policy_paired_after_first)
@@ -208,7 +233,17 @@ task automatic test_stream(input string test, input string folder);
   stop_b = $test$plusargs("stop_b");
   void'($value$plusargs("stop_after=%d", stop_after));
 
-  two_branch = case_branches == 3 && test != "freq_beyond";
+  // +test=alternate gives branch B the samples of branch A. With B ahead by
+  // two and a half symbols, B sends two symbols alone before A locks, and
+  // then no symbol finds a partner, so the branches send each symbol alone
+  // in turn.
+  if (test == "alternate") begin
+    adc_b_memory = adc_a_memory;
+    csi_b_memory = csi_a_memory;
+    policy_twice = 1'b1;
+  end
+
+  two_branch = case_branches == 3 && test != "freq_beyond" && test != "alternate";
   policy_paired_after_first = two_branch;
   policy_no_lock_b          = test == "freq_beyond";
   policy_against_branch_a   = test == "noisy_branch";
@@ -265,6 +300,8 @@ task automatic test_stream(input string test, input string folder);
     report_error($sformatf("%0d frames out of case %s, the last of symbol %0d of %0d", frames_done, folder, last_symbol, case_symbols));
   if (two_branch && !seen_paired)
     report_error("no symbol combined from both branches");
+  if (policy_twice && seen_paired)
+    report_error("a symbol was combined from both branches, more than a quarter symbol apart");
   if (stop_b && frames_after_loss == 0)
     report_error("no frame checked after adc_b_clk stopped");
   if (test == "workload" && frames_wanted == 0 && !sync_checked)
