@@ -123,6 +123,19 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	python3 scripts/check_logs.py $(LOGS)
 	touch $@
 
+# CI stops after global placement, whose step stitches the scan chains and
+# runs the flow's checks on constraints, macros and supplies.
+.PHONY: place-global
+place-global: $(STAMPS)/place_global.done
+
+$(STAMPS)/place_global.done: $(STAMPS)/place.inputs
+	rm -f $(STAMPS)/place.done $(STAMPS)/cts.done $(STAMPS)/grt.done $(STAMPS)/route.done $(STAMPS)/final.done
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(WORK)/global_placed.odb
+	python3 scripts/check_logs.py $(LOGS)
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
@@ -328,12 +341,20 @@ eco-balance: final
 # Checks
 # ----------------------------------------------------------------------------
 .PHONY: early check-floorplan check-bad-inputs check-bad-inputs-routed
+.PHONY: early-global check-floorplan-global
 early: place
 	signoff run signoff/noni_demod.toml --early $(WORK)/placed.odb
 
 check-floorplan: place
 	openroad -exit -no_init -threads 4 -python scripts/check_floorplan.py -- \
 	  --odb $(WORK)/placed.odb --config flow/config.mk --cells $(WORK)/cells.json
+
+early-global: place-global
+	signoff run signoff/noni_demod.toml --early $(WORK)/global_placed.odb --out $(WORK)/early_global
+
+check-floorplan-global: place-global
+	openroad -exit -no_init -threads 2 -python scripts/check_floorplan.py -- \
+	  --odb $(WORK)/global_placed.odb --config flow/config.mk --cells $(WORK)/cells.json
 
 # Each bad input must be refused by its check.
 check-bad-inputs: place
@@ -523,7 +544,7 @@ SIGNED_SPEF = $(ECO_RESULTS)/6_1_fill.spef
 signoff: eco
 	status=0; \
 	signoff run signoff/noni_demod.toml || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-targets check-bad-inputs-routed TREE_ODB=$(SIGNED_ODB) \
+	$(MAKE) --no-print-directory check-floorplan check-targets check-bad-inputs check-bad-inputs-routed TREE_ODB=$(SIGNED_ODB) \
 	  SCAN_ODB=$(SIGNED_ODB) NETLIST=$(ECO_RESULTS)/6_final.v NETLIST_FINAL=$(ECO_RESULTS)/6_final.v \
 	  SHIFT_IR_ODB=$(SIGNED_ODB) TOP_LAYER_ODB=$(SIGNED_ODB) KEEPOUT_GDS=$(ECO_RESULTS)/6_final.gds \
 	  SPEF=$(SIGNED_SPEF) SCAN_EN_SPEF=$(SIGNED_SPEF) || status=1; \
