@@ -204,6 +204,15 @@ parasitics are estimated from placement.
      - n/a
      - 1.958 after the trees
      - b21a648
+   * - ``tests_second`` (pass D, CI's stop)
+     - global placement, floorplan and early checks
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - 1.594 before resizing
+     - b8d17ad
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -216,6 +225,10 @@ under run ``bench_fifth``.
 The bench run ``reset_edges``, which covers SPI frames across the end of the
 pad reset and the edges of every reset, is recorded under run
 ``tests_first``.
+
+The bench run ``alternate``, which catches the TMCC decoder's survivor, and
+the CI that stops at global placement with its pieces side by side, are
+recorded under run ``tests_second``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
