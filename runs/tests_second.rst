@@ -14,8 +14,9 @@ over all modules against the bar of 26, and 16 of 20 in control logic
 against 14. The draw is fixed by sign-off's default seed and by the text of
 each expression, so a commit that leaves an expression alone draws the same
 mutant at the same number. Since 985169c only ``spi_slave.sv`` changed. The
-check was started again on fdc63cf (section 5), and its first 16 mutants
-are those of 985169c with the same verdicts, survivors 2, 3 and 4 included.
+check was started again on fdc63cf (section 5), and its 30 mutants over
+all modules ended their runs with the verdicts of 985169c, the same eight
+survivors included.
 
 Each survivor was reproduced by hand in a copy of the RTL that is not
 committed. The change of the mutant was written into the copy behind a
@@ -143,7 +144,29 @@ the committed files (``signoff run ... --only mutants -j 2``), beside the
 work of this run on a machine loaded by other jobs. It judges the bench of
 run ``tests_first`` with the current SPI target, and not the new run.
 
-MUTANT_FIGURES
+The check had not ended when this record was written (3 h 22 min after
+its start), so it gave no sign-off line, and the figures below are the last
+run of each mutant as its own log shows it. A mutant whose last run passed
+may still be replaced as proved or set aside by the check's analysis.
+
+.. list-table:: Mutants on fdc63cf, last run of each
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Class
+     - Failed their last run
+     - Passed their last run
+   * - All modules
+     - 22 of 30
+     - 2, 3, 4, 12, 18, 23, 24, 28
+   * - Control logic, 18 of 20 ended
+     - 14
+     - 92, 100, 107 (108 and 109 still running)
+
+Over all modules the figure equals that of run ``bench_fourth``. Numbers 90
+to 109 of the control draw were not compared with 985169c's, whose 101 was
+a survivor and whose 100 and 107 were caught, since the check's table of
+mutants is written only at its end.
 
 6 Bench time
 ============
@@ -273,7 +296,8 @@ shorter bench, since every survivor repeats all of its runs.
 8 Not run or open
 =================
 
-- The mutant check has no figure with the new run, see section 5.
+- The mutant check has no sign-off figure, neither on fdc63cf (not ended)
+  nor with the new run (not started), see section 5.
 - Survivors 2, 3, 4, 12, 18, 24 and 28 have no test. Catching four of them
   needs a bit-true model of the transform, estimator and combiner.
 - The whole of CI was not run. Section 7 is built from the pieces' own
