@@ -160,7 +160,7 @@ may still be replaced as proved or set aside by the check's analysis.
      - 22 of 30
      - 2, 3, 4, 12, 18, 23, 24, 28
    * - Control logic, 18 of 20 ended
-     - 14
+     - 15
      - 92, 100, 107 (108 and 109 still running)
 
 Over all modules the figure equals that of run ``bench_fourth``. Numbers 90
