@@ -2,6 +2,7 @@
 # liberty_models.py  Zero-delay Verilog cell models from Liberty functions
 # ============================================================================
 
+import itertools
 import re
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}():;,]|[^\s{}():;,"]+')
@@ -138,13 +139,40 @@ def verilog_of(function):
 # ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
-def cell_model(name, cell, power_on=None):
+def table_outcome(rows, given):
+    """Next state of a state table for inputs in 0, 1 and x: L, H, N (hold),
+    N+L or N+H (hold or that value) or X, over every completion of the x inputs."""
+    outcomes = set()
+    unknown = [index for index, value in enumerate(given) if value == "x"]
+    for completion in itertools.product("01", repeat=len(unknown)):
+        values = list(given)
+        for index, value in zip(unknown, completion):
+            values[index] = value
+        following = "N"
+        for pattern, result in rows:
+            if all(want == "-" or {"L": "0", "H": "1"}[want] == value for want, value in zip(pattern, values)):
+                following = result
+                break
+        outcomes.add(following)
+    if len(outcomes) == 1:
+        return outcomes.pop()
+    if outcomes in ({"N", "L"}, {"N", "H"}):
+        return "N+" + (outcomes - {"N"}).pop()
+    return "X"
+
+
+def cell_model(name, cell, power_on=None, pessimistic=False):
     """A zero-delay model of one cell: functions, flip-flops, latches and state tables.
 
     A reset that is asserted from time zero gives its flop no edge. power_on
     names a global bit that the caller declares and raises once at the start,
     and gates the flops' clear and preset, so that such a flop takes its reset
     state then.
+
+    A pessimistic model never gives a known state that an unknown input could
+    change: a flop clocked by an edge through x, a latch open on an unknown
+    enable and a state table row that an unknown input may select all leave
+    x unless every choice gives the same value.
     """
     pins = [pin for pin in cell.find("pin") if pin.attrs.get("direction") != "internal"]
     ports = [pin.args[0] for pin in pins]
@@ -174,7 +202,13 @@ def cell_model(name, cell, power_on=None):
             branches.append(f"if ({state}_clear) {state} <= 1'b0;")
         if preset:
             branches.append(f"if ({state}_preset) {state} <= 1'b1;")
-        branches.append(f"{state} <= {verilog_of(flop.attrs['next_state'])};")
+        following = verilog_of(flop.attrs['next_state'])
+        if pessimistic:
+            asynchronous = [f"{state}_{kind} !== 1'b0" for kind, given in (("clear", clear), ("preset", preset)) if given]
+            if asynchronous:
+                branches.append(f"if ({' || '.join(asynchronous)}) {state} <= 1'bx;")
+            branches.append(f"if ({state}_clock !== 1'b1) {state} <= ({state} === {following}) ? {state} : 1'bx;")
+        branches.append(f"{state} <= {following};")
         lines.append("    " + "\n    else ".join(branches))
 
     for latch in cell.find("latch"):
@@ -188,7 +222,10 @@ def cell_model(name, cell, power_on=None):
             branches.append(f"if ({verilog_of(latch.attrs['clear'])}) {state} = 1'b0;")
         if latch.attrs.get("preset"):
             branches.append(f"if ({verilog_of(latch.attrs['preset'])}) {state} = 1'b1;")
-        branches.append(f"if ({verilog_of(latch.attrs['enable'])}) {state} = {verilog_of(latch.attrs['data_in'])};")
+        enable, data = verilog_of(latch.attrs['enable']), verilog_of(latch.attrs['data_in'])
+        branches.append(f"if ({enable}) {state} = {data};")
+        if pessimistic:
+            branches.append(f"if ({enable} !== 1'b0 && {state} !== {data}) {state} = 1'bx;")
         lines.append("    " + "\n    else ".join(branches))
 
     # A state table row holds the state where its next state is N, so the
@@ -198,19 +235,40 @@ def cell_model(name, cell, power_on=None):
         if len(states) != 1:
             raise ValueError(f"{name}: state table with {len(states)} states")
         state = states[0]
-        lines.append(f"  reg {state};")
-        lines.append("  always_latch")
-        lines.append(f"    casez ({{{', '.join(inputs)}}})")
+        rows = []
         for row in table.attrs["table"].split(","):
             given, current, following = (field.split() for field in row.split(":"))
             if len(given) != len(inputs) or current != ["-"] or len(following) != 1:
                 raise ValueError(f"{name}: state table row '{row.strip()}' is not supported")
-            pattern = "".join({"L": "0", "H": "1"}.get(value, "?") for value in given)
-            if following[0] in ("L", "H"):
-                lines.append(f"      {len(inputs)}'b{pattern}: {state} = 1'b{int(following[0] == 'H')};")
-            elif following[0] != "N":
+            if following[0] not in ("L", "H", "N"):
                 raise ValueError(f"{name}: state table output {following[0]} is not supported")
-        lines.append("      default: ;")
+            rows.append((given, following[0]))
+        lines.append(f"  reg {state};")
+        lines.append("  always_latch")
+        if pessimistic:
+            # Every combination of 0, 1 and x is listed, so only a z input
+            # reaches the default.
+            lines.append(f"    case ({{{', '.join(inputs)}}})")
+            for given in itertools.product("01x", repeat=len(inputs)):
+                outcome = table_outcome(rows, given)
+                item = f"      {len(inputs)}'b{''.join(given)}:"
+                if outcome in ("L", "H"):
+                    lines.append(f"{item} {state} = 1'b{int(outcome == 'H')};")
+                elif outcome == "N":
+                    lines.append(f"{item} ;")
+                elif outcome == "X":
+                    lines.append(f"{item} {state} = 1'bx;")
+                else:
+                    value = int(outcome[-1] == "H")
+                    lines.append(f"{item} {state} = ({state} === 1'b{value}) ? 1'b{value} : 1'bx;")
+            lines.append(f"      default: {state} = 1'bx;")
+        else:
+            lines.append(f"    casez ({{{', '.join(inputs)}}})")
+            for given, following in rows:
+                pattern = "".join({"L": "0", "H": "1"}.get(value, "?") for value in given)
+                if following in ("L", "H"):
+                    lines.append(f"      {len(inputs)}'b{pattern}: {state} = 1'b{int(following == 'H')};")
+            lines.append("      default: ;")
         lines.append("    endcase")
 
     for pin in pins:
