@@ -379,9 +379,15 @@ check-group-skew:
 	exit $$status
 
 # The placed database is checked by default, and the routed one with
-# SCAN_ODB=$(RESULTS)/6_final.odb.
+# SCAN_ODB=$(RESULTS)/6_final.odb. Every chain is shifted, then loaded with
+# random patterns and captured once a pattern, against the same patterns
+# deposited into the flops.
+CHECK_THREADS ?= 3
+SCAN_PATTERNS ?= 16
+
 check-scan:
-	python3 scripts/check_scan.py --odb $(SCAN_ODB) --work $(WORK)/scan --threads 3
+	python3 scripts/check_scan.py --odb $(SCAN_ODB) --work $(WORK)/scan --threads $(CHECK_THREADS) \
+	  --patterns $(SCAN_PATTERNS)
 
 # Shift power at the typical corner on the routed database by default
 SHIFT_IR_ODB ?= $(RESULTS)/6_final.odb
@@ -411,7 +417,7 @@ check-top-layer:
 NETLIST_FINAL ?= $(RESULTS)/6_final.v
 
 check-bist-gates:
-	python3 scripts/check_bist_gates.py --netlist $(NETLIST_FINAL) --work $(WORK)/bist_gates --threads 3
+	python3 scripts/check_bist_gates.py --netlist $(NETLIST_FINAL) --work $(WORK)/bist_gates --threads $(CHECK_THREADS)
 
 # Nothing but the no-fill markers may reach into the process-control keep-out
 KEEPOUT_GDS ?= $(RESULTS)/6_final.gds
@@ -434,10 +440,11 @@ check-supply-sources:
 check-targets: check-unknowns check-utilization check-hold-area check-group-skew check-scan \
   check-shift-ir check-scan-en check-top-layer check-bist-gates check-keepout check-supply-sources
 
-# Bad inputs that need the routed database, and the gate-level BIST case,
-# whose netlist build alone takes about 25 minutes, too long for CI
+# Bad inputs that need the routed database, and the scan capture and
+# gate-level BIST cases, whose runs take too long for CI
 check-bad-inputs-routed: final
 	TOP_LAYER_ODB=$(TOP_LAYER_ODB) tests/cases/top_layer_bad/run.sh
+	SCAN_ODB=$(SCAN_ODB) CHECK_THREADS=$(CHECK_THREADS) tests/cases/scan_capture_bad/run.sh
 	tests/cases/bist_gates_bad/run.sh
 	HANDOFF=$(HANDOFF) tests/cases/handoff_bad/run.sh
 
