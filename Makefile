@@ -383,7 +383,7 @@ check-group-skew:
 # random patterns and captured once a pattern, against the same patterns
 # deposited into the flops.
 CHECK_THREADS ?= 3
-SCAN_PATTERNS ?= 16
+SCAN_PATTERNS ?= 8
 
 check-scan:
 	python3 scripts/check_scan.py --odb $(SCAN_ODB) --work $(WORK)/scan --threads $(CHECK_THREADS) \

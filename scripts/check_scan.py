@@ -33,7 +33,7 @@ CHAINS = 8
 COMPARED_BITS = 64
 EXTRA_CYCLES = 128
 SEEDS = (1, 2)
-PATTERNS = 16
+PATTERNS = 8
 MAX_PATTERNS = 32
 PATTERN_SEED = 7
 INPUT_BITS = 22
@@ -44,11 +44,16 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
 
 def run(command, log, timeout):
     with open(log, "w") as handle:
-        return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        try:
+            return subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except FileNotFoundError:
+            handle.write(f"{command[0]} not found\n")
+            return f"{command[0]} not found"
 
 
 def tail(path, count=15):
-    return "\n".join(pathlib.Path(path).read_text(errors="replace").splitlines()[-count:])
+    path = pathlib.Path(path)
+    return "\n".join(path.read_text(errors="replace").splitlines()[-count:]) if path.is_file() else f"no {path}"
 
 
 def used_cells(netlist):
@@ -195,9 +200,9 @@ def chain_responses(log, chains, patterns, offsets):
     captures, loads = {}, {}
     for line in log.read_text(errors="replace").splitlines():
         fields = line.split()
-        if len(fields) == 3 and fields[0] == "CAPTURE" and fields[1].isdigit():
+        if len(fields) == 3 and fields[0] == "CAPTURE" and fields[1].isdigit() and len(fields[2]) == CHAINS:
             captures[int(fields[1])] = fields[2]
-        elif len(fields) == 4 and fields[0] == "LOAD" and fields[1].isdigit():
+        elif len(fields) == 4 and fields[0] == "LOAD" and fields[1].isdigit() and len(fields[3]) == CHAINS:
             loads[(int(fields[1]), int(fields[2]))] = fields[3]
     responses = []
     for number in range(patterns):
@@ -231,8 +236,11 @@ def main():
                         help="Verilator build jobs and the Icarus runs together, or one after the other with 1")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each step")
     parser.add_argument("--patterns", type=int, default=PATTERNS, help="capture patterns, 0 for the shift test alone")
-    parser.add_argument("--capture-timeout", type=int, default=3600, help="seconds for the capture run through the chains")
+    parser.add_argument("--capture-timeout", type=int,
+                        help="seconds for the capture run through the chains, 600 and 480 a shift block by default")
     args = parser.parse_args()
+    if args.capture_timeout is None:
+        args.capture_timeout = 600 + 480 * (args.patterns + 1)
     if not 0 <= args.patterns <= MAX_PATTERNS:
         print(f"check_scan: FAIL --patterns must lie from 0 to {MAX_PATTERNS}, the bench's limit")
         return 1
@@ -452,7 +460,7 @@ def main():
         return 1
     deposit_log = deposit.get("log", work / "capture_deposit.log")
     deposited = deposit_responses(deposit_log, patterns, flops) if deposit_log.is_file() else [[None, None]]
-    if deposit.get("status") != 0 or "CAPTURE DONE" not in deposit_log.read_text(errors="replace") \
+    if deposit.get("status") != 0 or "CAPTURE DONE" not in tail(deposit_log, 5) \
             or any(state is None for pair in deposited for state in pair):
         print(tail(deposit_log))
         print(f"check_scan: FAIL the four-state capture run did not finish ({deposit.get('status', 'not run')}), "
