@@ -343,7 +343,7 @@ check-bad-inputs: place
 	tests/cases/utilization_bad/run.sh
 	tests/cases/hold_bad/run.sh
 	tests/cases/skew_bad/run.sh
-	SCAN_ODB=$(SCAN_ODB) tests/cases/scan_bad/run.sh
+	SCAN_ODB=$(SCAN_ODB) CHECK_THREADS=$(CHECK_THREADS) tests/cases/scan_bad/run.sh
 	tests/cases/shift_ir_bad/run.sh
 	tests/cases/scan_en_bad/run.sh
 	tests/cases/keepout_bad/run.sh

@@ -8,6 +8,7 @@ here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 work="${WORK:-$root/build/flow}"
 odb="${SCAN_ODB:-$work/placed.odb}"
+threads="${CHECK_THREADS:-3}"
 scratch="$(mktemp -d)"
 trap 'rm -rf "$scratch"' EXIT
 
@@ -21,8 +22,9 @@ openroad -exit -no_init -threads 1 -python "$root/scripts/scan_chains.py" -- --o
 python3 "$here/damage.py" --netlist "$scratch/good.v" --chains "$scratch/chains.json" \
   --out "$scratch/bad.v" || exit 1
 
+# The capture test has its own case, scan_capture_bad, so this one shifts only.
 python3 "$root/scripts/check_scan.py" --odb "$odb" --netlist "$scratch/bad.v" --work "$scratch/check" \
-  > "$scratch/check.log" 2>&1
+  --threads "$threads" --patterns 0 > "$scratch/check.log" 2>&1
 status=$?
 grep -E "^(scan chain|check_scan)" "$scratch/check.log"
 
