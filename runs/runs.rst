@@ -204,6 +204,24 @@ parasitics are estimated from placement.
      - n/a
      - 1.958 after the trees
      - b21a648
+   * - ``scan_capture_first`` (pass D, 16 patterns)
+     - final netlist, scan shift and capture (time-out in pattern 15)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - b7f3952
+   * - ``scan_capture_first`` (pass D, 8 patterns, BIST)
+     - final netlist, scan shift and capture, BIST on gates
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 6363d1a
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -276,3 +294,8 @@ The rebuild with the wire RC matched to sign-off, the synthesis that keeps
 every register, the new grid and rows, and the shift balance and functional
 clock alignment on the global routes is recorded under run
 ``route_fourth``. It was judged at global routing and not routed.
+
+The capture test of the scan simulation, its first run on pass D's netlist
+with the time-out that followed, its bad input, and the gate-level BIST
+check on pass D's ``6_final.v`` are recorded under run
+``scan_capture_first``.

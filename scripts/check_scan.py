@@ -202,7 +202,8 @@ def chain_responses(log, chains, patterns, offsets):
         fields = line.split()
         if len(fields) == 3 and fields[0] == "CAPTURE" and fields[1].isdigit() and len(fields[2]) == CHAINS:
             captures[int(fields[1])] = fields[2]
-        elif len(fields) == 4 and fields[0] == "LOAD" and fields[1].isdigit() and len(fields[3]) == CHAINS:
+        elif len(fields) == 4 and fields[0] == "LOAD" and fields[1].isdigit() and fields[2].isdigit() \
+                and len(fields[3]) == CHAINS:
             loads[(int(fields[1]), int(fields[2]))] = fields[3]
     responses = []
     for number in range(patterns):
@@ -222,7 +223,8 @@ def deposit_responses(log, patterns, flops):
     states = {}
     for line in log.read_text(errors="replace").splitlines():
         fields = line.split()
-        if len(fields) == 4 and fields[0] == "STATE" and len(fields[3]) == flops:
+        if len(fields) == 4 and fields[0] == "STATE" and fields[1].isdigit() and fields[2] in ("0", "1") \
+                and len(fields[3]) == flops:
             states[(int(fields[1]), int(fields[2]))] = fields[3][::-1]
     return [[states.get((number, known)) for known in (0, 1)] for number in range(patterns)]
 
