@@ -361,10 +361,12 @@ The following were not run or not covered:
 - ``check-scan`` simulates the netlist that OpenROAD writes from the
   database, as the shift test did, and not the ``6_final.v`` file, which
   only the BIST check read.
-- ``make check-bad-inputs-routed`` was not run as a whole, because it
-  first runs the final stage. The capture case ran alone, and
-  ``tests/cases/scan_bad``, which now passes ``--patterns 0`` to keep to the
-  shift test, was not run again.
+- ``make check-bad-inputs-routed`` and ``make check-bad-inputs`` were not
+  run as a whole, because they first run the final and placement stages.
+  The capture case ran alone, and so did ``tests/cases/scan_bad``, which now
+  passes ``--patterns 0`` to keep to the shift test. On pass D it still
+  failed chains 2, 5 and 7 and passed the other five, as it must (1,076 s
+  on one thread).
 - Bits that rest on SRAM state (about 2.3% of the bits of a pattern) are not
   compared, so the paths from the macro outputs to the read registers are
   covered by the BIST runs alone. ``spi_miso``, ``irq``, ``out_valid`` and
