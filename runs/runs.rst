@@ -231,6 +231,24 @@ parasitics are estimated from placement.
      - n/a
      - 1.594 before resizing
      - b8d17ad
+   * - ``scan_capture_first`` (pass D, 16 patterns)
+     - final netlist, scan shift and capture (time-out in pattern 15)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - b7f3952
+   * - ``scan_capture_first`` (pass D, 8 patterns, BIST)
+     - final netlist, scan shift and capture, BIST on gates
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 6363d1a
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -315,3 +333,8 @@ The first shift-mode record of the specification (``make shift-record``) on
 pass D, with chain-link hold, group skew, the achieved stagger, the shift
 current with and without the stagger, static IR in both modes and the
 ``scan_en`` rule, is recorded under run ``shift_record_first``.
+
+The capture test of the scan simulation, its first run on pass D's netlist
+with the time-out that followed, its bad input, and the gate-level BIST
+check on pass D's ``6_final.v`` are recorded under run
+``scan_capture_first``.
