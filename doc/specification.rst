@@ -1474,8 +1474,22 @@ at random under two seeds, and the four-state Icarus run of the same models
 shows any unknown directly. The generated registers update by non-blocking
 assignment, so that run needs no clock-to-Q delay behind the clock trees. A
 link from an earlier group edge to a later one passes its bit within the same
-cycle, so a chain that leaves the order G3, G2, G1, G0 reads short. No capture
-cycle is run.
+cycle, so a chain that leaves the order G3, G2, G1, G0 reads short.
+
+The scan check then runs a capture test on the same netlist. Eight random
+patterns are loaded through the chains, each is captured with one
+``scan_clk`` pulse in ``capture`` mode under the tester timing of the
+integration notes, with random values on the data inputs, and its response
+is unloaded while the next pattern is loaded. A four-state Icarus run of the
+same netlist deposits each pattern into the flops, applies the same pulse and
+inputs, and reads the flops directly, once with every SRAM output register
+and array unknown and once with both at 0. Every bit that is known in both
+captures must equal the unloaded bit. A bit that is unknown only with the
+SRAMs unknown rests on SRAM state, so it is counted by unit and left out,
+and a bit that is unknown with the SRAMs at 0 fails. The four-state run uses
+pessimistic cell models, in which an unknown clock edge, latch enable or
+clock-gate input leaves x unless every choice gives the same state. The
+first figures are in run ``scan_capture_first``.
 
 The gate-level BIST runs use the same Liberty cell models and the
 testbench's SRAM and delay cell models. The testbench holds ``test_mode``,
