@@ -50,7 +50,6 @@ that pass D was built from.
 | Skew within a shift group | 0.6 ns at every corner | pass D with sign-off's extraction: G2 1.237 ns (slow), G0 0.844 ns, G1 0.837 ns, G3 0.365 ns; on the rebuild's global routes after the new balance, 0.321, 0.323, 0.333 and 0.303 ns (slow), not yet routed | `make check-group-skew`, run `group_skew_second`; run `route_fourth` | 738053a; ce47853 |
 | Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` | 738053a, d6ef3f5 |
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
-| Shift-mode IR drop at 1.25 times shift power | 2% per core rail | VDD 0.727%, VSS 1.083% at 1.25 times 86.9 mW, random patterns, fed from the core pads over the pad ring's bus, on the routed chip | `make check-shift-ir`, run `ir_second` | 738053a |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the routed chip with sign-off's extraction, worst hold 22.1 ns (G3 into capture), worst setup 33.9 ns (bypass select into capture), slow corner | `make check-scan-en`, run `group_skew_second` | 738053a |
 | Hold in shift at the fast corner | met on every chain link, links across groups included | pass D with sign-off's extraction: links across groups keep 5.308 ns or more, links within a group reach -0.395 ns; the ECO sessions repaired shift hold to +0.100 ns, not yet rerouted | `flow/eco_report.tcl`, run `eco_second` | 738053a, 68ea9d0 |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` | 738053a |
@@ -61,11 +60,13 @@ that pass D was built from.
 | Signal layers | Metal1 to Metal5 | 0 of 107,695 routed signal nets above Metal5 (`make check-top-layer`) | run `route_third` | 738053a |
 | Sign-off timing, four modes, three corners | no negative slack | 54 of 72 slack items; setup -2.85 ns, hold -0.89 ns (capture), recovery -0.25 ns; 1,492 slew and 525 load misses at the slow corner; clocks, sdc, constrained and exceptions pass | run `route_third` | 738053a, d6ef3f5 |
 | Clock-domain crossings | every crossing listed | 12 of 12 items | sign-off crossings, run `route_third` | 738053a, d6ef3f5 |
-| Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on the fifth round's routed netlist | `make check-bist-gates`, run `route_third` | 738053a |
-| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | sign-off's power check passed on pass D's routed netlist with the shortened workload at 103 mW; no sign-off IR figure yet; estimate on pass D at default activity, fed from the core pads over the pad bus: 2.48% (VDD) and 2.29% (VSS) at 1.25 times 219 mW, 1.76% and 1.11% with the wider top straps and pad straps now in the flow | runs `bench_fifth`, `ir_second` | 738053a |
+| Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on pass D's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `scan_capture_first` | 738053a |
+| Scan capture on the routed netlist | unloaded response equals an independent capture | pass D: 8 random patterns, 116,844 of 119,024 bits compared, 0 mismatches; 2,180 bits that rest on SRAM state left out and counted; the bad case is refused | `make check-scan`, run `scan_capture_first` | 738053a |
+| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | sign-off on pass D with the ten-frame workload: 102.58 mW, VDD 0.668% and VSS 0.685% at 1.25 times, fed from the ten core supply pads | sign-off power and ir, run `shift_record_first` | 738053a, e3bff8b |
+| Shift-mode IR and current | 2% per core rail at 1.25 times shift power | pass D with sign-off's extraction: VDD 0.741%, VSS 1.052% at 1.25 times 88.9 mW; peak current over 1 ns 361 mA staggered against 1,275 mA estimated with the groups aligned | `make shift-record`, run `shift_record_first` | 738053a, e3bff8b |
 | DRC, LVS | clean | previous round's chip (pass B): LVS passes; DRC fails density in the 800 um windows over the keep-out, GFil.i (4) and TM2.bR (1); fifth round's chip not finished; the ring conductors that broke TM2.bR are now 5 um apart (run `route_fourth`); with the denser fill round the keep-out on pass D, three Activ windows and one Metal1 window over it stay under 25%, which they cannot reach while it is empty | runs `route_third`, `fill_second` | 16fad29 (pass B); 738053a |
 | Keep-out in the final GDS | nothing drawn in it | pass D: no fill, but row cells reach 0.22 um into its south and 0.24 um into its west edge; the rows now end one site short of it, not yet in a GDS | `make check-keepout`, run `route_third`; run `route_fourth` | 738053a; ce47853 |
-| Hand-off views | every view reads back | 17 of 19 read-backs pass; no arc for `out_data` and `out_valid` in the slow and fast Liberty views | `make handoff`, run `handoff_first` | 738053a |
+| Hand-off views | every view reads back | 19 of 19 read-backs pass on pass D; the Liberty bus arcs of `out_data` and `out_valid` agree with flat timing within 0.5 ps at both corners | `make handoff`, `make check-handoff`, run `handoff_second` | 738053a, e1e150a |
 
 ## Status
 
@@ -87,21 +88,23 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below |
 | `noni_demod:rtl` | the new synthesis proves 14,951 of 14,951 registers, not yet on a routed chip of that synthesis |
 | `noni_demod:gatesim` | not run in full, estimated at about 19,400 s of processor time (run `bench_fifth`); no routed netlist of the current RTL |
-| `noni_demod:power` | passed on pass D with the four-frame workload (102.97 mW); the ten-frame window not run to its end |
-| `noni_demod:ir` | no sign-off figure; estimate 1.76% (VDD) and 1.11% (VSS) at 1.25 times 219 mW with the current grid (run `ir_second`) |
+| `noni_demod:power` | passed on pass D with the ten-frame workload (102.58 mW, run `shift_record_first`); not yet judged on a routed chip of the current RTL |
+| `noni_demod:ir` | passed on pass D: VDD 0.668% and VSS 0.685% at 1.25 times 102.58 mW, fed from the core supply pads (run `shift_record_first`); not yet judged on a routed chip of the current RTL |
 | `noni_demod:drc` | not run on a chip with the current grid, rows and fill; three Activ windows and one Metal1 window over the empty keep-out stay under 25% (run `fill_second`) |
 | `noni_demod:lvs` | not run on a chip with the current grid; passed on pass B |
-| `noni_demod:mutants` | 22 of 30 caught against 26 (run `bench_fourth`); the survivors are answered in run `tests_first`, without new tests yet |
+| `noni_demod:mutants` | 22 of 30 caught against 26 (run `bench_fourth`); the new bench run `alternate` catches survivor 23 by hand (run `tests_second`), not yet in a mutant check |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees, -0.471 ns on the global routes (run `route_fourth`) against -0.41 ns, so the rebuild was not routed |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 | `group_skew` | pass D: G2 1.237 ns, G0 0.844 ns, G1 0.837 ns at the slow corner; the balanced rebuild is within 0.335 ns on the global routes, not yet routed |
 | `keepout_fill` | row cells 0.24 um inside the box on pass D; the rows now end one site short, not yet in a GDS |
-| `handoff_views` | no Liberty arc for `out_data` and `out_valid` (run `handoff_first`) |
 
 Besides these rows, the bench takes about 530 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
-to reach its first frame, and CI takes about 43 minutes against its aim of
-20.
+to reach its first frame, and CI took 2,978 s against its aim of 20 minutes. CI now runs the bench,
+mutant and coverage checks side by side and the flow through global
+placement only; its flow part took 14 minutes on the current RTL, and the
+whole is expected at 29 to 38 minutes, bound by the mutant check (run
+`tests_second`).
 
 ## Release notes
 
@@ -119,21 +122,22 @@ change since, and everything that builds and judges it:
 The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the mode
 constraints) are built by `make handoff` from the routed database that
 `HANDOFF_RESULTS` names. They were last built and read back from pass D
-(run `handoff_first`). The scan shift and memory BIST simulations ran on
-pass D's routed netlist (run `route_third`), and the shift-mode IR report
-on pass D (run `ir_second`). Functional IR has an estimate only.
+(run `handoff_second`). The scan shift and capture test and the memory BIST
+simulations ran on pass D's routed netlist (run `scan_capture_first`), and
+the shift-mode record with sign-off's power and IR on pass D (run
+`shift_record_first`).
 
 | Item | Verdict |
 |---|---|
 | `signoff run signoff/noni_demod.toml --release` | not yet run |
 
-Release 1.0 is not signed off. Its open rows are the 15 rows of
+Release 1.0 is not signed off. Its open rows are the 14 rows of
 `signoff/pending` listed under Status: `noni_demod:slack`,
 `noni_demod:electrical`, `noni_demod:routing:top_layer` (a `tool:` row),
 `noni_demod:rtl`, `noni_demod:gatesim`, `noni_demod:power`,
 `noni_demod:ir`, `noni_demod:drc`, `noni_demod:lvs`, `noni_demod:mutants`,
-`placed_setup_within_5pct`, `cell_count_plan`, `group_skew`,
-`keepout_fill` and `handoff_views`.
+`placed_setup_within_5pct`, `cell_count_plan`, `group_skew` and
+`keepout_fill`.
 
 ## Tools
 
