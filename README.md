@@ -24,8 +24,11 @@ extraction, synthesis that keeps every register for the `rtl` check,
 shift-group balance and functional clock alignment on the global routes,
 reset trees built by position, a wider grid fed from every core supply pad,
 and an ECO stage that repairs every mode at both corners on sign-off's
-extraction. The rebuild with these changes has reached global routing (run
-`route_fourth`, -0.47 ns after setup repair) and has not been routed.
+extraction. The rebuild with these changes is routed with no router
+violation (run `route_fifth`). Sign-off read setup -0.402 ns over 48
+endpoints on it before the ECO, against -2.85 ns over 1,038 on pass D, and
+the ECO stage's repair sessions on sign-off's extraction brought setup to
++0.023 ns. The ECO's result has no sign-off figure yet.
 
 ## Targets and results
 
@@ -44,7 +47,7 @@ that pass D was built from.
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,079 logic cells, with every register kept for the `rtl` check (86,264 at the freeze) | runs `rtl_check_first`, `route_fourth`; `synth_fifth` | ce47853; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 91,572 at the freeze, 92,425 with every register kept | runs `synth_fifth`, `rtl_check_first` | 4d1ca76, ff9f10c |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | 9,514,017 um2, 3,084.48 um square | `scripts/count_cells.py`, run `synth_fifth`; unchanged in run `route_fourth` | 4d1ca76 |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.584 ns with wire RC matched to sign-off (placement estimate); on the global routes -0.471 ns after balance, alignment, rebuilt reset trees and setup repair | run `route_fourth` | ce47853, b21a648 |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.584 ns with wire RC matched to sign-off (placement estimate); on the global routes -0.424 ns after balance, alignment, rebuilt reset trees, setup and hold repair, 2.1 ns of the worst path being a chain of rebuffer cells that the repair strung | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
 | Hold cells | under 8% of cell area | 2.53% on the clock-tree database | `make check-hold-area`, run `route_fourth` | ce47853 |
 | Skew within a shift group | 0.6 ns at every corner | pass D with sign-off's extraction: G2 1.237 ns (slow), G0 0.844 ns, G1 0.837 ns, G3 0.365 ns; on the rebuild's global routes after the new balance, 0.321, 0.323, 0.333 and 0.303 ns (slow), not yet routed | `make check-group-skew`, run `group_skew_second`; run `route_fourth` | 738053a; ce47853 |
@@ -55,10 +58,10 @@ that pass D was built from.
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` | 738053a |
 | Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement | ce47853 |
-| Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | run `route_fourth` | ce47853 |
-| Detailed routing | no violation | 0 router violations, 0 antenna violations after three diode rounds | run `route_third` | 738053a |
+| Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
+| Detailed routing | no violation | rebuild: 0 router violations after 19 passes; antennas are left to the ECO stage, whose routing has not ended (pass D: 0 and 0 after three diode rounds) | runs `route_fifth`, `route_third` | fdc63cf; 738053a |
 | Signal layers | Metal1 to Metal5 | 0 of 107,695 routed signal nets above Metal5 (`make check-top-layer`) | run `route_third` | 738053a |
-| Sign-off timing, four modes, three corners | no negative slack | 54 of 72 slack items; setup -2.85 ns, hold -0.89 ns (capture), recovery -0.25 ns; 1,492 slew and 525 load misses at the slow corner; clocks, sdc, constrained and exceptions pass | run `route_third` | 738053a, d6ef3f5 |
+| Sign-off timing, four modes, three corners | no negative slack | rebuild routed, before the ECO: 59 of 72 slack items; setup -0.402 ns (48 endpoints), hold -0.131 ns (func, fast), -0.133 ns (shift, fast), -1.157 ns (capture, slow), capture setup -0.515 ns at `spi_cs_n`; recovery and removal met; 19 slew and 3 load misses at the slow corner (pass D: 54 of 72, setup -2.85 ns, 1,492 slew and 525 load misses) | sign-off timing, runs `route_fifth`, `route_third` | efd09eb; 738053a |
 | Clock-domain crossings | every crossing listed | 12 of 12 items | sign-off crossings, run `route_third` | 738053a, d6ef3f5 |
 | Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on pass D's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `scan_capture_first` | 738053a |
 | Scan capture on the routed netlist | unloaded response equals an independent capture | pass D: 8 random patterns, 116,844 of 119,024 bits compared, 0 mismatches; 2,180 bits that rest on SRAM state left out and counted; the bad case is refused | `make check-scan`, run `scan_capture_first` | 738053a |
@@ -83,8 +86,8 @@ Open, one row each in `signoff/pending` with its figure:
 
 | Row | State |
 |---|---|
-| `noni_demod:slack` | pass D: setup -2.85 ns, hold down to -0.89 ns in capture, recovery -0.25 ns; the ECO stage reached -0.007 ns of setup and +0.1 ns of hold in every session before rerouting (run `eco_second`), but its detailed routing did not converge |
-| `noni_demod:electrical` | pass D: 1,492 slew and 525 load misses at the slow corner; 64 and 53 left after the second ECO stage, which now repairs them on the extracted wires (not yet run) |
+| `noni_demod:slack` | rebuild routed, by sign-off before the ECO: setup -0.402 ns, hold -0.13 ns (func, shift), -1.157 ns (capture), capture setup -0.515 ns; the ECO's sessions reach +0.023 ns of setup and +0.100 ns of hold except fast capture (-0.072 ns) and slow capture setup (-0.290 ns), not yet judged by sign-off (run `route_fifth`) |
+| `noni_demod:electrical` | rebuild routed, before the ECO: 19 slew and 3 load misses at the slow corner, worst the `scan_clk` pad's core output (2.335 ns, 845 fF over 42 loads) (run `route_fifth`) |
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below |
 | `noni_demod:rtl` | the new synthesis proves 14,951 of 14,951 registers, not yet on a routed chip of that synthesis |
 | `noni_demod:gatesim` | not run in full, estimated at about 19,400 s of processor time (run `bench_fifth`); no routed netlist of the current RTL |
@@ -93,7 +96,7 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:drc` | not run on a chip with the current grid, rows and fill; three Activ windows and one Metal1 window over the empty keep-out stay under 25% (run `fill_second`) |
 | `noni_demod:lvs` | not run on a chip with the current grid; passed on pass B |
 | `noni_demod:mutants` | 22 of 30 caught against 26 (run `bench_fourth`); the new bench run `alternate` catches survivor 23 by hand (run `tests_second`), not yet in a mutant check |
-| `placed_setup_within_5pct` | -0.584 ns after the clock trees, -0.471 ns on the global routes (run `route_fourth`) against -0.41 ns, so the rebuild was not routed |
+| `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 | `group_skew` | pass D: G2 1.237 ns, G0 0.844 ns, G1 0.837 ns at the slow corner; the balanced rebuild is within 0.335 ns on the global routes, not yet routed |
 | `keepout_fill` | row cells 0.24 um inside the box on pass D; the rows now end one site short, not yet in a GDS |
