@@ -204,6 +204,24 @@ parasitics are estimated from placement.
      - n/a
      - 1.958 after the trees
      - b21a648
+   * - ``route_fifth`` (rebuild routed)
+     - global route, repair, detailed route; sign-off timing before the ECO
+     - -0.402 (sign-off)
+     - -8.76
+     - -0.131 func fast, -0.133 shift fast, -1.157 capture slow
+     - 0
+     - 0 router
+     - 1.958 after the trees
+     - fdc63cf, efd09eb
+   * - ``route_fifth`` (ECO sessions)
+     - four repair sessions on sign-off's extraction, rerouting
+     - +0.023
+     - 0.0
+     - +0.100 or better, fast capture -0.072
+     - n/a
+     - not ended
+     - n/a
+     - efd09eb
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
      - -2.852 (hand-off netlist and SPEF)
@@ -327,7 +345,10 @@ against -2.973 ns before the balance.
 The rebuild with the wire RC matched to sign-off, the synthesis that keeps
 every register, the new grid and rows, and the shift balance and functional
 clock alignment on the global routes is recorded under run
-``route_fourth``. It was judged at global routing and not routed.
+``route_fourth``. It was judged at global routing and not routed. The same
+rebuild taken through the new global-route stage, detailed routing, sign-off
+timing before the ECO and the ECO's repair sessions is recorded under run
+``route_fifth``.
 
 The first shift-mode record of the specification (``make shift-record``) on
 pass D, with chain-link hold, group skew, the achieved stagger, the shift
