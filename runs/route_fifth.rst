@@ -244,3 +244,40 @@ all, against 8,949 on pass D. The setup repair needed one resized cell once
 the chains were out. The fast capture session inserted nothing and stopped
 with RSZ-0064 at -0.072 ns (``u_hop_bin_b/skid_data[14]``). The capture setup miss is left, since only the
 first session repairs setup.
+
+8 Shift-group skew on the routed chip
+=====================================
+
+``make check-group-skew`` was run on the routed and filled database with
+sign-off's extraction of each corner (the timing run of section 6). Every
+group is within the specification's 0.6 ns at every corner:
+
+.. list-table:: Spread of register clock arrivals in shift mode, ns
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Group
+     - Slow
+     - Typical
+     - Fast
+   * - G0
+     - 0.481
+     - 0.261
+     - 0.236
+   * - G1
+     - 0.407
+     - 0.256
+     - 0.226
+   * - G2
+     - 0.406
+     - 0.262
+     - 0.234
+   * - G3
+     - 0.317
+     - 0.219
+     - 0.186
+
+At the slow corner the groups' latest arrivals are 6.542, 20.396, 28.569
+and 42.521 ns, so the stagger steps from G0 to G1, G1 to G2 and G2 to G3
+are at least 13.4, 7.8 and 13.6 ns. Pass D had G2 at 1.237 ns (run
+``group_skew_second``). The ECO's result has not been checked.

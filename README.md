@@ -50,7 +50,7 @@ that pass D was built from.
 | Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.584 ns with wire RC matched to sign-off (placement estimate); on the global routes -0.424 ns after balance, alignment, rebuilt reset trees, setup and hold repair, 2.1 ns of the worst path being a chain of rebuffer cells that the repair strung | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
 | Hold cells | under 8% of cell area | 2.53% on the clock-tree database | `make check-hold-area`, run `route_fourth` | ce47853 |
-| Skew within a shift group | 0.6 ns at every corner | pass D with sign-off's extraction: G2 1.237 ns (slow), G0 0.844 ns, G1 0.837 ns, G3 0.365 ns; on the rebuild's global routes after the new balance, 0.321, 0.323, 0.333 and 0.303 ns (slow), not yet routed | `make check-group-skew`, run `group_skew_second`; run `route_fourth` | 738053a; ce47853 |
+| Skew within a shift group | 0.6 ns at every corner | rebuild routed, before the ECO, with sign-off's extraction: G0 0.481, G1 0.407, G2 0.406, G3 0.317 ns (slow), 0.262 ns or less (typical), 0.236 ns or less (fast); pass D had G2 at 1.237 ns | `make check-group-skew`, runs `route_fifth`, `group_skew_second` | efd09eb; 738053a |
 | Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` | 738053a, d6ef3f5 |
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the routed chip with sign-off's extraction, worst hold 22.1 ns (G3 into capture), worst setup 33.9 ns (bypass select into capture), slow corner | `make check-scan-en`, run `group_skew_second` | 738053a |
@@ -98,7 +98,7 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:mutants` | 22 of 30 caught against 26 (run `bench_fourth`); the new bench run `alternate` catches survivor 23 by hand (run `tests_second`), not yet in a mutant check |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
-| `group_skew` | pass D: G2 1.237 ns, G0 0.844 ns, G1 0.837 ns at the slow corner; the balanced rebuild is within 0.335 ns on the global routes, not yet routed |
+| `group_skew` | met on the routed rebuild before its ECO (0.481 ns worst, slow corner, run `route_fifth`); not yet run on the ECO's result |
 | `keepout_fill` | row cells 0.24 um inside the box on pass D; the rows now end one site short, not yet in a GDS |
 
 Besides these rows, the bench takes about 530 s of processor time on the RTL
