@@ -281,3 +281,12 @@ At the slow corner the groups' latest arrivals are 6.542, 20.396, 28.569
 and 42.521 ns, so the stagger steps from G0 to G1, G1 to G2 and G2 to G3
 are at least 13.4, 7.8 and 13.6 ns. Pass D had G2 at 1.237 ns (run
 ``group_skew_second``). The ECO's result has not been checked.
+
+9 scan_en rule on the routed chip
+=================================
+
+``make check-scan-en`` on the same database and extraction passes at the
+slow and the fast corner, at every SCE pin of the four groups and at the
+stagger muxes. The worst margins are 20.663 ns of hold (G3, change into
+capture, slow) and 35.032 ns of setup (G1, change into capture, slow); at
+the fast corner 31.724 ns and 37.910 ns.

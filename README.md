@@ -53,7 +53,7 @@ that pass D was built from.
 | Skew within a shift group | 0.6 ns at every corner | rebuild routed, before the ECO, with sign-off's extraction: G0 0.481, G1 0.407, G2 0.406, G3 0.317 ns (slow), 0.262 ns or less (typical), 0.236 ns or less (fast); pass D had G2 at 1.237 ns | `make check-group-skew`, runs `route_fifth`, `group_skew_second` | efd09eb; 738053a |
 | Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` | 738053a, d6ef3f5 |
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
-| `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the routed chip with sign-off's extraction, worst hold 22.1 ns (G3 into capture), worst setup 33.9 ns (bypass select into capture), slow corner | `make check-scan-en`, run `group_skew_second` | 738053a |
+| `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the routed rebuild before its ECO with sign-off's extraction, worst hold 20.663 ns (G3 into capture), worst setup 35.032 ns (G1 into capture), slow corner; fast corner 31.724 and 37.910 ns | `make check-scan-en`, run `route_fifth` | efd09eb |
 | Hold in shift at the fast corner | met on every chain link, links across groups included | pass D with sign-off's extraction: links across groups keep 5.308 ns or more, links within a group reach -0.395 ns; the ECO sessions repaired shift hold to +0.100 ns, not yet rerouted | `flow/eco_report.tcl`, run `eco_second` | 738053a, 68ea9d0 |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` | 738053a |
 | Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
