@@ -290,3 +290,34 @@ slow and the fast corner, at every SCE pin of the four groups and at the
 stagger muxes. The worst margins are 20.663 ns of hold (G3, change into
 capture, slow) and 35.032 ns of setup (G1, change into capture, slow); at
 the fast corner 31.724 ns and 37.910 ns.
+
+10 ECO routing, and what was not run
+====================================
+
+The ECO's routing destroyed and rerouted the 3,061 changed nets, and the
+router went from 5,041 violations after its first pass to 2,195, 2,140 and
+then 0 (the last passes 22, 1, 1, 0) by 09:54, where on pass D it had
+stayed above 100 for 25 passes. The first antenna check then found 100 nets
+over the ratio, as expected now that the route stage leaves antennas to the
+ECO, and the ECO's next routing round was running when this record was
+written. The ECO's GDS, its final extraction and reports, and sign-off on
+its result were therefore not reached in this run, and neither were
+``make signoff``, DRC, LVS, the gate-level checks or the hand-off on the
+rebuild.
+
+Weaknesses and open points found in this run:
+
+- Slow capture setup (-0.290 ns after the ECO's session, ``spi_cs_n``
+  through the hold cell at its pad) is not repaired, because only the
+  first ECO session repairs setup.
+- The ``scan_clk`` pad's core output drives 42 loads directly (845 fF,
+  2.335 ns of slew against 1.2 ns). It is a clock net, so neither repair
+  touches it, and it needs a buffer of its own.
+- Fast capture hold stayed at -0.072 ns (RSZ-0064), where a delay cell
+  inserted by name would be needed.
+- The global-route stage still strings rebuffer chains. It was not changed
+  in this run, so that the routed build stayed valid; the ECO takes them
+  out instead.
+- The scan capture bad case repeats about 30 lines of the scan shift bad
+  case's netlist damage script, left as it is because each case takes
+  about 45 minutes to rerun.
