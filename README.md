@@ -79,7 +79,7 @@ Closed:
 - The specification, the interface specification, the integration notes with the pad list, and the review table in `doc/`.
 - The reference model, its generated cases and the testbench: 10 of 10 runs pass on the RTL, with 98.3% line and 97.0% branch coverage from the design's own bench (run `bench_fifth`).
 - Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check.
-- The flow to global routing with sign-off's wire RC, and the ECO stage, the final GDS and the hand-off views in make.
+- The flow to detailed routing with sign-off's wire RC, routed with no router violation on the current RTL (run `route_fifth`), and the ECO stage, the final GDS and the hand-off views in make.
 - Synthesis that lets sign-off's `rtl` check prove all 14,951 registers of the synthesized netlist (run `rtl_check_first`).
 
 Open, one row each in `signoff/pending` with its figure:
