@@ -3,52 +3,18 @@
 # damage.py  Broken link and swapped flops in a netlist copy
 # ============================================================================
 
-import argparse
-import json
-import re
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from scan_netlist import damage, pin_net, verilog_name  # noqa: E402
 
 BROKEN_CHAIN = 2
 SWAPPED_CHAIN = 5
 UNKNOWN_CHAIN = 7
 
 
-def verilog_name(name):
-    return name.replace("\\[", "[").replace("\\]", "]")
-
-
-def instance_blocks(lines):
-    """Line ranges of every instance, by instance name."""
-    blocks, start, name = {}, None, None
-    for number, line in enumerate(lines):
-        match = re.match(r"^\s*[A-Za-z_]\w*\s+\\?(\S+)\s*\(", line)
-        if match and start is None:
-            start, name = number, match.group(1)
-        if start is not None and line.rstrip().endswith(");"):
-            blocks[name] = (start, number + 1)
-            start = None
-    return blocks
-
-
-def pin_net(lines, block, pin):
-    for number in range(*block):
-        match = re.search(rf"\.{pin}\((.*?)\)(?=[,)])", lines[number])
-        if match:
-            return number, match.group(1)
-    sys.exit(f"damage: no pin {pin} in the instance at line {block[0] + 1}")
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    lines = open(args.netlist).read().splitlines(keepends=True)
-    blocks = instance_blocks(lines)
-    chains = json.load(open(args.chains))["chains"]
-
+def edit(lines, blocks, chains):
     # Broken link: a flop in the middle of one chain takes a constant
     flops = chains[BROKEN_CHAIN]["flops"]
     name = verilog_name(flops[len(flops) // 2][0])
@@ -77,9 +43,6 @@ def main():
     print(f"damage: chain {SWAPPED_CHAIN} has G3 flop {first} on {second_clock.strip()} "
           f"and G0 flop {second} on {first_clock.strip()}")
 
-    open(args.out, "w").writelines(lines)
-    return 0
-
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(damage(edit))

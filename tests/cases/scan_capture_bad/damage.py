@@ -3,57 +3,17 @@
 # damage.py  Reordered chain and open capture input in a netlist copy
 # ============================================================================
 
-import argparse
-import json
-import re
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from scan_netlist import connect, damage, pin_net, verilog_name  # noqa: E402
 
 REORDERED_CHAIN = 3
 OPEN_CHAIN = 6
 
 
-def verilog_name(name):
-    return name.replace("\\[", "[").replace("\\]", "]")
-
-
-def instance_blocks(lines):
-    """Line ranges of every instance, by instance name."""
-    blocks, start, name = {}, None, None
-    for number, line in enumerate(lines):
-        match = re.match(r"^\s*[A-Za-z_]\w*\s+\\?(\S+)\s*\(", line)
-        if match and start is None:
-            start, name = number, match.group(1)
-        if start is not None and line.rstrip().endswith(");"):
-            blocks[name] = (start, number + 1)
-            start = None
-    return blocks
-
-
-def pin_net(lines, block, pin):
-    for number in range(*block):
-        match = re.search(rf"\.{pin}\((.*?)\)(?=[,)])", lines[number])
-        if match:
-            return number, match.group(1)
-    sys.exit(f"damage: no pin {pin} in the instance at line {block[0] + 1}")
-
-
-def connect(lines, block, pin, net):
-    number, old = pin_net(lines, block, pin)
-    lines[number] = lines[number].replace(f".{pin}({old})", f".{pin}({net})")
-    return old
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    lines = open(args.netlist).read().splitlines(keepends=True)
-    blocks = instance_blocks(lines)
-    chains = json.load(open(args.chains))["chains"]
-
+def edit(lines, blocks, chains):
     # Reordered links: two neighbours of one group trade places, so the chain
     # keeps its length and group order but no longer matches its trace
     flops = chains[REORDERED_CHAIN]["flops"]
@@ -78,9 +38,6 @@ def main():
     old = connect(lines, blocks[name], "D", "")
     print(f"damage: chain {OPEN_CHAIN} flop {name} has D open (was {old.strip()})")
 
-    open(args.out, "w").writelines(lines)
-    return 0
-
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(damage(edit))
