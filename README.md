@@ -173,13 +173,12 @@ wire lies above Metal5.
 The test command is `.ci/run`, which CI runs on every landing (also
 `make ci`). It runs, in order:
 
-    signoff run signoff/noni_demod.toml --only lock,design,bench
-    signoff run signoff/noni_demod.toml --only mutants      # beside the flow
-    signoff run signoff/noni_demod.toml --only coverage     # beside the flow
-    make place
-    signoff run signoff/noni_demod.toml --early build/flow/placed.odb
-    make check-floorplan
-    make check-bad-inputs
+    signoff run signoff/noni_demod.toml --only lock,design,bench   # beside the rest
+    signoff run signoff/noni_demod.toml --only mutants             # beside the rest
+    signoff run signoff/noni_demod.toml --only coverage            # beside the rest
+    make place-global
+    make check-floorplan-global
+    make early-global
 
 Other targets:
 
