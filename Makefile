@@ -278,8 +278,10 @@ ECO_LOGS    = $(WORK)/logs/ihp-sg13g2/noni_demod/eco
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/noni_demod/eco
 ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/noni_demod/eco
 ECO_WORK    = $(WORK)/eco
-ECO_INPUTS  = $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/eco_extract.tcl flow/eco_repair.tcl flow/reset_tree.tcl \
-              flow/eco_route.tcl flow/eco_report.tcl flow/chain_links.tcl constraints/capture.sdc constraints/test_modes.sdc \
+ECO_REPAIR_INPUTS = $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/eco_extract.tcl flow/eco_repair.tcl \
+              flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl constraints/capture.sdc \
+              constraints/test_modes.sdc $(FLOW_SCRIPTS)
+ECO_INPUTS  = $(ECO_RESULTS)/6_0_eco_4.odb flow/eco_extract.tcl flow/eco_route.tcl flow/eco_report.tcl \
               $(FLOW_SCRIPTS) $(FINAL_INPUTS)
 ECO_RUN     = $(ORFS) run FLOW_VARIANT=eco
 
@@ -298,13 +300,19 @@ define eco_extract
 	grep -q '^\*C_UNIT 0.88 PF$$' $(2)_fast.spef
 endef
 
-$(STAMPS)/eco.inputs: $(STAMPS)/fill.done FORCE
+# The repair sessions and the routing of their result are stamped apart, so
+# that a change to the routing or the reports starts from the last session.
+$(STAMPS)/eco_repair.inputs: $(STAMPS)/fill.done FORCE
+	$(call hash_inputs,$(ECO_REPAIR_INPUTS),$(FINAL_SETTINGS))
+
+$(STAMPS)/eco.inputs: $(STAMPS)/eco_repair.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS),$(FINAL_SETTINGS))
 
 .PHONY: eco
 eco: $(STAMPS)/eco.done
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+$(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.inputs
+	rm -f $(STAMPS)/eco.done
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_in.odb
@@ -318,6 +326,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	  ECO_MODE=flow ECO_INPUT=6_0_eco_2.odb ECO_OUTPUT=6_0_eco_3.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_4_fast_capture CORNERS=fast \
 	  ECO_MODE=capture ECO_INPUT=6_0_eco_3.odb ECO_OUTPUT=6_0_eco_4.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	touch $@
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_LOGS)/6_0_eco_5_* $(ECO_LOGS)/6_2_* $(ECO_REPORTS)/6_*
+	rm -rf $(ECO_OBJECTS) $(ECO_WORK)
+	mkdir -p $(ECO_WORK)
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_5_route CORNERS=slow \
 	  ECO_INPUT=6_0_eco_4.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -808,8 +808,16 @@ capture on the rising edge and G2 and G3 on the falling edge. The group
 trees are balanced within each group only, so in capture G1 and G3 would
 arrive up to about 1 ns before G0 and G2. The ECO stage therefore puts a
 chain of buffers on the bypass input of the stagger mux, sized to the mean
-offset at the slow corner (6 stages on the fifth round, run
-``eco_second``), which moves G1 and G3 in capture alone.
+offset at the slow corner (8 stages of ``sg13g2_buf_4`` for 1.113 ns on the
+rebuild, run ``eco_third``), which moves G1 and G3 in capture alone.
+
+The nets from the ``scan_clk`` pad to the group-root muxes lie ahead of the
+clock trees, so neither the tree builder nor any repair buffers them. The
+pad's core output reaches loads up to 3 mm apart, and the inverter that
+makes G2 drives about 1.5 mm. The ECO stage puts an ``sg13g2_buf_16`` at the
+pad, one at the middle of the pad's loads and one beside each group clock
+driver of the test controller. Every register of a group sits behind the
+same buffers, so the skew within a group does not change.
 
 Every chain visits the groups in the order G3, G2, G1, G0. Each crossing
 therefore goes from a later edge to an earlier one and has at least

@@ -73,6 +73,13 @@ proc extracted_wires {corner nets} {
   return $filtered
 }
 
+# Cells and masters before this session, so that only new and resized cells
+# move at legalization
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 # ----------------------------------------------------------------------------
 # Rebuffer chains (slow corner, merged constraints)
 # ----------------------------------------------------------------------------
@@ -108,6 +115,126 @@ if {$mode eq "flow" && $corner eq "slow"} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Scan clock ahead of the group roots (slow corner, merged constraints)
+# ----------------------------------------------------------------------------
+# The scan_clk pad's input cell drove its 42 loads over about 3 mm of wire,
+# 36 of them antenna diodes: 845 fF and a 2.335 ns slew at sign-off, against
+# 1.2 ns (run route_fifth). The test controller's inverters and mux behind it
+# drive the group clocks to the root muxes over up to 1.5 mm with a 2 ns
+# slew, which put 2.75 ns into G2 and G3 alone and lost the capture-mode
+# input paths that those groups launch. These nets lie ahead of the roots
+# where the clock trees start, so no tree or repair buffers them. The diodes
+# come out (the antenna rounds after routing place what the new wires need),
+# a buffer at the middle of the loads takes the pad's load, and each group
+# clock driver gets a buffer beside it. The pad sits above an SRAM, so a
+# buffer beside it was legalized below the macro, and its net could not be
+# routed round it (39 shorts with the macro's Metal4 supply pins). Every group's
+# registers sit behind all of its buffers alike, so skew within a group does
+# not change; the capture offset below is measured after them.
+set clock_buffer_cell sg13g2_buf_16
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A point in microns, moved inside the core by 10 um at least
+proc core_point {block point} {
+  set core [$block getCoreArea]
+  set inset [ord::microns_to_dbu 10]
+  lassign $point x y
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} {
+      utl::error FLW 75 "pin $name not found in the timing network"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# The delay line's cells and the group clock cells are dont_touch, which
+# insert_buffer honours on the load side too: the flag is lifted around the
+# insertion and set again.
+proc insert_clock_buffer {net cell location name} {
+  set held {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell $cell -load_pins [load_pins $net] -location $location \
+    -buffer_name $name -net_name ${name}_net
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  if {$net_held} {
+    $net setDoNotTouch 1
+  }
+}
+
+proc driver_iterm {block inst_name pin_name} {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 76 "scan clock driver $inst_name not found"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {[$iterm getNet] eq "NULL"} {
+    utl::error FLW 77 "scan clock driver $inst_name/$pin_name drives no net"
+  }
+  return $iterm
+}
+
+if {$mode eq "flow" && $corner eq "slow"} {
+  # Pad: diodes out, then a buffer at the middle of the loads
+  set pad_iterm [driver_iterm $block u_pad_scan_clk p2c]
+  set net [$pad_iterm getNet]
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      odb::dbInst_destroy $inst
+      incr diodes
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [iterm_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [core_point $block [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  set loads [llength $xs]
+  insert_clock_buffer $net $clock_buffer_cell $middle scan_clk_middle
+  puts "eco: scan_clk pad, $diodes diodes taken out, $loads loads behind a buffer at $middle"
+
+  # Group clock drivers in the test controller
+  foreach {inst_name pin_name} {u_test/u_mux_g1/u_cell X u_test/u_inv_g2/u_cell Y u_test/u_inv_g3/u_cell Y} {
+    set iterm [driver_iterm $block $inst_name $pin_name]
+    set name [regsub -all {[^A-Za-z0-9]+} [lindex [split $inst_name /] end-1] _]
+    insert_clock_buffer [$iterm getNet] $clock_buffer_cell \
+      [core_point $block [iterm_point $iterm]] scan_clk_$name
+    puts "eco: group clock driver $inst_name buffered"
+  }
+}
+
 # Slew and load are repaired on the extracted wires alone. Nets that an
 # earlier session changed are left out of the extraction and timed without
 # wires until they are routed.
@@ -128,13 +255,6 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 }
 report_state "before, $corner corner, $mode constraints"
-
-# Cells and masters before this session, so that only new and resized cells
-# move at legalization
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
 
 # ----------------------------------------------------------------------------
 # Reset distribution (slow corner, merged constraints)
@@ -241,6 +361,41 @@ if {$mode eq "capture" && $corner eq "slow"} {
 # earlier session added and that are timed without wires.
 repair_design -slew_margin 20 -cap_margin 15 -verbose
 
+# repair_design leaves slew misses at SRAM inputs whose wire alone breaks the
+# macro's 0.595 ns limit (A_BIST_REN of u_cap_b's SRAM at 0.827 ns from a
+# nor3_1 about 400 um away, run route_fifth): with the extracted wires read
+# and no estimate it judges the nets by their pins. Each such pin gets a
+# buffer beside it, which the old driver reaches over the wire.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set macro_fixes 0
+foreach name [slew_violators] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  if {![[[$iterm getInst] getMaster] isBlock]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq ""} {
+    utl::error FLW 78 "pin $name not found in the timing network"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+    -location [core_point $block [iterm_point $iterm]] \
+    -buffer_name macro_slew_$macro_fixes -net_name macro_slew_net_$macro_fixes
+  puts "eco: macro input $name buffered at the pin"
+  incr macro_fixes
+}
+puts "eco: $macro_fixes macro inputs buffered for slew"
+
 # Setup and hold are repaired with every changed net estimated from
 # placement. With estimates in place, repair_design re-estimates the routed
 # nets too and misses the detours that detailed routing took round the
@@ -250,7 +405,45 @@ read_spef [extracted_wires $corner [lsort -unique [concat $earlier [changed_nets
 if {$corner eq "slow" && $mode eq "flow"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 10 -verbose
 }
+# In capture the pad inputs that G3 launches reach registers of G1 through
+# the hold cells that the functional repair put at their pads (spi_cs_n at
+# -0.290 ns after the offset, run route_fifth). The repair keeps those cells,
+# since functional hold at the fast corner needs them.
+if {$corner eq "slow" && $mode eq "capture"} {
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# repair_timing -hold can stop with a few endpoints left (RSZ-0064: at the
+# fast corner in capture, u_hop_bin_b/skid_data[14] at -0.072 ns, run
+# route_fifth, where its own buffers on a shared net made it worse). Each
+# endpoint still below zero gets a delay cell on its own data pin, provided
+# its setup slack in this session exceeds 2 ns.
+proc hold_violators {} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+
+set delay_fixes 0
+foreach name [hold_violators] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  set pin [sta::find_pin $name]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || [string match *INF $setup] || $setup < 2.0} {
+    puts "eco: hold endpoint $name left, setup slack $setup ns"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+    -location [core_point $block [iterm_point $iterm]] \
+    -buffer_name hold_delay_${corner}_${mode}_$delay_fixes -net_name hold_delay_net_${corner}_${mode}_$delay_fixes
+  incr delay_fixes
+}
+puts "eco: $delay_fixes hold endpoints given a delay cell"
+report_worst_slack -min -digits 3
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

@@ -75,8 +75,34 @@ proc route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 30 -verbose 1
 }
+# repair_antennas numbers its diodes from the count of ANTENNA_ cells, and
+# crashes in setDiodeLoc (signal 11) when that name is taken. The repair
+# sessions take out the scan clock's diodes, so the highest numbers move
+# into the gaps first.
+proc close_diode_gaps {block} {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      dict set diodes $number $inst
+    }
+  }
+  set count [dict size $diodes]
+  set gaps {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $diodes $number]} {
+      lappend gaps $number
+    }
+  }
+  set high [lsort -integer [lmap number [dict keys $diodes] { expr {$number > $count ? $number : [continue]} }]]
+  foreach gap $gaps number $high {
+    [dict get $diodes $number] rename ANTENNA_$gap
+  }
+  puts "eco: [llength $gaps] diode names moved into gaps, $count diodes"
+}
+
 route
 for {set round 1} {$round <= 4} {incr round} {
+  close_diode_gaps $block
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_$round.log]
   puts "eco antenna round $round: $violations nets"
   if {!$violations} break
