@@ -51,19 +51,24 @@ puts "eco: [llength $changed] nets changed"
 # the incremental window, so that the global router takes it as changed and
 # writes its guides. The other nets keep their wires.
 source $::env(FLOW_DIR)/global_route.tcl
-global_route -start_incremental
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc reroute_globally {nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  global_route -end_incremental
 }
-global_route -end_incremental
+
+reroute_globally $changed
 
 # ----------------------------------------------------------------------------
 # Detailed routing and antenna rounds
@@ -106,7 +111,28 @@ for {set round 1} {$round <= 4} {incr round} {
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_$round.log]
   puts "eco antenna round $round: $violations nets"
   if {!$violations} break
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
   repair_antennas
+  # Every net of a new or moved cell is routed again, as the changed nets
+  # were, since the diodes' pins lie off the old wires and guides.
+  set moved_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] &&
+        [dict get $places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend moved_nets $net
+      }
+    }
+  }
+  set moved_nets [lsort -unique $moved_nets]
+  puts "eco antenna round $round: [llength $moved_nets] nets of new or moved cells routed again"
+  reroute_globally $moved_nets
   route
 }
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]

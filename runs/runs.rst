@@ -222,6 +222,16 @@ parasitics are estimated from placement.
      - not ended
      - n/a
      - efd09eb
+   * - ``eco_third`` (rebuild, ECO sessions)
+     - four repair sessions with the scan clock buffered; rerouting stopped
+       in the antenna round (DRT-0206)
+     - +0.059
+     - 0.0
+     - +0.100 or better, every session
+     - n/a
+     - 0 router before the antenna round
+     - n/a
+     - f49893d
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
      - -2.852 (hand-off netlist and SPEF)

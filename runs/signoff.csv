@@ -1,4 +1,7 @@
 name,figure,value
+noni_demod,bench_steady_end_ns,2.06111e+07
+noni_demod,bench_steady_start_ns,1.11813e+07
+noni_demod,bench_symbol_cycles,45254
 noni_demod,cell_area_um2,1.95952e+06
 noni_demod,core_area_um2,5.56356e+06
 noni_demod,die_area_um2,9.51402e+06

@@ -26,9 +26,13 @@ reset trees built by position, a wider grid fed from every core supply pad,
 and an ECO stage that repairs every mode at both corners on sign-off's
 extraction. The rebuild with these changes is routed with no router
 violation (run `route_fifth`). Sign-off read setup -0.402 ns over 48
-endpoints on it before the ECO, against -2.85 ns over 1,038 on pass D, and
-the ECO stage's repair sessions on sign-off's extraction brought setup to
-+0.023 ns. The ECO's result has no sign-off figure yet.
+endpoints on it before the ECO, against -2.85 ns over 1,038 on pass D. The
+ECO stage now also buffers the scan clock ahead of the group roots and the
+SRAM inputs over their slew limit, and its four repair sessions on
+sign-off's extraction end at +0.059 ns of setup and +0.100 ns of hold or
+better in every mode and corner (run `eco_third`). Its rerouting reaches 0
+router violations but stops in the antenna round (DRT-0206 on two nets at
+an SRAM's edge), so the ECO's result has no sign-off figure yet.
 
 ## Targets and results
 
@@ -41,9 +45,9 @@ that pass D was built from.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,254 | `signoff --only lock,design,bench` | bd63ccb |
-| Bench runs on the RTL | every run passes | 10 of 10, with the new run `reset_edges` (frames across the pad reset, soft resets at minimum length) | `signoff --only lock,design,bench`, runs `tests_first`, `bench_fifth` | 02c2eb1 |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 22 of 30, 16 of 20 | `signoff --only mutants`, run `bench_fourth` | 985169c |
-| Coverage | 90% of lines and of branches | 98.3% of lines, 97.1% of branches | `signoff --only coverage`, run `bench_fourth` | 985169c |
+| Bench runs on the RTL | every run passes | 18 of 18 items, with the runs `reset_edges` and `alternate` | `signoff --only lock,design,bench,coverage`, run `eco_third` | fd555b9 |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 23 of 30, 16 of 20, with the bench run `alternate` | `signoff --only mutants`, run `eco_third` | fd555b9 |
+| Coverage | 90% of lines and of branches | 98.3% of lines, 97.0% of branches by the design's own bench | `signoff --only coverage`, run `eco_third` | fd555b9 |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,079 logic cells, with every register kept for the `rtl` check (86,264 at the freeze) | runs `rtl_check_first`, `route_fourth`; `synth_fifth` | ce47853; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 91,572 at the freeze, 92,425 with every register kept | runs `synth_fifth`, `rtl_check_first` | 4d1ca76, ff9f10c |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | 9,514,017 um2, 3,084.48 um square | `scripts/count_cells.py`, run `synth_fifth`; unchanged in run `route_fourth` | 4d1ca76 |
@@ -86,8 +90,8 @@ Open, one row each in `signoff/pending` with its figure:
 
 | Row | State |
 |---|---|
-| `noni_demod:slack` | rebuild routed, by sign-off before the ECO: setup -0.402 ns, hold -0.13 ns (func, shift), -1.157 ns (capture), capture setup -0.515 ns; the ECO's sessions reach +0.023 ns of setup and +0.100 ns of hold except fast capture (-0.072 ns) and slow capture setup (-0.290 ns), not yet judged by sign-off (run `route_fifth`) |
-| `noni_demod:electrical` | rebuild routed, before the ECO: 19 slew and 3 load misses at the slow corner, worst the `scan_clk` pad's core output (2.335 ns, 845 fF over 42 loads) (run `route_fifth`) |
+| `noni_demod:slack` | rebuild routed, by sign-off before the ECO: setup -0.402 ns, hold -0.13 ns (func, shift), -1.157 ns (capture), capture setup -0.515 ns (run `route_fifth`); with the scan clock buffered, the ECO's sessions reach +0.059 ns of setup and +0.100 ns of hold or better in every session, capture included (run `eco_third`), not yet routed through the antenna round or judged by sign-off |
+| `noni_demod:electrical` | rebuild routed, before the ECO: 19 slew and 3 load misses at the slow corner, worst the `scan_clk` pad's core output (2.335 ns, 845 fF over 42 loads) (run `route_fifth`); the ECO now buffers that net and the SRAM inputs over their limit (run `eco_third`), not yet judged by sign-off |
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below |
 | `noni_demod:rtl` | the new synthesis proves 14,951 of 14,951 registers, not yet on a routed chip of that synthesis |
 | `noni_demod:gatesim` | not run in full, estimated at about 19,400 s of processor time (run `bench_fifth`); no routed netlist of the current RTL |
@@ -95,19 +99,19 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:ir` | passed on pass D: VDD 0.668% and VSS 0.685% at 1.25 times 102.58 mW, fed from the core supply pads (run `shift_record_first`); not yet judged on a routed chip of the current RTL |
 | `noni_demod:drc` | not run on a chip with the current grid, rows and fill; three Activ windows and one Metal1 window over the empty keep-out stay under 25% (run `fill_second`) |
 | `noni_demod:lvs` | not run on a chip with the current grid; passed on pass B |
-| `noni_demod:mutants` | 22 of 30 caught against 26 (run `bench_fourth`); the new bench run `alternate` catches survivor 23 by hand (run `tests_second`), not yet in a mutant check |
+| `noni_demod:mutants` | 23 of 30 caught against 26, control 16 of 20 (run `eco_third`); the seven survivors move soft or CSI bytes by a few steps at most, which no comparison with the reference model can judge without a bit-true model (run `bench_fourth`) |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 | `group_skew` | met on the routed rebuild before its ECO (0.481 ns worst, slow corner, run `route_fifth`); not yet run on the ECO's result |
 | `keepout_fill` | row cells 0.24 um inside the box on pass D; the rows now end one site short, not yet in a GDS |
 
-Besides these rows, the bench takes about 530 s of processor time on the RTL
+Besides these rows, the bench takes about 612 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
-to reach its first frame, and CI took 2,978 s against its aim of 20 minutes. CI now runs the bench,
-mutant and coverage checks side by side and the flow through global
-placement only; its flow part took 14 minutes on the current RTL, and the
-whole is expected at 29 to 38 minutes, bound by the mutant check (run
-`tests_second`).
+to reach its first frame (run `eco_third`). CI runs the bench, mutant and
+coverage checks side by side with the flow through global placement, and
+took 3,097 s on the last landing (fd555b9) against its aim of 20 minutes.
+It is bound by the mutant check, which took 8,202 s on three cores in run
+`eco_third`.
 
 ## Release notes
 
