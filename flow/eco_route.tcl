@@ -76,9 +76,16 @@ reroute_globally $changed
 # Nets that a reroute lengthens can break the antenna rules again, so diodes
 # and a new detailed route follow until none is left, for at most four
 # rounds.
+# Where the router stops, the database is written before the error goes on,
+# so that the failing nets and cells can be read.
 proc route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 30 -verbose 1
+  if {[catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter 30 -verbose 1
+  } message]} {
+    write_db $::env(RESULTS_DIR)/6_0_eco_route_failed.odb
+    error $message
+  }
 }
 # repair_antennas numbers its diodes from the count of ANTENNA_ cells, and
 # crashes in setDiodeLoc (signal 11) when that name is taken. The repair
