@@ -112,6 +112,12 @@ proc close_diode_gaps {block} {
   puts "eco: [llength $gaps] diode names moved into gaps, $count diodes"
 }
 
+# A diode that abuts the cell it protects took that cell's input pin access
+# (DRT-0206 "pin not visited" on u_hist0_ram's slew buffer and on an
+# inverter of u_filter, run eco_third), so each diode keeps a site free on
+# both sides.
+set_placement_padding -masters sg13g2_antennanp -left 1 -right 1
+
 route
 for {set round 1} {$round <= 4} {incr round} {
   close_diode_gaps $block

@@ -141,17 +141,25 @@ changed the stage as listed below.
        again every net of a cell that the diode legalization moved, but it
        found none moved.
    * - Antenna round 1, nets of new and moved cells routed again
-     - The same DRT-0206 on the same two nets, at 16:35.
+     - The same DRT-0206 on the same two nets, at 16:35. The stage now
+       writes its database where the router stops.
+   * - Antenna round 1, database written
+     - The same DRT-0206. In the written database the unvisited pins are
+       the input of the new buffer at ``A_ADDR[4]`` and the input of
+       ``u_chest_a/u_filter/_3934_`` (``sg13g2_inv_1``). A new diode abuts
+       each cell on the side of that pin (``ANTENNA_412`` at 1,126.08 um
+       beside the buffer, whose pin ends at 1,125.39 um, and
+       ``ANTENNA_414`` beside the inverter). Diodes now keep one site free
+       on both sides (``set_placement_padding``).
 
 Without the buffer at the pad the first routing reached 0 violations in
-17 minutes each time. The two failing nets lie at the bottom edge of
-``u_chest_a/u_hist0_ram``. ``net6788`` joins ``wire6789`` to the buffer
-that this ECO put at the macro's ``A_ADDR[4]`` pin, and
-``hist0_read_data[11]`` is the output of a read data register beside it.
-The previous ECO on the same input, which had no buffers at the SRAM pins,
-passed this point (run ``route_fifth``), so a diode placed beside the new
-buffer is the likely cause. This was not confirmed, because the stage
-writes no database when the router stops.
+17 minutes each time. ``net6788`` joins ``wire6789`` to the buffer that
+this ECO put 12 um below the ``A_ADDR[4]`` pin of ``u_chest_a/u_hist0_ram``.
+``hist0_read_data[11]`` is the output of that SRAM's read data register,
+and its unvisited pin lies about 900 um away at ``u_filter``, so the fault
+is the abutting diode and not the SRAM's edge. The previous ECO on the same
+input reached its second routing pass after its diodes (run
+``route_fifth``), where this stage now stopped in the first.
 
 4 Bench, coverage and mutants
 =============================
@@ -181,11 +189,8 @@ that check gives no figure to record.
 5 Not reached
 =============
 
-The ECO stage did not write its routed result in this session, so there is
-no sign-off figure, GDS, extraction, hand-off view, gate-level scan or BIST
-run, shift-mode record or IR map of the ECO's chip. Sign-off's figures on
-the routed rebuild before the ECO stand in run ``route_fifth``. The next run
-must get the two nets at ``u_chest_a/u_hist0_ram`` through the antenna
-round, for example by placing the buffers of SRAM inputs away from the
-macro's edge or by writing the database where the router stops, to read
-where the diodes went.
+The run with the diode padding started at 17:22. Its result was not read
+when this record was written, so there is no sign-off figure, GDS,
+extraction, hand-off view, gate-level scan or BIST run, shift-mode record
+or IR map of the ECO's chip. Sign-off's figures on the routed rebuild
+before the ECO stand in run ``route_fifth``.
