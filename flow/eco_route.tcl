@@ -44,6 +44,34 @@ dict for {name key} [net_keys $block] {
 }
 puts "eco: [llength $changed] nets changed"
 
+# repair_antennas numbers its diodes from the count of ANTENNA_ cells, and
+# crashes in setDiodeLoc (signal 11) when that name is taken. The repair
+# sessions take out the scan clock's diodes, so the highest numbers move
+# into the gaps first. This is done before any routing in the session:
+# renamed after a detailed route, the new diodes that took the freed names
+# failed DRT-0206 in the next one (run eco_third).
+proc close_diode_gaps {block} {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      dict set diodes $number $inst
+    }
+  }
+  set count [dict size $diodes]
+  set gaps {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $diodes $number]} {
+      lappend gaps $number
+    }
+  }
+  set high [lsort -integer [lmap number [dict keys $diodes] { expr {$number > $count ? $number : [continue]} }]]
+  foreach gap $gaps number $high {
+    [dict get $diodes $number] rename ANTENNA_$gap
+  }
+  puts "eco: [llength $gaps] diode names moved into gaps, $count diodes"
+}
+close_diode_gaps $block
+
 # ----------------------------------------------------------------------------
 # Global routes of the changed nets
 # ----------------------------------------------------------------------------
@@ -87,30 +115,6 @@ proc route {} {
     error $message
   }
 }
-# repair_antennas numbers its diodes from the count of ANTENNA_ cells, and
-# crashes in setDiodeLoc (signal 11) when that name is taken. The repair
-# sessions take out the scan clock's diodes, so the highest numbers move
-# into the gaps first.
-proc close_diode_gaps {block} {
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-      dict set diodes $number $inst
-    }
-  }
-  set count [dict size $diodes]
-  set gaps {}
-  for {set number 1} {$number <= $count} {incr number} {
-    if {![dict exists $diodes $number]} {
-      lappend gaps $number
-    }
-  }
-  set high [lsort -integer [lmap number [dict keys $diodes] { expr {$number > $count ? $number : [continue]} }]]
-  foreach gap $gaps number $high {
-    [dict get $diodes $number] rename ANTENNA_$gap
-  }
-  puts "eco: [llength $gaps] diode names moved into gaps, $count diodes"
-}
 
 # A diode that abuts the cell it protects took that cell's input pin access
 # (DRT-0206 "pin not visited" on u_hist0_ram's slew buffer and on an
@@ -120,7 +124,6 @@ set_placement_padding -masters sg13g2_antennanp -left 1 -right 1
 
 route
 for {set round 1} {$round <= 4} {incr round} {
-  close_diode_gaps $block
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_$round.log]
   puts "eco antenna round $round: $violations nets"
   if {!$violations} break

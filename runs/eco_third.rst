@@ -151,6 +151,14 @@ changed the stage as listed below.
        beside the buffer, whose pin ends at 1,125.39 um, and
        ``ANTENNA_414`` beside the inverter). Diodes now keep one site free
        on both sides (``set_placement_padding``).
+   * - Antenna round 1, diodes padded
+     - DRT-0206 at 18:06 on two other nets, ``derotated_i_b[9]`` and
+       ``noise_power_b[9]``, whose unvisited pins are the new diodes
+       ``ANTENNA_401`` and ``ANTENNA_406`` themselves, with free sites
+       beside them. Every unvisited pin in the last three attempts belongs
+       to a new diode numbered 401 to 436 or abuts one, and those are the
+       names that the renaming had freed after the first detailed route of
+       the same session. The names are now closed up before any routing.
 
 Without the buffer at the pad the first routing reached 0 violations in
 17 minutes each time. ``net6788`` joins ``wire6789`` to the buffer that
@@ -189,8 +197,9 @@ that check gives no figure to record.
 5 Not reached
 =============
 
-The run with the diode padding started at 17:22. Its result was not read
-when this record was written, so there is no sign-off figure, GDS,
+The run with the names closed up before routing started at 18:07. Its
+result was not read when this record was written, so the cause above is
+not confirmed, and there is no sign-off figure, GDS,
 extraction, hand-off view, gate-level scan or BIST run, shift-mode record
 or IR map of the ECO's chip. Sign-off's figures on the routed rebuild
 before the ECO stand in run ``route_fifth``.
