@@ -155,8 +155,8 @@ changed the stage as listed below.
      - DRT-0206 at 18:06 on two other nets, ``derotated_i_b[9]`` and
        ``noise_power_b[9]``, whose unvisited pins are the new diodes
        ``ANTENNA_401`` and ``ANTENNA_406`` themselves, with free sites
-       beside them. Every unvisited pin in the last three attempts belongs
-       to a new diode numbered 401 to 436 or abuts one, and those are the
+       beside them. In both databases that were read, every unvisited pin
+       belongs to a new diode numbered 401 to 436 or abuts one, and those are the
        names that the renaming had freed after the first detailed route of
        the same session. The names are now closed up before any routing.
 
