@@ -31,8 +31,8 @@ ECO stage now also buffers the scan clock ahead of the group roots and the
 SRAM inputs over their slew limit, and its four repair sessions on
 sign-off's extraction end at +0.059 ns of setup and +0.100 ns of hold or
 better in every mode and corner (run `eco_third`). Its rerouting reaches 0
-router violations but stops in the antenna round (DRT-0206 on two nets at
-an SRAM's edge), so the ECO's result has no sign-off figure yet.
+router violations but stops in the antenna round (DRT-0206 at new antenna
+diodes, run `eco_third`), so the ECO's result has no sign-off figure yet.
 
 ## Targets and results
 
