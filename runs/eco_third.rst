@@ -198,8 +198,9 @@ that check gives no figure to record.
 =============
 
 The run with the names closed up before routing started at 18:07. Its
-result was not read when this record was written, so the cause above is
-not confirmed, and there is no sign-off figure, GDS,
+antenna round passed the first routing pass at 18:46 (2,710 violations,
+then the second pass), where every earlier try had stopped, which bears
+out the cause above. Its end was not read, so there is no sign-off figure, GDS,
 extraction, hand-off view, gate-level scan or BIST run, shift-mode record
 or IR map of the ECO's chip. Sign-off's figures on the routed rebuild
 before the ECO stand in run ``route_fifth``.
