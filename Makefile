@@ -281,7 +281,8 @@ ECO_WORK    = $(WORK)/eco
 ECO_REPAIR_INPUTS = $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/eco_extract.tcl flow/eco_repair.tcl \
               flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl constraints/capture.sdc \
               constraints/test_modes.sdc $(FLOW_SCRIPTS)
-ECO_INPUTS  = $(ECO_RESULTS)/6_0_eco_4.odb flow/eco_extract.tcl flow/eco_route.tcl flow/eco_report.tcl \
+ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco_4.odb flow/eco_route.tcl $(FLOW_SCRIPTS)
+ECO_INPUTS  = $(ECO_RESULTS)/6_0_eco_5.odb flow/eco_fill.tcl flow/eco_extract.tcl flow/eco_report.tcl \
               $(FLOW_SCRIPTS) $(FINAL_INPUTS)
 ECO_RUN     = $(ORFS) run FLOW_VARIANT=eco
 
@@ -300,19 +301,23 @@ define eco_extract
 	grep -q '^\*C_UNIT 0.88 PF$$' $(2)_fast.spef
 endef
 
-# The repair sessions and the routing of their result are stamped apart, so
-# that a change to the routing or the reports starts from the last session.
+# The repair sessions, the routing of their result, and the fill with the
+# final layout and reports are stamped apart, so that a change to a later
+# step starts from the last database before it.
 $(STAMPS)/eco_repair.inputs: $(STAMPS)/fill.done FORCE
 	$(call hash_inputs,$(ECO_REPAIR_INPUTS),$(FINAL_SETTINGS))
 
-$(STAMPS)/eco.inputs: $(STAMPS)/eco_repair.done FORCE
+$(STAMPS)/eco_route.inputs: $(STAMPS)/eco_repair.done FORCE
+	$(call hash_inputs,$(ECO_ROUTE_INPUTS),$(FINAL_SETTINGS))
+
+$(STAMPS)/eco.inputs: $(STAMPS)/eco_route.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS),$(FINAL_SETTINGS))
 
 .PHONY: eco
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.inputs
-	rm -f $(STAMPS)/eco.done
+	rm -f $(STAMPS)/eco_route.done $(STAMPS)/eco.done
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS) $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)
 	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_in.odb
@@ -328,12 +333,19 @@ $(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.inputs
 	  ECO_MODE=capture ECO_INPUT=6_0_eco_3.odb ECO_OUTPUT=6_0_eco_4.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	touch $@
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_LOGS)/6_0_eco_5_* $(ECO_LOGS)/6_2_* $(ECO_REPORTS)/6_*
-	rm -rf $(ECO_OBJECTS) $(ECO_WORK)
-	mkdir -p $(ECO_WORK)
+$(STAMPS)/eco_route.done: $(STAMPS)/eco_route.inputs
+	rm -f $(STAMPS)/eco.done $(ECO_RESULTS)/6_0_eco_5.odb $(ECO_RESULTS)/6_0_eco_route_failed.odb \
+	  $(ECO_LOGS)/6_0_eco_5_* $(ECO_REPORTS)/6_0_eco_*
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_5_route CORNERS=slow \
 	  ECO_INPUT=6_0_eco_4.odb
+	touch $@
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_LOGS)/6_0_eco_6_* $(ECO_LOGS)/6_2_*
+	find $(ECO_REPORTS) -name '6_*' ! -name '6_0_*' -delete
+	rm -rf $(ECO_OBJECTS) $(ECO_WORK)
+	mkdir -p $(ECO_WORK)
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_6_fill CORNERS=slow
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(call final_layout,eco,$(ECO_RESULTS),$(ECO_OBJECTS),$(ECO_WORK))

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl  Routing of the repaired nets, antennas and fill
+# eco_route.tcl  Routing of the repaired nets and antennas
 # ============================================================================
 # Run through the flow's own environment on the last repair session's
 # database (ECO_INPUT). The routed input (6_0_eco_in.odb) is read beside it
@@ -156,12 +156,4 @@ if {$violations} {
   utl::warn FLW 74 "$violations nets still break the antenna rules"
 }
 
-# ----------------------------------------------------------------------------
-# Fill and result
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_5.odb
