@@ -77,13 +77,46 @@ close_diode_gaps $block
 # ----------------------------------------------------------------------------
 # Each changed net loses its wires, and its pins are connected again inside
 # the incremental window, so that the global router takes it as changed and
-# writes its guides. The other nets keep their wires.
+# writes its guides. The other nets keep their wires. A net that the repair
+# sessions created is not known to the incremental router at all, and all
+# 1,333 such nets were left without guides or wires (run eco_fourth), so each
+# is made anew inside the window, with its pins moved across.
 source $::env(FLOW_DIR)/global_route.tcl
 
-proc reroute_globally {nets} {
+proc renew_net {block net} {
+  set name [$net getName]
+  set copy [odb::dbNet_create $block ${name}_renewed]
+  $copy setSigType [$net getSigType]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy
+    $inst setDoNotTouch $touch
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
+  $copy rename $name
+  $copy setDoNotTouch $touch
+}
+
+proc reroute_globally {block nets} {
   global_route -start_incremental
   foreach net $nets {
     set wire [$net getWire]
+    if {$wire eq "NULL" && [llength [$net getGuides]] == 0} {
+      renew_net $block $net
+      continue
+    }
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -96,7 +129,7 @@ proc reroute_globally {nets} {
   global_route -end_incremental
 }
 
-reroute_globally $changed
+reroute_globally $block $changed
 
 # ----------------------------------------------------------------------------
 # Detailed routing and antenna rounds
@@ -148,12 +181,34 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   set moved_nets [lsort -unique $moved_nets]
   puts "eco antenna round $round: [llength $moved_nets] nets of new or moved cells routed again"
-  reroute_globally $moved_nets
+  reroute_globally $block $moved_nets
   route
 }
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]
 if {$violations} {
   utl::warn FLW 74 "$violations nets still break the antenna rules"
+}
+
+# ----------------------------------------------------------------------------
+# Open nets
+# ----------------------------------------------------------------------------
+# The router reports no violation on a net that it never routed, so every
+# signal net with two or more pins must have a wire.
+proc open_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set unrouted [open_nets $block]
+if {[llength $unrouted]} {
+  utl::error FLW 75 "[llength $unrouted] signal nets have no wire, first [lrange $unrouted 0 4]"
 }
 
 write_db $::env(RESULTS_DIR)/6_0_eco_5.odb
