@@ -110,7 +110,8 @@
       "+test=freq_beyond",
       "+test=noisy_branch +frames=1 +lead_b_ns=50000",
       "+test=freq_range +offset_a=3 +offset_b=-3 +freq_a=0306 +freq_b=fcfa +freq_tolerance=26 +frames=1 +lead_b_ns=50000",
-      "+test=alternate +lead_b_ns=2600000 +frames=3"
+      "+test=alternate +lead_b_ns=2600000 +frames=3",
+      "+test=mirror +lead_b_ns=2600000 +frames=4"
     ],
     "timescale": "1ns/1ps"
   },

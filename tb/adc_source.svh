@@ -204,3 +204,14 @@ endtask
 task automatic adc_stop(input int branch);
   adc_enable[branch] = 1'b0;
 endtask
+
+// The generator is stopped just after a falling edge, so that its clock rests
+// low and the next start opens with a rising edge on every branch alike.
+task automatic adc_stop_low(input int branch);
+  if (!adc_enable[branch])
+    return;
+  wait (adc_clock_pin[branch] === 1'b1);
+  wait (adc_clock_pin[branch] === 1'b0);
+  adc_enable[branch] = 1'b0;
+  #(ADC_PERIOD_NS);
+endtask

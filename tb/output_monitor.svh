@@ -53,6 +53,12 @@ int   repeated_frames   = 0;
 int   highest_symbol    = -1;
 int   symbol_before_last = -1;
 
+// First frame of each symbol, which the other branch must repeat exactly
+bit         policy_mirror   = 1'b0;
+bit         frame_kept [MAX_SYMBOLS];
+logic [7:0] kept_frame [MAX_SYMBOLS][FRAME_BYTES_MAX];
+int         mirrored_frames = 0;
+
 function automatic void monitor_restart(input bit hunting);
   monitor_hunting    = hunting;
   frame_fill         = 0;
@@ -161,6 +167,48 @@ function automatic int csi_agreement(int symbol, ref int carrier_of [DATA_CARRIE
     agreed  += int'(got * 2 >= expected && got <= expected * 2);
   end
   return agreed;
+endfunction
+
+// Checksum of the records, printed so that runs can be compared
+function automatic logic [31:0] record_checksum(int per_carrier);
+  logic [31:0] sum;
+  sum = 32'h811C9DC5;
+  for (int index = 4; index < 4 + DATA_CARRIERS * per_carrier; index++)
+    sum = (sum ^ 32'(frame_bytes[index])) * 32'h01000193;
+  return sum;
+endfunction
+
+// ============================================================================
+// Mirrored frames
+// ============================================================================
+// Both branches take the same samples from their own front-end reset, so the
+// second frame of a symbol must repeat the first from byte 3 on. The counter
+// and the lock flags of the header differ.
+function automatic void compare_mirrored(int symbol, int per_carrier);
+  int length;
+  int differing;
+  int first;
+  length = 4 + DATA_CARRIERS * per_carrier;
+  if (!frame_kept[symbol]) begin
+    for (int index = 0; index < length; index++)
+      kept_frame[symbol][index] = frame_bytes[index];
+    frame_kept[symbol] = 1'b1;
+    return;
+  end
+
+  differing = 0;
+  first     = -1;
+  for (int index = 3; index < length; index++)
+    if (frame_bytes[index] !== kept_frame[symbol][index]) begin
+      differing++;
+      if (first < 0)
+        first = index;
+    end
+  mirrored_frames++;
+  if (differing != 0)
+    report_error($sformatf("symbol %0d: %0d bytes differ between the branches, the first in record %0d byte %0d (0x%02h, first sent 0x%02h)",
+                           symbol, differing, (first - 4) / per_carrier, (first - 4) % per_carrier,
+                           frame_bytes[first], kept_frame[symbol][first]));
 endfunction
 
 // ============================================================================
@@ -339,6 +387,9 @@ function automatic void check_frame();
   end
   seen_paired |= paired;
 
+  if (policy_mirror)
+    compare_mirrored(best_symbol, per_carrier);
+
   if (policy_twice && best_symbol <= highest_symbol)
     repeated_frames++;
   if (best_symbol > highest_symbol)
@@ -354,9 +405,9 @@ function automatic void check_frame();
   if (cycles > worst_cycles)
     worst_cycles = cycles;
 
-  $display("[%t] frame %0d: symbol %0d, counter %0d, flags 0x%02h (%s), hard %0d/%0d, CSI %0d/%0d, %0.0f cycles",
+  $display("[%t] frame %0d: symbol %0d, counter %0d, flags 0x%02h (%s), hard %0d/%0d, CSI %0d/%0d, %0.0f cycles, checksum %08h",
            $realtime, frames_done, best_symbol, counter, flags, paired ? "paired" : (alone_b ? "B only" : "A only"),
-           hard_ok, hard_considered, csi_ok, csi_considered, cycles);
+           hard_ok, hard_considered, csi_ok, csi_considered, cycles, record_checksum(per_carrier));
 
   if (frames_done == 0)
     first_frame_start = frame_start_time;

@@ -237,13 +237,14 @@ task automatic test_stream(input string test, input string folder);
   // two and a half symbols, B sends two symbols alone before A locks, and
   // then no symbol finds a partner, so the branches send each symbol alone
   // in turn.
-  if (test == "alternate") begin
+  if (test == "alternate" || test == "mirror") begin
     adc_b_memory = adc_a_memory;
     csi_b_memory = csi_a_memory;
     policy_twice = 1'b1;
   end
+  policy_mirror = test == "mirror";
 
-  two_branch = case_branches == 3 && test != "freq_beyond" && test != "alternate";
+  two_branch = case_branches == 3 && test != "freq_beyond" && test != "alternate" && test != "mirror";
   policy_paired_after_first = two_branch;
   policy_no_lock_b          = test == "freq_beyond";
   policy_against_branch_a   = test == "noisy_branch";
@@ -254,6 +255,17 @@ task automatic test_stream(input string test, input string folder);
   if (case_modulation != 0)
     register_write(REG_CONTROL, (CONTROL_RESET & ~16'h000C) | 16'(case_modulation << 2));
   register_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_SYMBOL_OUT);
+
+  // +test=mirror resets both front ends with their ADC clocks stopped low,
+  // so that each branch takes the case from its first sample after its own
+  // reset, as the other does. The wait outlasts the 68 cycles of the core
+  // side's reset, so that no branch loses a sample to it.
+  if (policy_mirror) begin
+    adc_stop_low(0);
+    adc_stop_low(1);
+    soft_reset(RESET_FRONT_A | RESET_FRONT_B);
+    #(10000.0);
+  end
 
   // +lead_b_ns starts branch A that much after branch B, so that B's
   // symbols are ready first and wait for their partner
@@ -302,6 +314,8 @@ task automatic test_stream(input string test, input string folder);
     report_error("no symbol combined from both branches");
   if (policy_twice && seen_paired)
     report_error("a symbol was combined from both branches, more than a quarter symbol apart");
+  if (policy_mirror && mirrored_frames < frames_wanted)
+    report_error($sformatf("%0d symbols sent by both branches, %0d wanted", mirrored_frames, frames_wanted));
   if (stop_b && frames_after_loss == 0)
     report_error("no frame checked after adc_b_clk stopped");
   if (test == "workload" && frames_wanted == 0 && !sync_checked)
