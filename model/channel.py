@@ -99,6 +99,9 @@ class Channel:
     path_delays_us: tuple = (0.0, 2.0)
     path_powers_db: tuple = (0.0, -3.0)
     sampling_ppm:   float = 0.0
+    # tones above the band, on transform bins, with their total rms in LSB
+    tone_bins:      tuple = ()
+    tone_rms:       float = 0.0
 
 
 def microseconds_to_samples(delay_us):
@@ -140,12 +143,19 @@ class BranchSignal:
         clean *= np.exp(2j * np.pi * branch.frequency_hz * seconds)
         self.clean = clean
 
+        # tones on whole transform bins outside the band, each at its own phase
+        tones = np.zeros(adc_count, dtype=complex)
+        for bin_index in channel.tone_bins:
+            tones += np.exp(2j * np.pi * (bin_index * times / ofdm.FFT_SIZE + rng.uniform()))
+        if channel.tone_bins:
+            tones *= channel.tone_rms / np.sqrt(len(channel.tone_bins))
+
         # white noise at the ADC rate, then 10-bit rounding and clipping
         amplitude = transmitter.amplitude
         snr = 10 ** (branch.snr_db / 10)
         self.adc_noise_power = 4 * ofdm.FFT_SIZE * amplitude ** 2 / snr
         noise = np.sqrt(self.adc_noise_power / 2) * (rng.standard_normal(adc_count) + 1j * rng.standard_normal(adc_count))
-        noisy = clean + noise
+        noisy = clean + tones + noise
         self.in_phase = np.clip(np.round(noisy.real), ADC_MIN, ADC_MAX).astype(np.int64)
         self.quadrature = np.clip(np.round(noisy.imag), ADC_MIN, ADC_MAX).astype(np.int64)
         self.clipped = int(np.count_nonzero(np.abs(noisy.real) > ADC_MAX) + np.count_nonzero(np.abs(noisy.imag) > ADC_MAX))

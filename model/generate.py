@@ -41,6 +41,12 @@ class Case:
 
 SLOW_FADING = channel.Channel(doppler_hz=5.0)
 
+# The quiet case has no noise and a static channel, and carries eight tones
+# on the odd bins 261 to 275 above the band. Each tone's image 512 bins away
+# lands on a null bin below the band, where only an error of the transform
+# can put it.
+QUIET_TONES = tuple(range(261, 277, 2))
+
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
 # causal time filter's lag does not hide the feature under test. The
 # workload's frame starts at symbol 10, so that its sync word ends at symbol
@@ -54,6 +60,8 @@ CASES = {
     "noisy_branch": Case(symbols=18, seed=5000, snr_db=(25.0, 3.0), medium=SLOW_FADING),
     "window_move":  Case(symbols=20, seed=6000, snr_db=(30.0, 20.0), medium=channel.Channel(doppler_hz=5.0, sampling_ppm=200.0),
                          modulation=1),
+    "quiet":        Case(symbols=19, seed=7000, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0),
+                         medium=channel.Channel(doppler_hz=0.0, tone_bins=QUIET_TONES, tone_rms=60.0), modulation=1),
 }
 
 

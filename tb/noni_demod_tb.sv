@@ -166,7 +166,7 @@ module noni_demod_tb;
       "noisy_branch": test_stream("noisy_branch", "noisy_branch");
       "window_move":  test_stream("window_move", "window_move");
       "alternate":    test_stream("alternate", "noisy_branch");
-      "mirror":       test_stream("mirror", "window_move");
+      "mirror":       test_mirror();
       "spi":          test_spi();
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();

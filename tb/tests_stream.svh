@@ -13,6 +13,7 @@ int          symbols_offset   = -1;
 logic [15:0] expected_freq [2];
 bit          freq_expected [2] = '{1'b0, 1'b0};
 int          freq_tolerance   = 16;
+int          noise_limit      = 0;
 int          expected_offset [2] = '{0, 0};
 bit          sync_checked     = 1'b0;
 logic [31:0] tmcc_bits_before = '0;
@@ -170,6 +171,10 @@ task automatic follow_frame(input string test);
   spi_read(REG_NOISE_B, noise_b);
   if (test == "noisy_branch" && paired && noise_b <= noise_a)
     report_error($sformatf("noisy branch B reports noise %0d, not above branch A's %0d", noise_b, noise_a));
+  if (noise_limit > 0 && status[STATUS_LOCK_A] && noise_a > noise_limit)
+    report_error($sformatf("NOISE_A %0d above %0d with a noise-free input", noise_a, noise_limit));
+  if (noise_limit > 0 && status[STATUS_LOCK_B] && noise_b > noise_limit)
+    report_error($sformatf("NOISE_B %0d above %0d with a noise-free input", noise_b, noise_limit));
   for (int branch = 0; branch < 2; branch++) begin
     spi_read(branch == 0 ? REG_FREQ_A : REG_FREQ_B, frequency);
     frequencies[branch] = frequency;
@@ -330,4 +335,41 @@ task automatic test_stream(input string test, input string folder);
     $display("FIGURE steady_start_ns %0.1f", first_frame_start);
     $display("FIGURE steady_end_ns %0.1f", last_frame_end);
   end
+endtask
+
+// ============================================================================
+// Mirrored branches
+// ============================================================================
+// After the drifting case, a pad reset in mid-traffic and the noise-free
+// case, whose null bins may hold only rounding. Its tones above the band
+// would reach the null bins through any error of the transform.
+localparam int QUIET_NOISE_LIMIT = 48;
+
+task automatic restart_stream();
+  pad_reset();
+  frames_done        = 0;
+  frames_after_loss  = 0;
+  seen_paired        = 1'b0;
+  last_flags         = 0;
+  worst_cycles       = 0.0;
+  repeated_frames    = 0;
+  highest_symbol     = -1;
+  symbol_before_last = -1;
+  mirrored_frames    = 0;
+  paired_frames      = 0;
+  symbols_offset     = -1;
+  tmcc_bits_before   = '0;
+  frame_symbol.delete();
+  foreach (frame_kept[symbol])
+    frame_kept[symbol] = 1'b0;
+endtask
+
+task automatic test_mirror();
+  test_stream("mirror", "window_move");
+  if (finished)
+    return;
+
+  restart_stream();
+  noise_limit = QUIET_NOISE_LIMIT;
+  test_stream("mirror", "quiet");
 endtask
