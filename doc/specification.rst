@@ -1337,17 +1337,56 @@ under the sign-off command. Its runs and what each shows are listed below.
    * - ``freq_range`` with ``+lead_b_ns=50000``
      - Branch A 50 us behind branch B at +3 and -3 kHz, so A's window waits
        in the transform queue while its integer correction lands late
+   * - ``reset_edges``
+     - SPI frames across the end of the pad reset, and ``out_clk`` and the
+       first access at the edges of every reset
+   * - ``alternate``
+     - Branch B gets branch A's samples 2.6 ms ahead of A, so that no symbol
+       finds a partner and the branches send each symbol alone in turn.
+       TMCC_BITS must hold or take in the sent bit of each frame's symbol
+   * - ``mirror``
+     - Both front ends are reset with their ADC clocks stopped, and both
+       branches then get branch A's samples of the ``window_move`` case,
+       B 2.6 ms ahead. Each symbol is sent alone by both branches, and its
+       two frames must agree byte for byte from byte 3 on. After a pad
+       reset in mid-traffic the same follows on the noise-free ``quiet``
+       case, in which NOISE_A and NOISE_B must read at most 48
 
-The run list holds nine runs. The ``bist`` and ``reset_random`` tests are
-parts of ``bist_fault`` and ``resets`` that can still be run alone.
-Gate-level simulation and the mutant check repeat every run, so each run
-stops as soon as its checks are done. A stream run checks the frames given
-by its ``+frames`` argument from the first paired symbol (two by default,
-one in ``freq_range`` and ``noisy_branch``, ten in the workload), or after
-the loss of branch B with ``+stop_b``. About nine symbols pass before the
+The two branches are copies of the same logic, and every rule of section
+2.7 counts samples from the branch's own front-end reset. Two branches that
+take the same samples from their own reset therefore send the same records,
+and only the header's counter and lock flags differ. This holds only when
+neither branch loses a sample to its reset, so the ``mirror`` run stops
+each ADC clock low after a falling edge and starts it again only after the
+68 core cycles of the reset's core side, with the same first sample on both
+branches. The run judges each unit of a branch against its twin bit for
+bit, the drift measurement and pilot rotation included, but not the
+arithmetic that the branches share.
+
+The ``quiet`` case has no noise, a static two-path channel and no frequency
+offset, so only rounding reaches the null bins. The ADC, the decimator
+output and the NCO output are each rounded to 10 bits, which adds 1/12
+LSB squared a rail, and the ADC's share falls to a quarter in the
+decimator's band. The noise power is then about 1,024 x 2 x (1/4 + 1 + 1)
+/ 12 = 384 a bin, and NOISE reads 384 / 16 = 24. The limit of 48 leaves the
+same again for the rounding of the transform. The case also carries eight
+tones of 60 LSB rms together on the odd bins 261 to 275 above the band. An
+exact transform leaves them in their own bins, but an error in the
+twiddles of the first stage, whose differences feed the odd bins, puts an
+image of each tone 512 bins away, on a null bin below the band.
+
+The run list holds twelve runs, the most that sign-off allows. The
+``bist`` and ``reset_random`` tests are parts of ``bist_fault`` and
+``resets`` that can still be run alone. Gate-level simulation and the
+mutant check repeat every run, so each run stops as soon as its checks are
+done. A stream run checks the frames given by its ``+frames`` argument from
+the first paired symbol (two by default, one in ``freq_range`` and
+``noisy_branch``, ten in the workload), after the loss of branch B with
+``+stop_b``, or, in ``alternate`` and ``mirror``, as symbols sent by both
+branches (``mirror`` four in each part). About nine symbols pass before the
 first output after reset (timing lock, two offset decisions, and four
-symbols until every pilot-grid carrier holds a pilot), so the six runs that
-check output need about 100 ms of simulated time together.
+symbols until every pilot-grid carrier holds a pilot), so the eight stream
+runs need about 150 ms of simulated time together.
 
 The workload of the run list stops after ten paired frames (symbols 9 to
 18). The time filter takes its Doppler weights once 12 symbols of pilots are

@@ -277,6 +277,15 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - 6363d1a
+   * - ``bench_sixth`` (RTL)
+     - bench, coverage and mutant checks with the run ``mirror``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 889554b
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -293,6 +302,10 @@ pad reset and the edges of every reset, is recorded under run
 The bench run ``alternate``, which catches the TMCC decoder's survivor, and
 the CI that stops at global placement with its pieces side by side, are
 recorded under run ``tests_second``.
+
+The bench run ``mirror``, in which both branches send each symbol from the
+same samples and the noise-free case ``quiet`` holds the noise floor, is
+recorded under run ``bench_sixth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
