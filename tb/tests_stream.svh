@@ -340,9 +340,9 @@ endtask
 // ============================================================================
 // Mirrored branches
 // ============================================================================
-// After the drifting case, a pad reset in mid-traffic and the noise-free
-// case, whose null bins may hold only rounding. Its tones above the band
-// would reach the null bins through any error of the transform.
+// After the drifting case come a pad reset in mid-traffic and the noise-free
+// case, whose null bins hold only rounding. Its tones above the band reach
+// the null bins only through a wrong twiddle in the transform's first stage.
 localparam int QUIET_NOISE_LIMIT = 48;
 
 task automatic restart_stream();
