@@ -185,13 +185,21 @@ before and after are given below.
      - 98.3%, 97.0%
    * - Mutants caught, all modules
      - 23 of 30
-     - 26 of 30 by hand
+     - 26 of 30 (last runs)
    * - Mutants caught, control logic
      - 16 of 20
-     - not changed by the bench
+     - 18 of 19 ended (last runs)
 
-The mutant check on this bench had not ended when this record was
-written, so the mutant figures above are those of section 4.
+The mutant check on 79417c1 (``signoff run signoff/noni_demod.toml --only
+mutants -j 4``, started at 22:30) had not printed its verdict when this
+record was written, 1 h 48 min after its start. The figures above are the
+last run of each mutant as its own log gives it. Over all modules 26 of 30
+fail their last run, and the survivors are 2, 4, 18 and 28. Survivors 3
+and 12 fail in the first part of ``mirror`` and 24 in the second, with the
+lines of section 4 (24 read NOISE_A 57). In control logic 18 of the 19
+mutants that had ended fail, 100 and 107 in ``mirror``, and 92 passes; 108
+was still running. A mutant whose last run passed may still be replaced as
+proved or set aside by the check's own analysis.
 
 6 Survivors left
 ================
