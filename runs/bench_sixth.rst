@@ -185,21 +185,33 @@ before and after are given below.
      - 98.3%, 97.0%
    * - Mutants caught, all modules
      - 23 of 30
-     - 26 of 30 (last runs)
+     - 26 of 30
    * - Mutants caught, control logic
      - 16 of 20
-     - 18 of 19 ended (last runs)
+     - 18 of 20
 
 The mutant check on 79417c1 (``signoff run signoff/noni_demod.toml --only
-mutants -j 4``, started at 22:30) had not printed its verdict when this
-record was written, 1 h 48 min after its start. The figures above are the
-last run of each mutant as its own log gives it. Over all modules 26 of 30
-fail their last run, and the survivors are 2, 4, 18 and 28. Survivors 3
-and 12 fail in the first part of ``mirror`` and 24 in the second, with the
-lines of section 4 (24 read NOISE_A 57). In control logic 18 of the 19
-mutants that had ended fail, 100 and 107 in ``mirror``, and 92 passes; 108
-was still running. A mutant whose last run passed may still be replaced as
-proved or set aside by the check's own analysis.
+mutants -j 4``) gave the lines below.
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 6696 s
+           fail pending/*: nothing fails under the pending row noni_demod:mutants: remove the row
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 2 (all): rtl/mrc_divider.sv:38: u_mrc.u_divider.remainder[4] stuck at 1 ...
+           note: survivor 4 (all): rtl/chest_offset_search.sv:689: bit 0 of the value after 'held_re <= alu_result[19:0];' stuck at 1 ...
+           note: survivor 18 (all): rtl/fft_multiplier.sv:17: ...u_real_multiplier.high_partial[0] stuck at 1 ...
+           note: survivor 28 (all): rtl/decimator.sv:181: u_dec_b.ring is never reset
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 92 (control): rtl/sram_512x64.sv:125: u_chest_a.u_hist1_ram.read_done stuck at 1
+           note: survivor 108 (control): rtl/gi_correlator.sv:509: u_corr_a.angle_start stuck at 1 ...
+
+Both bars are met, 26 of 30 over all modules and 18 of 20 in control
+logic. Survivors 3 and 12 fail in the first part of ``mirror`` and 24 in
+the second (NOISE_A 57). The run also catches control mutants 100 and 107,
+which the other runs had left to later runs. The one failing item is the
+pending row ``noni_demod:mutants``, under which nothing fails any more, so
+the row is to be removed.
 
 6 Survivors left
 ================
