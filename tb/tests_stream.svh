@@ -13,6 +13,7 @@ int          symbols_offset   = -1;
 logic [15:0] expected_freq [2];
 bit          freq_expected [2] = '{1'b0, 1'b0};
 int          freq_tolerance   = 16;
+int          noise_limit      = 0;
 int          expected_offset [2] = '{0, 0};
 bit          sync_checked     = 1'b0;
 logic [31:0] tmcc_bits_before = '0;
@@ -170,6 +171,10 @@ task automatic follow_frame(input string test);
   spi_read(REG_NOISE_B, noise_b);
   if (test == "noisy_branch" && paired && noise_b <= noise_a)
     report_error($sformatf("noisy branch B reports noise %0d, not above branch A's %0d", noise_b, noise_a));
+  if (noise_limit > 0 && status[STATUS_LOCK_A] && noise_a > noise_limit)
+    report_error($sformatf("NOISE_A %0d above %0d with a noise-free input", noise_a, noise_limit));
+  if (noise_limit > 0 && status[STATUS_LOCK_B] && noise_b > noise_limit)
+    report_error($sformatf("NOISE_B %0d above %0d with a noise-free input", noise_b, noise_limit));
   for (int branch = 0; branch < 2; branch++) begin
     spi_read(branch == 0 ? REG_FREQ_A : REG_FREQ_B, frequency);
     frequencies[branch] = frequency;
@@ -237,13 +242,14 @@ task automatic test_stream(input string test, input string folder);
   // two and a half symbols, B sends two symbols alone before A locks, and
   // then no symbol finds a partner, so the branches send each symbol alone
   // in turn.
-  if (test == "alternate") begin
+  if (test == "alternate" || test == "mirror") begin
     adc_b_memory = adc_a_memory;
     csi_b_memory = csi_a_memory;
     policy_twice = 1'b1;
   end
+  policy_mirror = test == "mirror";
 
-  two_branch = case_branches == 3 && test != "freq_beyond" && test != "alternate";
+  two_branch = case_branches == 3 && test != "freq_beyond" && test != "alternate" && test != "mirror";
   policy_paired_after_first = two_branch;
   policy_no_lock_b          = test == "freq_beyond";
   policy_against_branch_a   = test == "noisy_branch";
@@ -254,6 +260,17 @@ task automatic test_stream(input string test, input string folder);
   if (case_modulation != 0)
     register_write(REG_CONTROL, (CONTROL_RESET & ~16'h000C) | 16'(case_modulation << 2));
   register_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_SYMBOL_OUT);
+
+  // +test=mirror resets both front ends with their ADC clocks stopped low,
+  // so that each branch takes the case from its first sample after its own
+  // reset, as the other does. The wait outlasts the 68 cycles of the core
+  // side's reset, so that no branch loses a sample to it.
+  if (policy_mirror) begin
+    adc_stop_low(0);
+    adc_stop_low(1);
+    soft_reset(RESET_FRONT_A | RESET_FRONT_B);
+    #(10000.0);
+  end
 
   // +lead_b_ns starts branch A that much after branch B, so that B's
   // symbols are ready first and wait for their partner
@@ -302,6 +319,8 @@ task automatic test_stream(input string test, input string folder);
     report_error("no symbol combined from both branches");
   if (policy_twice && seen_paired)
     report_error("a symbol was combined from both branches, more than a quarter symbol apart");
+  if (policy_mirror && mirrored_frames < frames_wanted)
+    report_error($sformatf("%0d symbols sent by both branches, %0d wanted", mirrored_frames, frames_wanted));
   if (stop_b && frames_after_loss == 0)
     report_error("no frame checked after adc_b_clk stopped");
   if (test == "workload" && frames_wanted == 0 && !sync_checked)
@@ -316,4 +335,41 @@ task automatic test_stream(input string test, input string folder);
     $display("FIGURE steady_start_ns %0.1f", first_frame_start);
     $display("FIGURE steady_end_ns %0.1f", last_frame_end);
   end
+endtask
+
+// ============================================================================
+// Mirrored branches
+// ============================================================================
+// After the drifting case come a pad reset in mid-traffic and the noise-free
+// case, whose null bins hold only rounding. Its tones above the band reach
+// the null bins only through a wrong twiddle in the transform's first stage.
+localparam int QUIET_NOISE_LIMIT = 48;
+
+task automatic restart_stream();
+  pad_reset();
+  frames_done        = 0;
+  frames_after_loss  = 0;
+  seen_paired        = 1'b0;
+  last_flags         = 0;
+  worst_cycles       = 0.0;
+  repeated_frames    = 0;
+  highest_symbol     = -1;
+  symbol_before_last = -1;
+  mirrored_frames    = 0;
+  paired_frames      = 0;
+  symbols_offset     = -1;
+  tmcc_bits_before   = '0;
+  frame_symbol.delete();
+  foreach (frame_kept[symbol])
+    frame_kept[symbol] = 1'b0;
+endtask
+
+task automatic test_mirror();
+  test_stream("mirror", "window_move");
+  if (finished)
+    return;
+
+  restart_stream();
+  noise_limit = QUIET_NOISE_LIMIT;
+  test_stream("mirror", "quiet");
 endtask
