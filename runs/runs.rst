@@ -232,6 +232,15 @@ parasitics are estimated from placement.
      - 0 router before the antenna round
      - n/a
      - f49893d
+   * - ``eco_fourth`` (ECO result, C)
+     - ECO routed with antenna rounds, filled, GDS; sign-off by group
+     - -1.143
+     - -52.49
+     - -0.023 (shift, fast)
+     - n/a
+     - 0 router, 0 antenna
+     - 2.071
+     - 4955963
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
      - -2.852 (hand-off netlist and SPEF)
