@@ -189,7 +189,67 @@ session saw. In B these nets had no wire, which is why B read better. The
 next round must repair on the routed nets' extraction, a second ECO pass on
 this database, and keep ``sg13g2_buf_1`` out of the repair sessions' fanout
 buffers. The two shift hold endpoints (``u_chest_b/u_search/best_index[2]``
-to ``merged_index[2]``) miss by 23 ps through the same kind of lengthened
-net.
+to ``merged_index[2]``) miss by 23 ps. Their paths were not read.
 
-``logic`` passed in full on C as on B. ``layout`` LAYOUT_C
+``logic`` passed in full on C as on B. In ``layout`` every item passed
+but the ``tool:`` row of the bond pads' TopMetal2 ports: 0 of 112,410
+signal nets open, 0 rule violations and 0 shorts, 0 antenna violations,
+power 106.27 mW on the ten-frame workload and IR drop 0.366% on VDD and
+0.300% on VSS against 1.6%, from the ten core supply pads.
+
+5 Own checks and decks
+======================
+
+The project's checks ran on C's database, netlist and GDS, with sign-off's
+extraction of C where they take one.
+
+.. list-table:: Own checks on C
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``make check-scan``
+     - 8 of 8 chains shift their traced length and capture as the deposited
+       patterns do: 116,962 of 119,280 bits compared, 0 mismatches, 2,318
+       bits that rest on SRAM state left out (2,723 s on three threads)
+   * - ``make check-group-skew``
+     - G0 to G3 0.569, 0.402, 0.392 and 0.320 ns at the slow corner, 0.295 ns
+       or less at the typical and 0.254 ns or less at the fast corner,
+       against 0.6 ns
+   * - ``make check-scan-en``
+     - met at every SCE pin at the slow and fast corners
+   * - ``make check-shift-ir``
+     - VDD 0.352% and VSS 0.315% at 1.25 times 92.4 mW of shift power,
+       against 2%
+   * - ``make shift-record``
+     - chain-link hold met on every link at the slow corner (worst
+       0.144 ns); at the fast corner 2 of 14,902 links within G2 miss,
+       worst -0.023 ns, and the links across groups keep 5.520 ns or more
+   * - ``make check-hold-area``
+     - hold cells 3.45% of cell area, against 8%
+   * - ``make check-top-layer``
+     - 0 of 112,368 routed signal nets above Metal5
+   * - ``make check-keepout``
+     - the box holds no shape but no-fill markers and the die outline
+   * - ``make check-bist-gates``
+     - BIST_RESULT
+
+``signoff run --only decks`` ran on B's GDS, whose 1,333 new nets had no
+wire, and took 8,658 s. LVS passed 24 of 25 items, the other being the
+opens of exactly those nets. DRC found, besides the density windows over
+the empty keep-out (AFil.g2 in 3, M1Fil.h in 1, out of reach as run
+``fill_second`` shows), TopVia1 width (130) and space (117) at
+(1,506, 794) um and TopVia2 space (312) at the north VSS pad at
+(370, 2,732) um. These lie in the grid and the pad connections, which the
+routing of C does not change. The decks were not run on C's GDS.
+
+6 Not reached
+=============
+
+- A second ECO pass on C's extraction, to resize or replace the
+  ``sg13g2_buf_1`` fanout buffers and close setup, slew, load and the two
+  shift hold endpoints.
+- The TopVia1 and TopVia2 spacing of the grid and pad connections.
+- DRC and LVS on C's GDS, ``gatesim``, ``make handoff`` and the BIST gate
+  simulation's bad case on C, and ``make signoff`` from a clean checkout.

@@ -27,16 +27,17 @@ at both corners on sign-off's extraction and reroutes the result.
 On the ECO's routed result (run `eco_fourth`) sign-off's `logic` group
 passes in full, `rtl` included, and hold is met in every mode at every
 corner except two shift endpoints at the fast corner (-0.023 ns). Capture
-hold went from -1.157 ns before the ECO to +0.205 ns. Setup misses by
+hold went from -1.157 ns before the ECO to +0.215 ns. Setup misses by
 1.143 ns at 115 endpoints, and 15 slew and 12 load pins miss at the slow
-corner. All of these lie on nets of `sg13g2_buf_1` fanout buffers that the
-ECO's first repair session inserted from a placement estimate, and that
-routing made long (283 fF on the worst path). Power (106.2 mW) and IR drop
-(0.37% against 1.6%) pass on the ECO's result with its open nets (B of run
-`eco_fourth`), DRC on the same GDS finds TopVia1 and TopVia2 spacing at two
-places of the grid and the density windows over the empty keep-out, and
-LVS finds nothing but those open nets. The mutant check now meets both bars
-(run `bench_sixth`).
+corner. The worst setup path and the worst slew and load pins lie on nets
+of `sg13g2_buf_1` fanout buffers that the ECO's first repair session
+inserted from a placement estimate, and that routing made long (283 fF on
+the worst path). Power (106.27 mW), IR drop (0.37% against 1.6%), routing
+and antennas pass. The decks ran only on the ECO's GDS before its last
+routing, whose 1,333 new nets had no wire (B of run `eco_fourth`). DRC
+found TopVia1 and TopVia2 spacing at two places of the grid and the density
+windows over the empty keep-out, and LVS nothing but the opens of those
+nets. The mutant check now meets both bars (run `bench_sixth`).
 
 ## Targets and results
 
@@ -63,7 +64,7 @@ that pass D was built from.
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the ECO result with sign-off's extraction at the slow and fast corners | `make check-scan-en`, run `eco_fourth` | 4955963 |
 | Hold in shift at the fast corner | met on every chain link, links across groups included | ECO result with sign-off's extraction: -0.023 ns at 2 endpoints (`u_chest_b/u_search` `best_index[2]` to `merged_index[2]`), every other endpoint met; the shift-mode record gives each kind of link | sign-off timing, run `eco_fourth` | 4955963 |
-| Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the routed chip's netlist | `make check-scan`, run `route_third` | 738053a |
+| Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the ECO result's netlist | `make check-scan`, run `eco_fourth` | 4955963 |
 | Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement | ce47853 |
 | Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
@@ -72,8 +73,8 @@ that pass D was built from.
 | Sign-off timing, four modes, three corners | no negative slack | ECO result: 69 of 72 slack items; setup -1.143 ns at the slow corner in func and mbist (115 endpoints), hold -0.023 ns in shift at the fast corner (2 endpoints); capture, recovery and removal met; 15 slew pins and 12 load pins over at the slow corner; before the ECO 59 of 72, setup -0.402 ns, capture hold -1.157 ns (run `route_fifth`) | sign-off timing, runs `eco_fourth`, `route_fifth` | 4955963; efd09eb |
 | Clock-domain crossings | every crossing listed | 13 of 13 items on the ECO result; `rtl`, `equiv`, `structure` and `size` pass too, `rtl` proving all 14,954 registers | sign-off logic, run `eco_fourth` | 4955963 |
 | Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on pass D's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `scan_capture_first` | 738053a |
-| Scan capture on the routed netlist | unloaded response equals an independent capture | pass D: 8 random patterns, 116,844 of 119,024 bits compared, 0 mismatches; 2,180 bits that rest on SRAM state left out and counted; the bad case is refused | `make check-scan`, run `scan_capture_first` | 738053a |
-| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | ECO result with its 1,333 open nets (B): 106.2 mW with the ten-frame workload, VDD 0.366% and VSS 0.300% at that power, fed from the ten core supply pads; pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_fourth`, `shift_record_first` | 4955963; 738053a |
+| Scan capture on the routed netlist | unloaded response equals an independent capture | ECO result: 8 random patterns, 116,962 of 119,280 bits compared, 0 mismatches; 2,318 bits that rest on SRAM state left out and counted | `make check-scan`, run `eco_fourth` | 4955963 |
+| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | ECO result: 106.27 mW with the ten-frame workload, VDD 0.366% and VSS 0.300% at that power, fed from the ten core supply pads; pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_fourth`, `shift_record_first` | 4955963; 738053a |
 | Shift-mode IR and current | 2% per core rail at 1.25 times shift power | ECO result with sign-off's extraction: VDD 0.352%, VSS 0.315% at 1.25 times 92.4 mW; pass D 0.741% and 1.052% | `make check-shift-ir`, run `eco_fourth`; run `shift_record_first` | 4955963; 738053a |
 | DRC, LVS | clean | ECO result with its 1,333 open nets (B): DRC finds AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, TopVia1 width and space (130 and 117) at (1,506, 794) um and TopVia2 space (312) at the north VSS pad (370, 2,732) um; LVS passes 24 of 25 items, the other being exactly those open nets; not run on C | sign-off decks, run `eco_fourth` | 4955963 |
 | Keep-out in the final GDS | nothing drawn in it | ECO result: the box holds no shape but no-fill markers and the die outline | `make check-keepout`, run `eco_fourth` | 4955963 |
@@ -131,9 +132,8 @@ constraints) are built by `make handoff` from the routed database that
 (run `handoff_second`), not yet from the ECO's result. The memory BIST
 simulations ran on pass D's routed netlist (run `scan_capture_first`), and
 the scan shift and capture test on the ECO's result (run `eco_fourth`).
-The shift-mode record was last written with sign-off's power and IR on
-pass D (run `shift_record_first`); its timing and skew parts ran again on
-the ECO's result (run `eco_fourth`).
+The shift-mode record was written on the ECO's result with sign-off's
+extraction, power and IR (run `eco_fourth`).
 
 | Item | Verdict |
 |---|---|
