@@ -233,7 +233,7 @@ extraction of C where they take one.
    * - ``make check-keepout``
      - the box holds no shape but no-fill markers and the die outline
    * - ``make check-bist-gates``
-     - BIST_RESULT
+     - `bist` and `bist_fault` pass on C's `6_final.v` from a random start and from all ones, 4 of 4 (1,000 s after a 761 s build, four threads)
 
 ``signoff run --only decks`` ran on B's GDS, whose 1,333 new nets had no
 wire, and took 8,658 s. LVS passed 24 of 25 items, the other being the
@@ -251,5 +251,5 @@ routing of C does not change. The decks were not run on C's GDS.
   ``sg13g2_buf_1`` fanout buffers and close setup, slew, load and the two
   shift hold endpoints.
 - The TopVia1 and TopVia2 spacing of the grid and pad connections.
-- DRC and LVS on C's GDS, ``gatesim``, ``make handoff`` and the BIST gate
-  simulation's bad case on C, and ``make signoff`` from a clean checkout.
+- DRC and LVS on C's GDS, ``gatesim``, ``make handoff`` on C, and
+  ``make signoff`` from a clean checkout.

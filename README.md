@@ -72,7 +72,7 @@ that pass D was built from.
 | Signal layers | Metal1 to Metal5 | 0 of 112,368 routed signal nets above Metal5 on the ECO result (`make check-top-layer`) | run `eco_fourth` | 4955963 |
 | Sign-off timing, four modes, three corners | no negative slack | ECO result: 69 of 72 slack items; setup -1.143 ns at the slow corner in func and mbist (115 endpoints), hold -0.023 ns in shift at the fast corner (2 endpoints); capture, recovery and removal met; 15 slew pins and 12 load pins over at the slow corner; before the ECO 59 of 72, setup -0.402 ns, capture hold -1.157 ns (run `route_fifth`) | sign-off timing, runs `eco_fourth`, `route_fifth` | 4955963; efd09eb |
 | Clock-domain crossings | every crossing listed | 13 of 13 items on the ECO result; `rtl`, `equiv`, `structure` and `size` pass too, `rtl` proving all 14,954 registers | sign-off logic, run `eco_fourth` | 4955963 |
-| Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on pass D's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `scan_capture_first` | 738053a |
+| Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on the ECO result's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `eco_fourth` | 4955963 |
 | Scan capture on the routed netlist | unloaded response equals an independent capture | ECO result: 8 random patterns, 116,962 of 119,280 bits compared, 0 mismatches; 2,318 bits that rest on SRAM state left out and counted | `make check-scan`, run `eco_fourth` | 4955963 |
 | Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | ECO result: 106.27 mW with the ten-frame workload, VDD 0.366% and VSS 0.300% at that power, fed from the ten core supply pads; pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_fourth`, `shift_record_first` | 4955963; 738053a |
 | Shift-mode IR and current | 2% per core rail at 1.25 times shift power | ECO result with sign-off's extraction: VDD 0.352%, VSS 0.315% at 1.25 times 92.4 mW; pass D 0.741% and 1.052% | `make check-shift-ir`, run `eco_fourth`; run `shift_record_first` | 4955963; 738053a |
@@ -130,8 +130,8 @@ The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the mode
 constraints) are built by `make handoff` from the routed database that
 `HANDOFF_RESULTS` names. They were last built and read back from pass D
 (run `handoff_second`), not yet from the ECO's result. The memory BIST
-simulations ran on pass D's routed netlist (run `scan_capture_first`), and
-the scan shift and capture test on the ECO's result (run `eco_fourth`).
+simulations and the scan shift and capture test ran on the ECO's result
+(run `eco_fourth`).
 The shift-mode record was written on the ECO's result with sign-off's
 extraction, power and IR (run `eco_fourth`).
 
