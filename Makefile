@@ -267,100 +267,140 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # ECO repair on the routed chip
 # ----------------------------------------------------------------------------
 # The routed chip is copied into a flow variant of its own and extracted as
-# sign-off extracts it. Four repair sessions follow, one corner and one set
-# of constraints each, since a session with several corners mixes the
-# latencies of the generated clocks: the merged functional and shift
-# constraints and then capture, at the slow and then the fast corner. The
-# changed nets are then routed again, with antenna rounds, and the result
-# gets its seal ring and fill as the final stage makes them.
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/noni_demod/eco
-ECO_LOGS    = $(WORK)/logs/ihp-sg13g2/noni_demod/eco
-ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/noni_demod/eco
-ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/noni_demod/eco
-ECO_WORK    = $(WORK)/eco
-ECO_REPAIR_INPUTS = $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc flow/eco_extract.tcl flow/eco_repair.tcl \
-              flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl constraints/capture.sdc \
-              constraints/test_modes.sdc $(FLOW_SCRIPTS)
-ECO_ROUTE_INPUTS = $(ECO_RESULTS)/6_0_eco_4.odb flow/eco_route.tcl $(FLOW_SCRIPTS)
-ECO_INPUTS  = $(ECO_RESULTS)/6_0_eco_5.odb flow/eco_fill.tcl flow/eco_extract.tcl flow/eco_report.tcl \
-              $(FLOW_SCRIPTS) $(FINAL_INPUTS)
-ECO_RUN     = $(ORFS) run FLOW_VARIANT=eco
+# sign-off extracts it. Repair sessions follow, one corner and one set of
+# constraints each, since a session with several corners mixes the latencies
+# of the generated clocks: the merged functional and shift constraints and
+# then capture, at the slow and then the fast corner. The changed nets are
+# then routed again, with antenna rounds, and the result gets its seal ring
+# and fill as the final stage makes them.
+#
+# Two rounds run. The first (variant eco) starts from the routed chip and
+# makes the one-time changes of eco_repair.tcl: rebuffer chains out, the scan
+# clock buffered, reset trees rebuilt, the capture offset. The second (eco2)
+# starts from the first's routed and filled result and repairs again on its
+# extraction, since the first round's own cells are timed from placement
+# until they are routed: its fanout buffers missed setup by up to 1.143 ns
+# once routed (run eco_fourth). It adds a fast-corner session under the
+# shift constraints, where two chain links missed hold by 0.023 ns after the
+# first round's routing. The second round's result is the chip.
+ECO_ROUNDS        = 1 2
+ECO_VARIANT_1     = eco
+ECO_VARIANT_2     = eco2
+ECO_SOURCE_1      = $(RESULTS)
+ECO_SOURCE_2      = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_1)
+ECO_BEFORE_1      = $(STAMPS)/fill.done
+ECO_BEFORE_2      = $(STAMPS)/eco1.done
+ECO_SESSIONS_1    = slow:flow slow:capture fast:flow fast:capture
+ECO_SESSIONS_2    = slow:flow slow:capture fast:flow fast:capture fast:shift
+
+eco_results = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
+eco_logs    = $(WORK)/logs/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
+eco_reports = $(WORK)/reports/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
+eco_objects = $(WORK)/objects/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
+eco_work    = $(WORK)/$(ECO_VARIANT_$(1))
+eco_run     = $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT_$(1))
+
+ECO_FINAL   = $(lastword $(ECO_ROUNDS))
+ECO_RESULTS = $(call eco_results,$(ECO_FINAL))
+
+eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.sdc flow/eco_extract.tcl \
+                    flow/eco_repair.tcl flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl \
+                    constraints/capture.sdc constraints/shift.sdc constraints/test_modes.sdc $(FLOW_SCRIPTS)
+eco_route_inputs  = $(call eco_results,$(1))/6_0_eco_$(words $(ECO_SESSIONS_$(1))).odb flow/eco_route.tcl \
+                    $(FLOW_SCRIPTS)
+eco_inputs        = $(call eco_results,$(1))/6_0_eco_route.odb flow/eco_fill.tcl flow/eco_extract.tcl \
+                    flow/eco_report.tcl $(FLOW_SCRIPTS) $(FINAL_INPUTS)
 
 # Hold is repaired 0.1 ns above zero at both corners, the margin that left
 # nothing at sign-off before detailed routing.
 ECO_HOLD_MARGIN ?= 0.1
 
 # Extraction of $(1) into $(2).spef, with the corner copies that scale its
-# capacitance unit as sign-off does
+# capacitance unit as sign-off does; $(3) the log folder
 define eco_extract
 	EXTRACT_ODB=$(1) EXTRACT_SPEF=$(2).spef openroad -exit -no_init -no_splash -threads 1 \
-	  flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/$(notdir $(2)).log
+	  flow/eco_extract.tcl 2>&1 | tee $(3)/$(notdir $(2)).log
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(2).spef > $(2)_slow.spef
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(2).spef > $(2)_fast.spef
 	grep -q '^\*C_UNIT 1.12 PF$$' $(2)_slow.spef
 	grep -q '^\*C_UNIT 0.88 PF$$' $(2)_fast.spef
 endef
 
-# The repair sessions, the routing of their result, and the fill with the
-# final layout and reports are stamped apart, so that a change to a later
-# step starts from the last database before it.
-$(STAMPS)/eco_repair.inputs: $(STAMPS)/fill.done FORCE
-	$(call hash_inputs,$(ECO_REPAIR_INPUTS),$(FINAL_SETTINGS))
+# Each round's repair sessions, the routing of their result, and the fill
+# with the final layout and reports are stamped apart, so that a change to a
+# later step starts from the last database before it. The stamps are
+# ecoN_repair, ecoN_route and ecoN for round N.
+.SECONDEXPANSION:
+$(STAMPS)/eco%_repair.inputs: $$(ECO_BEFORE_$$*) FORCE
+	$(call hash_inputs,$(call eco_repair_inputs,$*),$(FINAL_SETTINGS))
 
-$(STAMPS)/eco_route.inputs: $(STAMPS)/eco_repair.done FORCE
-	$(call hash_inputs,$(ECO_ROUTE_INPUTS),$(FINAL_SETTINGS))
+$(STAMPS)/eco%_route.inputs: $(STAMPS)/eco%_repair.done FORCE
+	$(call hash_inputs,$(call eco_route_inputs,$*),$(FINAL_SETTINGS))
 
-$(STAMPS)/eco.inputs: $(STAMPS)/eco_route.done FORCE
-	$(call hash_inputs,$(ECO_INPUTS),$(FINAL_SETTINGS))
+$(STAMPS)/eco%.inputs: $(STAMPS)/eco%_route.done FORCE
+	$(call hash_inputs,$(call eco_inputs,$*),$(FINAL_SETTINGS))
 
-.PHONY: eco
-eco: $(STAMPS)/eco.done
+# The stamps are kept, although pattern rules make them
+ECO_STAMPS = $(foreach r,$(ECO_ROUNDS),$(foreach s,_repair _route,$(STAMPS)/eco$(r)$(s).inputs \
+               $(STAMPS)/eco$(r)$(s).done) $(STAMPS)/eco$(r).inputs $(STAMPS)/eco$(r).done)
+.NOTINTERMEDIATE: $(ECO_STAMPS)
 
-$(STAMPS)/eco_repair.done: $(STAMPS)/eco_repair.inputs
-	rm -f $(STAMPS)/eco_route.done $(STAMPS)/eco.done
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS) $(ECO_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)
-	cp $(RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_in.odb
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_eco_in.sdc
-	$(call eco_extract,$(ECO_RESULTS)/6_0_eco_in.odb,$(ECO_RESULTS)/6_0_eco_in)
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_1_slow_flow CORNERS=slow \
-	  ECO_MODE=flow ECO_INPUT=6_0_eco_in.odb ECO_OUTPUT=6_0_eco_1.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_2_slow_capture CORNERS=slow \
-	  ECO_MODE=capture ECO_INPUT=6_0_eco_1.odb ECO_OUTPUT=6_0_eco_2.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_3_fast_flow CORNERS=fast \
-	  ECO_MODE=flow ECO_INPUT=6_0_eco_2.odb ECO_OUTPUT=6_0_eco_3.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_4_fast_capture CORNERS=fast \
-	  ECO_MODE=capture ECO_INPUT=6_0_eco_3.odb ECO_OUTPUT=6_0_eco_4.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+.PHONY: eco $(addprefix eco,$(ECO_ROUNDS))
+eco: $(STAMPS)/eco$(ECO_FINAL).done
+$(addprefix eco,$(ECO_ROUNDS)): eco%: $(STAMPS)/eco%.done
+
+# Every later stamp is removed with the round's results, later rounds too
+eco_later = $(foreach r,$(ECO_ROUNDS),$(if $(filter-out $(firstword $(sort $(1) $(r))),$(r)), \
+              $(STAMPS)/eco$(r)_repair.done $(STAMPS)/eco$(r)_route.done $(STAMPS)/eco$(r).done))
+
+$(STAMPS)/eco%_repair.done: $(STAMPS)/eco%_repair.inputs
+	rm -f $(STAMPS)/eco$*_route.done $(STAMPS)/eco$*.done $(call eco_later,$*)
+	rm -rf $(call eco_results,$*) $(call eco_logs,$*) $(call eco_reports,$*) $(call eco_objects,$*) \
+	  $(call eco_work,$*)
+	mkdir -p $(call eco_results,$*) $(call eco_logs,$*) $(call eco_reports,$*) $(call eco_work,$*)
+	cp $(ECO_SOURCE_$*)/6_1_fill.odb $(call eco_results,$*)/6_0_eco_in.odb
+	cp $(ECO_SOURCE_$*)/6_1_fill.sdc $(call eco_results,$*)/6_0_eco_in.sdc
+	$(call eco_extract,$(call eco_results,$*)/6_0_eco_in.odb,$(call eco_results,$*)/6_0_eco_in,$(call eco_logs,$*))
+	input=6_0_eco_in.odb; session=1; \
+	for entry in $(ECO_SESSIONS_$*); do \
+	  corner=$${entry%%:*}; mode=$${entry#*:}; \
+	  $(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$${session}_$${corner}_$${mode} CORNERS=$$corner ECO_MODE=$$mode \
+	    ECO_ROUND=$* ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$session.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN); \
+	  input=6_0_eco_$$session.odb; session=$$((session + 1)); \
+	done
 	touch $@
 
-$(STAMPS)/eco_route.done: $(STAMPS)/eco_route.inputs
-	rm -f $(STAMPS)/eco.done $(ECO_RESULTS)/6_0_eco_5.odb $(ECO_RESULTS)/6_0_eco_route_failed.odb \
-	  $(ECO_LOGS)/6_0_eco_5_* $(ECO_REPORTS)/6_0_eco_*
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_5_route CORNERS=slow \
-	  ECO_INPUT=6_0_eco_4.odb
+$(STAMPS)/eco%_route.done: $(STAMPS)/eco%_route.inputs
+	rm -f $(STAMPS)/eco$*.done $(call eco_later,$*) $(call eco_results,$*)/6_0_eco_route.odb \
+	  $(call eco_results,$*)/6_0_eco_route_failed.odb $(call eco_logs,$*)/6_0_eco_route_* \
+	  $(call eco_reports,$*)/6_0_eco_*
+	$(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route CORNERS=slow \
+	  ECO_INPUT=6_0_eco_$(words $(ECO_SESSIONS_$*)).odb
 	touch $@
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final* $(ECO_LOGS)/6_0_eco_6_* $(ECO_LOGS)/6_2_*
-	find $(ECO_REPORTS) -name '6_*' ! -name '6_0_*' -delete
-	rm -rf $(ECO_OBJECTS) $(ECO_WORK)
-	mkdir -p $(ECO_WORK)
-	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_6_fill CORNERS=slow
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(call final_layout,eco,$(ECO_RESULTS),$(ECO_OBJECTS),$(ECO_WORK))
-	$(call eco_extract,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill)
+$(STAMPS)/eco%.done: $(STAMPS)/eco%.inputs
+	rm -f $(call eco_later,$*) $(call eco_results,$*)/6_1_* $(call eco_results,$*)/6_final* \
+	  $(call eco_logs,$*)/6_0_eco_fill* $(call eco_logs,$*)/6_2_*
+	find $(call eco_reports,$*) -name '6_*' ! -name '6_0_*' -delete
+	rm -rf $(call eco_objects,$*) $(call eco_work,$*)
+	mkdir -p $(call eco_work,$*)
+	$(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill CORNERS=slow
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT_$*) do-6_report
+	$(call final_layout,$(ECO_VARIANT_$*),$(call eco_results,$*),$(call eco_objects,$*),$(call eco_work,$*))
+	$(call eco_extract,$(call eco_results,$*)/6_1_fill.odb,$(call eco_results,$*)/6_1_fill,$(call eco_logs,$*))
 	for corner in slow fast; do \
 	  pids=; \
 	  for mode in func mbist shift capture; do \
-	    ECO_SPEF=$(ECO_RESULTS)/6_1_fill_$$corner.spef ECO_MODE=$$mode \
-	      $(ECO_RUN) CORNERS=$$corner NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
+	    ECO_SPEF=$(call eco_results,$*)/6_1_fill_$$corner.spef ECO_MODE=$$mode \
+	      $(call eco_run,$*) CORNERS=$$corner NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
 	      RUN_LOG_NAME_STEM=6_2_eco_report_$${mode}_$$corner > /dev/null & \
 	    pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid; done; \
 	done
-	grep -h '^eco report' $(ECO_LOGS)/6_2_eco_report_*.log
+	grep -h '^eco report' $(call eco_logs,$*)/6_2_eco_report_*.log
 	touch $@
 
 # Shift-group balance on the extracted chip, in a flow variant of its own.

@@ -7,7 +7,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_eco_5.odb
+read_db $::env(RESULTS_DIR)/6_0_eco_route.odb
 read_sdc $::env(RESULTS_DIR)/6_0_eco_in.sdc
 
 set_placement_padding -global -left 0 -right 0

@@ -3,8 +3,10 @@
 # ============================================================================
 # Run through the flow's own environment with one corner loaded (CORNERS),
 # under one set of constraints (ECO_MODE: flow, the merged functional and
-# shift constraints, or capture). It reads ECO_INPUT and writes ECO_OUTPUT
-# in the flow variant's results, placed but not yet routed again.
+# shift constraints, capture or shift). It reads ECO_INPUT and writes
+# ECO_OUTPUT in the flow variant's results, placed but not yet routed again.
+# ECO_ROUND is 1 on the routed chip, where the one-time changes below are
+# made, and 2 on the first round's routed result, which is repaired again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,8 +19,19 @@ source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# No new or resized cell is an sg13g2_buf_1. repair_design put them on nets
+# of up to 12 loads as fanout buffers, sized on the placement estimate, and
+# once routed one drove 283 fF over about 650 um with a 1.79 ns slew, the
+# worst setup path of the first round (fanout22015, -1.143 ns, run
+# eco_fourth); its load and slew misses were on the same kind of buffer.
+set_dont_use sg13g2_buf_1
+
 set corner $::env(CORNERS)
 set mode   $::env(ECO_MODE)
+set round  $::env(ECO_ROUND)
+if {$round ni {1 2}} {
+  utl::error FLW 79 "ECO_ROUND is $round, not 1 or 2"
+}
 set block  [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -106,7 +119,7 @@ proc rebuffer_links {block} {
   return $names
 }
 
-if {$mode eq "flow" && $corner eq "slow"} {
+if {$round == 1 && $mode eq "flow" && $corner eq "slow"} {
   set links [rebuffer_links $block]
   puts "eco: [llength $links] rebuffer cells in chains taken out"
   # remove_buffers with no name strips every buffer, clock trees included
@@ -199,7 +212,7 @@ proc driver_iterm {block inst_name pin_name} {
   return $iterm
 }
 
-if {$mode eq "flow" && $corner eq "slow"} {
+if {$round == 1 && $mode eq "flow" && $corner eq "slow"} {
   # Pad: diodes out, then a buffer at the middle of the loads
   set pad_iterm [driver_iterm $block u_pad_scan_clk p2c]
   set net [$pad_iterm getNet]
@@ -262,7 +275,8 @@ report_state "before, $corner corner, $mode constraints"
 # The global-route stage builds the trees by position. Building one again
 # after detailed routing reroutes every net in it (8,949 changed nets on
 # pass D, whose reroute did not converge), so a tree is built again only
-# where it holds a buffer that the stage did not place.
+# where it holds a buffer that the stage did not place, and only in the
+# first round: the second finds the first round's repair buffers in them.
 source $::env(FLOW_DIR)/reset_tree.tcl
 
 proc stale_reset_roots {} {
@@ -283,6 +297,8 @@ proc stale_reset_roots {} {
 
 if {$mode eq "flow" && $corner eq "slow"} {
   remove_fillers
+}
+if {$round == 1 && $mode eq "flow" && $corner eq "slow"} {
   set stale [stale_reset_roots]
   if {[llength $stale]} {
     rename reset_tree::roots {}
@@ -332,7 +348,7 @@ if {$mode eq "capture"} {
   puts [format "eco capture means, %s corner: G0 %.3f G1 %.3f G2 %.3f G3 %.3f ns" $corner {*}[dict values $means]]
 }
 
-if {$mode eq "capture" && $corner eq "slow"} {
+if {$round == 1 && $mode eq "capture" && $corner eq "slow"} {
   set bypass [sta::find_pin u_test/u_mux_g1/u_cell/A0]
   if {$bypass eq ""} {
     utl::error FLW 73 "stagger bypass input u_test/u_mux_g1/u_cell/A0 not found"
@@ -402,8 +418,10 @@ puts "eco: $macro_fixes macro inputs buffered for slew"
 # SRAMs, which is why it runs on the extracted wires above.
 estimate_parasitics -placement
 read_spef [extracted_wires $corner [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]]
+# The second round repairs every failing endpoint's path, not only the worst
+# tenth: 115 endpoints missed after the first (run eco_fourth).
 if {$corner eq "slow" && $mode eq "flow"} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 10 -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns [expr {$round == 1 ? 10 : 100}] -verbose
 }
 # In capture the pad inputs that G3 launches reach registers of G1 through
 # the hold cells that the functional repair put at their pads (spi_cs_n at

@@ -211,4 +211,4 @@ if {[llength $unrouted]} {
   utl::error FLW 75 "[llength $unrouted] signal nets have no wire, first [lrange $unrouted 0 4]"
 }
 
-write_db $::env(RESULTS_DIR)/6_0_eco_5.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_route.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn_pads.tcl  Core ring straps to the north and south supply pads
+# pdn_pads.tcl  Core ring straps to the north and south supply pads, and overlapping via arrays
 # ============================================================================
 
 # pdngen joins the ring to the pad bus only on the west and east sides,
@@ -214,3 +214,112 @@ foreach {master net_name pin_name layer_name} $pad_straps {
       [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Overlapping via arrays
+# ----------------------------------------------------------------------------
+# Two grids that connect the same layers at one place each put a via array
+# there, on cut grids of their own: the macro grid's Metal5 straps, which run
+# past the SRAMs' halo to the TopMetal1 straps, and the core grid's stack from
+# the Metal1 rails at the rows beside them (TopVia1 width and space, 130 and
+# 117 markers in the channel between the branch B history SRAMs), and the
+# straps above at the north and south VSS pads, where pdngen's own vias lie
+# inside the pad strap's array (TopVia2 space, 312 markers; DRC of run
+# eco_fourth, B). Of two arrays whose cuts come closer than the layer's
+# spacing, the one with fewer cuts is taken out. Its metal overlaps the
+# other's on both layers, so the two stay joined; a pair whose cuts do not
+# overlap at all stops the flow instead.
+
+proc cut_conflicts {block net_names layer_names} {
+  set tech [ord::get_db_tech]
+  set tile 50000
+  set removed {}
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    foreach layer_name $layer_names {
+      set layer [$tech findLayer $layer_name]
+      set space [$layer getSpacing]
+      set vias {}
+      set tiles {}
+      foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+          if {![$box isVia]} continue
+          set cuts {}
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] ox oy
+          foreach shape [$via getBoxes] {
+            if {[$shape getTechLayer] eq $layer} {
+              lappend cuts [list [expr {$ox + [$shape xMin]}] [expr {$oy + [$shape yMin]}] \
+                                 [expr {$ox + [$shape xMax]}] [expr {$oy + [$shape yMax]}]]
+            }
+          }
+          if {![llength $cuts]} continue
+          set x0 [tcl::mathfunc::min {*}[lmap c $cuts {lindex $c 0}]]
+          set y0 [tcl::mathfunc::min {*}[lmap c $cuts {lindex $c 1}]]
+          set x1 [tcl::mathfunc::max {*}[lmap c $cuts {lindex $c 2}]]
+          set y1 [tcl::mathfunc::max {*}[lmap c $cuts {lindex $c 3}]]
+          set id [llength $vias]
+          lappend vias [list $box $cuts [list $x0 $y0 $x1 $y1]]
+          for {set tx [expr {($x0 - $space) / $tile}]} {$tx <= ($x1 + $space) / $tile} {incr tx} {
+            for {set ty [expr {($y0 - $space) / $tile}]} {$ty <= ($y1 + $space) / $tile} {incr ty} {
+              dict lappend tiles "$tx $ty" $id
+            }
+          }
+        }
+      }
+      set seen {}
+      dict for {key ids} $tiles {
+        foreach a $ids {
+          foreach b $ids {
+            if {$b <= $a || [dict exists $seen "$a $b"]} continue
+            dict set seen "$a $b" 1
+            lassign [lindex $vias $a 2] ax0 ay0 ax1 ay1
+            lassign [lindex $vias $b 2] bx0 by0 bx1 by1
+            if {$ax1 + $space <= $bx0 || $bx1 + $space <= $ax0 || $ay1 + $space <= $by0 || $by1 + $space <= $ay0} continue
+            # cut by cut: a pair closer than the spacing and not the same cut
+            set bad 0
+            foreach ca [lindex $vias $a 1] {
+              lassign $ca cx0 cy0 cx1 cy1
+              foreach cb [lindex $vias $b 1] {
+                if {$ca eq $cb} continue
+                lassign $cb dx0 dy0 dx1 dy1
+                if {$cx1 + $space <= $dx0 || $dx1 + $space <= $cx0 || $cy1 + $space <= $dy0 || $dy1 + $space <= $cy0} continue
+                set bad 1
+                break
+              }
+              if {$bad} break
+            }
+            if {!$bad} continue
+            set na [llength [lindex $vias $a 1]]
+            set nb [llength [lindex $vias $b 1]]
+            set drop [expr {$na < $nb ? $a : $b}]
+            set keep [expr {$drop == $a ? $b : $a}]
+            lappend removed [list $net_name $layer_name [lindex $vias $drop 0] [lindex $vias $drop 2] [lindex $vias $keep 2]]
+          }
+        }
+      }
+    }
+  }
+  return $removed
+}
+
+set conflicts [cut_conflicts $block {VDD VSS} {TopVia1 TopVia2}]
+set dropped {}
+foreach conflict $conflicts {
+  lassign $conflict net_name layer_name box drop keep
+  lassign $drop dx0 dy0 dx1 dy1
+  lassign $keep kx0 ky0 kx1 ky1
+  if {$dx1 <= $kx0 || $kx1 <= $dx0 || $dy1 <= $ky0 || $ky1 <= $dy0} {
+    error "pdn_pads: $net_name $layer_name arrays at ([join [lmap v $drop {expr {$v / double($dbu)}}] {, }]) and ([join [lmap v $keep {expr {$v / double($dbu)}}] {, }]) meet without overlapping"
+  }
+  if {[lsearch -exact $dropped $box] < 0} {
+    lappend dropped $box
+  }
+}
+foreach box $dropped {
+  odb::dbSBox_destroy $box
+}
+puts "pdn_pads: [llength $dropped] via arrays taken out where another array's cuts overlap theirs"
