@@ -274,24 +274,28 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # then routed again, with antenna rounds, and the result gets its seal ring
 # and fill as the final stage makes them.
 #
-# Two rounds run. The first (variant eco) starts from the routed chip and
+# Three rounds run. The first (variant eco) starts from the routed chip and
 # makes the one-time changes of eco_repair.tcl: rebuffer chains out, the scan
-# clock buffered, reset trees rebuilt, the capture offset. The second (eco2)
-# starts from the first's routed and filled result and repairs again on its
-# extraction, since the first round's own cells are timed from placement
-# until they are routed: its fanout buffers missed setup by up to 1.143 ns
-# once routed (run eco_fourth). It adds a fast-corner session under the
-# shift constraints, where two chain links missed hold by 0.023 ns after the
-# first round's routing. The second round's result is the chip.
-ECO_ROUNDS        = 1 2
+# clock buffered, reset trees rebuilt, the capture offset. Each later round
+# (eco2, eco3) starts from the last one's routed and filled result and
+# repairs again on its extraction, since a round's own cells are timed from
+# placement until they are routed: the first round's fanout buffers missed
+# setup by up to 1.143 ns once routed (run eco_fourth), and the second
+# round's by 0.483 ns (run eco_fifth). The later rounds add a fast-corner
+# session under the shift constraints, where two chain links missed hold by
+# 0.023 ns after the first round's routing. A round that finds nothing to
+# repair changes no net. The last round's result gets the seal ring and fill
+# and is the chip.
+ECO_ROUNDS        = 1 2 3
 ECO_VARIANT_1     = eco
-ECO_VARIANT_2     = eco2
 ECO_SOURCE_1      = $(RESULTS)
-ECO_SOURCE_2      = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_1)
 ECO_BEFORE_1      = $(STAMPS)/fill.done
-ECO_BEFORE_2      = $(STAMPS)/eco1.done
 ECO_SESSIONS_1    = slow:flow slow:capture fast:flow fast:capture
-ECO_SESSIONS_2    = slow:flow slow:capture fast:flow fast:capture fast:shift
+ECO_LATER_SESSIONS = slow:flow slow:capture fast:flow fast:capture fast:shift
+$(foreach r,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval ECO_VARIANT_$(r) = eco$(r)) \
+  $(eval ECO_SOURCE_$(r) = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(shell expr $(r) - 1))) \
+  $(eval ECO_BEFORE_$(r) = $(STAMPS)/eco$(shell expr $(r) - 1).done) \
+  $(eval ECO_SESSIONS_$(r) = $(ECO_LATER_SESSIONS)))
 
 eco_results = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
 eco_logs    = $(WORK)/logs/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
@@ -309,7 +313,8 @@ eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.
 eco_route_inputs  = $(call eco_results,$(1))/6_0_eco_$(words $(ECO_SESSIONS_$(1))).odb flow/eco_route.tcl \
                     $(FLOW_SCRIPTS)
 eco_inputs        = $(call eco_results,$(1))/6_0_eco_route.odb flow/eco_fill.tcl flow/eco_extract.tcl \
-                    flow/eco_report.tcl $(FLOW_SCRIPTS) $(FINAL_INPUTS)
+                    flow/eco_report.tcl $(FLOW_SCRIPTS)
+ECO_FINAL_INPUTS  = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_INPUTS)
 
 # Hold is repaired 0.1 ns above zero at both corners, the margin that left
 # nothing at sign-off before detailed routing.
@@ -346,11 +351,13 @@ ECO_STAMPS = $(foreach r,$(ECO_ROUNDS),$(foreach s,_repair _route,$(STAMPS)/eco$
 .NOTINTERMEDIATE: $(ECO_STAMPS)
 
 .PHONY: eco $(addprefix eco,$(ECO_ROUNDS))
-eco: $(STAMPS)/eco$(ECO_FINAL).done
+eco: $(STAMPS)/eco_final.done
 $(addprefix eco,$(ECO_ROUNDS)): eco%: $(STAMPS)/eco%.done
 
-# Every later stamp is removed with the round's results, later rounds too
-eco_later = $(foreach r,$(ECO_ROUNDS),$(if $(filter-out $(firstword $(sort $(1) $(r))),$(r)), \
+# Every later stamp is removed with the round's results, later rounds and
+# the final layout too
+eco_later = $(STAMPS)/eco_final.done \
+            $(foreach r,$(ECO_ROUNDS),$(if $(shell test $(r) -gt $(1) && echo later), \
               $(STAMPS)/eco$(r)_repair.done $(STAMPS)/eco$(r)_route.done $(STAMPS)/eco$(r).done))
 
 $(STAMPS)/eco%_repair.done: $(STAMPS)/eco%_repair.inputs
@@ -386,9 +393,6 @@ $(STAMPS)/eco%.done: $(STAMPS)/eco%.inputs
 	rm -rf $(call eco_objects,$*) $(call eco_work,$*)
 	mkdir -p $(call eco_work,$*)
 	$(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_0_eco_fill CORNERS=slow
-	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT_$*) do-6_report
-	$(call final_layout,$(ECO_VARIANT_$*),$(call eco_results,$*),$(call eco_objects,$*),$(call eco_work,$*))
 	$(call eco_extract,$(call eco_results,$*)/6_1_fill.odb,$(call eco_results,$*)/6_1_fill,$(call eco_logs,$*))
 	for corner in slow fast; do \
 	  pids=; \
@@ -401,6 +405,18 @@ $(STAMPS)/eco%.done: $(STAMPS)/eco%.inputs
 	  for pid in $$pids; do wait $$pid; done; \
 	done
 	grep -h '^eco report' $(call eco_logs,$*)/6_2_eco_report_*.log
+	touch $@
+
+# The last round's result with the flow's final report, seal ring and fill
+$(STAMPS)/eco_final.inputs: $(STAMPS)/eco$(ECO_FINAL).done FORCE
+	$(call hash_inputs,$(ECO_FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(STAMPS)/eco_final.done: $(STAMPS)/eco_final.inputs
+	rm -f $(ECO_RESULTS)/6_final* $(ECO_RESULTS)/6_1_merged*
+	rm -rf $(call eco_objects,$(ECO_FINAL)) $(call eco_work,$(ECO_FINAL))
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT_$(ECO_FINAL)) do-6_report
+	$(call final_layout,$(ECO_VARIANT_$(ECO_FINAL)),$(ECO_RESULTS),$(call eco_objects,$(ECO_FINAL)),$(call eco_work,$(ECO_FINAL)))
 	touch $@
 
 # Shift-group balance on the extracted chip, in a flow variant of its own.

@@ -1281,7 +1281,21 @@ The margins of every repair stage are listed below.
 
 In the ECO the unchanged nets carry sign-off's own values, 1.12 times the
 nominal capacitance included, so its margins cover only the nets that a
-session adds or changes (run ``eco_second``). The fast corner is repaired
+session adds or changes (run ``eco_second``). Those nets are estimated from
+placement until they are routed, and the first round's fanout buffers, sized
+on that estimate as ``sg13g2_buf_1``, missed setup by up to 1.143 ns once
+routed (run ``eco_fourth``). The ECO therefore runs in three rounds: each
+after the first takes the last round's routed and filled result, extracts
+it, and repairs again with every net but its own changes on sign-off's
+values, and adds a fast-corner session under the shift constraints. No
+round may add or resize to ``sg13g2_buf_1``. Over the 382 changed nets of
+20 fF or more of the first two rounds, the routed capacitance was 1.05 times
+the placement estimate at the median, 2.34 times at the 95th percentile and
+up to 4.8 times, from detours round the SRAMs (runs ``eco_fourth`` and
+``eco_fifth``). The sessions at the slow corner therefore scale the
+estimate's signal wire R and C by 2.34, which reaches only the changed nets,
+since every other net carries the extraction. The fast-corner sessions keep
+the unscaled estimate, because a longer wire there would hide a hold miss. The fast corner is repaired
 for slew and load again after the clock trees, because the SRAM inputs allow
 only 0.38 ns of slew there. Antennas are repaired on the global routes with
 30% of the ratio to spare, because with a fifth to spare pass D still left

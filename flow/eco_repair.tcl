@@ -6,7 +6,8 @@
 # shift constraints, capture or shift). It reads ECO_INPUT and writes
 # ECO_OUTPUT in the flow variant's results, placed but not yet routed again.
 # ECO_ROUND is 1 on the routed chip, where the one-time changes below are
-# made, and 2 on the first round's routed result, which is repaired again.
+# made, and 2 or more on the last round's routed result, which is repaired
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -29,8 +30,31 @@ set_dont_use sg13g2_buf_1
 set corner $::env(CORNERS)
 set mode   $::env(ECO_MODE)
 set round  $::env(ECO_ROUND)
-if {$round ni {1 2}} {
-  utl::error FLW 79 "ECO_ROUND is $round, not 1 or 2"
+if {![string is integer -strict $round] || $round < 1} {
+  utl::error FLW 79 "ECO_ROUND is $round, not a round number"
+}
+
+# The nets that a session changes are estimated from placement until they
+# are routed. Routed, their capacitance came out at 1.05 times the estimate
+# at the median but 2.34 times at the 95th percentile and up to 4.8 times,
+# over the 382 changed nets of 20 fF or more of the first two rounds (runs
+# eco_fourth and eco_fifth), from the detours round the SRAMs that no
+# placement estimate sees. The worst paths after each round ran through such
+# nets: fanout22015 (an sg13g2_buf_1, 283 fF against 99 estimated) after the
+# first, fanout23455 (an sg13g2_buf_2 on net23454, 226 fF against 150) after
+# the second. At the slow corner the estimate's signal wire R and C are
+# scaled by the 95th percentile, so that the buffers and sizes chosen for a
+# changed net hold once it is routed. Unchanged nets carry sign-off's
+# extraction and are not affected. At the fast corner, where a longer wire
+# would hide a hold miss, the estimate stays as set_rc.tcl sets it.
+set detour_factor 2.34
+if {$corner eq "slow"} {
+  set scene [sta::cmd_scene]
+  set_wire_rc -signal \
+    -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9 * $detour_factor}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $detour_factor}]
+  puts [format "eco: signal wire estimate at the slow corner %.4g kohm/um, %.4g pF/um" \
+    [expr {[est::wire_signal_resistance $scene] * 1e-9}] [expr {[est::wire_signal_capacitance $scene] * 1e6}]]
 }
 set block  [ord::get_db_block]
 
@@ -418,7 +442,7 @@ puts "eco: $macro_fixes macro inputs buffered for slew"
 # SRAMs, which is why it runs on the extracted wires above.
 estimate_parasitics -placement
 read_spef [extracted_wires $corner [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]]
-# The second round repairs every failing endpoint's path, not only the worst
+# Later rounds repair every failing endpoint's path, not only the worst
 # tenth: 115 endpoints missed after the first (run eco_fourth).
 if {$corner eq "slow" && $mode eq "flow"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns [expr {$round == 1 ? 10 : 100}] -verbose
