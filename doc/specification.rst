@@ -1287,15 +1287,17 @@ on that estimate as ``sg13g2_buf_1``, missed setup by up to 1.143 ns once
 routed (run ``eco_fourth``). The ECO therefore runs in three rounds: each
 after the first takes the last round's routed and filled result, extracts
 it, and repairs again with every net but its own changes on sign-off's
-values, and adds a fast-corner session under the shift constraints. No
-round may add or resize to ``sg13g2_buf_1``. Over the 382 changed nets of
-20 fF or more of the first two rounds, the routed capacitance was 1.05 times
-the placement estimate at the median, 2.34 times at the 95th percentile and
-up to 4.8 times, from detours round the SRAMs (runs ``eco_fourth`` and
-``eco_fifth``). The sessions at the slow corner therefore scale the
-estimate's signal wire R and C by 2.34, which reaches only the changed nets,
-since every other net carries the extraction. The fast-corner sessions keep
-the unscaled estimate, because a longer wire there would hide a hold miss. The fast corner is repaired
+values, and adds a fast-corner session under the shift constraints. Over
+the 382 changed nets of 20 fF or more of the first two rounds, the routed
+wire capacitance was 1.05 times the placement estimate at the median, 2.34
+times at the 95th percentile and up to 4.8 times, from detours round the
+SRAMs (runs ``eco_fourth`` and ``eco_fifth``), and the worst path after each
+round ran through the smallest buffer that the round could use on such a
+net. No round may therefore add or resize to ``sg13g2_buf_1`` or
+``sg13g2_buf_2``. Scaling the estimate of the changed nets by 2.34 at the
+slow corner was tried in place of that and dropped: the first session of a
+third round then inserted 382 buffers and ended at -3.037 ns on its own
+estimate (run ``eco_fifth``). The fast corner is repaired
 for slew and load again after the clock trees, because the SRAM inputs allow
 only 0.38 ns of slew there. Antennas are repaired on the global routes with
 30% of the ratio to spare, because with a fifth to spare pass D still left

@@ -20,41 +20,27 @@ source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# No new or resized cell is an sg13g2_buf_1. repair_design put them on nets
-# of up to 12 loads as fanout buffers, sized on the placement estimate, and
-# once routed one drove 283 fF over about 650 um with a 1.79 ns slew, the
-# worst setup path of the first round (fanout22015, -1.143 ns, run
-# eco_fourth); its load and slew misses were on the same kind of buffer.
-set_dont_use sg13g2_buf_1
+# No new or resized cell is an sg13g2_buf_1 or sg13g2_buf_2. The nets that a
+# session changes are timed on the placement estimate until they are routed,
+# and routed, their capacitance came out at 1.05 times the estimate at the
+# median but 2.34 times at the 95th percentile and up to 4.8 times, over the
+# 382 changed nets of 20 fF or more of the first two rounds, from detours
+# round the SRAMs (runs eco_fourth and eco_fifth). The worst path after each
+# round ran through the smallest buffer that the round could use on such a
+# net: fanout22015, an sg13g2_buf_1 with 265 fF of wire routed against
+# 132 fF estimated (-1.143 ns, run eco_fourth), and with buf_1 barred
+# fanout23455, an sg13g2_buf_2 with 226 fF against 150 fF (-0.483 ns, run
+# eco_fifth). A
+# stronger buffer loses less to the same error. Scaling the estimate instead
+# (by 2.34 at the slow corner) made the first session of a third round
+# insert 382 buffers and end at -3.037 ns on the estimate, so it was dropped.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 set corner $::env(CORNERS)
 set mode   $::env(ECO_MODE)
 set round  $::env(ECO_ROUND)
 if {![string is integer -strict $round] || $round < 1} {
   utl::error FLW 79 "ECO_ROUND is $round, not a round number"
-}
-
-# The nets that a session changes are estimated from placement until they
-# are routed. Routed, their capacitance came out at 1.05 times the estimate
-# at the median but 2.34 times at the 95th percentile and up to 4.8 times,
-# over the 382 changed nets of 20 fF or more of the first two rounds (runs
-# eco_fourth and eco_fifth), from the detours round the SRAMs that no
-# placement estimate sees. The worst paths after each round ran through such
-# nets: fanout22015 (an sg13g2_buf_1, 283 fF against 99 estimated) after the
-# first, fanout23455 (an sg13g2_buf_2 on net23454, 226 fF against 150) after
-# the second. At the slow corner the estimate's signal wire R and C are
-# scaled by the 95th percentile, so that the buffers and sizes chosen for a
-# changed net hold once it is routed. Unchanged nets carry sign-off's
-# extraction and are not affected. At the fast corner, where a longer wire
-# would hide a hold miss, the estimate stays as set_rc.tcl sets it.
-set detour_factor 2.34
-if {$corner eq "slow"} {
-  set scene [sta::cmd_scene]
-  set_wire_rc -signal \
-    -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9 * $detour_factor}] \
-    -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * $detour_factor}]
-  puts [format "eco: signal wire estimate at the slow corner %.4g kohm/um, %.4g pF/um" \
-    [expr {[est::wire_signal_resistance $scene] * 1e-9}] [expr {[est::wire_signal_capacitance $scene] * 1e6}]]
 }
 set block  [ord::get_db_block]
 
