@@ -430,8 +430,25 @@ estimate_parasitics -placement
 read_spef [extracted_wires $corner [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]]
 # Later rounds repair every failing endpoint's path, not only the worst
 # tenth: 115 endpoints missed after the first (run eco_fourth).
+#
+# A cell that repair_timing resizes keeps its nets' routed wires, but from
+# then on the session times those nets on the placement estimate, which
+# misses their detours: after round 2, the session read +0.047 ns and the
+# routed result -0.483 ns, and 11 of the 39 failing paths ran through an
+# unchanged net of round 1 (u_fft/u_window_loader, fanout22024 at 1.172 ns,
+# run eco_fifth). So the extraction is read again for every net whose pins
+# did not change, and the repair goes on from the slack that it then gives,
+# for at most three more passes.
 if {$corner eq "slow" && $mode eq "flow"} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns [expr {$round == 1 ? 10 : 100}] -verbose
+  set tns_bound [expr {$round == 1 ? 10 : 100}]
+  repair_timing -setup -setup_margin 0.05 -repair_tns $tns_bound -verbose
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    read_spef [extracted_wires $corner [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]]
+    set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+    puts [format "eco: setup %.3f ns with the unchanged nets extracted again, pass %d" $worst $pass]
+    if {$worst >= 0.05} break
+    repair_timing -setup -setup_margin 0.05 -repair_tns $tns_bound -verbose
+  }
 }
 # In capture the pad inputs that G3 launches reach registers of G1 through
 # the hold cells that the functional repair put at their pads (spi_cs_n at
