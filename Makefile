@@ -659,7 +659,7 @@ SIGNED_SPEF = $(ECO_RESULTS)/6_1_fill.spef
 .PHONY: signoff
 signoff: eco
 	status=0; \
-	signoff run signoff/noni_demod.toml || status=1; \
+	signoff run signoff/noni_demod.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-targets shift-record check-bad-inputs check-bad-inputs-routed TREE_ODB=$(SIGNED_ODB) \
 	  SCAN_ODB=$(SIGNED_ODB) NETLIST=$(ECO_RESULTS)/6_final.v NETLIST_FINAL=$(ECO_RESULTS)/6_final.v \
 	  SHIFT_IR_ODB=$(SIGNED_ODB) TOP_LAYER_ODB=$(SIGNED_ODB) KEEPOUT_GDS=$(ECO_RESULTS)/6_final.gds \
