@@ -301,6 +301,30 @@ built it.
      - Every step, the ECO and its GDS included, is a make stage redone when
        its inputs' content changes.
      - ``make signoff`` from a clean checkout
+   * - DR-30
+     - The ECO times the nets that it changes on the placement estimate until
+       they are routed. Its fanout buffers, sized on that estimate as
+       ``sg13g2_buf_1``, drove nets that routing took round the SRAMs, and
+       setup missed by 1.143 ns after the ECO (``fanout22015``, 265 fF of
+       wire against 132 fF estimated). A cell that the repair resizes is
+       timed on the estimate from then on as well.
+     - Serious
+     - The ECO runs in three rounds, each after the first on the last one's
+       routed extraction; no round uses ``sg13g2_buf_1`` or
+       ``sg13g2_buf_2``; the setup repair reads the extraction again for
+       every net whose pins did not change and repairs on.
+     - Run ``eco_fifth``; the rounds in ``make signoff`` from a clean
+       checkout
+   * - DR-31
+     - Where the SRAM grid's Metal5 straps reach a TopMetal1 strap beside a
+       row, and where a supply pad's strap lies over the ring, two grids
+       each drew a via array on cut grids of their own (TopVia1 width and
+       space, TopVia2 space in the decks of run ``eco_fourth``).
+     - Moderate
+     - The grid step takes out the smaller of two arrays whose cuts overlap,
+       and stops if they meet without overlapping.
+     - 29 arrays taken out on the ``eco_fourth`` database and on the rebuild;
+       decks on the rebuild's GDS
 
 2 Not taken up
 ==============

@@ -241,6 +241,26 @@ parasitics are estimated from placement.
      - 0 router, 0 antenna
      - 2.071
      - 4955963
+   * - ``eco_fifth`` (second ECO round on C)
+     - five repair sessions on C's extraction, rerouted, filled, GDS;
+       sign-off by group, decks and gate simulation
+     - -0.483
+     - -5.178
+     - +0.060 (shift, fast), every hold item met
+     - n/a
+     - 0 router, 0 antenna; LVS clean
+     - 2.073
+     - f020054
+   * - ``eco_fifth`` (third ECO round)
+     - the same on the second round's result, ``sg13g2_buf_2`` barred too;
+       sign-off timing, logic and layout
+     - -0.183
+     - -1.251
+     - +0.058 (shift, fast), every hold item met
+     - n/a
+     - 0 router, 0 antenna
+     - not read
+     - 7b5080a
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
      - -2.852 (hand-off netlist and SPEF)
@@ -391,3 +411,9 @@ The capture test of the scan simulation, its first run on pass D's netlist
 with the time-out that followed, its bad input, and the gate-level BIST
 check on pass D's ``6_final.v`` are recorded under run
 ``scan_capture_first``.
+
+The second and third ECO rounds, run as trials on the first round's result
+C, the comparison of each round's estimate of its changed nets with their
+routed extraction, the estimate scaling and other repairs that were tried
+and dropped, and the gate-level simulation on the second round's netlist
+are recorded under run ``eco_fifth``.

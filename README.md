@@ -11,8 +11,9 @@ staggered-shift full scan and memory BIST.
 
 ![Routed chip, ECO result](runs/routed_small.png)
 
-The picture shows the ECO stage's result on the rebuild of the current RTL,
-routed with its antenna diodes, filled and sealed (run `eco_fourth`).
+The picture shows the third ECO round's result on the rebuild of the
+current RTL, routed with its antenna diodes, filled and sealed (run
+`eco_fifth`).
 
 The chip is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command signs it off, and it is not signed off while any row stays in
@@ -22,22 +23,24 @@ pad reset ends. The flow matches sign-off's wire RC, keeps every register
 for the `rtl` check, balances the shift groups and aligns the functional
 clocks on the global routes, builds the reset trees by position and feeds
 the grid from every core supply pad. Its ECO stage then repairs every mode
-at both corners on sign-off's extraction and reroutes the result.
+at both corners on sign-off's extraction and reroutes the result, in three
+rounds, each after the first on the last one's routed extraction.
 
-On the ECO's routed result (run `eco_fourth`) sign-off's `logic` group
-passes in full, `rtl` included, and hold is met in every mode at every
-corner except two shift endpoints at the fast corner (-0.023 ns). Capture
-hold went from -1.157 ns before the ECO to +0.215 ns. Setup misses by
-1.143 ns at 115 endpoints, and 15 slew and 12 load pins miss at the slow
-corner. The worst setup path and the worst slew and load pins lie on nets
-of `sg13g2_buf_1` fanout buffers that the ECO's first repair session
-inserted from a placement estimate, and that routing made long (283 fF on
-the worst path). Power (106.27 mW), IR drop (0.37% against 1.6%), routing
-and antennas pass. The decks ran only on the ECO's GDS before its last
-routing, whose 1,333 new nets had no wire (B of run `eco_fourth`). DRC
-found TopVia1 and TopVia2 spacing at two places of the grid and the density
-windows over the empty keep-out, and LVS nothing but the opens of those
-nets. The mutant check now meets both bars (run `bench_sixth`).
+The newest routed result is a trial of the later rounds on the first
+round's result C of run `eco_fourth` (run `eco_fifth`). After the second
+round sign-off met hold in every mode at every corner, the two shift links
+of C included (+0.060 ns in shift at the fast corner), and `logic`,
+`layout` but for the `tool:` row, LVS and gate-level simulation passed. Setup went from
+-1.143 ns (115 endpoints) on C to -0.483 ns (39) after the second round
+and -0.183 ns (11) after the third; slew and load misses at the slow corner
+fell from 15 and 12 pins to 1 and 2, and the typical and fast corners pass. The paths left run through a weak gate on a long routed net and
+through a hold cell that the third round's fast-corner session put on a
+setup path. DRC on the second round's GDS found the density windows over
+the empty keep-out and the TopVia1 and TopVia2 spacing of the grid, which
+the flow now fixes but which these trials, built on C, still carry.
+`make signoff` from a clean checkout was started at 9bcde94 with the grid
+fix and the three rounds, and had reached the ECO's first round when this
+was written. The mutant check meets both bars (run `bench_sixth`).
 
 ## Targets and results
 
@@ -51,6 +54,7 @@ that pass D was built from.
 |---|---|---|---|---|
 | Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,254 | `signoff --only lock,design,bench` | bd63ccb |
 | Bench runs on the RTL | every run passes | 19 of 19 items, with the runs `reset_edges`, `alternate` and `mirror` | `signoff --only lock,design,bench,coverage`, run `bench_sixth` | 889554b |
+| Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 12 of 12 runs, `mirror` included, pass on the synthesized netlist and on the second ECO round's netlist from three random starts and from all ones (8,009 s on three threads) | `signoff --only gatesim`, run `eco_fifth` | f020054 |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 26 of 30, 18 of 20, with the bench runs `alternate` and `mirror` | `signoff --only mutants`, run `bench_sixth` | 79417c1 |
 | Coverage | 90% of lines and of branches | 98.3% of lines, 97.0% of branches by the design's own bench | `signoff --only coverage`, run `bench_sixth` | 889554b |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,079 logic cells, with every register kept for the `rtl` check (86,264 at the freeze) | runs `rtl_check_first`, `route_fourth`; `synth_fifth` | ce47853; 4d1ca76 |
@@ -63,20 +67,20 @@ that pass D was built from.
 | Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` | 738053a, d6ef3f5 |
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the ECO result with sign-off's extraction at the slow and fast corners | `make check-scan-en`, run `eco_fourth` | 4955963 |
-| Hold in shift at the fast corner | met on every chain link, links across groups included | ECO result with sign-off's extraction: -0.023 ns at 2 endpoints (`u_chest_b/u_search` `best_index[2]` to `merged_index[2]`), every other endpoint met; the shift-mode record gives each kind of link | sign-off timing, run `eco_fourth` | 4955963 |
+| Hold in shift at the fast corner | met on every chain link, links across groups included | third ECO round with sign-off's extraction: met, worst +0.058 ns (second round +0.060 ns; C -0.023 ns at 2 endpoints, whose shift-mode record gives each kind of link, run `eco_fourth`) | sign-off timing, run `eco_fifth` | 7b5080a |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the ECO result's netlist | `make check-scan`, run `eco_fourth` | 4955963 |
 | Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement | ce47853 |
 | Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
-| Detailed routing | no violation | ECO result: 0 router violations, 0 antenna violations after two diode rounds (102 and 5 nets), 0 signal nets without wire, sign-off's `routing` rules and shorts clean | run `eco_fourth` | 4955963 |
+| Detailed routing | no violation | third ECO round: 0 router violations, 0 antenna violations after one diode round (2 nets), 0 signal nets without wire; sign-off's `routing` rules, opens and shorts clean on the second round | runs `eco_fifth`, `eco_fourth` | 7b5080a; f020054 |
 | Signal layers | Metal1 to Metal5 | 0 of 112,368 routed signal nets above Metal5 on the ECO result (`make check-top-layer`) | run `eco_fourth` | 4955963 |
-| Sign-off timing, four modes, three corners | no negative slack | ECO result: 69 of 72 slack items; setup -1.143 ns at the slow corner in func and mbist (115 endpoints), hold -0.023 ns in shift at the fast corner (2 endpoints); capture, recovery and removal met; 15 slew pins and 12 load pins over at the slow corner; before the ECO 59 of 72, setup -0.402 ns, capture hold -1.157 ns (run `route_fifth`) | sign-off timing, runs `eco_fourth`, `route_fifth` | 4955963; efd09eb |
-| Clock-domain crossings | every crossing listed | 13 of 13 items on the ECO result; `rtl`, `equiv`, `structure` and `size` pass too, `rtl` proving all 14,954 registers | sign-off logic, run `eco_fourth` | 4955963 |
+| Sign-off timing, four modes, three corners | no negative slack | third ECO round: 70 of 72 slack items; setup -0.183 ns at the slow corner in func and mbist (11 endpoints, -1.251 ns in all), hold met in every mode at every corner; capture, recovery and removal met; 1 slew pin (`u_pad_scan_clk/p2c`, 1.287 ns against 1.2) and 2 load pins (311.4 and 302.2 fF against 300) over at the slow corner. Second round -0.483 ns (39 endpoints); C -1.143 ns (115) with 2 shift hold endpoints (run `eco_fourth`); before the ECO 59 of 72 (run `route_fifth`) | sign-off timing, runs `eco_fifth`, `eco_fourth`, `route_fifth` | 7b5080a; 4955963; efd09eb |
+| Clock-domain crossings | every crossing listed | 13 of 13 items on C; `logic` passes in full on the second and third ECO rounds, `rtl` included | sign-off logic, runs `eco_fourth`, `eco_fifth` | 4955963; 7b5080a |
 | Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on the ECO result's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `eco_fourth` | 4955963 |
 | Scan capture on the routed netlist | unloaded response equals an independent capture | ECO result: 8 random patterns, 116,962 of 119,280 bits compared, 0 mismatches; 2,318 bits that rest on SRAM state left out and counted | `make check-scan`, run `eco_fourth` | 4955963 |
-| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | ECO result: 106.27 mW with the ten-frame workload, VDD 0.366% and VSS 0.300% at that power, fed from the ten core supply pads; pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_fourth`, `shift_record_first` | 4955963; 738053a |
+| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | second ECO round: 106.28 mW with the ten-frame workload, VDD 0.366% and VSS 0.302% at that power, fed from the core supply pads (C: 106.27 mW, 0.366% and 0.300%); pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_fifth`, `eco_fourth`, `shift_record_first` | f020054; 4955963; 738053a |
 | Shift-mode IR and current | 2% per core rail at 1.25 times shift power | ECO result with sign-off's extraction: VDD 0.352%, VSS 0.315% at 1.25 times 92.4 mW; pass D 0.741% and 1.052% | `make check-shift-ir`, run `eco_fourth`; run `shift_record_first` | 4955963; 738053a |
-| DRC, LVS | clean | ECO result with its 1,333 open nets (B): DRC finds AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, TopVia1 width and space (130 and 117) at (1,506, 794) um and TopVia2 space (312) at the north VSS pad (370, 2,732) um; LVS passes 24 of 25 items, the other being exactly those open nets; not run on C | sign-off decks, run `eco_fourth` | 4955963 |
+| DRC, LVS | clean | second ECO round, which keeps C's grid: LVS passes every item; DRC finds AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out (out of reach with the keep-out empty, run `fill_second`), TopVia1 width and space (130 and 117) at (1,506, 794) um and TopVia2 space (312) at the north VSS pad, which the grid step now removes (29 via arrays) but which no GDS through the decks has yet | sign-off decks, run `eco_fifth` | f020054 |
 | Keep-out in the final GDS | nothing drawn in it | ECO result: the box holds no shape but no-fill markers and the die outline | `make check-keepout`, run `eco_fourth` | 4955963 |
 | Hand-off views | every view reads back | 19 of 19 read-backs pass on pass D; the Liberty bus arcs of `out_data` and `out_valid` agree with flat timing within 0.5 ps at both corners | `make handoff`, `make check-handoff`, run `handoff_second` | 738053a, e1e150a |
 
@@ -91,17 +95,16 @@ Closed:
 - The flow to detailed routing with sign-off's wire RC, routed with no router violation on the current RTL (run `route_fifth`), and the ECO stage, the final GDS and the hand-off views in make.
 - Synthesis that keeps every register, so that sign-off's `rtl` check proves all 14,954 registers of the ECO's routed netlist equal to the RTL (run `eco_fourth`).
 - Power and IR drop on the ECO's result, and a keep-out with nothing drawn in it (run `eco_fourth`).
+- Hold in every mode at every corner, the shift chain links included, LVS on the second ECO round's GDS, and gate-level simulation of every bench run on its netlist and on the synthesized one (run `eco_fifth`).
 
 Open, one row each in `signoff/pending` with its figure:
 
 | Row | State |
 |---|---|
-| `noni_demod:slack` | ECO result: setup -1.143 ns (115 endpoints) at the slow corner, through `sg13g2_buf_1` fanout buffers of the ECO's first repair session that routing made long; hold -0.023 ns at 2 shift endpoints, fast corner; everything else met (run `eco_fourth`) |
-| `noni_demod:electrical` | ECO result: 15 slew pins (worst 2.807 ns against 2.507 ns) and 12 load pins (worst 401.3 fF against 300 fF) at the slow corner, on the same buffers' nets (run `eco_fourth`) |
-| `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again on the ECO result with the same 42 bond-pad ports |
-| `noni_demod:gatesim` | not run, estimated at about 19,400 s of processor time (run `bench_fifth`); the run `mirror` has not been simulated on a netlist |
-| `noni_demod:drc` | on the ECO's GDS with its open nets: the density windows over the empty keep-out, and TopVia1 and TopVia2 spacing at two places of the grid (run `eco_fourth`) |
-| `noni_demod:lvs` | on the ECO's GDS with its open nets, only those nets fail (24 of 25 items, run `eco_fourth`); not run on the rerouted GDS |
+| `noni_demod:slack` | third ECO round (trial on C): setup -0.183 ns (11 endpoints) at the slow corner, through a hold cell of the round's fast-corner session on a setup path and a weak gate in `u_chest_a/u_search`; hold met everywhere (run `eco_fifth`) |
+| `noni_demod:electrical` | third ECO round: at the slow corner the `scan_clk` pad's core output (1.287 ns against 1.2 ns) and two first-round `sg13g2_buf_1` fanout buffers (311.4 and 302.2 fF against 300 fF); typical and fast pass (run `eco_fifth`) |
+| `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again on both ECO rounds of run `eco_fifth` with the same 42 bond-pad ports |
+| `noni_demod:drc` | on the second ECO round's GDS: the density windows over the empty keep-out, and TopVia1 and TopVia2 spacing where two grids drew via arrays on each other, which the grid step now removes; no GDS with that step through the decks yet (run `eco_fifth`) |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
@@ -137,11 +140,11 @@ extraction, power and IR (run `eco_fourth`).
 
 | Item | Verdict |
 |---|---|
-| `make signoff` from a clean checkout | not run on the release commit: it rebuilds the chip in about 10 hours |
+| `make signoff` from a clean checkout | started at 9bcde94 (eight threads, build folder empty): synthesis to detailed routing in 2 h 44 min; its ECO rounds and the sign-off run had not ended when this was written, and resume from the build folder |
 | `signoff run signoff/noni_demod.toml --release` | not yet run |
 
 Release 1.0 is not signed off. Its open rows are the rows of
-`signoff/pending` listed under Status: `noni_demod:slack`, `noni_demod:electrical`, `noni_demod:routing:top_layer` (a `tool:` row), `noni_demod:gatesim`, `noni_demod:drc`, `noni_demod:lvs`, `placed_setup_within_5pct` and `cell_count_plan`.
+`signoff/pending` listed under Status: `noni_demod:slack`, `noni_demod:electrical`, `noni_demod:routing:top_layer` (a `tool:` row), `noni_demod:drc`, `placed_setup_within_5pct` and `cell_count_plan`.
 
 ## Tools
 
@@ -189,7 +192,7 @@ Other targets:
 | `make place` | synthesis through detailed placement, with the scan chains, in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees, global routing with the shift-group balance and repair, detailed routing, and the final GDS with seal ring and fill |
 | `make eco-balance` | shift-group balance on the routed chip with its extraction, in the flow variant `eco_balance` (not run yet) |
-| `make eco` | the ECO stage on the routed chip, in the flow variant `eco`: sign-off's extraction, reset trees rebuilt, capture clock offset, slew, load, setup and hold at the slow and fast corners, rerouting with antenna rounds, a check that no signal net is left without wire, the fill in a session of its own, and the final GDS with seal ring and fill (run `eco_fourth`) |
+| `make eco` | the ECO stage on the routed chip in three rounds, flow variants `eco`, `eco2` and `eco3` (`make eco1`, `eco2`, `eco3` stop after one): each round extracts its input as sign-off does and repairs slew, load, setup and hold at the slow and fast corners (the first also rebuilds reset trees and sets the capture clock offset, the later ones add a shift-mode hold session), reroutes with antenna rounds, checks that no signal net is left without wire, and fills in a session of its own; the last round's result then gets the flow's final report and the final GDS with seal ring and fill (runs `eco_fourth`, `eco_fifth`) |
 | `make signoff` | everything to the final GDS, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast) and the mode constraints, from the database that `HANDOFF_RESULTS` names, then `make check-handoff` (run `handoff_first`) |
 | `make check-handoff` | reads every hand-off view back in OpenROAD, OpenSTA and KLayout, and fails on any error, warning, unannotated net or missing file |
