@@ -30,12 +30,13 @@ The newest routed result is a trial of the later rounds on the first
 round's result C of run `eco_fourth` (run `eco_fifth`). After the second
 round sign-off met hold in every mode at every corner, the two shift links
 of C included (+0.060 ns in shift at the fast corner), and `logic`,
-`layout` but for the `tool:` row, LVS and gate-level simulation passed. Setup went from
--1.143 ns (115 endpoints) on C to -0.483 ns (39) after the second round
-and -0.183 ns (11) after the third; slew and load misses at the slow corner
-fell from 15 and 12 pins to 1 and 2, and the typical and fast corners pass. The paths left run through a weak gate on a long routed net and
-through a hold cell that the third round's fast-corner session put on a
-setup path. DRC on the second round's GDS found the density windows over
+`layout` but for the `tool:` row, LVS and gate-level simulation passed.
+Setup went from -1.143 ns (115 endpoints) on C to -0.483 ns (39) after the
+second round and -0.183 ns (11) after the third; slew and load misses at
+the slow corner fell from 15 and 12 pins to 1 and 2, and the typical and
+fast corners pass. The paths left run through an `sg13g2_nand4_1` in
+`u_chest_a/u_search` (0.696 ns) and through a hold cell that the third
+round's fast-corner session put on a setup path. DRC on the second round's GDS found the density windows over
 the empty keep-out and the TopVia1 and TopVia2 spacing of the grid, which
 the flow now fixes but which these trials, built on C, still carry.
 `make signoff` from a clean checkout was started at 9bcde94 with the grid
