@@ -362,10 +362,9 @@ four threads (its seven figures are in ``runs/signoff.csv``), ``logic`` and
 
 The worst setup path is ``u_chest_a/u_hist1_ram/read_data[24]`` to
 ``u_search/held_im[16]`` through ``hold23638`` (section 5). ``logic``
-passed again on round 3's netlist. ``layout`` on round 3 had passed
-``antenna``, ``grid`` and ``macros`` and was still in its power analysis
-when this was recorded; its figures from round 2 (section 3 and the
-README) stand for both.
+passed again on round 3's netlist. ``layout`` on round 3 passed every
+item but the ``tool:`` row of the 42 bond-pad ports: 0 of 112564 signal nets open; 0 violations; 0 shorts; power 106.28 mW
+(clock 62.60 mW); IR drop 0.30167 % and 0.3665 %; cell area 2.074 mm2.
 
 7 Gate-level simulation
 =======================

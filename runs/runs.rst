@@ -259,7 +259,7 @@ parasitics are estimated from placement.
      - +0.058 (shift, fast), every hold item met
      - n/a
      - 0 router, 0 antenna
-     - not read
+     - 2.074
      - 7b5080a
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
