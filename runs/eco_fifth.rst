@@ -363,8 +363,10 @@ four threads (its seven figures are in ``runs/signoff.csv``), ``logic`` and
 The worst setup path is ``u_chest_a/u_hist1_ram/read_data[24]`` to
 ``u_search/held_im[16]`` through ``hold23638`` (section 5). ``logic``
 passed again on round 3's netlist. ``layout`` on round 3 passed every
-item but the ``tool:`` row of the 42 bond-pad ports: 0 of 112564 signal nets open; 0 violations; 0 shorts; power 106.28 mW
-(clock 62.60 mW); IR drop 0.30167 % and 0.3665 %; cell area 2.074 mm2.
+item but the ``tool:`` row of the 42 bond-pad ports: 0 of 112,564 signal
+nets open, 0 rule violations, 0 shorts; power 106.28 mW (clock 62.60 mW);
+IR drop 0.367% on VDD and 0.302% on VSS against 1.6%; cell area
+2.074 mm2.
 
 7 Gate-level simulation
 =======================
