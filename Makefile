@@ -284,9 +284,19 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # round's by 0.483 ns (run eco_fifth). The later rounds add a fast-corner
 # session under the shift constraints, where two chain links missed hold by
 # 0.023 ns after the first round's routing. A round that finds nothing to
-# repair changes no net. The last round's result gets the seal ring and fill
+# repair changes no net.
+#
+# A fourth round (eco4, flow/eco_patch.tcl) only resizes cells, turns hold
+# cells on failing setup paths into buffers, and buffers pads, so that every
+# net keeps its routed wire and the round is timed on the extraction: the
+# third round left setup 0.183 ns short at the slow corner, behind a shift
+# hold cell on a functional path and a weak gate on a routed net, and three
+# slew and load pins over (run eco_fifth). Survey sessions at the fast
+# corner, one a mode, first write the worst hold slack through every pin, and
+# the patch resizes no cell whose outputs have less than
+# ECO_PATCH_HOLD_GUARD. The last round's result gets the seal ring and fill
 # and is the chip.
-ECO_ROUNDS        = 1 2 3
+ECO_ROUNDS        = 1 2 3 4
 ECO_VARIANT_1     = eco
 ECO_SOURCE_1      = $(RESULTS)
 ECO_BEFORE_1      = $(STAMPS)/fill.done
@@ -296,6 +306,15 @@ $(foreach r,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval ECO_VARIAN
   $(eval ECO_SOURCE_$(r) = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(shell expr $(r) - 1))) \
   $(eval ECO_BEFORE_$(r) = $(STAMPS)/eco$(shell expr $(r) - 1).done) \
   $(eval ECO_SESSIONS_$(r) = $(ECO_LATER_SESSIONS)))
+$(foreach r,$(ECO_ROUNDS),$(eval ECO_SCRIPT_$(r) = flow/eco_repair.tcl))
+ECO_PATCH_HOLD_GUARD   = 0.1
+ECO_PATCH_SETUP_MARGIN = 0.05
+ECO_SESSIONS_4    = slow:func
+ECO_SCRIPT_4      = flow/eco_patch.tcl
+ECO_SURVEYS_4     = func mbist shift capture
+ECO_EXTRA_4       = constraints/func.sdc constraints/mbist.sdc
+ECO_SETTINGS_4    = sessions $(ECO_SESSIONS_4) surveys $(ECO_SURVEYS_4) \
+                    guard $(ECO_PATCH_HOLD_GUARD) margin $(ECO_PATCH_SETUP_MARGIN)
 
 eco_results = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
 eco_logs    = $(WORK)/logs/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
@@ -308,8 +327,13 @@ ECO_FINAL   = $(lastword $(ECO_ROUNDS))
 ECO_RESULTS = $(call eco_results,$(ECO_FINAL))
 
 eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.sdc flow/eco_extract.tcl \
-                    flow/eco_repair.tcl flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl \
-                    constraints/capture.sdc constraints/shift.sdc constraints/test_modes.sdc $(FLOW_SCRIPTS)
+                    $(ECO_SCRIPT_$(1)) flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl \
+                    constraints/capture.sdc constraints/shift.sdc constraints/test_modes.sdc $(FLOW_SCRIPTS) \
+                    $(ECO_EXTRA_$(1))
+# A round's settings beyond flow/config.mk. The session lists of the repair
+# rounds and ECO_HOLD_MARGIN are held here and are not hashed: a change to
+# them is not seen by the stamps of rounds 1 to 3.
+eco_settings      = $(if $(ECO_SETTINGS_$(1)),{ $(FINAL_SETTINGS); echo '$(ECO_SETTINGS_$(1))'; },$(FINAL_SETTINGS))
 eco_route_inputs  = $(call eco_results,$(1))/6_0_eco_$(words $(ECO_SESSIONS_$(1))).odb flow/eco_route.tcl \
                     $(FLOW_SCRIPTS)
 eco_inputs        = $(call eco_results,$(1))/6_0_eco_route.odb flow/eco_fill.tcl flow/eco_extract.tcl \
@@ -337,7 +361,7 @@ endef
 # ecoN_repair, ecoN_route and ecoN for round N.
 .SECONDEXPANSION:
 $(STAMPS)/eco%_repair.inputs: $$(ECO_BEFORE_$$*) FORCE
-	$(call hash_inputs,$(call eco_repair_inputs,$*),$(FINAL_SETTINGS))
+	$(call hash_inputs,$(call eco_repair_inputs,$*),$(call eco_settings,$*))
 
 $(STAMPS)/eco%_route.inputs: $(STAMPS)/eco%_repair.done FORCE
 	$(call hash_inputs,$(call eco_route_inputs,$*),$(FINAL_SETTINGS))
@@ -368,12 +392,22 @@ $(STAMPS)/eco%_repair.done: $(STAMPS)/eco%_repair.inputs
 	cp $(ECO_SOURCE_$*)/6_1_fill.odb $(call eco_results,$*)/6_0_eco_in.odb
 	cp $(ECO_SOURCE_$*)/6_1_fill.sdc $(call eco_results,$*)/6_0_eco_in.sdc
 	$(call eco_extract,$(call eco_results,$*)/6_0_eco_in.odb,$(call eco_results,$*)/6_0_eco_in,$(call eco_logs,$*))
+	pids=; \
+	for mode in $(ECO_SURVEYS_$*); do \
+	  ECO_SURVEY=$(call eco_results,$*)/6_0_eco_survey_$$mode.txt \
+	    $(call eco_run,$*) CORNERS=fast NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) \
+	    RUN_LOG_NAME_STEM=6_0_eco_survey_$$mode ECO_MODE=$$mode ECO_INPUT=6_0_eco_in.odb > /dev/null & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
 	input=6_0_eco_in.odb; session=1; \
 	for entry in $(ECO_SESSIONS_$*); do \
 	  corner=$${entry%%:*}; mode=$${entry#*:}; \
-	  $(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+	  $(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) \
 	    RUN_LOG_NAME_STEM=6_0_eco_$${session}_$${corner}_$${mode} CORNERS=$$corner ECO_MODE=$$mode \
-	    ECO_ROUND=$* ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$session.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN); \
+	    ECO_ROUND=$* ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$session.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_SURVEYS="$(foreach m,$(ECO_SURVEYS_$*),$(call eco_results,$*)/6_0_eco_survey_$(m).txt)" \
+	    ECO_PATCH_HOLD_GUARD=$(ECO_PATCH_HOLD_GUARD) ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN); \
 	  input=6_0_eco_$$session.odb; session=$$((session + 1)); \
 	done
 	touch $@
