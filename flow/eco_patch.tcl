@@ -662,30 +662,52 @@ proc failing_paths {margin} {
     -endpoint_path_count 1 -sort_by_slack]
 }
 
-# A path's endpoint, and the cells that drive its stages with each stage's
-# delay, longest first
-proc path_stages {block path} {
-  set stages {}
-  set previous ""
+# A path's endpoint and its points (pin name, direction, arrival), read as
+# plain data: a path goes stale once timing is queried or the netlist
+# changes, so every path of a pass is read before anything else is asked.
+proc path_points {path} {
+  set points {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [sta::pin_direction $pin] eq "output"} {
-      set iterm [$block findITerm [get_full_name $pin]]
+    lappend points [list [get_full_name $pin] [sta::pin_direction $pin] [get_property $point arrival]]
+  }
+  return [list [get_full_name [get_property $path endpoint]] $points]
+}
+
+# The cells that drive a path's stages, with each stage's delay, longest
+# first; the launching register's stage runs from its clock pin's arrival.
+proc path_stages {block points} {
+  set stages {}
+  set previous ""
+  foreach point $points {
+    lassign $point name direction arrival
+    if {$direction eq "output"} {
+      set iterm [$block findITerm $name]
       if {$iterm ne "NULL"} {
-        lappend stages [list [expr {$arrival - $previous}] [$iterm getInst]]
+        set inst [$iterm getInst]
+        if {$previous ne ""} {
+          lappend stages [list [expr {$arrival - $previous}] $inst]
+        } else {
+          set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+          if {$clock_pin ne ""} {
+            set edge [get_property $clock_pin arrival_max_rise]
+            if {$edge ne "" && ![string match *INF $edge]} {
+              lappend stages [list [expr {$arrival - $edge}] $inst]
+            }
+          }
+        }
       }
     }
     set previous $arrival
   }
-  return [list [get_full_name [get_property $path endpoint]] [lsort -real -decreasing -index 0 $stages]]
+  return [lsort -real -decreasing -index 0 $stages]
 }
 
 for {set pass 1} {$pass <= 8} {incr pass} {
   set paths [failing_paths $margin]
   if {![llength $paths]} break
-  # Paths go stale once the netlist changes, so their stages are read first.
-  set path_list [lmap path $paths { path_stages $block $path }]
+  set path_list [lmap path $paths { path_points $path }]
+  set path_list [lmap entry $path_list { list [lindex $entry 0] [path_stages $block [lindex $entry 1]] }]
   set changes 0
   set tried {}
   foreach entry $path_list {
