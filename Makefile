@@ -274,47 +274,48 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # then routed again, with antenna rounds, and the result gets its seal ring
 # and fill as the final stage makes them.
 #
-# Three rounds run. The first (variant eco) starts from the routed chip and
-# makes the one-time changes of eco_repair.tcl: rebuffer chains out, the scan
-# clock buffered, reset trees rebuilt, the capture offset. Each later round
-# (eco2, eco3) starts from the last one's routed and filled result and
-# repairs again on its extraction, since a round's own cells are timed from
-# placement until they are routed: the first round's fanout buffers missed
-# setup by up to 1.143 ns once routed (run eco_fourth), and the second
-# round's by 0.483 ns (run eco_fifth). The later rounds add a fast-corner
-# session under the shift constraints, where two chain links missed hold by
-# 0.023 ns after the first round's routing. A round that finds nothing to
-# repair changes no net.
+# Three rounds run. The first (variant eco, flow/eco_repair.tcl) starts from
+# the routed chip and makes the one-time changes: rebuffer chains out, the
+# scan clock buffered, reset trees rebuilt, the capture offset; then it
+# repairs every mode at both corners, the shift constraints at the fast
+# corner last, where two chain links missed hold by 0.023 ns after routing
+# without that session (run eco_fourth). Its new cells are timed from
+# placement until they are routed, and repair rounds of the same kind on their
+# own routed extraction still missed setup by 0.483 and 0.183 ns after the
+# second and third (run eco_fifth).
 #
-# A fourth round (eco4, flow/eco_patch.tcl) only resizes cells, turns hold
-# cells on failing setup paths into buffers, and buffers pads, so that every
-# net keeps its routed wire and the round is timed on the extraction: the
-# third round left setup 0.183 ns short at the slow corner, behind a shift
-# hold cell on a functional path and a weak gate on a routed net, and three
-# slew and load pins over (run eco_fifth). Survey sessions at the fast
-# corner, one a mode, first write the worst hold slack through every pin, and
-# the patch resizes no cell whose outputs have less than
-# ECO_PATCH_HOLD_GUARD. The last round's result gets the seal ring and fill
-# and is the chip.
-ECO_ROUNDS        = 1 2 3 4
+# The second and third rounds (eco2, eco3, flow/eco_patch.tcl) therefore only
+# resize cells, turn delay cells on failing setup paths into buffers and
+# buffer pads, so that every net keeps its routed wire and each round is
+# timed on the last one's extraction throughout: on the third repair round's
+# result such a round went from -0.183 to +0.003 ns in its session, and on
+# the rebuild's second repair round's from -2.580 to -0.248 ns (run
+# eco_sixth). Survey sessions at the fast corner, one a mode, first write the
+# worst hold slack through every pin, and no cell whose outputs have less
+# than ECO_PATCH_HOLD_GUARD is resized. A round that finds nothing to repair
+# changes no net. The last round's result gets the seal ring and fill and is
+# the chip.
+ECO_ROUNDS        = 1 2 3
 ECO_VARIANT_1     = eco
 ECO_SOURCE_1      = $(RESULTS)
 ECO_BEFORE_1      = $(STAMPS)/fill.done
-ECO_SESSIONS_1    = slow:flow slow:capture fast:flow fast:capture
-ECO_LATER_SESSIONS = slow:flow slow:capture fast:flow fast:capture fast:shift
+ECO_SESSIONS_1    = slow:flow slow:capture fast:flow fast:capture fast:shift
+ECO_SCRIPT_1      = flow/eco_repair.tcl
+ECO_SETTINGS_1    = sessions $(ECO_SESSIONS_1) hold_margin $(ECO_HOLD_MARGIN)
+
+ECO_PATCH_HOLD_GUARD   = 0.1
+ECO_PATCH_SETUP_MARGIN = 0.05
+ECO_PATCH_SESSIONS     = slow:func
+ECO_PATCH_SURVEYS      = func mbist shift capture
 $(foreach r,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval ECO_VARIANT_$(r) = eco$(r)) \
   $(eval ECO_SOURCE_$(r) = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(shell expr $(r) - 1))) \
   $(eval ECO_BEFORE_$(r) = $(STAMPS)/eco$(shell expr $(r) - 1).done) \
-  $(eval ECO_SESSIONS_$(r) = $(ECO_LATER_SESSIONS)))
-$(foreach r,$(ECO_ROUNDS),$(eval ECO_SCRIPT_$(r) = flow/eco_repair.tcl))
-ECO_PATCH_HOLD_GUARD   = 0.1
-ECO_PATCH_SETUP_MARGIN = 0.05
-ECO_SESSIONS_4    = slow:func
-ECO_SCRIPT_4      = flow/eco_patch.tcl
-ECO_SURVEYS_4     = func mbist shift capture
-ECO_EXTRA_4       = constraints/func.sdc constraints/mbist.sdc
-ECO_SETTINGS_4    = sessions $(ECO_SESSIONS_4) surveys $(ECO_SURVEYS_4) \
-                    guard $(ECO_PATCH_HOLD_GUARD) margin $(ECO_PATCH_SETUP_MARGIN)
+  $(eval ECO_SESSIONS_$(r) = $(ECO_PATCH_SESSIONS)) \
+  $(eval ECO_SCRIPT_$(r) = flow/eco_patch.tcl) \
+  $(eval ECO_SURVEYS_$(r) = $(ECO_PATCH_SURVEYS)) \
+  $(eval ECO_EXTRA_$(r) = constraints/func.sdc constraints/mbist.sdc) \
+  $(eval ECO_SETTINGS_$(r) = sessions $(ECO_PATCH_SESSIONS) surveys $(ECO_PATCH_SURVEYS) \
+    guard $(ECO_PATCH_HOLD_GUARD) margin $(ECO_PATCH_SETUP_MARGIN)))
 
 eco_results = $(WORK)/results/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
 eco_logs    = $(WORK)/logs/ihp-sg13g2/noni_demod/$(ECO_VARIANT_$(1))
@@ -330,10 +331,9 @@ eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.
                     $(ECO_SCRIPT_$(1)) flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl \
                     constraints/capture.sdc constraints/shift.sdc constraints/test_modes.sdc $(FLOW_SCRIPTS) \
                     $(ECO_EXTRA_$(1))
-# A round's settings beyond flow/config.mk. The session lists of the repair
-# rounds and ECO_HOLD_MARGIN are held here and are not hashed: a change to
-# them is not seen by the stamps of rounds 1 to 3.
-eco_settings      = $(if $(ECO_SETTINGS_$(1)),{ $(FINAL_SETTINGS); echo '$(ECO_SETTINGS_$(1))'; },$(FINAL_SETTINGS))
+# A round's settings beyond flow/config.mk, hashed with it: its sessions,
+# surveys and margins
+eco_settings      = { $(FINAL_SETTINGS); echo '$(ECO_SETTINGS_$(1))'; }
 eco_route_inputs  = $(call eco_results,$(1))/6_0_eco_$(words $(ECO_SESSIONS_$(1))).odb flow/eco_route.tcl \
                     $(FLOW_SCRIPTS)
 eco_inputs        = $(call eco_results,$(1))/6_0_eco_route.odb flow/eco_fill.tcl flow/eco_extract.tcl \

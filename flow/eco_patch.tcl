@@ -57,6 +57,21 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The database pin of a pin named as the timer reports it. The database
+# keeps the netlist's escapes (read_data\[24\]), which the timer's names
+# drop, so the name is looked up through the timer.
+proc db_iterm {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return NULL
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq ""} {
+    return NULL
+  }
+  return $iterm
+}
+
 # Standard cells that a patch may touch: not a macro, pad, filler, tap,
 # diode or dont_touch cell, and not on a clock network.
 proc patchable {inst} {
@@ -238,6 +253,10 @@ foreach cell [get_lib_cells */sg13g2_*] {
 proc stronger {inst} {
   global drives
   set master [[$inst getMaster] getName]
+  # A delay cell's stronger cells are the buffers
+  if {[string match sg13g2_dlygate* $master]} {
+    return [lmap drive [lsort -integer [dict get $drives sg13g2_buf]] { expr {"sg13g2_buf_$drive"} }]
+  }
   if {![regexp {^(sg13g2_.+)_([0-9]+)$} $master -> stem drive] || ![dict exists $drives $stem]} {
     return {}
   }
@@ -472,7 +491,7 @@ proc violators {check} {
 }
 
 proc driver_of {block name} {
-  set iterm [$block findITerm $name]
+  set iterm [db_iterm $name]
   if {$iterm eq "NULL"} {
     return NULL
   }
@@ -532,6 +551,8 @@ proc buffer_pad {block driver} {
 
 foreach check {max_slew max_capacitance} {
   foreach name [violators $check] {
+    # An earlier repair on the same net may have mended this pin
+    if {[lsearch -exact [violators $check] $name] < 0} continue
     set driver [driver_of $block $name]
     if {$driver eq "NULL"} {
       puts "eco patch: $check at $name left, no driver"
@@ -552,9 +573,15 @@ foreach check {max_slew max_capacitance} {
       puts "eco patch: $check at $name left, driver [$inst getName] not patchable"
       continue
     }
-    # Stronger drivers in turn until the pin no longer breaks the limit
+    # Stronger drivers in turn until the pin no longer breaks the limit. A
+    # delay cell becomes a buffer only where the hold paths through it keep
+    # the guard without its delay.
     set old [[$inst getMaster] getName]
     set hold [output_hold $inst]
+    if {[string match sg13g2_dlygate* $old] && $hold ne ""} {
+      set delay [expr {[dict exists $hold_delay [$inst getName]] ? [dict get $hold_delay [$inst getName]] : 1e9}]
+      set hold [expr {$hold - $delay}]
+    }
     if {$hold eq "" || $hold < $guard} {
       puts "eco patch: $check at $name left, hold through [$inst getName] is $hold ns"
       continue
@@ -616,13 +643,23 @@ proc relocate_hold {block inst endpoint} {
   set delay [dict get $hold_delay $name]
   set master [[$inst getMaster] getName]
   set needy {}
-  foreach leaf [buffer_leaves [$inst findITerm X] 3] {
+  # Every hold path through the cell keeps the guard without its delay: no
+  # pin behind it needs a delay cell of its own.
+  set leaves [buffer_leaves [$inst findITerm X] 3]
+  set through ""
+  if {[dict exists $hold_slack $name/X]} {
+    set through [dict get $hold_slack $name/X]
+  }
+  if {$through ne "" && $through - $delay >= $guard} {
+    set leaves {}
+  }
+  foreach leaf $leaves {
     set pin [pin_name $leaf]
     if {![dict exists $hold_slack $pin]} continue
     set slack [dict get $hold_slack $pin]
     if {$slack - $delay >= $guard} continue
     if {[[$leaf getMTerm] getName] ne "SCD"} {
-      puts [format "eco patch: hold cell %s kept, %s at %.3f ns needs its %.3f ns" $name $pin $slack $delay]
+      puts [format "eco patch: delay cell %s kept, %s at %.3f ns needs its %.3f ns" $name $pin $slack $delay]
       return 0
     }
     lappend needy $leaf
@@ -642,7 +679,7 @@ proc relocate_hold {block inst endpoint} {
   }
   set after [score $endpoint]
   if {[better $before $after]} {
-    puts [format "eco patch: hold cell %s made sg13g2_buf_4, %d scan inputs given %s, setup %.3f to %.3f ns, total %.3f to %.3f ns" \
+    puts [format "eco patch: delay cell %s made sg13g2_buf_4, %d scan inputs given %s, setup %.3f to %.3f ns, total %.3f to %.3f ns" \
       $name [llength $needy] $master [lindex $before 1] [lindex $after 1] [lindex $before 0] [lindex $after 0]]
     return 1
   }
@@ -650,7 +687,7 @@ proc relocate_hold {block inst endpoint} {
     remove_buffers {*}$added
   }
   replace_cell $name $master
-  puts [format "eco patch: hold cell %s kept, setup not improved (%.3f ns total)" $name [lindex $after 0]]
+  puts [format "eco patch: delay cell %s kept, setup not improved (%.3f ns total)" $name [lindex $after 0]]
   return 0
 }
 
@@ -682,7 +719,7 @@ proc path_stages {block points} {
   foreach point $points {
     lassign $point name direction arrival
     if {$direction eq "output"} {
-      set iterm [$block findITerm $name]
+      set iterm [db_iterm $name]
       if {$iterm ne "NULL"} {
         set inst [$iterm getInst]
         if {$previous ne ""} {
@@ -703,7 +740,7 @@ proc path_stages {block points} {
   return [lsort -real -decreasing -index 0 $stages]
 }
 
-for {set pass 1} {$pass <= 8} {incr pass} {
+for {set pass 1} {$pass <= 12} {incr pass} {
   set paths [failing_paths $margin]
   if {![llength $paths]} break
   set path_list [lmap path $paths { path_points $path }]

@@ -35,6 +35,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # (by 2.34 at the slow corner) made the first session of a third round
 # insert 382 buffers and end at -3.037 ns on the estimate, so it was dropped.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Nor are delay cells used as buffers. With the two smallest buffers barred,
+# repair_design and repair_timing took the delay cells as the smallest
+# buffers left: the rebuild's first two rounds left 29 and then 47 of them
+# as fanout buffers, fanout23299 (sg13g2_dlygate4sd3_1) driving 384 fF in
+# 2.31 ns on the worst path, and setup read -2.502 and then -2.580 ns once
+# routed, against +0.053 and +0.054 ns in the sessions (run eco_sixth). They
+# are freed again for the hold repair.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $delay_cells
 
 set corner $::env(CORNERS)
 set mode   $::env(ECO_MODE)
@@ -457,35 +466,62 @@ if {$corner eq "slow" && $mode eq "flow"} {
 if {$corner eq "slow" && $mode eq "capture"} {
   repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+unset_dont_use $delay_cells
 
-# repair_timing -hold can stop with a few endpoints left (RSZ-0064: at the
-# fast corner in capture, u_hop_bin_b/skid_data[14] at -0.072 ns, run
-# route_fifth, where its own buffers on a shared net made it worse). Each
-# endpoint still below zero gets a delay cell on its own data pin, provided
-# its setup slack in this session exceeds 2 ns.
-proc hold_violators {} {
+# Endpoints below a hold slack, as the timer names them
+proc hold_violators {slack} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $slack -group_path_count 1000 -endpoint_path_count 1] {
     lappend pins [get_full_name [get_property $path endpoint]]
   }
   return [lsort -unique $pins]
 }
 
+# A delay cell on each endpoint's own data pin, beside it, where the
+# endpoint's setup slack in this session exceeds 2 ns. The database pin is
+# found through the timer, since the database keeps the netlist's escapes
+# (read_data\[24\]) that the timer's names drop.
 set delay_fixes 0
-foreach name [hold_violators] {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
-  set pin [sta::find_pin $name]
-  set setup [get_property $pin slack_max]
-  if {$setup eq "" || [string match *INF $setup] || $setup < 2.0} {
-    puts "eco: hold endpoint $name left, setup slack $setup ns"
-    continue
+proc delay_at_pins {names} {
+  global block corner mode delay_fixes
+  set added 0
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "" || [string match *INF $setup] || $setup < 2.0} {
+      puts "eco: hold endpoint $name left, setup slack $setup ns"
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+      -location [core_point $block [iterm_point $iterm]] \
+      -buffer_name hold_delay_${corner}_${mode}_$delay_fixes -net_name hold_delay_net_${corner}_${mode}_$delay_fixes
+    incr delay_fixes
+    incr added
   }
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
-    -location [core_point $block [iterm_point $iterm]] \
-    -buffer_name hold_delay_${corner}_${mode}_$delay_fixes -net_name hold_delay_net_${corner}_${mode}_$delay_fixes
-  incr delay_fixes
+  return $added
+}
+
+if {$mode eq "shift"} {
+  # In shift, repair_timing -hold put its delay cells where a register's
+  # output fans out to the next link's scan input and to functional logic,
+  # whose setup a shift session does not time: u_chest_a/hold23638, 0.731 ns
+  # on the worst functional path after the third round (run eco_fifth). So a
+  # shift session puts each delay cell on the failing endpoint's own pin,
+  # the scan data input of a chain link, in up to four steps of one cell.
+  for {set step 1} {$step <= 4} {incr step} {
+    set pins [hold_violators $::env(ECO_HOLD_MARGIN)]
+    if {![llength $pins] || ![delay_at_pins $pins]} break
+  }
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  # repair_timing -hold can stop with a few endpoints left (RSZ-0064: at the
+  # fast corner in capture, u_hop_bin_b/skid_data[14] at -0.072 ns, run
+  # route_fifth, where its own buffers on a shared net made it worse). Each
+  # endpoint still below zero gets a delay cell on its own data pin.
+  delay_at_pins [hold_violators 0.0]
 }
 puts "eco: $delay_fixes hold endpoints given a delay cell"
 report_worst_slack -min -digits 3
