@@ -313,7 +313,7 @@ $(foreach r,$(wordlist 2,$(words $(ECO_ROUNDS)),$(ECO_ROUNDS)),$(eval ECO_VARIAN
   $(eval ECO_SESSIONS_$(r) = $(ECO_PATCH_SESSIONS)) \
   $(eval ECO_SCRIPT_$(r) = flow/eco_patch.tcl) \
   $(eval ECO_SURVEYS_$(r) = $(ECO_PATCH_SURVEYS)) \
-  $(eval ECO_EXTRA_$(r) = constraints/func.sdc constraints/mbist.sdc) \
+  $(eval ECO_EXTRA_$(r) = constraints/func.sdc constraints/mbist.sdc flow/eco_spef_move.py) \
   $(eval ECO_SETTINGS_$(r) = sessions $(ECO_PATCH_SESSIONS) surveys $(ECO_PATCH_SURVEYS) \
     guard $(ECO_PATCH_HOLD_GUARD) margin $(ECO_PATCH_SETUP_MARGIN)))
 

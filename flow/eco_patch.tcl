@@ -104,6 +104,9 @@ if {[info exists ::env(ECO_SURVEY)]} {
   set worst [sta::worst_slack_cmd min]
   set file [open $::env(ECO_SURVEY) w]
   puts $file "# eco survey $mode $corner: worst hold slack [format %.4f [expr {$worst * 1e9}]] ns"
+  # Each line is a Tcl list, so that the database's escapes in a name
+  # (read_data\[24\]) survive the reading; written as plain text, every
+  # register's pins were lost to the patch session (run eco_sixth).
   set pins 0
   foreach inst [$block getInsts] {
     if {![patchable $inst]} continue
@@ -115,7 +118,7 @@ if {[info exists ::env(ECO_SURVEY)]} {
       if {$pin eq ""} continue
       set slack [get_property $pin slack_min]
       if {$slack eq "" || [string match *INF $slack]} continue
-      puts $file "pin $name $slack"
+      puts $file [list pin $name $slack]
       incr pins
     }
     # The fast-corner delay of each hold cell, input to output
@@ -131,7 +134,7 @@ if {[info exists ::env(ECO_SURVEY)]} {
         }
       }
       if {[llength $delays]} {
-        puts $file "delay [$inst getName] [tcl::mathfunc::max {*}$delays]"
+        puts $file [list delay [$inst getName] [tcl::mathfunc::max {*}$delays]]
       }
     }
   }
@@ -356,9 +359,9 @@ proc movable {name} {
 
 # A plan that widens the instance to the master in its row: a list of
 # instance names and new x, the instance first, taking the free sites to its
-# right and then to its left, and pushing at most twelve neighbours each way
+# right and then to its left, and pushing at most 24 neighbours each way
 # into the gaps beyond them; "" where the sites within reach do not suffice.
-proc room_for {inst master_name} {
+proc room_for {inst master_name {extra 0}} {
   global rows
   set master [[ord::get_db] findMaster $master_name]
   set box [$inst getBBox]
@@ -371,11 +374,11 @@ proc room_for {inst master_name} {
   if {$index <= 0 || $index >= [llength $list] - 1} {
     return ""
   }
-  set need [expr {[$master getWidth] - ([$box xMax] - [$box xMin])}]
+  set need [expr {[$master getWidth] + $extra - ([$box xMax] - [$box xMin])}]
   # Free sites within reach on each side
   set free_right 0
   set edge [$box xMax]
-  for {set j [expr {$index + 1}]; set count 0} {$j < [llength $list] && $count <= 12} {incr j; incr count} {
+  for {set j [expr {$index + 1}]; set count 0} {$j < [llength $list] && $count <= 24} {incr j; incr count} {
     lassign [lindex $list $j] x0 x1 name
     incr free_right [expr {max(0, $x0 - $edge)}]
     if {![movable $name]} break
@@ -383,7 +386,7 @@ proc room_for {inst master_name} {
   }
   set free_left 0
   set edge [$box xMin]
-  for {set j [expr {$index - 1}]; set count 0} {$j >= 0 && $count <= 12} {incr j -1; incr count} {
+  for {set j [expr {$index - 1}]; set count 0} {$j >= 0 && $count <= 24} {incr j -1; incr count} {
     lassign [lindex $list $j] x0 x1 name
     incr free_left [expr {max(0, $edge - $x1)}]
     if {![movable $name]} break
@@ -397,7 +400,7 @@ proc room_for {inst master_name} {
   set x [expr {[$box xMin] - $need_left}]
   set plan [list [list [$inst getName] $x]]
   # Push right neighbours
-  set cursor [expr {$x + [$master getWidth]}]
+  set cursor [expr {$x + [$master getWidth] + $extra}]
   for {set j [expr {$index + 1}]} {$j < [llength $list]} {incr j} {
     lassign [lindex $list $j] x0 x1 name
     if {$x0 >= $cursor} break
@@ -443,8 +446,8 @@ proc apply_plan {plan} {
 set resized 0
 # Resize an instance to each stronger master in turn that its row has room
 # for, and keep the first that improves the score, or none.
-proc try_resize {inst endpoint} {
-  global guard resized
+proc try_resize {inst endpoint delay} {
+  global guard resized weak_drivers
   set hold [output_hold $inst]
   if {$hold eq "" || $hold < $guard} {
     puts "eco patch: [$inst getName] not resized, fast-corner hold through it $hold ns"
@@ -452,7 +455,16 @@ proc try_resize {inst endpoint} {
   }
   set old [[$inst getMaster] getName]
   set before [score $endpoint]
-  foreach new [stronger $inst] {
+  set candidates [stronger $inst]
+  # A stage of 0.45 ns or more whose driver has no stronger cell, or no room
+  # for one, is buffered at the end of the pass. The threshold is an
+  # estimate, not a measurement: the driver into the buffer's input and the
+  # sg13g2_buf_4 into tens of fF take about 0.3 ns together at the slow
+  # corner by the Liberty tables, so a faster stage would gain little.
+  if {$delay >= 0.45 && (![llength $candidates] || [room_for $inst [lindex $candidates 0]] eq "")} {
+    dict set weak_drivers [$inst getName] $delay
+  }
+  foreach new $candidates {
     set plan [room_for $inst $new]
     if {$plan eq ""} {
       puts "eco patch: [$inst getName] not resized to $new, no room in its row"
@@ -740,7 +752,86 @@ proc path_stages {block points} {
   return [lsort -real -decreasing -index 0 $stages]
 }
 
-for {set pass 1} {$pass <= 12} {incr pass} {
+# ----------------------------------------------------------------------------
+# Weak drivers of long routed nets
+# ----------------------------------------------------------------------------
+# A slow stage whose driver cannot be made stronger (u_chest_a/u_search/_3488_,
+# an sg13g2_nand4_1, the only nand4, 0.764 ns into 38 fF of routed wire on the
+# worst path left after a patch round, run eco_sixth) gets an sg13g2_buf_4
+# beside it in its row: the driver's pin moves to a new net that reaches the
+# buffer's input, and the buffer drives the old wire. The wire keeps its
+# extracted parasitics, which eco_spef_move.py hands to the buffer's output
+# net in a copy of the extraction that is read again.
+set weak_drivers {}
+set drive_buffers 0
+set spef_current $::env(RESULTS_DIR)/6_0_eco_in_$corner.spef
+proc buffer_weak_drivers {block} {
+  global weak_drivers drive_buffers spef_current rows
+  set moves {}
+  dict for {name delay} $weak_drivers {
+    set driver [$block findInst $name]
+    set outputs [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $outputs] != 1} continue
+    set out [lindex $outputs 0]
+    set net [$out getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isSpecial]} continue
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set plan [room_for $driver [[$driver getMaster] getName] [$buffer_master getWidth]]
+    if {$plan eq ""} {
+      puts "eco patch: weak driver $name left, no room beside it for a buffer"
+      continue
+    }
+    apply_plan $plan
+    set box [$driver getBBox]
+    set load_iterms [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set loads [lmap iterm $load_iterms { sta::find_pin [pin_name $iterm] }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name patch_drive_$drive_buffers -net_name patch_drive_net_$drive_buffers
+    # The tool may give the new cell and net a prefix of the driver's
+    # hierarchy, so they are found from the loads.
+    set new_net [[lindex $load_iterms 0] getNet]
+    set buffer NULL
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_4" ||
+        [[$buffer findITerm A] getNet] ne $net} {
+      utl::error FLW 95 "the buffer beside $name is not joined as planned"
+    }
+    set buffer_name [$buffer getName]
+    set net_name [$new_net getName]
+    $buffer setOrient [$driver getOrient]
+    $buffer setLocation [$box xMax] [$box yMin]
+    set list [dict get $rows [$box yMin]]
+    set buffer_box [$buffer getBBox]
+    lappend list [list [$buffer_box xMin] [$buffer_box xMax] $buffer_name]
+    dict set rows [$box yMin] [lsort -integer -index 0 $list]
+    lappend moves [list [$net getName] $name [[$out getMTerm] getName] [[$driver getMaster] getName] \
+      $buffer_name sg13g2_buf_4 $net_name]
+    puts [format "eco patch: %s (%.3f ns) buffered by %s beside it" $name $delay $buffer_name]
+    incr drive_buffers
+  }
+  set weak_drivers {}
+  if {![llength $moves]} {
+    return 0
+  }
+  set list $::env(RESULTS_DIR)/6_0_eco_moves_$drive_buffers.txt
+  set file [open $list w]
+  foreach move $moves {
+    puts $file [join $move " "]
+  }
+  close $file
+  set spef $::env(RESULTS_DIR)/6_0_eco_moved_$drive_buffers.spef
+  puts [exec python3 $::env(FLOW_DIR)/eco_spef_move.py --spef $spef_current --moves $list --output $spef]
+  read_spef $spef
+  set spef_current $spef
+  return [llength $moves]
+}
+
+for {set pass 1} {$pass <= 20} {incr pass} {
   set paths [failing_paths $margin]
   if {![llength $paths]} break
   set path_list [lmap path $paths { path_points $path }]
@@ -757,15 +848,18 @@ for {set pass 1} {$pass <= 12} {incr pass} {
       if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
         incr changes [relocate_hold $block $inst $endpoint]
       } else {
-        incr changes [try_resize $inst $endpoint]
+        incr changes [try_resize $inst $endpoint $delay]
       }
     }
+  }
+  if {[dict size $weak_drivers]} {
+    incr changes [buffer_weak_drivers $block]
   }
   puts [format "eco patch pass %d: %d paths below %.3f ns, %d changes, setup %.3f ns, total %.3f ns" \
     $pass [llength $paths] $margin $changes [worst_setup] [total_setup]]
   if {!$changes} break
 }
-puts "eco patch: $resized cells resized, $relocated scan inputs given a hold cell, $pad_buffers pads buffered"
+puts "eco patch: $resized cells resized, $relocated scan inputs given a hold cell, $pad_buffers pads buffered, $drive_buffers weak drivers buffered"
 report_state "after, $corner corner, $mode constraints"
 
 # ----------------------------------------------------------------------------
