@@ -312,7 +312,8 @@ built it.
      - The ECO runs in three rounds, each after the first on the last one's
        routed extraction; no round uses ``sg13g2_buf_1`` or
        ``sg13g2_buf_2``; the setup repair reads the extraction again for
-       every net whose pins did not change and repairs on.
+       every net whose pins did not change and repairs on. Since DR-34 the
+       second and third rounds are patch rounds.
      - Run ``eco_fifth``; the rounds in ``make signoff`` from a clean
        checkout
    * - DR-31
@@ -324,7 +325,40 @@ built it.
      - The grid step takes out the smaller of two arrays whose cuts overlap,
        and stops if they meet without overlapping.
      - 29 arrays taken out on the ``eco_fourth`` database and on the rebuild;
-       decks on the rebuild's GDS
+       decks on the rebuild's GDS before the ECO find no TopVia1 or TopVia2
+       fault (run ``eco_sixth``)
+   * - DR-32
+     - With ``sg13g2_buf_1`` and ``sg13g2_buf_2`` barred, the ECO's repair
+       took the delay cells as the smallest buffers left: the rebuild's first
+       two rounds left 29 and then 47 of them as fanout buffers, one driving
+       384 fF in 2.31 ns, and setup read -2.580 ns once routed against
+       +0.054 ns in the session.
+     - Serious
+     - Delay cells are barred from slew, load and setup repair and freed for
+       hold repair; the patch rounds make any delay cell on a failing path
+       or at a slew or load miss a buffer where hold allows.
+     - Run ``eco_sixth``; the rebuild's ECO
+   * - DR-33
+     - In the shift constraints, ``repair_timing -hold`` put delay cells where
+       a register's output also feeds functional logic, whose setup a shift
+       session does not time (``u_chest_a/hold23638``, 0.731 ns on the worst
+       path after the third repair round).
+     - Moderate
+     - Shift hold is mended by delay cells on the failing scan inputs alone.
+     - Run ``eco_sixth``; the rebuild's ECO
+   * - DR-34
+     - Repair rounds, however many, leave setup misses where their own new
+       cells are timed on the placement estimate, and weak gates whose
+       routed wires no resizing can drive (``u_chest_a/u_search/_3488_``,
+       the only nand4, 0.764 ns into 38 fF).
+     - Serious
+     - After one repair round, two patch rounds change no routed wire:
+       they resize cells with room in their rows, make delay cells buffers,
+       buffer pads and weak drivers beside them with the wire's extracted
+       parasitics handed on, all guarded by fast-corner hold surveys of the
+       four modes, and are timed on the extraction throughout.
+     - Run ``eco_sixth``: +0.003 ns routed from -0.183 ns on the trial; the
+       rebuild's ECO
 
 2 Not taken up
 ==============

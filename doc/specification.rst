@@ -1271,34 +1271,76 @@ The margins of every repair stage are listed below.
      - 0.2 ns
      - 0.1 ns
      - global-route estimate
-   * - ECO (``flow/eco_repair.tcl``)
+   * - ECO repair round (``flow/eco_repair.tcl``)
      - 20%
      - 15%
      - 0.05 ns
      - 0.1 ns
      - sign-off's extraction, changed nets estimated from placement with
        the project's RC
+   * - ECO patch rounds (``flow/eco_patch.tcl``)
+     - 0
+     - 0
+     - 0.05 ns
+     - 0.1 ns, as a guard on the fast-corner surveys
+     - sign-off's extraction alone; a weak driver's wire handed to its new
+       buffer
 
 In the ECO the unchanged nets carry sign-off's own values, 1.12 times the
 nominal capacitance included, so its margins cover only the nets that a
 session adds or changes (run ``eco_second``). Those nets are estimated from
 placement until they are routed, and the first round's fanout buffers, sized
 on that estimate as ``sg13g2_buf_1``, missed setup by up to 1.143 ns once
-routed (run ``eco_fourth``). The ECO therefore runs in three rounds: each
-after the first takes the last round's routed and filled result, extracts
-it, and repairs again with every net but its own changes on sign-off's
-values, and adds a fast-corner session under the shift constraints. Over
-the 382 changed nets of 20 fF or more of the first two rounds, the routed
-wire capacitance was 1.05 times the placement estimate at the median, 2.34
-times at the 95th percentile and up to 4.8 times, from detours round the
-SRAMs (runs ``eco_fourth`` and ``eco_fifth``), and the worst path after each
-round ran through the smallest buffer that the round could use on such a
-net. No round may therefore add or resize to ``sg13g2_buf_1`` or
-``sg13g2_buf_2``. Scaling the estimate of the changed nets by 2.34 at the
-slow corner was tried in place of that and dropped: the first session of a
-third round then inserted 382 buffers and ended at -3.037 ns on its own
-estimate (run ``eco_fifth``). The fast corner is repaired
-for slew and load again after the clock trees, because the SRAM inputs allow
+routed (run ``eco_fourth``). Repair rounds of the same kind on their own
+routed extraction (run ``eco_fifth``) showed how far such an estimate
+misses: over the 382 changed nets of 20 fF or more of the first two rounds,
+the routed wire capacitance was 1.05 times the placement estimate at the
+median, 2.34 times at the 95th percentile and up to 4.8 times, from detours
+round the SRAMs (runs ``eco_fourth`` and ``eco_fifth``), and the worst path
+after each round ran through the smallest buffer that the round could use
+on such a net. No repair may therefore add or resize to ``sg13g2_buf_1`` or
+``sg13g2_buf_2``, nor use a delay cell as a buffer: with the two smallest
+buffers barred, the repair took ``sg13g2_dlygate4sd3_1`` as the smallest
+left, and the rebuild's first two rounds left 29 and then 47 of them as
+fanout buffers, one driving 384 fF in 2.31 ns on the worst path (-2.580 ns
+once routed, run ``eco_sixth``). The delay cells are freed again for hold
+repair. Scaling the estimate of the changed nets by 2.34 at the slow corner
+was tried in place of the bar and dropped: the first session of a third
+round then inserted 382 buffers and ended at -3.037 ns on its own estimate
+(run ``eco_fifth``). In the shift constraints, hold is mended by delay cells
+on the failing scan data inputs alone, because ``repair_timing`` put one
+where a register's output also feeds functional logic, whose setup a shift
+session does not time (``u_chest_a/hold23638``, 0.731 ns on the worst path
+after the third repair round, run ``eco_fifth``).
+
+The ECO runs in three rounds. The first repairs, as above, every mode at
+both corners. The second and third (``flow/eco_patch.tcl``) make only
+changes that keep each net's routed wire, and are timed on the last round's
+extraction throughout, with no placement estimate at all:
+
+- they resize cells to a stronger drive of the same function, on the paths
+  that miss 0.05 ns of setup at the slow corner and at slew and load misses;
+- they make a delay cell on such a path, or at such a miss, a buffer where
+  every hold path through it keeps 0.1 ns without the cell's fast-corner
+  delay, or where the pins that need that delay are scan data inputs, which
+  then get a delay cell of their own beside them;
+- they buffer a pad's core output that breaks the slew limit.
+
+Survey sessions first read the worst hold slack through every pin at the
+fast corner in each of the four modes, and no cell whose outputs have less
+than 0.1 ns there is resized, since a stronger cell is faster at that corner
+too. A stronger cell is wider, and legalization moved some by up to 194 um
+in the search logic, so a cell is resized only where its row has room
+within 24 neighbours each way, which are pushed by the sites needed;
+one that legalization still moves by more than 10 um gets its old master
+back. On the third repair round's result of run ``eco_fifth``, one patch
+round took setup at the slow corner from -0.183 ns to +0.003 ns in its
+session and to the same +0.003 ns once routed and extracted, and sign-off's
+``slack`` and ``electrical`` groups then passed every item; on the rebuild's
+second repair round (-2.580 ns), one patch session reached -0.082 ns (run
+``eco_sixth``).
+
+The fast corner is repaired for slew and load again after the clock trees, because the SRAM inputs allow
 only 0.38 ns of slew there. Antennas are repaired on the global routes with
 30% of the ratio to spare, because with a fifth to spare pass D still left
 21 nets over the cumulative ratio after detailed routing (run

@@ -261,6 +261,35 @@ parasitics are estimated from placement.
      - 0 router, 0 antenna
      - 2.074
      - 7b5080a
+   * - ``eco_sixth`` (rebuild, second repair round)
+     - ``make eco`` at ac6fcd8 from a clean checkout, eight threads; repair
+       rounds routed with delay cells as fanout buffers (stopped in round 3)
+     - -2.580
+     - -53.663
+     - +0.058 (func, fast), every mode met by the flow's report
+     - n/a
+     - 0 router, 0 antenna
+     - n/a
+     - ac6fcd8
+   * - ``eco_sixth`` (rebuild before the ECO)
+     - ``make final``: seal ring and fill; sign-off decks
+     - not read
+     - not read
+     - not read
+     - n/a
+     - AFil.g2 in 3, M1Fil.h in 1 window over the keep-out; LVS clean
+     - n/a
+     - ac6fcd8
+   * - ``eco_sixth`` (patch round on the third repair round)
+     - one patch round on the extraction, rerouted, filled, GDS; sign-off
+       timing, logic and layout
+     - +0.003
+     - 0.0
+     - +0.058 (shift, fast), every hold item met
+     - n/a
+     - 0 router, 0 antenna
+     - 2.074
+     - 15fd0db
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
      - -2.852 (hand-off netlist and SPEF)
@@ -417,3 +446,9 @@ C, the comparison of each round's estimate of its changed nets with their
 routed extraction, the estimate scaling and other repairs that were tried
 and dropped, and the gate-level simulation on the second round's netlist
 are recorded under run ``eco_fifth``.
+
+The patch round, tried on the third repair round of run ``eco_fifth`` and
+on the rebuild's second repair round, the rebuild's delay cells used as
+fanout buffers and the changes that followed, and the decks on the
+rebuild's GDS with the via-array step are recorded under run
+``eco_sixth``.

@@ -22,26 +22,30 @@ since, which makes the SPI target ignore a frame that is under way when the
 pad reset ends. The flow matches sign-off's wire RC, keeps every register
 for the `rtl` check, balances the shift groups and aligns the functional
 clocks on the global routes, builds the reset trees by position and feeds
-the grid from every core supply pad. Its ECO stage then repairs every mode
-at both corners on sign-off's extraction and reroutes the result, in three
-rounds, each after the first on the last one's routed extraction.
+the grid from every core supply pad. Its ECO stage then runs three rounds on
+the routed chip: one repair round of every mode at both corners, and two
+patch rounds that change no routed wire (they resize cells, make delay cells
+buffers and buffer weak drivers and pads) and are timed on the last round's
+extraction throughout.
 
-The newest routed result is a trial of the later rounds on the first
-round's result C of run `eco_fourth` (run `eco_fifth`). After the second
-round sign-off met hold in every mode at every corner, the two shift links
-of C included (+0.060 ns in shift at the fast corner), and `logic`,
-`layout` but for the `tool:` row, LVS and gate-level simulation passed.
-Setup went from -1.143 ns (115 endpoints) on C to -0.483 ns (39) after the
-second round and -0.183 ns (11) after the third; slew and load misses at
-the slow corner fell from 15 and 12 pins to 1 and 2, and the typical and
-fast corners pass. The paths left run through an `sg13g2_nand4_1` in
-`u_chest_a/u_search` (0.696 ns) and through a hold cell that the third
-round's fast-corner session put on a setup path. DRC on the second round's GDS found the density windows over
-the empty keep-out and the TopVia1 and TopVia2 spacing of the grid, which
-the flow now fixes but which these trials, built on C, still carry.
-`make signoff` from a clean checkout was started at 9bcde94 with the grid
-fix and the three rounds, and had reached the ECO's first round when this
-was written. The mutant check meets both bars (run `bench_sixth`).
+The newest routed result is a trial of one patch round on the third repair
+round of run `eco_fifth`, run by hand from the dry run of `make eco` in that
+run's build (run `eco_sixth`). On it sign-off's `slack` and `electrical`
+groups pass every item, in every mode at every corner: setup at the slow
+corner went from -0.183 ns to +0.003 ns by the flow's report on the routed
+extraction, every hold item is met (+0.058 ns in shift at the fast corner),
+and no slew or load pin is over. `logic` passes in full. Its grid is that of
+run `eco_fourth`'s result, from before the grid step that removes
+overlapping via arrays; on the rebuild's GDS with that step, DRC finds only
+the density windows over the empty keep-out, and LVS passes.
+
+`make signoff` from a clean checkout is under way in its own build folder
+with eight threads. Its first two repair rounds had used delay cells as
+fanout buffers once the two smallest buffers were barred, and read -2.502
+and -2.580 ns once routed; the repair round now bars them, and the ECO was
+started again from its first round at 63ee81c, with the patch rounds of
+f6caf75. It had not reached sign-off when this was written. The mutant
+check meets both bars (run `bench_sixth`).
 
 ## Targets and results
 
@@ -68,20 +72,20 @@ that pass D was built from.
 | Clock-pin slew at the typical corner | 150 ps | 58.9 ps | sign-off clocks, run `route_third` | 738053a, d6ef3f5 |
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | on pass D every output budget and the setup of shift and capture pass; functional setup fails (sign-off timing row) | sign-off slack and sdc, run `route_third` | 738053a, d6ef3f5 |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at every SCE pin of the ECO result with sign-off's extraction at the slow and fast corners | `make check-scan-en`, run `eco_fourth` | 4955963 |
-| Hold in shift at the fast corner | met on every chain link, links across groups included | third ECO round with sign-off's extraction: met, worst +0.058 ns (second round +0.060 ns; C -0.023 ns at 2 endpoints, whose shift-mode record gives each kind of link, run `eco_fourth`) | sign-off timing, run `eco_fifth` | 7b5080a |
+| Hold in shift at the fast corner | met on every chain link, links across groups included | patch round (trial on the third repair round) with sign-off's extraction: met, worst link within a group +0.058 ns by the flow's report, every sign-off hold item met; third repair round +0.058 ns; C -0.023 ns at 2 endpoints (run `eco_fourth`) | sign-off timing, runs `eco_sixth`, `eco_fifth` | 15fd0db; 7b5080a |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,859 and 1,860 flops, every chain shifts its traced length on the ECO result's netlist | `make check-scan`, run `eco_fourth` | 4955963 |
 | Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement | ce47853 |
 | Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
-| Detailed routing | no violation | third ECO round: 0 router violations, 0 antenna violations after one diode round (2 nets), 0 signal nets without wire; sign-off's `routing` rules, opens and shorts clean on the second round | runs `eco_fifth`, `eco_fourth` | 7b5080a; f020054 |
+| Detailed routing | no violation | patch round (trial): 263 nets routed again, 0 router violations after one antenna round of 1 net; third repair round 0 router and 0 antenna violations; sign-off's `routing` rules, opens and shorts clean on the second repair round | runs `eco_sixth`, `eco_fifth`, `eco_fourth` | 15fd0db; 7b5080a; f020054 |
 | Signal layers | Metal1 to Metal5 | 0 of 112,368 routed signal nets above Metal5 on the ECO result (`make check-top-layer`) | run `eco_fourth` | 4955963 |
-| Sign-off timing, four modes, three corners | no negative slack | third ECO round: 70 of 72 slack items; setup -0.183 ns at the slow corner in func and mbist (11 endpoints, -1.251 ns in all), hold met in every mode at every corner; capture, recovery and removal met; 1 slew pin (`u_pad_scan_clk/p2c`, 1.287 ns against 1.2) and 2 load pins (311.4 and 302.2 fF against 300) over at the slow corner. Second round -0.483 ns (39 endpoints); C -1.143 ns (115) with 2 shift hold endpoints (run `eco_fourth`); before the ECO 59 of 72 (run `route_fifth`) | sign-off timing, runs `eco_fifth`, `eco_fourth`, `route_fifth` | 7b5080a; 4955963; efd09eb |
+| Sign-off timing, four modes, three corners | no negative slack | patch round (trial on the third repair round): all 72 slack items and all 37 electrical items pass; setup +0.003 ns at the slow corner in func and mbist by the flow's report on the routed extraction (from -0.183 ns, 11 endpoints, after the third repair round); hold, capture, recovery and removal met; no slew or load pin over. The rebuild's repair rounds before the delay-cell bar: -2.502 and -2.580 ns (run `eco_sixth`); before the ECO 59 of 72 (run `route_fifth`) | sign-off timing, runs `eco_sixth`, `eco_fifth`, `route_fifth` | 15fd0db; 7b5080a; efd09eb |
 | Clock-domain crossings | every crossing listed | 13 of 13 items on C; `logic` passes in full on the second and third ECO rounds, `rtl` included | sign-off logic, runs `eco_fourth`, `eco_fifth` | 4955963; 7b5080a |
 | Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on the ECO result's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `eco_fourth` | 4955963 |
 | Scan capture on the routed netlist | unloaded response equals an independent capture | ECO result: 8 random patterns, 116,962 of 119,280 bits compared, 0 mismatches; 2,318 bits that rest on SRAM state left out and counted | `make check-scan`, run `eco_fourth` | 4955963 |
 | Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | second ECO round: 106.28 mW with the ten-frame workload, VDD 0.366% and VSS 0.302% at that power, fed from the core supply pads (C: 106.27 mW, 0.366% and 0.300%); pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_fifth`, `eco_fourth`, `shift_record_first` | f020054; 4955963; 738053a |
 | Shift-mode IR and current | 2% per core rail at 1.25 times shift power | ECO result with sign-off's extraction: VDD 0.352%, VSS 0.315% at 1.25 times 92.4 mW; pass D 0.741% and 1.052% | `make check-shift-ir`, run `eco_fourth`; run `shift_record_first` | 4955963; 738053a |
-| DRC, LVS | clean | second ECO round, which keeps C's grid: LVS passes every item; DRC finds AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out (out of reach with the keep-out empty, run `fill_second`), TopVia1 width and space (130 and 117) at (1,506, 794) um and TopVia2 space (312) at the north VSS pad, which the grid step now removes (29 via arrays) but which no GDS through the decks has yet | sign-off decks, run `eco_fifth` | f020054 |
+| DRC, LVS | clean | rebuild's routed chip before the ECO, the first GDS with the via-array step: LVS passes all 25 items; DRC finds only AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out (out of reach with the keep-out empty, run `fill_second`); the TopVia1 and TopVia2 faults of run `eco_fifth` are gone | sign-off decks, run `eco_sixth` | ac6fcd8 |
 | Keep-out in the final GDS | nothing drawn in it | ECO result: the box holds no shape but no-fill markers and the die outline | `make check-keepout`, run `eco_fourth` | 4955963 |
 | Hand-off views | every view reads back | 19 of 19 read-backs pass on pass D; the Liberty bus arcs of `out_data` and `out_valid` agree with flat timing within 0.5 ps at both corners | `make handoff`, `make check-handoff`, run `handoff_second` | 738053a, e1e150a |
 
@@ -97,15 +101,17 @@ Closed:
 - Synthesis that keeps every register, so that sign-off's `rtl` check proves all 14,954 registers of the ECO's routed netlist equal to the RTL (run `eco_fourth`).
 - Power and IR drop on the ECO's result, and a keep-out with nothing drawn in it (run `eco_fourth`).
 - Hold in every mode at every corner, the shift chain links included, LVS on the second ECO round's GDS, and gate-level simulation of every bench run on its netlist and on the synthesized one (run `eco_fifth`).
+- Setup, slew and load on the trial of the patch round: sign-off's `slack` and `electrical` groups pass every item (run `eco_sixth`). Their rows stay in `signoff/pending` until the chip that `make signoff` builds passes them too.
+- The via-array faults of the grid: none in the decks on the rebuild's GDS, where LVS also passes (run `eco_sixth`).
 
 Open, one row each in `signoff/pending` with its figure:
 
 | Row | State |
 |---|---|
-| `noni_demod:slack` | third ECO round (trial on C): setup -0.183 ns (11 endpoints) at the slow corner, through a hold cell of the round's fast-corner session on a setup path and a weak gate in `u_chest_a/u_search`; hold met everywhere (run `eco_fifth`) |
-| `noni_demod:electrical` | third ECO round: at the slow corner the `scan_clk` pad's core output (1.287 ns against 1.2 ns) and two first-round `sg13g2_buf_1` fanout buffers (311.4 and 302.2 fF against 300 fF); typical and fast pass (run `eco_fifth`) |
+| `noni_demod:slack` | not yet judged on the chip of `make signoff`, whose ECO was started again at 63ee81c; the patch round's trial passes every slack item (setup +0.003 ns at the slow corner by the flow's report, every hold item met), after -0.183 ns on the third repair round (runs `eco_sixth`, `eco_fifth`) |
+| `noni_demod:electrical` | not yet judged on the chip of `make signoff`; the patch round's trial passes every electrical item (run `eco_sixth`) |
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again on both ECO rounds of run `eco_fifth` with the same 42 bond-pad ports |
-| `noni_demod:drc` | on the second ECO round's GDS: the density windows over the empty keep-out, and TopVia1 and TopVia2 spacing where two grids drew via arrays on each other, which the grid step now removes; no GDS with that step through the decks yet (run `eco_fifth`) |
+| `noni_demod:drc` | on the rebuild's GDS before the ECO: AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails, and the via-array faults are gone (run `eco_sixth`) |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
@@ -113,7 +119,7 @@ Besides these rows, the bench takes about 620 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
 to reach its first frame (run `bench_sixth`). CI runs the bench, mutant and
 coverage checks side by side with the flow through global placement, and
-took 2,720 s on the last landing (abd834d) against its aim of 20 minutes.
+took 2,654 s on the last landing (ac6fcd8) against its aim of 20 minutes.
 It is bound by the mutant check, which took 6,696 s on four cores in run
 `bench_sixth`.
 
@@ -141,7 +147,7 @@ extraction, power and IR (run `eco_fourth`).
 
 | Item | Verdict |
 |---|---|
-| `make signoff` from a clean checkout | started at 9bcde94 (eight threads, build folder empty): synthesis to detailed routing in 2 h 44 min; its ECO rounds and the sign-off run had not ended when this was written, and resume from the build folder |
+| `make signoff` from a clean checkout | started at 9bcde94 (eight threads, build folder empty): synthesis to detailed routing in 2 h 44 min; its ECO was started again from the first round at 63ee81c after the delay-cell fault (run `eco_sixth`), and had not reached the sign-off run when this was written; it resumes from the build folder |
 | `signoff run signoff/noni_demod.toml --release` | not yet run |
 
 Release 1.0 is not signed off. Its open rows are the rows of
@@ -193,7 +199,7 @@ Other targets:
 | `make place` | synthesis through detailed placement, with the scan chains, in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees, global routing with the shift-group balance and repair, detailed routing, and the final GDS with seal ring and fill |
 | `make eco-balance` | shift-group balance on the routed chip with its extraction, in the flow variant `eco_balance` (not run yet) |
-| `make eco` | the ECO stage on the routed chip in three rounds, flow variants `eco`, `eco2` and `eco3` (`make eco1`, `eco2`, `eco3` stop after one): each round extracts its input as sign-off does and repairs slew, load, setup and hold at the slow and fast corners (the first also rebuilds reset trees and sets the capture clock offset, the later ones add a shift-mode hold session), reroutes with antenna rounds, checks that no signal net is left without wire, and fills in a session of its own; the last round's result then gets the flow's final report and the final GDS with seal ring and fill (runs `eco_fourth`, `eco_fifth`) |
+| `make eco` | the ECO stage on the routed chip in three rounds, flow variants `eco`, `eco2` and `eco3` (`make eco1`, `eco2`, `eco3` stop after one). The first extracts the routed chip as sign-off does, rebuilds reset trees, sets the capture clock offset and repairs slew, load, setup and hold at the slow and fast corners in every mode, shift hold by delay cells on the scan inputs alone, with no delay cell and neither of the two smallest buffers used as a buffer. The second and third are patch rounds (`flow/eco_patch.tcl`) on the last round's extraction: after fast-corner hold surveys of the four modes they resize cells with room in their rows, make delay cells buffers, and buffer pads and weak drivers beside them. Each round reroutes with antenna rounds and fills in a session of its own; the last round's result gets the flow's final report and the final GDS with seal ring and fill (runs `eco_fourth`, `eco_fifth`, `eco_sixth`) |
 | `make signoff` | everything to the final GDS, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast) and the mode constraints, from the database that `HANDOFF_RESULTS` names, then `make check-handoff` (run `handoff_first`) |
 | `make check-handoff` | reads every hand-off view back in OpenROAD, OpenSTA and KLayout, and fails on any error, warning, unannotated net or missing file |
