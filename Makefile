@@ -418,6 +418,14 @@ $(STAMPS)/eco%_route.done: $(STAMPS)/eco%_route.inputs
 	  $(call eco_reports,$*)/6_0_eco_*
 	$(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route CORNERS=slow \
 	  ECO_INPUT=6_0_eco_$(words $(ECO_SESSIONS_$*)).odb
+	@# The router's last report must be there and empty: the trial patch
+	@# round of run eco_sixth ended with 100 violations, which the route
+	@# step did not stop on.
+	test -f $(call eco_reports,$*)/6_0_eco_drc.rpt
+	@if [ -s $(call eco_reports,$*)/6_0_eco_drc.rpt ]; then \
+	  echo "eco: the router left $$(grep -c '^violation type' $(call eco_reports,$*)/6_0_eco_drc.rpt) violations, see $(call eco_reports,$*)/6_0_eco_drc.rpt"; \
+	  exit 1; \
+	fi
 	touch $@
 
 $(STAMPS)/eco%.done: $(STAMPS)/eco%.inputs

@@ -17,11 +17,12 @@
 # extraction throughout:
 #   - cells resized (same function, stronger drive), on failing setup paths
 #     and at slew and load misses;
-#   - a hold cell on a failing setup path made a buffer, where every hold
-#     path through it keeps its margin without its delay, or where the pins
-#     that need the delay are scan data inputs, which then get a delay cell
-#     of their own beside them;
-#   - a buffer beside a pad whose output breaks the slew limit.
+#   - a delay cell on a failing setup path, or at a slew or load miss, made
+#     a buffer, where every hold path through it keeps its margin without
+#     its delay, or where the pins that need the delay are scan data inputs,
+#     which then get a delay cell of their own beside them;
+#   - a weak driver of a long routed net given a buffer beside it, which
+#     takes over the wire and its extracted parasitics.
 # A cell is resized only where the worst hold slack through its output, at
 # the fast corner in every mode, is at least ECO_PATCH_HOLD_GUARD: those
 # slacks come from survey sessions (ECO_SURVEY set), one a mode, at the fast
@@ -522,45 +523,6 @@ proc driver_of {block name} {
   return NULL
 }
 
-# A pad output that breaks the slew limit gets a buffer beside its pin,
-# inside the core, which drives the old net. Any dont_touch on the net and
-# its loads is lifted around the insertion and set again.
-set pad_buffers 0
-proc buffer_pad {block driver} {
-  global pad_buffers
-  set net [$driver getNet]
-  set held {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held $inst
-    }
-    lappend loads [sta::find_pin [pin_name $iterm]]
-  }
-  set net_held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  set box [$driver getBBox]
-  set core [$block getCoreArea]
-  set inset [ord::microns_to_dbu 10]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-  set name pad_patch_$pad_buffers
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name $name -net_name ${name}_net
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-  if {$net_held} {
-    $net setDoNotTouch 1
-  }
-  puts "eco patch: [pin_name $driver] buffered beside the pad, [llength $loads] loads"
-  incr pad_buffers
-}
-
 foreach check {max_slew max_capacitance} {
   foreach name [violators $check] {
     # An earlier repair on the same net may have mended this pin
@@ -578,7 +540,12 @@ foreach check {max_slew max_capacitance} {
         puts "eco patch: $check at $name left, a pad's output to the port"
         continue
       }
-      buffer_pad $block $driver
+      # A pad's core output is not buffered here: in the trial of run
+      # eco_sixth a new sg13g2_buf_16 beside the scan_clk pad, which the
+      # legalization put about 190 um from the pad's pin, left 100 router
+      # violations (shorts to VDD and VSS on the pad's core net between the
+      # core's edge and u_cap_a's SRAM) and sign-off's routing failed.
+      puts "eco patch: $check at $name left, a pad's core output"
       continue
     }
     if {![patchable $inst]} {
@@ -859,7 +826,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     $pass [llength $paths] $margin $changes [worst_setup] [total_setup]]
   if {!$changes} break
 }
-puts "eco patch: $resized cells resized, $relocated scan inputs given a hold cell, $pad_buffers pads buffered, $drive_buffers weak drivers buffered"
+puts "eco patch: $resized cells resized, $relocated scan inputs given a hold cell, $drive_buffers weak drivers buffered"
 report_state "after, $corner corner, $mode constraints"
 
 # ----------------------------------------------------------------------------
