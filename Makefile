@@ -286,10 +286,10 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 #
 # The second and third rounds (eco2, eco3, flow/eco_patch.tcl) therefore only
 # resize cells, turn delay cells on failing setup paths into buffers and
-# buffer pads, so that every net keeps its routed wire and each round is
-# timed on the last one's extraction throughout: on the third repair round's
-# result such a round went from -0.183 to +0.003 ns in its session, and on
-# the rebuild's second repair round's from -2.580 to -0.248 ns (run
+# buffer weak drivers beside them, so that the routed wires are kept but at
+# the pins they touch, and each round is timed on the last one's extraction: on the third
+# repair round's result such a round went from -0.183 to +0.003 ns, and on
+# the rebuild's second repair round's from -2.580 to -0.082 ns (run
 # eco_sixth). Survey sessions at the fast corner, one a mode, first write the
 # worst hold slack through every pin, and no cell whose outputs have less
 # than ECO_PATCH_HOLD_GUARD is resized. A round that finds nothing to repair

@@ -354,7 +354,7 @@ built it.
      - Serious
      - After one repair round, two patch rounds change no routed wire:
        they resize cells with room in their rows, make delay cells buffers,
-       buffer pads and weak drivers beside them with the wire's extracted
+       buffer weak drivers beside them with the wire's extracted
        parasitics handed on, all guarded by fast-corner hold surveys of the
        four modes, and are timed on the extraction throughout.
      - Run ``eco_sixth``: +0.003 ns routed from -0.183 ns on the trial; the

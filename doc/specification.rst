@@ -1324,7 +1324,16 @@ extraction throughout, with no placement estimate at all:
   every hold path through it keeps 0.1 ns without the cell's fast-corner
   delay, or where the pins that need that delay are scan data inputs, which
   then get a delay cell of their own beside them;
-- they buffer a pad's core output that breaks the slew limit.
+- they give a weak driver of a long routed net (a stage of 0.45 ns or
+  more whose cell has no stronger drive, or no room for one) an
+  ``sg13g2_buf_4`` beside it, which takes over the wire; the wire's section
+  of the extraction is handed to the buffer's output net
+  (``flow/eco_spef_move.py``) and read again.
+
+A pad's core output is not buffered: the one such buffer of the trial below
+was put about 190 um from its pad, and its net was left with 100 router
+violations, shorts to VDD and VSS among them. A round's route stops on any
+violation in the router's last report.
 
 Survey sessions first read the worst hold slack through every pin at the
 fast corner in each of the four modes, and no cell whose outputs have less
@@ -1336,7 +1345,8 @@ one that legalization still moves by more than 10 um gets its old master
 back. On the third repair round's result of run ``eco_fifth``, one patch
 round took setup at the slow corner from -0.183 ns to +0.003 ns in its
 session and to the same +0.003 ns once routed and extracted, and sign-off's
-``slack`` and ``electrical`` groups then passed every item; on the rebuild's
+``slack`` and ``electrical`` groups then passed every item (with the pad
+buffer above, whose net failed sign-off's ``routing``); on the rebuild's
 second repair round (-2.580 ns), one patch session reached -0.082 ns (run
 ``eco_sixth``).
 

@@ -89,7 +89,8 @@ The routed result, by the flow's eco report on its own extraction:
      - Patch round (this run)
    * - Nets routed again
      - n/a
-     - 263, one antenna round of 1 net, 0 router violations
+     - 263, one antenna round of 1 net; the router's last report holds 100
+       violations, all on ``scan_clk_core`` (below)
    * - Setup, slow, func and mbist
      - -0.183 ns
      - +0.003 ns (the session's own figure)
@@ -108,6 +109,19 @@ The routed result, by the flow's eco report on its own extraction:
 
 The session's +0.003 ns and the routed +0.003 ns agree, since every net but
 the pad buffer's two kept its routed wire.
+
+The pad buffer made the result unusable as a chip. Legalization put the new
+``sg13g2_buf_16`` at (743, 2517) um, about 190 um from the ``scan_clk``
+pad's core pin, and the router left 100 violations on the pad's core net
+``scan_clk_core``: shorts to VSS and VDD on Metal4 and Via4 and spacing on
+Metal4 and Metal5, between x = 712 and 736 um and y = 2,620 and 2,663 um,
+between the core's edge and ``u_cap_a``'s SRAM. ``eco_route.tcl`` reported
+them in ``6_0_eco_drc.rpt`` and did not stop, and the earlier rounds' records
+read the router's figure from the log. Sign-off's ``routing`` group fails on
+them (below). The patch rounds no longer buffer a pad's core output, and a
+round's route now stops when that report is not empty; the check was run on
+this report (fails: 100 violations) and on the third repair round's
+(passes, empty).
 
 Sign-off on this result (``build/so4``, groups ``timing``, ``logic`` and
 ``layout``), excerpt of the groups that had ended when this was written:
@@ -136,7 +150,21 @@ Sign-off on this result (``build/so4``, groups ``timing``, ``logic`` and
 
 Every slack and electrical item passes; the one failing item of each group
 is the pending row, which sign-off asks to remove. The rows stay, because
-the chip that ``make signoff`` builds has not been judged yet.
+the chip that ``make signoff`` builds has not been judged yet, and because
+the electrical pass of this trial rests on the pad buffer whose net the
+router shorted:
+
+.. code-block:: text
+
+    FAIL  routing      3 of 8 items passed, 3374 s
+            fail rules/Metal_Spacing/Metal4: 3 ... inst:u_cap_a/u_ram/u_macro and scan_clk_core at 712.965 2661.750 um ...
+            fail rules/Metal_Spacing/Metal5: 20 ... VDD and scan_clk_core at 712.800 2660.480 um ...
+            fail rules/Short/Metal4: 44 ... VDD and scan_clk_core at 717.600 2622.060 um ...
+            fail shorts: 2 shorts: VSS to scan_clk_core on Via4 at 712.737 2660.280 um, VDD to scan_clk_core on Via4 at 717.600 2622.060 um
+            fail top_layer: 42 nets above Metal5: adc_a_clk on TopMetal2 at 105.000 2263.000 um, ... [open: tool: ...]
+
+The ``tool:`` row was tried again here with sign-off 1.6d: the item still
+counts the same 42 bond-pad ports on TopMetal2.
 
 The routing, power and IR items of ``layout`` had not ended when this was
 written.

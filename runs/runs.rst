@@ -287,7 +287,7 @@ parasitics are estimated from placement.
      - 0.0
      - +0.058 (shift, fast), every hold item met
      - n/a
-     - 0 router, 0 antenna
+     - 100 router (pad buffer's net), 0 antenna
      - 2.074
      - 15fd0db
    * - ``handoff_second`` (pass D)

@@ -25,7 +25,7 @@ clocks on the global routes, builds the reset trees by position and feeds
 the grid from every core supply pad. Its ECO stage then runs three rounds on
 the routed chip: one repair round of every mode at both corners, and two
 patch rounds that change no routed wire (they resize cells, make delay cells
-buffers and buffer weak drivers and pads) and are timed on the last round's
+buffers and buffer weak drivers of long routed nets) and are timed on the last round's
 extraction throughout.
 
 The newest routed result is a trial of one patch round on the third repair
@@ -34,7 +34,11 @@ run's build (run `eco_sixth`). On it sign-off's `slack` and `electrical`
 groups pass every item, in every mode at every corner: setup at the slow
 corner went from -0.183 ns to +0.003 ns by the flow's report on the routed
 extraction, every hold item is met (+0.058 ns in shift at the fast corner),
-and no slew or load pin is over. `logic` passes in full. Its grid is that of
+and no slew or load pin is over. `logic` passes in full. The trial is no
+usable chip, though: the patch round's buffer beside the `scan_clk` pad left
+100 router violations on the pad's net, shorts to VDD and VSS among them,
+which the route step did not stop on. The patch rounds no longer buffer a
+pad, and a round's route now stops on any router violation. Its grid is that of
 run `eco_fourth`'s result, from before the grid step that removes
 overlapping via arrays; on the rebuild's GDS with that step, DRC finds only
 the density windows over the empty keep-out, and LVS passes.
@@ -77,7 +81,7 @@ that pass D was built from.
 | Starting utilization | 53% | 52.7% of the core less the keep-out | `scripts/count_cells.py`, run `route_fourth` | ce47853 |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass, rows one site short of the keep-out | `make check-floorplan`, run `route_fourth` placement | ce47853 |
 | Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
-| Detailed routing | no violation | patch round (trial): 263 nets routed again, 0 router violations after one antenna round of 1 net; third repair round 0 router and 0 antenna violations; sign-off's `routing` rules, opens and shorts clean on the second repair round | runs `eco_sixth`, `eco_fifth`, `eco_fourth` | 15fd0db; 7b5080a; f020054 |
+| Detailed routing | no violation | patch round (trial): 263 nets routed again with one antenna round of 1 net, and 100 violations left on the `scan_clk` pad's net after its new pad buffer (shorts to VDD and VSS), so sign-off's `routing` fails there; the third repair round's report is empty, and sign-off's `routing` rules, opens and shorts were clean on the second repair round | runs `eco_sixth`, `eco_fifth`, `eco_fourth` | 15fd0db; 7b5080a; f020054 |
 | Signal layers | Metal1 to Metal5 | 0 of 112,368 routed signal nets above Metal5 on the ECO result (`make check-top-layer`) | run `eco_fourth` | 4955963 |
 | Sign-off timing, four modes, three corners | no negative slack | patch round (trial on the third repair round): all 72 slack items and all 37 electrical items pass; setup +0.003 ns at the slow corner in func and mbist by the flow's report on the routed extraction (from -0.183 ns, 11 endpoints, after the third repair round); hold, capture, recovery and removal met; no slew or load pin over. The rebuild's repair rounds before the delay-cell bar: -2.502 and -2.580 ns (run `eco_sixth`); before the ECO 59 of 72 (run `route_fifth`) | sign-off timing, runs `eco_sixth`, `eco_fifth`, `route_fifth` | 15fd0db; 7b5080a; efd09eb |
 | Clock-domain crossings | every crossing listed | 13 of 13 items on C; `logic` passes in full on the second and third ECO rounds, `rtl` included | sign-off logic, runs `eco_fourth`, `eco_fifth` | 4955963; 7b5080a |
@@ -110,7 +114,7 @@ Open, one row each in `signoff/pending` with its figure:
 |---|---|
 | `noni_demod:slack` | not yet judged on the chip of `make signoff`, whose ECO was started again at 63ee81c; the patch round's trial passes every slack item (setup +0.003 ns at the slow corner by the flow's report, every hold item met), after -0.183 ns on the third repair round (runs `eco_sixth`, `eco_fifth`) |
 | `noni_demod:electrical` | not yet judged on the chip of `make signoff`; the patch round's trial passes every electrical item (run `eco_sixth`) |
-| `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again on both ECO rounds of run `eco_fifth` with the same 42 bond-pad ports |
+| `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d on the patch round's trial, with the same 42 bond-pad ports (run `eco_sixth`) |
 | `noni_demod:drc` | on the rebuild's GDS before the ECO: AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails, and the via-array faults are gone (run `eco_sixth`) |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
@@ -199,7 +203,7 @@ Other targets:
 | `make place` | synthesis through detailed placement, with the scan chains, in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees, global routing with the shift-group balance and repair, detailed routing, and the final GDS with seal ring and fill |
 | `make eco-balance` | shift-group balance on the routed chip with its extraction, in the flow variant `eco_balance` (not run yet) |
-| `make eco` | the ECO stage on the routed chip in three rounds, flow variants `eco`, `eco2` and `eco3` (`make eco1`, `eco2`, `eco3` stop after one). The first extracts the routed chip as sign-off does, rebuilds reset trees, sets the capture clock offset and repairs slew, load, setup and hold at the slow and fast corners in every mode, shift hold by delay cells on the scan inputs alone, with no delay cell and neither of the two smallest buffers used as a buffer. The second and third are patch rounds (`flow/eco_patch.tcl`) on the last round's extraction: after fast-corner hold surveys of the four modes they resize cells with room in their rows, make delay cells buffers, and buffer pads and weak drivers beside them. Each round reroutes with antenna rounds and fills in a session of its own; the last round's result gets the flow's final report and the final GDS with seal ring and fill (runs `eco_fourth`, `eco_fifth`, `eco_sixth`) |
+| `make eco` | the ECO stage on the routed chip in three rounds, flow variants `eco`, `eco2` and `eco3` (`make eco1`, `eco2`, `eco3` stop after one). The first extracts the routed chip as sign-off does, rebuilds reset trees, sets the capture clock offset and repairs slew, load, setup and hold at the slow and fast corners in every mode, shift hold by delay cells on the scan inputs alone, with no delay cell and neither of the two smallest buffers used as a buffer. The second and third are patch rounds (`flow/eco_patch.tcl`) on the last round's extraction: after fast-corner hold surveys of the four modes they resize cells with room in their rows, make delay cells buffers, and buffer weak drivers of long routed nets beside them. Each round reroutes with antenna rounds and fills in a session of its own; the last round's result gets the flow's final report and the final GDS with seal ring and fill (runs `eco_fourth`, `eco_fifth`, `eco_sixth`) |
 | `make signoff` | everything to the final GDS, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make handoff` | GDS, LEF, Liberty (slow, fast), netlist, SPEF (slow, typical, fast) and the mode constraints, from the database that `HANDOFF_RESULTS` names, then `make check-handoff` (run `handoff_first`) |
 | `make check-handoff` | reads every hand-off view back in OpenROAD, OpenSTA and KLayout, and fails on any error, warning, unannotated net or missing file |
