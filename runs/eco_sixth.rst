@@ -166,8 +166,23 @@ router shorted:
 The ``tool:`` row was tried again here with sign-off 1.6d: the item still
 counts the same 42 bond-pad ports on TopMetal2.
 
-The routing, power and IR items of ``layout`` had not ended when this was
-written.
+The rest of ``layout`` and the run's figures:
+
+.. code-block:: text
+
+    PASS  power        6 of 6 items passed, 5612 s
+    PASS  ir           2 of 2 items passed, 6190 s
+    figures: synth_cells=92460 die_area_um2=9.514e+06 core_area_um2=5.5636e+06
+      cell_area_um2=2.0744e+06 wire_length_um=7.0801e+06 power_mw=106.28
+      period_ns=8.203 setup_slack_ns=0.003295 hold_slack_ns=0.058023
+      timed_endpoints=91687 exceptions=23 excepted_endpoints=60667 max_delays_ns=36.406
+    SIGNOFF FAIL noni_demod (not signed off): 17 passed; failed: routing, slack, electrical
+
+Sign-off's worst setup is +0.0033 ns at the slow corner in func
+(``u_chest_a/u_search/sum_hit`` to ``best_take_q``), the flow's +0.003 ns;
+worst hold +0.058 ns. Power 106.3 mW with the ten-frame workload; static IR
+at that power, fed from the core supply pads: VDD 0.367% (4.4 mV at
+``route_balance_223_017093``), VSS 0.302% (3.62 mV), against 1.6%.
 
 Two faults of this version were found afterwards and are fixed in the
 committed round (section 4); neither shows in the routed figures above:
@@ -309,6 +324,13 @@ commit of the patch round before the round starts:
   hold from -1.127 to +0.120 ns (slow) and from -0.010 to +0.100 ns (fast),
   merged hold from -0.088 to +0.100 ns (fast), and in shift 26 scan inputs
   given a delay cell for hold from +0.029 to +0.100 ns (fast). Its routing,
-  with antenna rounds of 105 and then 13 nets, had not ended when this was
-  written.
+  with antenna rounds of 105, 13 and then 2 nets, had not ended when this
+  was written.
+- The make that runs round 1 was started at 63ee81c, before the patch
+  rounds' input list named ``flow/eco_spef_move.py`` and before the route
+  stopped on router violations. A script in the build's scratch folder waits
+  for round 1's stamp, stops that make and starts ``make eco THREADS=8``
+  again at the newest commit, so that rounds 2 and 3 run and are stamped
+  under the current Makefile; round 1's router report is then to be read by
+  hand, since its route was stamped without the check.
 - Rounds 2 and 3 (patch) and the sign-off run: not reached.

@@ -24,16 +24,17 @@ for the `rtl` check, balances the shift groups and aligns the functional
 clocks on the global routes, builds the reset trees by position and feeds
 the grid from every core supply pad. Its ECO stage then runs three rounds on
 the routed chip: one repair round of every mode at both corners, and two
-patch rounds that change no routed wire (they resize cells, make delay cells
-buffers and buffer weak drivers of long routed nets) and are timed on the last round's
-extraction throughout.
+patch rounds that keep the routed wires (they resize cells, make delay cells
+buffers and buffer weak drivers of long routed nets) and are timed on the
+last round's extraction throughout.
 
 The newest routed result is a trial of one patch round on the third repair
 round of run `eco_fifth`, run by hand from the dry run of `make eco` in that
 run's build (run `eco_sixth`). On it sign-off's `slack` and `electrical`
 groups pass every item, in every mode at every corner: setup at the slow
-corner went from -0.183 ns to +0.003 ns by the flow's report on the routed
-extraction, every hold item is met (+0.058 ns in shift at the fast corner),
+corner went from -0.183 ns to +0.0033 ns by sign-off, as the flow's report on
+the routed extraction gave it, every hold item is met (+0.058 ns in shift at
+the fast corner),
 and no slew or load pin is over. `logic` passes in full. The trial is no
 usable chip, though: the patch round's buffer beside the `scan_clk` pad left
 100 router violations on the pad's net, shorts to VDD and VSS among them,
@@ -48,7 +49,7 @@ with eight threads. Its first two repair rounds had used delay cells as
 fanout buffers once the two smallest buffers were barred, and read -2.502
 and -2.580 ns once routed; the repair round now bars them, and the ECO was
 started again from its first round at 63ee81c, with the patch rounds of
-f6caf75. It had not reached sign-off when this was written. The mutant
+f6caf75 and def3b01. It had not reached sign-off when this was written. The mutant
 check meets both bars (run `bench_sixth`).
 
 ## Targets and results
@@ -83,11 +84,11 @@ that pass D was built from.
 | Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
 | Detailed routing | no violation | patch round (trial): 263 nets routed again with one antenna round of 1 net, and 100 violations left on the `scan_clk` pad's net after its new pad buffer (shorts to VDD and VSS), so sign-off's `routing` fails there; the third repair round's report is empty, and sign-off's `routing` rules, opens and shorts were clean on the second repair round | runs `eco_sixth`, `eco_fifth`, `eco_fourth` | 15fd0db; 7b5080a; f020054 |
 | Signal layers | Metal1 to Metal5 | 0 of 112,368 routed signal nets above Metal5 on the ECO result (`make check-top-layer`) | run `eco_fourth` | 4955963 |
-| Sign-off timing, four modes, three corners | no negative slack | patch round (trial on the third repair round): all 72 slack items and all 37 electrical items pass; setup +0.003 ns at the slow corner in func and mbist by the flow's report on the routed extraction (from -0.183 ns, 11 endpoints, after the third repair round); hold, capture, recovery and removal met; no slew or load pin over. The rebuild's repair rounds before the delay-cell bar: -2.502 and -2.580 ns (run `eco_sixth`); before the ECO 59 of 72 (run `route_fifth`) | sign-off timing, runs `eco_sixth`, `eco_fifth`, `route_fifth` | 15fd0db; 7b5080a; efd09eb |
+| Sign-off timing, four modes, three corners | no negative slack | patch round (trial on the third repair round): all 72 slack items and all 37 electrical items pass; setup +0.0033 ns at the slow corner in func and mbist by sign-off (from -0.183 ns, 11 endpoints, after the third repair round); hold, capture, recovery and removal met; no slew or load pin over. The rebuild's repair rounds before the delay-cell bar: -2.502 and -2.580 ns (run `eco_sixth`); before the ECO 59 of 72 (run `route_fifth`) | sign-off timing, runs `eco_sixth`, `eco_fifth`, `route_fifth` | 15fd0db; 7b5080a; efd09eb |
 | Clock-domain crossings | every crossing listed | 13 of 13 items on C; `logic` passes in full on the second and third ECO rounds, `rtl` included | sign-off logic, runs `eco_fourth`, `eco_fifth` | 4955963; 7b5080a |
 | Memory BIST on the routed netlist | passes, and finds the injected stuck bit | `bist` and `bist_fault` pass from a random start and from all ones on the ECO result's `6_final.v`, 4 of 4 | `make check-bist-gates`, run `eco_fourth` | 4955963 |
 | Scan capture on the routed netlist | unloaded response equals an independent capture | ECO result: 8 random patterns, 116,962 of 119,280 bits compared, 0 mismatches; 2,318 bits that rest on SRAM state left out and counted | `make check-scan`, run `eco_fourth` | 4955963 |
-| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | second ECO round: 106.28 mW with the ten-frame workload, VDD 0.366% and VSS 0.302% at that power, fed from the core supply pads (C: 106.27 mW, 0.366% and 0.300%); pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_fifth`, `eco_fourth`, `shift_record_first` | f020054; 4955963; 738053a |
+| Functional power and IR drop | 1.6% at the measured power (2% at 1.25 times) | patch round (trial): 106.28 mW with the ten-frame workload, VDD 0.367% and VSS 0.302% at that power, fed from the core supply pads; second repair round 106.28 mW, 0.366% and 0.302% (run `eco_fifth`); pass D 0.668% and 0.685% at 1.25 times | sign-off power and ir, runs `eco_sixth`, `eco_fifth`, `shift_record_first` | 15fd0db; f020054; 738053a |
 | Shift-mode IR and current | 2% per core rail at 1.25 times shift power | ECO result with sign-off's extraction: VDD 0.352%, VSS 0.315% at 1.25 times 92.4 mW; pass D 0.741% and 1.052% | `make check-shift-ir`, run `eco_fourth`; run `shift_record_first` | 4955963; 738053a |
 | DRC, LVS | clean | rebuild's routed chip before the ECO, the first GDS with the via-array step: LVS passes all 25 items; DRC finds only AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out (out of reach with the keep-out empty, run `fill_second`); the TopVia1 and TopVia2 faults of run `eco_fifth` are gone | sign-off decks, run `eco_sixth` | ac6fcd8 |
 | Keep-out in the final GDS | nothing drawn in it | ECO result: the box holds no shape but no-fill markers and the die outline | `make check-keepout`, run `eco_fourth` | 4955963 |
@@ -112,7 +113,7 @@ Open, one row each in `signoff/pending` with its figure:
 
 | Row | State |
 |---|---|
-| `noni_demod:slack` | not yet judged on the chip of `make signoff`, whose ECO was started again at 63ee81c; the patch round's trial passes every slack item (setup +0.003 ns at the slow corner by the flow's report, every hold item met), after -0.183 ns on the third repair round (runs `eco_sixth`, `eco_fifth`) |
+| `noni_demod:slack` | not yet judged on the chip of `make signoff`, whose ECO was started again at 63ee81c; the patch round's trial passes every slack item (setup +0.0033 ns at the slow corner by sign-off, every hold item met), after -0.183 ns on the third repair round (runs `eco_sixth`, `eco_fifth`) |
 | `noni_demod:electrical` | not yet judged on the chip of `make signoff`; the patch round's trial passes every electrical item (run `eco_sixth`) |
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d on the patch round's trial, with the same 42 bond-pad ports (run `eco_sixth`) |
 | `noni_demod:drc` | on the rebuild's GDS before the ECO: AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails, and the via-array faults are gone (run `eco_sixth`) |
