@@ -323,9 +323,16 @@ commit of the patch round before the round starts:
   -81.681 ns); its five sessions ended at +0.053 ns (slow, merged), capture
   hold from -1.127 to +0.120 ns (slow) and from -0.010 to +0.100 ns (fast),
   merged hold from -0.088 to +0.100 ns (fast), and in shift 26 scan inputs
-  given a delay cell for hold from +0.029 to +0.100 ns (fast). Its routing,
-  with antenna rounds of 105, 13 and then 2 nets, had not ended when this
-  was written.
+  given a delay cell for hold from +0.029 to +0.100 ns (fast). It was
+  routed with antenna rounds of 105, 13 and 2 nets and then none, and the
+  router's last report is empty (read by hand). The flow's eco report on its
+  routed extraction: setup -1.100 ns at the slow corner in func and mbist
+  (-2.502 ns with the delay cells as buffers, section 3), capture +0.089 ns;
+  hold +0.058 ns (func), +0.012 ns (capture) and +0.072 ns (shift) at the
+  fast corner, the worst shift link within a group +0.072 ns fast and
+  +0.131 ns slow, and every link across a group boundary above +5.4 ns; at
+  the slow corner no slew pin over and 5 load pins over, the output pads'
+  ports left out.
 - The make that runs round 1 was started at 63ee81c, before the patch
   rounds' input list named ``flow/eco_spef_move.py`` and before the route
   stopped on router violations. A script in the build's scratch folder waits
@@ -333,4 +340,5 @@ commit of the patch round before the round starts:
   again at the newest commit, so that rounds 2 and 3 run and are stamped
   under the current Makefile; round 1's router report is then to be read by
   hand, since its route was stamped without the check.
-- Rounds 2 and 3 (patch) and the sign-off run: not reached.
+- Round 2 (patch) was in its survey sessions, under the restarted make,
+  when this was written; round 3 and the sign-off run not reached.

@@ -49,7 +49,10 @@ with eight threads. Its first two repair rounds had used delay cells as
 fanout buffers once the two smallest buffers were barred, and read -2.502
 and -2.580 ns once routed; the repair round now bars them, and the ECO was
 started again from its first round at 63ee81c, with the patch rounds of
-f6caf75 and def3b01. It had not reached sign-off when this was written. The mutant
+f6caf75 and def3b01. Its new first round reads -1.100 ns of setup once
+routed, with every hold item met by the flow's report and an empty router
+report; its patch rounds had just started, and it had not reached sign-off,
+when this was written. The mutant
 check meets both bars (run `bench_sixth`).
 
 ## Targets and results
