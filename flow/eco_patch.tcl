@@ -22,7 +22,9 @@
 #     its delay, or where the pins that need the delay are scan data inputs,
 #     which then get a delay cell of their own beside them;
 #   - a weak driver of a long routed net given a buffer beside it, which
-#     takes over the wire and its extracted parasitics.
+#     takes over the wire and its extracted parasitics;
+#   - an SRAM's output over its slew or load limit given a buffer in the
+#     free sites nearest its pin, which takes over the wire in the same way.
 # A cell is resized only where the worst hold slack through its output, at
 # the fast corner in every mode, is at least ECO_PATCH_HOLD_GUARD: those
 # slacks come from survey sessions (ECO_SURVEY set), one a mode, at the fast
@@ -451,7 +453,7 @@ proc try_resize {inst endpoint delay} {
   global guard resized weak_drivers
   set hold [output_hold $inst]
   if {$hold eq "" || $hold < $guard} {
-    puts "eco patch: [$inst getName] not resized, fast-corner hold through it $hold ns"
+    puts "eco patch: [$inst getName] not resized, fast-corner hold through it [expr {$hold eq "" ? "not surveyed" : "$hold ns"}]"
     return 0
   }
   set old [[$inst getMaster] getName]
@@ -523,6 +525,7 @@ proc driver_of {block name} {
   return NULL
 }
 
+set macro_outputs {}
 foreach check {max_slew max_capacitance} {
   foreach name [violators $check] {
     # An earlier repair on the same net may have mended this pin
@@ -546,6 +549,13 @@ foreach check {max_slew max_capacitance} {
       # violations (shorts to VDD and VSS on the pad's core net between the
       # core's edge and u_cap_a's SRAM) and sign-off's routing failed.
       puts "eco patch: $check at $name left, a pad's core output"
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      # A macro's output is buffered beside its pin once the buffer
+      # procedures below are defined.
+      dict set macro_outputs [pin_name $driver] $driver
+      puts "eco patch: $check at $name, the macro's output [pin_name $driver] to be buffered beside its pin"
       continue
     }
     if {![patchable $inst]} {
@@ -732,8 +742,69 @@ proc path_stages {block points} {
 set weak_drivers {}
 set drive_buffers 0
 set spef_current $::env(RESULTS_DIR)/6_0_eco_in_$corner.spef
+# A buffer at a given place (dbu, the row's orientation) that takes every
+# load of the driver's net; returns the line of the moves file, or "" where
+# the net is a port's or a special net
+proc drive_buffer {block driver_iterm x y orient} {
+  global drive_buffers rows
+  set driver [$driver_iterm getInst]
+  set name [$driver getName]
+  set net [$driver_iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [$net isSpecial]} {
+    return ""
+  }
+  set load_iterms [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  set loads [lmap iterm $load_iterms { sta::find_pin [pin_name $iterm] }]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name patch_drive_$drive_buffers -net_name patch_drive_net_$drive_buffers
+  # The tool may give the new cell and net a prefix of the driver's
+  # hierarchy, so they are found from the loads.
+  set new_net [[lindex $load_iterms 0] getNet]
+  set buffer NULL
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_4" ||
+      [[$buffer findITerm A] getNet] ne $net} {
+    utl::error FLW 95 "the buffer beside $name is not joined as planned"
+  }
+  set buffer_name [$buffer getName]
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  set list [dict get $rows $y]
+  set buffer_box [$buffer getBBox]
+  lappend list [list [$buffer_box xMin] [$buffer_box xMax] $buffer_name]
+  dict set rows $y [lsort -integer -index 0 $list]
+  incr drive_buffers
+  return [list [$net getName] $name [[$driver_iterm getMTerm] getName] [[$driver getMaster] getName] \
+    $buffer_name sg13g2_buf_4 [$new_net getName]]
+}
+
+# Hands each moved net's extraction to its buffer's output net and reads
+# the result; returns the number of moves
+proc move_parasitics {moves} {
+  global drive_buffers spef_current
+  if {![llength $moves]} {
+    return 0
+  }
+  set list $::env(RESULTS_DIR)/6_0_eco_moves_$drive_buffers.txt
+  set file [open $list w]
+  foreach move $moves {
+    puts $file [join $move " "]
+  }
+  close $file
+  set spef $::env(RESULTS_DIR)/6_0_eco_moved_$drive_buffers.spef
+  puts [exec python3 $::env(FLOW_DIR)/eco_spef_move.py --spef $spef_current --moves $list --output $spef]
+  read_spef $spef
+  set spef_current $spef
+  return [llength $moves]
+}
+
 proc buffer_weak_drivers {block} {
-  global weak_drivers drive_buffers spef_current rows
+  global weak_drivers
   set moves {}
   dict for {name delay} $weak_drivers {
     set driver [$block findInst $name]
@@ -750,53 +821,105 @@ proc buffer_weak_drivers {block} {
     }
     apply_plan $plan
     set box [$driver getBBox]
-    set load_iterms [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set loads [lmap iterm $load_iterms { sta::find_pin [pin_name $iterm] }]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-      -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name patch_drive_$drive_buffers -net_name patch_drive_net_$drive_buffers
-    # The tool may give the new cell and net a prefix of the driver's
-    # hierarchy, so they are found from the loads.
-    set new_net [[lindex $load_iterms 0] getNet]
-    set buffer NULL
-    foreach iterm [$new_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne "sg13g2_buf_4" ||
-        [[$buffer findITerm A] getNet] ne $net} {
-      utl::error FLW 95 "the buffer beside $name is not joined as planned"
-    }
-    set buffer_name [$buffer getName]
-    set net_name [$new_net getName]
-    $buffer setOrient [$driver getOrient]
-    $buffer setLocation [$box xMax] [$box yMin]
-    set list [dict get $rows [$box yMin]]
-    set buffer_box [$buffer getBBox]
-    lappend list [list [$buffer_box xMin] [$buffer_box xMax] $buffer_name]
-    dict set rows [$box yMin] [lsort -integer -index 0 $list]
-    lappend moves [list [$net getName] $name [[$out getMTerm] getName] [[$driver getMaster] getName] \
-      $buffer_name sg13g2_buf_4 $net_name]
-    puts [format "eco patch: %s (%.3f ns) buffered by %s beside it" $name $delay $buffer_name]
-    incr drive_buffers
+    set move [drive_buffer $block $out [$box xMax] [$box yMin] [$driver getOrient]]
+    lappend moves $move
+    puts [format "eco patch: %s (%.3f ns) buffered by %s beside it" $name $delay [lindex $move 4]]
   }
   set weak_drivers {}
-  if {![llength $moves]} {
-    return 0
-  }
-  set list $::env(RESULTS_DIR)/6_0_eco_moves_$drive_buffers.txt
-  set file [open $list w]
-  foreach move $moves {
-    puts $file [join $move " "]
-  }
-  close $file
-  set spef $::env(RESULTS_DIR)/6_0_eco_moved_$drive_buffers.spef
-  puts [exec python3 $::env(FLOW_DIR)/eco_spef_move.py --spef $spef_current --moves $list --output $spef]
-  read_spef $spef
-  set spef_current $spef
-  return [llength $moves]
+  return [move_parasitics $moves]
 }
+
+# ----------------------------------------------------------------------------
+# Macro outputs over their limits
+# ----------------------------------------------------------------------------
+# An SRAM's output cannot be made stronger. On the rebuild's second round
+# u_chest_a/u_hist0_ram/u_macro/A_DOUT[16] drove 0.08 pF against its
+# Liberty limit of 0.06 pF at the slow corner, since the repair's buffer on
+# that net stood 225 um from the pin at the macro's corner (run eco_seventh).
+# Such an output gets an sg13g2_buf_4 in the free sites nearest its pin, in a
+# row within 20 um of it, which takes over the wire as a weak driver's buffer
+# does. The free sites leave the detailed placement's padding on both sides,
+# so that legalization does not move the buffer.
+set pad_sites [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ?
+  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+set row_segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set key [$box yMin]
+  set spans [expr {[dict exists $row_segments $key spans] ? [dict get $row_segments $key spans] : {}}]
+  lappend spans [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  dict set row_segments $key height [expr {[$box yMax] - [$box yMin]}]
+  dict set row_segments $key orient [$row getOrient]
+  dict set row_segments $key spans $spans
+}
+
+# The place nearest (x, y) with room for a cell of the width, as {x y orient}
+# in dbu, or ""
+proc free_spot {x y width reach} {
+  global rows row_segments pad_sites
+  set best ""
+  set best_distance ""
+  dict for {row_y list} $rows {
+    if {![dict exists $row_segments $row_y]} continue
+    set height [dict get $row_segments $row_y height]
+    set dy [expr {$y < $row_y ? $row_y - $y : ($y > $row_y + $height ? $y - $row_y - $height : 0)}]
+    if {$dy > $reach} continue
+    foreach segment [dict get $row_segments $row_y spans] {
+      lassign $segment x0 x1 site
+      set keep [expr {2 * $pad_sites * $site}]
+      # Free intervals of the segment between the spans of its row; spans
+      # of multi-row cells may overlap, so the edge is the furthest end yet
+      set edge $x0
+      foreach span [concat $list [list [list $x1 $x1 ""]]] {
+        lassign $span s0 s1
+        if {$s1 <= $x0} continue
+        set lo [expr {$edge == $x0 ? $edge : $edge + $keep}]
+        set hi [expr {min($s0, $x1) - ($s0 >= $x1 ? 0 : $keep)}]
+        if {$hi - $lo >= $width} {
+          set cx [expr {min(max($x - $width / 2, $lo), $hi - $width)}]
+          set cx [expr {$x0 + (($cx - $x0 + $site - 1) / $site) * $site}]
+          if {$cx + $width > $hi} {
+            incr cx -$site
+          }
+          if {$cx >= $lo} {
+            set distance [expr {abs($cx + $width / 2 - $x) + $dy}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+              set best [list $cx $row_y [dict get $row_segments $row_y orient]]
+              set best_distance $distance
+            }
+          }
+        }
+        set edge [expr {max($edge, $s1)}]
+        if {$edge >= $x1} break
+      }
+    }
+  }
+  return $best
+}
+
+set moves {}
+set buffer_width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
+dict for {label driver} $macro_outputs {
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set spot [free_spot $x $y $buffer_width [ord::microns_to_dbu 20]]
+  if {$spot eq ""} {
+    puts "eco patch: macro output $label left, no free sites within 20 um of its pin"
+    continue
+  }
+  lassign $spot spot_x spot_y orient
+  set move [drive_buffer $block $driver $spot_x $spot_y $orient]
+  if {$move eq ""} {
+    puts "eco patch: macro output $label left, its net is a port's or special"
+    continue
+  }
+  lappend moves $move
+  puts [format "eco patch: macro output %s buffered by %s at (%.2f, %.2f) um, %.1f um from its pin" \
+    $label [lindex $move 4] [ord::dbu_to_microns $spot_x] [ord::dbu_to_microns $spot_y] \
+    [ord::dbu_to_microns [expr {abs($spot_x + $buffer_width / 2 - $x) + abs($spot_y - $y)}]]]
+}
+move_parasitics $moves
 
 for {set pass 1} {$pass <= 20} {incr pass} {
   set paths [failing_paths $margin]
