@@ -359,6 +359,16 @@ built it.
        four modes, and are timed on the extraction throughout.
      - Run ``eco_sixth``: +0.003 ns routed from -0.183 ns on the trial; the
        rebuild's ECO
+   * - DR-35
+     - An SRAM output cannot be resized, and the patch rounds left any slew
+       or load miss at one: on the rebuild
+       ``u_chest_a/u_hist0_ram/u_macro/A_DOUT[16]`` drove 0.08 pF against
+       its view's 0.06 pF, since the first round's repair buffer on that net
+       stood 225 um from the pin at the macro's corner.
+     - Moderate
+     - The patch rounds give such an output a buffer in the free sites
+       nearest its pin, which takes over the wire and its extraction.
+     - Run ``eco_seventh``
 
 2 Not taken up
 ==============

@@ -1328,7 +1328,12 @@ extraction throughout, with no placement estimate at all:
   more whose cell has no stronger drive, or no room for one) an
   ``sg13g2_buf_4`` beside it, which takes over the wire; the wire's section
   of the extraction is handed to the buffer's output net
-  (``flow/eco_spef_move.py``) and read again.
+  (``flow/eco_spef_move.py``) and read again;
+- they give an SRAM output over its slew or load limit an ``sg13g2_buf_4``
+  in the free sites nearest its pin, in a row within 20 um, which takes over
+  the wire in the same way: on the rebuild the first round's repair buffer
+  on ``u_chest_a/u_hist0_ram/u_macro/A_DOUT[16]`` stood 225 um from the pin,
+  which drove 0.08 pF against its view's 0.06 pF (run ``eco_seventh``).
 
 A pad's core output is not buffered: the one such buffer of the trial below
 was put about 190 um from its pad, and its net was left with 100 router
@@ -1348,7 +1353,10 @@ session and to the same +0.003 ns once routed and extracted, and sign-off's
 ``slack`` and ``electrical`` groups then passed every item (with the pad
 buffer above, whose net failed sign-off's ``routing``); on the rebuild's
 second repair round (-2.580 ns), one patch session reached -0.082 ns (run
-``eco_sixth``).
+``eco_sixth``). On the rebuild's new first round (-1.100 ns routed) the
+second round's session reached +0.047 ns and read +0.016 ns once routed,
+and the third +0.052 and +0.053 ns, with hold met in every mode at the fast
+corner (+0.011 ns in capture) by the flow's report (run ``eco_seventh``).
 
 The fast corner is repaired for slew and load again after the clock trees, because the SRAM inputs allow
 only 0.38 ns of slew there. Antennas are repaired on the global routes with
@@ -1356,10 +1364,11 @@ only 0.38 ns of slew there. Antennas are repaired on the global routes with
 21 nets over the cumulative ratio after detailed routing (run
 ``route_third``).
 
-These margins were measured on pass D as it was routed. No chip repaired
-with them has been routed and extracted yet, so they are not yet confirmed
-by sign-off. The rebuild with them reads -0.584 ns after the clock trees and
--0.471 ns on the global routes after setup repair (run ``route_fourth``).
+These margins were measured on pass D as it was routed. The rebuild with
+them reads -0.584 ns after the clock trees and -0.471 ns on the global routes
+after setup repair (run ``route_fourth``). After its ECO, sign-off passes
+every slack item of the final chip of ``make signoff`` (2994d3d), and every
+slack and electrical item of the ECO at 01c7772 (run ``eco_seventh``).
 
 11 Verification plan
 ====================

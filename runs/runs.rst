@@ -290,6 +290,27 @@ parasitics are estimated from placement.
      - 100 router (pad buffer's net), 0 antenna
      - 2.074
      - 15fd0db
+   * - ``eco_seventh`` (rebuild, make signoff)
+     - ``make eco`` then ``make signoff`` at 2994d3d from a clean checkout:
+       two patch rounds, final layout, sign-off in full
+     - +0.053 (flow's report)
+     - 0.0
+     - +0.011 (capture, fast), every slack item met at sign-off
+     - n/a
+     - 0 router, 0 antenna; LVS clean; DRC only the keep-out's windows
+     - not read
+     - 2994d3d
+   * - ``eco_seventh`` (patch rounds with the SRAM output buffered)
+     - ``make eco`` at 01c7772 from the rebuild's first round; sign-off
+       timing
+     - +0.037 (flow's report)
+     - 0.0
+     - +0.011 (capture, fast), every slack and electrical item met at
+       sign-off
+     - n/a
+     - 0 router, 0 antenna
+     - not read
+     - 01c7772
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
      - -2.852 (hand-off netlist and SPEF)
@@ -452,3 +473,7 @@ on the rebuild's second repair round, the rebuild's delay cells used as
 fanout buffers and the changes that followed, and the decks on the
 rebuild's GDS with the via-array step are recorded under run
 ``eco_sixth``.
+
+The rebuild's patch rounds, its first sign-off verdict from ``make
+signoff``, the SRAM output over its load limit and its fix, and the patch
+rounds run again with that fix are recorded under run ``eco_seventh``.
