@@ -160,7 +160,16 @@ shortened:
     PASS  clocks       50 of 50 items passed, 8155 s
     PASS  sdc          42 of 42 items passed, 8156 s
     PASS  gatesim      24 of 24 items passed, 8381 s
-REST_OF_SIGNOFF
+    OPEN  routing      5 of 6 items passed, 8772 s
+            fail top_layer: 42 nets above Metal5: adc_a_clk on TopMetal2 at 105.000 2263.000 um, ...
+
+When this was written (3 h 3 min into the run) sign-off's ``mutants``,
+``levels``, ``goals``, ``faults`` and ``record`` checks had not ended, so
+the run had given no verdict line yet, and the project's own checks that
+``make signoff`` runs after it (``check-floorplan``, ``check-targets``,
+``shift-record`` and the bad-input cases) had not started. Every group that
+has ended is listed above. With ``electrical`` failing beyond what its pending
+row names, the verdict cannot be better than SIGNOFF FAIL.
 
 Every slack item passes, in every mode at every corner; the only failing
 slack item is the pending row, which sign-off asks to remove. The only
@@ -241,3 +250,20 @@ The item still counts the 42 bond-pad ports, which the kit's pad ring puts
 on TopMetal2, so the ``tool:`` row stands. The group's other failures on
 that trial are the pad buffer's router violations recorded in run
 ``eco_sixth``, which the patch rounds no longer make.
+
+7 Open
+======
+
+- The verdict line and the project's own checks of ``make signoff`` at
+  2994d3d (section 4), and the whole of ``make signoff`` at 01c7772
+  (section 5), which were running when this was written.
+- ``signoff run signoff/noni_demod.toml --release``, to be run on the chip
+  of 01c7772 once its ``make signoff`` ends.
+- The scan shift and capture simulation, the gate-level BIST check and the
+  shift-mode record on either final chip: they run within ``make signoff``
+  and had not been reached.
+- Capture-mode hold at the fast corner is met by 0.011 ns only on both
+  final chips (flow's report), the thinnest hold margin of the chip.
+- The patch session leaves a cell that it added itself unresized, and
+  prints "not surveyed" for it (at 2994d3d an empty figure), since no survey timed its hold; one such buffer
+  (``u_chest_a/u_search/patch_drive_1723319``) was left so in round 2.

@@ -311,6 +311,15 @@ parasitics are estimated from placement.
      - 0 router, 0 antenna
      - not read
      - 01c7772
+   * - ``handoff_third`` (ECO at 01c7772)
+     - hand-off views, 19 of 19 read-backs
+     - +0.037 (hand-off netlist and SPEF)
+     - 0.0
+     - +0.011 (capture, fast)
+     - n/a
+     - n/a
+     - n/a
+     - 01c7772
    * - ``handoff_second`` (pass D)
      - hand-off views, 19 of 19 read-backs
      - -2.852 (hand-off netlist and SPEF)
@@ -477,3 +486,6 @@ rebuild's GDS with the via-array step are recorded under run
 The rebuild's patch rounds, its first sign-off verdict from ``make
 signoff``, the SRAM output over its load limit and its fix, and the patch
 rounds run again with that fix are recorded under run ``eco_seventh``.
+
+The hand-off views of the ECO at 01c7772 and what each read-back reported
+are recorded under run ``handoff_third``.

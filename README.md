@@ -88,7 +88,7 @@ that pass D was built from.
 | Shift-mode IR and current | 2% per core rail at 1.25 times shift power | ECO result with sign-off's extraction: VDD 0.352%, VSS 0.315% at 1.25 times 92.4 mW; pass D 0.741% and 1.052% | `make check-shift-ir`, run `eco_fourth`; run `shift_record_first` | 4955963; 738053a |
 | DRC, LVS | clean | final GDS of `make signoff`: LVS passes all 25 items; DRC finds only AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out (out of reach with the keep-out empty, run `fill_second`) | `make signoff`, run `eco_seventh` | 2994d3d |
 | Keep-out in the final GDS | nothing drawn in it | ECO result: the box holds no shape but no-fill markers and the die outline | `make check-keepout`, run `eco_fourth` | 4955963 |
-| Hand-off views | every view reads back | 19 of 19 read-backs pass on pass D; the Liberty bus arcs of `out_data` and `out_valid` agree with flat timing within 0.5 ps at both corners | `make handoff`, `make check-handoff`, run `handoff_second` | 738053a, e1e150a |
+| Hand-off views | every view reads back | 19 of 19 read-backs pass on the ECO at 01c7772: LEF and netlist in OpenROAD, GDS in KLayout, Liberty and SPEF at each corner in OpenSTA with each mode's SDC, the timing read-backs equal to the flow's report (setup +0.037 ns slow, hold +0.011 ns capture fast) | `make handoff`, run `handoff_third` | 01c7772 |
 
 ## Status
 
@@ -144,8 +144,8 @@ change since, and everything that builds and judges it:
 The hand-off views (GDS, LEF, Liberty, netlist, SPEF and the mode
 constraints) are built by `make handoff` from the routed database that
 `HANDOFF_RESULTS` names. They were last read back in full from pass D (run
-`handoff_second`); `make handoff` on the ECO at 01c7772 was under way when
-this was written. The memory BIST simulations, the scan shift and capture
+`handoff_second`), and from the ECO at 01c7772, where 19 of 19 read-backs
+pass (run `handoff_third`). The memory BIST simulations, the scan shift and capture
 test and the shift-mode record last ran on the ECO result of run
 `eco_fourth`, and run again within `make signoff`.
 
