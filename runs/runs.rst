@@ -483,7 +483,7 @@ fanout buffers and the changes that followed, and the decks on the
 rebuild's GDS with the via-array step are recorded under run
 ``eco_sixth``.
 
-The rebuild's patch rounds, its first sign-off verdict from ``make
+The rebuild's patch rounds, its first sign-off run from ``make
 signoff``, the SRAM output over its load limit and its fix, and the patch
 rounds run again with that fix are recorded under run ``eco_seventh``.
 

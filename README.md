@@ -28,10 +28,12 @@ patch rounds that keep the routed wires (they resize cells, make delay cells
 buffers, and buffer weak drivers of long routed nets and SRAM outputs over
 their limits) and are timed on the last round's extraction throughout.
 
-`make signoff` has run to its sign-off verdict from a clean checkout for the
+`make signoff` has reached its sign-off run from a clean checkout for the
 first time, at 2994d3d (build folder started empty, eight flow threads,
 resumed from the build folder after each stop; sign-off on six cores; run
-`eco_seventh`). Sign-off's verdict is SIGNOFF FAIL, on two groups:
+`eco_seventh`). When this was written every group of that run had ended
+but the mutant, level, goal, fault and record checks, and it cannot end
+better than SIGNOFF FAIL, which two groups give:
 `electrical`, where one SRAM output, `u_chest_a/u_hist0_ram/u_macro/A_DOUT[16]`,
 drives 77.52 fF against its view's 64 fF at the slow corner in every mode,
 and `slack`, whose pending row sign-off asks to remove because every slack
@@ -151,7 +153,7 @@ test and the shift-mode record last ran on the ECO result of run
 
 | Item | Verdict |
 |---|---|
-| `make signoff` from a clean checkout | at 2994d3d (build folder started empty at 9bcde94, eight flow threads, resumed from the build folder): sign-off's verdict SIGNOFF FAIL, on `electrical` (one SRAM output over its load limit) and on the `slack` row that sign-off asks to remove, every other group passing or failing only on its pending row (run `eco_seventh`). At 01c7772, which mends that output, its `make signoff` had not ended when this was written |
+| `make signoff` from a clean checkout | at 2994d3d (build folder started empty at 9bcde94, eight flow threads, resumed from the build folder): SIGNOFF FAIL at best, on `electrical` (one SRAM output over its load limit) and on the `slack` row that sign-off asks to remove, every other group that had ended passing or failing only on its pending row; the mutant, level, goal, fault and record checks and the project's own checks had not ended when this was written (run `eco_seventh`). At 01c7772, which mends that output, its `make signoff` had not ended when this was written |
 | `signoff run signoff/noni_demod.toml --release` | not yet run: it is to be run on the chip of 01c7772 once its `make signoff` ends |
 
 Release 1.0 is not signed off. Its open rows are the rows of
