@@ -369,6 +369,16 @@ built it.
      - The patch rounds give such an output a buffer in the free sites
        nearest its pin, which takes over the wire and its extraction.
      - Run ``eco_seventh``
+   * - DR-36
+     - Nothing renews the figures file that sign-off's ``record`` group
+       compares with (``runs/signoff.csv``) when the chip changes: at the
+       release commit it still held an earlier chip's cell area and setup
+       slack and no power figure, and ``record`` failed ``make signoff``.
+     - Moderate
+     - The file is renewed with sign-off's ``--record`` on the release
+       chip and committed; it is to be renewed with every change that
+       moves the chip's figures.
+     - Run ``release_first``
 
 2 Not taken up
 ==============

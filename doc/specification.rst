@@ -1367,8 +1367,9 @@ only 0.38 ns of slew there. Antennas are repaired on the global routes with
 These margins were measured on pass D as it was routed. The rebuild with
 them reads -0.584 ns after the clock trees and -0.471 ns on the global routes
 after setup repair (run ``route_fourth``). After its ECO, sign-off passes
-every slack item of the final chip of ``make signoff`` (2994d3d), and every
-slack and electrical item of the ECO at 01c7772 (run ``eco_seventh``).
+every slack and every electrical item of the final chip of ``make signoff``
+at c8c621f, the chip of 01c7772 (run ``release_first``): setup +0.037 ns at
+the slow corner, hold +0.011 ns in capture at the fast corner.
 
 11 Verification plan
 ====================

@@ -311,6 +311,17 @@ parasitics are estimated from placement.
      - 0 router, 0 antenna
      - not read
      - 01c7772
+   * - ``release_first`` (release 1.0, make signoff)
+     - ``make signoff THREADS=8`` and ``signoff run --release`` at c8c621f,
+       the chip of 01c7772: sign-off in full and the project's own checks
+     - +0.037 (sign-off)
+     - 0.0
+     - +0.011 (capture, fast), every slack and electrical item met at
+       sign-off; every chain link met at both corners
+     - n/a
+     - 0 router, 0 antenna; LVS clean; DRC only the keep-out's windows
+     - 2.071
+     - c8c621f
    * - ``handoff_third`` (ECO at 01c7772)
      - hand-off views, 19 of 19 read-backs
      - +0.037 (hand-off netlist and SPEF)
@@ -489,3 +500,8 @@ rounds run again with that fix are recorded under run ``eco_seventh``.
 
 The hand-off views of the ECO at 01c7772 and what each read-back reported
 are recorded under run ``handoff_third``.
+
+The release commit's ``make signoff`` and ``--release`` runs, the renewed
+figures file, the gate-level BIST check, the shift-mode record and the scan
+capture case run beside it, with the shift-mode and functional figures, are
+recorded under run ``release_first``.
