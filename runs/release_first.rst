@@ -247,7 +247,8 @@ this was written:
        14,902 links at each corner, 0 faults); its document is not the one
        committed, which names this run. Of ``check-bad-inputs``, the
        floorplan, flow, four-state, utilization, hold-area and group-skew
-       cases refused their bad inputs, as they must; the scan case and
+       cases refused their bad inputs, as they must, and so did the scan
+       shift case on the final chip; the cases after it and
        ``check-bad-inputs-routed`` had not ended when this was written
 
 The verdict of ``make signoff`` as a whole is a failure, since sign-off
@@ -363,7 +364,11 @@ their own (``/var/cache/par-work`` and temporary folders):
   record above: each damaged input is refused (a skew log without a row
   for G2, a missing shift IR log and the others of the case), as it must.
 - ``tests/cases/bist_gates_bad/run.sh`` on the synthesized netlist:
-  BIST_BAD_STATE
+  with the first 256x32 macro's BIST enable tied low, the BIST run from a
+  random start ends "BENCH FAIL BIST, BIST_STATUS: register 0x21 read
+  0x0401, expected 0x0c00", the check gives "FAIL 1 of 1 BIST runs did not
+  end in BENCH PASS", and the case ends "the gate-level BIST check refused
+  the damaged netlist, as it must" (1,085 s with the build).
 
 7 The shift-mode and functional figures
 =======================================

@@ -54,8 +54,9 @@ after reset, utilization, hold-cell area, group skew, the scan shift and
 capture test on the final netlist, shift-mode IR, the `scan_en` rule, the
 signal layers, memory BIST on the final netlist (4 of 4), the keep-out,
 the supply feed points and the shift-mode record. Of the bad-input cases,
-six had passed in it and four more passed when run beside it; the rest had
-not ended (run `release_first`, sections 3 and 6).
+seven had passed in it and the five of `check-bad-inputs-routed` passed when
+run beside it; the rest had not ended within it when this was written (run
+`release_first`, sections 3 and 6).
 
 ## Targets and results
 
