@@ -182,6 +182,7 @@ and deliver data.
 ``clk`` runs at 121.905 MHz. Each ADC clock is forwarded by its tuner and is
 asynchronous to every other clock. I is sampled on its rising edge and Q on
 its falling edge, each with 55 ns of input delay in its 123 ns half-cycle.
+I of a rising edge and Q of the falling edge that follows it form one sample.
 ``spi_sclk`` is asynchronous and runs at up to 20 MHz. ``out_clk`` is ``clk``
 divided by four. It runs whenever ``clk`` runs and ``rst_n`` is high, is held
 low while ``rst_n`` is low, and starts within four ``clk`` cycles after the
@@ -299,7 +300,7 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
      - RW
      - [0] enable A, [1] enable B, [3:2] modulation (0 QPSK, 1 16QAM,
        2 64QAM, 3 sent as QPSK), [4] output enable, [11:8] CSI shift;
-       reset value 0x0213
+       reset value 0x0213. Bits not listed read 0 and ignore writes.
    * - 0x03
      - RESET
      - RW
@@ -310,7 +311,10 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
      - RO
      - [0] timing lock A, [1] timing lock B, [2] lock A, [3] lock B,
        [4] clock alive A, [5] clock alive B, [6] overrun A, [7] overrun B,
-       [8] TMCC frame sync, [9] BIST busy, [10] BIST done, [11] BIST pass
+       [8] TMCC frame sync, [9] BIST busy, [10] BIST done, [11] BIST pass.
+       Clock alive is 1 while the branch has delivered a segment sample
+       within the last 2,048 core cycles, so it reads 0 while its front
+       end is held in reset or its ADC clock is missing
    * - 0x05
      - IRQ_ENABLE
      - RW
@@ -323,11 +327,12 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x07
      - OVERRUN_CLEAR
      - WO
-     - [0] clears overrun A, [1] clears overrun B
+     - [0] clears overrun A, [1] clears overrun B; reads 0
    * - 0x08
      - FREQ_A
      - RO
-     - NCO frequency word [17:2] of branch A (1/256 carrier a step)
+     - NCO frequency word [17:2] of branch A (1/256 carrier a step),
+       positive for a carrier above its nominal frequency
    * - 0x09
      - FREQ_B
      - RO
@@ -336,14 +341,15 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
      - OFFSET
      - RO
      - [2:0] integer offset of the last correction applied to A's NCO,
-       in carriers, [6:4] for B, two's complement; held until the next
-       correction or the pad reset
+       in carriers, [6:4] for B, two's complement, positive for a carrier
+       above its nominal frequency; held until the next correction or the
+       pad reset
    * - 0x0B
      - NOISE_A
      - RO
      - Noise power of branch A, the mean of abs(Y)^2 over the 64 null
        bins smoothed by 1/4 a symbol and divided by 16, as the design
-       specification gives it in section 2.7
+       specification gives it in section 2.7, saturating at 0xFFFF
    * - 0x0C
      - NOISE_B
      - RO
@@ -360,7 +366,8 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x10
      - TMCC_BITS_LO
      - RO
-     - Last 16 decoded TMCC bits, newest in bit 0
+     - Last 16 decoded TMCC bits, newest in bit 0, one bit per symbol, B0
+       included
    * - 0x11
      - TMCC_BITS_HI
      - RO
@@ -368,12 +375,13 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x12
      - TMCC_STATUS
      - RO
-     - [7:0] symbol index in the frame, [8] frame sync
+     - [7:0] index in the frame of the newest decoded symbol (16 when
+       sync is found on B16), [8] frame sync
    * - 0x13 to 0x15
      - TMCC_INFO0 to 2
      - RO
-     - TMCC bits B20 to B67 of the last complete frame, B20 in bit 0 of
-       TMCC_INFO0
+     - TMCC bits B20 to B67 of the current frame, updated when its B67 is
+       decoded, B20 in bit 0 of TMCC_INFO0
    * - 0x20
      - BIST_CONTROL
      - RW
@@ -417,9 +425,11 @@ data carrier in increasing carrier order. The header is given below.
    * - 0
      - 0xB8
    * - 1
-     - Symbol counter, wrapping
+     - Symbol counter, wrapping. The first frame after a reset carries
+       counter 0
    * - 2
-     - [7] lock A, [6] lock B, [5] paired, [3:2] modulation
+     - [7] lock A, [6] lock B, [5] paired, [3:2] modulation as sent (3
+       reads 0)
    * - 3
      - Bytes per record (3 for QPSK, 5 for 16QAM, 7 for 64QAM)
 
@@ -447,8 +457,9 @@ grid.
      - sat(16 y), sat(16 (4 - abs(y))), sat(16 (2 - abs(abs(y) - 4)))
 
 When one branch is unlocked, its clock has stopped or its symbol has no
-partner within a quarter symbol, the header's paired bit is 0, the frame
-carries the locked branch alone and that branch's SNR alone forms the CSI.
+partner ready within a quarter symbol of it, the header's paired bit is 0,
+the frame carries the locked branch alone and that branch's SNR alone forms
+the CSI.
 
 7 Collisions on shared resources
 ================================
@@ -521,13 +532,13 @@ given below with their outcome.
      - The estimator releases it after 65,536 cycles and the symbol is
        lost, so that the transform can deliver the next one.
    * - Symbols of both branches ready together
-     - They are combined when both branches are locked and the symbols end
-       within 31,680 cycles of each other. Otherwise the older symbol is
+     - They are combined when both branches are locked and the symbols are
+       ready within 31,680 cycles of each other. Otherwise the older symbol is
        sent first, and branch A first when both are equally old.
    * - A symbol of one branch ready while the other branch is locked and
        has none ready
-     - It waits for its partner for up to 31,680 cycles from its end, and
-       is then sent alone. A symbol whose other branch is unlocked is sent
+     - It waits for its partner for up to 31,680 cycles from the time it
+       is ready, and is then sent alone. A symbol whose other branch is unlocked is sent
        alone at once.
    * - Combiner against a full output FIFO
      - The combiner waits and no byte is lost. The FIFO holds eight bytes
@@ -601,8 +612,9 @@ meets the hardware's own update are given below.
    * - SPI access during a soft reset or a BIST run
      - Served normally. The registers of section 5.2 that the host writes
        are reset by the pad reset alone. A status value that comes from a
-       unit held in reset reads that unit's reset value, which is 0 except
-       for clock alive (1). OFFSET holds the last correction. An overrun
+       unit held in reset reads that unit's reset value, which is 0,
+       except that clock alive reads 1 while the back end is held in reset.
+       OFFSET holds the last correction. An overrun
        flag cleared by the reset of its front end raises no interrupt,
        and a lock that falls sets its lock-changed bit.
 

@@ -275,7 +275,7 @@ either way, the tolerated frequency offset is +-3 kHz.
 2.6 Combining and output
 ------------------------
 
-Symbols of the two branches are combined when their ends lie within a
+Symbols of the two branches are combined when they are ready within a
 quarter symbol (31,680 cycles) of each other. When one branch is unlocked,
 its clock has stopped or its symbol has no partner, the locked branch is sent
 alone with the other branch's CSI at zero.
@@ -346,7 +346,7 @@ following table, once, with the values that verification needs.
    * - Timing lock
      - Two consecutive 1,056-sample periods with valid peaks within four
        samples of each other. Lost after four tracking decisions without a
-       valid peak
+       valid peak, and held while no samples arrive
    * - Window move
      - Search over the expected peak +-8. A move of one sample is applied
        when the offset has the same nonzero sign in two consecutive
@@ -356,8 +356,9 @@ following table, once, with the values that verification needs.
        1/4, 1/8 and then stays at 1/16, with the first decision after lock
        skipped
    * - Noise power
-     - Mean of abs(Y)^2 over the 64 null bins, first symbol loaded, then
-       smoothed by 1/4 a symbol, reported divided by 16
+     - Mean of abs(Y)^2 over the 64 null bins. The first symbol
+       transformed after the branch's reset is loaded, before lock, and
+       later symbols are smoothed by 1/4 a symbol. Reported divided by 16
    * - Pilot phase
      - Sum of abs(I) + abs(Q) per scattered-pilot class, halved each
        symbol, latched when lock rises
@@ -387,7 +388,7 @@ following table, once, with the values that verification needs.
        window move that gives a measurement: the first is loaded, then gains
        1/2, 1/4 and then 1/8
    * - Pilot rotation
-     - A pilot of age a symbols is rotated by exp(+j 2 pi b w / 1024) with
+     - A pilot of age a symbols is rotated by exp(+j 2 pi b w / 65,536) with
        w = 64 x (window moves since it was stored) + floor((r a + 2) / 4) in
        1/64 sample, r the drift rate. +1 means a window one sample later
    * - Doppler class
