@@ -24,7 +24,7 @@ set scan_en_rule 40.0
 create_clock -name scan_clk -period [expr {$scan_high + $scan_low}] -waveform [list 0 $scan_high] \
   [get_ports scan_clk]
 
-# Group clocks as in the test modes. The script that reads this file selects
+# Group clocks at their root muxes. The script that reads this file selects
 # the delay line or its bypass for G1 and G3, because a change is timed
 # against the shift edges on one side and the capture edges on the other.
 create_generated_clock -name scan_g0 -source [get_ports scan_clk] -divide_by 1 \

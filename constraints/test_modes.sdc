@@ -19,21 +19,14 @@ set_case_analysis 0 [get_ports {clk adc_a_clk adc_b_clk spi_sclk}]
 set_case_analysis 1 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------
-# Shift clock and group clocks
+# Shift clock
 # ----------------------------------------------------------------------------
+# scan_clk is the only clock in the test modes. It is propagated from its pad
+# through the delay line, the inversions and the group-root muxes, so G2 and
+# G3 shift on its falling edge and G1 and G3 behind the delay line (bypassed
+# in capture). No clock is created at a group root, because a tester budget
+# would then count from a point that the tester cannot see.
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
-
-# Each group clock is created at its group-root muxes, where test_mode selects
-# the staggered clock from the test controller. G0 follows scan_clk, G1 the
-# delay line (bypassed in capture), and G2 and G3 are their inversions.
-create_generated_clock -name scan_g0 -source [get_ports scan_clk] -divide_by 1 \
-  [get_pins {u_clkrst/u_mux_g0/u_cell/X u_clkrst/u_mux_out/u_cell/X u_clkrst/u_mux_spi_out/u_cell/X}]
-create_generated_clock -name scan_g1 -source [get_ports scan_clk] -divide_by 1 \
-  [get_pins {u_clkrst/u_mux_g1/u_cell/X}]
-create_generated_clock -name scan_g2 -source [get_ports scan_clk] -divide_by 1 -invert \
-  [get_pins {u_clkrst/u_mux_g2/u_cell/X u_clkrst/u_mux_adc_b_rise/u_cell/X u_clkrst/u_mux_adc_b_fall/u_cell/X}]
-create_generated_clock -name scan_g3 -source [get_ports scan_clk] -divide_by 1 -invert \
-  [get_pins {u_clkrst/u_mux_g3/u_cell/X u_clkrst/u_mux_adc_a_rise/u_cell/X u_clkrst/u_mux_adc_a_fall/u_cell/X u_clkrst/u_mux_spi/u_cell/X}]
 
 # In shift, scan_en holds every clock gate open through its test enable, so
 # a gate's functional enable is never sampled. In capture the enables count.
@@ -63,21 +56,14 @@ set_timing_derate -late  1.05
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Each pad is timed against the group clock that captures or launches it. The
-# branch A pads (the scan inputs) and the SPI inputs are read in G3, the
-# branch B pads in G2, and every output is launched in G0. The scan budgets
-# count from the clock's edge at its pin, which for a group clock is the root
-# mux where it is created, so no reference pin is given.
-set tester_inputs {
-  scan_g3 {adc_a_data* spi_mosi spi_cs_n}
-  scan_g2 {adc_b_data*}
-}
-foreach {clock ports} $tester_inputs {
-  set_input_delay -clock $clock -max 16.0 [get_ports $ports]
-  set_input_delay -clock $clock -min 0.0  [get_ports $ports]
-}
-set_output_delay -clock scan_g0 -max 20.0 [all_outputs]
-set_output_delay -clock scan_g0 -min 0.0  [all_outputs]
+# Every input may change from 0 to 16 ns after the rising edge of scan_clk at
+# its pad, and every output must be valid from 20 ns after that edge until
+# the next one.
+set tester_inputs [get_ports {adc_a_data* adc_b_data* spi_cs_n spi_mosi}]
+set_input_delay  -clock scan_clk -max 16.0 $tester_inputs
+set_input_delay  -clock scan_clk -min 0.0  $tester_inputs
+set_output_delay -clock scan_clk -max 20.0 [all_outputs]
+set_output_delay -clock scan_clk -min 0.0  [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Scan mux

@@ -339,18 +339,60 @@ if {$round == 1 && $mode eq "flow" && $corner eq "slow"} {
 set step_cell  sg13g2_buf_4
 set step_delay 0.145
 
-proc group_mean {clock} {
+# Group roots, each core root with the domain roots of its group
+set group_roots {
+  G0 {u_clkrst/u_mux_g0 u_clkrst/u_mux_out u_clkrst/u_mux_spi_out}
+  G1 {u_clkrst/u_mux_g1}
+  G2 {u_clkrst/u_mux_g2 u_clkrst/u_mux_adc_b_rise u_clkrst/u_mux_adc_b_fall}
+  G3 {u_clkrst/u_mux_g3 u_clkrst/u_mux_adc_a_rise u_clkrst/u_mux_adc_a_fall u_clkrst/u_mux_spi}
+}
+
+# Flops behind a group's roots, as database instance ids. The test modes
+# have the one clock scan_clk, so the group is found from the tree.
+proc group_flops {roots} {
+  set block [ord::get_db_block]
+  set flops {}
+  set pending {}
+  foreach root $roots {
+    set inst [$block findInst $root/u_cell]
+    if {$inst eq "NULL"} {
+      utl::error FLW 71 "group root $root is missing"
+    }
+    lappend pending [$inst findITerm X]
+  }
+  while {[llength $pending]} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match "sg13g2_*df*" [[$inst getMaster] getName]]} {
+        dict set flops [$inst getId] 1
+      } elseif {![$inst isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending $output
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+proc group_mean {group roots} {
+  set flops [group_flops $roots]
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
-    if {[lsearch -exact [lmap one [get_property $pin clocks] { get_name $one }] $clock] < 0} continue
+    if {![dict exists $flops [[[sta::sta_to_db_pin $pin] getInst] getId]]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || [string match *INF $arrival]} continue
     set total [expr {$total + $arrival}]
     incr count
   }
   if {!$count} {
-    utl::error FLW 72 "no register clocked by $clock"
+    utl::error FLW 72 "no register clocked in $group"
   }
   return [expr {$total / $count}]
 }
@@ -361,8 +403,8 @@ proc group_mean {clock} {
 # latencies, so the effect there is read from the worst hold slack.
 if {$mode eq "capture"} {
   set means {}
-  foreach clock {scan_g0 scan_g1 scan_g2 scan_g3} {
-    dict set means $clock [group_mean $clock]
+  foreach {group roots} $group_roots {
+    dict set means $group [group_mean $group $roots]
   }
   puts [format "eco capture means, %s corner: G0 %.3f G1 %.3f G2 %.3f G3 %.3f ns" $corner {*}[dict values $means]]
 }
@@ -372,8 +414,8 @@ if {$round == 1 && $mode eq "capture" && $corner eq "slow"} {
   if {$bypass eq ""} {
     utl::error FLW 73 "stagger bypass input u_test/u_mux_g1/u_cell/A0 not found"
   }
-  set offset [expr {([dict get $means scan_g0] - [dict get $means scan_g1] +
-                     [dict get $means scan_g2] - [dict get $means scan_g3]) / 2.0}]
+  set offset [expr {([dict get $means G0] - [dict get $means G1] +
+                     [dict get $means G2] - [dict get $means G3]) / 2.0}]
   set stages [expr {max(0, int(round($offset / $step_delay)))}]
   puts [format "eco capture offset %.3f ns, %d stages of %s" $offset $stages $step_cell]
   set mux [$block findInst u_test/u_mux_g1/u_cell]

@@ -128,19 +128,69 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Flops that read a tester input pad at D sample it in G3, on the falling
+# edge of scan_clk. The tester changes every input in the 16 ns after the
+# rising edge, when G0 and G1 capture.
+set tester_inputs {adc_a_data* adc_b_data* spi_cs_n spi_mosi}
+
+proc flops_after {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[noni::scan::is_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found [$inst getName]
+      }
+    } elseif {$depth < 4 && [[$inst getMaster] getType] eq "CORE"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flops_after [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+array set reads_input {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  foreach pattern $tester_inputs {
+    if {[string match $pattern $port]} {
+      set pad [noni::pad_of_port $port]
+      foreach name [flops_after [[$pad findITerm p2c] getNet] 0] {
+        set reads_input($name) 1
+      }
+    }
+  }
+}
+
 set sinks {}
 foreach {group path} $noni::scan::core_roots {
   foreach pin [noni::scan::sinks [noni::scan::root_net $path]] {
     set flops [noni::scan::flops_behind $pin]
     set output 0
+    set input 0
     foreach inst $flops {
       if {[info exists launches_output([$inst getName])]} {
         set output 1
       }
+      if {[info exists reads_input([$inst getName])]} {
+        set input 1
+      }
+    }
+    if {$output && $input} {
+      utl::error FLW 44 "[[$pin getInst] getName] has flops that drive an output and read an input pad"
     }
     if {$output} {
       lappend members(0) {*}$flops
       lappend assigned [list $pin 0]
+      continue
+    }
+    if {$input} {
+      lappend members(3) {*}$flops
+      lappend assigned [list $pin 3]
       continue
     }
     if {[llength $flops]} {
@@ -153,11 +203,18 @@ foreach {group path} $noni::scan::core_roots {
 }
 
 # Flops of the domain roots are fixed to their group, so one that drives an
-# output must already be in G0.
+# output must already be in G0, and one that reads an input in G2 or G3.
 foreach group {1 2 3} {
   foreach inst $members($group) {
     if {[info exists launches_output([$inst getName])]} {
       utl::error FLW 46 "[$inst getName] drives an output pad but shifts in G$group"
+    }
+  }
+}
+foreach group {0 1} {
+  foreach inst $members($group) {
+    if {[info exists reads_input([$inst getName])]} {
+      utl::error FLW 45 "[$inst getName] reads an input pad but shifts in G$group"
     }
   }
 }
