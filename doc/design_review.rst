@@ -379,6 +379,19 @@ built it.
        chip and committed; it is to be renewed with every change that
        moves the chip's figures.
      - Run ``release_first``
+   * - DR-37
+     - The test-mode constraints timed every pad against group clocks
+       created at the group-root muxes, so the scan pad budgets counted from
+       roots 1.4 to 22.3 ns behind the ``scan_clk`` pad. Timed from the pad,
+       ``spi_cs_n`` missed capture-mode hold by 3.336 ns at the slow corner,
+       because the core side of its synchronizer shifted in G1, which
+       captures on the rising edge that the tester changes the pad on.
+     - Serious
+     - ``scan_clk`` is the only clock of the test modes, and every pad is
+       timed against it at its pad. The scan stitching keeps every flop that
+       reads a tester input pad in G3.
+     - Run ``sdc_test_second`` on the clock-tree database; the next
+       ``make signoff`` on the routed chip
 
 2 Not taken up
 ==============

@@ -646,38 +646,21 @@ only while ``scan_clk`` is low, at least 40 ns after its last falling edge
 and at least 40 ns before its next rising edge, so the tester stretches the
 low phase around each change.
 
-The tester times every pad against the group clock that reads or drives it,
-from that clock's edge at its group root (a clock mux in ``u_clkrst``), in
-the 40 ns scan period. An input may change from that edge on and must be
-stable 16 ns after it. An output is valid from 20 ns after the G0 edge until
-the G0 edge of the next period. The group of each pad and the delay from the
-``scan_clk`` pad to its group roots are given below, as measured in run
-``sdc_test_first`` on the routed database of the third RTL round. G2 and G3
-count from the falling edge of ``scan_clk``, and in shift the G3 roots lie
-behind the stagger delay D. The root delays of the final chip are open until
-sign-off's ``sdc`` item is read out on it.
+The tester times every pad against ``scan_clk`` at its pad. ``scan_clk`` has
+a 40 ns period and is high for the first 20 ns of it. The same timing holds
+in shift and in capture, and is given below from the rising edge of
+``scan_clk``.
 
-.. list-table:: Tester timing by group
+.. list-table:: Tester timing
    :header-rows: 1
-   :widths: 34 8 10 24 24
+   :widths: 44 10 46
 
    * - Pads
-     - Group
-     - ``scan_clk`` edge
-     - Root delay in shift, slow / fast (ns)
-     - Root delay in capture, slow / fast (ns)
-   * - ``adc_a_data[9:0]``, ``spi_mosi``, ``spi_cs_n``
-     - G3
-     - falling
-     - 14.4 to 15.8 / 6.4 to 6.9
-     - 4.7 to 6.1 / 2.3 to 2.9
-   * - ``adc_b_data[9:0]``
-     - G2
-     - falling
-     - 4.7 to 6.2 / 2.4 to 3.0
-     - 4.7 to 6.2 / 2.4 to 3.0
+     - Dir
+     - Timing from the rising edge of ``scan_clk``
+   * - ``adc_a_data[9:0]``, ``adc_b_data[9:0]``, ``spi_mosi``, ``spi_cs_n``
+     - in
+     - May change from 0 to 16 ns, stable from 16 ns to the next rising edge
    * - ``out_data[7:0]``, ``out_valid``, ``out_clk``, ``spi_miso``, ``irq``
-     - G0
-     - rising
-     - 1.9 to 3.2 / 0.9 to 1.4
-     - 1.9 to 3.2 / 0.9 to 1.4
+     - out
+     - Valid from 20 ns to the next rising edge

@@ -604,10 +604,11 @@ The clocks are listed below with their SDC names.
      - pad, test only
      - 40 ns
      - shift and capture
-   * - ``scan_g0`` to ``scan_g3``
-     - generated at each group root
-     - 40 ns
-     - shift and capture
+
+The four group clocks of the shift groups (section 5) are made from
+``scan_clk`` by the test controller and are not SDC clocks. The test-mode
+constraints propagate ``scan_clk`` from its pad to every register, so every
+tester budget counts from that pad.
 
 The chip has four modes, each with its own SDC and sign-off entry.
 
@@ -735,10 +736,11 @@ at pad ``out_data[k]``. Every clock gate is ``sg13g2_slgcp_1`` with its test
 enable on ``scan_en``.
 
 Every flop belongs to one of four shift groups. Group g's root is a clock mux
-that passes the functional clock of its domain when ``test_mode`` is 0 and
-``scan_g``\ g when it is 1. Every functional clock inversion sits ahead of
-that mux, so in test mode every scan flop shifts on the rising edge of its
-group clock. The core clock has one root mux per group, and each short domain
+that passes the functional clock of its domain when ``test_mode`` is 0, and
+the test controller's group clock g (``scan_group_clk[g]``) when
+``test_mode`` is 1. Every functional clock inversion sits ahead of that mux,
+so in test mode every scan flop shifts on the rising edge of its group
+clock. The core clock has one root mux per group, and each short domain
 (ADC rising and falling edge, SPI, SPI output, output bus) has its own root
 mux, tied to the group of its pads.
 
@@ -750,8 +752,11 @@ the west. Flops that drive an output pad (``out_clk``, ``irq``, and the
 registers behind ``out_data``, ``out_valid`` and ``spi_miso``) always shift in
 G0, because the tester strobes every output 20 ns after the rising edge of
 ``scan_clk``. The ``spi_miso`` shift register has its own root in G0 for this
-reason. The functional clock of every flop is the same before and after the
-move.
+reason. Flops that read a tester input pad at their data input (the core
+side of the ``spi_cs_n`` synchronizer; the ADC and SPI registers are on
+their own roots) always shift in G3, because the tester changes every input
+in the 16 ns after the rising edge, when G0 and G1 capture. The functional
+clock of every flop is the same before and after the move.
 
 .. list-table:: Shift groups
    :header-rows: 1
@@ -1061,7 +1066,7 @@ SDC clock each one is timed against.
      - 20 ns input, 25 ns output of 50 ns
    * - Scan
      - every pad in the test modes
-     - ``scan_g0`` to ``scan_g3`` at their group roots
+     - ``scan_clk`` at its pad
      - 16 ns input, 20 ns output of 40 ns
 
 No board load is given by the requirements, so every output is specified to

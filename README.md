@@ -82,7 +82,8 @@ commits between them change only documents and records.
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
 | Clock-pin slew at the typical corner | 150 ps | sign-off `clocks` 50 of 50 items | `make signoff`, run `release_first` | c8c621f |
-| Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns, scan pads 16 ns in and 20 ns out of 40 ns | every slack item passes, with `sdc` 42 of 42 and `constrained` 33 of 33 | `make signoff`, run `release_first` | c8c621f |
+| Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns | every slack item passes, with `sdc` 42 of 42 and `constrained` 33 of 33 | `make signoff`, run `release_first` | c8c621f |
+| Scan pad budgets | 16 ns in and 20 ns out of 40 ns, from `scan_clk` at its pad | met on the clock-tree database in shift and capture at the slow and fast corners (placement wires): inputs setup +3.063 ns and hold +1.260 ns at worst, outputs changing 4.57 to 12.72 ns after the edge; the routed chip not yet signed off with these constraints | run `sdc_test_second` | fb4f8e9 |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at all 15,098 SCE pins at the slow and fast corners with sign-off's extraction | `make shift-record`, run `release_first` | c8c621f |
 | Hold in shift at the fast corner | met on every chain link, links across groups included | every link met: worst +0.073 ns within a group (G0), +5.801 ns G3 to G2, +14.706 ns G2 to G1, +5.457 ns G1 to G0; sign-off's shift hold +0.073 ns | `make shift-record` and sign-off `slack`, run `release_first` | c8c621f |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,863 and 1,864 flops; every chain shifts its traced length on the final netlist | `make check-scan` in `make signoff`, run `release_first` | c8c621f |
@@ -126,7 +127,12 @@ Open, one row each in `signoff/pending` with its figure:
 
 Open without a row: sign-off's `record` failed in `make signoff` at
 c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the
-next `make signoff` will show whether `record` passes.
+next `make signoff` will show whether `record` passes. The scan pad budgets
+of the chip of release 1.0 were counted from the group-root muxes, not from
+the `scan_clk` pad. They are now timed from the pad and met on the
+clock-tree database, where the core side of the `spi_cs_n` synchronizer had
+to move into G3 (run `sdc_test_second`). The next `make signoff` judges them
+on a routed chip.
 
 Besides these, the bench takes about 580 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
