@@ -426,7 +426,11 @@ data carrier in increasing carrier order. The header is given below.
 A record holds the CSI byte and then one soft byte per bit, in the bit order
 b0, b1, b2 and so on. The even bits belong to I and the odd bits to Q, so a
 16QAM record sends the sign of I, the sign of Q, the magnitude bit of I and
-the magnitude bit of Q. The CSI byte is
+the magnitude bit of Q. The bits are labelled as in the carrier modulation of
+ARIB STD-B31, Transmission System for Digital Terrestrial Television
+Broadcasting, where the magnitude bits are 0 on the outer points. 16QAM
+carries b0b1b2b3 = 0000 at (+3, +3), and the I levels +7, +5, +3 and +1 of
+64QAM carry b0b2b4 = 000, 001, 011 and 010. The CSI byte is
 min(255, floor(SNR x 2^-s)), where SNR is the sum of the branches' linear
 signal-to-noise ratios at that carrier and s the CSI shift of the CONTROL
 register. A positive soft byte means bit 0. The soft bytes are scaled as
@@ -442,9 +446,9 @@ grid.
    * - QPSK
      - sat(64 y), with y = sqrt(2) Re x and sqrt(2) Im x
    * - 16QAM
-     - sat(32 y), sat(32 (2 - abs(y)))
+     - sat(32 y), sat(32 (abs(y) - 2))
    * - 64QAM
-     - sat(16 y), sat(16 (4 - abs(y))), sat(16 (2 - abs(abs(y) - 4)))
+     - sat(16 y), sat(16 (abs(y) - 4)), sat(16 (abs(abs(y) - 4) - 2))
 
 When one branch is unlocked, its clock has stopped or its symbol has no
 partner within a quarter symbol, the header's paired bit is 0, the frame

@@ -75,14 +75,15 @@ def data_carriers(position):
 # Constellations
 # ----------------------------------------------------------------------------
 def axis_levels(bits):
-    # bits: sign first, then the Gray magnitude bits of one axis
+    # bits: sign first, then the Gray magnitude bits of one axis, labelled as
+    # in ARIB STD-B31 (magnitude bits 0 on the outer points)
     sign = 1 - 2 * bits[..., 0]
     if bits.shape[-1] == 1:
         return sign.astype(float)
     if bits.shape[-1] == 2:
-        magnitude = np.where(bits[..., 1] == 0, 1, 3)
+        magnitude = np.where(bits[..., 1] == 0, 3, 1)
         return (sign * magnitude).astype(float)
-    magnitude_table = np.array([[3, 1], [5, 7]])
+    magnitude_table = np.array([[7, 5], [1, 3]])
     magnitude = magnitude_table[bits[..., 1], bits[..., 2]]
     return (sign * magnitude).astype(float)
 

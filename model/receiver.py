@@ -57,10 +57,10 @@ def soft_bytes(equalized, modulation):
         if modulation == 0:
             axes.append([saturate8(64 * axis)])
         elif modulation == 1:
-            axes.append([saturate8(32 * axis), saturate8(32 * (2 - np.abs(axis)))])
+            axes.append([saturate8(32 * axis), saturate8(32 * (np.abs(axis) - 2))])
         else:
-            axes.append([saturate8(16 * axis), saturate8(16 * (4 - np.abs(axis))),
-                         saturate8(16 * (2 - np.abs(np.abs(axis) - 4)))])
+            axes.append([saturate8(16 * axis), saturate8(16 * (np.abs(axis) - 4)),
+                         saturate8(16 * (np.abs(np.abs(axis) - 4) - 2))])
     # bit order b0 b1 b2 ...: sign of I, sign of Q, then the magnitude bits
     ordered = []
     for level in range(len(axes[0])):
@@ -73,8 +73,8 @@ def hard_bits(soft):
     return (soft < 0).astype(np.int64)
 
 
-def csi_byte(snr):
-    return np.minimum(255, np.floor(snr * 2.0 ** -CSI_SHIFT)).astype(np.int64)
+def csi_byte(snr, shift=CSI_SHIFT):
+    return np.minimum(255, np.floor(snr * 2.0 ** -shift)).astype(np.int64)
 
 
 def combine(observations, weighted=True):
