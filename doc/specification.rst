@@ -1407,11 +1407,17 @@ under the sign-off command. Its runs and what each shows are listed below.
        and no overrun. After two paired symbols ``adc_b_clk`` stops in
        mid-stream, and branch A is delivered alone
    * - ``freq_range``, ``freq_beyond``
-     - Frequency offset at both ends of the range, and beyond it with no lock
+     - Frequency offset at both ends of the range, and beyond it with no lock.
+       After a pad reset the ``freq_beyond`` run plays the ``static_echo``
+       case, 64QAM on both branches through a static, noise-free channel
+       with an echo 20 samples late at 0.7 of the first path's amplitude.
+       Every decision must be right
    * - ``noisy_branch``
      - A 3 dB branch combined with a 25 dB one without loss. Branch A starts
        50 us after branch B, so B's symbols are ready first and wait for
-       their partner
+       their partner. After a pad reset follows the ``weak_single`` case,
+       branch A alone with 66 LSB rms of signal and 80 LSB of noise a rail
+       (7.7 dB a carrier) and CSI shift 0, whose CSI must follow its SNR
    * - ``freq_range`` with ``+lead_b_ns=50000``
      - Branch A 50 us behind branch B at +3 and -3 kHz, so A's window waits
        in the transform queue while its integer correction lands late

@@ -99,6 +99,8 @@ class Channel:
     path_delays_us: tuple = (0.0, 2.0)
     path_powers_db: tuple = (0.0, -3.0)
     sampling_ppm:   float = 0.0
+    # fixed path amplitudes at random phases, in place of Rayleigh gains
+    fixed_gains:    bool = False
     # tones above the band, on transform bins, with their total rms in LSB
     tone_bins:      tuple = ()
     tone_rms:       float = 0.0
@@ -127,7 +129,11 @@ class BranchSignal:
         powers = 10 ** (np.asarray(channel.path_powers_db) / 10)
         powers = powers / powers.sum()
         delays = microseconds_to_samples(np.asarray(channel.path_delays_us))
-        gains = np.array([np.sqrt(p) * fading_gain(seconds, channel.doppler_hz, rng) for p in powers])
+        if channel.fixed_gains:
+            phases = rng.uniform(0, 2 * np.pi, powers.size)
+            gains = np.sqrt(powers)[:, None] * np.exp(1j * phases)[:, None] * np.ones(seconds.size)
+        else:
+            gains = np.array([np.sqrt(p) * fading_gain(seconds, channel.doppler_hz, rng) for p in powers])
         frequencies = (np.arange(ofdm.CARRIERS) - ofdm.CENTRE) / ofdm.FFT_SIZE
         steering = np.exp(-2j * np.pi * np.outer(frequencies, delays))
         response = steering @ gains[:, ::ofdm.ADC_PER_SYMBOL // 8]

@@ -37,6 +37,10 @@ class Case:
     frame_start: int = FRAME_START
     # 0 QPSK, 1 16QAM, 2 64QAM
     modulation: int = 0
+    # branches that carry a signal; the others get no samples
+    sources:    tuple = ("a", "b")
+    signal_rms: float = SIGNAL_RMS
+    csi_shift:  int = receiver.CSI_SHIFT
 
 
 SLOW_FADING = channel.Channel(doppler_hz=5.0)
@@ -47,12 +51,20 @@ SLOW_FADING = channel.Channel(doppler_hz=5.0)
 # can put it.
 QUIET_TONES = tuple(range(261, 277, 2))
 
+# The static echo case has no noise and no offsets. Its second path comes 20
+# segment samples late at 0.7 of the first path's amplitude, inside the guard
+# interval, so every decision must be right.
+STATIC_ECHO = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0, 20 / ofdm.SEGMENT_RATE * 1e6),
+                              path_powers_db=(0.0, 20 * np.log10(0.7)), fixed_gains=True)
+
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
 # causal time filter's lag does not hide the feature under test. The
 # workload's frame starts at symbol 10, so that its sync word ends at symbol
 # 26, one symbol after the earliest end that a first output at symbol 9 allows.
 # The window moves are sent in 16QAM, 5 dB stronger, so that the magnitude
-# bits also check the amplitude of the rotated pilots.
+# bits also check the amplitude of the rotated pilots. The weak branch has
+# 66 LSB rms a rail of signal and 80 LSB of noise at the ADC (7.7 dB a
+# carrier) beside a silent branch B, and its CSI is sent unshifted.
 CASES = {
     "workload":     Case(symbols=29, seed=1000, frame_start=10),
     "freq_range":   Case(symbols=18, seed=3000, offset_hz=(3000.0, -3000.0), medium=SLOW_FADING),
@@ -62,6 +74,10 @@ CASES = {
                          modulation=1),
     "quiet":        Case(symbols=19, seed=7000, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0),
                          medium=channel.Channel(doppler_hz=0.0, tone_bins=QUIET_TONES, tone_rms=60.0), modulation=1),
+    "static_echo":  Case(symbols=22, seed=8000, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), medium=STATIC_ECHO,
+                         modulation=2),
+    "weak_single":  Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
+                         sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
 }
 
 
@@ -71,7 +87,7 @@ CASES = {
 class Run:
     def __init__(self, case):
         self.case = case
-        amplitude = ofdm.signal_amplitude(SIGNAL_RMS)
+        amplitude = ofdm.signal_amplitude(case.signal_rms)
         self.transmitter = ofdm.Transmitter((ofdm.FRAME - case.frame_start) % ofdm.FRAME, case.modulation, case.seed, amplitude)
         self.symbols = self.transmitter.build(-1, case.symbols)
         waveform = self.transmitter.waveform(self.symbols)
@@ -80,6 +96,8 @@ class Run:
 
         self.signals = {}
         for index, name in enumerate(("a", "b")):
+            if name not in case.sources:
+                continue
             branch = channel.Branch(snr_db=case.snr_db[index], frequency_hz=case.offset_hz[index],
                                     delay_us=BRANCH_DELAY_US * index, seed=case.seed + 11 * (index + 1))
             self.signals[name] = channel.BranchSignal(branch, case.medium, self.transmitter, waveform,
@@ -89,7 +107,8 @@ class Run:
 
     def expected(self):
         rows = range(self.case.symbols)
-        snr = {name: np.array([self.ideal.snr(name, s) for s in rows]) for name in ("a", "b")}
+        snr = {name: np.array([self.ideal.snr(name, s) if name in self.case.sources else np.zeros(ofdm.CARRIERS)
+                               for s in rows]) for name in ("a", "b")}
         data = np.array([ofdm.data_carriers(self.symbols.positions[self.symbols.row(s)]) for s in rows])
         combined = sum(np.take_along_axis(snr[name], data, axis=1) for name in self.case.expected)
         soft = np.array([receiver.soft_bytes(self.ideal.equalize(self.case.expected, s), self.case.modulation) for s in rows])
@@ -109,15 +128,15 @@ def write_case(folder, run, expected):
     for name, signal in run.signals.items():
         write_lines(os.path.join(folder, f"adc_{name}.hex"), signal.words(), 5)
 
-    flags = 3
+    flags = sum(1 << index for index, name in enumerate(("a", "b")) if name in run.case.sources)
     info = [run.adc_count, run.case.symbols, ADC_ORIGIN, ofdm.ADC_PER_SYMBOL,
-            run.transmitter.position(0), run.case.modulation, flags]
+            run.transmitter.position(0), run.case.modulation, flags, run.case.csi_shift]
     write_lines(os.path.join(folder, "info.hex"), info, 8)
 
     write_lines(os.path.join(folder, "tx_bits.hex"), ofdm.pack_bits(expected["bits"]), 2)
     for name in ("a", "b"):
-        write_lines(os.path.join(folder, f"csi_{name}.hex"), receiver.csi_byte(expected["snr"][name]), 2)
-    write_lines(os.path.join(folder, "csi.hex"), receiver.csi_byte(expected["combined"]), 2)
+        write_lines(os.path.join(folder, f"csi_{name}.hex"), receiver.csi_byte(expected["snr"][name], run.case.csi_shift), 2)
+    write_lines(os.path.join(folder, "csi.hex"), receiver.csi_byte(expected["combined"], run.case.csi_shift), 2)
 
     tmcc = expected["tmcc"] | (expected["positions"] << 8)
     write_lines(os.path.join(folder, "tmcc.hex"), tmcc, 4)
@@ -143,7 +162,7 @@ def summary(name, run, expected, report):
     reference = ofdm.map_bits(expected["bits"], case.modulation)
     mask = np.ones(expected["combined"].shape, dtype=bool)
     agree, total = receiver.hard_agreement(expected["soft"], expected["bits"], mask)
-    csi = receiver.csi_byte(expected["combined"])
+    csi = receiver.csi_byte(expected["combined"], case.csi_shift)
     strong = csi >= 8
     agree_strong, total_strong = receiver.hard_agreement(expected["soft"], expected["bits"], strong)
     weighted = np.array([run.ideal.equalize(case.expected, s) for s in range(case.symbols)])
@@ -192,9 +211,9 @@ def pilot_figures(run, expected):
         worst = 100.0
         for symbol, (equalized, csi) in outputs.items():
             soft = receiver.soft_bytes(equalized, case.modulation)
-            expected_csi = receiver.csi_byte(expected["combined"][symbol])
+            expected_csi = receiver.csi_byte(expected["combined"][symbol], case.csi_shift)
             a, t = receiver.hard_agreement(soft, expected["bits"][symbol], expected_csi >= 8)
-            g, n = receiver.csi_agreement(receiver.csi_byte(csi), expected_csi)
+            g, n = receiver.csi_agreement(receiver.csi_byte(csi, case.csi_shift), expected_csi)
             agree, total, csi_good, csi_total = agree + a, total + t, csi_good + g, csi_total + n
             worst = min(worst, 100 * a / t)
         moves = pilot.estimators["a"].moves

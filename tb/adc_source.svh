@@ -28,6 +28,7 @@ int    case_first_guard = 0;
 int    case_frame_position = 0;
 int    case_modulation = 0;
 int    case_branches   = 0;
+int    case_csi_shift  = 0;
 
 function automatic bit file_exists(string path);
   int handle;
@@ -40,16 +41,18 @@ endfunction
 
 task automatic load_case(input string name);
   string folder;
-  string files [8];
+  string files [6];
   folder   = {"tests/cases/", name, "/"};
-  files    = '{"info.hex", "adc_a.hex", "adc_b.hex", "tx_bits.hex", "csi.hex", "csi_a.hex", "csi_b.hex", "tmcc.hex"};
+  files    = '{"info.hex", "tx_bits.hex", "csi.hex", "csi_a.hex", "csi_b.hex", "tmcc.hex"};
   foreach (files[index])
     if (!file_exists({folder, files[index]}))
       report_fatal($sformatf("case file %s%s is missing", folder, files[index]));
 
   for (int index = 0; index < 16; index++)
-    info_memory[index] = '0;
+    info_memory[index] = 'x;
   $readmemh({folder, "info.hex"}, info_memory);
+  if ($isunknown(info_memory[7]))
+    report_fatal($sformatf("case %s: info.hex has no CSI shift", name));
   case_name           = name;
   case_samples        = int'(info_memory[0]);
   case_symbols        = int'(info_memory[1]);
@@ -57,20 +60,28 @@ task automatic load_case(input string name);
   case_frame_position = int'(info_memory[4]);
   case_modulation     = int'(info_memory[5]);
   case_branches       = int'(info_memory[6]) & 3;
+  case_csi_shift      = int'(info_memory[7]);
   if (case_samples <= 0 || case_samples > MAX_SAMPLES || case_symbols <= 0 || case_symbols > MAX_SYMBOLS
-      || int'(info_memory[3]) != ADC_SYMBOL || case_modulation > 2)
-    report_fatal($sformatf("case %s: info.hex does not fit the bench (samples %0d, symbols %0d, samples a symbol %0d, modulation %0d)",
-                           name, case_samples, case_symbols, info_memory[3], case_modulation));
+      || int'(info_memory[3]) != ADC_SYMBOL || case_modulation > 2 || case_branches == 0 || case_csi_shift > 15)
+    report_fatal($sformatf("case %s: info.hex does not fit the bench (samples %0d, symbols %0d, samples a symbol %0d, modulation %0d, branches %0d, CSI shift %0d)",
+                           name, case_samples, case_symbols, info_memory[3], case_modulation, case_branches, case_csi_shift));
 
-  $readmemh({folder, "adc_a.hex"}, adc_a_memory);
-  $readmemh({folder, "adc_b.hex"}, adc_b_memory);
+  // A branch without a signal has no sample file and gets zeros
+  for (int branch = 0; branch < 2; branch++)
+    if (case_branches[branch] && !file_exists({folder, branch == 0 ? "adc_a.hex" : "adc_b.hex"}))
+      report_fatal($sformatf("case file %s%s is missing", folder, branch == 0 ? "adc_a.hex" : "adc_b.hex"));
+  if (case_branches[0])
+    $readmemh({folder, "adc_a.hex"}, adc_a_memory);
+  if (case_branches[1])
+    $readmemh({folder, "adc_b.hex"}, adc_b_memory);
   $readmemh({folder, "tx_bits.hex"}, tx_memory);
   $readmemh({folder, "csi.hex"}, csi_memory);
   $readmemh({folder, "csi_a.hex"}, csi_a_memory);
   $readmemh({folder, "csi_b.hex"}, csi_b_memory);
   $readmemh({folder, "tmcc.hex"}, tmcc_memory);
-  $display("[%t] case %s: %0d ADC samples, %0d symbols, symbol 0 guard at sample %0d, frame position %0d, modulation %0d, branches %0d",
-           $realtime, name, case_samples, case_symbols, case_first_guard, case_frame_position, case_modulation, case_branches);
+  $display("[%t] case %s: %0d ADC samples, %0d symbols, symbol 0 guard at sample %0d, frame position %0d, modulation %0d, branches %0d, CSI shift %0d",
+           $realtime, name, case_samples, case_symbols, case_first_guard, case_frame_position, case_modulation, case_branches,
+           case_csi_shift);
 endtask
 
 // ============================================================================

@@ -162,8 +162,16 @@ module noni_demod_tb;
     case (test_name)
       "workload":     test_stream("workload", "workload");
       "freq_range":   test_stream("freq_range", "freq_range");
-      "freq_beyond":  test_stream("freq_beyond", "freq_beyond");
-      "noisy_branch": test_stream("noisy_branch", "noisy_branch");
+      "freq_beyond": begin
+        test_stream("freq_beyond", "freq_beyond");
+        if (!finished)
+          test_next_case("static_echo", 100);
+      end
+      "noisy_branch": begin
+        test_stream("noisy_branch", "noisy_branch");
+        if (!finished)
+          test_next_case("weak_single", 99);
+      end
       "window_move":  test_stream("window_move", "window_move");
       "alternate":    test_stream("alternate", "noisy_branch");
       "mirror":       test_mirror();

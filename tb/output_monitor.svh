@@ -37,8 +37,13 @@ real  first_frame_start = 0.0;
 real  last_frame_end    = 0.0;
 int   frames_after_loss = 0;
 
-// Hard decisions right on this share of the carriers with CSI of 8 or more
+// Hard decisions right on this share of the carriers with an SNR of 32 or
+// more (CSI of 8 at CSI shift 2)
 int   hard_percent = 99;
+
+function automatic int hard_floor();
+  return (case_csi_shift >= 5) ? 1 : 32 >> case_csi_shift;
+endfunction
 
 // Expectations set by a test
 bit   policy_paired_after_first = 1'b0;
@@ -319,7 +324,7 @@ function automatic void check_frame();
       if ((soft_byte(i, j, per_carrier) < 0) != sent[bit_of_byte(j, bits)])
         carrier_right = 1'b0;
 
-    if (expected >= 8) begin
+    if (expected >= hard_floor()) begin
       hard_considered++;
       hard_ok += int'(carrier_right);
     end

@@ -218,6 +218,7 @@ task automatic test_stream(input string test, input string folder);
   bit    two_branch;
   int    frames_wanted;
   int    frames_at_pairing;
+  logic [15:0] control;
 
   load_case(folder);
   expected_modulation = case_modulation;
@@ -257,8 +258,9 @@ task automatic test_stream(input string test, input string folder);
   check_out_clock();
   if ($value$plusargs("start_delay_ns=%s", text))
     #(text.atoreal());
-  if (case_modulation != 0)
-    register_write(REG_CONTROL, (CONTROL_RESET & ~16'h000C) | 16'(case_modulation << 2));
+  control = (CONTROL_RESET & ~16'h0F0C) | 16'(case_modulation << 2) | 16'(case_csi_shift << 8);
+  if (control != CONTROL_RESET)
+    register_write(REG_CONTROL, control);
   register_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_SYMBOL_OUT);
 
   // +test=mirror resets both front ends with their ADC clocks stopped low,
@@ -372,4 +374,14 @@ task automatic test_mirror();
   restart_stream();
   noise_limit = QUIET_NOISE_LIMIT;
   test_stream("mirror", "quiet");
+endtask
+
+// ============================================================================
+// Second case of a run
+// ============================================================================
+// A case played after a pad reset, with its own share of right decisions
+task automatic test_next_case(input string folder, input int percent);
+  restart_stream();
+  hard_percent = percent;
+  test_stream(folder, folder);
 endtask
