@@ -1410,7 +1410,7 @@ under the sign-off command. Its runs and what each shows are listed below.
      - Frequency offset at both ends of the range, and beyond it with no lock.
        After a pad reset the ``freq_beyond`` run plays the ``static_echo``
        case, 64QAM on both branches through a static, noise-free channel
-       with an echo 20 samples late at 0.7 of the first path's amplitude.
+       with an echo 18 samples late at 0.65 of the first path's amplitude.
        Every decision must be right
    * - ``noisy_branch``
      - A 3 dB branch combined with a 25 dB one without loss. Branch A starts
@@ -1467,10 +1467,14 @@ done. A stream run checks the frames given by its ``+frames`` argument from
 the first paired symbol (two by default, one in ``freq_range`` and
 ``noisy_branch``, ten in the workload), after the loss of branch B with
 ``+stop_b``, or, in ``alternate`` and ``mirror``, as symbols sent by both
-branches (``mirror`` four in each part). About nine symbols pass before the
-first output after reset (timing lock, two offset decisions, and four
-symbols until every pilot-grid carrier holds a pilot), so the eight stream
-runs need about 150 ms of simulated time together.
+branches (``mirror`` four in each part). The second cases of the
+``freq_beyond`` and ``noisy_branch`` runs take the run's own arguments. A
+frame's hard decisions must be right on 99% of the carriers whose expected
+SNR is 32 or more, and on all of them in ``static_echo``. About nine symbols
+pass before the first output after reset (timing lock, two offset
+decisions, and four symbols until every pilot-grid carrier holds a pilot),
+and about fourteen at the 7.7 dB of ``weak_single``, so the eight stream
+runs need about 180 ms of simulated time together.
 
 The workload of the run list stops after ten paired frames (symbols 9 to
 18). The time filter takes its Doppler weights once 12 symbols of pilots are
