@@ -1413,11 +1413,17 @@ under the sign-off command. Its runs and what each shows are listed below.
        and no overrun. After two paired symbols ``adc_b_clk`` stops in
        mid-stream, and branch A is delivered alone
    * - ``freq_range``, ``freq_beyond``
-     - Frequency offset at both ends of the range, and beyond it with no lock
+     - Frequency offset at both ends of the range, and beyond it with no lock.
+       After a pad reset the ``freq_beyond`` run plays the ``static_echo``
+       case, 64QAM on both branches through a static, noise-free channel
+       with an echo 18 samples late at 0.65 of the first path's amplitude.
+       Every decision must be right
    * - ``noisy_branch``
      - A 3 dB branch combined with a 25 dB one without loss. Branch A starts
        50 us after branch B, so B's symbols are ready first and wait for
-       their partner
+       their partner. After a pad reset follows the ``weak_single`` case,
+       branch A alone with 66 LSB rms of signal and 80 LSB of noise a rail
+       (7.7 dB a carrier) and CSI shift 0, whose CSI must follow its SNR
    * - ``freq_range`` with ``+lead_b_ns=50000``
      - Branch A 50 us behind branch B at +3 and -3 kHz, so A's window waits
        in the transform queue while its integer correction lands late
@@ -1467,10 +1473,14 @@ done. A stream run checks the frames given by its ``+frames`` argument from
 the first paired symbol (two by default, one in ``freq_range`` and
 ``noisy_branch``, ten in the workload), after the loss of branch B with
 ``+stop_b``, or, in ``alternate`` and ``mirror``, as symbols sent by both
-branches (``mirror`` four in each part). About nine symbols pass before the
-first output after reset (timing lock, two offset decisions, and four
-symbols until every pilot-grid carrier holds a pilot), so the eight stream
-runs need about 150 ms of simulated time together.
+branches (``mirror`` four in each part). The second cases of the
+``freq_beyond`` and ``noisy_branch`` runs take the run's own arguments. A
+frame's hard decisions must be right on 99% of the carriers whose expected
+SNR is 32 or more, and on all of them in ``static_echo``. About nine symbols
+pass before the first output after reset (timing lock, two offset
+decisions, and four symbols until every pilot-grid carrier holds a pilot),
+and about fourteen at the 7.7 dB of ``weak_single``, so the eight stream
+runs need about 180 ms of simulated time together.
 
 The workload of the run list stops after ten paired frames (symbols 9 to
 18). The time filter takes its Doppler weights once 12 symbols of pilots are
