@@ -147,6 +147,7 @@ module noni_demod_tb;
   `include "tests_resets.svh"
   `include "tests_reset_edges.svh"
   `include "tests_stream.svh"
+  `include "tests_measure.svh"
 
   // ==========================================================================
   // Run
@@ -173,6 +174,7 @@ module noni_demod_tb;
       "resets":       test_resets();
       "reset_random": test_reset_random();
       "reset_edges":  test_reset_edges();
+      "measure":      test_measure();
       default:        report_fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,0 +1,308 @@
+// ============================================================================
+// tests_measure.svh  Acquisition times and equalizer error, clean case
+// ============================================================================
+
+localparam real MEASURE_SYMBOL_NS     = ADC_SYMBOL * ADC_PERIOD_NS;
+localparam int  MEASURE_LIMIT_SYMBOLS = 20;
+
+localparam int  EVENT_TIMING_LOCK = 0;
+localparam int  EVENT_LOCK        = 1;
+
+function automatic string event_name(int event_index);
+  return event_index == EVENT_TIMING_LOCK ? "timing_lock" : "lock";
+endfunction
+
+// ============================================================================
+// Measurement state
+// ============================================================================
+string measure_kind            = "";
+bit    measure_watching [2]    = '{1'b0, 1'b0};
+real   measure_origin   [2]    = '{0.0, 0.0};
+real   measure_event    [2][2];
+bit    measure_want_frame      = 1'b0;
+bit    measure_want_paired     = 1'b0;
+real   measure_first_frame     = -1.0;
+real   measure_first_paired    = -1.0;
+int    measure_frames_after    = 0;
+int    measure_frame_index     = 0;
+int    measure_frames_seen     = 0;
+real   measure_header_latest   = 0.0;
+real   measure_header_previous = 0.0;
+real   measure_poll_ns         = MEASURE_SYMBOL_NS / 32.0;
+logic [15:0] measure_frequency [2] = '{16'h0000, 16'h0000};
+
+function automatic real measure_symbols(int branch, real when);
+  return (when - measure_origin[branch]) / MEASURE_SYMBOL_NS;
+endfunction
+
+function automatic void measure_note(int branch, int event_index, real when);
+  if (!measure_watching[branch] || measure_event[branch][event_index] >= 0.0)
+    return;
+  measure_event[branch][event_index] = when;
+  $display("MEASURE event kind=%s branch=%s event=%s symbols=%0.4f", measure_kind, branch == 0 ? "A" : "B",
+           event_name(event_index), measure_symbols(branch, when));
+endfunction
+
+// Frames are timed from the start of the branch that started last
+function automatic real measure_frame_symbols(real when);
+  return measure_symbols(measure_watching[1] ? 1 : 0, when);
+endfunction
+
+function automatic bit measure_found_all();
+  for (int branch = 0; branch < 2; branch++)
+    for (int event_index = 0; event_index < 2; event_index++)
+      if (measure_watching[branch] && measure_event[branch][event_index] < 0.0)
+        return 1'b0;
+  return !(measure_want_frame && measure_first_frame < 0.0) && !(measure_want_paired && measure_first_paired < 0.0);
+endfunction
+
+// ============================================================================
+// Equalized value from the soft bytes
+// ============================================================================
+// The first soft byte of an axis is sat(64 y), sat(32 y) or sat(16 y) with
+// y on the odd-integer grid of the constellation.
+function automatic int measure_sent_level(logic [7:0] sent, int axis, int modulation);
+  int magnitude;
+  case (modulation)
+    0:       magnitude = 1;
+    1:       magnitude = sent[axis + 2] ? 3 : 1;
+    default: magnitude = sent[axis + 2] ? (sent[axis + 4] ? 7 : 5) : (sent[axis + 4] ? 1 : 3);
+  endcase
+  return sent[axis] ? -magnitude : magnitude;
+endfunction
+
+function automatic int measure_nearest_level(real value, int modulation);
+  int level;
+  int highest;
+  highest = (2 << modulation) - 1;
+  level   = 2 * int'($floor(value / 2.0)) + 1;
+  if (level > highest)
+    level = highest;
+  if (level < -highest)
+    level = -highest;
+  return level;
+endfunction
+
+function automatic void measure_take_frame(real header_time);
+  int         per_carrier;
+  real        scale;
+  logic [7:0] sent;
+  real        value;
+  real        error;
+  real        squares;
+  real        peak;
+  int         level;
+  int         wrong;
+  bit         paired;
+  bit         lock_a;
+  bit         lock_b;
+  string      carries;
+
+  paired = last_flags[5];
+  lock_a = last_flags[7];
+  lock_b = last_flags[6];
+  if (paired)
+    carries = "AB";
+  else if (lock_a && !lock_b)
+    carries = "A";
+  else if (lock_b && !lock_a)
+    carries = "B";
+  else
+    carries = "either";
+
+  // Error against the transmitted point
+  per_carrier = bytes_per_carrier(case_modulation);
+  scale       = real'(64 >> case_modulation);
+  squares     = 0.0;
+  peak        = 0.0;
+  wrong       = 0;
+  for (int carrier = 0; carrier < DATA_CARRIERS; carrier++) begin
+    sent = tx_memory[last_symbol * DATA_CARRIERS + carrier];
+    for (int axis = 0; axis < 2; axis++) begin
+      value = real'(soft_byte(carrier, axis, per_carrier)) / scale;
+      level = measure_sent_level(sent, axis, case_modulation);
+      if (measure_nearest_level(value, case_modulation) != level)
+        wrong++;
+      error    = value - real'(level);
+      squares += error * error;
+      if (error > peak)
+        peak = error;
+      if (-error > peak)
+        peak = -error;
+    end
+  end
+
+  // First frame and first paired frame of the start
+  if (measure_first_frame < 0.0 && measure_want_frame) begin
+    measure_first_frame = header_time;
+    $display("MEASURE event kind=%s branch=%s event=frame symbols=%0.4f", measure_kind, carries,
+             measure_frame_symbols(header_time));
+  end
+  if (measure_first_paired < 0.0 && measure_want_paired && paired) begin
+    measure_first_paired = header_time;
+    $display("MEASURE event kind=%s branch=AB event=paired symbols=%0.4f", measure_kind,
+             measure_frame_symbols(header_time));
+  end
+  if (measure_found_all())
+    measure_frames_after++;
+
+  $display("MEASURE frame kind=%s index=%0d symbol=%0d carries=%s modulation=%0d rms=%0.5f peak=%0.5f wrong=%0d freq_a=%0d freq_b=%0d",
+           measure_kind, measure_frame_index, last_symbol, carries, case_modulation,
+           $sqrt(squares / DATA_CARRIERS), peak, wrong, $signed(measure_frequency[0]), $signed(measure_frequency[1]));
+  measure_frame_index++;
+endfunction
+
+// The monitor keeps the start of the frame under way, which the next header
+// may replace one out_clk edge before this process sees the finished frame.
+task automatic measure_watch_frames();
+  forever begin
+    @(posedge out_clk);
+    if (frame_start_time != measure_header_latest) begin
+      measure_header_previous = measure_header_latest;
+      measure_header_latest   = frame_start_time;
+    end
+    if (frames_done != measure_frames_seen) begin
+      measure_frames_seen = frames_done;
+      if (measure_kind != "")
+        measure_take_frame(measure_header_latest <= last_frame_end ? measure_header_latest : measure_header_previous);
+    end
+  end
+endtask
+
+// ============================================================================
+// One acquisition
+// ============================================================================
+// STATUS is read every 1/32 symbol, with the NCO words for the frame lines.
+// An event is timed at the read's fetch, so it is late by at most one poll
+// interval.
+task automatic measure_acquire(input string kind, input bit watch_a, input bit watch_b, input bit want_frame,
+                               input bit want_paired, input int frames_wanted);
+  logic [15:0] status;
+  logic [15:0] seen;
+  real         next;
+  real         limit;
+  bit          bit_now;
+
+  measure_kind        = kind;
+  measure_watching    = '{watch_a, watch_b};
+  measure_want_frame   = want_frame;
+  measure_want_paired  = want_paired;
+  measure_first_frame  = -1.0;
+  measure_first_paired = -1.0;
+  measure_frames_after = 0;
+  measure_frame_index  = 0;
+  for (int branch = 0; branch < 2; branch++)
+    for (int event_index = 0; event_index < 2; event_index++)
+      measure_event[branch][event_index] = -1.0;
+  limit       = $realtime + (MEASURE_LIMIT_SYMBOLS + frames_wanted) * MEASURE_SYMBOL_NS;
+  deadline_ns = limit + 2.0 * MEASURE_SYMBOL_NS;
+
+  seen = '0;
+  next = $realtime;
+  while ($realtime < limit && !(measure_found_all() && measure_frames_after >= frames_wanted)) begin
+    read_status(status);
+    spi_read(REG_FREQ_A, measure_frequency[0]);
+    spi_read(REG_FREQ_B, measure_frequency[1]);
+    for (int branch = 0; branch < 2; branch++) begin
+      if (status[STATUS_TIMING_LOCK_A + branch])
+        measure_note(branch, EVENT_TIMING_LOCK, spi_fetch_time);
+      if (status[STATUS_LOCK_A + branch])
+        measure_note(branch, EVENT_LOCK, spi_fetch_time);
+    end
+
+    // Locks lost after they were seen
+    for (int index = STATUS_TIMING_LOCK_A; index <= STATUS_LOCK_B; index++) begin
+      bit_now = status[index];
+      if (seen[index] && !bit_now)
+        $display("MEASURE lost kind=%s branch=%s event=%s symbols=%0.4f", kind, index % 2 == 0 ? "A" : "B",
+                 event_name(index / 2), measure_symbols(index % 2, spi_fetch_time));
+      seen[index] = bit_now;
+    end
+
+    next += measure_poll_ns;
+    wait_until(next);
+  end
+
+  // Events missed within the limit
+  for (int branch = 0; branch < 2; branch++)
+    for (int event_index = 0; event_index < 2; event_index++)
+      if (measure_watching[branch] && measure_event[branch][event_index] < 0.0)
+        $display("MEASURE miss kind=%s branch=%s event=%s limit=%0d", kind, branch == 0 ? "A" : "B",
+                 event_name(event_index), MEASURE_LIMIT_SYMBOLS + frames_wanted);
+  if (want_frame && measure_first_frame < 0.0)
+    $display("MEASURE miss kind=%s branch=any event=frame limit=%0d", kind, MEASURE_LIMIT_SYMBOLS + frames_wanted);
+  if (want_paired && measure_first_paired < 0.0)
+    $display("MEASURE miss kind=%s branch=AB event=paired limit=%0d", kind, MEASURE_LIMIT_SYMBOLS + frames_wanted);
+  if (measure_frames_after < frames_wanted)
+    $display("MEASURE miss kind=%s branch=any event=frames limit=%0d", kind, MEASURE_LIMIT_SYMBOLS + frames_wanted);
+  measure_kind = "";
+endtask
+
+task automatic measure_set_modulation();
+  register_write(REG_CONTROL, (CONTROL_RESET & ~16'h000C) | 16'(case_modulation << 2));
+endtask
+
+// ============================================================================
+// Test
+// ============================================================================
+// First the pad reset is released with both branches playing the case from a
+// random sample. Then both ADC clocks rest through a second pad reset, branch
+// A's clock starts alone, and branch B's clock starts once A has sent frames,
+// with B's samples in step with A's as a broadcast gives them.
+task automatic test_measure();
+  string name;
+  int    first_index;
+  real   release_time;
+  int    frames_wanted [3];
+
+  if (!$value$plusargs("case=%s", name))
+    report_fatal("+case=NAME missing");
+  if (!$value$plusargs("reset_frames=%d", frames_wanted[0]))
+    frames_wanted[0] = 12;
+  if (!$value$plusargs("alone_frames=%d", frames_wanted[1]))
+    frames_wanted[1] = 4;
+  if (!$value$plusargs("beside_frames=%d", frames_wanted[2]))
+    frames_wanted[2] = 8;
+  load_case(name);
+  expected_modulation = case_modulation;
+  $display("MEASURE case name=%s modulation=%0d seed=%0d symbols=%0d", name, case_modulation, seed, case_symbols);
+  fork
+    measure_watch_frames();
+  join_none
+
+  // Pad reset release
+  first_index = $urandom_range(0, ADC_SYMBOL - 1);
+  adc_start(0, SOURCE_CASE, first_index);
+  adc_start(1, SOURCE_CASE, first_index);
+  #($urandom_range(1000, 20000));
+  release_time = $realtime + PAD_RESET_NS;
+  pad_reset();
+  measure_origin = '{release_time, release_time};
+  $display("MEASURE start kind=reset first_sample=%0d", first_index);
+  measure_set_modulation();
+  measure_acquire("reset", 1'b1, 1'b1, 1'b1, 1'b1, frames_wanted[0]);
+
+  // ADC clock of branch A alone
+  adc_stop_low(0);
+  adc_stop_low(1);
+  pad_reset();
+  measure_set_modulation();
+  #($urandom_range(10000, 100000));
+  first_index = $urandom_range(0, ADC_SYMBOL - 1);
+  adc_start(0, SOURCE_CASE, first_index);
+  wait (adc_clock_pin[0] === 1'b1);
+  measure_origin[0] = $realtime;
+  $display("MEASURE start kind=clock_alone first_sample=%0d", first_index);
+  measure_acquire("clock_alone", 1'b1, 1'b0, 1'b1, 1'b0, frames_wanted[1]);
+
+  // ADC clock of branch B beside a locked branch A
+  #($urandom_range(1000, 500000));
+  first_index = adc_index[0];
+  adc_start(1, SOURCE_CASE, first_index);
+  wait (adc_clock_pin[1] === 1'b1);
+  measure_origin[1] = $realtime;
+  $display("MEASURE start kind=clock_beside first_sample=%0d", first_index);
+  measure_acquire("clock_beside", 1'b0, 1'b1, 1'b0, 1'b1, frames_wanted[2]);
+
+  $display("MEASURE done");
+endtask
