@@ -49,7 +49,7 @@ EVENTS = {"reset":        {"timing_lock": 2, "lock": 2, "frame": 1, "paired": 1}
 # One path, no fading, no carrier or sampling offset and 90 dB SNR, so the
 # 10-bit ADC's rounding is the only noise. Each seed draws its own data,
 # noise and constant channel gain of each branch.
-CASE_SYMBOLS = 56
+CASE_SYMBOLS = 60
 CLEAN = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0,), path_powers_db=(0.0,))
 
 
@@ -143,7 +143,7 @@ def build(work, threads):
 LINE = re.compile(r"^MEASURE (\w+)((?: \w+=\S+)*)$")
 FIELDS = {
     "case":  {"name", "modulation", "seed", "symbols"},
-    "start": {"kind", "first_sample"},
+    "start": {"kind", "first_sample", "limit"},
     "event": {"kind", "branch", "event", "symbols"},
     "frame": {"kind", "index", "symbol", "carries", "modulation", "rms", "peak", "wrong", "freq_a", "freq_b"},
     "lost":  {"kind", "branch", "event", "symbols"},
@@ -193,7 +193,9 @@ def collect(records, modulation):
     """Event times by start kind and event, and frame errors, of one run."""
     times, frames, faults = {}, [], []
     for tag, fields in records:
-        if tag == "event":
+        if tag == "start":
+            times.setdefault((fields["kind"], "limit"), []).append(float(fields["limit"]))
+        elif tag == "event":
             times.setdefault((fields["kind"], fields["event"]), []).append(float(fields["symbols"]))
         elif tag == "frame":
             frames.append(fields)
@@ -228,7 +230,10 @@ def acquisition_table(all_times):
             values = [value for times in all_times for value in times.get((kind, event), [])]
             if values:
                 lines.append(f"{label:40s} {event:12s} {spread(values)}")
+    limits = ", ".join(f"{kind} {min(value for times in all_times for value in times.get((kind, 'limit'), [0])):.0f}"
+                       for kind in KINDS)
     lines.append("typical is the median. STATUS is read every 1/32 symbol, so lock events are late by up to that.")
+    lines.append(f"Least limit of a start in symbols: {limits}")
     return "\n".join(lines)
 
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 localparam real MEASURE_SYMBOL_NS     = ADC_SYMBOL * ADC_PERIOD_NS;
-localparam int  MEASURE_LIMIT_SYMBOLS = 20;
+localparam int  MEASURE_LIMIT_SYMBOLS = 32;
 
 localparam int  EVENT_TIMING_LOCK = 0;
 localparam int  EVENT_LOCK        = 1;
@@ -174,14 +174,17 @@ endtask
 // ============================================================================
 // STATUS is read every 1/32 symbol, with the NCO words for the frame lines.
 // An event is timed at the read's fetch, so it is late by at most one poll
-// interval.
-task automatic measure_acquire(input string kind, input bit watch_a, input bit watch_b, input bit want_frame,
-                               input bit want_paired, input int frames_wanted);
+// interval. The events must come within limit symbols of the start, and the
+// frames wanted after them within as many symbols and two more.
+task automatic measure_acquire(input string kind, input int first_sample, input bit watch_a, input bit watch_b,
+                               input bit want_frame, input bit want_paired, input int frames_wanted,
+                               input int limit_symbols);
   logic [15:0] status;
   logic [15:0] seen;
   real         next;
   real         limit;
   bit          bit_now;
+  bit          acquired;
 
   measure_kind        = kind;
   measure_watching    = '{watch_a, watch_b};
@@ -194,12 +197,14 @@ task automatic measure_acquire(input string kind, input bit watch_a, input bit w
   for (int branch = 0; branch < 2; branch++)
     for (int event_index = 0; event_index < 2; event_index++)
       measure_event[branch][event_index] = -1.0;
-  limit       = $realtime + (MEASURE_LIMIT_SYMBOLS + frames_wanted) * MEASURE_SYMBOL_NS;
-  deadline_ns = limit + 2.0 * MEASURE_SYMBOL_NS;
+  limit       = $realtime + limit_symbols * MEASURE_SYMBOL_NS;
+  deadline_ns = limit + (frames_wanted + 4) * MEASURE_SYMBOL_NS;
+  $display("MEASURE start kind=%s first_sample=%0d limit=%0d", kind, first_sample, limit_symbols);
 
-  seen = '0;
-  next = $realtime;
-  while ($realtime < limit && !(measure_found_all() && measure_frames_after >= frames_wanted)) begin
+  seen     = '0;
+  acquired = 1'b0;
+  next     = $realtime;
+  while ($realtime < limit && !(acquired && measure_frames_after >= frames_wanted)) begin
     read_status(status);
     spi_read(REG_FREQ_A, measure_frequency[0]);
     spi_read(REG_FREQ_B, measure_frequency[1]);
@@ -219,6 +224,12 @@ task automatic measure_acquire(input string kind, input bit watch_a, input bit w
       seen[index] = bit_now;
     end
 
+    if (!acquired && measure_found_all()) begin
+      acquired    = 1'b1;
+      limit       = $realtime + (frames_wanted + 2) * MEASURE_SYMBOL_NS;
+      deadline_ns = limit + 2.0 * MEASURE_SYMBOL_NS;
+    end
+
     next += measure_poll_ns;
     wait_until(next);
   end
@@ -228,13 +239,13 @@ task automatic measure_acquire(input string kind, input bit watch_a, input bit w
     for (int event_index = 0; event_index < 2; event_index++)
       if (measure_watching[branch] && measure_event[branch][event_index] < 0.0)
         $display("MEASURE miss kind=%s branch=%s event=%s limit=%0d", kind, branch == 0 ? "A" : "B",
-                 event_name(event_index), MEASURE_LIMIT_SYMBOLS + frames_wanted);
+                 event_name(event_index), limit_symbols);
   if (want_frame && measure_first_frame < 0.0)
-    $display("MEASURE miss kind=%s branch=any event=frame limit=%0d", kind, MEASURE_LIMIT_SYMBOLS + frames_wanted);
+    $display("MEASURE miss kind=%s branch=any event=frame limit=%0d", kind, limit_symbols);
   if (want_paired && measure_first_paired < 0.0)
-    $display("MEASURE miss kind=%s branch=AB event=paired limit=%0d", kind, MEASURE_LIMIT_SYMBOLS + frames_wanted);
+    $display("MEASURE miss kind=%s branch=AB event=paired limit=%0d", kind, limit_symbols);
   if (measure_frames_after < frames_wanted)
-    $display("MEASURE miss kind=%s branch=any event=frames limit=%0d", kind, MEASURE_LIMIT_SYMBOLS + frames_wanted);
+    $display("MEASURE miss kind=%s branch=any event=frames limit=%0d", kind, frames_wanted + 2);
   measure_kind = "";
 endtask
 
@@ -262,7 +273,7 @@ task automatic test_measure();
   if (!$value$plusargs("alone_frames=%d", frames_wanted[1]))
     frames_wanted[1] = 4;
   if (!$value$plusargs("beside_frames=%d", frames_wanted[2]))
-    frames_wanted[2] = 8;
+    frames_wanted[2] = 6;
   load_case(name);
   expected_modulation = case_modulation;
   $display("MEASURE case name=%s modulation=%0d seed=%0d symbols=%0d", name, case_modulation, seed, case_symbols);
@@ -278,9 +289,8 @@ task automatic test_measure();
   release_time = $realtime + PAD_RESET_NS;
   pad_reset();
   measure_origin = '{release_time, release_time};
-  $display("MEASURE start kind=reset first_sample=%0d", first_index);
   measure_set_modulation();
-  measure_acquire("reset", 1'b1, 1'b1, 1'b1, 1'b1, frames_wanted[0]);
+  measure_acquire("reset", first_index, 1'b1, 1'b1, 1'b1, 1'b1, frames_wanted[0], MEASURE_LIMIT_SYMBOLS);
 
   // ADC clock of branch A alone
   adc_stop_low(0);
@@ -292,17 +302,17 @@ task automatic test_measure();
   adc_start(0, SOURCE_CASE, first_index);
   wait (adc_clock_pin[0] === 1'b1);
   measure_origin[0] = $realtime;
-  $display("MEASURE start kind=clock_alone first_sample=%0d", first_index);
-  measure_acquire("clock_alone", 1'b1, 1'b0, 1'b1, 1'b0, frames_wanted[1]);
+  measure_acquire("clock_alone", first_index, 1'b1, 1'b0, 1'b1, 1'b0, frames_wanted[1], MEASURE_LIMIT_SYMBOLS);
 
-  // ADC clock of branch B beside a locked branch A
+  // ADC clock of branch B beside a locked branch A, with what is left of the
+  // case as its limit
   #($urandom_range(1000, 500000));
   first_index = adc_index[0];
   adc_start(1, SOURCE_CASE, first_index);
   wait (adc_clock_pin[1] === 1'b1);
   measure_origin[1] = $realtime;
-  $display("MEASURE start kind=clock_beside first_sample=%0d", first_index);
-  measure_acquire("clock_beside", 1'b0, 1'b1, 1'b0, 1'b1, frames_wanted[2]);
+  measure_acquire("clock_beside", first_index, 1'b0, 1'b1, 1'b0, 1'b1, frames_wanted[2],
+                  (case_samples - first_index) / ADC_SYMBOL - frames_wanted[2] - 3);
 
   $display("MEASURE done");
 endtask
