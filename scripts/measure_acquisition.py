@@ -43,6 +43,9 @@ EVENTS = {"reset":        {"timing_lock": 2, "lock": 2, "frame": 1, "paired": 1}
           "clock_alone":  {"timing_lock": 1, "lock": 1, "frame": 1},
           "clock_beside": {"timing_lock": 1, "lock": 1, "paired": 1}}
 
+# Frames printed after the events of each start
+FRAMES = {"reset": 12, "clock_alone": 4, "clock_beside": 6}
+
 # ----------------------------------------------------------------------------
 # Clean static cases
 # ----------------------------------------------------------------------------
@@ -145,7 +148,8 @@ FIELDS = {
     "case":  {"name", "modulation", "seed", "symbols"},
     "start": {"kind", "first_sample", "limit"},
     "event": {"kind", "branch", "event", "symbols"},
-    "frame": {"kind", "index", "symbol", "carries", "modulation", "rms", "peak", "wrong", "freq_a", "freq_b"},
+    "frame": {"kind", "index", "symbol", "carries", "modulation", "rms", "peak", "wrong", "gain", "phase", "slope",
+              "residual", "freq_a", "freq_b"},
     "lost":  {"kind", "branch", "event", "symbols"},
     "miss":  {"kind", "branch", "event", "limit"},
     "done":  set(),
@@ -157,7 +161,8 @@ FIELDS = {
 def simulate(binary, work, name, seed):
     log = work / f"{name}.log"
     command = [str(binary), f"+verilator+seed+{seed}", "+test=measure", f"+case={name}", f"+seed={seed}",
-               f"+period_ns={CORE_PERIOD_NS}"]
+               f"+period_ns={CORE_PERIOD_NS}", f"+reset_frames={FRAMES['reset']}",
+               f"+alone_frames={FRAMES['clock_alone']}", f"+beside_frames={FRAMES['clock_beside']}"]
     started = time.time()
     try:
         with open(log, "w") as handle:
@@ -206,6 +211,10 @@ def collect(records, modulation):
             found = len(times.get((kind, event), []))
             if found != count:
                 faults.append(f"{found} {event} lines for start {kind}, {count} expected")
+    for kind, count in FRAMES.items():
+        found = sum(fields["kind"] == kind for fields in frames)
+        if found < count:
+            faults.append(f"{found} frame lines for start {kind}, at least {count} expected")
     for fields in frames:
         if int(fields["modulation"]) != modulation:
             faults.append(f"frame of modulation {fields['modulation']} in a case of {modulation}")
@@ -254,6 +263,20 @@ def error_table(all_frames):
                          f"{max(rms):7.4f}  {peak:6.4f}  {step:6.4f}  {step / 6 ** 0.5:7.4f}")
     lines.append("rms is of the complex error against the transmitted point over the 384 data carriers, and peak")
     lines.append("the largest error of one axis. The soft byte rounds to 1 LSB, so rounding alone gives LSB/sqrt(6).")
+    lines.append("")
+    lines.append("Fit of y/x = 1 + gain + j (phase + slope (k - 216)) per frame, largest magnitudes over the frames")
+    lines.append(f"{'modulation':10s} {'count':>5s}  {'left rms':>8s}  {'worst':>7s}  {'gain':>7s}  {'phase':>7s}  "
+                 f"{'slope':>9s}")
+    for modulation, name in MODULATIONS.items():
+        frames = [fields for key, fields in all_frames if key == modulation]
+        if not frames:
+            continue
+        left = [float(fields["residual"]) for fields in frames]
+        pooled = (sum(value * value for value in left) / len(left)) ** 0.5
+        largest = {key: max(abs(float(fields[key])) for fields in frames) for key in ("gain", "phase", "slope")}
+        lines.append(f"{name:10s} {len(frames):5d}  {pooled:8.4f}  {max(left):7.4f}  {largest['gain']:7.4f}  "
+                     f"{largest['phase']:7.2f}  {largest['slope']:9.5f}")
+    lines.append("left rms is the error after the fit, gain relative, phase in degrees, slope in degrees a carrier.")
     return "\n".join(lines)
 
 

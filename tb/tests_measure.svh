@@ -83,16 +83,35 @@ function automatic int measure_nearest_level(real value, int modulation);
   return level;
 endfunction
 
+// Beside the rms error, each frame gives the gain error, the common phase
+// and the phase slope across the carriers that fit y / x best, and the rms
+// error left after that fit.
 function automatic void measure_take_frame(real header_time);
   int         per_carrier;
   real        scale;
   logic [7:0] sent;
-  real        value;
+  int         carrier_of [DATA_CARRIERS];
+  real        received [DATA_CARRIERS][2];
+  int         point [DATA_CARRIERS][2];
   real        error;
   real        squares;
   real        peak;
-  int         level;
   int         wrong;
+  real        energy;
+  real        ratio_re;
+  real        ratio_im;
+  real        position;
+  real        sum_gain;
+  real        sum_x;
+  real        sum_xx;
+  real        sum_phase;
+  real        sum_xphase;
+  real        gain;
+  real        phase;
+  real        slope;
+  real        model_re;
+  real        model_im;
+  real        residual;
   bit         paired;
   bit         lock_a;
   bit         lock_b;
@@ -119,17 +138,50 @@ function automatic void measure_take_frame(real header_time);
   for (int carrier = 0; carrier < DATA_CARRIERS; carrier++) begin
     sent = tx_memory[last_symbol * DATA_CARRIERS + carrier];
     for (int axis = 0; axis < 2; axis++) begin
-      value = real'(soft_byte(carrier, axis, per_carrier)) / scale;
-      level = measure_sent_level(sent, axis, case_modulation);
-      if (measure_nearest_level(value, case_modulation) != level)
+      received[carrier][axis] = real'(soft_byte(carrier, axis, per_carrier)) / scale;
+      point[carrier][axis]    = measure_sent_level(sent, axis, case_modulation);
+      if (measure_nearest_level(received[carrier][axis], case_modulation) != point[carrier][axis])
         wrong++;
-      error    = value - real'(level);
+      error    = received[carrier][axis] - real'(point[carrier][axis]);
       squares += error * error;
       if (error > peak)
         peak = error;
       if (-error > peak)
         peak = -error;
     end
+  end
+
+  // Gain, phase and slope of y / x against carrier k - 216
+  data_carriers(last_symbol, carrier_of);
+  sum_gain   = 0.0;
+  sum_x      = 0.0;
+  sum_xx     = 0.0;
+  sum_phase  = 0.0;
+  sum_xphase = 0.0;
+  for (int carrier = 0; carrier < DATA_CARRIERS; carrier++) begin
+    energy     = real'(point[carrier][0] * point[carrier][0] + point[carrier][1] * point[carrier][1]);
+    ratio_re   = (received[carrier][0] * point[carrier][0] + received[carrier][1] * point[carrier][1]) / energy;
+    ratio_im   = (received[carrier][1] * point[carrier][0] - received[carrier][0] * point[carrier][1]) / energy;
+    position   = real'(carrier_of[carrier] - 216);
+    sum_gain   += ratio_re - 1.0;
+    sum_x      += position;
+    sum_xx     += position * position;
+    sum_phase  += ratio_im;
+    sum_xphase += position * ratio_im;
+  end
+  gain  = sum_gain / DATA_CARRIERS;
+  slope = (DATA_CARRIERS * sum_xphase - sum_x * sum_phase) / (DATA_CARRIERS * sum_xx - sum_x * sum_x);
+  phase = (sum_phase - slope * sum_x) / DATA_CARRIERS;
+
+  residual = 0.0;
+  for (int carrier = 0; carrier < DATA_CARRIERS; carrier++) begin
+    position  = real'(carrier_of[carrier] - 216);
+    ratio_re  = 1.0 + gain;
+    ratio_im  = phase + slope * position;
+    model_re  = ratio_re * point[carrier][0] - ratio_im * point[carrier][1];
+    model_im  = ratio_re * point[carrier][1] + ratio_im * point[carrier][0];
+    residual += (received[carrier][0] - model_re) * (received[carrier][0] - model_re)
+                + (received[carrier][1] - model_im) * (received[carrier][1] - model_im);
   end
 
   // First frame and first paired frame of the start
@@ -146,9 +198,10 @@ function automatic void measure_take_frame(real header_time);
   if (measure_found_all())
     measure_frames_after++;
 
-  $display("MEASURE frame kind=%s index=%0d symbol=%0d carries=%s modulation=%0d rms=%0.5f peak=%0.5f wrong=%0d freq_a=%0d freq_b=%0d",
+  $display("MEASURE frame kind=%s index=%0d symbol=%0d carries=%s modulation=%0d rms=%0.5f peak=%0.5f wrong=%0d gain=%0.5f phase=%0.3f slope=%0.5f residual=%0.5f freq_a=%0d freq_b=%0d",
            measure_kind, measure_frame_index, last_symbol, carries, case_modulation,
-           $sqrt(squares / DATA_CARRIERS), peak, wrong, $signed(measure_frequency[0]), $signed(measure_frequency[1]));
+           $sqrt(squares / DATA_CARRIERS), peak, wrong, gain, phase * 180.0 / 3.14159265358979, slope * 180.0 / 3.14159265358979,
+           $sqrt(residual / DATA_CARRIERS), $signed(measure_frequency[0]), $signed(measure_frequency[1]));
   measure_frame_index++;
 endfunction
 
