@@ -385,6 +385,15 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - 889554b
+   * - ``acquisition_first`` (RTL)
+     - acquisition time and equalized error, clean cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 88418cb
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -405,6 +414,10 @@ recorded under run ``tests_second``.
 The bench run ``mirror``, in which both branches send each symbol from the
 same samples and the noise-free case ``quiet`` holds the noise floor, is
 recorded under run ``bench_sixth``.
+
+The acquisition times and the equalized error on clean static cases, which
+the test ``measure`` gives outside the bench runs, are recorded under run
+``acquisition_first``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
