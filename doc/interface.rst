@@ -449,6 +449,8 @@ grid.
 When one branch is unlocked, its clock has stopped or its symbol has no
 partner within a quarter symbol, the header's paired bit is 0, the frame
 carries the locked branch alone and that branch's SNR alone forms the CSI.
+A ready symbol of a branch that is no longer locked is dropped, so each
+symbol is sent once.
 
 7 Collisions on shared resources
 ================================
@@ -522,13 +524,17 @@ given below with their outcome.
        lost, so that the transform can deliver the next one.
    * - Symbols of both branches ready together
      - They are combined when both branches are locked and the symbols end
-       within 31,680 cycles of each other. Otherwise the older symbol is
-       sent first, and branch A first when both are equally old.
+       within 31,680 cycles of each other. When both branches are locked
+       and the symbols are further apart, the older symbol is sent first,
+       and branch A first when both are equally old. A ready symbol of a
+       branch that is no longer locked is dropped, so each symbol is sent
+       once, from the locked branch.
    * - A symbol of one branch ready while the other branch is locked and
        has none ready
      - It waits for its partner for up to 31,680 cycles from its end, and
        is then sent alone. A symbol whose other branch is unlocked is sent
-       alone at once.
+       alone at once. A symbol whose own branch loses lock before it is
+       sent is dropped.
    * - Combiner against a full output FIFO
      - The combiner waits and no byte is lost. The FIFO holds eight bytes
        and empties at one byte per ``out_clk`` period.

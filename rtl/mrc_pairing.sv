@@ -24,6 +24,8 @@ module mrc_pairing (
   logic        ready_b;
   logic        pending_a;
   logic        pending_b;
+  logic        live_a;
+  logic        live_b;
   logic [15:0] age_a;
   logic [15:0] age_b;
   logic [15:0] age_next_a;
@@ -63,11 +65,16 @@ module mrc_pairing (
   // The age compares are held in registers (older_a, in_window and
   // window_open_*) that are updated with the ages, so the decision is a few
   // gates deep. They are exact whenever the symbols they describe are pending.
-  assign partners   = pending_a && pending_b && locked_a && locked_b && in_window;
+  // A pending symbol of a branch that has lost lock is never sent and is
+  // dropped in the next cycle, so each symbol leaves once, from the branch
+  // that is still locked.
+  assign live_a     = pending_a && locked_a;
+  assign live_b     = pending_b && locked_b;
+  assign partners   = live_a && live_b && in_window;
 
   // A lone symbol waits for a locked partner until the window closes
-  assign wait_for_b = pending_a && !pending_b && locked_b && window_open_a;
-  assign wait_for_a = pending_b && !pending_a && locked_a && window_open_b;
+  assign wait_for_b = live_a && !pending_b && locked_b && window_open_a;
+  assign wait_for_a = live_b && !pending_a && locked_a && window_open_b;
 
   always_comb begin
     use_a = 1'b0;
@@ -75,12 +82,12 @@ module mrc_pairing (
     if (partners) begin
       use_a = 1'b1;
       use_b = 1'b1;
-    end else if (pending_a && pending_b) begin
+    end else if (live_a && live_b) begin
       use_a = older_a;
       use_b = !older_a;
-    end else if (pending_a && !wait_for_b) begin
+    end else if (live_a && !wait_for_b) begin
       use_a = 1'b1;
-    end else if (pending_b && !wait_for_a) begin
+    end else if (live_b && !wait_for_a) begin
       use_b = 1'b1;
     end
   end
@@ -121,12 +128,12 @@ module mrc_pairing (
     end else begin
       if (ready_a)
         pending_a <= 1'b1;
-      else if (taken_a)
+      else if (taken_a || !locked_a)
         pending_a <= 1'b0;
 
       if (ready_b)
         pending_b <= 1'b1;
-      else if (taken_b)
+      else if (taken_b || !locked_b)
         pending_b <= 1'b0;
 
       age_a <= age_next_a;
