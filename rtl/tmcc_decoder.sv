@@ -76,6 +76,13 @@ module tmcc_decoder (
   logic               work_counted;
   logic               decide;
   logic               work_branch_q;
+  logic               alone_a;
+  logic               alone_b;
+  logic               alone_before_a;
+  logic               alone_before_b;
+  logic               shifted_before;
+  logic               turn_taken;
+  logic               bit_valid;
 
   assign correlator_start = !working && (hold_full_a || hold_full_b);
   assign work_branch      = working ? work_branch_q : !hold_full_a;
@@ -85,6 +92,15 @@ module tmcc_decoder (
   assign work_counted     = work_branch ? previous_valid_b[work_slot] : previous_valid_a[work_slot];
   assign decide           = decide_pending && !working && !hold_full_a && !hold_full_b;
   assign correlator_clear = decide;
+
+  // Frames that alternate between branches
+  // A frame of one branch alone that follows a frame of the other branch
+  // alone may carry the same symbol, so it adds no bit when that frame did.
+  // Each branch then keeps its reference over the other branch's frame.
+  assign alone_a    = seen_a && !seen_b;
+  assign alone_b    = seen_b && !seen_a;
+  assign turn_taken = shifted_before && ((alone_a && alone_before_b) || (alone_b && alone_before_a));
+  assign bit_valid  = decide && counted_any && !turn_taken;
 
   tmcc_correlator u_correlator (
     .clk         (clk),
@@ -189,6 +205,9 @@ module tmcc_decoder (
       work_branch_q    <= 1'b0;
       counted_any      <= 1'b0;
       decide_pending   <= 1'b0;
+      alone_before_a   <= 1'b0;
+      alone_before_b   <= 1'b0;
+      shifted_before   <= 1'b0;
     end else begin
       // Newest value of a TMCC carrier
       if (fire && tmcc_carrier && !in_branch) begin
@@ -217,7 +236,7 @@ module tmcc_decoder (
         end
       end
 
-      // Symbol end; a branch that sent nothing this symbol loses its reference
+      // Frame end; a branch that missed a symbol loses its reference
       if (symbol_done)
         decide_pending <= 1'b1;
       if (decide) begin
@@ -225,9 +244,12 @@ module tmcc_decoder (
         counted_any    <= 1'b0;
         seen_a         <= 1'b0;
         seen_b         <= 1'b0;
-        if (!seen_a)
+        alone_before_a <= alone_a;
+        alone_before_b <= alone_b;
+        shifted_before <= bit_valid;
+        if (!seen_a && !(alone_b && alone_before_a))
           previous_valid_a <= '0;
-        if (!seen_b)
+        if (!seen_b && !(alone_a && alone_before_b))
           previous_valid_b <= '0;
       end
     end
@@ -239,7 +261,7 @@ module tmcc_decoder (
   tmcc_frame_sync u_frame_sync (
     .clk         (clk),
     .rst_n       (rst_n),
-    .bit_valid   (decide && counted_any),
+    .bit_valid   (bit_valid),
     .bit_value   (correlation < 0),
     .tmcc_bits   (tmcc_bits),
     .frame_sync  (frame_sync),
