@@ -166,7 +166,9 @@ module mrc_serializer (
   // Soft byte of one axis value in quarter steps
   // ==========================================================================
   // Level 0 is the sign bit, levels 1 and 2 the magnitude bits of 16QAM and
-  // 64QAM. Each is rounded to the nearest step and saturated to 8 bits.
+  // 64QAM. A magnitude bit is positive (bit 0) beyond its threshold, so that
+  // 16QAM sends 0000 at (+3, +3). Each is rounded to the nearest step and
+  // saturated to 8 bits.
   function automatic logic [7:0] soft_byte(input logic signed [11:0] value,
                                            input logic [1:0]         level);
     logic signed [13:0] wide;
@@ -178,8 +180,8 @@ module mrc_serializer (
     distance  = (magnitude >= 14'sd256) ? magnitude - 14'sd256 : 14'sd256 - magnitude;
     case (level)
       2'd0:    scaled = (wide + 14'sd2) >>> 2;
-      2'd1:    scaled = (14'sd258 - magnitude) >>> 2;
-      default: scaled = (14'sd130 - distance) >>> 2;
+      2'd1:    scaled = (magnitude - 14'sd254) >>> 2;
+      default: scaled = (distance - 14'sd126) >>> 2;
     endcase
     if (scaled > 14'sd127)
       return 8'h7F;
