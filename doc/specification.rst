@@ -638,8 +638,10 @@ The chip has four modes, each with its own SDC and sign-off entry.
 
 The output registers are clocked by the inverted divided clock, so
 ``out_data`` and ``out_valid`` change at the falling edge of ``out_clk`` and
-are centred on its rising edge. The divider runs on the core clock of group
-G0.
+are centred on its rising edge. The pad reset clears them asynchronously,
+but the output reset (RESET[3]) is taken synchronously on their own clock,
+so that it too changes the pins only at a falling edge. The divider runs on
+the core clock of group G0.
 
 Each clock domain has its own reset synchronizer, with asynchronous
 assertion and synchronous release. ``u_clkrst`` combines the pad reset with

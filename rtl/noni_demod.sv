@@ -1189,6 +1189,7 @@ module noni_demod #(
     .rst_n          (rst_out_n),
     .out_reg_clk    (out_reg_clk),
     .out_rst_n      (rst_out_n),
+    .pad_rst_n      (rst_core_n),
     .byte_valid     (byte_valid),
     .byte_ready     (byte_ready),
     .byte_data      (byte_data),

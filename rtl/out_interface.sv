@@ -7,6 +7,7 @@ module out_interface (
   input  logic       rst_n,
   input  logic       out_reg_clk,
   input  logic       out_rst_n,
+  input  logic       pad_rst_n,
   input  logic       byte_valid,
   output logic       byte_ready,
   input  logic [7:0] byte_data,
@@ -52,11 +53,17 @@ module out_interface (
   // --------------------------------------------------------------------------
   // Output registers (out_reg_clk)
   // --------------------------------------------------------------------------
+  // The pad reset clears the pins at once. The output reset is taken at the
+  // registers' own edge, so that the pins change only as out_clk falls.
   logic [7:0] out_byte;
   logic       out_valid;
 
-  always_ff @(posedge out_reg_clk or negedge out_rst_n) begin
-    if (!out_rst_n) begin
+  always_ff @(posedge out_reg_clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
+      read_pointer <= '0;
+      out_byte     <= '0;
+      out_valid    <= 1'b0;
+    end else if (!out_rst_n) begin
       read_pointer <= '0;
       out_byte     <= '0;
       out_valid    <= 1'b0;
