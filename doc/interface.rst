@@ -633,9 +633,11 @@ where a BIST run meets the function are given below.
    * - Functional access against BIST access on a macro
      - None can occur. The data path is in reset while ``A_BIST_EN`` is 1,
        with at least one idle cycle before and after each change of
-       ``A_BIST_EN``.
+       ``A_BIST_EN`` that the controller makes.
    * - Pad reset during the BIST
-     - The run is aborted and BIST_STATUS reads 0.
+     - The run is aborted and BIST_STATUS reads 0. The pad reset drops
+       ``A_BIST_EN`` at once, without the idle cycles, because no unit uses
+       a macro's contents after it.
    * - End of the BIST
      - Done and pass are set together in BIST_STATUS, and busy is
        cleared. IRQ_STATUS[5] is set one core cycle later, parked CONTROL

@@ -1035,6 +1035,13 @@ each change of ``A_BIST_EN``, as the SRAM datasheet requires. The host starts
 it and reads the pass flag, the failing macros and the first failing address
 over SPI.
 
+A pad reset aborts a run. It clears the controller and the wrappers' BIST
+registers asynchronously, so ``A_BIST_EN`` falls at once, without the idle
+cycles and possibly next to an access. The rule protects the macro's
+contents, and no unit relies on them after a pad reset. The wrappers'
+assertion of the rule therefore skips the clock edges at which the pad reset
+is asserted.
+
 9 Budgets
 =========
 

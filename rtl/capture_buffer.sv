@@ -4,6 +4,7 @@
 module capture_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pad_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        in_valid,
@@ -111,6 +112,7 @@ module capture_buffer (
   sram_512x64 u_ram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .pad_rst_n    (pad_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .request      (ram_request),

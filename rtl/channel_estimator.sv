@@ -4,6 +4,7 @@
 module channel_estimator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               pad_rst_n,
   input  logic               test_mode,
   input  logic               scan_en,
 
@@ -588,6 +589,7 @@ module channel_estimator (
   sram_512x64 u_hist0_ram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .pad_rst_n    (pad_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .request      (hist0_request),
@@ -608,6 +610,7 @@ module channel_estimator (
   sram_512x64 u_hist1_ram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .pad_rst_n    (pad_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .request      (hist1_request),

@@ -4,6 +4,7 @@
 module fft (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               pad_rst_n,
   input  logic               test_mode,
   input  logic               scan_en,
 
@@ -291,6 +292,7 @@ module fft (
   sram_512x64 u_work_ram (
     .clk          (clk),
     .rst_n        (rst_n),
+    .pad_rst_n    (pad_rst_n),
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .request      (memory_request),

@@ -547,6 +547,7 @@ module noni_demod #(
   gi_correlator u_corr_a (
     .clk          (clk_g3),
     .rst_n        (rst_front_a_n),
+    .pad_rst_n    (rst_core_n),
     .test_mode    (test_mode_core),
     .scan_en      (scan_en_core),
     .in_valid     (derotated_valid_a),
@@ -572,6 +573,7 @@ module noni_demod #(
   capture_buffer u_cap_a (
     .clk          (clk_g3),
     .rst_n        (rst_front_a_n),
+    .pad_rst_n    (rst_core_n),
     .test_mode    (test_mode_core),
     .scan_en      (scan_en_core),
     .in_valid     (derotated_valid_a),
@@ -666,6 +668,7 @@ module noni_demod #(
   gi_correlator u_corr_b (
     .clk          (clk_g2),
     .rst_n        (rst_front_b_n),
+    .pad_rst_n    (rst_core_n),
     .test_mode    (test_mode_core),
     .scan_en      (scan_en_core),
     .in_valid     (derotated_valid_b),
@@ -691,6 +694,7 @@ module noni_demod #(
   capture_buffer u_cap_b (
     .clk          (clk_g2),
     .rst_n        (rst_front_b_n),
+    .pad_rst_n    (rst_core_n),
     .test_mode    (test_mode_core),
     .scan_en      (scan_en_core),
     .in_valid     (derotated_valid_b),
@@ -793,6 +797,7 @@ module noni_demod #(
   fft u_fft (
     .clk             (clk_g1),
     .rst_n           (rst_fft_n),
+    .pad_rst_n       (rst_core_n),
     .test_mode       (test_mode_core),
     .scan_en         (scan_en_core),
     .window_ready_a  (fft_window_ready_a),
@@ -934,6 +939,7 @@ module noni_demod #(
   channel_estimator u_chest_a (
     .clk                  (clk_g1),
     .rst_n                (rst_chest_a_n),
+    .pad_rst_n            (rst_core_n),
     .test_mode            (test_mode_core),
     .scan_en              (scan_en_core),
     .in_valid             (chest_in_valid_a),
@@ -985,6 +991,7 @@ module noni_demod #(
   channel_estimator u_chest_b (
     .clk                  (clk_g2),
     .rst_n                (rst_chest_b_n),
+    .pad_rst_n            (rst_core_n),
     .test_mode            (test_mode_core),
     .scan_en              (scan_en_core),
     .in_valid             (chest_in_valid_b),

@@ -5,6 +5,7 @@
 module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pad_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        request,
@@ -158,13 +159,14 @@ module sram_512x64 (
   // --------------------------------------------------------------------------
   // No access at the clock edge that samples a new A_BIST_EN, nor at the edges
   // just before and just after it. Unknown values before the first reset are
-  // not counted as a violation.
+  // not counted as a violation. The pad reset clears A_BIST_EN at once, as an
+  // asynchronous reset may, so the edges that it spans are not checked.
   logic macro_access;
 
   assign macro_access = macro_enable | macro_bist_request;
 
   always_ff @(posedge clk) begin
-    if (!test_mode) begin
+    if (!test_mode && pad_rst_n) begin
       assert (((macro_bist_enable != $past(macro_bist_enable)) && (macro_access || $past(macro_access))) !== 1'b1);
       assert ((($past(macro_bist_enable) != $past(macro_bist_enable, 2)) && macro_access) !== 1'b1);
     end
