@@ -463,7 +463,8 @@ grid.
 When one branch is unlocked, its clock has stopped or its symbol has no
 partner ready within a quarter symbol of it, the header's paired bit is 0,
 the frame carries the locked branch alone and that branch's SNR alone forms
-the CSI.
+the CSI. A ready symbol of a branch that is no longer locked is dropped, so
+each symbol is sent once.
 
 7 Collisions on shared resources
 ================================
@@ -537,13 +538,17 @@ given below with their outcome.
        lost, so that the transform can deliver the next one.
    * - Symbols of both branches ready together
      - They are combined when both branches are locked and the symbols are
-       ready within 31,680 cycles of each other. Otherwise the older symbol is
-       sent first, and branch A first when both are equally old.
+       ready within 31,680 cycles of each other. When both branches are
+       locked and the symbols are further apart, the older symbol is sent
+       first, and branch A first when both are equally old. A ready symbol
+       of a branch that is no longer locked is dropped, so each symbol is
+       sent once, from the locked branch.
    * - A symbol of one branch ready while the other branch is locked and
        has none ready
      - It waits for its partner for up to 31,680 cycles from the time it
-       is ready, and is then sent alone. A symbol whose other branch is unlocked is sent
-       alone at once.
+       is ready, and is then sent alone. A symbol whose other branch is
+       unlocked is sent alone at once. A symbol whose own branch loses lock
+       before it is sent is dropped.
    * - Combiner against a full output FIFO
      - The combiner waits and no byte is lost. The FIFO holds eight bytes
        and empties at one byte per ``out_clk`` period.
@@ -643,9 +648,11 @@ where a BIST run meets the function are given below.
    * - Functional access against BIST access on a macro
      - None can occur. The data path is in reset while ``A_BIST_EN`` is 1,
        with at least one idle cycle before and after each change of
-       ``A_BIST_EN``.
+       ``A_BIST_EN`` that the controller makes.
    * - Pad reset during the BIST
-     - The run is aborted and BIST_STATUS reads 0.
+     - The run is aborted and BIST_STATUS reads 0. The pad reset drops
+       ``A_BIST_EN`` at once, without the idle cycles, because no unit uses
+       a macro's contents after it.
    * - End of the BIST
      - Done and pass are set together in BIST_STATUS, and busy is
        cleared. IRQ_STATUS[5] is set one core cycle later, parked CONTROL

@@ -640,8 +640,10 @@ The chip has four modes, each with its own SDC and sign-off entry.
 
 The output registers are clocked by the inverted divided clock, so
 ``out_data`` and ``out_valid`` change at the falling edge of ``out_clk`` and
-are centred on its rising edge. The divider runs on the core clock of group
-G0.
+are centred on its rising edge. The pad reset clears them asynchronously,
+but the output reset (RESET[3]) is taken synchronously on their own clock,
+so that it too changes the pins only at a falling edge. The divider runs on
+the core clock of group G0.
 
 Each clock domain has its own reset synchronizer, with asynchronous
 assertion and synchronous release. ``u_clkrst`` combines the pad reset with
@@ -1038,6 +1040,13 @@ and exit hold the data path in reset, with one idle cycle before and after
 each change of ``A_BIST_EN``, as the SRAM datasheet requires. The host starts
 it and reads the pass flag, the failing macros and the first failing address
 over SPI.
+
+A pad reset aborts a run. It clears the controller and the wrappers' BIST
+registers asynchronously, so ``A_BIST_EN`` falls at once, without the idle
+cycles and possibly next to an access. The rule protects the macro's
+contents, and no unit relies on them after a pad reset. The wrappers'
+assertion of the rule therefore skips the clock edges at which the pad reset
+is asserted.
 
 9 Budgets
 =========
