@@ -163,7 +163,11 @@ module noni_demod_tb;
       "workload":     test_stream("workload", "workload");
       "freq_range":   test_stream("freq_range", "freq_range");
       "freq_beyond":  test_stream("freq_beyond", "freq_beyond");
-      "noisy_branch": test_stream("noisy_branch", "noisy_branch");
+      "noisy_branch": begin
+        test_stream("noisy_branch", "noisy_branch");
+        if (!finished)
+          test_pending_reset("noisy_branch");
+      end
       "window_move":  test_stream("window_move", "window_move");
       "alternate":    test_stream("alternate", "noisy_branch");
       "mirror":       test_mirror();

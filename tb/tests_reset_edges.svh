@@ -44,11 +44,11 @@ always @(posedge out_valid)
   if (out_clk_watch)
     report_error("out_valid high with no stream");
 
-// out_valid, and out_data while a byte is on it, hold from just after each
-// falling edge of out_clk to just before the next, in every run. They are
-// sampled a quarter core period away from the clk edges, so that no sample
-// races an update. A pad reset in the window clears them at once and is not
-// counted.
+// out_valid and out_data hold from just after each falling edge of out_clk
+// to just before the next, in every run and through the soft resets. They
+// are sampled a quarter core period away from the clk edges, so that no
+// sample races an update. A pad reset in the window clears them at once and
+// is not counted.
 real pad_fall_time = -1.0;
 
 always @(negedge rst_n)
@@ -61,7 +61,7 @@ always @(negedge out_clk) begin
   #(0.25 * period_ns);
   launched = {out_valid, out_data};
   #(3.5 * period_ns);
-  if (rst_n && pad_fall_time < fall_time && (out_valid !== launched[8] || (out_valid && out_data !== launched[7:0])))
+  if (rst_n && pad_fall_time < fall_time && {out_valid, out_data} !== launched)
     report_error($sformatf("out_valid/out_data went from %b/0x%02h to %b/0x%02h between falling edges of out_clk",
                            launched[8], launched[7:0], out_valid, out_data));
 end

@@ -10,6 +10,12 @@ localparam real ALIVE_WAIT_NS = 18000.0;
 // the middle of its load into the transform
 localparam real LOAD_RESET_CYCLES = 1550.0;
 
+// Output holds by RESET[3]: one released after the capture buffer has begun
+// to overwrite the next symbol's window, and one of about four symbols
+localparam real HOLD_RELEASE_CYCLES = 75000.0;
+localparam real LONG_HOLD_CYCLES    = 500000.0;
+localparam int  FRAMES_AFTER_HOLD   = 1;
+
 // The next falling edge of adc_a_clk that is at least lead_ns ahead. Both
 // ADC clocks run at their nominal period in these tests.
 function automatic real adc_a_fall_after(real lead_ns);
@@ -64,6 +70,58 @@ task automatic pad_reset_on_adc_edge(input string what, input bit read_during, i
 endtask
 
 // ============================================================================
+// Output resets
+// ============================================================================
+// RESET[3] is set while bytes are on the bus. The monitor then hunts for the
+// next header, and the output stays quiet from 40 core cycles after the
+// setting write until 64 after the clearing one.
+task automatic output_reset_set();
+  spi_write(REG_RESET, RESET_OUTPUT);
+  monitor_resync();
+  quiet_from  = spi_last_edge_time + cycles_to_ns(40.0);
+  quiet_until = 1.0e30;
+endtask
+
+task automatic output_reset_clear(input real release_time);
+  wait_until(release_time - SPI_WRITE_LAST_EDGE_NS);
+  spi_write(REG_RESET, 16'h0000);
+  quiet_until = spi_last_edge_time + cycles_to_ns(64.0);
+endtask
+
+// One output reset at its minimum length in each core cycle of an out_clk
+// period, so that the monitor of out_valid and out_data sees the registers
+// cleared at every phase of out_clk
+task automatic output_resets_by_phase();
+  for (int phase = 0; phase < 4; phase++) begin
+    while (out_valid !== 1'b1)
+      #(10.0);
+    @(negedge out_clk);
+    #(cycles_to_ns(real'(phase) + 0.3));
+    output_reset_set();
+    output_reset_clear($realtime);
+  end
+endtask
+
+// Output held from a frame on the bus, released either hold_cycles after
+// the capture of the next symbol ends or hold_cycles after the hold starts
+task automatic hold_output(input real hold_cycles, input bit from_capture);
+  int symbol;
+  while (frame_fill <= 400)
+    #(200.0);
+  symbol = last_symbol + 2;
+  output_reset_set();
+  if (from_capture) begin
+    while (capture_end_time[0][symbol] == 0.0)
+      #(1000.0);
+    output_reset_clear(capture_end_time[0][symbol] + cycles_to_ns(hold_cycles));
+  end
+  else
+    output_reset_clear(spi_last_edge_time + cycles_to_ns(hold_cycles));
+  $display("[%t] output held for %0.0f cycles from a frame of symbol %0d", $realtime,
+           (spi_last_edge_time - quiet_from) / period_ns + 40.0, symbol - 1);
+endtask
+
+// ============================================================================
 // Resets alone in traffic
 // ============================================================================
 task automatic test_resets();
@@ -73,6 +131,8 @@ task automatic test_resets();
   int          handled;
   int          step;
   real         quiet_end;
+  bit          skips_allowed;
+  int          frames_at_release;
 
   // Resets at random points of the transfer come first, so that the stream
   // below also shows that both branches still lock after them
@@ -115,33 +175,56 @@ task automatic test_resets();
   handled = 0;
   step = 0;
   quiet_end = 0.0;
-  while (step < 4 && $realtime < limit) begin
+  skips_allowed = 1'b0;
+  frames_at_release = 0;
+  while (step < 6 && $realtime < limit) begin
     #(1000.0);
     if (frames_done > handled) begin
       handled = frames_done;
+
+      // After an output hold a symbol that could not be delivered may be
+      // left out, and the TMCC bits are judged from the first symbol after
+      // the gap, whose reference is lost
+      if (skips_allowed && last_symbol != symbol_before_last + 1)
+        first_symbol_since_reset = last_symbol;
       if (quiet_end == 0.0)
         follow_frame("resets");
+      if (skips_allowed)
+        after_resync = 1'b1;
       if (!seen_paired)
         continue;
 
       case (step)
-        // Output interface, cut in the middle of the next frame
+        // Output interface, cut in the middle of the next frame, once in
+        // each core cycle of an out_clk period
         0: begin
           while (frame_fill <= 400)
             #(200.0);
-          spi_write(REG_RESET, RESET_OUTPUT);
-          monitor_resync();
-          quiet_from  = spi_last_edge_time + cycles_to_ns(40.0);
-          quiet_until = 1.0e30;
-          spi_write(REG_RESET, 16'h0000);
-          quiet_until = spi_last_edge_time + cycles_to_ns(64.0);
+          output_resets_by_phase();
           $display("[%t] output interface reset", $realtime);
           step = 1;
         end
 
+        // Output held until 75,000 cycles after the capture of the next
+        // symbol ends, then for about four symbols. Every frame after a
+        // hold must carry a transmitted symbol intact.
+        1: begin
+          hold_output(HOLD_RELEASE_CYCLES, 1'b1);
+          skips_allowed     = 1'b1;
+          frames_at_release = frames_done;
+          step = 2;
+        end
+        2: if (frames_done >= frames_at_release + FRAMES_AFTER_HOLD) begin
+          hold_output(LONG_HOLD_CYCLES, 1'b0);
+          frames_at_release = frames_done;
+          step = 3;
+        end
+
         // Front end A, while the transform loads A's next window: the load
         // is abandoned and branch B goes on alone
-        1: begin
+        3: if (frames_done >= frames_at_release + FRAMES_AFTER_HOLD) begin
+          skips_allowed = 1'b0;
+          after_resync  = 1'b0;
           while (capture_end_time[0][last_symbol + 1] == 0.0)
             #(100.0);
           wait_until(capture_end_time[0][last_symbol + 1] + cycles_to_ns(LOAD_RESET_CYCLES) - SPI_WRITE_LAST_EDGE_NS);
@@ -158,11 +241,11 @@ task automatic test_resets();
           policy_lost_branch = 0;
           policy_lost_after  = $realtime + 0.1 * SYMBOL_NS;
           $display("[%t] front end A reset", $realtime);
-          step = 2;
+          step = 4;
         end
 
         // Back end, read while held: output stops, front end B keeps timing
-        2: if (frames_after_loss > 0) begin
+        4: if (frames_after_loss > 0) begin
           spi_write(REG_RESET, RESET_BACK);
           monitor_restart(1'b1);
           quiet_from  = spi_last_edge_time + cycles_to_ns(200.0);
@@ -180,13 +263,13 @@ task automatic test_resets();
           quiet_end   = $realtime + 0.5 * SYMBOL_NS;
           quiet_until = quiet_end;
           $display("[%t] back end reset", $realtime);
-          step = 3;
+          step = 5;
         end
 
         default: ;
       endcase
     end
-    if (step == 3 && $realtime > quiet_end) begin
+    if (step == 5 && $realtime > quiet_end) begin
       read_status(status);
       if (!status[STATUS_TIMING_LOCK_B])
         report_error($sformatf("timing lock B lost after the back-end reset, STATUS 0x%04h", status));
@@ -194,11 +277,68 @@ task automatic test_resets();
       read_status(status);
       if (status[STATUS_TIMING_LOCK_B:STATUS_TIMING_LOCK_A] != 2'b00)
         report_error($sformatf("timing lock kept through the pad reset, STATUS 0x%04h", status));
-      step = 4;
+      step = 6;
     end
   end
-  if (step < 4)
+  if (step < 6)
     report_error($sformatf("case %s ended at reset step %0d", case_name, step));
+endtask
+
+// ============================================================================
+// Front-end reset with a symbol waiting for its partner
+// ============================================================================
+// The branch whose capture ends first (B with +lead_b_ns) is reset once its
+// symbol is ready, while the other branch's symbol is still in the
+// transform or the filter. The symbol must go out once, from the other
+// branch alone, and the next symbol after it.
+localparam real PENDING_RESET_CYCLES = 18000.0;
+
+task automatic test_pending_reset(input string test);
+  int  first;
+  int  other;
+  int  symbol;
+  int  frames_before;
+  int  handled;
+  int  sent;
+  real limit;
+
+  first  = $test$plusargs("lead_b_ns=") ? 1 : 0;
+  other  = 1 - first;
+  symbol = last_symbol + 1;
+  if (symbol + 1 >= case_symbols) begin
+    report_error($sformatf("case %s has no symbol left for the front-end reset after symbol %0d", case_name, last_symbol));
+    return;
+  end
+  while (capture_end_time[other][symbol] == 0.0)
+    #(1000.0);
+  wait_until(capture_end_time[other][symbol] + cycles_to_ns(PENDING_RESET_CYCLES) - SPI_WRITE_LAST_EDGE_NS);
+  soft_reset(first == 0 ? RESET_FRONT_A : RESET_FRONT_B);
+  $display("[%t] front end %s reset with symbol %0d pending", $realtime, first == 0 ? "A" : "B", symbol);
+  policy_paired_after_first = 1'b0;
+  policy_lost_branch        = first;
+  policy_lost_after         = $realtime;
+
+  frames_before = frames_done;
+  handled       = frames_done;
+  limit         = $realtime + 2.5 * SYMBOL_NS;
+  if (deadline_ns < limit + 100000.0)
+    deadline_ns = limit + 100000.0;
+  while (frames_done < frames_before + 2 && $realtime < limit) begin
+    #(1000.0);
+    if (frames_done > handled) begin
+      handled = frames_done;
+      follow_frame(test);
+    end
+  end
+  sent = 0;
+  foreach (frame_symbol[index])
+    if (index >= frames_before && frame_symbol[index] == symbol)
+      sent++;
+  if (sent != 1)
+    report_error($sformatf("symbol %0d sent %0d times after front end %s was reset with it pending", symbol, sent,
+                           first == 0 ? "A" : "B"));
+  if (frames_done < frames_before + 2)
+    report_error($sformatf("%0d frames after the front-end reset, 2 expected", frames_done - frames_before));
 endtask
 
 // ============================================================================
