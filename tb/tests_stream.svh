@@ -17,6 +17,8 @@ int          noise_limit      = 0;
 int          expected_offset [2] = '{0, 0};
 bit          sync_checked     = 1'b0;
 logic [31:0] tmcc_bits_before = '0;
+int          tmcc_step_symbols [$];
+bit          tmcc_step_shifts  [$];
 
 function automatic int frame_position(int symbol);
   return (case_frame_position + symbol) % 204;
@@ -67,8 +69,18 @@ endtask
 // With each branch's symbols sent alone, TMCC_BITS either hold or take in
 // the bit sent in the frame's symbol. B0 is the frame's reference and is
 // not judged.
+//
+// Once the branches take turns, a frame has its branch's reference when the
+// frame two places back carried the symbol before its own. Of two such
+// frames in a row, which lie in one symbol period, exactly one shifts.
+function automatic bit tmcc_step_referenced(int index);
+  return index >= 2 && tmcc_step_symbols[index - 2] == tmcc_step_symbols[index] - 1;
+endfunction
+
 task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc_status, input logic [15:0] status);
-  logic sent;
+  logic  sent;
+  int    index;
+  string change;
   sent = tmcc_memory[last_symbol][0];
   if (bits !== tmcc_bits_before) begin
     if (bits[31:1] !== tmcc_bits_before[30:0])
@@ -77,6 +89,17 @@ task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc
     else if (frame_position(last_symbol) != 0 && bits[0] !== sent)
       report_error($sformatf("TMCC bit of symbol %0d (frame position %0d) decoded as %b, sent %b",
                              last_symbol, frame_position(last_symbol), bits[0], sent));
+  end
+
+  // One bit per symbol period
+  tmcc_step_symbols.push_back(last_symbol);
+  tmcc_step_shifts.push_back(bits !== tmcc_bits_before);
+  index = tmcc_step_symbols.size() - 1;
+  if (tmcc_step_referenced(index) && tmcc_step_referenced(index - 1)
+      && tmcc_step_shifts[index] == tmcc_step_shifts[index - 1]) begin
+    change = tmcc_step_shifts[index] ? "shifted" : "held";
+    report_error($sformatf("TMCC_BITS %s in both frames of one symbol period, symbols %0d and %0d",
+                           change, tmcc_step_symbols[index - 1], last_symbol));
   end
   tmcc_bits_before = bits;
   if (status[STATUS_FRAME_SYNC] !== tmcc_status[8])
@@ -359,6 +382,8 @@ task automatic restart_stream();
   paired_frames      = 0;
   symbols_offset     = -1;
   tmcc_bits_before   = '0;
+  tmcc_step_symbols.delete();
+  tmcc_step_shifts.delete();
   frame_symbol.delete();
   foreach (frame_kept[symbol])
     frame_kept[symbol] = 1'b0;
