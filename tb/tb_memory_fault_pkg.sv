@@ -23,9 +23,13 @@ package tb_memory_fault_pkg;
     return 1'b0;
   endfunction
 
-  // Datasheet rule on A_BIST_EN changes, checked once reset has acted
+  // Datasheet rule on A_BIST_EN changes, checked once reset has acted. The
+  // pad reset clears A_BIST_EN at once, which the rule allows, so the
+  // testbench counts its falling edges and holds its level here.
   bit          rule_check_enable = 1'b0;
   int unsigned rule_violations   = 0;
+  bit          pad_reset_low     = 1'b0;
+  int unsigned pad_resets        = 0;
 
   // BIST port accesses by macro kind (0: 256x32, 1: 512x64)
   longint unsigned bist_writes        [2] = '{0, 0};

@@ -249,6 +249,29 @@ task automatic run_bist(input logic [8:0] expected_fails, input logic [15:0] exp
                            bist_pattern_errors[0] + bist_pattern_errors[1]));
 endtask
 
+// Pad reset level and count for the SRAM models' rule check
+always @(rst_n) begin
+  pad_reset_low = !rst_n;
+  if (!rst_n)
+    pad_resets++;
+end
+
+// Pad reset at a random point of a run. It aborts the run, and BIST_STATUS
+// and the BIST bits of STATUS read 0 after it.
+task automatic abort_bist();
+  real start;
+  int  cycles;
+  spi_write(REG_BIST_CONTROL, 16'h0001);
+  start  = spi_last_edge_time;
+  cycles = $urandom_range(1000, 39000);
+  deadline_ns = start + cycles_to_ns(40000.0) + 100000.0;
+  wait_until(start + cycles_to_ns(real'(cycles)));
+  $display("[%t] pad reset %0d cycles into the BIST", $realtime, cycles);
+  pad_reset();
+  spi_expect(REG_BIST_STATUS, 16'h0000, "BIST_STATUS after a pad reset in the run", 16'h0FFF);
+  spi_expect(REG_STATUS, 16'h0000, "STATUS after a pad reset in the BIST", 16'h0E00);
+endtask
+
 // The data path comes back after the BIST
 task automatic check_after_bist();
   logic [15:0] status;
@@ -303,6 +326,7 @@ task automatic test_bist_fault();
 
   fault_enable = 1'b0;
   fault_path   = "";
-  run_bist(9'd0, 16'h0000, "BIST after the faults");
+  abort_bist();
+  run_bist(9'd0, 16'h0000, "BIST after the faults and a pad reset");
   check_after_bist();
 endtask

@@ -95,14 +95,17 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   // ==========================================================================
   // No operation is allowed in the cycle before, the cycle of and the cycle
   // after a change of A_BIST_EN. The check needs two edges of history, so it
-  // looks back when the later edge arrives.
+  // looks back when the later edge arrives. The pad reset clears A_BIST_EN
+  // at once, which is allowed, so the edges while rst_n is low, and the
+  // first edge after it has fallen, are not judged.
   logic bist_before  = 1'b0;
   logic bist_before2 = 1'b0;
   logic operation_before = 1'b0;
   int   edges_seen = 0;
+  int unsigned resets_before = 0;
 
   always @(posedge A_CLK) begin
-    if (rule_check_enable && edges_seen >= 2) begin
+    if (rule_check_enable && edges_seen >= 2 && !pad_reset_low && pad_resets == resets_before) begin
       if (A_BIST_EN != bist_before && (operation || operation_before)) begin
         rule_violations++;
         $display("[%t] SRAM rule: access next to an A_BIST_EN change in %m", $realtime);
@@ -115,6 +118,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     bist_before2     = bist_before;
     bist_before      = A_BIST_EN;
     operation_before = operation;
+    resets_before    = pad_resets;
     if (edges_seen < 2)
       edges_seen++;
   end
