@@ -1393,14 +1393,19 @@ under the sign-off command. Its runs and what each shows are listed below.
    * - ``bist_fault``
      - BIST finds a stuck bit injected into the memory model in both 256x32
        macros, in all seven 512x64 macros, and in the transform's work memory
-       alone. It then passes, reports no failing address, and the data path
-       runs again. CONTROL and RESET written during each BIST take effect
-       after it
+       alone. A pad reset 1,000 to 39,000 cycles into a run aborts it, and
+       BIST_STATUS reads 0. The next run passes, reports no failing address,
+       and the data path runs again. CONTROL and RESET written during each
+       BIST take effect after it
    * - ``resets``
      - Pad and soft resets, alone and together, from a random start, in each
        cycle of an ADC-to-core transfer, with an access in the first cycle
        after each. Then each reset alone in mid-traffic and at its minimum
-       length, after which both branches must still lock
+       length, after which both branches must still lock. RESET[3] is set
+       in each core cycle of an ``out_clk`` period, and the output is held
+       until 75,000 cycles after the next symbol's capture ends and then
+       for 500,000 cycles. Every frame after a hold carries a transmitted
+       symbol intact, and a symbol may be lost
    * - ``window_move``
      - Window moves at +200 ppm of sampling offset in 16QAM, with the two
        ADC clocks at the edges of the tolerated offset (+200 and -200 ppm)
@@ -1411,7 +1416,9 @@ under the sign-off command. Its runs and what each shows are listed below.
    * - ``noisy_branch``
      - A 3 dB branch combined with a 25 dB one without loss. Branch A starts
        50 us after branch B, so B's symbols are ready first and wait for
-       their partner
+       their partner. RESET[1] then lands 18,000 cycles after the capture of
+       the next symbol ends, while B's symbol waits, and the symbol is sent
+       once, by branch A alone
    * - ``freq_range`` with ``+lead_b_ns=50000``
      - Branch A 50 us behind branch B at +3 and -3 kHz, so A's window waits
        in the transform queue while its integer correction lands late
@@ -1421,7 +1428,8 @@ under the sign-off command. Its runs and what each shows are listed below.
    * - ``alternate``
      - Branch B gets branch A's samples 2.6 ms ahead of A, so that no symbol
        finds a partner and the branches send each symbol alone in turn.
-       TMCC_BITS must hold or take in the sent bit of each frame's symbol
+       TMCC_BITS hold or take in the sent bit of each frame's symbol, and
+       shift exactly once in each symbol period
    * - ``mirror``
      - Both front ends are reset with their ADC clocks stopped, and both
        branches then get branch A's samples of the ``window_move`` case,
