@@ -18,7 +18,7 @@ int          expected_offset [2] = '{0, 0};
 bit          sync_checked     = 1'b0;
 logic [31:0] tmcc_bits_before = '0;
 int          tmcc_step_symbols [$];
-bit          tmcc_step_shifts  [$];
+int          tmcc_step_shifts  [$];
 
 function automatic int frame_position(int symbol);
   return (case_frame_position + symbol) % 204;
@@ -70,11 +70,14 @@ endtask
 // the bit sent in the frame's symbol. B0 is the frame's reference and is
 // not judged.
 //
-// Once the branches take turns, a frame has its branch's reference when the
-// frame two places back carried the symbol before its own. Of two such
-// frames in a row, which lie in one symbol period, exactly one shifts.
-function automatic bit tmcc_step_referenced(int index);
-  return index >= 2 && tmcc_step_symbols[index - 2] == tmcc_step_symbols[index] - 1;
+// Once the branches take turns, a frame is checked when the frame two places
+// back carried the symbol before its own, so that its branch has a reference.
+// Of two checked frames in a row, which lie in one symbol period, exactly one
+// shifts. A step is unknown (-1) when every bit already equals the sent bit,
+// because a shift then leaves TMCC_BITS as they were.
+function automatic bit tmcc_step_checked(int index);
+  return index >= 2 && tmcc_step_symbols[index - 2] == tmcc_step_symbols[index] - 1
+         && tmcc_step_shifts[index] >= 0;
 endfunction
 
 task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc_status, input logic [15:0] status);
@@ -93,11 +96,16 @@ task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc
 
   // One bit per symbol period
   tmcc_step_symbols.push_back(last_symbol);
-  tmcc_step_shifts.push_back(bits !== tmcc_bits_before);
+  if (bits !== tmcc_bits_before)
+    tmcc_step_shifts.push_back(1);
+  else if (tmcc_bits_before === {32{sent}})
+    tmcc_step_shifts.push_back(-1);
+  else
+    tmcc_step_shifts.push_back(0);
   index = tmcc_step_symbols.size() - 1;
-  if (tmcc_step_referenced(index) && tmcc_step_referenced(index - 1)
+  if (tmcc_step_checked(index) && tmcc_step_checked(index - 1)
       && tmcc_step_shifts[index] == tmcc_step_shifts[index - 1]) begin
-    change = tmcc_step_shifts[index] ? "shifted" : "held";
+    change = tmcc_step_shifts[index] == 1 ? "shifted" : "held";
     report_error($sformatf("TMCC_BITS %s in both frames of one symbol period, symbols %0d and %0d",
                            change, tmcc_step_symbols[index - 1], last_symbol));
   end
