@@ -339,6 +339,10 @@ task automatic test_pending_reset(input string test);
                            first == 0 ? "A" : "B"));
   if (frames_done < frames_before + 2)
     report_error($sformatf("%0d frames after the front-end reset, 2 expected", frames_done - frames_before));
+
+  // A case that follows in the same run keeps both branches
+  policy_lost_branch = -1;
+  policy_lost_after  = 1.0e30;
 endtask
 
 // ============================================================================
