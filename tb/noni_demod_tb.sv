@@ -171,6 +171,8 @@ module noni_demod_tb;
       "noisy_branch": begin
         test_stream("noisy_branch", "noisy_branch");
         if (!finished)
+          test_pending_reset("noisy_branch");
+        if (!finished)
           test_next_case("weak_single", 99);
       end
       "window_move":  test_stream("window_move", "window_move");
