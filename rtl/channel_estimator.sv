@@ -15,6 +15,7 @@ module channel_estimator (
   input  logic               in_first,
   input  logic               in_last,
   input  logic signed [1:0]  in_window_move,
+  input  logic [3:0]         in_symbols_lost,
 
   input  logic               seg_tick,
   input  logic               timing_lock,
@@ -83,6 +84,10 @@ module channel_estimator (
   logic               pending;
   logic [15:0]        pending_count;
   logic signed [1:0]  symbol_move;
+  logic [3:0]         symbol_lost;
+  logic [4:0]         symbol_step;
+  logic               pilots_current;
+  logic               history_current;
   logic               store_pilots;
   logic               symbol_stores;
   logic [3:0]         pilot_symbols;
@@ -114,6 +119,7 @@ module channel_estimator (
     if (!rst_n) begin
       state              <= SYMBOL_IDLE;
       symbol_move        <= '0;
+      symbol_lost        <= '0;
       symbol_stores      <= 1'b0;
       store_pilots       <= 1'b0;
       pilot_symbols      <= '0;
@@ -132,8 +138,9 @@ module channel_estimator (
           if (symbol_start) begin
             state              <= SYMBOL_WRITEBACK;
             symbol_move        <= in_window_move;
+            symbol_lost        <= in_symbols_lost;
             symbol_stores      <= store_pilots;
-            symbol_phase       <= symbol_phase + 2'd1;
+            symbol_phase       <= symbol_phase + 2'd1 + in_symbols_lost[1:0];
           end
         end
 
@@ -154,6 +161,8 @@ module channel_estimator (
 
         // Pilots are stored from the symbol after lock; outputs start once
         // every grid carrier holds one, and the full filter once it holds three.
+        // After lost symbols the time filter's ages hold both back until the
+        // missed pilots are stored again.
         SYMBOL_DECIDE: begin
           state <= SYMBOL_IDLE;
           if (!lock) begin
@@ -165,8 +174,8 @@ module channel_estimator (
             symbol_phase  <= detected_phase;
           end else if (symbol_stores) begin
             pilot_symbols <= pilot_symbols_next;
-            if (pilot_symbols_next >= 4'd4) begin
-              full_weights    <= pilot_symbols_next >= 4'd12;
+            if ((pilot_symbols_next >= 4'd4) && pilots_current) begin
+              full_weights    <= (pilot_symbols_next >= 4'd12) && history_current;
               doppler_enable  <= pilot_symbols_next >= 4'd5;
               doppler_restart <= pilot_symbols_next == 4'd5;
               filter_start    <= 1'b1;
@@ -188,9 +197,13 @@ module channel_estimator (
 
   // Drift rate
   // A symbol with a window move is left out, because its terms carry the
-  // move as well as the drift.
+  // move as well as the drift, and so is one after lost symbols, whose terms
+  // span more than one symbol.
   assign drift_clear  = (state == SYMBOL_DECIDE) && !lock;
-  assign drift_update = (state == SYMBOL_DECIDE) && lock && (symbol_move == 2'sd0);
+  assign drift_update = (state == SYMBOL_DECIDE) && lock && (symbol_move == 2'sd0) && (symbol_lost == 4'd0);
+
+  // Broadcast symbols since the previous one, 16 standing for 13 or more
+  assign symbol_step = (symbol_lost[3:2] == 2'b11) ? 5'd16 : 5'(symbol_lost) + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -336,6 +349,7 @@ module channel_estimator (
     .symbol_end        (symbol_end),
     .store_pilots      (symbol_stores),
     .symbol_phase      (symbol_phase),
+    .phase_step        (symbol_lost[1:0] + 2'd1),
     .phase_clear       (phase_clear),
     .writeback_done    (writeback_done),
     .detected_phase    (detected_phase),
@@ -441,7 +455,11 @@ module channel_estimator (
     .noise_level       (noise_level),
     .doppler_class     (doppler_class),
     .symbol_advance    (symbol_end),
+    .symbol_step       (symbol_step),
     .window_move       (symbol_move),
+    .pilot_store       (symbol_stores),
+    .pilots_current    (pilots_current),
+    .history_current   (history_current),
     .drift_rate        (drift_rate),
     .hist0_request     (filter_hist0_request),
     .hist0_address     (filter_hist0_address),

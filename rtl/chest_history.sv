@@ -18,6 +18,7 @@ module chest_history (
   input  logic               symbol_end,
   input  logic               store_pilots,
   input  logic [1:0]         symbol_phase,
+  input  logic [1:0]         phase_step,
   input  logic               phase_clear,
   output logic               writeback_done,
   output logic [1:0]         detected_phase,
@@ -385,7 +386,7 @@ module chest_history (
 
   // Pilot phase evidence
   // Score p holds the evidence that the latest symbol has pilot phase p. The
-  // array turns by one place each symbol, because the phase advances by one.
+  // array turns by the phase step, one place a broadcast symbol.
   clock_gate u_phase_gate (
     .clk         (clk),
     .enable      (phase_clear || symbol_end),
@@ -404,7 +405,7 @@ module chest_history (
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        phase_score[p] <= (phase_score[(p + 3) % 4] >> 1) + 17'(class_sum[p]);
+        phase_score[p] <= (phase_score[2'(p) - phase_step] >> 1) + 17'(class_sum[p]);
       end
     end
   end

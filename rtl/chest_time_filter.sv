@@ -16,7 +16,11 @@ module chest_time_filter (
   output logic [1:0]         doppler_class,
 
   input  logic               symbol_advance,
+  input  logic [4:0]         symbol_step,
   input  logic signed [1:0]  window_move,
+  input  logic               pilot_store,
+  output logic               pilots_current,
+  output logic               history_current,
   input  logic signed [9:0]  drift_rate,
 
   output logic               hist0_request,
@@ -34,12 +38,42 @@ module chest_time_filter (
 );
 
   // ==========================================================================
-  // Window position per symbol
+  // Pilot ages and window positions
   // ==========================================================================
-  // Entry a is the cumulative window position of the symbol a symbols back,
-  // modulo 32; twelve entries cover the oldest pilot.
-  logic [4:0] position [12];
+  // Pilots are kept by class, the four scattered-pilot classes and the
+  // continual pilot (class 4), newest first. Each has its age in broadcast
+  // symbols, held at 15 once older, and the window position, modulo 32, of
+  // the symbol that stored it.
+  logic [4:0] position;
+  logic [4:0] position_next;
+  logic [3:0] pilot_ages      [5][3];
+  logic [4:0] pilot_positions [5][3];
+  logic [3:0] aged            [5][3];
+  logic [4:0] class_stores;
+  logic [4:0] class_current;
+  logic [4:0] class_history;
   logic       position_clk;
+
+  assign position_next = position + 5'(window_move);
+
+  always_comb begin
+    logic [4:0] sum;
+    for (int c = 0; c < 5; c++) begin
+      class_stores[c]  = pilot_store && ((c == 4) || (symbol_phase == 2'(c)));
+      class_current[c] = pilot_ages[c][0] <= 4'd3;
+      class_history[c] = pilot_ages[c][2] <= 4'd11;
+      for (int slot = 0; slot < 3; slot++) begin
+        sum           = 5'(pilot_ages[c][slot]) + symbol_step;
+        aged[c][slot] = sum[4] ? 4'd15 : sum[3:0];
+      end
+    end
+  end
+
+  // A symbol is filtered only with every class's newest pilot from the last
+  // four broadcast symbols, and with the full weights only with all three
+  // from the last twelve, the ages that the weights are chosen for.
+  assign pilots_current  = &class_current;
+  assign history_current = &class_history;
 
   clock_gate u_position_gate (
     .clk         (clk),
@@ -50,13 +84,28 @@ module chest_time_filter (
 
   always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int a = 0; a < 12; a++) begin
-        position[a] <= '0;
+      position <= '0;
+      for (int c = 0; c < 5; c++) begin
+        for (int slot = 0; slot < 3; slot++) begin
+          pilot_ages[c][slot]      <= 4'd15;
+          pilot_positions[c][slot] <= '0;
+        end
       end
     end else begin
-      position[0] <= position[0] + 5'(window_move);
-      for (int a = 1; a < 12; a++) begin
-        position[a] <= position[a-1];
+      position <= position_next;
+      for (int c = 0; c < 5; c++) begin
+        if (class_stores[c]) begin
+          pilot_ages[c][0]      <= '0;
+          pilot_ages[c][1]      <= aged[c][0];
+          pilot_ages[c][2]      <= aged[c][1];
+          pilot_positions[c][0] <= position_next;
+          pilot_positions[c][1] <= pilot_positions[c][0];
+          pilot_positions[c][2] <= pilot_positions[c][1];
+        end else begin
+          for (int slot = 0; slot < 3; slot++) begin
+            pilot_ages[c][slot] <= aged[c][slot];
+          end
+        end
       end
     end
   end
@@ -84,7 +133,6 @@ module chest_time_filter (
   logic [7:0]         grid_index;
   logic [8:0]         carrier;
   logic [1:0]         wait_count;
-  logic [1:0]         age;
   logic signed [15:0] pilot_re    [3];
   logic signed [15:0] pilot_im    [3];
   logic signed [15:0] pilot_move;
@@ -106,22 +154,32 @@ module chest_time_filter (
   assign filtered_im = 16'((partial_im + 20'sd4) >>> 3);
   assign bin       = signed'(carrier - 9'd216);
 
-  // Pilot ages: newest a, middle a+4, oldest a+8 for scattered pilots, and
-  // 0, 1, 2 for the continual pilot
+  // Pilots of the carrier's class
+  logic [2:0] pilot_class;
   logic [3:0] age_newest;
   logic [3:0] age_middle;
   logic [3:0] age_oldest;
+  logic [4:0] pilot_position;
 
-  assign age        = symbol_phase - grid_index[1:0];
-  assign age_newest = continual ? 4'd0 : 4'(age);
-  assign age_middle = continual ? 4'd1 : 4'(age) + 4'd4;
-  assign age_oldest = continual ? 4'd2 : 4'(age) + 4'd8;
+  assign pilot_class = continual ? 3'd4 : {1'b0, grid_index[1:0]};
+  assign age_newest  = pilot_ages[pilot_class][0];
+  assign age_middle  = pilot_ages[pilot_class][1];
+  assign age_oldest  = pilot_ages[pilot_class][2];
 
   always_comb begin
     case (pilot_index)
-      2'd0:    pilot_age = age_newest;
-      2'd1:    pilot_age = age_middle;
-      default: pilot_age = age_oldest;
+      2'd0: begin
+        pilot_age      = age_newest;
+        pilot_position = pilot_positions[pilot_class][0];
+      end
+      2'd1: begin
+        pilot_age      = age_middle;
+        pilot_position = pilot_positions[pilot_class][1];
+      end
+      default: begin
+        pilot_age      = age_oldest;
+        pilot_position = pilot_positions[pilot_class][2];
+      end
     endcase
   end
 
@@ -147,7 +205,7 @@ module chest_time_filter (
       shift_drift    <= '0;
       shift_age_high <= '0;
     end else if (state == FILTER_SHIFT) begin
-      shift_moves    <= position[0] - position[pilot_age];
+      shift_moves    <= position - pilot_position;
       shift_drift    <= drift_low;
       shift_age_high <= pilot_age[3:2];
     end

@@ -37,6 +37,7 @@ module fft (
   output logic               out_first,
   output logic               out_last,
   output logic signed  [1:0] out_window_move,
+  output logic         [3:0] out_symbols_lost,
 
   input  logic               bist_enable,
   input  logic               bist_request,
@@ -62,6 +63,14 @@ module fft (
   logic        [10:0] pending_start_b;
   logic signed  [1:0] pending_move_a;
   logic signed  [1:0] pending_move_b;
+  logic        [15:0] pending_age_a;
+  logic        [15:0] pending_age_b;
+  logic         [3:0] lost_a;
+  logic         [3:0] lost_b;
+  logic               expire_a;
+  logic               expire_b;
+  logic               carry_a;
+  logic               carry_b;
   logic               take_a;
   logic               take_b;
   logic        [10:0] job_start;
@@ -90,7 +99,7 @@ module fft (
   logic        [63:0] memory_write_data;
   logic        [63:0] memory_read_data;
 
-  // A window replaced before it was taken passes its move on to the next
+  // A window lost before it was taken passes its move on to the next
   function automatic logic signed [1:0] add_move(input logic signed [1:0] earlier, input logic signed [1:0] later);
     logic signed [2:0] sum;
     sum = 3'(earlier) + 3'(later);
@@ -102,23 +111,50 @@ module fft (
       add_move = sum[1:0];
   endfunction
 
+  // The loss count runs to 15 and then steps back to 12, so that it stays
+  // exact modulo four, which the scattered-pilot phase needs.
+  function automatic logic [3:0] add_loss(input logic [3:0] lost);
+    add_loss = (lost == 4'd15) ? 4'd12 : lost + 4'd1;
+  endfunction
+
   // ==========================================================================
   // Window queue, one entry a branch
   // ==========================================================================
-  assign take_a = (state == IDLE) && pending_a && chest_idle_a;
-  assign take_b = (state == IDLE) && pending_b && chest_idle_b && !take_a;
+  // A queued window is dropped after 57,344 cycles (age bits 15:13 all set),
+  // ahead of the capture buffer overwriting its first word about 61,300
+  // cycles after the window is ready. Windows dropped or replaced since the
+  // branch's last transform are counted and their moves summed.
+  assign expire_a = pending_a && (&pending_age_a[15:13]);
+  assign expire_b = pending_b && (&pending_age_b[15:13]);
+  assign take_a   = (state == IDLE) && pending_a && !expire_a && chest_idle_a;
+  assign take_b   = (state == IDLE) && pending_b && !expire_b && chest_idle_b && !take_a;
+  assign carry_a  = !take_a && (pending_a || (lost_a != 4'd0));
+  assign carry_b  = !take_b && (pending_b || (lost_b != 4'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_a       <= 1'b0;
       pending_start_a <= '0;
       pending_move_a  <= '0;
-    end else if (window_ready_a) begin
-      pending_a       <= 1'b1;
-      pending_start_a <= window_start_a;
-      pending_move_a  <= (pending_a && !take_a) ? add_move(pending_move_a, window_move_a) : window_move_a;
-    end else if (take_a) begin
-      pending_a <= 1'b0;
+      pending_age_a   <= '0;
+      lost_a          <= '0;
+    end else begin
+      if (window_ready_a) begin
+        pending_a       <= 1'b1;
+        pending_start_a <= window_start_a;
+        pending_move_a  <= carry_a ? add_move(pending_move_a, window_move_a) : window_move_a;
+        pending_age_a   <= '0;
+      end else if (take_a || expire_a) begin
+        pending_a <= 1'b0;
+      end else if (pending_a) begin
+        pending_age_a <= pending_age_a + 16'd1;
+      end
+
+      if (take_a) begin
+        lost_a <= '0;
+      end else if (pending_a && (window_ready_a || expire_a)) begin
+        lost_a <= add_loss(lost_a);
+      end
     end
   end
 
@@ -127,12 +163,25 @@ module fft (
       pending_b       <= 1'b0;
       pending_start_b <= '0;
       pending_move_b  <= '0;
-    end else if (window_ready_b) begin
-      pending_b       <= 1'b1;
-      pending_start_b <= window_start_b;
-      pending_move_b  <= (pending_b && !take_b) ? add_move(pending_move_b, window_move_b) : window_move_b;
-    end else if (take_b) begin
-      pending_b <= 1'b0;
+      pending_age_b   <= '0;
+      lost_b          <= '0;
+    end else begin
+      if (window_ready_b) begin
+        pending_b       <= 1'b1;
+        pending_start_b <= window_start_b;
+        pending_move_b  <= carry_b ? add_move(pending_move_b, window_move_b) : window_move_b;
+        pending_age_b   <= '0;
+      end else if (take_b || expire_b) begin
+        pending_b <= 1'b0;
+      end else if (pending_b) begin
+        pending_age_b <= pending_age_b + 16'd1;
+      end
+
+      if (take_b) begin
+        lost_b <= '0;
+      end else if (pending_b && (window_ready_b || expire_b)) begin
+        lost_b <= add_loss(lost_b);
+      end
     end
   end
 
@@ -141,13 +190,14 @@ module fft (
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      out_branch      <= 1'b0;
-      job_start       <= '0;
-      out_window_move <= '0;
-      load_start      <= 1'b0;
-      transform_start <= 1'b0;
-      unload_start    <= 1'b0;
+      state            <= IDLE;
+      out_branch       <= 1'b0;
+      job_start        <= '0;
+      out_window_move  <= '0;
+      out_symbols_lost <= '0;
+      load_start       <= 1'b0;
+      transform_start  <= 1'b0;
+      unload_start     <= 1'b0;
     end else begin
       load_start      <= 1'b0;
       transform_start <= 1'b0;
@@ -155,11 +205,12 @@ module fft (
       case (state)
         IDLE: begin
           if (take_a || take_b) begin
-            state           <= LOAD;
-            load_start      <= 1'b1;
-            out_branch      <= take_b;
-            job_start       <= take_b ? pending_start_b : pending_start_a;
-            out_window_move <= take_b ? pending_move_b : pending_move_a;
+            state            <= LOAD;
+            load_start       <= 1'b1;
+            out_branch       <= take_b;
+            job_start        <= take_b ? pending_start_b : pending_start_a;
+            out_window_move  <= take_b ? pending_move_b : pending_move_a;
+            out_symbols_lost <= take_b ? lost_b : lost_a;
           end
         end
         LOAD: begin
