@@ -224,7 +224,8 @@ sent, and ADC samples are dropped.
      - As RESET[0], without the ADC edges
    * - RESET[3] (output)
      - Output FIFO and registers. The bytes in flight are lost, and the
-       combiner waits while the reset lasts (section 7.1)
+       combiner waits while the reset lasts. Symbols whose windows wait
+       behind the held stream for too long are lost (section 7.1)
      - One register write. The hardware holds the reset for 66 core cycles
        after the bit is cleared.
    * - ``spi_cs_n`` high
@@ -497,15 +498,25 @@ given below with their outcome.
        overwrites it.
    * - A branch's window queued while its estimator is busy
      - It waits for its estimator. The other branch's window is taken in
-       the meantime if its own estimator is idle.
+       the meantime if its own estimator is idle. A window that has waited
+       57,344 core cycles is dropped before the capture buffer overwrites
+       it, and its symbol is lost.
    * - A new window of a branch in the cycle its queued window is taken
      - The queued window is transformed and the new one takes the queue.
    * - A new window of a branch while one is still queued
-     - The new window replaces the queued one, whose symbol is lost. The
-       window move of the lost symbol is added to that of the new one,
-       limited to -2 to +1 samples, so the stored pilots stay in the right
-       phase frame. It happens only when an estimator stays busy for more
-       than a symbol, for example while the output is held by RESET[3].
+     - The new window replaces the queued one, whose symbol is lost. It
+       happens only when an estimator stays busy for more than a symbol,
+       for example while the output is held by RESET[3].
+   * - Symbols of a branch lost in the transform queue
+     - Their window moves are added to that of the branch's next
+       transformed window, limited to -2 to +1 samples, and their number
+       travels with it. The estimator's scattered-pilot phase and the ages
+       of its stored pilots count them, so the stored pilots stay in the
+       right phase frame whatever number is lost. Up to three symbols after
+       them are not sent either, until every pilot class again holds a
+       pilot at most three symbols old (design specification, section
+       2.7). A symbol of the other branch whose partner is lost or held
+       back is sent alone.
    * - Capture write against transform read on a capture buffer
      - The write has priority and the read waits one cycle.
    * - Front-end reset of a branch (RESET[0] or [1], or its enable

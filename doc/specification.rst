@@ -199,19 +199,33 @@ transform when the branch's window waits in the transform queue.
 -------------
 
 The transform takes each branch's window as soon as it is complete and that
-branch's channel estimator is idle, with a queue of one per branch, so either
-branch can be first and a window waits at most one transform. It is radix-2
-and in place, with two points a word in its 512x64 work memory and one
-pipelined complex multiplier. The window loader registers each work memory
-write before the transform's memory multiplexer, and signals the end of the
-load only after its last write has passed that register. The capture
-buffer's ready to the loader does not depend on the loader's request, so the
-read handshake does not loop through the capture buffer across the die.
-Arithmetic is 16-bit and saturating without scaling, because the 10-bit input and the signal's crest factor leave the
-output within range. A transform takes about 13,000 cycles.
+branch's channel estimator is idle, with a queue of one per branch, so
+either branch can be first and, with idle estimators, a window waits at most
+one transform. It is radix-2 and in place, with two points a word in its
+512x64 work memory and one pipelined complex multiplier. The window loader
+registers each work memory write before the transform's memory multiplexer,
+and signals the end of the load only after its last write has passed that
+register. The capture buffer's ready to the loader does not depend on the
+loader's request, so the read handshake does not loop through the capture
+buffer across the die. Arithmetic is 16-bit and saturating without scaling,
+because the 10-bit input and the signal's crest factor leave the output
+within range. A transform takes about 13,000 cycles.
 
 The capture buffer keeps half a symbol more than the window, so a window is
-overwritten only 512 samples (61,440 cycles) after its last sample.
+overwritten only 512 samples (61,440 cycles) after its last sample. The
+window is ready two samples after its last sample, so its first word is
+overwritten about 61,300 cycles after it is queued. A queued window is
+dropped once it has waited 57,344 cycles, which leaves about 4,000 cycles
+for the start of the load and the ADC clock offset, and its symbol is lost.
+A new window that finds one still queued replaces it, and that symbol is
+lost as well. Both happen only while the branch's estimator stays busy,
+for example behind a stream held by RESET[3].
+
+Each branch counts its lost symbols since its last transformed window and
+adds their window moves, limited to -2 to +1 samples, to the move of the
+next window. The count and the move travel with that window's bins to the
+estimator. The count is exact up to 11. Past 11 it stays between 12 and 15
+and exact modulo four, which is all that the scattered-pilot phase needs.
 
 2.5 Channel estimation
 ----------------------
@@ -251,6 +265,16 @@ time filter is causal. It weights the carrier's three most recent pilots with
 one of four weight sets chosen by the Doppler class, and needs no later
 symbol. Symbol n therefore leaves the chip before symbol n+1 has been
 captured.
+
+The estimator counts broadcast symbols, lost ones included. Its
+scattered-pilot phase advances by one plus the number of symbols lost
+before the symbol it takes. For each pilot class (the four scattered-pilot
+phases and the continual pilot) the time filter keeps the age of the three
+stored pilots in broadcast symbols, held at 15 once older, and the window
+position of the symbol that stored each. The weights are made for a newest
+pilot at most three symbols old and the others four and eight symbols older,
+so after lost symbols the filter holds back until the missed pilots are
+stored again (section 2.7).
 
 The noise power of each branch is measured every symbol on the 64 null bins
 between 221 and 252 bins either side of the centre, which lie in the
@@ -360,7 +384,8 @@ following table, once, with the values that verification needs.
        smoothed by 1/4 a symbol, reported divided by 16
    * - Pilot phase
      - Sum of abs(I) + abs(Q) per scattered-pilot class, halved each
-       symbol, latched when lock rises
+       symbol and turned by one class per broadcast symbol, latched when
+       lock rises
    * - Integer offset search
      - M(d) for d = -3 to +3 and the sum B(d) of its 13 term magnitudes.
        Leaky sums A(d) <- A(d) - A(d)/4 + M(d), likewise for B. A symbol's
@@ -383,20 +408,25 @@ following table, once, with the values that verification needs.
        limited to +-511. No measurement when the denominator is not
        positive or the slope's magnitude reaches 4
    * - Drift rate
-     - Cleared while unlocked. Updated from each locked symbol without a
-       window move that gives a measurement: the first is loaded, then gains
-       1/2, 1/4 and then 1/8
+     - Cleared while unlocked. Updated from each locked symbol that gives a
+       measurement and has neither a window move nor lost symbols before
+       it: the first is loaded, then gains 1/2, 1/4 and then 1/8
    * - Pilot rotation
-     - A pilot of age a symbols is rotated by exp(+j 2 pi b w / 1024) with
-       w = 64 x (window moves since it was stored) + floor((r a + 2) / 4) in
-       1/64 sample, r the drift rate. +1 means a window one sample later
+     - A pilot of age a broadcast symbols is rotated by
+       exp(+j 2 pi b w / 1024) with w = 64 x (window moves since it was
+       stored) + floor((r a + 2) / 4) in 1/64 sample, r the drift rate. +1
+       means a window one sample later
    * - Doppler class
      - q = sum(abs(newest - middle)^2) / (37 x 9/16 x noise), smoothed by
        1/8 a symbol. Class 0 below 17/8, 1 below 19/8, 2 below 28/8, else 3,
        for the weights (3,3,2), (4,3,1), (6,2,0) and (8,0,0) in eighths.
-       (8,0,0) is used until 12 symbols of pilots are stored
+       (8,0,0) is used until 12 symbols of pilots are stored, and while a
+       stored pilot of any class is more than 11 broadcast symbols old
    * - First output
-     - Four symbols after lock, when every pilot-grid carrier holds a pilot
+     - Four symbols after lock, when every pilot-grid carrier holds a pilot.
+       A symbol is sent only while the newest pilot of every class is at
+       most 3 broadcast symbols old, so up to three symbols after lost ones
+       are not sent
    * - Pairing
      - The partner joins when its symbol is ready within 31,680 cycles of
        the first and it is locked
