@@ -15,7 +15,7 @@ module channel_estimator (
   input  logic               in_first,
   input  logic               in_last,
   input  logic signed [1:0]  in_window_move,
-  input  logic [3:0]         in_symbols_lost,
+  input  logic [3:0]         in_lost_count,
 
   input  logic               seg_tick,
   input  logic               timing_lock,
@@ -138,9 +138,9 @@ module channel_estimator (
           if (symbol_start) begin
             state              <= SYMBOL_WRITEBACK;
             symbol_move        <= in_window_move;
-            symbol_lost        <= in_symbols_lost;
+            symbol_lost        <= in_lost_count;
             symbol_stores      <= store_pilots;
-            symbol_phase       <= symbol_phase + 2'd1 + in_symbols_lost[1:0];
+            symbol_phase       <= symbol_phase + 2'd1 + in_lost_count[1:0];
           end
         end
 

@@ -37,7 +37,7 @@ module fft (
   output logic               out_first,
   output logic               out_last,
   output logic signed  [1:0] out_window_move,
-  output logic         [3:0] out_symbols_lost,
+  output logic         [3:0] out_lost_count,
 
   input  logic               bist_enable,
   input  logic               bist_request,
@@ -190,14 +190,14 @@ module fft (
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= IDLE;
-      out_branch       <= 1'b0;
-      job_start        <= '0;
-      out_window_move  <= '0;
-      out_symbols_lost <= '0;
-      load_start       <= 1'b0;
-      transform_start  <= 1'b0;
-      unload_start     <= 1'b0;
+      state           <= IDLE;
+      out_branch      <= 1'b0;
+      job_start       <= '0;
+      out_window_move <= '0;
+      out_lost_count  <= '0;
+      load_start      <= 1'b0;
+      transform_start <= 1'b0;
+      unload_start    <= 1'b0;
     end else begin
       load_start      <= 1'b0;
       transform_start <= 1'b0;
@@ -205,12 +205,12 @@ module fft (
       case (state)
         IDLE: begin
           if (take_a || take_b) begin
-            state            <= LOAD;
-            load_start       <= 1'b1;
-            out_branch       <= take_b;
-            job_start        <= take_b ? pending_start_b : pending_start_a;
-            out_window_move  <= take_b ? pending_move_b : pending_move_a;
-            out_symbols_lost <= take_b ? lost_b : lost_a;
+            state           <= LOAD;
+            load_start      <= 1'b1;
+            out_branch      <= take_b;
+            job_start       <= take_b ? pending_start_b : pending_start_a;
+            out_window_move <= take_b ? pending_move_b : pending_move_a;
+            out_lost_count  <= take_b ? lost_b : lost_a;
           end
         end
         LOAD: begin

@@ -787,51 +787,51 @@ module noni_demod #(
   logic        fft_out_first;
   logic        fft_out_last;
   logic signed [1:0] fft_out_window_move;
-  logic [3:0]  fft_out_symbols_lost;
+  logic [3:0]  fft_out_lost_count;
   logic        chest_idle_a;
   logic        chest_idle_b;
 
   fft u_fft (
-    .clk              (clk_g1),
-    .rst_n            (rst_fft_n),
-    .test_mode        (test_mode_core),
-    .scan_en          (scan_en_core),
-    .window_ready_a   (fft_window_ready_a),
-    .window_start_a   (fft_window_start_a),
-    .window_move_a    (fft_window_move_a),
-    .window_ready_b   (fft_window_ready_b),
-    .window_start_b   (fft_window_start_b),
-    .window_move_b    (fft_window_move_b),
-    .read_request_a   (cap_read_request_a),
-    .read_address_a   (cap_read_address_a),
-    .read_ready_a     (cap_read_ready_a),
-    .read_valid_a     (cap_read_valid_a),
-    .read_data_a      (cap_read_data_a),
-    .read_request_b   (cap_read_request_b),
-    .read_address_b   (cap_read_address_b),
-    .read_ready_b     (cap_read_ready_b),
-    .read_valid_b     (cap_read_valid_b),
-    .read_data_b      (cap_read_data_b),
-    .chest_idle_a     (chest_idle_a),
-    .chest_idle_b     (chest_idle_b),
-    .out_valid        (fft_out_valid),
-    .out_ready        (fft_out_ready),
-    .out_branch       (fft_out_branch),
-    .out_bin          (fft_out_bin),
-    .out_re           (fft_out_re),
-    .out_im           (fft_out_im),
-    .out_first        (fft_out_first),
-    .out_last         (fft_out_last),
-    .out_window_move  (fft_out_window_move),
-    .out_symbols_lost (fft_out_symbols_lost),
-    .bist_enable      (bist_enable[4]),
-    .bist_request     (bist_request[4]),
-    .bist_write       (bist_write),
-    .bist_address     (bist_address),
-    .bist_pattern     (bist_pattern),
-    .bist_check       (bist_check[4]),
-    .bist_expect      (bist_expect),
-    .bist_fail        (bist_fail[4])
+    .clk             (clk_g1),
+    .rst_n           (rst_fft_n),
+    .test_mode       (test_mode_core),
+    .scan_en         (scan_en_core),
+    .window_ready_a  (fft_window_ready_a),
+    .window_start_a  (fft_window_start_a),
+    .window_move_a   (fft_window_move_a),
+    .window_ready_b  (fft_window_ready_b),
+    .window_start_b  (fft_window_start_b),
+    .window_move_b   (fft_window_move_b),
+    .read_request_a  (cap_read_request_a),
+    .read_address_a  (cap_read_address_a),
+    .read_ready_a    (cap_read_ready_a),
+    .read_valid_a    (cap_read_valid_a),
+    .read_data_a     (cap_read_data_a),
+    .read_request_b  (cap_read_request_b),
+    .read_address_b  (cap_read_address_b),
+    .read_ready_b    (cap_read_ready_b),
+    .read_valid_b    (cap_read_valid_b),
+    .read_data_b     (cap_read_data_b),
+    .chest_idle_a    (chest_idle_a),
+    .chest_idle_b    (chest_idle_b),
+    .out_valid       (fft_out_valid),
+    .out_ready       (fft_out_ready),
+    .out_branch      (fft_out_branch),
+    .out_bin         (fft_out_bin),
+    .out_re          (fft_out_re),
+    .out_im          (fft_out_im),
+    .out_first       (fft_out_first),
+    .out_last        (fft_out_last),
+    .out_window_move (fft_out_window_move),
+    .out_lost_count  (fft_out_lost_count),
+    .bist_enable     (bist_enable[4]),
+    .bist_request    (bist_request[4]),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_pattern    (bist_pattern),
+    .bist_check      (bist_check[4]),
+    .bist_expect     (bist_expect),
+    .bist_fail       (bist_fail[4])
   );
 
   // --------------------------------------------------------------------------
@@ -851,7 +851,7 @@ module noni_demod #(
   logic                 chest_in_ready_b;
   logic [BIN_WIDTH-1:0] chest_in_word_b;
 
-  assign fft_bin_word  = {fft_out_symbols_lost, fft_out_bin, fft_out_re, fft_out_im, fft_out_first,
+  assign fft_bin_word  = {fft_out_lost_count, fft_out_bin, fft_out_re, fft_out_im, fft_out_first,
                           fft_out_last, fft_out_window_move};
   assign fft_out_ready = fft_out_branch ? hop_bin_ready_b : hop_bin_ready_a;
 
@@ -946,7 +946,7 @@ module noni_demod #(
     .in_first             (chest_in_word_a[3]),
     .in_last              (chest_in_word_a[2]),
     .in_window_move       (chest_in_word_a[1:0]),
-    .in_symbols_lost      (chest_in_word_a[49:46]),
+    .in_lost_count        (chest_in_word_a[49:46]),
     .seg_tick             (chest_seg_tick_a),
     .timing_lock          (chest_timing_lock_a),
     .idle                 (chest_idle_a),
@@ -998,7 +998,7 @@ module noni_demod #(
     .in_first             (chest_in_word_b[3]),
     .in_last              (chest_in_word_b[2]),
     .in_window_move       (chest_in_word_b[1:0]),
-    .in_symbols_lost      (chest_in_word_b[49:46]),
+    .in_lost_count        (chest_in_word_b[49:46]),
     .seg_tick             (chest_seg_tick_b),
     .timing_lock          (chest_timing_lock_b),
     .idle                 (chest_idle_b),
