@@ -791,6 +791,7 @@ module noni_demod #(
   logic        fft_out_first;
   logic        fft_out_last;
   logic signed [1:0] fft_out_window_move;
+  logic [3:0]  fft_out_lost_count;
   logic        chest_idle_a;
   logic        chest_idle_b;
 
@@ -827,6 +828,7 @@ module noni_demod #(
     .out_first       (fft_out_first),
     .out_last        (fft_out_last),
     .out_window_move (fft_out_window_move),
+    .out_lost_count  (fft_out_lost_count),
     .bist_enable     (bist_enable[4]),
     .bist_request    (bist_request[4]),
     .bist_write      (bist_write),
@@ -842,7 +844,7 @@ module noni_demod #(
   // --------------------------------------------------------------------------
   // One registered stage per branch beside the estimator, so that only the
   // transform's value crosses the die ahead of the history read.
-  localparam int BIN_WIDTH = 46;
+  localparam int BIN_WIDTH = 50;
 
   logic [BIN_WIDTH-1:0] fft_bin_word;
   logic                 hop_bin_ready_a;
@@ -854,8 +856,8 @@ module noni_demod #(
   logic                 chest_in_ready_b;
   logic [BIN_WIDTH-1:0] chest_in_word_b;
 
-  assign fft_bin_word  = {fft_out_bin, fft_out_re, fft_out_im, fft_out_first, fft_out_last,
-                          fft_out_window_move};
+  assign fft_bin_word  = {fft_out_lost_count, fft_out_bin, fft_out_re, fft_out_im, fft_out_first,
+                          fft_out_last, fft_out_window_move};
   assign fft_out_ready = fft_out_branch ? hop_bin_ready_b : hop_bin_ready_a;
 
   stream_register #(.WIDTH(BIN_WIDTH)) u_hop_bin_a (
@@ -950,6 +952,7 @@ module noni_demod #(
     .in_first             (chest_in_word_a[3]),
     .in_last              (chest_in_word_a[2]),
     .in_window_move       (chest_in_word_a[1:0]),
+    .in_lost_count        (chest_in_word_a[49:46]),
     .seg_tick             (chest_seg_tick_a),
     .timing_lock          (chest_timing_lock_a),
     .idle                 (chest_idle_a),
@@ -1002,6 +1005,7 @@ module noni_demod #(
     .in_first             (chest_in_word_b[3]),
     .in_last              (chest_in_word_b[2]),
     .in_window_move       (chest_in_word_b[1:0]),
+    .in_lost_count        (chest_in_word_b[49:46]),
     .seg_tick             (chest_seg_tick_b),
     .timing_lock          (chest_timing_lock_b),
     .idle                 (chest_idle_b),
