@@ -343,7 +343,7 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
      - RO
      - Noise power of branch A, the mean of abs(Y)^2 over the 64 null
        bins smoothed by 1/4 a symbol and divided by 16, as the design
-       specification gives it in section 2.7
+       specification gives it in section 2.7, saturated at 0xFFFF
    * - 0x0C
      - NOISE_B
      - RO

@@ -255,7 +255,11 @@ captured.
 The noise power of each branch is measured every symbol on the 64 null bins
 between 221 and 252 bins either side of the centre, which lie in the
 decimator's flat passband and carry no signal. The combiner weights each
-branch and forms CSI with it.
+branch and forms CSI with it, and the Doppler class compares the pilots'
+change with it. The mean and its smoothed value are held in 32 bits, which
+take the largest mean that a full-scale transform output can give (2^31), so
+the weights, the CSI and the Doppler class follow the noise at every input
+level of the ADC. Only the 16-bit NOISE register saturates.
 
 When the window moves, pilots stored before the move no longer share the
 current window's phase frame, and between moves the symbol timing keeps
@@ -357,7 +361,8 @@ following table, once, with the values that verification needs.
        skipped
    * - Noise power
      - Mean of abs(Y)^2 over the 64 null bins, first symbol loaded, then
-       smoothed by 1/4 a symbol, reported divided by 16
+       smoothed by 1/4 a symbol, divided by 16 for the combiner, the Doppler
+       class and NOISE, without saturation. NOISE saturates at 0xFFFF
    * - Pilot phase
      - Sum of abs(I) + abs(Q) per scattered-pilot class, halved each
        symbol, latched when lock rises

@@ -23,7 +23,7 @@ module channel_estimator (
   output logic               integer_offset_pulse,
   output logic               lock,
   output logic               clock_alive,
-  output logic [15:0]        noise_power,
+  output logic [27:0]        noise_power,
   output logic [1:0]         doppler_class,
   output logic               symbol_ready,
 
@@ -307,7 +307,6 @@ module channel_estimator (
   logic signed [15:0] job_old_im;
   logic               job_busy;
   logic [4:0]         peak_exponent;
-  logic [14:0]        noise_level;
   logic               phase_clear;
   logic               term_valid;
   logic [2:0]         term_index;
@@ -387,7 +386,6 @@ module channel_estimator (
     .term_re       (term_re),
     .term_im       (term_im),
     .noise_power   (noise_power),
-    .noise_level   (noise_level),
     .drift_done    (drift_done),
     .drift_update  (drift_update),
     .drift_clear   (drift_clear),
@@ -438,7 +436,7 @@ module channel_estimator (
     .full_weights      (full_weights),
     .doppler_enable    (doppler_enable),
     .doppler_restart   (doppler_restart),
-    .noise_level       (noise_level),
+    .noise_power       (noise_power),
     .doppler_class     (doppler_class),
     .symbol_advance    (symbol_end),
     .window_move       (symbol_move),

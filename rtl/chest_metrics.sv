@@ -28,8 +28,7 @@ module chest_metrics (
   output logic [2:0]         term_index,
   output logic signed [19:0] term_re,
   output logic signed [19:0] term_im,
-  output logic [15:0]        noise_power,
-  output logic [14:0]        noise_level,
+  output logic [27:0]        noise_power,
 
   output logic               drift_done,
   input  logic               drift_update,
@@ -286,18 +285,16 @@ module chest_metrics (
   // Noise power
   // ==========================================================================
   // Mean over the 64 null bins (each square divided by 64 as it is added),
-  // smoothed by a quarter per symbol, reported divided by 16. The mean is
-  // held to 20 bits so the report saturates.
+  // smoothed by a quarter per symbol, given divided by 16. The sum of 128
+  // squares of 16-bit values divided by 64 is at most 2^31, so no width
+  // saturates.
   logic [31:0]        noise_sum;
-  logic [19:0]        noise_mean;
-  logic [19:0]        noise_smooth;
+  logic [31:0]        noise_smooth;
   logic               noise_valid;
-  logic signed [20:0] noise_step;
+  logic signed [32:0] noise_step;
 
-  assign noise_mean  = (noise_sum > 32'd1048575) ? 20'hFFFFF : noise_sum[19:0];
-  assign noise_step  = signed'(21'(noise_mean) - 21'(noise_smooth)) >>> 2;
-  assign noise_power = noise_smooth[19:4];
-  assign noise_level = noise_smooth[19:5];
+  assign noise_step  = signed'(33'(noise_sum) - 33'(noise_smooth)) >>> 2;
+  assign noise_power = noise_smooth[31:4];
 
   logic noise_load;
   logic noise_clk;
@@ -332,7 +329,7 @@ module chest_metrics (
       noise_smooth <= '0;
     end else begin
       noise_valid  <= 1'b1;
-      noise_smooth <= noise_valid ? 20'(21'(noise_smooth) + noise_step) : noise_mean;
+      noise_smooth <= noise_valid ? 32'(33'(noise_smooth) + noise_step) : noise_sum;
     end
   end
 

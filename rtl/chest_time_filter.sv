@@ -12,7 +12,7 @@ module chest_time_filter (
   input  logic               full_weights,
   input  logic               doppler_enable,
   input  logic               doppler_restart,
-  input  logic [14:0]        noise_level,
+  input  logic [27:0]        noise_power,
   output logic [1:0]         doppler_class,
 
   input  logic               symbol_advance,
@@ -189,7 +189,7 @@ module chest_time_filter (
   assign difference_re = 20'(pilot_re[0]) - 20'(pilot_re[1]);
   assign difference_im = 20'(pilot_im[0]) - 20'(pilot_im[1]);
 
-  // Class limits: noise_level times 333 times 17, 19 and 28
+  // Class limits: noise level times 333 times 17, 19 and 28
   always_comb begin
     mult_a = rotate_mult_a;
     mult_b = rotate_mult_b;
@@ -200,7 +200,7 @@ module chest_time_filter (
         default: begin mult_a = '0;                    mult_b = '0;                    end
       endcase
     end else if (state == FILTER_CLASS) begin
-      mult_a = 16'(noise_level);
+      mult_a = 16'(level_mantissa);
       case (doppler_step)
         3'd0:    mult_b = 16'sd5661;
         3'd1:    mult_b = 16'sd6327;
@@ -511,13 +511,42 @@ module chest_time_filter (
   // changes at q = 2.12, 2.37 and 3.5 whatever the SNR, hence limits of
   // 17/8, 19/8 and 28/8. In change units (1/1024) the noise term is
   // sigma^2 * 333 / 2^14, with sigma^2 = 32 * noise_level.
+  //
+  // noise_level is taken as a 15-bit mantissa for the multiplier, and the
+  // change is shifted right by the mantissa's shift before the compare.
+  logic [26:0]        noise_level;
+  logic [4:0]         level_length;
+  logic [3:0]         level_shift;
+  logic [14:0]        level_mantissa;
   logic signed [27:0] change_step;
   logic               below_low;
   logic               below_middle;
   logic               below_limit;
 
+  assign noise_level = noise_power[27:1];
   assign change_step = signed'(28'(doppler_change) - 28'(smooth_change)) >>> 3;
-  assign below_limit = smooth_change < 27'(product[30:12]);
+  assign below_limit = (smooth_change >> level_shift) < 27'(product[30:12]);
+
+  always_comb begin
+    level_length = '0;
+    for (int i = 0; i < 27; i++) begin
+      if (noise_level[i]) begin
+        level_length = 5'(i + 1);
+      end
+    end
+  end
+
+  // Shift at the start of the pass, mantissa at its end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_shift    <= '0;
+      level_mantissa <= '0;
+    end else if ((state == FILTER_IDLE) && start) begin
+      level_shift    <= (level_length > 5'd15) ? 4'(level_length - 5'd15) : 4'd0;
+    end else if (state == FILTER_FINISH) begin
+      level_mantissa <= 15'(noise_level >> level_shift);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -16,8 +16,8 @@ module combiner_demapper (
   input  logic signed [15:0] in_h_im,
   input  logic [1:0]         in_symbol_phase,
 
-  input  logic [15:0]        noise_power_a,
-  input  logic [15:0]        noise_power_b,
+  input  logic [27:0]        noise_power_a,
+  input  logic [27:0]        noise_power_b,
   input  logic               lock_a,
   input  logic               lock_b,
   input  logic               symbol_ready_a,
@@ -88,11 +88,15 @@ module combiner_demapper (
   logic [1:0]   slot_modulation;
   logic [3:0]   slot_csi_shift;
   logic         slot_enable;
-  logic [15:0]  noise_a;
-  logic [15:0]  noise_b;
-  logic [15:0]  noise_min;
-  logic [3:0]   noise_msb;
+  logic [27:0]  noise_a;
+  logic [27:0]  noise_b;
+  logic [27:0]  noise_min;
+  logic [27:0]  noise_max;
+  logic [4:0]   noise_msb;
+  logic [4:0]   max_msb;
   logic [15:0]  noise_normalized;
+  logic [15:0]  weight_dividend;
+  logic [15:0]  weight_divisor;
   logic [1:0]   noise_settle;
   logic         noise_ready;
   logic         divider_start;
@@ -104,7 +108,7 @@ module combiner_demapper (
   logic [15:0]  weight_a;
   logic [15:0]  weight_b;
   logic [15:0]  reciprocal;
-  logic [3:0]   reciprocal_msb;
+  logic [4:0]   reciprocal_msb;
   logic         frame_done;
   logic [7:0]   header_flags;
   logic [7:0]   slot_flags;
@@ -126,20 +130,30 @@ module combiner_demapper (
   assign header_flags = {lock_a, lock_b, slot_use_a && slot_use_b, 1'b0,
                          (modulation == 2'd3) ? 2'd0 : modulation, 2'd0};
 
-  // Reciprocal divisor
-  // The quieter noise power is normalized over three registered steps, and
-  // the reciprocal waits for noise_ready, to keep the compare, the priority
-  // encoder and the shifter out of one cycle.
+  // Weight and reciprocal divisors
+  // The quieter noise power is normalized to 16 bits, and the weight's two
+  // powers are cut to 16 bits by the shift that normalizes the louder one.
+  // This takes three registered steps, and both divisions wait for
+  // noise_ready, to keep the compare, the priority encoders and the shifters
+  // out of one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      noise_min        <= 16'd1;
+      noise_min        <= 28'd1;
+      noise_max        <= 28'd1;
       noise_msb        <= '0;
+      max_msb          <= '0;
       noise_normalized <= 16'h8000;
+      weight_dividend  <= 16'h8000;
+      weight_divisor   <= 16'h8000;
       noise_settle     <= '0;
     end else begin
       noise_min        <= (use_a && use_b && noise_b < noise_a) || !use_a ? noise_b : noise_a;
+      noise_max        <= (use_a && use_b && noise_b < noise_a) ? noise_a : noise_b;
       noise_msb        <= leading_one(noise_min);
-      noise_normalized <= noise_min << (4'd15 - noise_msb);
+      max_msb          <= leading_one(noise_max);
+      noise_normalized <= 16'({noise_min, 15'd0} >> noise_msb);
+      weight_dividend  <= 16'({noise_min, 15'd0} >> max_msb);
+      weight_divisor   <= 16'({noise_max, 15'd0} >> max_msb);
       if (slot_start)
         noise_settle <= '0;
       else if (noise_settle != 2'd3)
@@ -190,8 +204,8 @@ module combiner_demapper (
             slot_csi_shift  <= csi_shift;
             slot_enable     <= output_enable;
             slot_flags      <= header_flags;
-            noise_a         <= (noise_power_a == 16'd0) ? 16'd1 : noise_power_a;
-            noise_b         <= (noise_power_b == 16'd0) ? 16'd1 : noise_power_b;
+            noise_a         <= (noise_power_a == 28'd0) ? 28'd1 : noise_power_a;
+            noise_b         <= (noise_power_b == 28'd0) ? 28'd1 : noise_power_b;
             weight_a        <= slot_use_a ? WEIGHT_ONE : 16'd0;
             weight_b        <= slot_use_b ? WEIGHT_ONE : 16'd0;
             divider_issued  <= 1'b0;
@@ -199,13 +213,17 @@ module combiner_demapper (
           end
         end
 
+        // Powers that differ by less than the cut keep equal weights
         SLOT_WEIGHT: begin
-          divider_issued <= 1'b1;
+          if (noise_ready)
+            divider_issued <= 1'b1;
           if (divider_issued && !divider_busy) begin
-            if (noise_b > noise_a)
-              weight_b <= quotient;
-            else if (noise_a > noise_b)
-              weight_a <= quotient;
+            if (weight_dividend != weight_divisor) begin
+              if (noise_b > noise_a)
+                weight_b <= quotient;
+              else
+                weight_a <= quotient;
+            end
             divider_issued <= 1'b0;
             slot_state     <= SLOT_RECIPROCAL;
           end
@@ -636,9 +654,9 @@ module combiner_demapper (
     divider_divisor  = '0;
     case (slot_state)
       SLOT_WEIGHT: begin
-        divider_start    = !divider_issued;
-        divider_dividend = {(noise_a < noise_b) ? noise_a : noise_b, 16'd0};
-        divider_divisor  = (noise_a < noise_b) ? noise_b : noise_a;
+        divider_start    = !divider_issued && noise_ready;
+        divider_dividend = {weight_dividend, 16'd0};
+        divider_divisor  = weight_divisor;
       end
       SLOT_RECIPROCAL: begin
         divider_start    = !divider_issued && noise_ready;
@@ -695,11 +713,11 @@ module combiner_demapper (
   // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
-  function automatic logic [3:0] leading_one(input logic [15:0] value);
+  function automatic logic [4:0] leading_one(input logic [27:0] value);
     leading_one = '0;
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 28; i++)
       if (value[i])
-        leading_one = 4'(i);
+        leading_one = 5'(i);
   endfunction
 
   function automatic logic signed [15:0] saturate_16(input logic signed [46:0] value);
@@ -726,7 +744,7 @@ module combiner_demapper (
   // CSI = cq * 2^(position-14) / (16 * noise_min * 2^shift), floor, at most 255
   function automatic logic [7:0] csi_scale(input logic signed [33:0] value,
                                            input logic [5:0]         carrier_position,
-                                           input logic [3:0]         noise_position,
+                                           input logic [4:0]         noise_position,
                                            input logic [3:0]         shift);
     logic [6:0]  amount;
     logic [33:0] shifted;

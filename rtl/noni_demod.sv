@@ -882,7 +882,7 @@ module noni_demod #(
   // ==========================================================================
   logic        lock_a;
   logic        clock_alive_a;
-  logic [15:0] noise_power_a;
+  logic [27:0] noise_power_a;
   logic [1:0]  doppler_class_a;
   logic        symbol_ready_a;
   logic        read_start_a;
@@ -908,7 +908,7 @@ module noni_demod #(
 
   logic        chest_lock_b;
   logic        clock_alive_b;
-  logic [15:0] chest_noise_power_b;
+  logic [27:0] chest_noise_power_b;
   logic [1:0]  doppler_class_b;
   logic        chest_symbol_ready_b;
   logic        chest_read_start_b;
@@ -1061,7 +1061,7 @@ module noni_demod #(
   localparam int STREAM_WIDTH = 76;
 
   logic        lock_b;
-  logic [15:0] noise_power_b;
+  logic [27:0] noise_power_b;
   logic        symbol_ready_b;
   logic        read_start_b;
 
@@ -1079,7 +1079,7 @@ module noni_demod #(
                  stream_h_re_b, stream_h_im_b, stream_symbol_phase_b})
   );
 
-  pipeline_register #(.WIDTH(18)) u_hop_status_b (
+  pipeline_register #(.WIDTH(30)) u_hop_status_b (
     .clk   (clk_g0),
     .rst_n (rst_finterp_n),
     .d     ({chest_lock_b, chest_noise_power_b, chest_symbol_ready_b}),

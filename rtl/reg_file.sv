@@ -37,8 +37,8 @@ module reg_file (
   input  logic        integer_offset_pulse_a,
   input  logic [2:0]  integer_offset_b,
   input  logic        integer_offset_pulse_b,
-  input  logic [15:0] noise_power_a,
-  input  logic [15:0] noise_power_b,
+  input  logic [27:0] noise_power_a,
+  input  logic [27:0] noise_power_b,
   input  logic [1:0]  doppler_class_a,
   input  logic [1:0]  doppler_class_b,
   input  logic [15:0] symbols_out,
@@ -273,6 +273,11 @@ module reg_file (
   logic       read_pending;
   logic [15:0] read_word;
 
+  // NOISE saturates at 16 bits
+  function automatic logic [15:0] noise_register(input logic [27:0] power);
+    return (power[27:16] != 12'd0) ? 16'hFFFF : power[15:0];
+  endfunction
+
   always_comb begin
     case (read_address)
       ADDR_ID:           read_word = CHIP_ID;
@@ -287,8 +292,8 @@ module reg_file (
       ADDR_FREQ_A:       read_word = frequency_a;
       ADDR_FREQ_B:       read_word = frequency_b;
       ADDR_OFFSET:       read_word = {9'd0, offset_b, 1'b0, offset_a};
-      ADDR_NOISE_A:      read_word = noise_power_a;
-      ADDR_NOISE_B:      read_word = noise_power_b;
+      ADDR_NOISE_A:      read_word = noise_register(noise_power_a);
+      ADDR_NOISE_B:      read_word = noise_register(noise_power_b);
       ADDR_DOPPLER:      read_word = {10'd0, doppler_class_b, 2'd0, doppler_class_a};
       ADDR_SYMBOLS:      read_word = symbols_out;
       ADDR_TMCC_BITS_LO: read_word = tmcc_bits[15:0];
