@@ -351,8 +351,9 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x0D
      - DOPPLER
      - RO
-     - [1:0] Doppler class A, [5:4] class B, 0 to 3 from the slowest
-       fading to the fastest (design specification, section 2.7)
+     - [1:0] Doppler class A, [5:4] class B, 0 to 3 from the smallest
+       change of the pilots over four symbols, against noise, to the
+       largest (design specification, section 2.7)
    * - 0x0E
      - SYMBOLS
      - RO

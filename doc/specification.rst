@@ -75,7 +75,7 @@ the scan groups and the reports use.
      - ``u_chest_a``, ``u_chest_b``
      - History update, noise power, pilot phase, integer offset search,
        lock, clock watchdog, Doppler class, causal time filter, pilot
-       rotation after window moves
+       rotation for window moves, drift and common phase
    * - ``freq_interpolator``
      - ``u_finterp``
      - Shared tap array of ``INTERP_TAPS`` taps, one estimate per cycle,
@@ -265,11 +265,25 @@ When the window moves, pilots stored before the move no longer share the
 current window's phase frame, and between moves the symbol timing keeps
 drifting with the sampling offset (0.211 samples a symbol at 200 ppm, 48
 degrees at the band edge over three symbols). The estimator measures that
-drift every symbol from the phase slope across the known carriers, and each
-stored pilot is rotated by its carrier's phase ramp for the net moves and the
-drift since it was stored before the time filter uses it. The net shift of a
-pilot is summed over two cycles (the moves and the low age bits of the drift,
-then the high age bits), so each pilot takes one cycle more in the filter.
+drift every symbol from the phase slope across the known carriers.
+
+The residual error of the fractional frequency loop also turns the whole band
+by a common phase from one symbol to the next, up to about 0.05 rad, and the
+oldest pilot is eleven symbols old. The estimator therefore measures the
+common rotation every symbol on the same known carriers, from four pairs of
+carriers whose bins add up to nearly zero, so that neither the drift nor a
+window move enters it. It keeps the running sum of the rotations for the last
+twelve symbols.
+
+Before the time filter uses a stored pilot, the pilot is rotated by its
+carrier's phase ramp for the net moves and the drift since it was stored, and
+by the common rotation since then. The pilots then share the current
+symbol's phase, and a pilot that needs no rotation skips the rotator. The net
+shift of a pilot is summed over two cycles (the moves and the low age bits of
+the drift, then the high age bits), so each pilot takes one cycle more in the
+filter. The Doppler class compares the newest pilot with the rotated one four
+symbols older, so it measures the change of the channel that remains after
+the common rotation.
 
 The integer offset search compares each symbol with the previous one on the
 TMCC, AC and continual-pilot carriers, whose positions are known, at offsets
@@ -391,14 +405,25 @@ following table, once, with the values that verification needs.
      - Cleared while unlocked. Updated from each locked symbol without a
        window move that gives a measurement: the first is loaded, then gains
        1/2, 1/4 and then 1/8
+   * - Common rotation
+     - The same terms t(k) in the pairs of carriers (10, 425), (28, 410),
+       (161, 277) and (191, 233) give Q = sum(t(k) t(k')). The rotation
+       c = (Im Q / Re Q) / 4 rad is formed as
+       round(floor(2^13 abs(Im Q) / Re Q) x 2608 / 2^15) in 1/16384 turn,
+       with the sign of Im Q. It is 0 when Re Q is not positive or
+       abs(Im Q) reaches Re Q. Measured every symbol, locked or not
    * - Pilot rotation
-     - A pilot of age a symbols is rotated by exp(+j 2 pi b w / 1024) with
+     - A pilot of age a symbols is rotated by
+       exp(+j 2 pi (b w / 65536 + C / 16384)), with b the carrier's bin,
        w = 64 x (window moves since it was stored) + floor((r a + 2) / 4) in
-       1/64 sample, r the drift rate. +1 means a window one sample later
+       1/64 sample, r the drift rate, and C the sum of the common rotations
+       of the a symbols since it was stored. +1 means a window one sample
+       later. The phase is rounded to 1/1024 turn
    * - Doppler class
-     - q = sum(abs(newest - middle)^2) / (37 x 9/16 x noise), smoothed by
-       1/8 a symbol. Class 0 below 17/8, 1 below 19/8, 2 below 28/8, else 3,
-       for the weights (3,3,2), (4,3,1), (6,2,0) and (8,0,0) in eighths.
+     - q = sum(abs(newest - middle)^2) / (37 x 9/16 x noise), with the middle
+       pilot rotated as above, smoothed by 1/8 a symbol. Class 0 below 17/8,
+       1 below 19/8, 2 below 28/8, else 3, for the weights (3,3,2), (4,3,1),
+       (6,2,0) and (8,0,0) in eighths.
        (8,0,0) is used until 12 symbols of pilots are stored
    * - First output
      - Four symbols after lock, when every pilot-grid carrier holds a pilot

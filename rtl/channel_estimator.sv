@@ -99,6 +99,7 @@ module channel_estimator (
   logic               drift_update;
   logic               drift_clear;
   logic signed [9:0]  drift_rate;
+  logic signed [10:0] rotation_step;
 
   // Bins outside a symbol are taken and dropped until one carries in_first,
   // so a stream that lost its place resynchronises on the next symbol.
@@ -389,7 +390,8 @@ module channel_estimator (
     .drift_done    (drift_done),
     .drift_update  (drift_update),
     .drift_clear   (drift_clear),
-    .drift_rate    (drift_rate)
+    .drift_rate    (drift_rate),
+    .rotation_step (rotation_step)
   );
 
   chest_offset_search u_search (
@@ -441,6 +443,8 @@ module channel_estimator (
     .symbol_advance    (symbol_end),
     .window_move       (symbol_move),
     .drift_rate        (drift_rate),
+    .rotation_update   (drift_done),
+    .rotation_step     (rotation_step),
     .hist0_request     (filter_hist0_request),
     .hist0_address     (filter_hist0_address),
     .hist0_read_newest (hist0_read_data[31:0]),

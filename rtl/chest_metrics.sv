@@ -33,7 +33,8 @@ module chest_metrics (
   output logic               drift_done,
   input  logic               drift_update,
   input  logic               drift_clear,
-  output logic signed [9:0]  drift_rate
+  output logic signed [9:0]  drift_rate,
+  output logic signed [10:0] rotation_step
 );
 
   // ==========================================================================
@@ -334,7 +335,7 @@ module chest_metrics (
   end
 
   // ==========================================================================
-  // Sampling drift
+  // Sampling drift and common rotation
   // ==========================================================================
   // A drift of r samples a symbol turns Y(k) conj(Yold(k)) by 2 pi b r / 1024
   // at bin b, so the squared d = 0 terms of two known carriers s apart differ
@@ -344,6 +345,12 @@ module chest_metrics (
   // r = alpha x 1024 / (4 pi), in 1/256 sample. The spacings of 199 to 249
   // keep the pair angle within 1.6 rad up to the half sample a symbol that
   // the window moves can follow.
+  //
+  // A second pass measures the rotation c that the whole band takes from one
+  // symbol to the next. Four pairs whose bins add up to within 8 of zero give
+  // q = t(k) t(k'), whose angle 4c holds no drift or window move to first
+  // order. c is taken as (sum Im q / sum Re q) / 4, the small-angle form of
+  // the angle of the sum, in 1/16384 turn.
   logic signed [9:0]  slot_re [13];
   logic signed [9:0]  slot_im [13];
   logic [12:0]        slot_valid;
@@ -455,11 +462,33 @@ module chest_metrics (
     endcase
   endfunction
 
+  // Slots of common pair j: carriers 10 and 425, 28 and 410, 161 and 277,
+  // 191 and 233
+  function automatic logic [3:0] common_upper(input logic [2:0] pair);
+    case (pair)
+      3'd0:    return 4'd11;
+      3'd1:    return 4'd10;
+      3'd2:    return 4'd7;
+      default: return 4'd6;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] common_lower(input logic [2:0] pair);
+    case (pair)
+      3'd0:    return 4'd0;
+      3'd1:    return 4'd1;
+      3'd2:    return 4'd4;
+      default: return 4'd5;
+    endcase
+  endfunction
+
   // Sequence
   // Per pair, steps 0..3 issue the four products of p, steps 7 and 8 issue
   // s Im p and s^2/4 Re p, and steps 10 and 11 add them up. A 13-step serial
   // divider then forms alpha in Q15 from the quarter-scale denominator, and
-  // one more product scales it by 1024 x 256 / (4 pi) = 20861.
+  // one more product scales it by 1024 x 256 / (4 pi) = 20861. The common
+  // pass takes q in place of p and 1 in place of s and s^2/4, and scales its
+  // quotient, tan 4c in Q13, by 4 x 16384 / (8 pi) = 2608.
   typedef enum logic [2:0] {
     DRIFT_IDLE,
     DRIFT_PAIR,
@@ -473,6 +502,11 @@ module chest_metrics (
   logic [3:0]         drift_step_next;
   logic               rate_limited;
   logic [9:0]         rate_magnitude;
+  logic               common_pass;
+  logic               pass_end;
+  logic               pass_last;
+  logic [3:0]         upper_slot;
+  logic [3:0]         lower_slot;
   logic [2:0]         pair;
   logic [3:0]         drift_step;
   logic               pair_ok;
@@ -496,11 +530,17 @@ module chest_metrics (
   logic signed [31:0] rounded_rate;
   logic               divide_pass;
 
-  assign pair_ok             = slot_valid[4'(pair)] && slot_valid[4'(pair) + 4'd6];
-  assign upper_re            = slot_re[4'(pair) + 4'd6];
-  assign upper_im            = slot_im[4'(pair) + 4'd6];
-  assign lower_re            = slot_re[4'(pair)];
-  assign lower_im            = slot_im[4'(pair)];
+  assign upper_slot          = common_pass ? common_upper(pair) : 4'(pair) + 4'd6;
+  assign lower_slot          = common_pass ? common_lower(pair) : 4'(pair);
+  assign pair_ok             = slot_valid[upper_slot] && slot_valid[lower_slot];
+  assign upper_re            = slot_re[upper_slot];
+  assign upper_im            = slot_im[upper_slot];
+  assign lower_re            = slot_re[lower_slot];
+  assign lower_im            = slot_im[lower_slot];
+  assign pass_last           = (pair == (common_pass ? 3'd3 : 3'd6));
+  assign pass_end            = ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0)
+                                && ((denominator <= 34'sd0) || divide_pass))
+                               || ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4));
   assign pair_spacing        = spacing(pair);
   assign remainder_shifted   = {remainder, 1'b0};
   assign rounded_rate        = signed'(add_result[31:0]) >>> 15;
@@ -564,7 +604,7 @@ module chest_metrics (
     end else begin
       case (drift_state_next)
         DRIFT_PAIR: begin
-          subtract_next = (drift_step_next == 4'd6);
+          subtract_next = (drift_step_next == (common_pass ? 4'd4 : 4'd6));
           select_a      = '0;
           if (drift_step_next == 4'd10)
             select_a[A_NUMERATOR] = 1'b1;
@@ -638,13 +678,13 @@ module chest_metrics (
         4'd1:    begin drift_mult_a = 16'(upper_im);              drift_mult_b = 16'(lower_im);      end
         4'd2:    begin drift_mult_a = 16'(upper_im);              drift_mult_b = 16'(lower_re);      end
         4'd3:    begin drift_mult_a = 16'(upper_re);              drift_mult_b = 16'(lower_im);      end
-        4'd7:    begin drift_mult_a = 16'(pair_spacing);          drift_mult_b = 16'(pair_im >>> 5); end
-        4'd8:    begin drift_mult_a = 16'(spacing_square(pair));  drift_mult_b = 16'(pair_re >>> 5); end
+        4'd7:    begin drift_mult_a = common_pass ? 16'sd1 : 16'(pair_spacing);         drift_mult_b = 16'(pair_im >>> 5); end
+        4'd8:    begin drift_mult_a = common_pass ? 16'sd1 : 16'(spacing_square(pair)); drift_mult_b = 16'(pair_re >>> 5); end
         default: ;
       endcase
     end else if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd0)) begin
       drift_mult_a = 16'(quotient);
-      drift_mult_b = 16'sd20861;
+      drift_mult_b = common_pass ? 16'sd2608 : 16'sd20861;
     end
   end
 
@@ -664,16 +704,18 @@ module chest_metrics (
       DRIFT_PAIR: begin
         if (((drift_step == 4'd0) && !pair_ok) || (drift_step == 4'd11)) begin
           drift_step_next = '0;
-          if (pair == 3'd6)
+          if (pass_last)
             drift_state_next = DRIFT_DIVIDE;
         end
       end
 
       // |numerator| below the quarter-scale denominator, which holds for
       // any drift under 20 samples a symbol, keeps the quotient in range.
+      // The common pass gives no rotation beyond 1/32 turn a symbol.
       DRIFT_DIVIDE: begin
-        if ((drift_step == 4'd0) && ((denominator <= 34'sd0) || divide_pass)) begin
-          drift_state_next = DRIFT_FINISH;
+        if (pass_end) begin
+          drift_state_next = common_pass ? DRIFT_FINISH : DRIFT_PAIR;
+          drift_step_next  = '0;
         end else if (drift_step == 4'd13) begin
           drift_state_next = DRIFT_SCALE;
           drift_step_next  = '0;
@@ -681,8 +723,10 @@ module chest_metrics (
       end
 
       DRIFT_SCALE: begin
-        if (drift_step == 4'd4)
-          drift_state_next = DRIFT_FINISH;
+        if (pass_end) begin
+          drift_state_next = common_pass ? DRIFT_FINISH : DRIFT_PAIR;
+          drift_step_next  = '0;
+        end
       end
 
       default: begin
@@ -705,6 +749,8 @@ module chest_metrics (
       rate_magnitude <= '0;
       measured_rate  <= '0;
       measured_valid <= 1'b0;
+      common_pass    <= 1'b0;
+      rotation_step  <= '0;
       drift_done     <= 1'b0;
     end else begin
       drift_state <= drift_state_next;
@@ -714,10 +760,17 @@ module chest_metrics (
       if ((drift_state == DRIFT_IDLE) && symbol_end) begin
         pair           <= '0;
         measured_valid <= 1'b0;
+        common_pass    <= 1'b0;
+        rotation_step  <= '0;
       end
 
       if ((drift_state == DRIFT_PAIR) && (((drift_step == 4'd0) && !pair_ok) || (drift_step == 4'd11))) begin
         pair <= pair + 3'd1;
+      end
+
+      if (pass_end && !common_pass) begin
+        pair        <= '0;
+        common_pass <= 1'b1;
       end
 
       if ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0)) begin
@@ -729,7 +782,11 @@ module chest_metrics (
         rate_magnitude <= rounded_rate[9:0];
       end
 
-      if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4)) begin
+      if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && common_pass) begin
+        rotation_step <= negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
+      end
+
+      if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && !common_pass) begin
         measured_valid <= 1'b1;
         if (rate_limited) begin
           measured_rate <= negative_rate ? -10'sd511 : 10'sd511;
@@ -759,8 +816,10 @@ module chest_metrics (
   assign drift_held_load  = drift_pair && ((drift_step == 4'd3) || (drift_step == 4'd5));
   assign pair_re_load     = drift_pair && (drift_step == 4'd4);
   assign pair_im_load     = drift_pair && (drift_step == 4'd6);
-  assign numerator_load   = ((drift_state == DRIFT_IDLE) && symbol_end) || (drift_pair && (drift_step == 4'd10));
-  assign denominator_load = ((drift_state == DRIFT_IDLE) && symbol_end) || (drift_pair && (drift_step == 4'd11));
+  assign numerator_load   = ((drift_state == DRIFT_IDLE) && symbol_end) || (pass_end && !common_pass)
+                            || (drift_pair && (drift_step == 4'd10));
+  assign denominator_load = ((drift_state == DRIFT_IDLE) && symbol_end) || (pass_end && !common_pass)
+                            || (drift_pair && (drift_step == 4'd11));
   assign divide_load      = (drift_state == DRIFT_DIVIDE);
 
   clock_gate u_drift_held_gate (

@@ -1,5 +1,5 @@
 // ============================================================================
-// chest_time_filter.sv  Pilot time filter, window-move rotation and Doppler class
+// chest_time_filter.sv  Pilot time filter, pilot rotation and Doppler class
 // ============================================================================
 module chest_time_filter (
   input  logic               clk,
@@ -18,6 +18,8 @@ module chest_time_filter (
   input  logic               symbol_advance,
   input  logic signed [1:0]  window_move,
   input  logic signed [9:0]  drift_rate,
+  input  logic               rotation_update,
+  input  logic signed [10:0] rotation_step,
 
   output logic               hist0_request,
   output logic [8:0]         hist0_address,
@@ -34,12 +36,17 @@ module chest_time_filter (
 );
 
   // ==========================================================================
-  // Window position per symbol
+  // Window position and common phase per symbol
   // ==========================================================================
   // Entry a is the cumulative window position of the symbol a symbols back,
-  // modulo 32; twelve entries cover the oldest pilot.
-  logic [4:0] position [12];
-  logic       position_clk;
+  // modulo 32, and the sum of the common rotations measured up to it, in
+  // 1/16384 turn; twelve entries cover the oldest pilot. The newest rotation
+  // is measured after the symbol has advanced, and is then added to entry 0.
+  logic [4:0]  position [12];
+  logic [13:0] rotation_newest;
+  logic [13:0] rotation_older [1:11];
+  logic        position_clk;
+  logic        rotation_clk;
 
   clock_gate u_position_gate (
     .clk         (clk),
@@ -53,12 +60,33 @@ module chest_time_filter (
       for (int a = 0; a < 12; a++) begin
         position[a] <= '0;
       end
+      for (int a = 1; a < 12; a++) begin
+        rotation_older[a] <= '0;
+      end
     end else begin
-      position[0] <= position[0] + 5'(window_move);
+      position[0]       <= position[0] + 5'(window_move);
+      rotation_older[1] <= rotation_newest;
       for (int a = 1; a < 12; a++) begin
         position[a] <= position[a-1];
       end
+      for (int a = 2; a < 12; a++) begin
+        rotation_older[a] <= rotation_older[a-1];
+      end
     end
+  end
+
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (rotation_update),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
+    if (!rst_n)
+      rotation_newest <= '0;
+    else
+      rotation_newest <= rotation_newest + 14'(rotation_step);
   end
 
   // ==========================================================================
@@ -88,6 +116,8 @@ module chest_time_filter (
   logic signed [15:0] pilot_re    [3];
   logic signed [15:0] pilot_im    [3];
   logic signed [15:0] pilot_move;
+  logic [13:0]        pilot_turn;
+  logic               pilot_rotate;
   logic [3:0]         pilot_age;
   logic [1:0]         pilot_index;
   logic [2:0]         doppler_step;
@@ -126,10 +156,11 @@ module chest_time_filter (
   end
 
   // Net shift of a pilot in 1/64 sample, the window moves since it was
-  // stored plus the drift over its age. The drift term is summed over two
+  // stored plus the drift over its age, and its common phase since then. The drift term is summed over two
   // cycles, the low age bits with the moves in FILTER_SHIFT and the high
   // ones in FILTER_MOVE, to keep four additions out of one cycle.
   logic [4:0]         shift_moves;
+  logic [13:0]        shift_turn;
   logic signed [15:0] shift_drift;
   logic [1:0]         shift_age_high;
   logic signed [15:0] drift_low;
@@ -144,10 +175,12 @@ module chest_time_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_moves    <= '0;
+      shift_turn     <= '0;
       shift_drift    <= '0;
       shift_age_high <= '0;
     end else if (state == FILTER_SHIFT) begin
       shift_moves    <= position[0] - position[pilot_age];
+      shift_turn     <= (pilot_age == 4'd0) ? 14'd0 : rotation_newest - rotation_older[pilot_age];
       shift_drift    <= drift_low;
       shift_age_high <= pilot_age[3:2];
     end
@@ -161,7 +194,8 @@ module chest_time_filter (
   logic signed [15:0] rotate_mult_a;
   logic signed [15:0] rotate_mult_b;
 
-  assign rotate_start = (state == FILTER_ROTATE) && (pilot_move != 16'sd0);
+  assign pilot_rotate = (pilot_move != 16'sd0) || (pilot_turn != 14'd0);
+  assign rotate_start = (state == FILTER_ROTATE) && pilot_rotate;
 
   chest_rotator u_rotator (
     .clk     (clk),
@@ -172,6 +206,7 @@ module chest_time_filter (
     .in_im   (pilot_im[pilot_index]),
     .bin     (bin),
     .moves   (pilot_move),
+    .turn    (pilot_turn),
     .done    (rotate_done),
     .out_re  (rotated_re),
     .out_im  (rotated_im),
@@ -303,9 +338,9 @@ module chest_time_filter (
           state <= FILTER_ROTATE;
         end
 
-        // Only pilots that have moved are rotated
+        // Only pilots that have moved or turned are rotated
         FILTER_ROTATE: begin
-          if (pilot_move != 16'sd0) begin
+          if (pilot_rotate) begin
             state <= FILTER_ROTATE_WAIT;
           end else if (pilot_index == 2'd2) begin
             doppler_step <= '0;
@@ -494,12 +529,16 @@ module chest_time_filter (
   end
 
   always_ff @(posedge move_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pilot_move <= '0;
-    else if (state == FILTER_MOVE)
+      pilot_turn <= '0;
+    end else if (state == FILTER_MOVE) begin
       pilot_move <= (16'(signed'(shift_moves)) <<< 6) + (drift_total >>> 2);
-    else
+      pilot_turn <= shift_turn;
+    end else begin
       pilot_move <= '0;
+      pilot_turn <= '0;
+    end
   end
 
   // ==========================================================================
