@@ -414,11 +414,11 @@ following table, once, with the values that verification needs.
        abs(Im Q) reaches Re Q. Measured every symbol, locked or not
    * - Pilot rotation
      - A pilot of age a symbols is rotated by
-       exp(+j 2 pi (b w / 65536 + C / 16384)), with b the carrier's bin,
+       exp(+j 2 pi (round(b w / 64) + C) / 1024), with b the carrier's bin,
        w = 64 x (window moves since it was stored) + floor((r a + 2) / 4) in
-       1/64 sample, r the drift rate, and C the sum of the common rotations
-       of the a symbols since it was stored. +1 means a window one sample
-       later. The phase is rounded to 1/1024 turn
+       1/64 sample, r the drift rate, and C = floor(S_0 / 16) -
+       floor(S_a / 16), S_a the running sum of the common rotations up to
+       the symbol a symbols back. +1 means a window one sample later
    * - Doppler class
      - q = sum(abs(newest - middle)^2) / (37 x 9/16 x noise), with the middle
        pilot rotated as above, smoothed by 1/8 a symbol. Class 0 below 17/8,

@@ -99,6 +99,7 @@ module channel_estimator (
   logic               drift_update;
   logic               drift_clear;
   logic signed [9:0]  drift_rate;
+  logic               rotation_done;
   logic signed [10:0] rotation_step;
 
   // Bins outside a symbol are taken and dropped until one carries in_first,
@@ -391,6 +392,7 @@ module channel_estimator (
     .drift_update  (drift_update),
     .drift_clear   (drift_clear),
     .drift_rate    (drift_rate),
+    .rotation_done (rotation_done),
     .rotation_step (rotation_step)
   );
 
@@ -443,7 +445,7 @@ module channel_estimator (
     .symbol_advance    (symbol_end),
     .window_move       (symbol_move),
     .drift_rate        (drift_rate),
-    .rotation_update   (drift_done),
+    .rotation_update   (rotation_done),
     .rotation_step     (rotation_step),
     .hist0_request     (filter_hist0_request),
     .hist0_address     (filter_hist0_address),

@@ -34,6 +34,7 @@ module chest_metrics (
   input  logic               drift_update,
   input  logic               drift_clear,
   output logic signed [9:0]  drift_rate,
+  output logic               rotation_done,
   output logic signed [10:0] rotation_step
 );
 
@@ -750,7 +751,6 @@ module chest_metrics (
       measured_rate  <= '0;
       measured_valid <= 1'b0;
       common_pass    <= 1'b0;
-      rotation_step  <= '0;
       drift_done     <= 1'b0;
     end else begin
       drift_state <= drift_state_next;
@@ -761,7 +761,6 @@ module chest_metrics (
         pair           <= '0;
         measured_valid <= 1'b0;
         common_pass    <= 1'b0;
-        rotation_step  <= '0;
       end
 
       if ((drift_state == DRIFT_PAIR) && (((drift_step == 4'd0) && !pair_ok) || (drift_step == 4'd11))) begin
@@ -782,10 +781,6 @@ module chest_metrics (
         rate_magnitude <= rounded_rate[9:0];
       end
 
-      if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && common_pass) begin
-        rotation_step <= negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
-      end
-
       if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && !common_pass) begin
         measured_valid <= 1'b1;
         if (rate_limited) begin
@@ -796,6 +791,11 @@ module chest_metrics (
       end
     end
   end
+
+  // The common rotation is valid for one cycle at the end of its pass. A pass
+  // without a measurement gives none, which stands for no rotation.
+  assign rotation_done = (drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && common_pass;
+  assign rotation_step  = negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
 
   // Drift registers on gated clocks
   logic drift_pair;

@@ -10,7 +10,7 @@ module chest_rotator (
   input  logic signed [15:0] in_im,
   input  logic signed [8:0]  bin,
   input  logic signed [15:0] moves,
-  input  logic [13:0]        turn,
+  input  logic [9:0]         turn,
   output logic               done,
   output logic signed [15:0] out_re,
   output logic signed [15:0] out_im,
@@ -296,8 +296,8 @@ module chest_rotator (
   // Step 1 forms the phase b*w/64 modulo 1024 on the shared multiplier, steps
   // 7..10 issue x cos, y cos, x sin, y sin, and the products land three
   // steps later. The table look-up and its sign take one step each. The result is
-  // x + jy times exp(+j 2 pi (b w / 65536 + t / 16384)) for a shift w given in
-  // 1/64 sample and a common phase t in 1/16384 turn. The inputs must hold
+  // x + jy times exp(+j 2 pi (b w / 65536 + t / 1024)) for a shift w given in
+  // 1/64 sample and a common phase t in 1/1024 turn. The inputs must hold
   // still until done.
   logic               busy;
   logic [3:0]         step;
@@ -336,7 +336,7 @@ module chest_rotator (
 
   logic [9:0] phase_rounded;
 
-  assign phase_rounded = 10'((product[15:0] + {turn, 2'b00} + 16'd32) >> 6);
+  assign phase_rounded = 10'((product[15:0] + 16'd32) >> 6) + turn;
 
   // Cosine first, as the sine a quarter turn on
   assign trig_phase = (step == 4'd5) ? {phase[9:8] + 2'd1, phase[7:0]} : phase;

@@ -39,12 +39,16 @@ module chest_time_filter (
   // Window position and common phase per symbol
   // ==========================================================================
   // Entry a is the cumulative window position of the symbol a symbols back,
-  // modulo 32, and the sum of the common rotations measured up to it, in
-  // 1/16384 turn; twelve entries cover the oldest pilot. The newest rotation
-  // is measured after the symbol has advanced, and is then added to entry 0.
+  // modulo 32, and the sum of the common rotations measured up to it;
+  // twelve entries cover the oldest pilot. The newest rotation is measured
+  // after the symbol has advanced, and is then added to entry 0.
+  //
+  // Entry 0 sums in 1/16384 turn and the older entries keep it to 1/1024
+  // turn, the rotator's step. A difference of two entries is then within one
+  // step whatever the age, and no rounding error builds up.
   logic [4:0]  position [12];
   logic [13:0] rotation_newest;
-  logic [13:0] rotation_older [1:11];
+  logic [9:0]  rotation_older [1:11];
   logic        position_clk;
   logic        rotation_clk;
 
@@ -65,7 +69,7 @@ module chest_time_filter (
       end
     end else begin
       position[0]       <= position[0] + 5'(window_move);
-      rotation_older[1] <= rotation_newest;
+      rotation_older[1] <= rotation_newest[13:4];
       for (int a = 1; a < 12; a++) begin
         position[a] <= position[a-1];
       end
@@ -116,7 +120,7 @@ module chest_time_filter (
   logic signed [15:0] pilot_re    [3];
   logic signed [15:0] pilot_im    [3];
   logic signed [15:0] pilot_move;
-  logic [13:0]        pilot_turn;
+  logic [9:0]         pilot_turn;
   logic               pilot_rotate;
   logic [3:0]         pilot_age;
   logic [1:0]         pilot_index;
@@ -160,7 +164,6 @@ module chest_time_filter (
   // cycles, the low age bits with the moves in FILTER_SHIFT and the high
   // ones in FILTER_MOVE, to keep four additions out of one cycle.
   logic [4:0]         shift_moves;
-  logic [13:0]        shift_turn;
   logic signed [15:0] shift_drift;
   logic [1:0]         shift_age_high;
   logic signed [15:0] drift_low;
@@ -175,12 +178,10 @@ module chest_time_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_moves    <= '0;
-      shift_turn     <= '0;
       shift_drift    <= '0;
       shift_age_high <= '0;
     end else if (state == FILTER_SHIFT) begin
       shift_moves    <= position[0] - position[pilot_age];
-      shift_turn     <= (pilot_age == 4'd0) ? 14'd0 : rotation_newest - rotation_older[pilot_age];
       shift_drift    <= drift_low;
       shift_age_high <= pilot_age[3:2];
     end
@@ -194,7 +195,7 @@ module chest_time_filter (
   logic signed [15:0] rotate_mult_a;
   logic signed [15:0] rotate_mult_b;
 
-  assign pilot_rotate = (pilot_move != 16'sd0) || (pilot_turn != 14'd0);
+  assign pilot_rotate = (pilot_move != 16'sd0) || (pilot_turn != 10'd0);
   assign rotate_start = (state == FILTER_ROTATE) && pilot_rotate;
 
   chest_rotator u_rotator (
@@ -534,7 +535,7 @@ module chest_time_filter (
       pilot_turn <= '0;
     end else if (state == FILTER_MOVE) begin
       pilot_move <= (16'(signed'(shift_moves)) <<< 6) + (drift_total >>> 2);
-      pilot_turn <= shift_turn;
+      pilot_turn <= (pilot_age == 4'd0) ? 10'd0 : rotation_newest[13:4] - rotation_older[pilot_age];
     end else begin
       pilot_move <= '0;
       pilot_turn <= '0;
@@ -551,10 +552,9 @@ module chest_time_filter (
   // 17/8, 19/8 and 28/8. In change units (1/1024) the noise term is
   // sigma^2 * 333 / 2^14, with sigma^2 = 32 * noise_level.
   //
-  // noise_level is taken as a 15-bit mantissa for the multiplier, and the
-  // change is shifted right by the mantissa's shift before the compare.
+  // noise_level is cut to 15 bits for the multiplier by a right shift of 0,
+  // 4, 8 or 12, and the change is shifted by as much before the compare.
   logic [26:0]        noise_level;
-  logic [4:0]         level_length;
   logic [3:0]         level_shift;
   logic [14:0]        level_mantissa;
   logic signed [27:0] change_step;
@@ -562,30 +562,14 @@ module chest_time_filter (
   logic               below_middle;
   logic               below_limit;
 
-  assign noise_level = noise_power[27:1];
+  assign noise_level    = noise_power[27:1];
+  assign level_shift    = (noise_level[26:23] != 4'd0) ? 4'd12 :
+                          (noise_level[22:19] != 4'd0) ? 4'd8  :
+                          (noise_level[18:15] != 4'd0) ? 4'd4  : 4'd0;
+  assign level_mantissa = 15'(noise_level >> level_shift);
   assign change_step = signed'(28'(doppler_change) - 28'(smooth_change)) >>> 3;
   assign below_limit = (smooth_change >> level_shift) < 27'(product[30:12]);
 
-  always_comb begin
-    level_length = '0;
-    for (int i = 0; i < 27; i++) begin
-      if (noise_level[i]) begin
-        level_length = 5'(i + 1);
-      end
-    end
-  end
-
-  // Shift at the start of the pass, mantissa at its end
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      level_shift    <= '0;
-      level_mantissa <= '0;
-    end else if ((state == FILTER_IDLE) && start) begin
-      level_shift    <= (level_length > 5'd15) ? 4'(level_length - 5'd15) : 4'd0;
-    end else if (state == FILTER_FINISH) begin
-      level_mantissa <= 15'(noise_level >> level_shift);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

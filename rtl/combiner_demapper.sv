@@ -92,6 +92,7 @@ module combiner_demapper (
   logic [27:0]  noise_b;
   logic [27:0]  noise_min;
   logic [27:0]  noise_max;
+  logic         min_is_b;
   logic [4:0]   noise_msb;
   logic [4:0]   max_msb;
   logic [15:0]  noise_normalized;
@@ -133,27 +134,27 @@ module combiner_demapper (
   // Weight and reciprocal divisors
   // The quieter noise power is normalized to 16 bits, and the weight's two
   // powers are cut to 16 bits by the shift that normalizes the louder one.
-  // This takes three registered steps, and both divisions wait for
-  // noise_ready, to keep the compare, the priority encoders and the shifters
-  // out of one cycle.
+  // The selection and the leading ones are registered, and both divisions
+  // wait for noise_ready, to keep the compare, the priority encoders and the
+  // shifters out of one cycle.
+  assign noise_max       = min_is_b ? noise_a : noise_b;
+  assign weight_dividend = 16'({noise_min, 15'd0} >> max_msb);
+  assign weight_divisor  = 16'({noise_max, 15'd0} >> max_msb);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_min        <= 28'd1;
-      noise_max        <= 28'd1;
+      min_is_b         <= 1'b0;
       noise_msb        <= '0;
       max_msb          <= '0;
       noise_normalized <= 16'h8000;
-      weight_dividend  <= 16'h8000;
-      weight_divisor   <= 16'h8000;
       noise_settle     <= '0;
     end else begin
+      min_is_b         <= (use_a && use_b && noise_b < noise_a) || !use_a;
       noise_min        <= (use_a && use_b && noise_b < noise_a) || !use_a ? noise_b : noise_a;
-      noise_max        <= (use_a && use_b && noise_b < noise_a) ? noise_a : noise_b;
       noise_msb        <= leading_one(noise_min);
       max_msb          <= leading_one(noise_max);
       noise_normalized <= 16'({noise_min, 15'd0} >> noise_msb);
-      weight_dividend  <= 16'({noise_min, 15'd0} >> max_msb);
-      weight_divisor   <= 16'({noise_max, 15'd0} >> max_msb);
       if (slot_start)
         noise_settle <= '0;
       else if (noise_settle != 2'd3)
