@@ -508,6 +508,8 @@ module chest_metrics (
   logic               pass_last;
   logic [3:0]         upper_slot;
   logic [3:0]         lower_slot;
+  logic signed [15:0] pair_weight;
+  logic signed [15:0] pair_weight_square;
   logic [2:0]         pair;
   logic [3:0]         drift_step;
   logic               pair_ok;
@@ -539,6 +541,8 @@ module chest_metrics (
   assign lower_re            = slot_re[lower_slot];
   assign lower_im            = slot_im[lower_slot];
   assign pass_last           = (pair == (common_pass ? 3'd3 : 3'd6));
+  assign pair_weight         = common_pass ? 16'sd1 : 16'(pair_spacing);
+  assign pair_weight_square  = common_pass ? 16'sd1 : 16'(spacing_square(pair));
   assign pass_end            = ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0)
                                 && ((denominator <= 34'sd0) || divide_pass))
                                || ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4));
@@ -679,8 +683,8 @@ module chest_metrics (
         4'd1:    begin drift_mult_a = 16'(upper_im);              drift_mult_b = 16'(lower_im);      end
         4'd2:    begin drift_mult_a = 16'(upper_im);              drift_mult_b = 16'(lower_re);      end
         4'd3:    begin drift_mult_a = 16'(upper_re);              drift_mult_b = 16'(lower_im);      end
-        4'd7:    begin drift_mult_a = common_pass ? 16'sd1 : 16'(pair_spacing);         drift_mult_b = 16'(pair_im >>> 5); end
-        4'd8:    begin drift_mult_a = common_pass ? 16'sd1 : 16'(spacing_square(pair)); drift_mult_b = 16'(pair_re >>> 5); end
+        4'd7:    begin drift_mult_a = pair_weight;                drift_mult_b = 16'(pair_im >>> 5); end
+        4'd8:    begin drift_mult_a = pair_weight_square;         drift_mult_b = 16'(pair_re >>> 5); end
         default: ;
       endcase
     end else if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd0)) begin
@@ -795,7 +799,7 @@ module chest_metrics (
   // The common rotation is valid for one cycle at the end of its pass. A pass
   // without a measurement gives none, which stands for no rotation.
   assign rotation_done = (drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && common_pass;
-  assign rotation_step  = negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
+  assign rotation_step = negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
 
   // Drift registers on gated clocks
   logic drift_pair;

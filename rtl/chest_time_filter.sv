@@ -160,7 +160,7 @@ module chest_time_filter (
   end
 
   // Net shift of a pilot in 1/64 sample, the window moves since it was
-  // stored plus the drift over its age, and its common phase since then. The drift term is summed over two
+  // stored plus the drift over its age. The drift term is summed over two
   // cycles, the low age bits with the moves in FILTER_SHIFT and the high
   // ones in FILTER_MOVE, to keep four additions out of one cycle.
   logic [4:0]         shift_moves;
@@ -529,6 +529,7 @@ module chest_time_filter (
       doppler_change <= doppler_change + 27'(product[31:8]);
   end
 
+  // Shift and common phase of the pilot in hand, cleared once it is rotated
   always_ff @(posedge move_clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_move <= '0;
@@ -567,9 +568,8 @@ module chest_time_filter (
                           (noise_level[22:19] != 4'd0) ? 4'd8  :
                           (noise_level[18:15] != 4'd0) ? 4'd4  : 4'd0;
   assign level_mantissa = 15'(noise_level >> level_shift);
-  assign change_step = signed'(28'(doppler_change) - 28'(smooth_change)) >>> 3;
-  assign below_limit = (smooth_change >> level_shift) < 27'(product[30:12]);
-
+  assign change_step    = signed'(28'(doppler_change) - 28'(smooth_change)) >>> 3;
+  assign below_limit    = (smooth_change >> level_shift) < 27'(product[30:12]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
