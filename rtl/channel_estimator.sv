@@ -25,7 +25,7 @@ module channel_estimator (
   output logic               integer_offset_pulse,
   output logic               lock,
   output logic               clock_alive,
-  output logic [15:0]        noise_power,
+  output logic [27:0]        noise_power,
   output logic [1:0]         doppler_class,
   output logic               symbol_ready,
 
@@ -105,6 +105,8 @@ module channel_estimator (
   logic               drift_update;
   logic               drift_clear;
   logic signed [9:0]  drift_rate;
+  logic               rotation_done;
+  logic signed [10:0] rotation_step;
 
   // Bins outside a symbol are taken and dropped until one carries in_first,
   // so a stream that lost its place resynchronises on the next symbol.
@@ -321,7 +323,6 @@ module channel_estimator (
   logic signed [15:0] job_old_im;
   logic               job_busy;
   logic [4:0]         peak_exponent;
-  logic [14:0]        noise_level;
   logic               phase_clear;
   logic               term_valid;
   logic [2:0]         term_index;
@@ -402,11 +403,12 @@ module channel_estimator (
     .term_re       (term_re),
     .term_im       (term_im),
     .noise_power   (noise_power),
-    .noise_level   (noise_level),
     .drift_done    (drift_done),
     .drift_update  (drift_update),
     .drift_clear   (drift_clear),
-    .drift_rate    (drift_rate)
+    .drift_rate    (drift_rate),
+    .rotation_done (rotation_done),
+    .rotation_step (rotation_step)
   );
 
   chest_offset_search u_search (
@@ -453,7 +455,7 @@ module channel_estimator (
     .full_weights      (full_weights),
     .doppler_enable    (doppler_enable),
     .doppler_restart   (doppler_restart),
-    .noise_level       (noise_level),
+    .noise_power       (noise_power),
     .doppler_class     (doppler_class),
     .symbol_advance    (symbol_end),
     .symbol_step       (symbol_step),
@@ -462,6 +464,8 @@ module channel_estimator (
     .pilots_current    (pilots_current),
     .history_current   (history_current),
     .drift_rate        (drift_rate),
+    .rotation_update   (rotation_done),
+    .rotation_step     (rotation_step),
     .hist0_request     (filter_hist0_request),
     .hist0_address     (filter_hist0_address),
     .hist0_read_newest (hist0_read_data[31:0]),

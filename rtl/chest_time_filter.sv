@@ -1,5 +1,5 @@
 // ============================================================================
-// chest_time_filter.sv  Pilot time filter, window-move rotation and Doppler class
+// chest_time_filter.sv  Pilot time filter, pilot rotation and Doppler class
 // ============================================================================
 module chest_time_filter (
   input  logic               clk,
@@ -12,7 +12,7 @@ module chest_time_filter (
   input  logic               full_weights,
   input  logic               doppler_enable,
   input  logic               doppler_restart,
-  input  logic [14:0]        noise_level,
+  input  logic [27:0]        noise_power,
   output logic [1:0]         doppler_class,
 
   input  logic               symbol_advance,
@@ -22,6 +22,8 @@ module chest_time_filter (
   output logic               pilots_current,
   output logic               history_current,
   input  logic signed [9:0]  drift_rate,
+  input  logic               rotation_update,
+  input  logic signed [10:0] rotation_step,
 
   output logic               hist0_request,
   output logic [8:0]         hist0_address,
@@ -38,27 +40,39 @@ module chest_time_filter (
 );
 
   // ==========================================================================
-  // Pilot ages and window positions
+  // Pilot ages, window positions and common phase
   // ==========================================================================
   // Pilots are kept by class, the four scattered-pilot classes and the
   // continual pilot (class 4), newest first. Each has its age in broadcast
-  // symbols, held at 15 once older, and the window position, modulo 32, of
-  // the symbol that stored it.
-  logic [4:0] position;
-  logic [4:0] position_next;
-  logic [3:0] pilot_ages      [5][3];
-  logic [4:0] pilot_positions [5][3];
-  logic [3:0] aged            [5][3];
-  logic [4:0] class_stores;
-  logic [4:0] class_current;
-  logic [4:0] class_history;
-  logic       position_clk;
+  // symbols, held at 15 once older, the window position, modulo 32, of the
+  // symbol that stored it, and the sum of the common rotations measured up
+  // to that symbol.
+  //
+  // The common rotation of a symbol is measured after the symbol has
+  // advanced, so a pilot's rotation is taken at the next advance, while it
+  // is still of age 0. The running sum counts in 1/16384 turn and the pilots
+  // keep it to 1/1024 turn, the rotator's step, so that a difference is
+  // within one step whatever the age and no rounding error builds up.
+  logic [4:0]  position;
+  logic [4:0]  position_next;
+  logic [3:0]  pilot_ages      [5][3];
+  logic [4:0]  pilot_positions [5][3];
+  logic [9:0]  pilot_rotations [5][3];
+  logic [9:0]  stored_rotation [5];
+  logic [3:0]  aged            [5][3];
+  logic [4:0]  class_stores;
+  logic [4:0]  class_current;
+  logic [4:0]  class_history;
+  logic [13:0] rotation_newest;
+  logic        position_clk;
+  logic        rotation_clk;
 
   assign position_next = position + 5'(window_move);
 
   always_comb begin
     logic [4:0] sum;
     for (int c = 0; c < 5; c++) begin
+      stored_rotation[c] = (pilot_ages[c][0] == 4'd0) ? rotation_newest[13:4] : pilot_rotations[c][0];
       class_stores[c]  = pilot_store && ((c == 4) || (symbol_phase == 2'(c)));
       class_current[c] = pilot_ages[c][0] <= 4'd3;
       class_history[c] = pilot_ages[c][2] <= 4'd11;
@@ -89,6 +103,7 @@ module chest_time_filter (
         for (int slot = 0; slot < 3; slot++) begin
           pilot_ages[c][slot]      <= 4'd15;
           pilot_positions[c][slot] <= '0;
+          pilot_rotations[c][slot] <= '0;
         end
       end
     end else begin
@@ -101,13 +116,31 @@ module chest_time_filter (
           pilot_positions[c][0] <= position_next;
           pilot_positions[c][1] <= pilot_positions[c][0];
           pilot_positions[c][2] <= pilot_positions[c][1];
+          pilot_rotations[c][0] <= rotation_newest[13:4];
+          pilot_rotations[c][1] <= stored_rotation[c];
+          pilot_rotations[c][2] <= pilot_rotations[c][1];
         end else begin
           for (int slot = 0; slot < 3; slot++) begin
             pilot_ages[c][slot] <= aged[c][slot];
           end
+          pilot_rotations[c][0] <= stored_rotation[c];
         end
       end
     end
+  end
+
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (rotation_update),
+    .test_enable (scan_en),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
+    if (!rst_n)
+      rotation_newest <= '0;
+    else
+      rotation_newest <= rotation_newest + 14'(rotation_step);
   end
 
   // ==========================================================================
@@ -136,6 +169,8 @@ module chest_time_filter (
   logic signed [15:0] pilot_re    [3];
   logic signed [15:0] pilot_im    [3];
   logic signed [15:0] pilot_move;
+  logic [9:0]         pilot_turn;
+  logic               pilot_rotate;
   logic [3:0]         pilot_age;
   logic [1:0]         pilot_index;
   logic [2:0]         doppler_step;
@@ -160,6 +195,7 @@ module chest_time_filter (
   logic [3:0] age_middle;
   logic [3:0] age_oldest;
   logic [4:0] pilot_position;
+  logic [9:0] pilot_rotation;
 
   assign pilot_class = continual ? 3'd4 : {1'b0, grid_index[1:0]};
   assign age_newest  = pilot_ages[pilot_class][0];
@@ -171,14 +207,17 @@ module chest_time_filter (
       2'd0: begin
         pilot_age      = age_newest;
         pilot_position = pilot_positions[pilot_class][0];
+        pilot_rotation = pilot_rotations[pilot_class][0];
       end
       2'd1: begin
         pilot_age      = age_middle;
         pilot_position = pilot_positions[pilot_class][1];
+        pilot_rotation = pilot_rotations[pilot_class][1];
       end
       default: begin
         pilot_age      = age_oldest;
         pilot_position = pilot_positions[pilot_class][2];
+        pilot_rotation = pilot_rotations[pilot_class][2];
       end
     endcase
   end
@@ -219,7 +258,8 @@ module chest_time_filter (
   logic signed [15:0] rotate_mult_a;
   logic signed [15:0] rotate_mult_b;
 
-  assign rotate_start = (state == FILTER_ROTATE) && (pilot_move != 16'sd0);
+  assign pilot_rotate = (pilot_move != 16'sd0) || (pilot_turn != 10'd0);
+  assign rotate_start = (state == FILTER_ROTATE) && pilot_rotate;
 
   chest_rotator u_rotator (
     .clk     (clk),
@@ -230,6 +270,7 @@ module chest_time_filter (
     .in_im   (pilot_im[pilot_index]),
     .bin     (bin),
     .moves   (pilot_move),
+    .turn    (pilot_turn),
     .done    (rotate_done),
     .out_re  (rotated_re),
     .out_im  (rotated_im),
@@ -247,7 +288,7 @@ module chest_time_filter (
   assign difference_re = 20'(pilot_re[0]) - 20'(pilot_re[1]);
   assign difference_im = 20'(pilot_im[0]) - 20'(pilot_im[1]);
 
-  // Class limits: noise_level times 333 times 17, 19 and 28
+  // Class limits: noise level times 333 times 17, 19 and 28
   always_comb begin
     mult_a = rotate_mult_a;
     mult_b = rotate_mult_b;
@@ -258,7 +299,7 @@ module chest_time_filter (
         default: begin mult_a = '0;                    mult_b = '0;                    end
       endcase
     end else if (state == FILTER_CLASS) begin
-      mult_a = 16'(noise_level);
+      mult_a = 16'(level_mantissa);
       case (doppler_step)
         3'd0:    mult_b = 16'sd5661;
         3'd1:    mult_b = 16'sd6327;
@@ -361,9 +402,9 @@ module chest_time_filter (
           state <= FILTER_ROTATE;
         end
 
-        // Only pilots that have moved are rotated
+        // Only pilots that have moved or turned are rotated
         FILTER_ROTATE: begin
-          if (pilot_move != 16'sd0) begin
+          if (pilot_rotate) begin
             state <= FILTER_ROTATE_WAIT;
           end else if (pilot_index == 2'd2) begin
             doppler_step <= '0;
@@ -551,13 +592,18 @@ module chest_time_filter (
       doppler_change <= doppler_change + 27'(product[31:8]);
   end
 
+  // Shift and common phase of the pilot in hand, cleared once it is rotated
   always_ff @(posedge move_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       pilot_move <= '0;
-    else if (state == FILTER_MOVE)
+      pilot_turn <= '0;
+    end else if (state == FILTER_MOVE) begin
       pilot_move <= (16'(signed'(shift_moves)) <<< 6) + (drift_total >>> 2);
-    else
+      pilot_turn <= (pilot_age == 4'd0) ? 10'd0 : rotation_newest[13:4] - pilot_rotation;
+    end else begin
       pilot_move <= '0;
+      pilot_turn <= '0;
+    end
   end
 
   // ==========================================================================
@@ -569,13 +615,24 @@ module chest_time_filter (
   // changes at q = 2.12, 2.37 and 3.5 whatever the SNR, hence limits of
   // 17/8, 19/8 and 28/8. In change units (1/1024) the noise term is
   // sigma^2 * 333 / 2^14, with sigma^2 = 32 * noise_level.
+  //
+  // noise_level is cut to 15 bits for the multiplier by a right shift of 0,
+  // 4, 8 or 12, and the change is shifted by as much before the compare.
+  logic [26:0]        noise_level;
+  logic [3:0]         level_shift;
+  logic [14:0]        level_mantissa;
   logic signed [27:0] change_step;
   logic               below_low;
   logic               below_middle;
   logic               below_limit;
 
-  assign change_step = signed'(28'(doppler_change) - 28'(smooth_change)) >>> 3;
-  assign below_limit = smooth_change < 27'(product[30:12]);
+  assign noise_level    = noise_power[27:1];
+  assign level_shift    = (noise_level[26:23] != 4'd0) ? 4'd12 :
+                          (noise_level[22:19] != 4'd0) ? 4'd8  :
+                          (noise_level[18:15] != 4'd0) ? 4'd4  : 4'd0;
+  assign level_mantissa = 15'(noise_level >> level_shift);
+  assign change_step    = signed'(28'(doppler_change) - 28'(smooth_change)) >>> 3;
+  assign below_limit    = (smooth_change >> level_shift) < 27'(product[30:12]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
