@@ -465,6 +465,7 @@ module channel_estimator (
     .history_current   (history_current),
     .drift_rate        (drift_rate),
     .rotation_update   (rotation_done),
+    .rotation_clear    (drift_clear),
     .rotation_step     (rotation_step),
     .hist0_request     (filter_hist0_request),
     .hist0_address     (filter_hist0_address),

@@ -23,6 +23,7 @@ module chest_time_filter (
   output logic               history_current,
   input  logic signed [9:0]  drift_rate,
   input  logic               rotation_update,
+  input  logic               rotation_clear,
   input  logic signed [10:0] rotation_step,
 
   output logic               hist0_request,
@@ -129,15 +130,20 @@ module chest_time_filter (
     end
   end
 
+  // The sum restarts while the branch is unlocked, so that two branches fed
+  // the same samples from their own reset hold the same sum whatever their
+  // history held before.
   clock_gate u_rotation_gate (
     .clk         (clk),
-    .enable      (rotation_update),
+    .enable      (rotation_update || rotation_clear),
     .test_enable (scan_en),
     .gated_clk   (rotation_clk)
   );
 
   always_ff @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n)
+      rotation_newest <= '0;
+    else if (rotation_clear)
       rotation_newest <= '0;
     else
       rotation_newest <= rotation_newest + 14'(rotation_step);
