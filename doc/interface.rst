@@ -547,7 +547,9 @@ given below with their outcome.
        lock.
    * - A ready symbol that the combiner does not take
      - The estimator releases it after 65,536 cycles and the symbol is
-       lost, so that the transform can deliver the next one.
+       lost, so that the transform can deliver the next one. The combiner
+       stops waiting for it 64,512 cycles after it is ready, so a released
+       symbol is never sent.
    * - Symbols of both branches ready together
      - They are combined when both branches are locked and the symbols are
        ready within 31,680 cycles of each other. When both branches are

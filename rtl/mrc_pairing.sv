@@ -16,7 +16,6 @@ module mrc_pairing (
 
   // A quarter of a 126,720-cycle symbol
   localparam logic [15:0] PARTNER_WINDOW = 16'd31680;
-  localparam logic [15:0] AGE_LIMIT      = 16'hFFFF;
 
   logic        locked_a;
   logic        locked_b;
@@ -24,6 +23,8 @@ module mrc_pairing (
   logic        ready_b;
   logic        pending_a;
   logic        pending_b;
+  logic        expired_a;
+  logic        expired_b;
   logic        live_a;
   logic        live_b;
   logic [15:0] age_a;
@@ -68,8 +69,15 @@ module mrc_pairing (
   // A pending symbol of a branch that has lost lock is never sent and is
   // dropped in the next cycle, so each symbol leaves once, from the branch
   // that is still locked.
-  assign live_a     = pending_a && locked_a;
-  assign live_b     = pending_b && locked_b;
+  //
+  // The estimator releases a ready symbol 65,536 cycles after it is ready,
+  // and a stream started after that would read a history that the next
+  // symbol is updating. A pending symbol is therefore dropped once its age
+  // reaches 64,512, ahead of the release.
+  assign expired_a  = &age_a[15:10];
+  assign expired_b  = &age_b[15:10];
+  assign live_a     = pending_a && locked_a && !expired_a;
+  assign live_b     = pending_b && locked_b && !expired_b;
   assign partners   = live_a && live_b && in_window;
 
   // A lone symbol waits for a locked partner until the window closes
@@ -99,8 +107,8 @@ module mrc_pairing (
   assign taken_b = start && use_b;
 
   // Next ages
-  assign count_a = !ready_a && !taken_a && pending_a && (age_a != AGE_LIMIT);
-  assign count_b = !ready_b && !taken_b && pending_b && (age_b != AGE_LIMIT);
+  assign count_a = !ready_a && !taken_a && pending_a;
+  assign count_b = !ready_b && !taken_b && pending_b;
 
   always_comb begin
     age_next_a = age_a;
@@ -128,12 +136,12 @@ module mrc_pairing (
     end else begin
       if (ready_a)
         pending_a <= 1'b1;
-      else if (taken_a || !locked_a)
+      else if (taken_a || !locked_a || expired_a)
         pending_a <= 1'b0;
 
       if (ready_b)
         pending_b <= 1'b1;
-      else if (taken_b || !locked_b)
+      else if (taken_b || !locked_b || expired_b)
         pending_b <= 1'b0;
 
       age_a <= age_next_a;
@@ -143,7 +151,7 @@ module mrc_pairing (
 
   // Age compares
   // While both symbols are pending their ages count together, so the
-  // difference only shrinks once one age stops at its limit. A new symbol
+  // difference only shrinks once one of them is no longer pending. A new symbol
   // reloads the difference from the other age.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
