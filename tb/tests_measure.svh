@@ -60,13 +60,14 @@ endfunction
 // Equalized value from the soft bytes
 // ============================================================================
 // The first soft byte of an axis is sat(64 y), sat(32 y) or sat(16 y) with
-// y on the odd-integer grid of the constellation.
+// y on the odd-integer grid of the constellation. The magnitude bits are 0
+// on the outer points, as ARIB STD-B31 labels them.
 function automatic int measure_sent_level(logic [7:0] sent, int axis, int modulation);
   int magnitude;
   case (modulation)
     0:       magnitude = 1;
-    1:       magnitude = sent[axis + 2] ? 3 : 1;
-    default: magnitude = sent[axis + 2] ? (sent[axis + 4] ? 7 : 5) : (sent[axis + 4] ? 1 : 3);
+    1:       magnitude = sent[axis + 2] ? 1 : 3;
+    default: magnitude = sent[axis + 2] ? (sent[axis + 4] ? 3 : 1) : (sent[axis + 4] ? 5 : 7);
   endcase
   return sent[axis] ? -magnitude : magnitude;
 endfunction
