@@ -173,6 +173,35 @@ and deliver data.
    * - Sampling offset against the broadcast sample rate
      - +-200 ppm, the symbol window then moves about every five symbols
 
+On a clean signal (one static path without noise or offset) the chip
+acquires within the times below, counted in symbols from the release of the
+pad reset or from the first edge of the branch's ADC clock, whichever is
+later. The first paired frame follows the later branch's lock.
+
+.. list-table:: Acquisition on a clean signal
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Event
+     - Typical
+     - Limit
+   * - Timing lock (STATUS[0], [1])
+     - 4
+     - 9
+   * - Lock (STATUS[2], [3])
+     - 7
+     - 14
+   * - First frame of the branch
+     - 11
+     - 15
+   * - First paired frame
+     - 14
+     - 18
+
+Timing lock can take longer than its limit, because false peaks of the
+two-bit correlator can keep two consecutive peaks more than four samples
+apart, and every later event is then delayed by as much.
+
 4 Clocks and resets
 ===================
 
@@ -461,6 +490,31 @@ grid.
      - sat(32 y), sat(32 (abs(y) - 2))
    * - 64QAM
      - sat(16 y), sat(16 (abs(y) - 4)), sat(16 (abs(abs(y) - 4) - 2))
+
+On a clean static channel the equalized value lies within the rms errors
+below of its constellation point, in grid units, over every frame after
+lock. The figures include the rounding of the soft byte.
+
+.. list-table:: Equalized error on a clean static channel
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Modulation
+     - Soft byte step
+     - rms error
+     - Worst frame
+   * - QPSK
+     - 1/64
+     - 0.02
+     - 0.05
+   * - 16QAM
+     - 1/32
+     - 0.04
+     - 0.07
+   * - 64QAM
+     - 1/16
+     - 0.08
+     - 0.12
 
 When one branch is unlocked, its clock has stopped or its symbol has no
 partner ready within a quarter symbol of it, the header's paired bit is 0,

@@ -1555,9 +1555,10 @@ the first paired symbol (two by default, one in ``freq_range`` and
 branches (``mirror`` four in each part). The second cases of the
 ``freq_beyond`` and ``noisy_branch`` runs take the run's own arguments. A
 frame's hard decisions must be right on 99% of the carriers whose expected
-SNR is 32 or more, and on all of them in ``static_echo``. About nine symbols
-pass before the first output after reset (timing lock, two offset
-decisions, and four symbols until every pilot-grid carrier holds a pilot),
+SNR is 32 or more, and on all of them in ``static_echo``. About eleven
+symbols pass before the first output after reset (timing lock, two offset
+decisions, and four symbols until every pilot-grid carrier holds a pilot,
+interface specification 3.3),
 and about fourteen at the 7.7 dB of ``weak_single``, so the eight stream
 runs need about 180 ms of simulated time together.
 

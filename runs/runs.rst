@@ -394,6 +394,24 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - 88418cb
+   * - ``bench_seventh`` (RTL)
+     - bench with the tests of eight mended faults, 19 of 19 items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b56a24f
+   * - ``acquisition_second`` (RTL)
+     - acquisition time and equalized error on the repaired RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b56a24f, 1b96d7e
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -418,6 +436,13 @@ recorded under run ``bench_sixth``.
 The acquisition times and the equalized error on clean static cases, which
 the test ``measure`` gives outside the bench runs, are recorded under run
 ``acquisition_first``.
+
+The eight faults of release 1.0 that were mended in the RTL, each with its
+bench test, the merge that failed ``mirror`` and its cause, and the
+weaknesses found on the way are recorded under run ``bench_seventh``. The
+same measurement on the repaired RTL, from which the interface
+specification takes its acquisition limits and its equalized error, is
+recorded under run ``acquisition_second``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
