@@ -176,7 +176,11 @@ module noni_demod_tb;
           test_next_case("weak_single", 99);
       end
       "window_move":  test_stream("window_move", "window_move");
-      "alternate":    test_stream("alternate", "noisy_branch");
+      "alternate": begin
+        test_stream("alternate", "noisy_branch");
+        if (!finished)
+          hold_over_waiting_symbol();
+      end
       "mirror":       test_mirror();
       "spi":          test_spi();
       "bist":         test_bist();

@@ -16,6 +16,13 @@ localparam real HOLD_RELEASE_CYCLES = 75000.0;
 localparam real LONG_HOLD_CYCLES    = 500000.0;
 localparam int  FRAMES_AFTER_HOLD   = 1;
 
+// Release of a hold over a waiting symbol, in core cycles after the capture
+// of that branch's next symbol ends. The rest of the held frame takes about
+// 5,600 cycles more, so the combiner is free again near 17,600, halfway
+// through the next symbol's write-back (from 11,400) and time filter (to
+// 23,200).
+localparam real UPDATE_RELEASE_CYCLES = 12000.0;
+
 // The next falling edge of adc_a_clk that is at least lead_ns ahead. Both
 // ADC clocks run at their nominal period in these tests.
 function automatic real adc_a_fall_after(real lead_ns);
@@ -119,6 +126,54 @@ task automatic hold_output(input real hold_cycles, input bit from_capture);
     output_reset_clear(spi_last_edge_time + cycles_to_ns(hold_cycles));
   $display("[%t] output held for %0.0f cycles from a frame of symbol %0d", $realtime,
            (spi_last_edge_time - quiet_from) / period_ns + 40.0, symbol - 1);
+endtask
+
+// Output held from the middle of one branch's frame, while the other
+// branch's next symbol becomes ready and waits behind it, until that branch
+// updates its history with the symbol after. The waiting symbol has been
+// released by its estimator by then and must not be sent, so the first frame
+// after the hold carries a later symbol intact.
+task automatic hold_over_waiting_symbol();
+  int  branch;
+  int  symbol;
+  int  next [2];
+  real next_end [2];
+  int  frames_before;
+  real limit;
+
+  while (frame_fill <= 400)
+    #(200.0);
+  output_reset_set();
+
+  // Branch whose capture ends next
+  for (int index = 0; index < 2; index++) begin
+    next[index] = 0;
+    while (next[index] < case_symbols && capture_end_time[index][next[index]] != 0.0)
+      next[index]++;
+    next_end[index] = (next[index] > 0) ? capture_end_time[index][next[index] - 1] + SYMBOL_NS : 1.0e30;
+  end
+  branch = (next_end[1] < next_end[0]) ? 1 : 0;
+  symbol = next[branch];
+  if (symbol + 1 >= case_symbols) begin
+    report_error($sformatf("case %s has no symbol left for the output hold", case_name));
+    return;
+  end
+
+  while (capture_end_time[branch][symbol + 1] == 0.0)
+    #(1000.0);
+  output_reset_clear(capture_end_time[branch][symbol + 1] + cycles_to_ns(UPDATE_RELEASE_CYCLES));
+  $display("[%t] output held for %0.0f cycles over symbol %0d of branch %s", $realtime,
+           (spi_last_edge_time - quiet_from) / period_ns + 40.0, symbol, branch == 0 ? "A" : "B");
+
+  frames_before = frames_done;
+  limit = $realtime + 0.75 * SYMBOL_NS;
+  while (frames_done == frames_before && $realtime < limit)
+    #(1000.0);
+  if (frames_done == frames_before)
+    report_error("no frame within 0.75 symbols after the output hold");
+  else if (frame_symbol[frames_before] == symbol)
+    report_error($sformatf("symbol %0d of branch %s sent after its estimator released it", symbol,
+                           branch == 0 ? "A" : "B"));
 endtask
 
 // ============================================================================
