@@ -35,7 +35,12 @@ cause, the mend and the test. The commits carry the detail.
        above)
      - The pairing drops a waiting symbol 64,512 cycles after it is ready,
        ahead of the release at 65,536 (b56a24f)
-     - Added to ``resets`` after this record was written; see section 4
+     - ``alternate`` ends with RESET[3] held from the middle of one
+       branch's frame until 12,000 cycles after the other branch's next
+       capture ends (73b4089). On 88568ad ``channel_estimator.sv:593:
+       Assertion failed`` (stream against the time filter), and without
+       assertions ``frame 7 matches no transmitted symbol (best 452 of 768
+       bits, symbol 12)``
    * - A symbol of a branch that loses lock is sent twice
      - The pairing drops a ready symbol of a branch that is no longer
        locked (d5d3c4e)
@@ -116,8 +121,11 @@ against 45,254, since more pilots now pass the rotator. The new cases
 4 Not covered, and weaknesses found
 ===================================
 
-- The test of the symbol held past its release was not in the bench when
-  this was written.
+- The test of the symbol held past its release sits in ``alternate``,
+  because only there is a lone frame on the bus while the other branch
+  readies symbols; the run ``resets`` sends paired frames, where no symbol
+  goes stale. Its release instant rests on today's estimator timing, and it
+  checks the first frame after the hold only.
 - The regenerated ``quiet`` case from seeds 7000 and 7001 gave no frame
   within its 19 symbols, on the RTL before and after the mends, and seed
   7003 left 6 carriers of a notch with the wrong CSI. The case uses seed
