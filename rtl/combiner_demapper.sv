@@ -90,15 +90,13 @@ module combiner_demapper (
   logic         slot_enable;
   logic [27:0]  noise_a;
   logic [27:0]  noise_b;
-  logic [27:0]  noise_min;
-  logic [27:0]  noise_max;
+  logic [15:0]  top_a;
+  logic [15:0]  top_b;
   logic         min_is_b;
-  logic [4:0]   noise_msb;
-  logic [4:0]   max_msb;
-  logic [15:0]  noise_normalized;
-  logic [15:0]  weight_dividend;
-  logic [15:0]  weight_divisor;
-  logic [1:0]   noise_settle;
+  logic         shift_a;
+  logic         shift_b;
+  logic         normalized;
+  logic [4:0]   noise_shift;
   logic         noise_ready;
   logic         divider_start;
   logic [31:0]  divider_dividend;
@@ -109,7 +107,6 @@ module combiner_demapper (
   logic [15:0]  weight_a;
   logic [15:0]  weight_b;
   logic [15:0]  reciprocal;
-  logic [4:0]   reciprocal_msb;
   logic         frame_done;
   logic [7:0]   header_flags;
   logic [7:0]   slot_flags;
@@ -131,38 +128,21 @@ module combiner_demapper (
   assign header_flags = {lock_a, lock_b, slot_use_a && slot_use_b, 1'b0,
                          (modulation == 2'd3) ? 2'd0 : modulation, 2'd0};
 
-  // Weight and reciprocal divisors
-  // The quieter noise power is normalized to 16 bits, and the weight's two
-  // powers are cut to 16 bits by the shift that normalizes the louder one.
-  // The selection and the leading ones are registered, and both divisions
-  // wait for noise_ready, to keep the compare, the priority encoders and the
-  // shifters out of one cycle.
-  assign noise_max       = min_is_b ? noise_a : noise_b;
-  assign weight_dividend = 16'({noise_min, 15'd0} >> max_msb);
-  assign weight_divisor  = 16'({noise_max, 15'd0} >> max_msb);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      noise_min        <= 28'd1;
-      min_is_b         <= 1'b0;
-      noise_msb        <= '0;
-      max_msb          <= '0;
-      noise_normalized <= 16'h8000;
-      noise_settle     <= '0;
-    end else begin
-      min_is_b         <= (use_a && use_b && noise_b < noise_a) || !use_a;
-      noise_min        <= (use_a && use_b && noise_b < noise_a) || !use_a ? noise_b : noise_a;
-      noise_msb        <= leading_one(noise_min);
-      max_msb          <= leading_one(noise_max);
-      noise_normalized <= 16'({noise_min, 15'd0} >> noise_msb);
-      if (slot_start)
-        noise_settle <= '0;
-      else if (noise_settle != 2'd3)
-        noise_settle <= noise_settle + 2'd1;
-    end
-  end
-
-  assign noise_ready = (noise_settle == 2'd3);
+  // Noise normalization
+  // The noise powers are normalized serially, one left shift a cycle, while
+  // the slot waits for its reciprocals. For the weight both powers shift
+  // together until the louder one has its top bit set, and for the
+  // reciprocal the quieter one then shifts on alone. The top 16 bits of each
+  // register are the divider's operands, and noise_shift counts the shifts
+  // of the quieter power. min_is_b and noise_ready are registered, so the
+  // divider starts a cycle after the shifting stops.
+  assign top_a      = noise_a[27:12];
+  assign top_b      = noise_b[27:12];
+  assign shift_a    = ((slot_state == SLOT_WEIGHT) && !noise_a[27] && !noise_b[27])
+                      || ((slot_state == SLOT_RECIPROCAL) && !min_is_b && !noise_a[27]);
+  assign shift_b    = ((slot_state == SLOT_WEIGHT) && !noise_a[27] && !noise_b[27])
+                      || ((slot_state == SLOT_RECIPROCAL) && min_is_b && !noise_b[27]);
+  assign normalized = !shift_a && !shift_b;
 
   // Weights are relative to the quieter branch, which gets one
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,12 +158,14 @@ module combiner_demapper (
       slot_csi_shift  <= '0;
       slot_enable     <= 1'b0;
       slot_flags      <= '0;
-      noise_a         <= 16'd1;
-      noise_b         <= 16'd1;
+      noise_a         <= 28'd1;
+      noise_b         <= 28'd1;
+      min_is_b        <= 1'b0;
+      noise_shift     <= '0;
+      noise_ready     <= 1'b0;
       weight_a        <= '0;
       weight_b        <= '0;
       reciprocal      <= '0;
-      reciprocal_msb  <= '0;
       divider_issued  <= 1'b0;
       symbols_out     <= '0;
       symbol_done     <= 1'b0;
@@ -191,6 +173,14 @@ module combiner_demapper (
       read_start_a <= 1'b0;
       read_start_b <= 1'b0;
       symbol_done  <= 1'b0;
+      noise_ready  <= normalized && (slot_state != SLOT_IDLE);
+
+      if (shift_a)
+        noise_a <= {noise_a[26:0], 1'b0};
+      if (shift_b)
+        noise_b <= {noise_b[26:0], 1'b0};
+      if (shift_a || shift_b)
+        noise_shift <= noise_shift + 5'd1;
 
       case (slot_state)
         SLOT_IDLE: begin
@@ -207,6 +197,8 @@ module combiner_demapper (
             slot_flags      <= header_flags;
             noise_a         <= (noise_power_a == 28'd0) ? 28'd1 : noise_power_a;
             noise_b         <= (noise_power_b == 28'd0) ? 28'd1 : noise_power_b;
+            min_is_b        <= !slot_use_a;
+            noise_shift     <= '0;
             weight_a        <= slot_use_a ? WEIGHT_ONE : 16'd0;
             weight_b        <= slot_use_b ? WEIGHT_ONE : 16'd0;
             divider_issued  <= 1'b0;
@@ -214,18 +206,20 @@ module combiner_demapper (
           end
         end
 
-        // Powers that differ by less than the cut keep equal weights
+        // Powers whose top 16 bits are equal keep equal weights
         SLOT_WEIGHT: begin
+          min_is_b <= !(top_b > top_a);
           if (noise_ready)
             divider_issued <= 1'b1;
           if (divider_issued && !divider_busy) begin
-            if (weight_dividend != weight_divisor) begin
-              if (noise_b > noise_a)
-                weight_b <= quotient;
-              else
+            if (top_a != top_b) begin
+              if (min_is_b)
                 weight_a <= quotient;
+              else
+                weight_b <= quotient;
             end
             divider_issued <= 1'b0;
+            noise_ready    <= 1'b0;
             slot_state     <= SLOT_RECIPROCAL;
           end
         end
@@ -234,9 +228,8 @@ module combiner_demapper (
           if (noise_ready)
             divider_issued <= 1'b1;
           if (divider_issued && !divider_busy) begin
-            reciprocal     <= quotient;
-            reciprocal_msb <= noise_msb;
-            slot_state     <= SLOT_RUN;
+            reciprocal <= quotient;
+            slot_state <= SLOT_RUN;
           end
         end
 
@@ -536,7 +529,7 @@ module combiner_demapper (
   assign product_wide  = 36'(product);
   assign g_rounded     = 16'((product + 34'sd32768) >>> 16);
   assign value_rounded = saturate_value(product);
-  assign csi_byte      = csi_scale(product, position_now, reciprocal_msb, slot_csi_shift);
+  assign csi_byte      = csi_scale(product, position_now, noise_shift, slot_csi_shift);
 
   // Accumulator controls are decoded a cycle early
   logic write_z_re;
@@ -656,13 +649,13 @@ module combiner_demapper (
     case (slot_state)
       SLOT_WEIGHT: begin
         divider_start    = !divider_issued && noise_ready;
-        divider_dividend = {weight_dividend, 16'd0};
-        divider_divisor  = weight_divisor;
+        divider_dividend = {min_is_b ? top_b : top_a, 16'd0};
+        divider_divisor  = min_is_b ? top_a : top_b;
       end
       SLOT_RECIPROCAL: begin
         divider_start    = !divider_issued && noise_ready;
         divider_dividend = RECIPROCAL_ONE;
-        divider_divisor  = noise_normalized;
+        divider_divisor  = min_is_b ? top_b : top_a;
       end
       default: begin
         divider_start   = running && period_carrier && (period_cycle == 5'd22);
@@ -714,13 +707,6 @@ module combiner_demapper (
   // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
-  function automatic logic [4:0] leading_one(input logic [27:0] value);
-    leading_one = '0;
-    for (int i = 0; i < 28; i++)
-      if (value[i])
-        leading_one = 5'(i);
-  endfunction
-
   function automatic logic signed [15:0] saturate_16(input logic signed [46:0] value);
     if (value > 47'sd32767)
       return 16'sd32767;
@@ -742,14 +728,15 @@ module combiner_demapper (
       return scaled[11:0];
   endfunction
 
-  // CSI = cq * 2^(position-14) / (16 * noise_min * 2^shift), floor, at most 255
+  // CSI = cq * 2^(position-14) / (16 * noise_min * 2^shift), floor, at most
+  // 255, with the leading one of noise_min at bit 27 - noise_count
   function automatic logic [7:0] csi_scale(input logic signed [33:0] value,
                                            input logic [5:0]         carrier_position,
-                                           input logic [4:0]         noise_position,
+                                           input logic [4:0]         noise_count,
                                            input logic [3:0]         shift);
     logic [6:0]  amount;
     logic [33:0] shifted;
-    amount  = 7'd34 + 7'(noise_position) + 7'(shift) - 7'(carrier_position);
+    amount  = 7'd61 - 7'(noise_count) + 7'(shift) - 7'(carrier_position);
     shifted = (amount > 7'd33) ? 34'd0 : 34'($unsigned(value)) >> amount;
     return (shifted > 34'd255) ? 8'hFF : shifted[7:0];
   endfunction
