@@ -280,10 +280,14 @@ The noise power of each branch is measured every symbol on the 64 null bins
 between 221 and 252 bins either side of the centre, which lie in the
 decimator's flat passband and carry no signal. The combiner weights each
 branch and forms CSI with it, and the Doppler class compares the pilots'
-change with it. The mean and its smoothed value are held in 32 bits, which
-take the largest mean that a full-scale transform output can give (2^31), so
-the weights, the CSI and the Doppler class follow the noise at every input
-level of the ADC. Only the 16-bit NOISE register saturates.
+change with it. The smoothed value is held in 32 bits, which take the
+largest mean that a full-scale transform output can give (2^31), so the
+weights, the CSI and the Doppler class follow the noise at every input level
+of the ADC. Only the 16-bit NOISE register saturates. The smoothing
+s + floor((m - s) / 4) is formed as floor((3s + m) / 4), with the sum of a
+symbol started from 3s on the metrics unit's adder, so the sum register
+holds 34 bits. The combiner normalizes both powers by serial left shifts
+while it waits for its divisions, and takes the top 16 bits of each.
 
 When the window moves, pilots stored before the move no longer share the
 current window's phase frame, and between moves the symbol timing keeps

@@ -290,19 +290,31 @@ module chest_metrics (
   // smoothed by a quarter per symbol, given divided by 16. The sum of 128
   // squares of 16-bit values divided by 64 is at most 2^31, so no width
   // saturates.
-  logic [31:0]        noise_sum;
+  //
+  // The smoothing s + floor((m - s) / 4) equals floor((3s + m) / 4), so the
+  // sum starts each symbol from 3s: 2s is loaded at the symbol start and the
+  // shared adder adds s in the next cycle, which is ahead of any job's first
+  // sum. The sum then holds up to 2^33.
+  logic [33:0]        noise_sum;
   logic [31:0]        noise_smooth;
   logic               noise_valid;
-  logic signed [32:0] noise_step;
+  logic               noise_seed;
 
-  assign noise_step  = signed'(33'(noise_sum) - 33'(noise_smooth)) >>> 2;
   assign noise_power = noise_smooth[31:4];
 
   logic noise_load;
   logic noise_clk;
   logic smooth_clk;
 
-  assign noise_load = symbol_start || (job_busy && !offset_job && ((step == 4'd3) || (step == 4'd4)));
+  assign noise_load = symbol_start || noise_seed
+                      || (job_busy && !offset_job && ((step == 4'd3) || (step == 4'd4)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      noise_seed <= 1'b0;
+    else
+      noise_seed <= symbol_start && noise_valid;
+  end
 
   clock_gate u_noise_gate (
     .clk         (clk),
@@ -322,7 +334,7 @@ module chest_metrics (
     if (!rst_n)
       noise_sum <= '0;
     else
-      noise_sum <= symbol_start ? 32'd0 : add_result[31:0];
+      noise_sum <= symbol_start ? {1'b0, noise_smooth & {32{noise_valid}}, 1'b0} : add_result[33:0];
   end
 
   always_ff @(posedge smooth_clk or negedge rst_n) begin
@@ -331,7 +343,7 @@ module chest_metrics (
       noise_smooth <= '0;
     end else begin
       noise_valid  <= 1'b1;
-      noise_smooth <= noise_valid ? 32'(33'(noise_smooth) + noise_step) : noise_sum;
+      noise_smooth <= noise_valid ? noise_sum[33:2] : noise_sum[31:0];
     end
   end
 
@@ -463,29 +475,13 @@ module chest_metrics (
     endcase
   endfunction
 
-  // Slots of common pair j: carriers 10 and 425, 28 and 410, 161 and 277,
-  // 191 and 233
-  function automatic logic [3:0] common_upper(input logic [2:0] pair);
-    case (pair)
-      3'd0:    return 4'd11;
-      3'd1:    return 4'd10;
-      3'd2:    return 4'd7;
-      default: return 4'd6;
-    endcase
-  endfunction
-
-  function automatic logic [3:0] common_lower(input logic [2:0] pair);
-    case (pair)
-      3'd0:    return 4'd0;
-      3'd1:    return 4'd1;
-      3'd2:    return 4'd4;
-      default: return 4'd5;
-    endcase
-  endfunction
-
   // Sequence
-  // Per pair, steps 0..3 issue the four products of p, steps 7 and 8 issue
-  // s Im p and s^2/4 Re p, and steps 10 and 11 add them up. A 13-step serial
+  // The drift pass takes pairs 0 to 6, with slots j and j+6. The common
+  // pass takes pairs 0, 1, 4 and 5, with slots j and 11-j (carriers 10 and
+  // 425, 28 and 410, 161 and 277, 191 and 233), and 11-j is j+6 with bits 0
+  // and 2 of j inverted. Per pair, steps 0..3 issue the four products of p,
+  // steps 7 and 8 issue s Im p and s^2/4 Re p, and steps 10 and 11 add them
+  // up. A 13-step serial
   // divider then forms alpha in Q15 from the quarter-scale denominator, and
   // one more product scales it by 1024 x 256 / (4 pi) = 20861. The common
   // pass takes q in place of p and 1 in place of s and s^2/4, and scales its
@@ -533,14 +529,14 @@ module chest_metrics (
   logic signed [31:0] rounded_rate;
   logic               divide_pass;
 
-  assign upper_slot          = common_pass ? common_upper(pair) : 4'(pair) + 4'd6;
-  assign lower_slot          = common_pass ? common_lower(pair) : 4'(pair);
+  assign upper_slot          = 4'(pair ^ {common_pass, 1'b0, common_pass}) + 4'd6;
+  assign lower_slot          = 4'(pair);
   assign pair_ok             = slot_valid[upper_slot] && slot_valid[lower_slot];
   assign upper_re            = slot_re[upper_slot];
   assign upper_im            = slot_im[upper_slot];
   assign lower_re            = slot_re[lower_slot];
   assign lower_im            = slot_im[lower_slot];
-  assign pass_last           = (pair == (common_pass ? 3'd3 : 3'd6));
+  assign pass_last           = (pair == (common_pass ? 3'd5 : 3'd6));
   assign pair_weight         = common_pass ? 16'sd1 : 16'(pair_spacing);
   assign pair_weight_square  = common_pass ? 16'sd1 : 16'(spacing_square(pair));
   assign pass_end            = ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0)
@@ -579,7 +575,8 @@ module chest_metrics (
   localparam int B_PRODUCT_64  = 1;
   localparam int B_DENOMINATOR = 2;
   localparam int B_ROUNDING    = 3;
-  localparam int B_SOURCES     = 4;
+  localparam int B_SMOOTH      = 4;
+  localparam int B_SOURCES     = 5;
 
   logic [A_SOURCES-1:0] select_a;
   logic [B_SOURCES-1:0] select_b;
@@ -597,7 +594,12 @@ module chest_metrics (
     subtract_next = 1'b0;
     select_a[A_HELD]    = 1'b1;
     select_b[B_PRODUCT] = 1'b1;
-    if (job_busy_next) begin
+    if (symbol_start && noise_valid) begin
+      select_a            = '0;
+      select_b            = '0;
+      select_a[A_NOISE]   = 1'b1;
+      select_b[B_SMOOTH]  = 1'b1;
+    end else if (job_busy_next) begin
       if (!offset_job_next) begin
         select_a            = '0;
         select_b            = '0;
@@ -664,6 +666,7 @@ module chest_metrics (
   assign source_b[B_PRODUCT_64]  = 36'(unsigned'(product) >> 6);
   assign source_b[B_DENOMINATOR] = 36'(denominator);
   assign source_b[B_ROUNDING]    = 36'sd16384;
+  assign source_b[B_SMOOTH]      = 36'(noise_smooth);
 
   always_comb begin
     add_a = '0;
@@ -768,7 +771,7 @@ module chest_metrics (
       end
 
       if ((drift_state == DRIFT_PAIR) && (((drift_step == 4'd0) && !pair_ok) || (drift_step == 4'd11))) begin
-        pair <= pair + 3'd1;
+        pair <= pair + ((common_pass && (pair == 3'd1)) ? 3'd3 : 3'd1);
       end
 
       if (pass_end && !common_pass) begin
