@@ -522,8 +522,6 @@ module combiner_demapper (
   logic [7:0]         csi_byte;
   logic [5:0]         position_next;
   logic [14:0]        c_aligned;
-  logic signed [46:0] z_re_aligned;
-  logic signed [46:0] z_im_aligned;
   logic signed [35:0] product_wide;
 
   assign product_wide  = 36'(product);
@@ -605,9 +603,7 @@ module combiner_demapper (
         position = 6'(i);
   end
 
-  assign c_aligned    = 15'({c_sum[34:0], 14'd0} >> position_next);
-  assign z_re_aligned = (47'(z_re) <<< 11) >>> position_next;
-  assign z_im_aligned = (47'(z_im) <<< 11) >>> position_next;
+  assign c_aligned    = align_15(c_sum[34:0], position_next);
 
   logic normalize_clk;
 
@@ -634,8 +630,8 @@ module combiner_demapper (
     end else begin
       position_now <= position_next;
       cq           <= c_aligned;
-      zq_re        <= saturate_16(z_re_aligned);
-      zq_im        <= saturate_16(z_im_aligned);
+      zq_re        <= align_16(z_re, position_next);
+      zq_im        <= align_16(z_im, position_next);
     end
   end
 
@@ -707,13 +703,64 @@ module combiner_demapper (
   // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
-  function automatic logic signed [15:0] saturate_16(input logic signed [46:0] value);
-    if (value > 47'sd32767)
-      return 16'sd32767;
-    else if (value < -47'sd32768)
+  // Normalizing shifts
+  // Both shifts take their largest steps first and keep after each step
+  // only the bits that can still reach the result.
+  function automatic logic [14:0] align_15(input logic [34:0] value,
+                                           input logic [5:0]  position);
+    logic [48:0] shifted;
+    shifted = {value, 14'd0};
+    if (position[5])
+      shifted = shifted >> 32;
+    shifted = 49'(shifted[45:0]);
+    if (position[4])
+      shifted = shifted >> 16;
+    shifted = 49'(shifted[29:0]);
+    if (position[3])
+      shifted = shifted >> 8;
+    shifted = 49'(shifted[21:0]);
+    if (position[2])
+      shifted = shifted >> 4;
+    shifted = 49'(shifted[17:0]);
+    if (position[1])
+      shifted = shifted >> 2;
+    shifted = 49'(shifted[15:0]);
+    if (position[0])
+      shifted = shifted >> 1;
+    return shifted[14:0];
+  endfunction
+
+  // z x 2^(11 - position), floor, saturated to 16 bits. The result
+  // saturates exactly when z leaves the signed range of position + 5 bits,
+  // which is tested on z itself.
+  function automatic logic signed [15:0] align_16(input logic signed [35:0] value,
+                                                  input logic [5:0]         position);
+    logic signed [46:0] shifted;
+    logic [35:0]        outside;
+    shifted = 47'(value) <<< 11;
+    if (position[5])
+      shifted = shifted >>> 32;
+    if (position[4])
+      shifted = shifted >>> 16;
+    shifted = 47'(shifted[30:0]);
+    if (position[3])
+      shifted = shifted >>> 8;
+    shifted = 47'(shifted[22:0]);
+    if (position[2])
+      shifted = shifted >>> 4;
+    shifted = 47'(shifted[18:0]);
+    if (position[1])
+      shifted = shifted >>> 2;
+    shifted = 47'(shifted[16:0]);
+    if (position[0])
+      shifted = shifted >>> 1;
+    outside = (value ^ {36{value[35]}}) & (~36'd0 << (7'(position) + 7'd4));
+    if (outside == 36'd0)
+      return shifted[15:0];
+    else if (value[35])
       return -16'sd32768;
     else
-      return value[15:0];
+      return 16'sd32767;
   endfunction
 
   // v = K x in quarter steps, rounded, saturated to 12 bits
@@ -730,15 +777,27 @@ module combiner_demapper (
 
   // CSI = cq * 2^(position-14) / (16 * noise_min * 2^shift), floor, at most
   // 255, with the leading one of noise_min at bit 27 - noise_count
+  //
+  // cq lies in [2^14, 2^15) or is 0, and the reciprocal in [2^15, 2^16), so
+  // the product is 0 or lies in [2^29, 2^31). Only bits 30 to 22 can then
+  // reach the byte: a shift below 22 saturates a nonzero product and one
+  // above 30 leaves 0.
   function automatic logic [7:0] csi_scale(input logic signed [33:0] value,
                                            input logic [5:0]         carrier_position,
                                            input logic [4:0]         noise_count,
                                            input logic [3:0]         shift);
-    logic [6:0]  amount;
-    logic [33:0] shifted;
+    logic [6:0] amount;
+    logic [8:0] window;
+    logic [8:0] shifted;
     amount  = 7'd61 - 7'(noise_count) + 7'(shift) - 7'(carrier_position);
-    shifted = (amount > 7'd33) ? 34'd0 : 34'($unsigned(value)) >> amount;
-    return (shifted > 34'd255) ? 8'hFF : shifted[7:0];
+    window  = value[30:22];
+    shifted = window >> 4'(amount - 7'd22);
+    if (amount > 7'd30)
+      return 8'd0;
+    else if (amount < 7'd22)
+      return (window != 9'd0) ? 8'hFF : 8'd0;
+    else
+      return shifted[8] ? 8'hFF : shifted[7:0];
   endfunction
 
 endmodule
