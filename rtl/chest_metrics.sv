@@ -168,16 +168,34 @@ module chest_metrics (
     end
   end
 
+  // The shift takes its largest steps first and keeps after each step only
+  // the bits that can still reach the result. The result saturates exactly
+  // when the value leaves the signed range of shift + 12 bits, which is
+  // tested on the value itself.
   function automatic logic signed [11:0] reduce(input logic signed [32:0] value, input logic [4:0] shift);
     logic signed [32:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 33'sd2047) begin
-      return 12'sd2047;
-    end else if (shifted < -33'sd2048) begin
-      return -12'sd2048;
-    end else begin
+    logic        [32:0] outside;
+    shifted = value;
+    if (shift[4])
+      shifted = shifted >>> 16;
+    if (shift[3])
+      shifted = shifted >>> 8;
+    shifted = 33'(signed'(shifted[18:0]));
+    if (shift[2])
+      shifted = shifted >>> 4;
+    shifted = 33'(signed'(shifted[14:0]));
+    if (shift[1])
+      shifted = shifted >>> 2;
+    shifted = 33'(signed'(shifted[12:0]));
+    if (shift[0])
+      shifted = shifted >>> 1;
+    outside = (value ^ {33{value[32]}}) & (~33'd0 << (6'(shift) + 6'd11));
+    if (outside == 33'd0)
       return shifted[11:0];
-    end
+    else if (value[32])
+      return -12'sd2048;
+    else
+      return 12'sd2047;
   endfunction
 
   // Results
