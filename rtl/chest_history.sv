@@ -386,10 +386,28 @@ module chest_history (
 
   // Pilot phase evidence
   // Score p holds the evidence that the latest symbol has pilot phase p. The
-  // array turns by the phase step, one place a broadcast symbol.
+  // array turns by the phase step, one place a broadcast symbol. It turns one
+  // place a cycle after the symbol's end, a step of 0 standing for four, and
+  // the halving and the symbol's sums join at the last place.
+  logic [2:0] turn_count;
+  logic       turn_last;
+
+  assign turn_last = (turn_count == 3'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      turn_count <= '0;
+    else if (phase_clear)
+      turn_count <= '0;
+    else if (symbol_end)
+      turn_count <= {phase_step == 2'd0, phase_step};
+    else if (turn_count != 3'd0)
+      turn_count <= turn_count - 3'd1;
+  end
+
   clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (phase_clear || symbol_end),
+    .enable      (phase_clear || (turn_count != 3'd0)),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
@@ -405,7 +423,7 @@ module chest_history (
       end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        phase_score[p] <= (phase_score[2'(p) - phase_step] >> 1) + 17'(class_sum[p]);
+        phase_score[p] <= (phase_score[(p + 3) % 4] >> turn_last) + (turn_last ? 17'(class_sum[p]) : 17'd0);
       end
     end
   end

@@ -44,49 +44,87 @@ module chest_time_filter (
   // Pilot ages, window positions and common phase
   // ==========================================================================
   // Pilots are kept by class, the four scattered-pilot classes and the
-  // continual pilot (class 4), newest first. Each has its age in broadcast
-  // symbols, held at 15 once older, the window position, modulo 32, of the
-  // symbol that stored it, and the sum of the common rotations measured up
-  // to that symbol.
+  // continual pilot, newest first. Each has its age in broadcast symbols,
+  // held at 15 once older, the window position, modulo 32, of the symbol
+  // that stored it, and the sum of the common rotations measured up to that
+  // symbol.
   //
   // The common rotation of a symbol is measured after the symbol has
   // advanced, so a pilot's rotation is taken at the next advance, while it
   // is still of age 0. The running sum counts in 1/16384 turn and the pilots
   // keep it to 1/1024 turn, the rotator's step, so that a difference is
   // within one step whatever the age and no rounding error builds up.
+  //
+  // The classes stand in a ring of five records that turns by one class a
+  // step, and only the record at the head is read or updated. The ring turns
+  // five steps after each advance to age and store, and during a pass it
+  // turns to the carrier's class while the carrier is read.
   logic [4:0]  position;
-  logic [4:0]  position_next;
-  logic [3:0]  pilot_ages      [5][3];
-  logic [4:0]  pilot_positions [5][3];
-  logic [9:0]  pilot_rotations [5][3];
-  logic [9:0]  stored_rotation [5];
-  logic [3:0]  aged            [5][3];
-  logic [4:0]  class_stores;
+  logic [3:0]  ring_ages      [5][3];
+  logic [4:0]  ring_positions [5][3];
+  logic [9:0]  ring_rotations [5][3];
+  logic [3:0]  tail_ages      [3];
+  logic [4:0]  tail_positions [3];
+  logic [9:0]  tail_rotations [3];
+  logic [2:0]  head_class;
+  logic [2:0]  update_count;
+  logic        updating;
+  logic        ring_step;
+  logic        head_store;
+  logic [4:0]  head_step;
+  logic [9:0]  head_rotation;
   logic [4:0]  class_current;
   logic [4:0]  class_history;
   logic [13:0] rotation_newest;
   logic        position_clk;
+  logic        ring_clk;
   logic        rotation_clk;
 
-  assign position_next = position + 5'(window_move);
+  // The five update steps run in the cycles after the advance, while the
+  // estimator is still evaluating the symbol, so its phase, step and store
+  // flag hold.
+  assign updating   = (update_count != 3'd0);
+  assign head_store = updating && pilot_store && ((head_class == 3'd4) || (3'(symbol_phase) == head_class));
+  assign head_step  = updating ? symbol_step : 5'd0;
+
+  assign head_rotation = (updating && (ring_ages[0][0] == 4'd0)) ? rotation_newest[13:4] : ring_rotations[0][0];
 
   always_comb begin
     logic [4:0] sum;
-    for (int c = 0; c < 5; c++) begin
-      stored_rotation[c] = (pilot_ages[c][0] == 4'd0) ? rotation_newest[13:4] : pilot_rotations[c][0];
-      class_stores[c]  = pilot_store && ((c == 4) || (symbol_phase == 2'(c)));
-      class_current[c] = pilot_ages[c][0] <= 4'd3;
-      class_history[c] = pilot_ages[c][2] <= 4'd11;
-      for (int slot = 0; slot < 3; slot++) begin
-        sum           = 5'(pilot_ages[c][slot]) + symbol_step;
-        aged[c][slot] = sum[4] ? 4'd15 : sum[3:0];
-      end
+    logic [3:0] aged [3];
+    for (int slot = 0; slot < 3; slot++) begin
+      sum        = 5'(ring_ages[0][slot]) + head_step;
+      aged[slot] = sum[4] ? 4'd15 : sum[3:0];
+    end
+    if (head_store) begin
+      tail_ages[0]      = '0;
+      tail_ages[1]      = aged[0];
+      tail_ages[2]      = aged[1];
+      tail_positions[0] = position;
+      tail_positions[1] = ring_positions[0][0];
+      tail_positions[2] = ring_positions[0][1];
+      tail_rotations[0] = rotation_newest[13:4];
+      tail_rotations[1] = head_rotation;
+      tail_rotations[2] = ring_rotations[0][1];
+    end else begin
+      tail_ages         = aged;
+      tail_positions    = ring_positions[0];
+      tail_rotations[0] = head_rotation;
+      tail_rotations[1] = ring_rotations[0][1];
+      tail_rotations[2] = ring_rotations[0][2];
     end
   end
 
   // A symbol is filtered only with every class's newest pilot from the last
   // four broadcast symbols, and with the full weights only with all three
   // from the last twelve, the ages that the weights are chosen for.
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      class_current[c] = ring_ages[c][0] <= 4'd3;
+      class_history[c] = ring_ages[c][2] <= 4'd11;
+    end
+  end
+
   assign pilots_current  = &class_current;
   assign history_current = &class_history;
 
@@ -100,33 +138,48 @@ module chest_time_filter (
   always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+    end else begin
+      position <= position + 5'(window_move);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      update_count <= '0;
+    else if (symbol_advance)
+      update_count <= 3'd5;
+    else if (updating)
+      update_count <= update_count - 3'd1;
+  end
+
+  // Class ring
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_step),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_class <= '0;
       for (int c = 0; c < 5; c++) begin
         for (int slot = 0; slot < 3; slot++) begin
-          pilot_ages[c][slot]      <= 4'd15;
-          pilot_positions[c][slot] <= '0;
-          pilot_rotations[c][slot] <= '0;
+          ring_ages[c][slot]      <= 4'd15;
+          ring_positions[c][slot] <= '0;
+          ring_rotations[c][slot] <= '0;
         end
       end
     end else begin
-      position <= position_next;
-      for (int c = 0; c < 5; c++) begin
-        if (class_stores[c]) begin
-          pilot_ages[c][0]      <= '0;
-          pilot_ages[c][1]      <= aged[c][0];
-          pilot_ages[c][2]      <= aged[c][1];
-          pilot_positions[c][0] <= position_next;
-          pilot_positions[c][1] <= pilot_positions[c][0];
-          pilot_positions[c][2] <= pilot_positions[c][1];
-          pilot_rotations[c][0] <= rotation_newest[13:4];
-          pilot_rotations[c][1] <= stored_rotation[c];
-          pilot_rotations[c][2] <= pilot_rotations[c][1];
-        end else begin
-          for (int slot = 0; slot < 3; slot++) begin
-            pilot_ages[c][slot] <= aged[c][slot];
-          end
-          pilot_rotations[c][0] <= stored_rotation[c];
-        end
+      head_class <= (head_class == 3'd4) ? 3'd0 : head_class + 3'd1;
+      for (int c = 0; c < 4; c++) begin
+        ring_ages[c]      <= ring_ages[c+1];
+        ring_positions[c] <= ring_positions[c+1];
+        ring_rotations[c] <= ring_rotations[c+1];
       end
+      ring_ages[4]      <= tail_ages;
+      ring_positions[4] <= tail_positions;
+      ring_rotations[4] <= tail_rotations;
     end
   end
 
@@ -196,34 +249,33 @@ module chest_time_filter (
   assign bin       = signed'(carrier - 9'd216);
 
   // Pilots of the carrier's class
-  logic [2:0] pilot_class;
+  logic [2:0] want_class;
+  logic       seek_state;
   logic [3:0] age_newest;
-  logic [3:0] age_middle;
-  logic [3:0] age_oldest;
   logic [4:0] pilot_position;
   logic [9:0] pilot_rotation;
 
-  assign pilot_class = continual ? 3'd4 : {1'b0, grid_index[1:0]};
-  assign age_newest  = pilot_ages[pilot_class][0];
-  assign age_middle  = pilot_ages[pilot_class][1];
-  assign age_oldest  = pilot_ages[pilot_class][2];
+  assign want_class = continual ? 3'd4 : {1'b0, grid_index[1:0]};
+  assign seek_state = (state == FILTER_READ) || (state == FILTER_WAIT) || (state == FILTER_LOAD);
+  assign ring_step  = updating || (seek_state && (head_class != want_class));
+  assign age_newest = ring_ages[0][0];
 
   always_comb begin
     case (pilot_index)
       2'd0: begin
-        pilot_age      = age_newest;
-        pilot_position = pilot_positions[pilot_class][0];
-        pilot_rotation = pilot_rotations[pilot_class][0];
+        pilot_age      = ring_ages[0][0];
+        pilot_position = ring_positions[0][0];
+        pilot_rotation = ring_rotations[0][0];
       end
       2'd1: begin
-        pilot_age      = age_middle;
-        pilot_position = pilot_positions[pilot_class][1];
-        pilot_rotation = pilot_rotations[pilot_class][1];
+        pilot_age      = ring_ages[0][1];
+        pilot_position = ring_positions[0][1];
+        pilot_rotation = ring_rotations[0][1];
       end
       default: begin
-        pilot_age      = age_oldest;
-        pilot_position = pilot_positions[pilot_class][2];
-        pilot_rotation = pilot_rotations[pilot_class][2];
+        pilot_age      = ring_ages[0][2];
+        pilot_position = ring_positions[0][2];
+        pilot_rotation = ring_rotations[0][2];
       end
     endcase
   end
@@ -353,7 +405,6 @@ module chest_time_filter (
   logic [26:0] doppler_change;
   logic [26:0] smooth_change;
   logic        refreshed;
-
   logic        doppler_exit;
 
   assign refreshed    = (age_newest == 4'd0);
