@@ -274,7 +274,11 @@ stored pilots in broadcast symbols, held at 15 once older, and the window
 position of the symbol that stored each. The weights are made for a newest
 pilot at most three symbols old and the others four and eight symbols older,
 so after lost symbols the filter holds back until the missed pilots are
-stored again (section 2.7).
+stored again (section 2.7). The five class records stand in a ring that
+turns one class a step, and only the record at its head is aged, stored or
+read. The ring turns five steps in the cycles after each symbol's end, and
+during the pass it turns to each carrier's class while the carrier's pilots
+are read, so the pass takes no extra cycle.
 
 The noise power of each branch is measured every symbol on the 64 null bins
 between 221 and 252 bins either side of the centre, which lie in the

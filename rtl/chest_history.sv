@@ -367,11 +367,22 @@ module chest_history (
     end
   end
 
-  // One gated clock per pilot class
+  // Pilot phase evidence
+  // Each score holds the evidence that the latest symbol has one pilot phase,
+  // and the scores turn by the phase step, one place a broadcast symbol.
+  // Entry e holds the score of phase e + phase_offset, so that the entries
+  // turn one fixed place a symbol and each class sum is gathered straight
+  // into the entry that it joins.
+  logic [1:0] phase_offset;
+  logic [1:0] sum_offset;
+
+  assign sum_offset = phase_offset + phase_step - 2'd1;
+
+  // One gated clock per class sum
   for (genvar p = 0; p < 4; p++) begin : g_class
     clock_gate u_class_gate (
       .clk         (clk),
-      .enable      (symbol_start || (read_issue && decode_scattered && (decode_class == 2'(p)))),
+      .enable      (symbol_start || (read_issue && decode_scattered && (decode_class == 2'(p) + sum_offset))),
       .test_enable (scan_en),
       .gated_clk   (class_clk[p])
     );
@@ -384,36 +395,16 @@ module chest_history (
     end
   end
 
-  // Pilot phase evidence
-  // Score p holds the evidence that the latest symbol has pilot phase p. The
-  // array turns by the phase step, one place a broadcast symbol. It turns one
-  // place a cycle after the symbol's end, a step of 0 standing for four, and
-  // the halving and the symbol's sums join at the last place.
-  logic [2:0] turn_count;
-  logic       turn_last;
-
-  assign turn_last = (turn_count == 3'd1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      turn_count <= '0;
-    else if (phase_clear)
-      turn_count <= '0;
-    else if (symbol_end)
-      turn_count <= {phase_step == 2'd0, phase_step};
-    else if (turn_count != 3'd0)
-      turn_count <= turn_count - 3'd1;
-  end
-
   clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (phase_clear || (turn_count != 3'd0)),
+    .enable      (phase_clear || symbol_end),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
   );
 
   always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
+      phase_offset <= '0;
       for (int p = 0; p < 4; p++) begin
         phase_score[p] <= '0;
       end
@@ -422,30 +413,40 @@ module chest_history (
         phase_score[p] <= '0;
       end
     end else begin
+      phase_offset <= sum_offset;
       for (int p = 0; p < 4; p++) begin
-        phase_score[p] <= (phase_score[(p + 3) % 4] >> turn_last) + (turn_last ? 17'(class_sum[p]) : 17'd0);
+        phase_score[p] <= (phase_score[(p + 3) % 4] >> 1) + 17'(class_sum[p]);
       end
     end
   end
 
-  logic [16:0] best_low;
-  logic [16:0] best_high;
+  // Detected phase
+  // The largest score wins, the lowest phase among equal ones. The phase of
+  // each entry joins its score as the lowest bits of the compare.
+  logic [18:0] score_key [4];
+  logic [18:0] best_low;
+  logic [18:0] best_high;
   logic        pick_low;
   logic        pick_high;
+  logic [1:0]  best_entry;
 
-  assign pick_low  = phase_score[1] > phase_score[0];
-  assign pick_high = phase_score[3] > phase_score[2];
-  assign best_low  = pick_low  ? phase_score[1] : phase_score[0];
-  assign best_high = pick_high ? phase_score[3] : phase_score[2];
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      score_key[p] = {phase_score[p], 2'd3 - (2'(p) + phase_offset)};
+    end
+  end
+
+  assign pick_low   = score_key[1] > score_key[0];
+  assign pick_high  = score_key[3] > score_key[2];
+  assign best_low   = pick_low  ? score_key[1] : score_key[0];
+  assign best_high  = pick_high ? score_key[3] : score_key[2];
+  assign best_entry = (best_high > best_low) ? {1'b1, pick_high} : {1'b0, pick_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       detected_phase <= 2'd0;
-    end else if (best_high > best_low) begin
-      detected_phase <= {1'b1, pick_high};
-    end else begin
-      detected_phase <= {1'b0, pick_low};
-    end
+    else
+      detected_phase <= best_entry + phase_offset;
   end
 
 endmodule
