@@ -244,8 +244,8 @@ module chest_time_filter (
   logic               continual;
 
   assign continual   = (grid_index == 8'd144);
-  assign filtered_re = 16'((partial_re + 20'sd4) >>> 3);
-  assign filtered_im = 16'((partial_im + 20'sd4) >>> 3);
+  assign filtered_re = 16'(partial_re >>> 3);
+  assign filtered_im = 16'(partial_im >>> 3);
   assign bin       = signed'(carrier - 9'd216);
 
   // Pilots of the carrier's class
@@ -616,7 +616,7 @@ module chest_time_filter (
   );
 
   // The difference newest - middle is loaded at Doppler step 0, and the sum
-  // starts from zero.
+  // starts from 4, the rounding of the eighth taken at the write.
   always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_re <= '0;
@@ -625,8 +625,8 @@ module chest_time_filter (
       partial_re <= partial_re + weighted(pilot_re[pilot_index], weight);
       partial_im <= partial_im + weighted(pilot_im[pilot_index], weight);
     end else if (doppler_exit) begin
-      partial_re <= '0;
-      partial_im <= '0;
+      partial_re <= 20'sd4;
+      partial_im <= 20'sd4;
     end else begin
       partial_re <= difference_re;
       partial_im <= difference_im;
