@@ -351,7 +351,7 @@ module channel_estimator (
     .symbol_end        (symbol_end),
     .store_pilots      (symbol_stores),
     .symbol_phase      (symbol_phase),
-    .phase_step        (symbol_lost[1:0] + 2'd1),
+    .phase_lost        (symbol_lost[1:0]),
     .phase_clear       (phase_clear),
     .writeback_done    (writeback_done),
     .detected_phase    (detected_phase),

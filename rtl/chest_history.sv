@@ -18,7 +18,7 @@ module chest_history (
   input  logic               symbol_end,
   input  logic               store_pilots,
   input  logic [1:0]         symbol_phase,
-  input  logic [1:0]         phase_step,
+  input  logic [1:0]         phase_lost,
   input  logic               phase_clear,
   output logic               writeback_done,
   output logic [1:0]         detected_phase,
@@ -369,14 +369,15 @@ module chest_history (
 
   // Pilot phase evidence
   // Each score holds the evidence that the latest symbol has one pilot phase,
-  // and the scores turn by the phase step, one place a broadcast symbol.
-  // Entry e holds the score of phase e + phase_offset, so that the entries
-  // turn one fixed place a symbol and each class sum is gathered straight
-  // into the entry that it joins.
+  // and the scores turn one place a broadcast symbol, lost ones included.
+  // Entry e holds the score of phase e + phase_offset, and the offset
+  // advances by the symbols lost, so that the entries turn one fixed place a
+  // symbol and each class sum is gathered straight into the entry that it
+  // joins.
   logic [1:0] phase_offset;
   logic [1:0] sum_offset;
 
-  assign sum_offset = phase_offset + phase_step - 2'd1;
+  assign sum_offset = phase_offset + phase_lost;
 
   // One gated clock per class sum
   for (genvar p = 0; p < 4; p++) begin : g_class

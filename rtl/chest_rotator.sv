@@ -334,9 +334,10 @@ module chest_rotator (
     end
   endfunction
 
+  // The common phase joins the rounding sum above the six bits it drops
   logic [9:0] phase_rounded;
 
-  assign phase_rounded = 10'((product[15:0] + 16'd32) >> 6) + turn;
+  assign phase_rounded = 10'((product[15:0] + {turn, 6'd32}) >> 6);
 
   // Cosine first, as the sine a quarter turn on
   assign trig_phase = (step == 4'd5) ? {phase[9:8] + 2'd1, phase[7:0]} : phase;
