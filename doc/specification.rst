@@ -601,6 +601,10 @@ times that for the synthesized netlist (96,000 cells, against 91,572 at
 the freeze in run ``synth_fifth``). The open item ``cell_count_plan``
 records the count against the first estimate.
 
+The repairs since release 1.0 (run ``bench_seventh``), made cheaper in run
+``synth_sixth``, give 87,633 logic cells and 15,624 flops, and 93,041 cells
+in the synthesized netlist. The outline is unchanged.
+
 3 Memories
 ==========
 

@@ -403,6 +403,15 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - b56a24f
+   * - ``synth_sixth``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.410 (1.464 at b56a24f)
+     - 231929e
    * - ``acquisition_second`` (RTL)
      - acquisition time and equalized error on the repaired RTL
      - n/a
@@ -443,6 +452,10 @@ weaknesses found on the way are recorded under run ``bench_seventh``. The
 same measurement on the repaired RTL, from which the interface
 specification takes its acquisition limits and its equalized error, is
 recorded under run ``acquisition_second``.
+
+The size of the repaired RTL, over the size check and the die-area goal,
+and the changes that took it back under both are recorded under run
+``synth_sixth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
