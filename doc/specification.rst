@@ -446,7 +446,8 @@ following table, once, with the values that verification needs.
        c = (Im Q / Re Q) / 4 rad is formed as
        round(floor(2^13 abs(Im Q) / Re Q) x 2608 / 2^15) in 1/16384 turn,
        with the sign of Im Q. It is 0 when Re Q is not positive or
-       abs(Im Q) reaches Re Q. Measured every symbol, locked or not
+       abs(Im Q) reaches Re Q. Measured every symbol, locked or not, and
+       summed into S, which restarts at 0 while the branch is unlocked
    * - Pilot rotation
      - A pilot of age a broadcast symbols is rotated by
        exp(+j 2 pi (round(b w / 64) + C) / 1024), with b the carrier's bin,

@@ -11,57 +11,50 @@ staggered-shift full scan and memory BIST.
 
 ![Routed chip, final layout of release 1.0](runs/routed_small.png)
 
-The picture shows the final chip of `make signoff` at c8c621f, the release
-commit: the rebuild of the current RTL after its three ECO rounds, routed
-with its antenna diodes, filled and sealed (run `release_first`).
+The picture shows the final chip of release 1.0 (c8c621f), routed with its
+antenna diodes, filled and sealed (run `release_first`). It was built from
+the RTL before the repairs described below.
 
 The chip is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command signs it off, and it is not signed off while any row stays in
-`signoff/pending`. The RTL is frozen at its fifth round, with one change
-since, which makes the SPI target ignore a frame that is under way when the
-pad reset ends. The flow matches sign-off's wire RC, keeps every register
-for the `rtl` check, balances the shift groups and aligns the functional
-clocks on the global routes, builds the reset trees by position and feeds
-the grid from every core supply pad. Its ECO stage then runs three rounds on
-the routed chip: one repair round of every mode at both corners, and two
-patch rounds that keep the routed wires (they resize cells, make delay cells
-buffers, and buffer weak drivers of long routed nets and SRAM outputs over
-their limits) and are timed on the last round's extraction throughout.
+`signoff/pending`.
 
-`make signoff THREADS=8` at the release commit c8c621f (run
-`release_first`) gave **SIGNOFF FAIL** on one group, `record`: the
-committed figures file `runs/signoff.csv` still held an earlier chip's
-figures and no power figure. Every other sign-off group passes or fails
-only on its pending row: `drc` on the keep-out's density windows and
-`routing` on the `tool:` row. Every slack item (72 of 72) and every
-electrical item (37 of 37) passes in every mode at every corner, as do
-LVS (25 of 25), gate-level simulation on both netlists (24 of 24), power,
-IR drop, the logic checks and the mutants. The figures file has been
-renewed since with sign-off's `--record` (run `release_first`, section 5);
-no `make signoff` has run with it. The build folder of that run had
-started empty at 9bcde94 and every stage since was built by `make` and
-resumed from it, the stages being stamped by the content of their inputs.
+Since release 1.0 the RTL holds the repairs of eight design faults, each
+with a bench test that failed before its repair (run `bench_seventh`):
+stale and lost transform windows after an output hold, a symbol sent twice
+when its branch loses lock, TMCC decoding while the branches take turns,
+the sign of the 16QAM and 64QAM magnitude bits, the common phase of the
+channel estimate, the range of the noise estimate, the output pins' edge at
+the output reset, and the memory wrappers' check at a pad reset. A symbol
+held past its release by an output hold was mended with them. The scan pad
+budgets are now timed from the `scan_clk` pad (run `sdc_test_second`).
+The repairs first grew the chip past the size check and the die-area goal,
+and were made cheaper again without changing any output (run
+`synth_sixth`).
 
-`signoff run signoff/noni_demod.toml --release` at c8c621f gave
-**SIGNOFF FAIL** as well (run `release_first`): at a release nothing may be
-open, so `drc` and `routing` fail on the items of their pending rows, and
-`record` fails as above. Its figures equal those of `make signoff`, and the
-mutant and coverage bars, counted on the design's own bench, pass.
+The repaired RTL has **not yet been laid out to the end or signed off**.
+`make eco` from an empty build folder was started on the current RTL and
+had not reached its final GDS when this was written; how far it came is
+recorded under run `route_sixth`. Every figure below that names c8c621f is
+of the release 1.0 chip and has not been measured on the current RTL.
 
-The project's own checks within that `make signoff` pass as far as they
-ran when this was written: floorplan (162 of 162), four-state outputs
-after reset, utilization, hold-cell area, group skew, the scan shift and
-capture test on the final netlist, shift-mode IR, the `scan_en` rule, the
-signal layers, memory BIST on the final netlist (4 of 4), the keep-out,
-the supply feed points and the shift-mode record. Of the bad-input cases,
-seven had passed in it and the five of `check-bad-inputs-routed` passed when
-run beside it; the rest had not ended within it when this was written (run
-`release_first`, sections 3 and 6).
+On that chip, `make signoff THREADS=8` at c8c621f (run `release_first`)
+gave **SIGNOFF FAIL** on one group, `record`, whose figures file was
+stale; every other group passed or failed only on its pending row. Every
+slack item (72 of 72) and every electrical item (37 of 37) passed in every
+mode at every corner, as did LVS (25 of 25), gate-level simulation on both
+netlists (24 of 24), power, IR drop, the logic checks and the mutants.
+`signoff run signoff/noni_demod.toml --release` at c8c621f gave **SIGNOFF
+FAIL** on `drc`, `routing` and `record`. The project's own checks passed
+as far as they ran within that `make signoff` (run `release_first`,
+sections 3 and 6).
 
 ## Targets and results
 
 The table gives every target of the specification and of
-`signoff/noni_demod.limits.toml` against the latest measurement. The
+`signoff/noni_demod.limits.toml` against the latest measurement. Rows that
+name only c8c621f are of the release 1.0 chip, built from the RTL before
+the repairs. The
 commit is the one that the run measured, as the runs table (`runs/runs.rst`)
 or the run's record gives it. Runs on pass D give 738053a, the frozen RTL
 that pass D was built from. The chip of c8c621f is that of 01c7772: the
@@ -69,14 +62,14 @@ commits between them change only documents and records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,254 | `make signoff`, run `release_first` | c8c621f |
-| Bench runs on the RTL | every run passes | 19 of 19 items, with the runs `reset_edges`, `alternate` and `mirror` | `make signoff`, run `release_first` | c8c621f |
+| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,338 | `signoff run --only lock,design,bench`, run `synth_sixth` | 231929e |
+| Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the eight mended faults | `signoff run --only lock,design,bench`, runs `bench_seventh`, `synth_sixth` | b56a24f, 231929e |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | `mutants` 2 of 2 items: 86.7% of all and 90.0% of control mutants caught by the design's own bench | `make signoff`, run `release_first` | c8c621f |
 | Coverage | 90% of lines and of branches | 98.3% of lines, 97.0% of branches by the design's own bench | `make signoff`, run `release_first` | c8c621f |
-| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,079 logic cells, with every register kept for the `rtl` check (86,264 at the freeze) | runs `rtl_check_first`, `route_fourth`; `synth_fifth` | ce47853; 4d1ca76 |
-| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 92,460 | `make signoff`, run `release_first` | c8c621f |
-| Die area (goal `die_area_um2`) | at most 9,520,000 um2 | 9,514,017 um2, 3,084.48 um square (sign-off's `die_area_um2`: 9.514e+06) | `make signoff`, run `release_first` | c8c621f |
+| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,633 logic cells with the repairs, every register kept for the `rtl` check (86,264 at the freeze) | run `synth_sixth`; `synth_fifth` | 231929e; 4d1ca76 |
+| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 93,041 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `synth_sixth`; run `release_first` | 231929e; c8c621f |
+| Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the synthesized RTL's outline is the 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `synth_sixth`, `release_first` | 231929e, c8c621f |
 | Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.584 ns with wire RC matched to sign-off (placement estimate); on the global routes -0.424 ns after balance, alignment, rebuilt reset trees, setup and hold repair, 2.1 ns of the worst path being a chain of rebuffer cells that the repair strung | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
