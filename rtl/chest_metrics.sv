@@ -824,6 +824,7 @@ module chest_metrics (
 
   // Drift registers on gated clocks
   logic drift_pair;
+  logic common_start;
   logic drift_held_load;
   logic pair_re_load;
   logic pair_im_load;
@@ -841,9 +842,14 @@ module chest_metrics (
   assign drift_held_load  = drift_pair && ((drift_step == 4'd3) || (drift_step == 4'd5));
   assign pair_re_load     = drift_pair && (drift_step == 4'd4);
   assign pair_im_load     = drift_pair && (drift_step == 4'd6);
-  assign numerator_load   = ((drift_state == DRIFT_IDLE) && symbol_end) || (pass_end && !common_pass)
+
+  // The sums are cleared for the common pass in its first cycle, from
+  // registers alone, because the end of the drift pass rests on the adder's
+  // sign and was too late for the clock gates' enables.
+  assign common_start     = drift_pair && common_pass && (pair == 3'd0) && (drift_step == 4'd0);
+  assign numerator_load   = ((drift_state == DRIFT_IDLE) && symbol_end) || common_start
                             || (drift_pair && (drift_step == 4'd10));
-  assign denominator_load = ((drift_state == DRIFT_IDLE) && symbol_end) || (pass_end && !common_pass)
+  assign denominator_load = ((drift_state == DRIFT_IDLE) && symbol_end) || common_start
                             || (drift_pair && (drift_step == 4'd11));
   assign divide_load      = (drift_state == DRIFT_DIVIDE);
 
@@ -914,14 +920,14 @@ module chest_metrics (
     if (!rst_n)
       numerator <= '0;
     else
-      numerator <= drift_pair ? add_result[27:0] : 28'sd0;
+      numerator <= (drift_pair && !common_start) ? add_result[27:0] : 28'sd0;
   end
 
   always_ff @(posedge denominator_clk or negedge rst_n) begin
     if (!rst_n)
       denominator <= '0;
     else
-      denominator <= drift_pair ? add_result[33:0] : 34'sd0;
+      denominator <= (drift_pair && !common_start) ? add_result[33:0] : 34'sd0;
   end
 
   // Restoring division, one quotient bit a step
