@@ -412,6 +412,15 @@ parasitics are estimated from placement.
      - n/a
      - 1.410 (1.464 at b56a24f)
      - 231929e
+   * - ``route_sixth``
+     - global route, setup and hold repair
+     - -0.574 (b56a24f); -3.518 (231929e)
+     - -9.3; -561.3
+     - +0.101 after repair
+     - 0
+     - not routed
+     - n/a
+     - b56a24f, 231929e
    * - ``acquisition_second`` (RTL)
      - acquisition time and equalized error on the repaired RTL
      - n/a
@@ -456,6 +465,11 @@ recorded under run ``acquisition_second``.
 The size of the repaired RTL, over the size check and the die-area goal,
 and the changes that took it back under both are recorded under run
 ``synth_sixth``.
+
+The layout runs of the repaired RTL, each stopped by a change of the RTL,
+the path from the shared adder's sign into the drift sums' clock gates and
+its fix, and the checks run beside them are recorded under run
+``route_sixth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.

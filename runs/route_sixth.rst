@@ -1,0 +1,100 @@
+.. ===========================================================================
+.. route_sixth.rst  First layout runs of the repaired RTL
+.. ===========================================================================
+
+===========================================
+Run route_sixth: layout of the repaired RTL
+===========================================
+
+``make eco THREADS=10`` was started from an empty build folder three times
+on the repaired RTL, each run stopped when the RTL changed under it. The
+figures are the flow's own, at the slow corner with the project's wire RC,
+estimated from placement at the clock-tree step and from the global routes
+after it. No run reached detailed routing's end, and no sign-off ran.
+
+1 Runs
+======
+
+.. list-table:: Setup through the clock-tree and global-route steps
+   :header-rows: 1
+   :widths: 16 20 16 16 32
+
+   * - RTL
+     - Step
+     - WNS before repair, ns
+     - WNS after repair, ns
+     - Worst endpoint after repair
+   * - b56a24f
+     - clock trees, slow repair
+     - -3.135
+     - -0.725 (TNS -49.9)
+     - ``u_chest_b/u_metrics/remainder[19]``
+   * - b56a24f
+     - global routes, setup repair
+     - -2.362
+     - -0.574 (TNS -9.3)
+     - ``u_chest_a/u_search/held_im[1]``
+   * - 231929e
+     - clock trees, slow repair
+     - -3.892
+     - -1.165 (TNS -122.3)
+     - ``u_chest_a/u_search/u_metric_gate`` enable
+   * - 231929e
+     - global routes, setup repair
+     - -6.391
+     - -3.518 (TNS -561.3)
+     - ``u_chest_b/u_metrics/noise_sum[7]``
+   * - 1ed2048
+     - see section 3
+     -
+     -
+     -
+
+Global routing ended with no overflow in both runs (231929e: Metal2 and
+Metal3 36% in use, 25.8% over Metal2 to Metal5), and hold was repaired to
++0.101 ns at the global-route step in both.
+
+2 Cause
+=======
+
+After the setup repair on the global routes of b56a24f, the flow's final
+estimate read -1.509 ns. Its path holds a chain of 41 ``rebuffer`` cells that
+the repair strung on ``u_chest_a/u_metrics/remainder[5]``, the known
+pattern that the ECO stage takes out before its own repair.
+
+On 231929e the repair started 4 ns worse. Its worst paths run from the
+estimator's multiplier through the shared adder of ``chest_metrics`` to
+the sign that ends a division step, and from that sign into the enables of
+the clock gates of the drift sums, which clear the sums at the end of the
+drift pass for the common-rotation pass:
+
+.. code-block:: text
+
+   0* | ... | -6.391 | -829.0 | -1520.2 | 1750 | u_chest_b/u_metrics/u_numerator_gate/u_cell/GATE
+
+The clear was moved to the first cycle of the common pass, taken from
+registers alone (1ed2048). Every frame and cycle count of the bench is the
+same as before.
+
+3 Run on 1ed2048
+================
+
+Not ended when this record was written.
+
+4 Checks beside the runs
+========================
+
+The placement of 231929e passed ``make check-floorplan`` (``check_floorplan:
+162 passed, 0 failed``, the four shift groups at 25.0% each, chains of 1,942
+and 1,943 flops) and ``make early`` (``constrained`` 33 of 33, ``sdc`` 42 of
+42, ``exceptions`` 3 of 3). ``signoff run signoff/noni_demod.toml --only
+coverage -j 1`` on 231929e passed with 98.6% of lines and 97.5% of
+branches by the design's own bench, in 613 s.
+
+5 Not checked
+=============
+
+The paths of the clock-tree step of 231929e other than the worst one were
+not read, and no run of this record reached the ECO stage, where the
+rebuffer chains are taken out, so the figures above overstate what
+routing and the ECO would leave.

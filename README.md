@@ -66,7 +66,7 @@ commits between them change only documents and records.
 | Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the eight mended faults | `signoff run --only lock,design,bench`, runs `bench_seventh`, `synth_sixth` | b56a24f, 231929e |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | `mutants` 2 of 2 items: 86.7% of all and 90.0% of control mutants caught by the design's own bench | `make signoff`, run `release_first` | c8c621f |
-| Coverage | 90% of lines and of branches | 98.3% of lines, 97.0% of branches by the design's own bench | `make signoff`, run `release_first` | c8c621f |
+| Coverage | 90% of lines and of branches | 98.6% of lines, 97.5% of branches by the design's own bench (`signoff run --only coverage`) | run `route_sixth` | 231929e |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,633 logic cells with the repairs, every register kept for the `rtl` check (86,264 at the freeze) | run `synth_sixth`; `synth_fifth` | 231929e; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 93,041 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `synth_sixth`; run `release_first` | 231929e; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the synthesized RTL's outline is the 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `synth_sixth`, `release_first` | 231929e, c8c621f |
@@ -99,15 +99,15 @@ commits between them change only documents and records.
 
 Closed:
 
-- The full-size RTL of every unit, with the nine macros and the pad ring, frozen at the fifth round, and the SPI target's release from the pad reset fixed since.
+- The full-size RTL of every unit, with the nine macros and the pad ring, frozen at the fifth round, with the SPI target's release from the pad reset and the eight design faults of run `bench_seventh` mended since.
 - The specification, the interface specification, the integration notes with the pad list, and the review table in `doc/`.
-- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, with 98.3% line and 97.0% branch coverage from the design's own bench, and the mutant check met.
+- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, each mended fault with a test that failed before its repair, and 98.6% line and 97.5% branch coverage from the design's own bench.
 - Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check.
 - The flow from synthesis to the final GDS with seal ring and fill, the ECO stage and the hand-off views in make.
 - Synthesis that keeps every register, so that sign-off's `rtl` check proves the final netlist equal to the RTL.
-- Setup, hold, recovery, removal, slew and load at sign-off: every slack and electrical item passes in every mode at every corner on the final chip (run `release_first`).
-- Shift-mode hold on every chain link at the slow and fast corners, group skew at the three corners, the `scan_en` rule, and IR drop in function and in shift at 1.25 times, on the final chip with sign-off's extraction (run `release_first`).
-- LVS, gate-level simulation on both netlists, power and IR drop at sign-off, the scan shift and capture test and memory BIST on the final netlist (run `release_first`).
+- On the release 1.0 chip (the RTL before the repairs): setup, hold, recovery, removal, slew and load at sign-off, every slack and electrical item passing in every mode at every corner (run `release_first`).
+- On the release 1.0 chip: shift-mode hold on every chain link at the slow and fast corners, group skew at the three corners, the `scan_en` rule, and IR drop in function and in shift at 1.25 times, with sign-off's extraction (run `release_first`).
+- On the release 1.0 chip: LVS, gate-level simulation on both netlists, power and IR drop at sign-off, the scan shift and capture test and memory BIST on the final netlist (run `release_first`).
 
 Open, one row each in `signoff/pending` with its figure:
 
@@ -118,20 +118,19 @@ Open, one row each in `signoff/pending` with its figure:
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
 | `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
-Open without a row: sign-off's `record` failed in `make signoff` at
-c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the
-next `make signoff` will show whether `record` passes. The scan pad budgets
-of the chip of release 1.0 were counted from the group-root muxes, not from
-the `scan_clk` pad. They are now timed from the pad and met on the
-clock-tree database, where the core side of the `spi_cs_n` synchronizer had
-to move into G3 (run `sdc_test_second`). The next `make signoff` judges them
-on a routed chip.
+Open without a row:
+
+- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until it has run, no sign-off figure of the current RTL exists, and the rows above are those of the release 1.0 chip (run `route_sixth`).
+- The mutant check on the current RTL had not ended when this was written (run `route_sixth`).
+- Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
+- The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
+- Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), the TMCC reference across symbols lost on both branches, and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
 
 Besides these, the bench takes about 580 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
-to reach its first frame (run `release_first`). CI runs the bench, mutant and
+to reach its first frame (run `release_first`); the runs took 397 s in all on the current RTL (run `synth_sixth`). CI runs the bench, mutant and
 coverage checks side by side with the flow through global placement, and
-took 2,660 s on the last landing (c8c621f) against its aim of 20 minutes.
+took 3,625 s on the last landing (19ca652) against its aim of 20 minutes.
 It is bound by the mutant check, which took 9,659 s into `make signoff` on
 eight threads (run `release_first`). Hold in capture at the fast corner is
 met by 0.011 ns only, the thinnest margin on the chip.
