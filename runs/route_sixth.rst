@@ -45,10 +45,10 @@ after it. No run reached detailed routing's end, and no sign-off ran.
      - -3.518 (TNS -561.3)
      - ``u_chest_b/u_metrics/noise_sum[7]``
    * - 1ed2048
-     - see section 3
-     -
-     -
-     -
+     - clock trees, slow repair
+     - -3.996
+     - -1.411 (TNS -163.5)
+     - ``u_chest_b/u_metrics/u_numerator_gate`` enable
 
 Global routing ended with no overflow in both runs (231929e: Metal2 and
 Metal3 36% in use, 25.8% over Metal2 to Metal5), and hold was repaired to
@@ -79,7 +79,27 @@ same as before.
 3 Run on 1ed2048
 ================
 
-Not ended when this record was written.
+The clear from registers did not remove the path. Timed on the clock-tree
+database of 1ed2048 (OpenSTA, slow corner, placement parasitics), the
+numerator gate's enable still reads -1.580 ns, from the adder's operand
+select ``select_a_q[3]`` through the 36-bit carry chain:
+
+.. code-block:: text
+
+   Startpoint: u_chest_b/u_metrics/select_a_q[3]$_DFF_PN0_
+   Endpoint: u_chest_b/u_metrics/u_numerator_gate/u_cell
+     ...   12.189   data arrival time
+           10.610   data required time
+           -1.580   slack (VIOLATED)
+
+In the synthesized netlist the enable ``numerator_load`` is built from the
+nets ``drift_state_next[1]``, ``drift_step_next[0]`` and
+``drift_step_next[2]``, although the RTL forms it from registers alone:
+the area-driven mapping shares the next-state logic, which rests on the
+adder's sign, and the timer then sees the adder in front of the clock gate.
+The enable must be kept apart from the next-state logic, for example by a
+register of its own set one cycle ahead. That change was not made when
+this record was written, and the run went on into global routing.
 
 4 Checks beside the runs
 ========================

@@ -116,7 +116,7 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
-| `cell_count_plan` | 87,079 logic cells against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
+| `cell_count_plan` | 87,633 logic cells with the repairs (run `synth_sixth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
 Open without a row:
 
