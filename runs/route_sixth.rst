@@ -111,6 +111,23 @@ and 1,943 flops) and ``make early`` (``constrained`` 33 of 33, ``sdc`` 42 of
 coverage -j 1`` on 231929e passed with 98.6% of lines and 97.5% of
 branches by the design's own bench, in 613 s.
 
+``signoff run signoff/noni_demod.toml --only mutants -j 4`` on 231929e
+failed after 3,998 s: 24 of 30 mutants caught over all modules (at least
+26 needed) and 18 of 20 in control logic.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 3998 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+           note: survivor 18 (all): rtl/chest_time_filter.sv:364: bit 1 of a constant inverted in '3'd2: mult_b = 16'sd9324;'
+           note: survivor 22 (all): rtl/tmcc_decoder.sv:223: u_tmcc.correlator_start stuck at 1 as the condition of 'if (correlator_start) begin', in the logic of u_tmcc.counted_any
+
+Survivors 1, 3, 16 and 27 are the kinds that survived before the repairs
+(run ``bench_sixth``). Survivor 18 turns the Doppler class limit of
+noise x 333 x 28 from 9324 into 9326, a boundary that moves by 0.02%, which
+no case reaches. Survivor 22 sits in the TMCC decoder's rule for branches
+that send in turn. The item stands in ``signoff/pending``.
+
 5 Not checked
 =============
 

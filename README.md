@@ -65,7 +65,7 @@ commits between them change only documents and records.
 | Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,338 | `signoff run --only lock,design,bench`, run `synth_sixth` | 231929e |
 | Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the eight mended faults | `signoff run --only lock,design,bench`, runs `bench_seventh`, `synth_sixth` | b56a24f, 231929e |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | `mutants` 2 of 2 items: 86.7% of all and 90.0% of control mutants caught by the design's own bench | `make signoff`, run `release_first` | c8c621f |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) by the design's own bench; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `route_sixth`; run `release_first` | 231929e; c8c621f |
 | Coverage | 90% of lines and of branches | 98.6% of lines, 97.5% of branches by the design's own bench (`signoff run --only coverage`) | run `route_sixth` | 231929e |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,633 logic cells with the repairs, every register kept for the `rtl` check (86,264 at the freeze) | run `synth_sixth`; `synth_fifth` | 231929e; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 93,041 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `synth_sixth`; run `release_first` | 231929e; c8c621f |
@@ -116,12 +116,12 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
 | `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
+| `noni_demod:mutants:all` | 24 of 30 mutants caught on the repaired RTL against 26; two new survivors, one a 0.02% move of a Doppler class limit that no case reaches and one in the TMCC decoder's rule for branches that send in turn (run `route_sixth`) |
 | `cell_count_plan` | 87,633 logic cells with the repairs (run `synth_sixth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
 Open without a row:
 
-- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until it has run, no sign-off figure of the current RTL exists, and the rows above are those of the release 1.0 chip (run `route_sixth`).
-- The mutant check on the current RTL had not ended when this was written (run `route_sixth`).
+- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until it has run, no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip. On the global routes the repair ended at -0.574 ns (b56a24f), and the clock-tree repair of the current RTL ends at -1.411 ns on a clock-gate enable that synthesis builds from a next-state net (run `route_sixth`).
 - Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
 - Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), the TMCC reference across symbols lost on both branches, and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
