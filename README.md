@@ -115,7 +115,7 @@ Open, one row each in `signoff/pending` with its figure:
 |---|---|
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
-| `placed_setup_within_5pct` | -0.584 ns after the clock trees (run `route_fourth`) and -0.424 ns on the global routes after repair (run `route_fifth`) against -0.41 ns |
+| `placed_setup_within_5pct` | repaired RTL: -1.411 ns after the clock trees (1ed2048) and -0.574 ns on the global routes after repair (b56a24f), run `route_sixth`; release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
 | `noni_demod:mutants:all` | 24 of 30 mutants caught on the repaired RTL against 26; two new survivors, one a 0.02% move of a Doppler class limit that no case reaches and one in the TMCC decoder's rule for branches that send in turn (run `route_sixth`) |
 | `cell_count_plan` | 87,633 logic cells with the repairs (run `synth_sixth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
