@@ -407,7 +407,8 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
      - TMCC_STATUS
      - RO
      - [7:0] index in the frame of the newest decoded symbol (16 when
-       sync is found on B16), [8] frame sync
+       sync is found on B16), [8] frame sync. Until sync is found, the
+       index counts the bits decoded since the reset, modulo 204
    * - 0x13 to 0x15
      - TMCC_INFO0 to 2
      - RO

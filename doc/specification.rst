@@ -1525,10 +1525,12 @@ under the sign-off command. Its runs and what each shows are listed below.
      - Branch B gets branch A's samples 2.6 ms ahead of A, so that no symbol
        finds a partner and the branches send each symbol alone in turn.
        TMCC_BITS hold or take in the sent bit of each frame's symbol, and
-       shift exactly once in each symbol period. RESET[3] then holds the
-       output from the middle of one branch's frame until the other branch,
-       whose next symbol became ready and waited meanwhile, updates its
-       history with the symbol after. The symbol that waited is not sent,
+       shift exactly once in each symbol period, as the index in
+       TMCC_STATUS shows. The first frame, which has no reference, decodes
+       no bit. RESET[3] then holds the output from the middle of one
+       branch's frame until the other branch, whose next symbol became
+       ready and waited meanwhile, updates its history with the symbol
+       after. The symbol that waited is not sent,
        and the first frame after the hold carries a later symbol intact
    * - ``mirror``
      - Both front ends are reset with their ADC clocks stopped, and both

@@ -17,6 +17,7 @@ int          noise_limit      = 0;
 int          expected_offset [2] = '{0, 0};
 bit          sync_checked     = 1'b0;
 logic [31:0] tmcc_bits_before = '0;
+logic [8:0]  tmcc_status_before = '0;
 int          tmcc_step_symbols [$];
 int          tmcc_step_shifts  [$];
 
@@ -73,16 +74,20 @@ endtask
 // Once the branches take turns, a frame is checked when the frame two places
 // back carried the symbol before its own, so that its branch has a reference.
 // Of two checked frames in a row, which lie in one symbol period, exactly one
-// shifts. A step is unknown (-1) when every bit already equals the sent bit,
-// because a shift then leaves TMCC_BITS as they were.
+// shifts.
+//
+// TMCC_STATUS tells a shift that leaves TMCC_BITS as they were, because its
+// index moves by one place with every decoded bit, counting from the reset
+// until sync and jumping to 16 when sync is found. The first frame after the
+// reset has no reference, so it decodes no bit.
 function automatic bit tmcc_step_checked(int index);
-  return index >= 2 && tmcc_step_symbols[index - 2] == tmcc_step_symbols[index] - 1
-         && tmcc_step_shifts[index] >= 0;
+  return index >= 2 && tmcc_step_symbols[index - 2] == tmcc_step_symbols[index] - 1;
 endfunction
 
 task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc_status, input logic [15:0] status);
   logic  sent;
   int    index;
+  int    decoded;
   string change;
   sent = tmcc_memory[last_symbol][0];
   if (bits !== tmcc_bits_before) begin
@@ -94,14 +99,25 @@ task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc
                              last_symbol, frame_position(last_symbol), bits[0], sent));
   end
 
+  // Decoded bits from the frame index
+  if (tmcc_status[8] && !tmcc_status_before[8])
+    decoded = (tmcc_status[7:0] == 8'd16) ? 1 : -1;
+  else
+    decoded = (int'(tmcc_status[7:0]) - int'(tmcc_status_before[7:0]) + 204) % 204;
+  if (decoded != 0 && decoded != 1)
+    report_error($sformatf("TMCC_STATUS 0x%04h after 0x%04h in symbol %0d, not one step of the frame index",
+                           tmcc_status, 16'(tmcc_status_before), last_symbol));
+  else if ((decoded == 0 && bits !== tmcc_bits_before)
+           || (decoded == 1 && bits === tmcc_bits_before && bits !== {32{sent}}))
+    report_error($sformatf("TMCC_STATUS 0x%04h after 0x%04h but TMCC_BITS 0x%08h after 0x%08h in symbol %0d",
+                           tmcc_status, 16'(tmcc_status_before), bits, tmcc_bits_before, last_symbol));
+  else if (decoded == 1 && frames_since_reset == 1)
+    report_error($sformatf("TMCC bit decoded in symbol %0d, the first frame since the reset, which has no reference",
+                           last_symbol));
+
   // One bit per symbol period
   tmcc_step_symbols.push_back(last_symbol);
-  if (bits !== tmcc_bits_before)
-    tmcc_step_shifts.push_back(1);
-  else if (tmcc_bits_before === {32{sent}})
-    tmcc_step_shifts.push_back(-1);
-  else
-    tmcc_step_shifts.push_back(0);
+  tmcc_step_shifts.push_back(decoded == 1 ? 1 : 0);
   index = tmcc_step_symbols.size() - 1;
   if (tmcc_step_checked(index) && tmcc_step_checked(index - 1)
       && tmcc_step_shifts[index] == tmcc_step_shifts[index - 1]) begin
@@ -109,7 +125,8 @@ task automatic check_tmcc_steps(input logic [31:0] bits, input logic [15:0] tmcc
     report_error($sformatf("TMCC_BITS %s in both frames of one symbol period, symbols %0d and %0d",
                            change, tmcc_step_symbols[index - 1], last_symbol));
   end
-  tmcc_bits_before = bits;
+  tmcc_bits_before   = bits;
+  tmcc_status_before = tmcc_status[8:0];
   if (status[STATUS_FRAME_SYNC] !== tmcc_status[8])
     report_error("STATUS frame sync differs from TMCC_STATUS");
 endtask
@@ -392,6 +409,7 @@ task automatic restart_stream();
   paired_frames      = 0;
   symbols_offset     = -1;
   tmcc_bits_before   = '0;
+  tmcc_status_before = '0;
   tmcc_step_symbols.delete();
   tmcc_step_shifts.delete();
   frame_symbol.delete();
