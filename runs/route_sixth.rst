@@ -49,10 +49,17 @@ after it. No run reached detailed routing's end, and no sign-off ran.
      - -3.996
      - -1.411 (TNS -163.5)
      - ``u_chest_b/u_metrics/u_numerator_gate`` enable
+   * - 1ed2048
+     - global routes, setup repair
+     - -3.549
+     - -1.848 (TNS -237.4)
+     - ``u_chest_b/u_metrics/u_numerator_gate`` enable
 
-Global routing ended with no overflow in both runs (231929e: Metal2 and
-Metal3 36% in use, 25.8% over Metal2 to Metal5), and hold was repaired to
-+0.101 ns at the global-route step in both.
+Global routing ended with no overflow in all three runs (231929e: Metal2
+and Metal3 36% in use, 25.8% over Metal2 to Metal5), and hold was repaired
+to +0.101 ns at the global-route step in each. After the antenna repair the
+step's last estimate read -1.509 ns (b56a24f) and -2.212 ns (1ed2048) of
+setup.
 
 2 Cause
 =======
@@ -99,7 +106,10 @@ the area-driven mapping shares the next-state logic, which rests on the
 adder's sign, and the timer then sees the adder in front of the clock gate.
 The enable must be kept apart from the next-state logic, for example by a
 register of its own set one cycle ahead. That change was not made when
-this record was written, and the run went on into global routing.
+this record was written. The run went on, and its global-route repair
+started at -3.549 ns, against -6.391 ns on 231929e, and ended at -1.848 ns
+on the same enable; detailed routing had started when this record was
+written.
 
 4 Checks beside the runs
 ========================
@@ -126,7 +136,13 @@ Survivors 1, 3, 16 and 27 are the kinds that survived before the repairs
 (run ``bench_sixth``). Survivor 18 turns the Doppler class limit of
 noise x 333 x 28 from 9324 into 9326, a boundary that moves by 0.02%, which
 no case reaches. Survivor 22 sits in the TMCC decoder's rule for branches
-that send in turn. The item stands in ``signoff/pending``.
+that send in turn, and shows only in the first frame after a reset, where
+it decodes a bit without a reference. The runs ``alternate`` and
+``mirror`` now judge each TMCC step by the TMCC_STATUS index (96a4841), and
+both fail on it (``ERROR TMCC bit decoded in symbol 9, the first frame since
+the reset, which has no reference``) while the bench passes without it.
+That makes 25 of 30 on this draw, still one short; the check was not run
+again. The item stands in ``signoff/pending``.
 
 5 Not checked
 =============

@@ -414,13 +414,13 @@ parasitics are estimated from placement.
      - 231929e
    * - ``route_sixth``
      - global route, setup and hold repair
-     - -0.574 (b56a24f); -3.518 (231929e)
-     - -9.3; -561.3
+     - -0.574 (b56a24f); -3.518 (231929e); -1.848 (1ed2048)
+     - -9.3; -561.3; -237.4
      - +0.101 after repair
      - 0
      - not routed
      - n/a
-     - b56a24f, 231929e
+     - b56a24f, 231929e, 1ed2048
    * - ``acquisition_second`` (RTL)
      - acquisition time and equalized error on the repaired RTL
      - n/a

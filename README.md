@@ -115,13 +115,13 @@ Open, one row each in `signoff/pending` with its figure:
 |---|---|
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
-| `placed_setup_within_5pct` | repaired RTL: -1.411 ns after the clock trees (1ed2048) and -0.574 ns on the global routes after repair (b56a24f), run `route_sixth`; release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
-| `noni_demod:mutants:all` | 24 of 30 mutants caught on the repaired RTL against 26; two new survivors, one a 0.02% move of a Doppler class limit that no case reaches and one in the TMCC decoder's rule for branches that send in turn (run `route_sixth`) |
+| `placed_setup_within_5pct` | repaired RTL: -1.411 ns after the clock trees and -1.848 ns on the global routes after repair (1ed2048), run `route_sixth`; release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
+| `noni_demod:mutants:all` | 24 of 30 mutants caught on the repaired RTL against 26 (run `route_sixth`); of the two new survivors, the TMCC decoder's is now caught by the TMCC index check of `alternate` and `mirror` (25 of 30 on that draw, not rerun), and the other moves a Doppler class limit by 0.02%, which no case reaches |
 | `cell_count_plan` | 87,633 logic cells with the repairs (run `synth_sixth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
 Open without a row:
 
-- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until it has run, no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip. On the global routes the repair ended at -0.574 ns (b56a24f), and the clock-tree repair of the current RTL ends at -1.411 ns on a clock-gate enable that synthesis builds from a next-state net (run `route_sixth`).
+- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until it has run, no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip. On the current RTL the repair ends at -1.411 ns after the clock trees and at -1.848 ns on the global routes (0 overflow), on a clock-gate enable that synthesis builds from a next-state net; detailed routing had started when this was written (run `route_sixth`).
 - Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
 - Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), the TMCC reference across symbols lost on both branches, and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
