@@ -86,7 +86,9 @@ same as before.
 3 Run on 1ed2048
 ================
 
-The clear from registers did not remove the path. Timed on the clock-tree
+Synthesis of 1ed2048 gives 87,643 logic cells and 93,050 cells in the
+netlist, with the 2,358.72 um core of the freeze. The clear from registers
+did not remove the path. Timed on the clock-tree
 database of 1ed2048 (OpenSTA, slow corner, placement parasitics), the
 numerator gate's enable still reads -1.580 ns, from the adder's operand
 select ``select_a_q[3]`` through the 36-bit carry chain:
