@@ -823,11 +823,19 @@ module chest_metrics (
   assign rotation_step = negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
 
   // Drift registers on gated clocks
+  // Every gate enable is a register output, set in the cycle before its
+  // load. The drift pass steps one at a time from step 1 to step 11, so a
+  // load at step k is flagged at step k - 1. The sums are cleared in the
+  // first cycle of each pass, flagged as the pass starts. No enable then
+  // depends on the adder's sign or on the next-state decode.
   logic drift_pair;
-  logic common_start;
+  logic pass_start;
+  logic sums_clear_q;
   logic drift_held_load;
   logic pair_re_load;
   logic pair_im_load;
+  logic numerator_step_q;
+  logic denominator_step_q;
   logic numerator_load;
   logic denominator_load;
   logic divide_load;
@@ -838,19 +846,29 @@ module chest_metrics (
   logic denominator_clk;
   logic divide_clk;
 
-  assign drift_pair       = (drift_state == DRIFT_PAIR);
-  assign drift_held_load  = drift_pair && ((drift_step == 4'd3) || (drift_step == 4'd5));
-  assign pair_re_load     = drift_pair && (drift_step == 4'd4);
-  assign pair_im_load     = drift_pair && (drift_step == 4'd6);
+  assign drift_pair = (drift_state == DRIFT_PAIR);
+  assign pass_start = ((drift_state == DRIFT_IDLE) && symbol_end) || (pass_end && !common_pass);
 
-  // The sums are cleared for the common pass in its first cycle, from
-  // registers alone, because the end of the drift pass rests on the adder's
-  // sign and was too late for the clock gates' enables.
-  assign common_start     = drift_pair && common_pass && (pair == 3'd0) && (drift_step == 4'd0);
-  assign numerator_load   = ((drift_state == DRIFT_IDLE) && symbol_end) || common_start
-                            || (drift_pair && (drift_step == 4'd10));
-  assign denominator_load = ((drift_state == DRIFT_IDLE) && symbol_end) || common_start
-                            || (drift_pair && (drift_step == 4'd11));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sums_clear_q       <= 1'b0;
+      drift_held_load    <= 1'b0;
+      pair_re_load       <= 1'b0;
+      pair_im_load       <= 1'b0;
+      numerator_step_q   <= 1'b0;
+      denominator_step_q <= 1'b0;
+    end else begin
+      sums_clear_q       <= pass_start;
+      drift_held_load    <= drift_pair && ((drift_step == 4'd2) || (drift_step == 4'd4));
+      pair_re_load       <= drift_pair && (drift_step == 4'd3);
+      pair_im_load       <= drift_pair && (drift_step == 4'd5);
+      numerator_step_q   <= drift_pair && (drift_step == 4'd9);
+      denominator_step_q <= drift_pair && (drift_step == 4'd10);
+    end
+  end
+
+  assign numerator_load   = sums_clear_q || numerator_step_q;
+  assign denominator_load = sums_clear_q || denominator_step_q;
   assign divide_load      = (drift_state == DRIFT_DIVIDE);
 
   clock_gate u_drift_held_gate (
@@ -920,14 +938,14 @@ module chest_metrics (
     if (!rst_n)
       numerator <= '0;
     else
-      numerator <= (drift_pair && !common_start) ? add_result[27:0] : 28'sd0;
+      numerator <= sums_clear_q ? 28'sd0 : add_result[27:0];
   end
 
   always_ff @(posedge denominator_clk or negedge rst_n) begin
     if (!rst_n)
       denominator <= '0;
     else
-      denominator <= (drift_pair && !common_start) ? add_result[33:0] : 34'sd0;
+      denominator <= sums_clear_q ? 34'sd0 : add_result[33:0];
   end
 
   // Restoring division, one quotient bit a step
