@@ -546,6 +546,7 @@ module chest_metrics (
   logic               measured_valid;
   logic signed [31:0] rounded_rate;
   logic               divide_pass;
+  logic               divide_overflow;
 
   assign upper_slot          = 4'(pair ^ {common_pass, 1'b0, common_pass}) + 4'd6;
   assign lower_slot          = 4'(pair);
@@ -557,13 +558,23 @@ module chest_metrics (
   assign pass_last           = (pair == (common_pass ? 3'd5 : 3'd6));
   assign pair_weight         = common_pass ? 16'sd1 : 16'(pair_spacing);
   assign pair_weight_square  = common_pass ? 16'sd1 : 16'(spacing_square(pair));
-  assign pass_end            = ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0)
-                                && ((denominator <= 34'sd0) || divide_pass))
+  assign pass_end            = ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0) && (denominator <= 34'sd0))
+                               || ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd1) && divide_overflow)
                                || ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4));
   assign pair_spacing        = spacing(pair);
   assign remainder_shifted   = {remainder, 1'b0};
   assign rounded_rate        = signed'(add_result[31:0]) >>> 15;
   assign divide_pass         = !add_result[35];
+
+  // A quotient out of range is found by the adder's sign in the first divide
+  // step and ends the pass one step later, so that the next state and the
+  // adder's operand selects never wait for the carry chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      divide_overflow <= 1'b0;
+    else
+      divide_overflow <= (drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0) && divide_pass;
+  end
 
   // The magnitude is registered, because the division starts at least one
   // cycle after the last numerator update.
