@@ -53,6 +53,19 @@ estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations 1500
 global_route -start_incremental
 detailed_placement
+
+# The incremental router can stop on overflow where the repair crowds a spot
+# (GRT-0116 after the setup repair of aff5110). A full route of the same
+# placement ends with none, but detours nets round the transform's SRAM
+# (-2.390 ns against -0.718 ns), so slew, load and setup are repaired again
+# on the full route, whose smaller changes the incremental router then takes.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper -setup -max_iterations 500
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 orfs_write_db $::env(RESULTS_DIR)/5_1_3_grt_setup.odb
