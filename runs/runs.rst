@@ -421,6 +421,15 @@ parasitics are estimated from placement.
      - not routed
      - n/a
      - b56a24f, 231929e, 1ed2048
+   * - ``route_seventh``
+     - global route, setup and hold repair; detailed routing started
+     - -2.110 (09fc7a1); -0.780 (aff5110)
+     - -116.6; -40.4
+     - +0.100 after repair
+     - 0
+     - not routed
+     - 1.412 (aff5110, synthesis)
+     - 09fc7a1, aff5110, b8ca1cb
    * - ``acquisition_second`` (RTL)
      - acquisition time and equalized error on the repaired RTL
      - n/a
@@ -470,6 +479,11 @@ The layout runs of the repaired RTL, each stopped by a change of the RTL,
 the path from the shared adder's sign into the drift sums' clock gates and
 its fix, and the checks run beside them are recorded under run
 ``route_sixth``.
+
+The drift pass's gate enables and division exit taken from registers, the
+global-route step that repairs again on a full route when its incremental
+router stops on overflow, and the mutant check of aff5110 are recorded
+under run ``route_seventh``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.

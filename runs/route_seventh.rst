@@ -1,0 +1,161 @@
+.. ===========================================================================
+.. route_seventh.rst  Drift pass timing and global routing of aff5110
+.. ===========================================================================
+
+==================================================
+Run route_seventh: drift pass timing, global route
+==================================================
+
+Two changes to ``chest_metrics`` took the shared adder's sign out of the
+drift pass's control logic, and the global-route step was changed so that
+it ends with no overflow when its incremental router does not. The flow
+was run from synthesis to global routing on each RTL with
+``make cts THREADS=8`` and ``make grt THREADS=10``, and detailed routing
+of aff5110 was started with ``make eco THREADS=11``. The figures are the
+flow's own, at the slow corner with the project's wire RC. No detailed
+route, ECO or sign-off had ended when this record was written.
+
+1 Causes and fixes
+==================
+
+On 1ed2048 synthesis built the numerator and denominator gate enables from
+the drift pass's next-state nets, which rest on the adder's sign (run
+``route_sixth``). In 09fc7a1 every gate enable of the drift registers is a
+register, set in the step before its load, and the sums are cleared in the
+first cycle of each pass from a flag set as the pass starts. The clock-tree
+repair then reached -0.765 ns, and the gate enables left the worst paths.
+
+The global routes of 09fc7a1 showed the next cause. The first divide step
+ends the pass when the adder's sign says that the quotient is out of range,
+so the next state, and the adder's operand selects and subtract flag that
+are decoded from it, waited for the carry chain:
+
+.. code-block:: text
+
+   0* | ... | -4.561 | -575.8 | -928.9 | 1708 | u_chest_b/u_metrics/select_a_q[6]/D
+   final | ... | -2.110 | -116.6 | -186.0 | 680 | u_chest_b/u_metrics/select_a_q[6]/D
+   Startpoint: u_chest_b/u_multiplier/product[23]
+   Endpoint: u_chest_b/u_metrics/add_subtract              -2.501 (VIOLATED)
+
+In aff5110 the sign is registered in the first divide step and ends the pass
+in the second. A zero denominator still ends it at once. The next state and
+the selects now come from registers alone.
+
+Both changes were run through the whole bench
+(``signoff run signoff/noni_demod.toml --only lock,design,bench``) and
+compared line by line with 3846241. 09fc7a1 prints the same lines in all
+twelve runs. aff5110 prints the same lines in eleven. In ``resets``, frame 3
+leaves 4 cycles later, with the same checksum, flags and counts:
+
+.. code-block:: text
+
+   3846241: frame 3: symbol 25, counter 6, flags 0xe0 (paired), hard 356/356, CSI 355/356, 45166 cycles, checksum 148a9713
+   aff5110: frame 3: symbol 25, counter 6, flags 0xe0 (paired), hard 356/356, CSI 355/356, 45170 cycles, checksum 148a9713
+
+``bench_symbol_cycles`` stays 45,338 and all 19 items pass. The runs took
+479 s in all on aff5110.
+
+2 Flow results
+==============
+
+Synthesis of aff5110 gives 87,718 logic cells and 93,143 cells in the
+netlist (5,307 buffers, 49 ties, 60 pads, 9 macros), with the 2,358.72 um
+core and a utilization of 53.5% of the core less the keep-out.
+
+The following table gives setup at each step.
+
+.. list-table:: Setup through the clock-tree and global-route steps
+   :header-rows: 1
+   :widths: 14 26 14 18 28
+
+   * - RTL
+     - Step
+     - WNS before repair, ns
+     - WNS after repair, ns
+     - Worst endpoint after repair
+   * - 09fc7a1
+     - clock trees, slow repair
+     - -3.887
+     - -0.765 (TNS -38.5)
+     - ``u_chest_a/u_filter/partial_re[18]``
+   * - 09fc7a1
+     - global routes, setup repair
+     - -4.561
+     - -2.110 (TNS -116.6)
+     - ``u_chest_b/u_metrics/select_a_q[6]``
+   * - aff5110
+     - clock trees, slow repair
+     - -3.531
+     - -0.593 (TNS -25.4)
+     - ``u_chest_a/u_multiplier/held_a[12]``
+   * - aff5110
+     - global routes, setup repair
+     - -2.565
+     - -0.718 (TNS -25.7)
+     - ``u_chest_b/u_search/scratch[29]``
+   * - aff5110
+     - second repair on a full route, then incremental routes
+     - -2.390
+     - -0.780 (TNS -40.4)
+     - n/a
+
+The first global route of each RTL ended with no overflow (aff5110: 25.87%
+of Metal2 to Metal5 in use). Hold was repaired to +0.100 ns on the global
+routes. After the antenna repair (92 diodes and 73 jumpers) the step's last
+estimate read -2.291 ns of setup and -0.138 ns of hold. The same rise after
+the antennas was seen on 1ed2048 (-2.212 ns, run ``route_sixth``); the ECO
+stage repairs on the routed wires.
+
+3 Global routing after the repair
+=================================
+
+On aff5110 the incremental route after the setup repair stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Error: grt_repair.tcl, 56 GRT-0116
+
+The repaired placement was routed in full in a separate session
+(``global_route -congestion_iterations 30`` with the project's layer
+adjustments). It ended with no overflow (26.91% in use), but the timing on
+those routes read -2.390 ns (TNS -938.0) at
+``u_fft/u_output_buffer/fifo[86]``. The net ``u_fft/net8949`` there has its
+pins between x = 1,789 and 2,070 um and y = 1,164 and 1,470 um, while its
+guides reach x = 2,707 um, a detour round the transform's SRAM. Its buffer
+then drives 0.503 pF with a 3.2 ns edge. A full route with 10% of the nets
+marked critical gave the same -2.390 ns.
+
+The step now repairs slew, load and setup a second time on the full route
+(500 iterations), and the incremental router then takes that smaller
+change with no overflow (b8ca1cb). The first incremental route may end with
+overflow, since the full route follows it at once.
+
+4 Mutants
+=========
+
+``signoff run signoff/noni_demod.toml --only mutants -j 4`` on aff5110
+took 4,126 s. 25 of 30 were caught over all modules (at least 26 needed) and
+19 of 20 in control logic. The survivors are 1, 3, 16, 18 and 27 of the
+draw of run ``route_sixth``, and 94 in control logic (``read_done`` of
+``u_chest_a.u_hist1_ram`` stuck at 1). The TMCC survivor of that run is now
+caught by ``alternate``.
+
+The mutated bench was run again on survivors 3, 18 and 27 (``mirror``,
+``freq_range`` with branch B ahead and ``noisy_branch`` for 3,
+``noisy_branch`` for 18, ``resets`` for 27). Every frame checksum and every
+STATUS, OFFSET, NOISE and FREQ line equalled those of the run without a
+mutant. Survivors 1 and 16 moved soft bytes by one step near rounding
+edges, and NOISE by a few counts (1,409 to 1,401 in ``window_move``), which
+the specification does not fix to the LSB and the floating-point model
+cannot judge. No bench check was added for them, and the item stays in
+``signoff/pending``.
+
+5 Not checked
+=============
+
+Detailed routing, the ECO rounds and sign-off had not ended when this
+record was written, so no figure here is of a routed chip. The paths of
+the final global-route estimate (-2.291 ns) were not read. The location of
+the overflow that the first incremental route left was not found, since
+the incremental router writes no congestion report.

@@ -33,10 +33,12 @@ and were made cheaper again without changing any output (run
 `synth_sixth`).
 
 The repaired RTL has **not yet been laid out to the end or signed off**.
-`make eco` from an empty build folder was started on the current RTL and
-had not reached its final GDS when this was written; how far it came is
-recorded under run `route_sixth`. Every figure below that names c8c621f is
-of the release 1.0 chip and has not been measured on the current RTL.
+The drift pass of the channel estimator's metrics now takes its clock-gate
+enables and its division exit from registers, which brought setup after
+the clock trees to -0.593 ns and on the global routes to -0.780 ns (run
+`route_seventh`). Detailed routing of the current RTL had started and not
+ended when this was written. Every figure below that names c8c621f is of
+the release 1.0 chip and has not been measured on the current RTL.
 
 On that chip, `make signoff THREADS=8` at c8c621f (run `release_first`)
 gave **SIGNOFF FAIL** on one group, `record`, whose figures file was
@@ -62,15 +64,15 @@ commits between them change only documents and records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,338 | `signoff run --only lock,design,bench`, run `synth_sixth` | 231929e |
-| Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the eight mended faults | `signoff run --only lock,design,bench`, runs `bench_seventh`, `synth_sixth` | b56a24f, 231929e |
+| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,338 | `signoff run --only lock,design,bench`, runs `synth_sixth`, `route_seventh` | 231929e, aff5110 |
+| Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the eight mended faults | `signoff run --only lock,design,bench`, runs `bench_seventh`, `synth_sixth`, `route_seventh` | b56a24f, 231929e, aff5110 |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) by the design's own bench; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `route_sixth`; run `release_first` | 231929e; c8c621f |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 25 of 30 over all modules (83.3%, a pending row) and 19 of 20 in control logic (95.0%) by the design's own bench; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `route_seventh`; run `release_first` | aff5110; c8c621f |
 | Coverage | 90% of lines and of branches | 98.6% of lines, 97.5% of branches by the design's own bench (`signoff run --only coverage`) | run `route_sixth` | 231929e |
-| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,633 logic cells with the repairs, every register kept for the `rtl` check (86,264 at the freeze) | run `synth_sixth`; `synth_fifth` | 231929e; 4d1ca76 |
-| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 93,041 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `synth_sixth`; run `release_first` | 231929e; c8c621f |
+| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,718 logic cells with the repairs, every register kept for the `rtl` check (86,264 at the freeze) | run `route_seventh`; `synth_fifth` | aff5110; 4d1ca76 |
+| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 93,143 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `route_seventh`; run `release_first` | aff5110; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the synthesized RTL's outline is the 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `synth_sixth`, `release_first` | 231929e, c8c621f |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | -0.584 ns with wire RC matched to sign-off (placement estimate); on the global routes -0.424 ns after balance, alignment, rebuilt reset trees, setup and hold repair, 2.1 ns of the worst path being a chain of rebuffer cells that the repair strung | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | repaired RTL: -0.593 ns after the clock trees and -0.780 ns on the global routes after repair (placement and global-route estimates), -2.291 ns in the global-route step's last estimate after the antenna repair; release 1.0: -0.584 ns and -0.424 ns, 2.1 ns of whose worst path was a chain of rebuffer cells that the repair strung | run `route_seventh`; runs `route_fourth`, `route_fifth` | aff5110, b8ca1cb; ce47853, fdc63cf |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
@@ -115,22 +117,22 @@ Open, one row each in `signoff/pending` with its figure:
 |---|---|
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
-| `placed_setup_within_5pct` | repaired RTL: -1.411 ns after the clock trees and -1.848 ns on the global routes after repair (1ed2048), run `route_sixth`; release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
-| `noni_demod:mutants:all` | 24 of 30 mutants caught on the repaired RTL against 26 (run `route_sixth`); of the two new survivors, the TMCC decoder's is now caught by the TMCC index check of `alternate` and `mirror` (25 of 30 on that draw, not rerun), and the other moves a Doppler class limit by 0.02%, which no case reaches |
-| `cell_count_plan` | 87,633 logic cells with the repairs (run `synth_sixth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
+| `placed_setup_within_5pct` | repaired RTL: -0.593 ns after the clock trees and -0.780 ns on the global routes after repair (aff5110, run `route_seventh`); release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
+| `noni_demod:mutants:all` | 25 of 30 mutants caught on aff5110 against 26, 19 of 20 in control logic (run `route_seventh`). Survivors 3, 18 and 27 changed no frame or register line in the runs repeated with them; 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB |
+| `cell_count_plan` | 87,718 logic cells with the repairs (run `route_seventh`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
 Open without a row:
 
-- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until it has run, no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip. On the current RTL the repair ends at -1.411 ns after the clock trees and at -1.848 ns on the global routes (0 overflow), on a clock-gate enable that synthesis builds from a next-state net; detailed routing had started when this was written (run `route_sixth`).
+- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until they have run, no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip. On the current RTL the global-route step ends with no overflow, setup -0.780 ns after its repair and -2.291 ns in its last estimate after the antenna repair, and hold -0.138 ns there; detailed routing had started when this was written (run `route_seventh`).
 - Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
 - Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), the TMCC reference across symbols lost on both branches, and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
 
 Besides these, the bench takes about 580 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
-to reach its first frame (run `release_first`); the runs took 397 s in all on the current RTL (run `synth_sixth`). CI runs the bench, mutant and
+to reach its first frame (run `release_first`); the runs took 479 s in all on the current RTL (run `route_seventh`). CI runs the bench, mutant and
 coverage checks side by side with the flow through global placement, and
-took 3,625 s on the last landing (19ca652) against its aim of 20 minutes.
+took 1,723 s on the last landing (3846241) against its aim of 20 minutes.
 It is bound by the mutant check, which took 9,659 s into `make signoff` on
 eight threads (run `release_first`). Hold in capture at the fast corner is
 met by 0.011 ns only, the thinnest margin on the chip.
