@@ -106,6 +106,20 @@ estimate read -2.291 ns of setup and -0.138 ns of hold. The same rise after
 the antennas was seen on 1ed2048 (-2.212 ns, run ``route_sixth``); the ECO
 stage repairs on the routed wires.
 
+The step's result was timed again in a separate OpenSTA session at the slow
+corner, with wire parasitics estimated from its written guides
+(``read_guides``). Setup there reads -0.112 ns at
+``u_chest_b/u_search/merged_total[13]``, whose path holds a chain of eleven
+``rebuffer`` cells (1.2 ns), the pattern that the ECO stage takes out:
+
+.. code-block:: text
+
+   u_chest_b/u_search/merged_total[13]$_DFF_PN0_/D   11.883   11.996   -0.112 (VIOLATED)
+   u_chest_b/u_search/total[13]$_DFF_PN0_/D          11.913   11.996   -0.082 (VIOLATED)
+   u_chest_a/u_filter/partial_re[18]$_DFF_PN0_/D     11.895   11.899   -0.004 (VIOLATED)
+
+Why the step's own last estimate reads 2.2 ns worse was not traced.
+
 3 Global routing after the repair
 =================================
 
@@ -131,8 +145,12 @@ The step now repairs slew, load and setup a second time on the full route
 change with no overflow (b8ca1cb). The first incremental route may end with
 overflow, since the full route follows it at once.
 
-4 Mutants
-=========
+4 Mutants and coverage
+======================
+
+``signoff run signoff/noni_demod.toml --only coverage -j 2`` on aff5110
+passed in 596 s with 98.6% of lines and 97.5% of branches by the design's
+own bench, as on 231929e.
 
 ``signoff run signoff/noni_demod.toml --only mutants -j 4`` on aff5110
 took 4,126 s. 25 of 30 were caught over all modules (at least 26 needed) and
@@ -156,6 +174,7 @@ cannot judge. No bench check was added for them, and the item stays in
 
 Detailed routing, the ECO rounds and sign-off had not ended when this
 record was written, so no figure here is of a routed chip. The paths of
-the final global-route estimate (-2.291 ns) were not read. The location of
+the step's own final estimate (-2.291 ns) were not read, and hold was not
+timed at the fast corner outside the flow. The location of
 the overflow that the first incremental route left was not found, since
 the incremental router writes no congestion report.

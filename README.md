@@ -68,7 +68,7 @@ commits between them change only documents and records.
 | Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the eight mended faults | `signoff run --only lock,design,bench`, runs `bench_seventh`, `synth_sixth`, `route_seventh` | b56a24f, 231929e, aff5110 |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 25 of 30 over all modules (83.3%, a pending row) and 19 of 20 in control logic (95.0%) by the design's own bench; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `route_seventh`; run `release_first` | aff5110; c8c621f |
-| Coverage | 90% of lines and of branches | 98.6% of lines, 97.5% of branches by the design's own bench (`signoff run --only coverage`) | run `route_sixth` | 231929e |
+| Coverage | 90% of lines and of branches | 98.6% of lines, 97.5% of branches by the design's own bench (`signoff run --only coverage`) | run `route_seventh` | aff5110 |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,718 logic cells with the repairs, every register kept for the `rtl` check (86,264 at the freeze) | run `route_seventh`; `synth_fifth` | aff5110; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 93,143 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `route_seventh`; run `release_first` | aff5110; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the synthesized RTL's outline is the 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `synth_sixth`, `release_first` | 231929e, c8c621f |
