@@ -10,10 +10,11 @@ Two changes to ``chest_metrics`` took the shared adder's sign out of the
 drift pass's control logic, and the global-route step was changed so that
 it ends with no overflow when its incremental router does not. The flow
 was run from synthesis to global routing on each RTL with
-``make cts THREADS=8`` and ``make grt THREADS=10``, and detailed routing
-of aff5110 was started with ``make eco THREADS=11``. The figures are the
-flow's own, at the slow corner with the project's wire RC. No detailed
-route, ECO or sign-off had ended when this record was written.
+``make cts THREADS=8`` and ``make grt THREADS=10``, and aff5110 was routed with ``make eco
+THREADS=11``. The figures are the flow's own, at the slow corner with the
+project's wire RC unless stated. Detailed routing ended with no violation,
+and the first ECO round had repaired every session and was routing its
+changes when this record was written. No sign-off has run.
 
 1 Causes and fixes
 ==================
@@ -145,7 +146,73 @@ The step now repairs slew, load and setup a second time on the full route
 change with no overflow (b8ca1cb). The first incremental route may end with
 overflow, since the full route follows it at once.
 
-4 Mutants and coverage
+4 Detailed routing and the first ECO round
+==========================================
+
+Detailed routing of aff5110 started from the step's result with ``make eco
+THREADS=11`` and ended after 29 minutes 46 seconds with no violation. The
+router's counts after each pass were:
+
+.. code-block:: text
+
+   34738 7614 6837 196 25 17 16 16 0
+
+The routed chip holds 1,434,607 um of wire on Metal2, 2,411,180 um on
+Metal3, 1,587,372 um on Metal4 and 2,643,304 um on Metal5, none above it,
+with 837,845 vias.
+
+The first ECO round extracts the filled database and repairs it by session.
+Its first session (slow corner, flow constraints) read -2.310 ns of setup
+(TNS -31.4) and -0.166 ns of hold before any change. It took out 96
+``rebuffer`` cells in chains and ended its setup passes at +0.017 ns, timed
+with the unchanged nets extracted again:
+
+.. code-block:: text
+
+   eco before, slow corner, flow constraints:
+   worst slack max -2.310
+   eco: 96 rebuffer cells in chains taken out
+   eco: setup -0.406 ns with the unchanged nets extracted again, pass 2
+   final | ... | 0.017 | 0.0 | 0.0 | 2 | u_chest_b/u_search/merged_others_pass/D
+
+The round's five sessions ended as follows, each timed on the extraction
+with its own nets changed:
+
+.. list-table:: First ECO round, after each session
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Session
+     - Setup, ns
+     - Hold, ns
+     - Nets changed
+   * - slow corner, flow constraints
+     - +0.050
+     - +0.101
+     - 1,043
+   * - slow corner, capture constraints
+     - +1.135
+     - +0.101
+     - 35
+   * - fast corner, flow constraints
+     - +2.273
+     - +0.100
+     - 3,197
+   * - fast corner, capture constraints
+     - +2.760
+     - +0.100
+     - 112
+   * - fast corner, shift constraints
+     - +8.528
+     - +0.100
+     - 147
+
+The routing of the round's changes ended its first detailed route after
+9 minutes 11 seconds and was in its antenna rounds (26 nets, then 2) when
+this record was written. The round's extraction, reports and GDS, the two
+patch rounds and sign-off had not run.
+
+5 Mutants and coverage
 ======================
 
 ``signoff run signoff/noni_demod.toml --only coverage -j 2`` on aff5110
@@ -169,11 +236,17 @@ the specification does not fix to the LSB and the floating-point model
 cannot judge. No bench check was added for them, and the item stays in
 ``signoff/pending``.
 
-5 Not checked
+The flow part of CI (``make place-global THREADS=2``, ``make
+check-floorplan-global``, ``make early-global``) passed on 8310752 from an
+empty build folder: ``check_floorplan: 162 passed, 0 failed``, ``lock``,
+``exceptions`` (3 of 3), ``constrained`` (33 of 33) and ``sdc`` (42 of 42).
+
+6 Not checked
 =============
 
-Detailed routing, the ECO rounds and sign-off had not ended when this
-record was written, so no figure here is of a routed chip. The paths of
+The ECO rounds and sign-off had not ended when this record was written,
+so no figure here is sign-off's, and the ECO figures are the flow's own on
+its extraction. The paths of
 the step's own final estimate (-2.291 ns) were not read, and hold was not
 timed at the fast corner outside the flow. The location of
 the overflow that the first incremental route left was not found, since

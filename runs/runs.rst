@@ -422,12 +422,12 @@ parasitics are estimated from placement.
      - n/a
      - b56a24f, 231929e, 1ed2048
    * - ``route_seventh``
-     - global route, setup and hold repair; detailed routing started
-     - -2.110 (09fc7a1); -0.780 (aff5110)
-     - -116.6; -40.4
+     - detailed route; first ECO round's repair sessions
+     - -2.110 (09fc7a1, global routes); -0.780 (aff5110, global routes); -2.310 routed, +0.050 after the ECO session
+     - -116.6; -40.4; -31.4
      - +0.100 after repair
      - 0
-     - not routed
+     - 0 (router)
      - 1.412 (aff5110, synthesis)
      - 09fc7a1, aff5110, b8ca1cb
    * - ``acquisition_second`` (RTL)

@@ -36,9 +36,12 @@ The repaired RTL has **not yet been laid out to the end or signed off**.
 The drift pass of the channel estimator's metrics now takes its clock-gate
 enables and its division exit from registers, which brought setup after
 the clock trees to -0.593 ns and on the global routes to -0.780 ns (run
-`route_seventh`). Detailed routing of the current RTL had started and not
-ended when this was written. Every figure below that names c8c621f is of
-the release 1.0 chip and has not been measured on the current RTL.
+`route_seventh`). The current RTL has been routed with no violation, and
+the first ECO round's repair sessions ended at +0.050 ns of setup and
++0.100 ns of hold on the flow's extraction. The routing of that round's
+changes was running when this was written, and no sign-off has run on the
+current RTL. Every figure below that names c8c621f is of the release 1.0
+chip and has not been measured on the current RTL.
 
 On that chip, `make signoff THREADS=8` at c8c621f (run `release_first`)
 gave **SIGNOFF FAIL** on one group, `record`, whose figures file was
@@ -123,7 +126,7 @@ Open, one row each in `signoff/pending` with its figure:
 
 Open without a row:
 
-- The repaired RTL's layout, from `make eco` on the current RTL, and `make signoff` on it. Until they have run, no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip. On the current RTL the global-route step ends with no overflow, setup -0.780 ns after its repair and -2.291 ns in its last estimate after the antenna repair, and hold -0.138 ns there; detailed routing had started when this was written (run `route_seventh`).
+- The repaired RTL's layout and its sign-off. `make eco` on the current RTL routed the chip with no violation. Its first ECO round had repaired every session (+0.050 ns setup at the slow corner, +0.100 ns hold at the fast corner, on the flow's extraction) and was routing its changes when this was written. The patch rounds, `make signoff`, the shift record and the hand-off views have not run on it, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip (run `route_seventh`).
 - Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
 - Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), the TMCC reference across symbols lost on both branches, and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
