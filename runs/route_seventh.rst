@@ -13,8 +13,8 @@ was run from synthesis to global routing on each RTL with
 ``make cts THREADS=8`` and ``make grt THREADS=10``, and aff5110 was routed with ``make eco
 THREADS=11``. The figures are the flow's own, at the slow corner with the
 project's wire RC unless stated. Detailed routing ended with no violation,
-and the first ECO round had repaired every session and was routing its
-changes when this record was written. No sign-off has run.
+and the first ECO round repaired every session, but the routing of its
+changes left 154 violations on one net. No sign-off has run.
 
 1 Causes and fixes
 ==================
@@ -208,9 +208,18 @@ with its own nets changed:
      - 147
 
 The routing of the round's changes ended its first detailed route after
-9 minutes 11 seconds and was in its antenna rounds (26 nets, then 2) when
-this record was written. The round's extraction, reports and GDS, the two
-patch rounds and sign-off had not run.
+9 minutes 11 seconds and two antenna rounds (26 nets, then 2), and then
+failed the stage's check of the router's last report:
+
+.. code-block:: text
+
+   eco: the router left 154 violations, see .../eco/6_0_eco_drc.rpt
+
+All 154 are on one net, ``fft_out_im[1]``: 133 shorts, 18 Metal spacing and
+3 cut spacing, on Metal4 over ``u_cap_b/u_ram/u_macro`` (near x = 1,208 um,
+y = 1,311 um) against the macro and the VDD and VSS straps. Why the net was
+routed there was not found. The round's extraction, reports and GDS, the
+two patch rounds and sign-off had not run.
 
 5 Mutants and coverage
 ======================
