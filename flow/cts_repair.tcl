@@ -64,10 +64,11 @@ estimate_parasitics -placement
 # on the global routes (run correlation_first).
 set ::env(SETUP_SLACK_MARGIN) 0.05
 
-# With the extraction's RC the repair reached -0.584 ns in 200 iterations and
-# then traded buffers on one path for 800 more without gain, so it stops at
-# 300.
-repair_timing_helper -max_iterations 300
+# The repair spends its first 700 or so iterations on the total slack of
+# the worst tenth of the endpoints and only then turns to the worst path.
+# Stopped at 300 it left -0.593 ns; let run to 2,000 it reached -0.286 ns by
+# iteration 880 and ended there in 231 s (run route_eighth).
+repair_timing_helper -max_iterations 2000
 detailed_placement
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/4_0_slow.odb
