@@ -300,12 +300,14 @@ degrees at the band edge over three symbols). The estimator measures that
 drift every symbol from the phase slope across the known carriers.
 
 The residual error of the fractional frequency loop also turns the whole band
-by a common phase from one symbol to the next, up to about 0.05 rad, and the
-oldest pilot is eleven symbols old. The estimator therefore measures the
-common rotation every symbol on the same known carriers, from four pairs of
-carriers whose bins add up to nearly zero, so that neither the drift nor a
-window move enters it. It keeps the running sum of the rotations for the last
-twelve symbols.
+by a common phase from one symbol to the next, and the oldest pilot is eleven
+symbols old. The estimator therefore measures the common rotation every
+symbol on the same known carriers, from four pairs of carriers whose bins add
+up to nearly zero, so that neither the drift nor a window move enters it. It
+keeps the running sum of the rotations for the last twelve symbols. The
+measure is a quarter of the angle of the pairs' sum, so it covers rotations
+up to 1/16 turn (0.39 rad) a symbol, which is a residual of up to 0.06
+carrier. A larger residual gives no measurement.
 
 Before the time filter uses a stored pilot, the pilot is rotated by its
 carrier's phase ramp for the net moves and the drift since it was stored, and
@@ -443,11 +445,13 @@ following table, once, with the values that verification needs.
    * - Common rotation
      - The same terms t(k) in the pairs of carriers (10, 425), (28, 410),
        (161, 277) and (191, 233) give Q = sum(t(k) t(k')). The rotation
-       c = (Im Q / Re Q) / 4 rad is formed as
-       round(floor(2^13 abs(Im Q) / Re Q) x 2608 / 2^15) in 1/16384 turn,
-       with the sign of Im Q. It is 0 when Re Q is not positive or
-       abs(Im Q) reaches Re Q. Measured every symbol, locked or not, and
-       summed into S, which restarts at 0 while the branch is unlocked
+       c = angle(Q) / 4 is formed from x = floor(2^13 a / b), with a the
+       smaller and b the larger of abs(Im Q) and Re Q, as
+       g = round(x (2751 - floor(695 x / 2^13)) / 2^15) in 1/16384 turn, or
+       min(1024 - g, 1023) when abs(Im Q) > Re Q, with the sign of Im Q. It
+       is 0 when Re Q is not positive or abs(Im Q) equals Re Q. Measured
+       every symbol, locked or not, and summed into S, which restarts at 0
+       while the branch is unlocked
    * - Pilot rotation
      - A pilot of age a broadcast symbols is rotated by
        exp(+j 2 pi (round(b w / 64) + C) / 1024), with b the carrier's bin,

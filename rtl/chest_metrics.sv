@@ -380,8 +380,8 @@ module chest_metrics (
   // A second pass measures the rotation c that the whole band takes from one
   // symbol to the next. Four pairs whose bins add up to within 8 of zero give
   // q = t(k) t(k'), whose angle 4c holds no drift or window move to first
-  // order. c is taken as (sum Im q / sum Re q) / 4, the small-angle form of
-  // the angle of the sum, in 1/16384 turn.
+  // order. c is a quarter of the angle of the sum, in 1/16384 turn, for sums
+  // with a positive real part (c up to 1/16 turn).
   logic signed [9:0]  slot_re [13];
   logic signed [9:0]  slot_im [13];
   logic [12:0]        slot_valid;
@@ -502,8 +502,11 @@ module chest_metrics (
   // up. A 13-step serial
   // divider then forms alpha in Q15 from the quarter-scale denominator, and
   // one more product scales it by 1024 x 256 / (4 pi) = 20861. The common
-  // pass takes q in place of p and 1 in place of s and s^2/4, and scales its
-  // quotient, tan 4c in Q13, by 4 x 16384 / (8 pi) = 2608.
+  // pass takes q in place of p and 1 in place of s and s^2/4. Its quotient x
+  // is abs(Im)/Re in Q13, or Re/abs(Im) after a swap when abs(Im) >= Re, and
+  // two more products give atan(x) = x (1.055 - 0.2665 x) within 0.0034 rad,
+  // scaled by 16384 / (8 pi): c = x (2751 - 695 x) / 2^15. A swapped quotient
+  // gives 1024 - c.
   typedef enum logic [2:0] {
     DRIFT_IDLE,
     DRIFT_PAIR,
@@ -547,6 +550,13 @@ module chest_metrics (
   logic signed [31:0] rounded_rate;
   logic               divide_pass;
   logic               divide_overflow;
+  logic               swapped;
+  logic               swap_now;
+  logic               pass_start;
+  logic [3:0]         scale_land;
+  logic [3:0]         scale_last;
+  logic [11:0]        atan_gain;
+  logic [10:0]        rotation_complement;
 
   assign upper_slot          = 4'(pair ^ {common_pass, 1'b0, common_pass}) + 4'd6;
   assign lower_slot          = 4'(pair);
@@ -558,9 +568,13 @@ module chest_metrics (
   assign pass_last           = (pair == (common_pass ? 3'd5 : 3'd6));
   assign pair_weight         = common_pass ? 16'sd1 : 16'(pair_spacing);
   assign pair_weight_square  = common_pass ? 16'sd1 : 16'(spacing_square(pair));
+  assign swap_now            = (drift_state == DRIFT_DIVIDE) && (drift_step == 4'd1) && divide_overflow
+                               && common_pass && !swapped;
+  assign scale_land          = common_pass ? 4'd7 : 4'd3;
+  assign scale_last          = common_pass ? 4'd8 : 4'd4;
   assign pass_end            = ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0) && (denominator <= 34'sd0))
-                               || ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd1) && divide_overflow)
-                               || ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4));
+                               || ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd1) && divide_overflow && !swap_now)
+                               || ((drift_state == DRIFT_SCALE) && (drift_step == scale_last));
   assign pair_spacing        = spacing(pair);
   assign remainder_shifted   = {remainder, 1'b0};
   assign rounded_rate        = signed'(add_result[31:0]) >>> 15;
@@ -721,7 +735,10 @@ module chest_metrics (
       endcase
     end else if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd0)) begin
       drift_mult_a = 16'(quotient);
-      drift_mult_b = common_pass ? 16'sd2608 : 16'sd20861;
+      drift_mult_b = common_pass ? 16'sd695 : 16'sd20861;
+    end else if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && common_pass) begin
+      drift_mult_a = 16'(quotient);
+      drift_mult_b = 16'(atan_gain);
     end
   end
 
@@ -748,11 +765,16 @@ module chest_metrics (
 
       // |numerator| below the quarter-scale denominator, which holds for
       // any drift under 20 samples a symbol, keeps the quotient in range.
-      // The common pass gives no rotation beyond 1/32 turn a symbol.
+      // The common pass swaps its sums instead and divides again after a
+      // cycle at step 14, in which the magnitude is registered.
       DRIFT_DIVIDE: begin
         if (pass_end) begin
           drift_state_next = common_pass ? DRIFT_FINISH : DRIFT_PAIR;
           drift_step_next  = '0;
+        end else if (swap_now) begin
+          drift_step_next = 4'd14;
+        end else if (drift_step == 4'd14) begin
+          drift_step_next = '0;
         end else if (drift_step == 4'd13) begin
           drift_state_next = DRIFT_SCALE;
           drift_step_next  = '0;
@@ -782,6 +804,8 @@ module chest_metrics (
       drift_step     <= '0;
       pair           <= '0;
       negative_rate  <= 1'b0;
+      swapped        <= 1'b0;
+      atan_gain      <= '0;
       rate_limited   <= 1'b0;
       rate_magnitude <= '0;
       measured_rate  <= '0;
@@ -808,13 +832,24 @@ module chest_metrics (
         common_pass <= 1'b1;
       end
 
-      if ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0)) begin
+      if (pass_start) begin
+        swapped <= 1'b0;
+      end else if (swap_now) begin
+        swapped <= 1'b1;
+      end
+
+      if ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0) && !swapped) begin
         negative_rate <= numerator[27];
       end
 
       if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd3)) begin
+        atan_gain <= 12'd2751 - 12'(product >>> 13);
+      end
+
+      if ((drift_state == DRIFT_SCALE) && (drift_step == scale_land)) begin
         rate_limited   <= rounded_rate > 32'sd511;
-        rate_magnitude <= rounded_rate[9:0];
+        rate_magnitude <= swapped ? ((rotation_complement > 11'd1023) ? 10'd1023 : rotation_complement[9:0])
+                                  : rounded_rate[9:0];
       end
 
       if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && !common_pass) begin
@@ -830,7 +865,8 @@ module chest_metrics (
 
   // The common rotation is valid for one cycle at the end of its pass. A pass
   // without a measurement gives none, which stands for no rotation.
-  assign rotation_done = (drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && common_pass;
+  assign rotation_complement = 11'd1024 - 11'(rounded_rate[9:0]);
+  assign rotation_done       = (drift_state == DRIFT_SCALE) && (drift_step == 4'd8) && common_pass;
   assign rotation_step = negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
 
   // Drift registers on gated clocks
@@ -840,7 +876,6 @@ module chest_metrics (
   // first cycle of each pass, flagged as the pass starts. No enable then
   // depends on the adder's sign or on the next-state decode.
   logic drift_pair;
-  logic pass_start;
   logic sums_clear_q;
   logic drift_held_load;
   logic pair_re_load;
@@ -878,8 +913,8 @@ module chest_metrics (
     end
   end
 
-  assign numerator_load   = sums_clear_q || numerator_step_q;
-  assign denominator_load = sums_clear_q || denominator_step_q;
+  assign numerator_load   = sums_clear_q || numerator_step_q || swap_now;
+  assign denominator_load = sums_clear_q || denominator_step_q || swap_now;
   assign divide_load      = (drift_state == DRIFT_DIVIDE);
 
   clock_gate u_drift_held_gate (
@@ -949,14 +984,14 @@ module chest_metrics (
     if (!rst_n)
       numerator <= '0;
     else
-      numerator <= sums_clear_q ? 28'sd0 : add_result[27:0];
+      numerator <= sums_clear_q ? 28'sd0 : swap_now ? 28'(denominator) : add_result[27:0];
   end
 
   always_ff @(posedge denominator_clk or negedge rst_n) begin
     if (!rst_n)
       denominator <= '0;
     else
-      denominator <= sums_clear_q ? 34'sd0 : add_result[33:0];
+      denominator <= sums_clear_q ? 34'sd0 : swap_now ? 34'(numerator_magnitude) : add_result[33:0];
   end
 
   // Restoring division, one quotient bit a step
