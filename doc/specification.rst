@@ -178,14 +178,28 @@ The correlator quantizes each derotated sample to two bits a rail and keeps
 2,048 of them, eight a word, in its 256x32 delay line. The guard-interval
 correlation over 32 samples peaks at the last sample of each symbol's guard
 copy. Two periods with peaks within four samples of each other give timing
-lock. The transform window is the 1,024 samples ending four samples before
-the peak, which keeps it clear of the next symbol's guard under small
-timing errors.
+lock. The transform window is the 1,024 samples ending eight samples before
+the peak.
+
+An echo inside the guard interval turns the peak into a plateau. With a
+second path D samples after the first, the correlation is largest where the
+first path's guard copy ends and falls over the next D samples by the
+difference of the two path powers a sample, which is small for a strong
+echo. The peak of a single symbol can then land anywhere on the plateau. The
+window is clear of both neighbouring symbols when it ends no later than the
+first path's symbol and starts no earlier than D samples into its guard. The
+backoff of eight samples therefore takes a tracked peak up to eight samples
+late, and an exact peak with an echo of up to 24 samples.
 
 While tracking, the search spans eight samples either side of the expected
-peak. The window moves by at most one sample per symbol, and each move
-travels with its symbol to the channel estimator. The angle of the
-correlation at the peak gives the fractional frequency offset in carriers.
+peak, and a move of one sample follows two decisions whose offsets have the
+same sign. A lock taken on the late part of the plateau is pulled back in the
+first eight decisions after lock, where a peak four or more samples early
+moves the window one sample earlier at once, and six or more two samples.
+Each move travels with its symbol to the channel estimator.
+
+The angle of the correlation at the peak gives the fractional frequency
+offset in carriers.
 An integer offset correction steps the NCO inside a symbol, so the next peak
 correlates guard samples derotated before the step with tail samples
 derotated after it. Its angle is then off by the correction in carriers times
@@ -402,7 +416,10 @@ following table, once, with the values that verification needs.
    * - Window move
      - Search over the expected peak +-8. A move of one sample is applied
        when the offset has the same nonzero sign in two consecutive
-       decisions. The window is samples P-1027 to P-4 of peak P
+       decisions. In the first eight decisions after lock, a valid peak 4 or
+       5 samples early moves the window one sample earlier and 6 to 8
+       samples early two samples, at once. The window is samples P-1031 to
+       P-8 of peak P
    * - Fractional frequency
      - 12-step vectoring CORDIC on c at the peak. The loop gain steps 1, 1/2,
        1/4, 1/8 and then stays at 1/16, with the first decision after lock

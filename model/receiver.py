@@ -160,7 +160,7 @@ def frequency_interpolate(grid_values, taps):
 
 class PilotEstimator:
     def __init__(self, front_end, symbols, lock_symbol, taps=8, rotation_sign=1, thresholds=DOPPLER_THRESHOLDS,
-                 drift=0.0, window_backoff=4):
+                 drift=0.0, window_backoff=8):
         self.front = front_end
         self.symbols = symbols
         self.lock_symbol = lock_symbol

@@ -29,10 +29,13 @@ module gi_correlator (
 
   localparam int SYMBOL      = 1056;
   localparam int SEARCH_HALF = 8;
-  localparam int BACKOFF     = 4;
+  localparam int BACKOFF     = 8;
 
   // The window ends BACKOFF samples before the peak and is announced at
   // position -2, once the capture buffer holds the word of its last sample.
+  // With an echo the peak lies on a plateau that reaches the echo's end, and
+  // tracking holds it up to five samples late, so the backoff keeps the
+  // window clear of the next symbol.
   localparam int WINDOW_LEAD   = 1024 - 1 + BACKOFF - 2;
   localparam int CAPTURE_DEPTH = 1536;
 
@@ -316,6 +319,10 @@ module gi_correlator (
   logic [2:0]         gear;
   logic               stale;
   logic [1:0]         skip_angles;
+  logic [2:0]         settle_left;
+  logic               settling;
+  logic               early_four;
+  logic               early_six;
 
   assign search_start = locked ? (position == 11'(SYMBOL - SEARCH_HALF)) : (position == 11'd0);
   assign take         = search_start || ((armed || !locked) && (metric > best_metric));
@@ -332,9 +339,18 @@ module gi_correlator (
                      distance >= 12'(SYMBOL - ACQUIRE_SPREAD) || distance <= -12'(SYMBOL - ACQUIRE_SPREAD));
 
   // tracking: sign of the measured offset from the predicted peak
+  // A lock on the late part of an echo's plateau is pulled back at once in
+  // the first eight decisions, where a peak four or more samples early moves
+  // the window one sample earlier, and six or more two samples.
   assign offset_sign = (best_position == 11'd0) ? 2'sd0 :
                        (best_position <= 11'(SEARCH_HALF)) ? 2'sd1 : -2'sd1;
-  assign move        = (best_above && offset_sign != 2'sd0 && offset_sign == last_sign) ? offset_sign : 2'sd0;
+  assign settling    = settle_left != 3'd0;
+  assign early_four  = settling && (best_position > 11'(SEARCH_HALF)) && (best_position <= 11'(SYMBOL - 4));
+  assign early_six   = settling && (best_position > 11'(SEARCH_HALF)) && (best_position <= 11'(SYMBOL - 6));
+  assign move        = !best_above ? 2'sd0 :
+                       early_six ? -2'sd2 :
+                       early_four ? -2'sd1 :
+                       (offset_sign != 2'sd0 && offset_sign == last_sign) ? offset_sign : 2'sd0;
 
   logic best_clk;
 
@@ -374,6 +390,7 @@ module gi_correlator (
       gear              <= '0;
       stale             <= 1'b0;
       skip_angles       <= '0;
+      settle_left       <= '0;
       window_ready      <= 1'b0;
       window_start      <= '0;
       window_move       <= '0;
@@ -419,6 +436,7 @@ module gi_correlator (
               angle_start  <= 1'b1;
               gear         <= '0;
               stale        <= 1'b1;
+              settle_left  <= 3'd7;
             end
           end else begin
             position <= position + 11'd1;
@@ -426,6 +444,9 @@ module gi_correlator (
         end else if (armed && position == 11'(SEARCH_HALF)) begin
           armed    <= 1'b0;
           position <= 11'(SEARCH_HALF + 1) - 11'(move);
+          if (settling) begin
+            settle_left <= settle_left - 3'd1;
+          end
           if (best_above) begin
             misses       <= '0;
             last_sign    <= (move != 2'sd0) ? 2'sd0 : offset_sign;
