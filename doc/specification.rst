@@ -199,7 +199,15 @@ moves the window one sample earlier at once, and six or more two samples.
 Each move travels with its symbol to the channel estimator.
 
 The angle of the correlation at the peak gives the fractional frequency
-offset in carriers.
+offset in carriers. The loop takes the angle of the lock peak with gain 1 and
+skips the next two peaks. On an echo channel that first estimate can be
+several hundredths of a carrier off, because the first D guard samples carry
+the previous symbol. The common rotation that the channel estimator measures
+(section 2.5) is far more precise, so the first two rotations that it passes
+after lock are added to the frequency word with gain 1, and the first of them
+lowers the correlator's gain to 1/16. The symbol in which a correction lands
+and the one after it span the step, so their rotations are skipped.
+
 An integer offset correction steps the NCO inside a symbol, so the next peak
 correlates guard samples derotated before the step with tail samples
 derotated after it. Its angle is then off by the correction in carriers times
@@ -321,7 +329,10 @@ up to nearly zero, so that neither the drift nor a window move enters it. It
 keeps the running sum of the rotations for the last twelve symbols. The
 measure is a quarter of the angle of the pairs' sum, so it covers rotations
 up to 1/16 turn (0.39 rad) a symbol, which is a residual of up to 0.06
-carrier. A larger residual gives no measurement.
+carrier. A larger residual gives no measurement. The same rotation corrects
+the frequency loop after lock (section 2.3), normally before the first pilots
+are stored, because the inter-carrier interference of a residual reaches the
+carriers in the notches of an echo and no rotation of the pilots removes it.
 
 Before the time filter uses a stored pilot, the pilot is rotated by its
 carrier's phase ramp for the net moves and the drift since it was stored, and
@@ -422,8 +433,12 @@ following table, once, with the values that verification needs.
        P-8 of peak P
    * - Fractional frequency
      - 12-step vectoring CORDIC on c at the peak. The loop gain steps 1, 1/2,
-       1/4, 1/8 and then stays at 1/16, with the first decision after lock
-       skipped
+       1/4, 1/8 and then stays at 1/16, with the first two decisions after
+       lock skipped. After lock and after each integer correction, the first
+       two common rotations c passed by the estimator are added to the word
+       as floor((c + 8) / 16) LSB, each followed by two rotations that are
+       not taken. The first sets the gain to 1/16 and, like an integer
+       correction, makes the correlator skip the next angle
    * - Noise power
      - Mean of abs(Y)^2 over the 64 null bins. The first symbol
        transformed after the branch's reset is loaded, before lock, and
@@ -468,7 +483,8 @@ following table, once, with the values that verification needs.
        min(1024 - g, 1023) when abs(Im Q) > Re Q, with the sign of Im Q. It
        is 0 when Re Q is not positive or abs(Im Q) equals Re Q. Measured
        every symbol, locked or not, and summed into S, which restarts at 0
-       while the branch is unlocked
+       while the branch is unlocked. Passed to the frequency loop when the
+       symbol's search decided d = 0 and no symbol was lost before it
    * - Pilot rotation
      - A pilot of age a broadcast symbols is rotated by
        exp(+j 2 pi (round(b w / 64) + C) / 1024), with b the carrier's bin,

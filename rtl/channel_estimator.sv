@@ -23,6 +23,8 @@ module channel_estimator (
   output logic               idle,
   output logic signed [2:0]  integer_offset,
   output logic               integer_offset_pulse,
+  output logic               rotation_valid,
+  output logic signed [10:0] rotation_step,
   output logic               lock,
   output logic               clock_alive,
   output logic [27:0]        noise_power,
@@ -106,7 +108,8 @@ module channel_estimator (
   logic               drift_clear;
   logic signed [9:0]  drift_rate;
   logic               rotation_done;
-  logic signed [10:0] rotation_step;
+  logic               rotation_seen;
+  logic               offset_zero;
 
   // Bins outside a symbol are taken and dropped until one carries in_first,
   // so a stream that lost its place resynchronises on the next symbol.
@@ -204,6 +207,23 @@ module channel_estimator (
   // span more than one symbol.
   assign drift_clear  = (state == SYMBOL_DECIDE) && !lock;
   assign drift_update = (state == SYMBOL_DECIDE) && lock && (symbol_move == 2'sd0) && (symbol_lost == 4'd0);
+
+  // Common rotation for the frequency loop
+  // A rotation is passed on when the search has just decided d = 0 and no
+  // symbol was lost before it, so that it spans one symbol of one carrier grid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation_seen  <= 1'b0;
+      rotation_valid <= 1'b0;
+    end else begin
+      rotation_valid <= (state == SYMBOL_DECIDE) && rotation_seen && offset_zero && (symbol_lost == 4'd0);
+      if (symbol_start) begin
+        rotation_seen <= 1'b0;
+      end else if (rotation_done) begin
+        rotation_seen <= 1'b1;
+      end
+    end
+  end
 
   // Broadcast symbols since the previous one, 16 standing for 13 or more
   assign symbol_step = (symbol_lost[3:2] == 2'b11) ? 5'd16 : 5'(symbol_lost) + 5'd1;
@@ -426,6 +446,7 @@ module channel_estimator (
     .done                 (search_done),
     .integer_offset       (integer_offset),
     .integer_offset_pulse (integer_offset_pulse),
+    .offset_zero          (offset_zero),
     .lock                 (lock),
     .busy                 (search_busy),
     .hist0_request        (search_hist0_request),

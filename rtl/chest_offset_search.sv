@@ -18,6 +18,7 @@ module chest_offset_search (
   output logic               done,
   output logic signed [2:0]  integer_offset,
   output logic               integer_offset_pulse,
+  output logic               offset_zero,
   output logic               lock,
 
   output logic               busy,
@@ -809,6 +810,8 @@ module chest_offset_search (
   // ==========================================================================
   // Decision and lock
   // ==========================================================================
+  assign offset_zero = zero_run;
+
   // A correction is applied once the same nonzero d is decided in two
   // consecutive searches, because a single search on 13 carriers in a faded
   // channel passes by chance too often. It then needs two clean symbols

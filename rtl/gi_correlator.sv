@@ -12,6 +12,8 @@ module gi_correlator (
   input  logic [9:0]         in_q,
   input  logic [10:0]        write_index,
   input  logic               frequency_step,
+  input  logic               rotation_valid,
+  input  logic signed [10:0] rotation_step,
   input  logic               bist_enable,
   input  logic               bist_request,
   input  logic               bist_write,
@@ -317,12 +319,15 @@ module gi_correlator (
   logic signed [1:0]  move;
   logic               angle_start;
   logic [2:0]         gear;
-  logic               stale;
+  logic [1:0]         stale;
   logic [1:0]         skip_angles;
   logic [2:0]         settle_left;
   logic               settling;
   logic               early_four;
   logic               early_six;
+  logic               rotation_take;
+  logic [1:0]         rotation_left;
+  logic [1:0]         rotation_skip;
 
   assign search_start = locked ? (position == 11'(SYMBOL - SEARCH_HALF)) : (position == 11'd0);
   assign take         = search_start || ((armed || !locked) && (metric > best_metric));
@@ -351,6 +356,9 @@ module gi_correlator (
                        early_six ? -2'sd2 :
                        early_four ? -2'sd1 :
                        (offset_sign != 2'sd0 && offset_sign == last_sign) ? offset_sign : 2'sd0;
+
+  // common rotation after lock, taken once the estimator has d = 0
+  assign rotation_take = rotation_valid && locked && (rotation_skip == 2'd0) && (rotation_left != 2'd0);
 
   logic best_clk;
 
@@ -388,9 +396,11 @@ module gi_correlator (
       pending_move      <= '0;
       angle_start       <= 1'b0;
       gear              <= '0;
-      stale             <= 1'b0;
+      stale             <= '0;
       skip_angles       <= '0;
       settle_left       <= '0;
+      rotation_left     <= '0;
+      rotation_skip     <= '0;
       window_ready      <= 1'b0;
       window_start      <= '0;
       window_move       <= '0;
@@ -402,8 +412,24 @@ module gi_correlator (
       // next peak correlates samples on both sides of the step and its angle
       // is off by the phase the step adds. That angle is skipped, and one more
       // when the step falls in the peak search, where either peak can span it.
-      if (frequency_step) begin
+      if (frequency_step || rotation_take) begin
         skip_angles <= armed ? 2'd2 : 2'd1;
+      end
+
+      // Two common rotations are taken at gain 1 after lock and after each
+      // integer correction. The two symbols after each are skipped, because
+      // the step lands inside the next one.
+      if (frequency_step) begin
+        rotation_left <= 2'd2;
+      end
+      if (rotation_valid && locked) begin
+        if (rotation_skip != 2'd0) begin
+          rotation_skip <= rotation_skip - 2'd1;
+        end else if (rotation_left != 2'd0) begin
+          rotation_left <= rotation_left - 2'd1;
+          rotation_skip <= 2'd2;
+          gear          <= 3'd4;
+        end
       end
 
       // window of the coming symbol, ready two samples after its last one
@@ -435,8 +461,10 @@ module gi_correlator (
               pending_move <= '0;
               angle_start  <= 1'b1;
               gear         <= '0;
-              stale        <= 1'b1;
+              stale        <= 2'd2;
               settle_left  <= 3'd7;
+              rotation_left <= 2'd2;
+              rotation_skip <= 2'd0;
             end
           end else begin
             position <= position + 11'd1;
@@ -451,12 +479,16 @@ module gi_correlator (
             misses       <= '0;
             last_sign    <= (move != 2'sd0) ? 2'sd0 : offset_sign;
             pending_move <= move;
-            stale        <= 1'b0;
+            if (stale != 2'd0) begin
+              stale <= stale - 2'd1;
+            end
             // The first peak after lock correlates against samples derotated
-            // before the lock correction, so its angle is not used.
-            if (!stale && (skip_angles == 2'd0)) begin
+            // before the lock correction, so its angle is not used. The
+            // second is left out as well, so that the common rotation of the
+            // estimator takes over before the loop gain falls.
+            if ((stale == 2'd0) && (skip_angles == 2'd0)) begin
               angle_start <= 1'b1;
-              gear        <= (gear == 3'd4) ? 3'd4 : gear + 3'd1;
+              gear        <= ((gear == 3'd4) || rotation_take) ? 3'd4 : gear + 3'd1;
             end
             if ((skip_angles != 2'd0) && !frequency_step) begin
               skip_angles <= skip_angles - 2'd1;
@@ -592,6 +624,7 @@ module gi_correlator (
   // Loop gain 1 on the lock symbol, then 1/2, 1/4, 1/8 and 1/16 from the
   // fifth update on. A single symbol's angle scatters by about 20 Hz with
   // two-bit samples, so the gain is lowered once the offset has been pulled in.
+  // A common rotation taken from the estimator sets the gain to 1/16.
   logic signed [16:0] rounded_angle;
   logic signed [9:0]  correction;
   logic               correction_valid;
@@ -599,13 +632,31 @@ module gi_correlator (
 
   assign rounded_angle = 17'($signed(vector_z)) + (17'sd32 <<< angle_gear);
 
+  // Common rotation to frequency word
+  // A rotation of c in 1/16384 turn a symbol is c x 1024 x 1024 / (1056 x
+  // 16384) = c / 16.5 LSB, taken as c / 16. It waits a cycle when an angle
+  // correction is applied at the same time.
+  logic               rotation_pending;
+  logic signed [9:0]  rotation_correction;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rotation_pending    <= 1'b0;
+      rotation_correction <= '0;
+    end else if (rotation_take) begin
+      rotation_pending    <= 1'b1;
+      rotation_correction <= 10'((12'(rotation_step) + 12'sd8) >>> 4);
+    end else if (!angle_done) begin
+      rotation_pending <= 1'b0;
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       correction       <= '0;
       correction_valid <= 1'b0;
     end else begin
-      correction       <= 10'(rounded_angle >>> (5'd6 + 5'(angle_gear)));
-      correction_valid <= angle_done;
+      correction       <= angle_done ? 10'(rounded_angle >>> (5'd6 + 5'(angle_gear))) : rotation_correction;
+      correction_valid <= angle_done || rotation_pending;
     end
 
   // frequency word, clamped to +-32 carriers

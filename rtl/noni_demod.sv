@@ -492,6 +492,8 @@ module noni_demod #(
   logic signed [19:0] frequency_word_a;
   logic signed [2:0]  nco_offset_a;
   logic        nco_offset_pulse_a;
+  logic        nco_rotation_valid_a;
+  logic signed [10:0] nco_rotation_step_a;
   logic [10:0] write_index_a;
   logic        timing_lock_a;
   logic        window_ready_a;
@@ -555,6 +557,8 @@ module noni_demod #(
     .in_q         (derotated_q_a),
     .write_index  (write_index_a),
     .frequency_step (nco_offset_pulse_a),
+    .rotation_valid (nco_rotation_valid_a),
+    .rotation_step  (nco_rotation_step_a),
     .bist_enable  (bist_enable[0]),
     .bist_request (bist_request[0]),
     .bist_write   (bist_write),
@@ -613,6 +617,8 @@ module noni_demod #(
   logic signed [19:0] frequency_word_b;
   logic signed [2:0]  nco_offset_b;
   logic        nco_offset_pulse_b;
+  logic        nco_rotation_valid_b;
+  logic signed [10:0] nco_rotation_step_b;
   logic [10:0] write_index_b;
   logic        timing_lock_b;
   logic        window_ready_b;
@@ -676,6 +682,8 @@ module noni_demod #(
     .in_q         (derotated_q_b),
     .write_index  (write_index_b),
     .frequency_step (nco_offset_pulse_b),
+    .rotation_valid (nco_rotation_valid_b),
+    .rotation_step  (nco_rotation_step_b),
     .bist_enable  (bist_enable[1]),
     .bist_request (bist_request[1]),
     .bist_write   (bist_write),
@@ -734,8 +742,12 @@ module noni_demod #(
   logic        chest_timing_lock_b;
   logic signed [2:0] integer_offset_a;
   logic        integer_offset_pulse_a;
+  logic        rotation_valid_a;
+  logic signed [10:0] rotation_step_a;
   logic signed [2:0] integer_offset_b;
   logic        integer_offset_pulse_b;
+  logic        rotation_valid_b;
+  logic signed [10:0] rotation_step_b;
 
   pipeline_register #(.WIDTH(14)) u_hop_window_a (
     .clk   (clk_g1),
@@ -765,18 +777,18 @@ module noni_demod #(
     .q     ({chest_seg_tick_b, chest_timing_lock_b})
   );
 
-  pipeline_register #(.WIDTH(4)) u_hop_offset_a (
+  pipeline_register #(.WIDTH(16)) u_hop_offset_a (
     .clk   (clk_g3),
     .rst_n (rst_front_a_n),
-    .d     ({integer_offset_a, integer_offset_pulse_a}),
-    .q     ({nco_offset_a, nco_offset_pulse_a})
+    .d     ({integer_offset_a, integer_offset_pulse_a, rotation_valid_a, rotation_step_a}),
+    .q     ({nco_offset_a, nco_offset_pulse_a, nco_rotation_valid_a, nco_rotation_step_a})
   );
 
-  pipeline_register #(.WIDTH(4)) u_hop_offset_b (
+  pipeline_register #(.WIDTH(16)) u_hop_offset_b (
     .clk   (clk_g2),
     .rst_n (rst_front_b_n),
-    .d     ({integer_offset_b, integer_offset_pulse_b}),
-    .q     ({nco_offset_b, nco_offset_pulse_b})
+    .d     ({integer_offset_b, integer_offset_pulse_b, rotation_valid_b, rotation_step_b}),
+    .q     ({nco_offset_b, nco_offset_pulse_b, nco_rotation_valid_b, nco_rotation_step_b})
   );
 
   // ==========================================================================
@@ -958,6 +970,8 @@ module noni_demod #(
     .idle                 (chest_idle_a),
     .integer_offset       (integer_offset_a),
     .integer_offset_pulse (integer_offset_pulse_a),
+    .rotation_valid       (rotation_valid_a),
+    .rotation_step        (rotation_step_a),
     .lock                 (lock_a),
     .clock_alive          (clock_alive_a),
     .noise_power          (noise_power_a),
@@ -1011,6 +1025,8 @@ module noni_demod #(
     .idle                 (chest_idle_b),
     .integer_offset       (integer_offset_b),
     .integer_offset_pulse (integer_offset_pulse_b),
+    .rotation_valid       (rotation_valid_b),
+    .rotation_step        (rotation_step_b),
     .lock                 (chest_lock_b),
     .clock_alive          (clock_alive_b),
     .noise_power          (chest_noise_power_b),
