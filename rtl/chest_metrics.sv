@@ -571,7 +571,7 @@ module chest_metrics (
   assign swap_now            = (drift_state == DRIFT_DIVIDE) && (drift_step == 4'd1) && divide_overflow
                                && common_pass && !swapped;
   assign scale_land          = common_pass ? 4'd7 : 4'd3;
-  assign scale_last          = common_pass ? 4'd8 : 4'd4;
+  assign scale_last          = common_pass ? 4'd9 : 4'd4;
   assign pass_end            = ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd0) && (denominator <= 34'sd0))
                                || ((drift_state == DRIFT_DIVIDE) && (drift_step == 4'd1) && divide_overflow && !swap_now)
                                || ((drift_state == DRIFT_SCALE) && (drift_step == scale_last));
@@ -848,8 +848,13 @@ module chest_metrics (
 
       if ((drift_state == DRIFT_SCALE) && (drift_step == scale_land)) begin
         rate_limited   <= rounded_rate > 32'sd511;
-        rate_magnitude <= swapped ? ((rotation_complement > 11'd1023) ? 10'd1023 : rotation_complement[9:0])
-                                  : rounded_rate[9:0];
+        rate_magnitude <= rounded_rate[9:0];
+      end
+
+      // The complement of a swapped quotient is taken a step after the
+      // rounding, to keep it off the adder's carry chain.
+      if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd8) && swapped) begin
+        rate_magnitude <= (rotation_complement > 11'd1023) ? 10'd1023 : rotation_complement[9:0];
       end
 
       if ((drift_state == DRIFT_SCALE) && (drift_step == 4'd4) && !common_pass) begin
@@ -865,8 +870,8 @@ module chest_metrics (
 
   // The common rotation is valid for one cycle at the end of its pass. A pass
   // without a measurement gives none, which stands for no rotation.
-  assign rotation_complement = 11'd1024 - 11'(rounded_rate[9:0]);
-  assign rotation_done       = (drift_state == DRIFT_SCALE) && (drift_step == 4'd8) && common_pass;
+  assign rotation_complement = 11'd1024 - 11'(rate_magnitude);
+  assign rotation_done       = (drift_state == DRIFT_SCALE) && (drift_step == 4'd9) && common_pass;
   assign rotation_step = negative_rate ? -11'(rate_magnitude) : 11'(rate_magnitude);
 
   // Drift registers on gated clocks
