@@ -178,14 +178,36 @@ The correlator quantizes each derotated sample to two bits a rail and keeps
 2,048 of them, eight a word, in its 256x32 delay line. The guard-interval
 correlation over 32 samples peaks at the last sample of each symbol's guard
 copy. Two periods with peaks within four samples of each other give timing
-lock. The transform window is the 1,024 samples ending four samples before
-the peak, which keeps it clear of the next symbol's guard under small
-timing errors.
+lock. The transform window is the 1,024 samples ending eight samples before
+the peak.
+
+An echo inside the guard interval turns the peak into a plateau. With a
+second path D samples after the first, the correlation is largest where the
+first path's guard copy ends and falls over the next D samples by the
+difference of the two path powers a sample, which is small for a strong
+echo. The peak of a single symbol can then land anywhere on the plateau. The
+window is clear of both neighbouring symbols when it ends no later than the
+first path's symbol and starts no earlier than D samples into its guard. The
+backoff of eight samples therefore takes a tracked peak up to eight samples
+late, and an exact peak with an echo of up to 24 samples.
 
 While tracking, the search spans eight samples either side of the expected
-peak. The window moves by at most one sample per symbol, and each move
-travels with its symbol to the channel estimator. The angle of the
-correlation at the peak gives the fractional frequency offset in carriers.
+peak, and a move of one sample follows two decisions whose offsets have the
+same sign. A lock taken on the late part of the plateau is pulled back in the
+first eight decisions after lock, where a peak four or more samples early
+moves the window one sample earlier at once, and six or more two samples.
+Each move travels with its symbol to the channel estimator.
+
+The angle of the correlation at the peak gives the fractional frequency
+offset in carriers. The loop takes the angle of the lock peak with gain 1 and
+skips the next two peaks. On an echo channel that first estimate can be
+several hundredths of a carrier off, because the first D guard samples carry
+the previous symbol. The common rotation that the channel estimator measures
+(section 2.5) is far more precise, so the first two rotations that it passes
+after lock are added to the frequency word with gain 1, and the first of them
+lowers the correlator's gain to 1/16. The symbol in which a correction lands
+and the one after it span the step, so their rotations are skipped.
+
 An integer offset correction steps the NCO inside a symbol, so the next peak
 correlates guard samples derotated before the step with tail samples
 derotated after it. Its angle is then off by the correction in carriers times
@@ -300,12 +322,17 @@ degrees at the band edge over three symbols). The estimator measures that
 drift every symbol from the phase slope across the known carriers.
 
 The residual error of the fractional frequency loop also turns the whole band
-by a common phase from one symbol to the next, up to about 0.05 rad, and the
-oldest pilot is eleven symbols old. The estimator therefore measures the
-common rotation every symbol on the same known carriers, from four pairs of
-carriers whose bins add up to nearly zero, so that neither the drift nor a
-window move enters it. It keeps the running sum of the rotations for the last
-twelve symbols.
+by a common phase from one symbol to the next, and the oldest pilot is eleven
+symbols old. The estimator therefore measures the common rotation every
+symbol on the same known carriers, from four pairs of carriers whose bins add
+up to nearly zero, so that neither the drift nor a window move enters it. It
+keeps the running sum of the rotations for the last twelve symbols. The
+measure is a quarter of the angle of the pairs' sum, so it covers rotations
+up to 1/16 turn (0.39 rad) a symbol, which is a residual of up to 0.06
+carrier. A larger residual gives no measurement. The same rotation corrects
+the frequency loop after lock (section 2.3), normally before the first pilots
+are stored, because the inter-carrier interference of a residual reaches the
+carriers in the notches of an echo and no rotation of the pilots removes it.
 
 Before the time filter uses a stored pilot, the pilot is rotated by its
 carrier's phase ramp for the net moves and the drift since it was stored, and
@@ -400,11 +427,18 @@ following table, once, with the values that verification needs.
    * - Window move
      - Search over the expected peak +-8. A move of one sample is applied
        when the offset has the same nonzero sign in two consecutive
-       decisions. The window is samples P-1027 to P-4 of peak P
+       decisions. In the first eight decisions after lock, a valid peak 4 or
+       5 samples early moves the window one sample earlier and 6 to 8
+       samples early two samples, at once. The window is samples P-1031 to
+       P-8 of peak P
    * - Fractional frequency
      - 12-step vectoring CORDIC on c at the peak. The loop gain steps 1, 1/2,
-       1/4, 1/8 and then stays at 1/16, with the first decision after lock
-       skipped
+       1/4, 1/8 and then stays at 1/16, with the first two decisions after
+       lock skipped. After lock and after each integer correction, the first
+       two common rotations c passed by the estimator are added to the word
+       as floor((c + 8) / 16) LSB, each followed by two rotations that are
+       not taken. The first sets the gain to 1/16 and, like an integer
+       correction, makes the correlator skip the next angle
    * - Noise power
      - Mean of abs(Y)^2 over the 64 null bins. The first symbol
        transformed after the branch's reset is loaded, before lock, and
@@ -443,11 +477,14 @@ following table, once, with the values that verification needs.
    * - Common rotation
      - The same terms t(k) in the pairs of carriers (10, 425), (28, 410),
        (161, 277) and (191, 233) give Q = sum(t(k) t(k')). The rotation
-       c = (Im Q / Re Q) / 4 rad is formed as
-       round(floor(2^13 abs(Im Q) / Re Q) x 2608 / 2^15) in 1/16384 turn,
-       with the sign of Im Q. It is 0 when Re Q is not positive or
-       abs(Im Q) reaches Re Q. Measured every symbol, locked or not, and
-       summed into S, which restarts at 0 while the branch is unlocked
+       c = angle(Q) / 4 is formed from x = floor(2^13 a / b), with a the
+       smaller and b the larger of abs(Im Q) and Re Q, as
+       g = round(x (2751 - floor(695 x / 2^13)) / 2^15) in 1/16384 turn, or
+       min(1024 - g, 1023) when abs(Im Q) > Re Q, with the sign of Im Q. It
+       is 0 when Re Q is not positive or abs(Im Q) equals Re Q. Measured
+       every symbol, locked or not, and summed into S, which restarts at 0
+       while the branch is unlocked. Passed to the frequency loop when the
+       symbol's search decided d = 0 and no symbol was lost before it
    * - Pilot rotation
      - A pilot of age a broadcast symbols is rotated by
        exp(+j 2 pi (round(b w / 64) + C) / 1024), with b the carrier's bin,
