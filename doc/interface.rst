@@ -397,8 +397,10 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x10
      - TMCC_BITS_LO
      - RO
-     - Last 16 decoded TMCC bits, newest in bit 0, one bit per symbol, B0
-       included
+     - Last 16 TMCC bits, newest in bit 0, one bit per broadcast symbol,
+       B0 included, so bit n belongs to the symbol n places before the
+       newest decoded one. A lost symbol gives a 0, and so does the first
+       symbol decoded after lost ones, which has no reference
    * - 0x11
      - TMCC_BITS_HI
      - RO
@@ -406,14 +408,19 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
    * - 0x12
      - TMCC_STATUS
      - RO
-     - [7:0] index in the frame of the newest decoded symbol (16 when
-       sync is found on B16), [8] frame sync. Until sync is found, the
-       index counts the bits decoded since the reset, modulo 204
+     - [7:0] index in the frame of the newest decoded symbol, [8] frame
+       sync. The index moves by the number of broadcast symbols since the
+       previous decoded symbol, lost ones included (section 7.1). Sync is
+       found when 16 bits decoded in a row match the sync word, and the
+       index is then 16. In sync, 16 bits decoded in a row up to B16 that
+       differ from the sync word drop it. Until sync is found, the index
+       counts in the same way from 0 at the reset, modulo 204
    * - 0x13 to 0x15
      - TMCC_INFO0 to 2
      - RO
      - TMCC bits B20 to B67 of the current frame, updated when its B67 is
-       decoded, B20 in bit 0 of TMCC_INFO0
+       decoded, B20 in bit 0 of TMCC_INFO0. They hold the same 0 bits as
+       TMCC_BITS for lost symbols
    * - 0x20
      - BIST_CONTROL
      - RW
@@ -589,6 +596,17 @@ given below with their outcome.
        pilot at most three symbols old (design specification, section
        2.7). A symbol of the other branch whose partner is lost or held
        back is sent alone.
+   * - Symbols lost on both branches, for example behind a long output
+       hold (RESET[3])
+     - The TMCC decoder counts the lost symbols and those held back or
+       released after them, so TMCC_STATUS gives the place of the next
+       decoded symbol. That symbol has no reference, and TMCC_BITS take a
+       0 for it and for each lost symbol. When its place is not known,
+       frame sync is dropped and found again on a later sync word. The
+       place is known when a branch of the symbol also took part in the
+       previous decoded symbol and has since then lost at most 11 symbols
+       in a row, counted fewer than 64 broadcast symbols and kept its
+       lock.
    * - Capture write against transform read on a capture buffer
      - The write has priority and the read waits one cycle.
    * - Front-end reset of a branch (RESET[0] or [1], or its enable
@@ -658,11 +676,13 @@ meets the hardware's own update are given below.
      - ``irq`` follows the new state one core cycle after the register.
    * - Multi-word values (TMCC_BITS_LO and HI, TMCC_INFO0 to 2)
      - Each word is sampled by its own frame. TMCC_BITS shift by one place
-       with every decoded TMCC bit, at most once per symbol, so the two
-       words agree only when no bit is decoded between the reads.
-       TMCC_INFO0 to 2 change together once per frame, with the event that
-       sets IRQ_STATUS[4], so they agree when read within a frame of that
-       interrupt.
+       for each broadcast symbol, so the two words agree only when no
+       symbol is decoded between the reads. After lost symbols they shift
+       one place a core cycle, with the index in TMCC_STATUS, and reach
+       the new symbol within 64 core cycles of its decision.
+       TMCC_INFO0 to 2 change together at most once per frame, with the
+       event that sets IRQ_STATUS[4], so they agree when read within a
+       frame of that interrupt.
    * - SYMBOLS against a symbol sent with the output disabled
      - SYMBOLS counts only the frames sent with CONTROL[4] set.
        IRQ_STATUS[6] is set at the end of every symbol, also when its

@@ -268,10 +268,16 @@ captured.
 
 The estimator counts broadcast symbols, lost ones included. Its
 scattered-pilot phase advances by one plus the number of symbols lost
-before the symbol it takes. For each pilot class (the four scattered-pilot
-phases and the continual pilot) the time filter keeps the age of the three
-stored pilots in broadcast symbols, held at 15 once older, and the window
-position of the symbol that stored each. The weights are made for a newest
+before the symbol it takes. It also counts the broadcast symbols since its
+previous streamed symbol, held-back and released ones included, and the
+TMCC decoder takes that step, or the fact that it is not known, with each
+streamed symbol to place it in the TMCC frame (interface specification
+7.1).
+
+For each pilot class (the four scattered-pilot phases and the continual
+pilot) the time filter keeps the age of the three stored pilots in
+broadcast symbols, held at 15 once older, and the window position of the
+symbol that stored each. The weights are made for a newest
 pilot at most three symbols old and the others four and eight symbols older,
 so after lost symbols the filter holds back until the missed pilots are
 stored again (section 2.7). The five class records stand in a ring that

@@ -39,6 +39,8 @@ module channel_estimator (
   output logic signed [15:0] stream_h_re,
   output logic signed [15:0] stream_h_im,
   output logic [1:0]         stream_symbol_phase,
+  output logic [5:0]         stream_symbol_step,
+  output logic               stream_step_unknown,
 
   input  logic               hist0_bist_enable,
   input  logic               hist0_bist_request,
@@ -94,6 +96,9 @@ module channel_estimator (
   logic [3:0]         pilot_symbols;
   logic [3:0]         pilot_symbols_next;
   logic [1:0]         symbol_phase;
+  logic [6:0]         symbols_since_sum;
+  logic [5:0]         symbols_since;
+  logic               step_unknown;
   logic [1:0]         detected_phase;
   logic               lock_before;
   logic               full_weights;
@@ -233,6 +238,8 @@ module channel_estimator (
     if (!rst_n) begin
       symbol_ready        <= 1'b0;
       stream_symbol_phase <= '0;
+      stream_symbol_step  <= '0;
+      stream_step_unknown <= 1'b1;
       pending             <= 1'b0;
       pending_count       <= '0;
     end else begin
@@ -240,6 +247,8 @@ module channel_estimator (
       if ((state == SYMBOL_FILTER) && filter_done) begin
         symbol_ready        <= 1'b1;
         stream_symbol_phase <= symbol_phase;
+        stream_symbol_step  <= symbols_since;
+        stream_step_unknown <= step_unknown;
         pending             <= 1'b1;
         pending_count       <= '0;
       end else if (stream_start || (pending_count == 16'hFFFF)) begin
@@ -247,6 +256,31 @@ module channel_estimator (
       end else if (pending) begin
         pending_count <= pending_count + 16'd1;
       end
+    end
+  end
+
+  // Broadcast symbols since the last streamed symbol
+  // Symbols that are held back or released unsent count as well, so the
+  // TMCC decoder can place the next streamed symbol in the frame. The step
+  // is unknown after a loss past the transform's exact count, a step of 64
+  // or more, or any time unlocked.
+  assign symbols_since_sum = 7'(symbols_since) + 7'd1 + 7'(in_lost_count);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbols_since <= '0;
+      step_unknown  <= 1'b1;
+    end else begin
+      if (symbol_start) begin
+        symbols_since <= symbols_since_sum[5:0];
+        if (symbols_since_sum[6] || (in_lost_count[3:2] == 2'b11))
+          step_unknown <= 1'b1;
+      end else if (stream_start) begin
+        symbols_since <= '0;
+        step_unknown  <= 1'b0;
+      end
+      if (!lock)
+        step_unknown <= 1'b1;
     end
   end
 

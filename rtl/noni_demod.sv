@@ -912,6 +912,8 @@ module noni_demod #(
   logic signed [15:0] chest_h_re_a;
   logic signed [15:0] chest_h_im_a;
   logic [1:0]  chest_symbol_phase_a;
+  logic [5:0]  symbol_step_a;
+  logic        step_unknown_a;
 
   logic        chest_lock_b;
   logic        clock_alive_b;
@@ -928,6 +930,8 @@ module noni_demod #(
   logic signed [15:0] chest_h_re_b;
   logic signed [15:0] chest_h_im_b;
   logic [1:0]  chest_symbol_phase_b;
+  logic [5:0]  chest_symbol_step_b;
+  logic        chest_step_unknown_b;
   logic        stream_valid_b;
   logic        stream_ready_b;
   logic [8:0]  stream_carrier_b;
@@ -973,6 +977,8 @@ module noni_demod #(
     .stream_h_re          (chest_h_re_a),
     .stream_h_im          (chest_h_im_a),
     .stream_symbol_phase  (chest_symbol_phase_a),
+    .stream_symbol_step   (symbol_step_a),
+    .stream_step_unknown  (step_unknown_a),
     .hist0_bist_enable    (bist_enable[5]),
     .hist0_bist_request   (bist_request[5]),
     .hist0_bist_write     (bist_write),
@@ -1026,6 +1032,8 @@ module noni_demod #(
     .stream_h_re          (chest_h_re_b),
     .stream_h_im          (chest_h_im_b),
     .stream_symbol_phase  (chest_symbol_phase_b),
+    .stream_symbol_step   (chest_symbol_step_b),
+    .stream_step_unknown  (chest_step_unknown_b),
     .hist0_bist_enable    (bist_enable[7]),
     .hist0_bist_request   (bist_request[7]),
     .hist0_bist_write     (bist_write),
@@ -1075,6 +1083,8 @@ module noni_demod #(
   logic [27:0] noise_power_b;
   logic        symbol_ready_b;
   logic        read_start_b;
+  logic [5:0]  symbol_step_b;
+  logic        step_unknown_b;
 
   stream_register #(.WIDTH(STREAM_WIDTH)) u_hop_stream_b (
     .clk       (clk_g0),
@@ -1090,11 +1100,11 @@ module noni_demod #(
                  stream_h_re_b, stream_h_im_b, stream_symbol_phase_b})
   );
 
-  pipeline_register #(.WIDTH(30)) u_hop_status_b (
+  pipeline_register #(.WIDTH(37)) u_hop_status_b (
     .clk   (clk_g0),
     .rst_n (rst_finterp_n),
-    .d     ({chest_lock_b, chest_noise_power_b, chest_symbol_ready_b}),
-    .q     ({lock_b, noise_power_b, symbol_ready_b})
+    .d     ({chest_lock_b, chest_noise_power_b, chest_symbol_ready_b, chest_symbol_step_b, chest_step_unknown_b}),
+    .q     ({lock_b, noise_power_b, symbol_ready_b, symbol_step_b, step_unknown_b})
   );
 
   pipeline_register #(.WIDTH(1)) u_hop_read_start_b (
@@ -1215,7 +1225,9 @@ module noni_demod #(
   // ==========================================================================
   // The decoder watches the interpolator's accepted output from the north
   // band. The symbol end goes through the same stage, so it still follows the
-  // symbol's last carrier.
+  // symbol's last carrier. Each estimator's symbol step is set when its
+  // symbol is ready and holds until the next one is filtered, well after the
+  // stream has ended, so it needs no place in the stream.
   logic        tmcc_in_valid;
   logic        tmcc_in_ready;
   logic        tmcc_in_branch;
@@ -1225,19 +1237,24 @@ module noni_demod #(
   logic        tmcc_active_a;
   logic        tmcc_active_b;
   logic        tmcc_symbol_done;
+  logic [5:0]  tmcc_step_a;
+  logic        tmcc_unknown_a;
+  logic [5:0]  tmcc_step_b;
+  logic        tmcc_unknown_b;
   logic [31:0] tmcc_bits;
   logic        frame_sync;
   logic [7:0]  frame_index;
   logic [47:0] tmcc_info;
   logic        tmcc_update;
 
-  pipeline_register #(.WIDTH(47)) u_hop_tmcc (
+  pipeline_register #(.WIDTH(61)) u_hop_tmcc (
     .clk   (clk_g3),
     .rst_n (rst_tmcc_n),
     .d     ({interp_valid, interp_ready, interp_branch, interp_carrier, interp_y_re, interp_y_im,
-             active_a, active_b, symbol_done}),
+             active_a, active_b, symbol_done, symbol_step_a, step_unknown_a, symbol_step_b, step_unknown_b}),
     .q     ({tmcc_in_valid, tmcc_in_ready, tmcc_in_branch, tmcc_in_carrier, tmcc_in_y_re, tmcc_in_y_im,
-             tmcc_active_a, tmcc_active_b, tmcc_symbol_done})
+             tmcc_active_a, tmcc_active_b, tmcc_symbol_done, tmcc_step_a, tmcc_unknown_a, tmcc_step_b,
+             tmcc_unknown_b})
   );
 
   tmcc_decoder u_tmcc (
@@ -1253,6 +1270,10 @@ module noni_demod #(
     .active_a    (tmcc_active_a),
     .active_b    (tmcc_active_b),
     .symbol_done (tmcc_symbol_done),
+    .step_a      (tmcc_step_a),
+    .unknown_a   (tmcc_unknown_a),
+    .step_b      (tmcc_step_b),
+    .unknown_b   (tmcc_unknown_b),
     .tmcc_bits   (tmcc_bits),
     .frame_sync  (frame_sync),
     .frame_index (frame_index),

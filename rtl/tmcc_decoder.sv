@@ -16,6 +16,10 @@ module tmcc_decoder (
   input  logic               active_a,
   input  logic               active_b,
   input  logic               symbol_done,
+  input  logic [5:0]         step_a,
+  input  logic               unknown_a,
+  input  logic [5:0]         step_b,
+  input  logic               unknown_b,
 
   output logic [31:0]        tmcc_bits,
   output logic               frame_sync,
@@ -82,6 +86,15 @@ module tmcc_decoder (
   logic               alone_before_b;
   logic               shifted_before;
   logic               turn_taken;
+  logic               follows_a;
+  logic               follows_b;
+  logic               counted_slot;
+  logic               last_a;
+  logic               last_b;
+  logic               guide_a;
+  logic               guide_b;
+  logic               place_known;
+  logic [5:0]         symbol_step;
   logic               bit_valid;
 
   assign correlator_start = !working && (hold_full_a || hold_full_b);
@@ -89,7 +102,8 @@ module tmcc_decoder (
   assign work_slot        = work_branch ? hold_slot_b : hold_slot_a;
   assign work_current     = work_branch ? hold_b : hold_a;
   assign work_previous    = work_branch ? previous_b[work_slot] : previous_a[work_slot];
-  assign work_counted     = work_branch ? previous_valid_b[work_slot] : previous_valid_a[work_slot];
+  assign work_counted     = work_branch ? (previous_valid_b[work_slot] && follows_b)
+                                        : (previous_valid_a[work_slot] && follows_a);
   assign decide           = decide_pending && !working && !hold_full_a && !hold_full_b;
   assign correlator_clear = decide;
 
@@ -101,6 +115,20 @@ module tmcc_decoder (
   assign alone_b    = seen_b && !seen_a;
   assign turn_taken = shifted_before && ((alone_a && alone_before_b) || (alone_b && alone_before_a));
   assign bit_valid  = decide && counted_any && !turn_taken;
+
+  // Place in the frame
+  // A branch's step counts the broadcast symbols since its previous streamed
+  // symbol, lost and held-back ones included. Its stored values are the
+  // reference only for a step of one. The frame index moves by the step of
+  // a branch that also took part in the previous counted frame, and is
+  // unknown when no branch did.
+  assign follows_a    = (step_a == 6'd1) && !unknown_a;
+  assign follows_b    = (step_b == 6'd1) && !unknown_b;
+  assign counted_slot = decide && !turn_taken;
+  assign guide_a      = seen_a && last_a && !unknown_a;
+  assign guide_b      = seen_b && last_b && !unknown_b;
+  assign place_known  = guide_a || guide_b;
+  assign symbol_step  = guide_a ? step_a : guide_b ? step_b : 6'd0;
 
   tmcc_correlator u_correlator (
     .clk         (clk),
@@ -208,6 +236,8 @@ module tmcc_decoder (
       alone_before_a   <= 1'b0;
       alone_before_b   <= 1'b0;
       shifted_before   <= 1'b0;
+      last_a           <= 1'b0;
+      last_b           <= 1'b0;
     end else begin
       // Newest value of a TMCC carrier
       if (fire && tmcc_carrier && !in_branch) begin
@@ -252,6 +282,10 @@ module tmcc_decoder (
         if (!seen_b && !(alone_a && alone_before_b))
           previous_valid_b <= '0;
       end
+      if (counted_slot) begin
+        last_a <= seen_a;
+        last_b <= seen_b;
+      end
     end
   end
 
@@ -259,15 +293,18 @@ module tmcc_decoder (
   // Bits and frame
   // ==========================================================================
   tmcc_frame_sync u_frame_sync (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .bit_valid   (bit_valid),
-    .bit_value   (correlation < 0),
-    .tmcc_bits   (tmcc_bits),
-    .frame_sync  (frame_sync),
-    .frame_index (frame_index),
-    .tmcc_info   (tmcc_info),
-    .tmcc_update (tmcc_update)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .symbol_valid (counted_slot),
+    .place_known  (place_known),
+    .symbol_step  (symbol_step),
+    .bit_valid    (bit_valid),
+    .bit_value    (correlation < 0),
+    .tmcc_bits    (tmcc_bits),
+    .frame_sync   (frame_sync),
+    .frame_index  (frame_index),
+    .tmcc_info    (tmcc_info),
+    .tmcc_update  (tmcc_update)
   );
 
 endmodule

@@ -129,7 +129,7 @@ Open without a row:
 - The repaired RTL's layout and its sign-off. `make eco` on the current RTL routed the chip with no violation. Its first ECO round had repaired every session (+0.050 ns setup at the slow corner, +0.100 ns hold at the fast corner, on the flow's extraction) but the routing of its changes left 154 violations, all on the net `fft_out_im[1]` on Metal4 over `u_cap_b/u_ram`, whose cause was not found. The patch rounds, `make signoff`, the shift record and the hand-off views have not run on it, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip (run `route_seventh`).
 - Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
-- Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), the TMCC reference across symbols lost on both branches, and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
+- Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
 
 Besides these, the bench takes about 580 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
