@@ -411,9 +411,9 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
      - [7:0] index in the frame of the newest decoded symbol, [8] frame
        sync. The index moves by the number of broadcast symbols since the
        previous decoded symbol, lost ones included (section 7.1). Sync is
-       found when 16 bits decoded in a row match the sync word, and the
-       index is then 16. In sync, 16 bits decoded in a row up to B16 that
-       differ from the sync word drop it. Until sync is found, the index
+       found when the last 16 bits match the sync word, and the index is
+       then 16. In sync, 16 bits decoded in a row up to B16 that differ
+       from the sync word drop it. Until sync is found, the index
        counts in the same way from 0 at the reset, modulo 204
    * - 0x13 to 0x15
      - TMCC_INFO0 to 2

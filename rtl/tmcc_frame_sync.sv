@@ -44,7 +44,7 @@ module tmcc_frame_sync (
   assign tmcc_bits  = history[31:0];
 
   // Bits decoded in a row, up to 16
-  // Only a whole sync word of decoded bits finds or drops sync.
+  // In sync, only a whole sync word of decoded bits can drop sync.
   assign next_run = !(landing && landing_decoded) ? 5'd0 : run[4] ? run : run + 5'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,7 +75,7 @@ module tmcc_frame_sync (
         // In sync, only the sync position is checked
         if (landing) begin
           if (!frame_sync) begin
-            if (match && next_run[4]) begin
+            if (match) begin
               frame_index <= SYNC_LAST;
               frame_sync  <= 1'b1;
             end
