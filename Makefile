@@ -334,7 +334,7 @@ eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.
 # A round's settings beyond flow/config.mk, hashed with it: its sessions,
 # surveys and margins
 eco_settings      = { $(FINAL_SETTINGS); echo '$(ECO_SETTINGS_$(1))'; }
-eco_route_inputs  = $(call eco_results,$(1))/6_0_eco_$(words $(ECO_SESSIONS_$(1))).odb flow/eco_route.tcl \
+eco_route_inputs  = $(call eco_results,$(1))/6_0_eco_$(words $(ECO_SESSIONS_$(1))).odb flow/eco_route.tcl flow/eco_guides.tcl \
                     $(FLOW_SCRIPTS)
 eco_inputs        = $(call eco_results,$(1))/6_0_eco_route.odb flow/eco_fill.tcl flow/eco_extract.tcl \
                     flow/eco_report.tcl $(FLOW_SCRIPTS)

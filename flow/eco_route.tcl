@@ -75,13 +75,16 @@ close_diode_gaps $block
 # ----------------------------------------------------------------------------
 # Global routes of the changed nets
 # ----------------------------------------------------------------------------
-# Each changed net loses its wires, and its pins are connected again inside
-# the incremental window, so that the global router takes it as changed and
-# writes its guides. The other nets keep their wires. A net that the repair
-# sessions created is not known to the incremental router at all, and all
-# 1,333 such nets were left without guides or wires (run eco_fourth), so each
-# is made anew inside the window, with its pins moved across.
+# Each changed net is made anew inside the incremental window, with its pins
+# moved across, so that the global router routes it from scratch and writes
+# its guides. The other nets keep their wires. The router reads pin
+# positions when the window opens, so a net whose pins the repair sessions
+# had moved was found unchanged and kept its old guides (384 nets with a pin
+# more than a GCell off them in run route_eighth), and fft_out_im[1], whose
+# loads had moved across an SRAM, was then shorted over it. A net that the repair sessions created is not known
+# to the router at all (run eco_fourth).
 source $::env(FLOW_DIR)/global_route.tcl
+source $::env(FLOW_DIR)/eco_guides.tcl
 
 proc renew_net {block net} {
   set name [$net getName]
@@ -110,23 +113,13 @@ proc renew_net {block net} {
 }
 
 proc reroute_globally {block nets} {
+  set names [lmap net $nets { $net getName }]
   global_route -start_incremental
   foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL" && [llength [$net getGuides]] == 0} {
-      renew_net $block $net
-      continue
-    }
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
+    renew_net $block $net
   }
   global_route -end_incremental
+  check_guides $block $names
 }
 
 reroute_globally $block $changed
