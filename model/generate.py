@@ -51,11 +51,17 @@ SLOW_FADING = channel.Channel(doppler_hz=5.0)
 # can put it.
 QUIET_TONES = tuple(range(261, 277, 2))
 
-# The static echo case has no noise and no offsets. Its second path comes 18
-# segment samples late at 0.65 of the first path's amplitude, inside the
-# guard interval, so every decision must be right.
-STATIC_ECHO = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0, 18 / ofdm.SEGMENT_RATE * 1e6),
-                              path_powers_db=(0.0, 20 * np.log10(0.65)), fixed_gains=True)
+# The static echo cases have no noise and no offsets. Their second path comes
+# 15 to 20 segment samples late at 0.6 to 0.7 of the first path's amplitude,
+# inside the guard interval, so every decision must be right. Each seed draws
+# its own path phases on both branches. The bench judges eight frames from the
+# first, so a case runs to symbol 21 to leave room for a first frame as late
+# as symbol 14.
+def static_echo(delay_samples, amplitude, seed):
+    medium = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0, delay_samples / ofdm.SEGMENT_RATE * 1e6),
+                             path_powers_db=(0.0, 20 * np.log10(amplitude)), fixed_gains=True)
+    return Case(symbols=22, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), medium=medium, modulation=2)
+
 
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
 # causal time filter's lag does not hide the feature under test. The
@@ -66,18 +72,19 @@ STATIC_ECHO = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0, 18 / ofdm.SEG
 # 66 LSB rms a rail of signal and 80 LSB of noise at the ADC (7.7 dB a
 # carrier) beside a silent branch B, and its CSI is sent unshifted.
 CASES = {
-    "workload":     Case(symbols=29, seed=1000, frame_start=10),
-    "freq_range":   Case(symbols=18, seed=3000, offset_hz=(3000.0, -3000.0), medium=SLOW_FADING),
-    "freq_beyond":  Case(symbols=14, seed=4000, offset_hz=(0.0, 5000.0), medium=SLOW_FADING, expected=("a",)),
-    "noisy_branch": Case(symbols=18, seed=5000, snr_db=(25.0, 3.0), medium=SLOW_FADING),
-    "window_move":  Case(symbols=20, seed=6000, snr_db=(30.0, 20.0), medium=channel.Channel(doppler_hz=5.0, sampling_ppm=200.0),
-                         modulation=1),
-    "quiet":        Case(symbols=19, seed=7002, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0),
-                         medium=channel.Channel(doppler_hz=0.0, tone_bins=QUIET_TONES, tone_rms=60.0), modulation=1),
-    "static_echo":  Case(symbols=22, seed=8000, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), medium=STATIC_ECHO,
-                         modulation=2),
-    "weak_single":  Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
-                         sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
+    "workload":      Case(symbols=29, seed=1000, frame_start=10),
+    "freq_range":    Case(symbols=18, seed=3000, offset_hz=(3000.0, -3000.0), medium=SLOW_FADING),
+    "freq_beyond":   Case(symbols=14, seed=4000, offset_hz=(0.0, 5000.0), medium=SLOW_FADING, expected=("a",)),
+    "noisy_branch":  Case(symbols=18, seed=5000, snr_db=(25.0, 3.0), medium=SLOW_FADING),
+    "window_move":   Case(symbols=20, seed=6000, snr_db=(30.0, 20.0), medium=channel.Channel(doppler_hz=5.0, sampling_ppm=200.0),
+                          modulation=1),
+    "quiet":         Case(symbols=19, seed=7002, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0),
+                          medium=channel.Channel(doppler_hz=0.0, tone_bins=QUIET_TONES, tone_rms=60.0), modulation=1),
+    "static_echo":   static_echo(18, 0.65, seed=8000),
+    "static_echo_2": static_echo(18, 0.7, seed=8130),
+    "static_echo_3": static_echo(17, 0.65, seed=8120),
+    "weak_single":   Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
+                          sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
 }
 
 
