@@ -165,8 +165,7 @@ module noni_demod_tb;
       "freq_range":   test_stream("freq_range", "freq_range");
       "freq_beyond": begin
         test_stream("freq_beyond", "freq_beyond");
-        if (!finished)
-          test_next_case("static_echo", 100);
+        test_echo_starts('{"static_echo", "static_echo_2", "static_echo_3"});
       end
       "noisy_branch": begin
         test_stream("noisy_branch", "noisy_branch");

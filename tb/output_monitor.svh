@@ -52,6 +52,7 @@ bit   policy_against_branch_a   = 1'b0;
 int   policy_lost_branch        = -1;
 real  policy_lost_after         = 1.0e30;
 bit   policy_twice              = 1'b0;
+bit   policy_every_sign         = 1'b0;
 
 // Frames of a symbol that the other branch has already sent
 int   repeated_frames   = 0;
@@ -245,6 +246,7 @@ function automatic void check_frame();
   int         alone_ok;
   int         alone_csi_considered;
   int         alone_csi_ok;
+  int         wrong_signs;
   logic [7:0] sent;
   bit         carrier_right;
   bit         alone_b;
@@ -353,6 +355,19 @@ function automatic void check_frame();
         alone_csi_ok += int'(got * 2 >= expected);
       end
     end
+  end
+
+  // Sign bytes of I and Q on every data carrier, whatever its CSI
+  if (policy_every_sign) begin
+    wrong_signs = 0;
+    for (int i = 0; i < DATA_CARRIERS; i++) begin
+      sent = tx_memory[best_symbol * DATA_CARRIERS + i];
+      for (int j = 0; j < 2; j++)
+        wrong_signs += int'((soft_byte(i, j, per_carrier) < 0) != sent[bit_of_byte(j, bits)]);
+    end
+    if (wrong_signs != 0)
+      report_error($sformatf("symbol %0d: %0d wrong sign bytes of %0d in frame %0d (flags 0x%02h)",
+                             best_symbol, wrong_signs, 2 * DATA_CARRIERS, frames_done, flags));
   end
 
   if (hard_ok * 100 < hard_considered * hard_percent)

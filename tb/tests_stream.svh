@@ -242,8 +242,11 @@ endtask
 // number of frames given by +frames (counted from the first paired frame
 // where both branches are expected, and after the loss of branch B with
 // +stop_b). Without +frames, the workload ends once it has checked a whole
-// TMCC sync word.
+// TMCC sync word. An echo start counts its frames from the first, and fails
+// if its case ends before them.
 function automatic bit stream_done(string test, int frames_wanted, int frames_at_pairing);
+  if (policy_every_sign)
+    return frames_done >= frames_wanted;
   if (frames_done > 0 && last_symbol == case_symbols - 1)
     return 1'b1;
   if (test == "workload" && frames_wanted == 0 && sync_checked)
@@ -259,7 +262,7 @@ function automatic bit stream_done(string test, int frames_wanted, int frames_at
   return frames_done >= frames_wanted;
 endfunction
 
-task automatic test_stream(input string test, input string folder);
+task automatic test_stream(input string test, input string folder, input int frames_given = 0);
   string text;
   real   end_time;
   int    handled;
@@ -282,7 +285,9 @@ task automatic test_stream(input string test, input string folder);
   void'($value$plusargs("offset_a=%d", expected_offset[0]));
   void'($value$plusargs("offset_b=%d", expected_offset[1]));
   void'($value$plusargs("hard_percent=%d", hard_percent));
-  if (!$value$plusargs("frames=%d", frames_wanted))
+  if (frames_given > 0)
+    frames_wanted = frames_given;
+  else if (!$value$plusargs("frames=%d", frames_wanted))
     frames_wanted = (test == "workload") ? 0 : 2;
   stop_b = $test$plusargs("stop_b");
   void'($value$plusargs("stop_after=%d", stop_after));
@@ -435,4 +440,25 @@ task automatic test_next_case(input string folder, input int percent);
   restart_stream();
   hard_percent = percent;
   test_stream(folder, folder);
+endtask
+
+// ============================================================================
+// Static echo starts
+// ============================================================================
+// Each start is a pad reset and a noise-free 64QAM case with a static echo
+// inside the guard, at path phases of its own. Every frame from the first is
+// judged, frames sent alone included, until the frequency loop and the window
+// have settled on the echo, and no sign byte may be wrong.
+localparam int ECHO_FRAMES = 8;
+
+task automatic test_echo_starts(input string folders [$]);
+  foreach (folders[index]) begin
+    if (finished)
+      return;
+    restart_stream();
+    hard_percent      = 100;
+    policy_every_sign = 1'b1;
+    test_stream("static_echo", folders[index], ECHO_FRAMES);
+  end
+  policy_every_sign = 1'b0;
 endtask
