@@ -5,8 +5,8 @@
 // ============================================================================
 // Case files
 // ============================================================================
-localparam int MAX_SAMPLES  = 1 << 18;
-localparam int MAX_SYMBOLS  = 64;
+localparam int MAX_SAMPLES  = 1 << 19;
+localparam int MAX_SYMBOLS  = 96;
 localparam int CARRIERS     = 433;
 localparam int DATA_CARRIERS = 384;
 localparam int ADC_SYMBOL   = 4224;

@@ -162,6 +162,11 @@ module noni_demod_tb;
     power_on_reset();
     case (test_name)
       "workload":     test_stream("workload", "workload");
+      "tmcc_hold": begin
+        test_stream("tmcc_hold", "tmcc_hold");
+        if (!finished)
+          hold_after_frame_sync();
+      end
       "freq_range":   test_stream("freq_range", "freq_range");
       "freq_beyond": begin
         test_stream("freq_beyond", "freq_beyond");

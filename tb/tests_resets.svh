@@ -177,6 +177,138 @@ task automatic hold_over_waiting_symbol();
 endtask
 
 // ============================================================================
+// Output hold after TMCC frame sync
+// ============================================================================
+// The hold starts once B17 is decoded and lasts 2.8 to 3.9 symbols, so
+// that symbols are lost in the transform queue and more are held back after
+// them. TMCC_STATUS must still name the frame position of every symbol sent
+// afterwards, and TMCC_INFO0 to 2 must change with B67 alone.
+localparam int TMCC_HOLD_FROM   = 17;
+localparam int TMCC_INFO_FIRST  = 20;
+localparam int TMCC_INFO_LAST   = 67;
+
+function automatic bit sent_since(int symbol, int first_frame);
+  for (int index = first_frame; index < frame_symbol.size(); index++)
+    if (frame_symbol[index] == symbol)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+task automatic read_tmcc_info(output logic [47:0] info);
+  spi_read(REG_TMCC_INFO0, info[15:0]);
+  spi_read(REG_TMCC_INFO1, info[31:16]);
+  spi_read(REG_TMCC_INFO2, info[47:32]);
+endtask
+
+// Bits of symbols sent after the hold whose previous symbol was sent too.
+// A lost symbol and the first one after it carry no bit that can be judged.
+task automatic check_tmcc_info(input logic [47:0] info, input int first_frame);
+  int symbol;
+  int judged;
+  judged = 0;
+  for (int place = TMCC_INFO_FIRST; place <= TMCC_INFO_LAST; place++) begin
+    symbol = last_symbol - (TMCC_INFO_LAST - place);
+    if (!sent_since(symbol, first_frame) || !sent_since(symbol - 1, first_frame))
+      continue;
+    judged++;
+    if (info[place - TMCC_INFO_FIRST] !== tmcc_memory[symbol][0])
+      report_error($sformatf("TMCC_INFO 0x%012h: B%0d (symbol %0d) decoded as %b, sent %b", info, place, symbol,
+                             info[place - TMCC_INFO_FIRST], tmcc_memory[symbol][0]));
+  end
+  $display("[%t] TMCC_INFO 0x%012h at B%0d, %0d of its bits judged", $realtime, info, TMCC_INFO_LAST, judged);
+endtask
+
+task automatic hold_after_frame_sync();
+  logic [15:0] tmcc_status;
+  logic [15:0] interrupts;
+  logic [47:0] info_before;
+  logic [47:0] info;
+  real         hold_ns;
+  real         limit;
+  int          handled;
+  int          first_frame;
+  int          position;
+  bit          gap_seen;
+  bit          info_checked;
+
+  limit = $realtime + real'(case_symbols - last_symbol + 1) * SYMBOL_NS;
+  if (deadline_ns < limit + 200000.0)
+    deadline_ns = limit + 200000.0;
+
+  // Frames up to B17
+  handled = frames_done;
+  while (int'(tmcc_memory[last_symbol][15:8]) != TMCC_HOLD_FROM && $realtime < limit) begin
+    #(1000.0);
+    if (frames_done > handled) begin
+      handled = frames_done;
+      follow_frame("tmcc_hold");
+    end
+  end
+  spi_expect(REG_TMCC_STATUS, 16'h0100 | 16'(TMCC_HOLD_FROM), "TMCC_STATUS before the output hold");
+  read_tmcc_info(info_before);
+  spi_read(REG_IRQ_STATUS, interrupts);
+  if (interrupts[IRQ_TMCC])
+    report_error($sformatf("IRQ_STATUS 0x%04h shows a TMCC update before B%0d", interrupts, TMCC_INFO_LAST));
+
+  // Hold
+  hold_ns = SYMBOL_NS * (2.8 + 1.1 * real'($urandom_range(0, 1000)) / 1000.0);
+  output_reset_set();
+  output_reset_clear(spi_last_edge_time + hold_ns);
+  policy_paired_after_first = 1'b0;
+  $display("[%t] output held for %0.2f symbols after B%0d", $realtime, hold_ns / SYMBOL_NS, TMCC_HOLD_FROM);
+
+  // Frames after the hold up to B67. The symbols are lost in one gap, and
+  // the TMCC bits are judged from the first symbol after it.
+  first_frame  = frames_done;
+  handled      = frames_done;
+  gap_seen     = 1'b0;
+  info_checked = 1'b0;
+  while (!info_checked && $realtime < limit) begin
+    #(1000.0);
+    if (frames_done == handled)
+      continue;
+    handled = frames_done;
+    if (last_symbol != symbol_before_last + 1) begin
+      first_symbol_since_reset = last_symbol;
+      gap_seen = 1'b1;
+    end
+    position = int'(tmcc_memory[last_symbol][15:8]);
+
+    wait_until(last_frame_end + cycles_to_ns(1000.0));
+    spi_read(REG_TMCC_STATUS, tmcc_status);
+    read_tmcc_info(info);
+    spi_read(REG_IRQ_STATUS, interrupts);
+    $display("[%t]   symbol %0d at B%0d: TMCC_STATUS 0x%04h, TMCC_INFO 0x%012h, IRQ_STATUS 0x%04h", $realtime,
+             last_symbol, position, tmcc_status, info, interrupts);
+    if (tmcc_status[8:0] !== {1'b1, 8'(position)})
+      report_error($sformatf("TMCC_STATUS 0x%04h after the output hold, with symbol %0d at B%0d the newest decoded",
+                             tmcc_status, last_symbol, position));
+    if (position < TMCC_INFO_LAST) begin
+      if (interrupts[IRQ_TMCC] || info !== info_before)
+        report_error($sformatf("TMCC_INFO 0x%012h and IRQ_STATUS 0x%04h changed by B%0d, before B%0d", info,
+                               interrupts, position, TMCC_INFO_LAST));
+    end
+    else if (position == TMCC_INFO_LAST) begin
+      if (!interrupts[IRQ_TMCC])
+        report_error($sformatf("IRQ_STATUS 0x%04h lacks the TMCC update at B%0d", interrupts, TMCC_INFO_LAST));
+      check_tmcc_info(info, first_frame);
+      info_checked = 1'b1;
+    end
+    else begin
+      report_error($sformatf("symbol %0d at B%0d sent, but none at B%0d", last_symbol, position, TMCC_INFO_LAST));
+      info_checked = 1'b1;
+    end
+    follow_frame("tmcc_hold");
+    if (!gap_seen)
+      after_resync = 1'b1;
+  end
+  if (!gap_seen)
+    report_error($sformatf("no symbol lost in the output hold of %0.2f symbols", hold_ns / SYMBOL_NS));
+  if (!info_checked)
+    report_error($sformatf("case %s ended before B%0d was sent after the output hold", case_name, TMCC_INFO_LAST));
+endtask
+
+// ============================================================================
 // Resets alone in traffic
 // ============================================================================
 task automatic test_resets();

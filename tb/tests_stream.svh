@@ -241,12 +241,16 @@ endtask
 // A run ends at the last symbol of its case, or once it has checked the
 // number of frames given by +frames (counted from the first paired frame
 // where both branches are expected, and after the loss of branch B with
-// +stop_b). Without +frames, the workload ends once it has checked a whole
-// TMCC sync word.
+// +stop_b). Without +frames, the workload and the TMCC hold end once they
+// have checked a whole TMCC sync word.
+function automatic bit checks_sync_word(string test);
+  return test == "workload" || test == "tmcc_hold";
+endfunction
+
 function automatic bit stream_done(string test, int frames_wanted, int frames_at_pairing);
   if (frames_done > 0 && last_symbol == case_symbols - 1)
     return 1'b1;
-  if (test == "workload" && frames_wanted == 0 && sync_checked)
+  if (checks_sync_word(test) && frames_wanted == 0 && sync_checked)
     return 1'b1;
   if (frames_wanted == 0)
     return 1'b0;
@@ -283,7 +287,7 @@ task automatic test_stream(input string test, input string folder);
   void'($value$plusargs("offset_b=%d", expected_offset[1]));
   void'($value$plusargs("hard_percent=%d", hard_percent));
   if (!$value$plusargs("frames=%d", frames_wanted))
-    frames_wanted = (test == "workload") ? 0 : 2;
+    frames_wanted = checks_sync_word(test) ? 0 : 2;
   stop_b = $test$plusargs("stop_b");
   void'($value$plusargs("stop_after=%d", stop_after));
 
@@ -373,8 +377,8 @@ task automatic test_stream(input string test, input string folder);
     report_error($sformatf("%0d symbols sent by both branches, %0d wanted", mirrored_frames, frames_wanted));
   if (stop_b && frames_after_loss == 0)
     report_error("no frame checked after adc_b_clk stopped");
-  if (test == "workload" && frames_wanted == 0 && !sync_checked)
-    report_error("the workload ended before a whole TMCC sync word was decoded");
+  if (checks_sync_word(test) && frames_wanted == 0 && !sync_checked)
+    report_error($sformatf("the %s run ended before a whole TMCC sync word was decoded", test));
   if (finished)
     return;
 
