@@ -1545,10 +1545,14 @@ under the sign-off command. Its runs and what each shows are listed below.
        mid-stream, and branch A is delivered alone
    * - ``freq_range``, ``freq_beyond``
      - Frequency offset at both ends of the range, and beyond it with no lock.
-       After a pad reset the ``freq_beyond`` run plays the ``static_echo``
-       case, 64QAM on both branches through a static, noise-free channel
-       with an echo 18 samples late at 0.65 of the first path's amplitude.
-       Every decision must be right
+       After a pad reset each, the ``freq_beyond`` run then plays three
+       static echo starts, 64QAM on both branches through a static,
+       noise-free channel with an echo 18 samples late at 0.65 of the first
+       path's amplitude (``static_echo``), 18 samples at 0.7
+       (``static_echo_2``) and 17 samples at 0.65 (``static_echo_3``), each
+       with its own path phases. Eight frames from the first after lock are
+       checked, frames sent alone included, and every decision and every
+       sign byte must be right
    * - ``noisy_branch``
      - A 3 dB branch combined with a 25 dB one without loss. Branch A starts
        50 us after branch B, so B's symbols are ready first and wait for
@@ -1617,12 +1621,12 @@ the first paired symbol (two by default, one in ``freq_range`` and
 branches (``mirror`` four in each part). The second cases of the
 ``freq_beyond`` and ``noisy_branch`` runs take the run's own arguments. A
 frame's hard decisions must be right on 99% of the carriers whose expected
-SNR is 32 or more, and on all of them in ``static_echo``. About eleven
+SNR is 32 or more, and on all of them in the static echo starts. About eleven
 symbols pass before the first output after reset (timing lock, two offset
 decisions, and four symbols until every pilot-grid carrier holds a pilot,
 interface specification 3.3),
 and about fourteen at the 7.7 dB of ``weak_single``, so the eight stream
-runs need about 180 ms of simulated time together.
+runs need about 225 ms of simulated time together.
 
 The workload of the run list stops after ten paired frames (symbols 9 to
 18). The time filter takes its Doppler weights once 12 symbols of pilots are
@@ -1634,6 +1638,14 @@ so it is checked by the workload without ``+frames``, which the sign-off
 configuration runs as an extra bench for the coverage and mutant checks. Its
 case starts the frame at symbol 10, so the sync word ends at symbol 26, one
 symbol after the earliest end that a first output at symbol 9 allows.
+
+A second extra bench, ``tmcc_hold``, plays an 82-symbol case in 5 Hz
+fading. Once B17 is decoded and frame sync found, RESET[3] holds the
+output for 2.8 to 3.9 symbols. After every later frame TMCC_STATUS must
+give the frame position of the newest sent symbol, and TMCC_INFO and
+IRQ_STATUS[4] must change first with the frame of B67 and then carry B20 to
+B67. The bits of lost symbols and of the first symbol after them are not
+judged.
 
 The checks planned for parts that are not built yet are listed below.
 

@@ -10,7 +10,7 @@ localparam int MAX_SYMBOLS  = 96;
 localparam int CARRIERS     = 433;
 localparam int DATA_CARRIERS = 384;
 localparam int ADC_SYMBOL   = 4224;
-localparam int WINDOW_BACKOFF_ADC = 16;
+localparam int WINDOW_BACKOFF_ADC = 32;
 
 logic [19:0] adc_a_memory [0:MAX_SAMPLES-1];
 logic [19:0] adc_b_memory [0:MAX_SAMPLES-1];
