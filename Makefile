@@ -52,7 +52,7 @@ ROUTE_SETTINGS  = sed '/^\# Final layout/,$$d' flow/config.mk
 FINAL_SETTINGS  = cat flow/config.mk
 
 FLOW_SCRIPTS = flow/setup.tcl flow/set_rc.tcl
-SYNTH_INPUTS = $(VERILOG_FILES) constraints/func.sdc flow/synth_keep.tcl
+SYNTH_INPUTS = $(VERILOG_FILES) constraints/func.sdc flow/synth_keep.tcl scripts/count_cells.py
 FLOOR_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl \
                flow/pdn.tcl flow/pdn_pads.tcl constraints/func.sdc constraints/flow.sdc $(WORK)/outline.mk
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/place.tcl \

@@ -2,25 +2,24 @@
 # ============================================================================
 # count_cells.py  Cell count by unit and core outline from synthesis
 # ============================================================================
-"""Counts the cells of the synthesized netlist by unit, and sizes the core.
+"""Counts the cells of the synthesized netlist by unit, and writes the core outline.
 
 Logic cells leave out buffers and ties, which the flow strips or adds at will.
-The core is a square sized so that the standard cells (buffers aside, every
-flop counted at the area of its scan twin, which the floorplan swaps in) and
-the macros fill the starting utilization of the core less the north-east
-keep-out, whose side is a quarter of the core's.
+The utilization counts the standard cells (buffers aside, every flop at the
+area of its scan twin, which the floorplan swaps in) and the macros over the
+core less the north-east keep-out, whose side is a quarter of the core's.
 """
 
 import argparse
 import collections
 import json
-import math
 import re
 import sys
 
-UTILIZATION = 0.53
-KEEPOUT_SHARE = 1.0 / 16.0
-GRID = 30.24            # common multiple of the site width and the row height
+# The core keeps the side that the freeze's count gave at 53% utilization
+# (run synth_fifth), a multiple of the site width and the row height, so
+# that later repairs move the utilization and not the outline.
+CORE_SIDE = 2358.72
 CORE_MARGIN = 362.88    # die edge to core: seal ring, bond pad, pad, core ring
 
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
@@ -97,14 +96,6 @@ def classify(kind, macros):
     return "logic"
 
 
-def outline(cell_area, macro_area):
-    """Core side and die side in um for the starting utilization."""
-    usable = (cell_area + macro_area) / UTILIZATION
-    side = math.sqrt(usable / (1.0 - KEEPOUT_SHARE))
-    side = round(side / GRID) * GRID
-    return side, side + 2 * CORE_MARGIN
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
@@ -160,7 +151,7 @@ def main():
 
     print(f"scan flops add {total_area['scan']:.0f} um2")
     cell_area = total_area["logic"] + total_area["tie"] + total_area["scan"]
-    core_side, die_side = outline(cell_area, total_area["macro"])
+    core_side, die_side = CORE_SIDE, CORE_SIDE + 2 * CORE_MARGIN
     keepout = (core_side / 4.0) ** 2
     utilization = (cell_area + total_area["macro"]) / (core_side ** 2 - keepout)
     print(f"core {core_side:.2f} um square, die {die_side:.2f} um, utilization {100 * utilization:.1f}% "
