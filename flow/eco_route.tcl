@@ -86,6 +86,10 @@ close_diode_gaps $block
 source $::env(FLOW_DIR)/global_route.tcl
 source $::env(FLOW_DIR)/eco_guides.tcl
 
+# A cell that a patch round resizes keeps the preferred access points of
+# its old master, which the global router takes as the pin positions: two
+# nets of ECO round 2 in run route_eighth kept guides that reached the old
+# pin and missed the new one by 9 um. The router then uses the pin shapes.
 proc renew_net {block net} {
   set name [$net getName]
   set copy [odb::dbNet_create $block ${name}_renewed]
@@ -97,6 +101,7 @@ proc renew_net {block net} {
     set inst [$iterm getInst]
     set touch [$inst isDoNotTouch]
     $inst setDoNotTouch 0
+    $iterm clearPrefAccessPoints
     $iterm disconnect
     $iterm connect $copy
     $inst setDoNotTouch $touch
