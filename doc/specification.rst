@@ -645,9 +645,10 @@ times that for the synthesized netlist (96,000 cells, against 91,572 at
 the freeze in run ``synth_fifth``). The open item ``cell_count_plan``
 records the count against the first estimate.
 
-The repairs since release 1.0 (run ``bench_seventh``), made cheaper in run
-``synth_sixth``, give 87,633 logic cells and 15,624 flops, and 93,041 cells
-in the synthesized netlist. The outline is unchanged.
+The repairs since release 1.0 (runs ``bench_seventh`` and
+``bench_eighth``) give 88,529 logic cells and 15,790 flops, and 94,026 cells
+in the synthesized netlist. The core keeps the outline of the freeze, where
+they fill 53.7% of the core less the keep-out (run ``bench_eighth``).
 
 3 Memories
 ==========

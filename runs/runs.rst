@@ -430,6 +430,24 @@ parasitics are estimated from placement.
      - 0 (router)
      - 1.412 (aff5110, synthesis)
      - 09fc7a1, aff5110, b8ca1cb
+   * - ``bench_eighth`` (RTL)
+     - bench on the merged mends, synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.423 (1e698e7, synthesis)
+     - 1e698e7, 116af8d
+   * - ``route_eighth``
+     - aff5110: ECO round 1 routed, round 2 stopped; 1e698e7: clock trees
+     - -0.286 (aff5110, trees, bound 2,000); -1.106 (aff5110, ECO round 1 routed); -1.805 (1e698e7, trees)
+     - -1.2; n/a; -238.7
+     - +0.101 after repair; +0.014 (ECO round 1)
+     - n/a
+     - 0 (router, ECO round 1)
+     - 1.423 (1e698e7, synthesis)
+     - aff5110, ddaf687, 28a8872, c0c99e5, 0c0efe6
    * - ``acquisition_second`` (RTL)
      - acquisition time and equalized error on the repaired RTL
      - n/a
@@ -484,6 +502,15 @@ The drift pass's gate enables and division exit taken from registers, the
 global-route step that repairs again on a full route when its incremental
 router stops on overflow, and the mutant check of aff5110 are recorded
 under run ``route_seventh``.
+
+The static echo and TMCC count mends with their tests, the bench's window
+backoff, and the size of the merged RTL with the freeze's outline are
+recorded under run ``bench_eighth``.
+
+The clock-tree repair's iteration bound, the ECO round's stale guides and
+access points and their fixes, the global-route detour after the antenna
+repair, and the clock trees of the merged mends are recorded under run
+``route_eighth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
