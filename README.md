@@ -30,17 +30,19 @@ held past its release by an output hold was mended with them. The scan pad
 budgets are now timed from the `scan_clk` pad (run `sdc_test_second`).
 The repairs first grew the chip past the size check and the die-area goal,
 and were made cheaper again without changing any output (run
-`synth_sixth`).
+`synth_sixth`). Two later faults were mended the same way, each with a
+bench test that failed before its mend (run `bench_eighth`): wrong sign
+bytes in the first frames after lock on a noise-free static echo, and the
+TMCC frame index and TMCC_INFO after symbols lost to an output hold.
 
-The repaired RTL has **not yet been laid out to the end or signed off**.
-The drift pass of the channel estimator's metrics now takes its clock-gate
-enables and its division exit from registers, which brought setup after
-the clock trees to -0.593 ns and on the global routes to -0.780 ns (run
-`route_seventh`). The current RTL has been routed with no violation, and
-the first ECO round's repair sessions ended at +0.050 ns of setup and
-+0.100 ns of hold on the flow's extraction. The routing of that round's
-changes left 154 violations on one net (`fft_out_im[1]`, on Metal4 over an
-SRAM), and no sign-off has run on the current RTL. Every figure below that names c8c621f is of the release 1.0
+The mended RTL has **not yet been laid out to the end or signed off**.
+Laid out to the clock trees at the freeze's outline, it reads -1.805 ns of
+setup at the slow corner after repair, in the shared arithmetic of the
+channel estimators (run `route_eighth`), against -0.286 ns for the RTL
+before the last two mends once the repair's iteration bound was raised.
+The ECO stage now reroutes the changed nets from scratch and checks their
+guides, which took the first ECO round of that earlier RTL to a detailed
+route with no violation. No sign-off has run on the mended RTL. Every figure below that names c8c621f is of the release 1.0
 chip and has not been measured on the current RTL.
 
 On that chip, `make signoff THREADS=8` at c8c621f (run `release_first`)
