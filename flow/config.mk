@@ -72,10 +72,7 @@ export PLACE_DENSITY          = 0.62
 export SLEW_MARGIN            = 23
 export CAP_MARGIN             = 22
 
-# Timing-driven global placement stopped in OpenSTA's required-time search
-# (signal 6 in RequiredCmp::requiredsSave) on the full design, so placement
-# is driven by wire length and routability, and timing is repaired after it.
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 export SKIP_REPORT_METRICS    = 1
