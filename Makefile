@@ -168,7 +168,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 # Routing
 # ----------------------------------------------------------------------------
 GRT_INPUTS   = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/global_route_post.tcl \
-               flow/grt_balance.tcl flow/grt_incremental.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/grt_func_align.tcl flow/reset_tree.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
+               flow/grt_balance.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/grt_func_align.tcl flow/reset_tree.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE

@@ -33,7 +33,6 @@ estimate_parasitics -global_routing
 
 set chain_prefix route_balance
 source $::env(FLOW_DIR)/clock_balance.tcl
-source $::env(FLOW_DIR)/grt_incremental.tcl
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -65,7 +64,7 @@ for {set round 1} {$round <= 5} {incr round} {
     balance::insert_chain {*}$chain
   }
   detailed_placement
-  end_incremental_route "clock balance round $round"
+  global_route -end_incremental
   estimate_parasitics -global_routing
   balance::report "round $round"
   puts "clock balance round $round: measured after [expr {[clock seconds] - $start}] s"

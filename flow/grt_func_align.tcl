@@ -15,7 +15,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/5_1_1_grt.odb
 read_sdc [file join $::env(FLOW_DIR) .. constraints func.sdc]
 source $::env(FLOW_DIR)/setup.tcl
-source $::env(FLOW_DIR)/grt_incremental.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
@@ -84,7 +83,7 @@ foreach group {0 1 2 3} {
   }
 }
 detailed_placement
-end_incremental_route "func clock alignment"
+global_route -end_incremental
 
 # Register arrivals read back in the same session still hold the old
 # latencies, so the check is the worst setup slack and the next session's log.

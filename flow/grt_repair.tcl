@@ -9,7 +9,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 5_1_2_grt.odb 5_1_grt.sdc
-source $::env(FLOW_DIR)/grt_incremental.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set_placement_padding -global \
@@ -31,7 +30,7 @@ global_route -start_incremental
 detailed_placement
 reset_tree::rebuild_all
 detailed_placement
-end_incremental_route "reset trees"
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
@@ -40,7 +39,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-end_incremental_route "slew and load"
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Setup and hold
@@ -67,7 +66,7 @@ repair_design_helper
 repair_timing_helper -setup -max_iterations 500
 global_route -start_incremental
 detailed_placement
-end_incremental_route "setup on the full route"
+global_route -end_incremental
 estimate_parasitics -global_routing
 orfs_write_db $::env(RESULTS_DIR)/5_1_3_grt_setup.odb
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 \
@@ -79,7 +78,7 @@ report_worst_slack -max -digits 3
 repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
-end_incremental_route "hold"
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Antennas and result
