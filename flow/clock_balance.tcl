@@ -161,6 +161,25 @@ proc balance::stages {range low high} {
   return $best
 }
 
+# The centre of two macros' clock pins lies in the channel between them,
+# where the incremental router stopped with GRT-0183 on a chain's nets
+# (1e698e7). Such a chain is moved below the macro row, the side that the
+# macros' pins face.
+proc balance::clear_of_macros {x y} {
+  set reach 100.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      ord::dbu_to_microns $value
+    }] x0 y0 x1 y1
+    if {$y > $y0 && $y < $y1 && $x > $x0 - $reach && $x < $x1 + $reach} {
+      set y [expr {$y0 - 4.0}]
+    }
+  }
+  return [list $x $y]
+}
+
 # A chain of stages ahead of a set of load pins, placed at their centre. The
 # tool appends a number to each name, so the stage just added is found as the
 # driver of the pin that it was put ahead of.
@@ -176,7 +195,7 @@ proc balance::insert_chain {iterms count} {
     set x [expr {$x + [ord::dbu_to_microns $px]}]
     set y [expr {$y + [ord::dbu_to_microns $py]}]
   }
-  set location [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+  set location [clear_of_macros [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
   set name ${::chain_prefix}_[incr chains]
   set cell $::drive_cell
   set ahead [lindex $iterms 0]
