@@ -1,0 +1,111 @@
+.. ===========================================================================
+.. route_ninth.rst  Timing-driven placement and the mutant check of the mends
+.. ===========================================================================
+
+=====================================================================
+Run route_ninth: timing-driven placement, mutants of the merged mends
+=====================================================================
+
+The merged mends of run ``bench_eighth`` (RTL of 1e698e7) were laid out
+again with a larger outline and with timing-driven global placement, and
+the mutant check was run on them. Layout figures are the flow's own at the
+slow corner with the project's wire RC. No sign-off has run on a layout.
+
+1 Mutant check of the merged mends
+==================================
+
+``signoff run signoff/noni_demod.toml --only mutants -j 6`` on the RTL of
+1e698e7 with the bench of 0f2ff6b took 5,681 s:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 5681 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 22 (all): rtl/tmcc_decoder.sv:253: u_tmcc.correlator_start stuck at 1
+                 as the condition of 'if (correlator_start) begin', in the logic of u_tmcc.counted_any
+           note: survivor 28 (all): rtl/tmcc_frame_sync.sv:78: bit 5 of the value after
+                 'if (match) begin' stuck at 0 in 'if (match) begin', in the logic of
+                 u_tmcc.u_frame_sync.frame_index
+
+Survivors 1, 3, 16, 18 and 27 are those of run ``route_seventh``. Survivors
+22 and 28 are new and lie in the logic that the TMCC count mend changed, so
+they call for better tests. The pending row ``noni_demod:mutants:all`` gives
+the count.
+
+2 A larger outline
+==================
+
+To tell the denser core from the mends as the cause of the -1.805 ns after
+the trees in run ``route_eighth``, the same netlist was laid out to the
+trees with the outline rule from before 0c0efe6, a die of 3,114.72 um
+(core 2,388.96 um) against 3,084.48 um. Setup after the trees' repair read
+-0.465 ns (TNS -26.2), worst at ``u_chest_a/u_search/held_im[6]``. That die
+is 9,701,481 um2, over the die-area goal of 9,520,000 um2, so it cannot
+serve. Both runs had the placement's repair add over 11,500 buffers
+(+3.3% and +3.4% of area), so the wire-length placement left the shared
+arithmetic spread on either outline, and where it landed decided the slack.
+
+3 Timing-driven global placement
+================================
+
+The flow had global placement driven by wire length alone, since the
+timing-driven mode once stopped in OpenSTA's required-time search. On the
+installed OpenROAD it ran through on the same netlist and the freeze's
+outline (``GPL_TIMING_DRIVEN = 1``, 62f3e44):
+
+.. code-block:: text
+
+   [INFO GPL-1013] Total timing-driven delta area: 79749.87 (+4.51%)
+   [INFO GPL-1014] Final placement area: 1874944.91 (+5.98%)
+   Took 316 seconds: global_placement -density 0.62 ... -routability_driven -timing_driven
+
+.. list-table:: Same netlist (1e698e7), freeze outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Wire-length placement (``route_eighth``)
+     - Timing-driven placement
+   * - Buffers added by placement's repair
+     - 11,505 (+3.3% area)
+     - 121 (+0.1% area)
+   * - Setup after the trees, before repair
+     - -6.016 ns (TNS -858.2)
+     - -0.567 ns (TNS -2.9)
+   * - Setup after the trees' repair
+     - -1.805 ns (TNS -238.7)
+     - -0.011 ns (TNS -0.0)
+   * - Hold after repair (fast corner)
+     - +0.101 ns
+     - +0.100 ns
+
+Placement and the trees took 13 minutes on four threads.
+
+4 Clock balance on the global routes
+====================================
+
+The global-route step on the timing-driven placement stopped in the third
+round of the shift groups' clock balance:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net route_balance_247_net38942: heap underflow during 3D maze routing.
+   Error: grt_balance.tcl, 71 GRT-0183
+
+The net joins the two stages of a chain ahead of the clock pins of
+``u_chest_b/u_hist0_ram`` and ``u_chest_b/u_hist1_ram``. The chain was
+placed at the centre of those pins, at (1550.4, 718.2) um, inside the 80 um
+channel between the two SRAMs (x 1502.08 to 1582.08 um, y 699.30 to
+890.64 um). A first fix routed the placement in full after the error, in
+the same session, and that route stopped with ``GRT-0171`` (invalid index
+for position (216, 99)), so it was dropped. The balance now moves a chain
+whose centre lies inside a macro's row and within 100 um of the macro to
+4 um below the row, the side that the macros' pins face. Run alone on the
+same database, the five rounds then routed through:
+
+.. code-block:: text
+
+   clock balance before    G0 1.433/0.872  G1 0.831/0.548  G2 1.491/0.946  G3 0.376/0.237 ns (slow/fast spread)
+   clock balance round 5   G0 0.318/0.249  G1 0.318/0.341  G2 0.319/0.368  G3 0.327/0.229 ns (slow/fast spread)
+   clock balance: 1018 stages in 270 chains
