@@ -1622,7 +1622,9 @@ the first paired symbol (two by default, one in ``freq_range`` and
 branches (``mirror`` four in each part). The second cases of the
 ``freq_beyond`` and ``noisy_branch`` runs take the run's own arguments. A
 frame's hard decisions must be right on 99% of the carriers whose expected
-SNR is 32 or more, and on all of them in the static echo starts. About eleven
+SNR is 32 or more, and on all of them in the static echo starts. Until frame
+sync is found, the index in TMCC_STATUS must step by one between the frames
+of two consecutive symbols that share a branch. About eleven
 symbols pass before the first output after reset (timing lock, two offset
 decisions, and four symbols until every pilot-grid carrier holds a pilot,
 interface specification 3.3),

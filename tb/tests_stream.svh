@@ -20,6 +20,10 @@ logic [31:0] tmcc_bits_before = '0;
 logic [8:0]  tmcc_status_before = '0;
 int          tmcc_step_symbols [$];
 int          tmcc_step_shifts  [$];
+int          index_frame      = -1;
+int          index_symbol     = -1;
+int          index_branches   = 0;
+logic [8:0]  index_status     = '0;
 
 function automatic int frame_position(int symbol);
   return (case_frame_position + symbol) % 204;
@@ -49,6 +53,19 @@ task automatic check_tmcc(input logic [31:0] bits, input logic [15:0] tmcc_statu
       report_error($sformatf("TMCC bit of symbol %0d (frame position %0d) decoded as %b, sent %b",
                              symbol, frame_position(symbol), bits[i], tmcc_memory[symbol][0]));
   end
+
+  // Index out of sync
+  // It steps by one between the frames of two consecutive symbols that
+  // share a branch.
+  if (index_frame == frames_done - 1 && frames_since_reset >= 2 && last_symbol == index_symbol + 1
+      && (last_branches & index_branches) != 0 && !tmcc_status[8] && !index_status[8]
+      && int'(tmcc_status[7:0]) != (int'(index_status[7:0]) + 1) % 204)
+    report_error($sformatf("TMCC_STATUS 0x%04h after 0x%04h out of sync, from symbol %0d to %0d",
+                           tmcc_status, 16'(index_status), index_symbol, last_symbol));
+  index_frame    = frames_done;
+  index_symbol   = last_symbol;
+  index_branches = last_branches;
+  index_status   = tmcc_status[8:0];
 
   // The sync word is B1..B16, and the first symbol after a reset has no
   // reference for its differential bit.
@@ -421,6 +438,7 @@ task automatic restart_stream();
   tmcc_status_before = '0;
   tmcc_step_symbols.delete();
   tmcc_step_shifts.delete();
+  index_frame        = -1;
   frame_symbol.delete();
   foreach (frame_kept[symbol])
     frame_kept[symbol] = 1'b0;
