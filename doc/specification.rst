@@ -1642,8 +1642,10 @@ configuration runs as an extra bench for the coverage and mutant checks. Its
 case starts the frame at symbol 10, so the sync word ends at symbol 26, one
 symbol after the earliest end that a first output at symbol 9 allows.
 
-A second extra bench, ``tmcc_hold``, plays an 82-symbol case in 5 Hz
-fading. Once B17 is decoded and frame sync found, RESET[3] holds the
+A second extra bench, ``tmcc_hold``, plays a 98-symbol case in 5 Hz
+fading. Its frame starts at symbol 28, so the index counts past 32 before
+sync is found at symbol 44, even after a first output as late as symbol 11.
+Once B17 is decoded and frame sync found, RESET[3] holds the
 output for 2.8 to 3.9 symbols. After every later frame TMCC_STATUS must
 give the frame position of the newest sent symbol, and TMCC_INFO and
 IRQ_STATUS[4] must change first with the frame of B67 and then carry B20 to

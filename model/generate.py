@@ -67,15 +67,17 @@ def static_echo(delay_samples, amplitude, seed):
 # causal time filter's lag does not hide the feature under test. The
 # workload's frame starts at symbol 10, so that its sync word ends at symbol
 # 26, one symbol after the earliest end that a first output at symbol 9 allows.
-# The TMCC hold case starts its frame at symbol 12, which leaves three
-# symbols for a late lock, and ends two symbols after its B67 at symbol 79.
+# The TMCC hold case starts its frame at symbol 28, so that the frame index
+# counts past 32 before sync is found at symbol 44 even when the first output
+# comes two symbols late, at symbol 11. It ends two symbols after its B67 at
+# symbol 95.
 # The window moves are sent in 16QAM, 5 dB stronger, so that the magnitude
 # bits also check the amplitude of the rotated pilots. The weak branch has
 # 66 LSB rms a rail of signal and 80 LSB of noise at the ADC (7.7 dB a
 # carrier) beside a silent branch B, and its CSI is sent unshifted.
 CASES = {
     "workload":      Case(symbols=29, seed=1000, frame_start=10),
-    "tmcc_hold":     Case(symbols=82, seed=1200, frame_start=12, medium=SLOW_FADING),
+    "tmcc_hold":     Case(symbols=98, seed=1200, frame_start=28, medium=SLOW_FADING),
     "freq_range":    Case(symbols=18, seed=3000, offset_hz=(3000.0, -3000.0), medium=SLOW_FADING),
     "freq_beyond":   Case(symbols=14, seed=4000, offset_hz=(0.0, 5000.0), medium=SLOW_FADING, expected=("a",)),
     "noisy_branch":  Case(symbols=18, seed=5000, snr_db=(25.0, 3.0), medium=SLOW_FADING),

@@ -6,7 +6,7 @@
 // Case files
 // ============================================================================
 localparam int MAX_SAMPLES  = 1 << 19;
-localparam int MAX_SYMBOLS  = 96;
+localparam int MAX_SYMBOLS  = 100;
 localparam int CARRIERS     = 433;
 localparam int DATA_CARRIERS = 384;
 localparam int ADC_SYMBOL   = 4224;
