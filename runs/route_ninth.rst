@@ -33,6 +33,27 @@ Survivors 1, 3, 16, 18 and 27 are those of run ``route_seventh``. Survivors
 they call for better tests. The pending row ``noni_demod:mutants:all`` gives
 the count.
 
+Survivor 28 drops 32 from any index of 32 to 63 while frame sync is not
+found, and no run reached index 32 before sync. The bench now checks that
+the TMCC_STATUS index steps by one between the frames of consecutive
+symbols of a branch out of sync, and the ``tmcc_hold`` case starts its frame
+at symbol 28, so that sync comes at symbol 44. Built with the check's own
+mutant (``+signoff_mutant=28``), the ``tmcc_hold`` run stops with:
+
+.. code-block:: text
+
+   ERROR TMCC_STATUS 0x0000 after 0x001f out of sync, from symbol 40 to 41
+
+Unmutated it passes in 101 ms of simulated time (84 ms before). The run is
+in the extra bench, so the design's own bench, which a release counts,
+still misses 28. Survivor 22 sets ``counted_any`` in frames where no TMCC
+carrier has a reference, whose decoded bit is 0 either way. In debug runs
+of ``alternate`` and ``tmcc_hold`` every register line matched the
+unmutated design. What it does reach is the count of decided bits that can
+drop sync at B16 of the frame after sync, at least 204 symbols on, and the
+skipping of single-branch frames, which the specification does not define,
+so no check was added for it. The mutant check was not run again.
+
 2 A larger outline
 ==================
 
