@@ -194,9 +194,14 @@ late, and an exact peak with an echo of up to 24 samples.
 While tracking, the search spans eight samples either side of the expected
 peak, and a move of one sample follows two decisions whose offsets have the
 same sign. A lock taken on the late part of the plateau is pulled back in the
-first eight decisions after lock, where a peak four or more samples early
-moves the window one sample earlier at once, and six or more two samples.
-Each move travels with its symbol to the channel estimator.
+first eight decisions after lock. There a peak four or more samples early
+moves the window one sample earlier at once, and six or more two samples,
+when the peak before it was also four or more samples early. On a channel
+without echo a single peak of the two-bit correlator can land that early by
+chance, but two in a row rarely do, so such a peak alone moves nothing.
+Each move travels with its symbol to the channel estimator, whose offset
+search takes the move out of its terms (section 2.7), so a move costs no
+offset decision.
 
 The angle of the correlation at the peak gives the fractional frequency
 offset in carriers. The loop takes the angle of the lock peak with gain 1 and
@@ -352,7 +357,10 @@ the common rotation.
 
 The integer offset search compares each symbol with the previous one on the
 TMCC, AC and continual-pilot carriers, whose positions are known, at offsets
-of -3 to +3 carriers. With the fractional estimate covering half a carrier
+of -3 to +3 carriers. A window move turns each carrier by a phase that grows
+across the band, so after a move the metrics unit turns each product back by
+that ramp on the time filter's rotator and multiplier, which are idle during
+the write-back. Such a symbol's terms take 15 cycles more each. With the fractional estimate covering half a carrier
 either way, the tolerated frequency offset is +-3 kHz.
 
 2.6 Combining and output
@@ -435,8 +443,9 @@ following table, once, with the values that verification needs.
        when the offset has the same nonzero sign in two consecutive
        decisions. In the first eight decisions after lock, a valid peak 4 or
        5 samples early moves the window one sample earlier and 6 to 8
-       samples early two samples, at once. The window is samples P-1031 to
-       P-8 of peak P
+       samples early two samples, at once, when the previous decision's
+       peak was valid and 4 or more samples early. The window is samples
+       P-1031 to P-8 of peak P
    * - Fractional frequency
      - 12-step vectoring CORDIC on c at the peak. The loop gain steps 1, 1/2,
        1/4, 1/8 and then stays at 1/16, with the first two decisions after
@@ -462,7 +471,10 @@ following table, once, with the values that verification needs.
        M > B/2, or, from the third accumulated symbol, when A > 2.5 x the
        mean of the other six and A > B/2 (this test takes precedence). Two
        equal nonzero decisions apply a correction, after which two symbols
-       are skipped
+       are skipped. In a symbol whose window moved by w samples, each
+       product Y_n(k) conj(Y_{n-1}(k)) is first rotated by
+       exp(-j 2 pi b w / 1024) at its bin b, so the move leaves the
+       decision valid
    * - Lock
      - Timing lock, the ADC clock alive, and two consecutive valid
        decisions of d = 0. Lost after four symbols without a valid decision,
@@ -478,8 +490,8 @@ following table, once, with the values that verification needs.
        positive or the slope's magnitude reaches 4
    * - Drift rate
      - Cleared while unlocked. Updated from each locked symbol that gives a
-       measurement and has neither a window move nor lost symbols before
-       it: the first is loaded, then gains 1/2, 1/4 and then 1/8
+       measurement and has no lost symbols before it: the first is loaded,
+       then gains 1/2, 1/4 and then 1/8
    * - Common rotation
      - The same terms t(k) in the pairs of carriers (10, 425), (28, 410),
        (161, 277) and (191, 233) give Q = sum(t(k) t(k')). The rotation

@@ -207,11 +207,10 @@ module channel_estimator (
   end
 
   // Drift rate
-  // A symbol with a window move is left out, because its terms carry the
-  // move as well as the drift, and so is one after lost symbols, whose terms
-  // span more than one symbol.
+  // A symbol after lost symbols is left out, because its terms span more
+  // than one symbol.
   assign drift_clear  = (state == SYMBOL_DECIDE) && !lock;
-  assign drift_update = (state == SYMBOL_DECIDE) && lock && (symbol_move == 2'sd0) && (symbol_lost == 4'd0);
+  assign drift_update = (state == SYMBOL_DECIDE) && lock && (symbol_lost == 4'd0);
 
   // Common rotation for the frequency loop
   // A rotation is passed on when the search has just decided d = 0 and no
@@ -388,6 +387,14 @@ module channel_estimator (
   logic signed [15:0] filter_mult_b;
   logic signed [15:0] mult_a;
   logic signed [15:0] mult_b;
+  logic               turn_start;
+  logic signed [15:0] turn_re;
+  logic signed [15:0] turn_im;
+  logic signed [8:0]  turn_bin;
+  logic signed [15:0] turn_moves;
+  logic               turn_done;
+  logic signed [15:0] turned_re;
+  logic signed [15:0] turned_im;
   logic signed [31:0] product;
 
   chest_history u_history (
@@ -449,6 +456,15 @@ module channel_estimator (
     .symbol_start  (symbol_start),
     .symbol_end    (symbol_end),
     .peak_exponent (peak_exponent),
+    .window_move   (symbol_move),
+    .turn_start    (turn_start),
+    .turn_re       (turn_re),
+    .turn_im       (turn_im),
+    .turn_bin      (turn_bin),
+    .turn_moves    (turn_moves),
+    .turn_done     (turn_done),
+    .turned_re     (turned_re),
+    .turned_im     (turned_im),
     .mult_a        (metrics_mult_a),
     .mult_b        (metrics_mult_b),
     .product       (product),
@@ -522,6 +538,14 @@ module channel_estimator (
     .rotation_update   (rotation_done),
     .rotation_clear    (drift_clear),
     .rotation_step     (rotation_step),
+    .turn_start        (turn_start),
+    .turn_re           (turn_re),
+    .turn_im           (turn_im),
+    .turn_bin          (turn_bin),
+    .turn_moves        (turn_moves),
+    .turn_done         (turn_done),
+    .turned_re         (turned_re),
+    .turned_im         (turned_im),
     .hist0_request     (filter_hist0_request),
     .hist0_address     (filter_hist0_address),
     .hist0_read_newest (hist0_read_data[31:0]),
@@ -564,8 +588,9 @@ module channel_estimator (
   // ==========================================================================
   // Shared multiplier
   // ==========================================================================
-  assign mult_a = (state == SYMBOL_FILTER) ? filter_mult_a : metrics_mult_a;
-  assign mult_b = (state == SYMBOL_FILTER) ? filter_mult_b : metrics_mult_b;
+  // The metrics' terms use the filter's rotator after a window move
+  assign mult_a = ((state == SYMBOL_FILTER) || turn_start) ? filter_mult_a : metrics_mult_a;
+  assign mult_b = ((state == SYMBOL_FILTER) || turn_start) ? filter_mult_b : metrics_mult_b;
 
   chest_multiplier u_multiplier (
     .clk       (clk),

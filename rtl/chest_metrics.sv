@@ -19,6 +19,16 @@ module chest_metrics (
   input  logic               symbol_start,
   input  logic               symbol_end,
   input  logic [4:0]         peak_exponent,
+  input  logic signed [1:0]  window_move,
+
+  output logic               turn_start,
+  output logic signed [15:0] turn_re,
+  output logic signed [15:0] turn_im,
+  output logic signed [8:0]  turn_bin,
+  output logic signed [15:0] turn_moves,
+  input  logic               turn_done,
+  input  logic signed [15:0] turned_re,
+  input  logic signed [15:0] turned_im,
 
   output logic signed [15:0] mult_a,
   output logic signed [15:0] mult_b,
@@ -45,10 +55,16 @@ module chest_metrics (
   // Noise job:  steps 0..1 issue re*re and im*im, steps 3..4 add them up.
   // Offset job: P = Ynew conj(Yold) in steps 0..7 (normalised to 12 bits),
   //             P^2 in steps 8..13, one term out at step 14.
+  // After a window move of w samples P carries the ramp exp(j 2 pi b w /
+  // 1024) across the bins, which would scatter the 13 terms of one offset.
+  // The job then holds at step 8 while the time filter's rotator turns P
+  // back by that ramp, so the search and the common rotation see the same
+  // terms as without a move.
   localparam logic [3:0] NOISE_LAST  = 4'd4;
   localparam logic [3:0] OFFSET_LAST = 4'd14;
 
   logic               offset_job;
+  logic               turning;
   logic [3:0]         step;
   logic signed [15:0] new_re;
   logic signed [15:0] new_im;
@@ -56,8 +72,8 @@ module chest_metrics (
   logic signed [15:0] old_im;
   logic signed [31:0] held;
   logic signed [32:0] wide;
-  logic signed [11:0] reduced_re;
-  logic signed [11:0] reduced_im;
+  logic signed [12:0] reduced_re;
+  logic signed [12:0] reduced_im;
   logic signed [11:0] reduced;
   logic signed [23:0] square_re;
   logic [4:0]         reduce_shift;
@@ -81,6 +97,8 @@ module chest_metrics (
       step_next     = '0;
     end else if (job_busy) begin
       step_next = step + 4'd1;
+      if (turning && (step == 4'd8))
+        step_next = step;
       if (step == (offset_job ? OFFSET_LAST : NOISE_LAST))
         job_busy_next = 1'b0;
     end
@@ -115,6 +133,7 @@ module chest_metrics (
       new_im       <= '0;
       old_re       <= '0;
       old_im       <= '0;
+      turn_bin     <= '0;
     end else begin
       offset_job   <= job_offset;
       term_index   <= job_index;
@@ -123,8 +142,26 @@ module chest_metrics (
       new_im       <= job_new_im;
       old_re       <= job_old_re;
       old_im       <= job_old_im;
+      turn_bin     <= signed'(job_carrier - 9'd216);
     end
   end
+
+  // Turn of P after a window move
+  // The rotator gives x exp(+j 2 pi b m / 65536) for m in 1/64 sample, so
+  // m = -64 w takes the move out. Its inputs hold until it is done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      turning <= 1'b0;
+    else if (job_load)
+      turning <= job_offset && (window_move != 2'sd0);
+    else if (turn_done)
+      turning <= 1'b0;
+  end
+
+  assign turn_start = turning && (step == 4'd8);
+  assign turn_re    = 16'(reduced_re);
+  assign turn_im    = 16'(reduced_im);
+  assign turn_moves = -(16'(window_move) <<< 6);
 
   // Operands
   logic signed [15:0] drift_mult_a;
@@ -220,8 +257,8 @@ module chest_metrics (
   assign offset_busy     = job_busy && offset_job;
   assign held_load       = offset_busy && ((step == 4'd3) || (step == 4'd5) || (step == 4'd11) || (step == 4'd13));
   assign wide_load       = offset_busy && ((step == 4'd4) || (step == 4'd6));
-  assign reduced_re_load = offset_busy && (step == 4'd5);
-  assign reduced_im_load = offset_busy && (step == 4'd7);
+  assign reduced_re_load = offset_busy && ((step == 4'd5) || (turning && turn_done));
+  assign reduced_im_load = offset_busy && ((step == 4'd7) || (turning && turn_done));
   assign square_load     = offset_busy && (step == 4'd12);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,15 +320,19 @@ module chest_metrics (
   always_ff @(posedge reduced_re_clk or negedge rst_n) begin
     if (!rst_n)
       reduced_re <= '0;
+    else if (turn_done)
+      reduced_re <= turned_re[12:0];
     else
-      reduced_re <= reduced;
+      reduced_re <= 13'(reduced);
   end
 
   always_ff @(posedge reduced_im_clk or negedge rst_n) begin
     if (!rst_n)
       reduced_im <= '0;
+    else if (turn_done)
+      reduced_im <= turned_im[12:0];
     else
-      reduced_im <= reduced;
+      reduced_im <= 13'(reduced);
   end
 
   always_ff @(posedge square_clk or negedge rst_n) begin

@@ -26,6 +26,15 @@ module chest_time_filter (
   input  logic               rotation_clear,
   input  logic signed [10:0] rotation_step,
 
+  input  logic               turn_start,
+  input  logic signed [15:0] turn_re,
+  input  logic signed [15:0] turn_im,
+  input  logic signed [8:0]  turn_bin,
+  input  logic signed [15:0] turn_moves,
+  output logic               turn_done,
+  output logic signed [15:0] turned_re,
+  output logic signed [15:0] turned_im,
+
   output logic               hist0_request,
   output logic [8:0]         hist0_address,
   input  logic [31:0]        hist0_read_newest,
@@ -309,6 +318,9 @@ module chest_time_filter (
   end
 
   // Rotator
+  // While the filter is idle the offset terms of the estimator's metrics
+  // borrow the rotator, with its multiplier, during the write-back.
+  logic               term_turn;
   logic               rotate_start;
   logic               rotate_done;
   logic signed [15:0] rotated_re;
@@ -317,18 +329,22 @@ module chest_time_filter (
   logic signed [15:0] rotate_mult_b;
 
   assign pilot_rotate = (pilot_move != 16'sd0) || (pilot_turn != 10'd0);
-  assign rotate_start = (state == FILTER_ROTATE) && pilot_rotate;
+  assign rotate_start = ((state == FILTER_ROTATE) && pilot_rotate) || (term_turn && turn_start);
+  assign term_turn    = (state == FILTER_IDLE);
+  assign turn_done    = rotate_done;
+  assign turned_re    = rotated_re;
+  assign turned_im    = rotated_im;
 
   chest_rotator u_rotator (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .start   (rotate_start),
-    .in_re   (pilot_re[pilot_index]),
-    .in_im   (pilot_im[pilot_index]),
-    .bin     (bin),
-    .moves   (pilot_move),
-    .turn    (pilot_turn),
+    .in_re   (term_turn ? turn_re : pilot_re[pilot_index]),
+    .in_im   (term_turn ? turn_im : pilot_im[pilot_index]),
+    .bin     (term_turn ? turn_bin : bin),
+    .moves   (term_turn ? turn_moves : pilot_move),
+    .turn    (term_turn ? 10'd0 : pilot_turn),
     .done    (rotate_done),
     .out_re  (rotated_re),
     .out_im  (rotated_im),

@@ -325,6 +325,7 @@ module gi_correlator (
   logic               settling;
   logic               early_four;
   logic               early_six;
+  logic               early_before;
   logic               rotation_take;
   logic [1:0]         rotation_left;
   logic [1:0]         rotation_skip;
@@ -346,15 +347,18 @@ module gi_correlator (
   // tracking: sign of the measured offset from the predicted peak
   // A lock on the late part of an echo's plateau is pulled back at once in
   // the first eight decisions, where a peak four or more samples early moves
-  // the window one sample earlier, and six or more two samples.
+  // the window one sample earlier, and six or more two samples. The peak
+  // before it must have been four or more samples early as well, because a
+  // single peak of the two-bit correlator on a channel without echo lands
+  // that early by chance.
   assign offset_sign = (best_position == 11'd0) ? 2'sd0 :
                        (best_position <= 11'(SEARCH_HALF)) ? 2'sd1 : -2'sd1;
   assign settling    = settle_left != 3'd0;
   assign early_four  = settling && (best_position > 11'(SEARCH_HALF)) && (best_position <= 11'(SYMBOL - 4));
   assign early_six   = settling && (best_position > 11'(SEARCH_HALF)) && (best_position <= 11'(SYMBOL - 6));
   assign move        = !best_above ? 2'sd0 :
-                       early_six ? -2'sd2 :
-                       early_four ? -2'sd1 :
+                       (early_six && early_before) ? -2'sd2 :
+                       (early_four && early_before) ? -2'sd1 :
                        (offset_sign != 2'sd0 && offset_sign == last_sign) ? offset_sign : 2'sd0;
 
   // common rotation after lock, taken once the estimator has d = 0
@@ -399,6 +403,7 @@ module gi_correlator (
       stale             <= '0;
       skip_angles       <= '0;
       settle_left       <= '0;
+      early_before      <= 1'b0;
       rotation_left     <= '0;
       rotation_skip     <= '0;
       window_ready      <= 1'b0;
@@ -463,6 +468,7 @@ module gi_correlator (
               gear         <= '0;
               stale        <= 2'd2;
               settle_left  <= 3'd7;
+              early_before <= 1'b0;
               rotation_left <= 2'd2;
               rotation_skip <= 2'd0;
             end
@@ -478,6 +484,7 @@ module gi_correlator (
           if (best_above) begin
             misses       <= '0;
             last_sign    <= (move != 2'sd0) ? 2'sd0 : offset_sign;
+            early_before <= early_four;
             pending_move <= move;
             if (stale != 2'd0) begin
               stale <= stale - 2'd1;
@@ -494,8 +501,9 @@ module gi_correlator (
               skip_angles <= skip_angles - 2'd1;
             end
           end else begin
-            misses    <= misses + 2'd1;
-            last_sign <= '0;
+            misses       <= misses + 2'd1;
+            last_sign    <= '0;
+            early_before <= 1'b0;
             if (misses == 2'd3) begin
               locked         <= 1'b0;
               previous_above <= 1'b0;
