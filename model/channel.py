@@ -101,6 +101,8 @@ class Channel:
     sampling_ppm:   float = 0.0
     # fixed path amplitudes at random phases, in place of Rayleigh gains
     fixed_gains:    bool = False
+    # phases of the fixed paths in radians, in place of random ones
+    path_phases:    tuple = ()
     # tones above the band, on transform bins, with their total rms in LSB
     tone_bins:      tuple = ()
     tone_rms:       float = 0.0
@@ -130,7 +132,10 @@ class BranchSignal:
         powers = powers / powers.sum()
         delays = microseconds_to_samples(np.asarray(channel.path_delays_us))
         if channel.fixed_gains:
-            phases = rng.uniform(0, 2 * np.pi, powers.size)
+            if channel.path_phases:
+                phases = np.asarray(channel.path_phases, dtype=float)
+            else:
+                phases = rng.uniform(0, 2 * np.pi, powers.size)
             gains = np.sqrt(powers)[:, None] * np.exp(1j * phases)[:, None] * np.ones(seconds.size)
         else:
             gains = np.array([np.sqrt(p) * fading_gain(seconds, channel.doppler_hz, rng) for p in powers])

@@ -41,6 +41,9 @@ class Case:
     sources:    tuple = ("a", "b")
     signal_rms: float = SIGNAL_RMS
     csi_shift:  int = receiver.CSI_SHIFT
+    # one static path a branch, (delay in ns, phase in rad), in place of the
+    # medium and the branch delay
+    paths:      tuple = ()
 
 
 SLOW_FADING = channel.Channel(doppler_hz=5.0)
@@ -61,6 +64,18 @@ def static_echo(delay_samples, amplitude, seed):
     medium = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0, delay_samples / ofdm.SEGMENT_RATE * 1e6),
                              path_powers_db=(0.0, 20 * np.log10(amplitude)), fixed_gains=True)
     return Case(symbols=22, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), medium=medium, modulation=2)
+
+
+# The clean starts have one static path a branch, no noise and no offsets,
+# in QPSK as CONTROL selects after reset. Their ADC clocks start as the bench
+# says, in step with a broadcast whose sample 0 comes at power-up. A case
+# outlasts the limit of the first paired frame by five symbols or more after
+# the latest clock start, so that a late frame is still timed.
+CLEAN_START_SYMBOLS = 26
+
+
+def clean_start(paths, seed):
+    return Case(symbols=CLEAN_START_SYMBOLS, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), paths=paths)
 
 
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
@@ -86,6 +101,12 @@ CASES = {
     "static_echo":   static_echo(18, 0.65, seed=8000),
     "static_echo_2": static_echo(18, 0.7, seed=8130),
     "static_echo_3": static_echo(17, 0.65, seed=8120),
+    "clean_start_1": clean_start(((1224.2, -1.000), (904.0, -1.972)), seed=10100),
+    "clean_start_2": clean_start(((697.4, -3.052), (1118.2, 1.614)), seed=10200),
+    "clean_start_3": clean_start(((541.3, 2.471), (629.7, 1.386)), seed=10300),
+    "clean_start_4": clean_start(((1216.3, -0.022), (661.9, -2.452)), seed=10403),
+    "clean_start_5": clean_start(((577.8, -1.352), (726.7, -3.020)), seed=11003),
+    "clean_start_6": clean_start(((696.2, -1.719), (1044.3, 1.045)), seed=11015),
     "weak_single":   Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
                           sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
 }
@@ -108,9 +129,16 @@ class Run:
         for index, name in enumerate(("a", "b")):
             if name not in case.sources:
                 continue
+            medium = case.medium
+            delay_us = BRANCH_DELAY_US * index
+            if case.paths:
+                delay_ns, phase = case.paths[index]
+                medium = channel.Channel(doppler_hz=0.0, path_delays_us=(delay_ns / 1000,), path_powers_db=(0.0,),
+                                         fixed_gains=True, path_phases=(phase,))
+                delay_us = 0.0
             branch = channel.Branch(snr_db=case.snr_db[index], frequency_hz=case.offset_hz[index],
-                                    delay_us=BRANCH_DELAY_US * index, seed=case.seed + 11 * (index + 1))
-            self.signals[name] = channel.BranchSignal(branch, case.medium, self.transmitter, waveform,
+                                    delay_us=delay_us, seed=case.seed + 11 * (index + 1))
+            self.signals[name] = channel.BranchSignal(branch, medium, self.transmitter, waveform,
                                                       ofdm.SYMBOL, self.adc_count, ADC_ORIGIN)
         self.front_ends = {name: receiver.BranchFrontEnd(signal) for name, signal in self.signals.items()}
         self.ideal = receiver.IdealReceiver(self.front_ends, self.symbols)
