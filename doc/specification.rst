@@ -1568,7 +1568,15 @@ under the sign-off command. Its runs and what each shows are listed below.
        in the transform queue while its integer correction lands late
    * - ``reset_edges``
      - SPI frames across the end of the pad reset, and ``out_clk`` and the
-       first access at the edges of every reset
+       first access at the edges of every reset. Then six clean starts
+       (``clean_start_1`` to ``clean_start_6``), each a pad reset into QPSK
+       with CONTROL at its reset value and one static path a branch, without
+       noise or offset, at its own path delays (540 to 1,230 ns) and phases.
+       One ADC clock runs from power-up and the other starts 0.49 to 1.72
+       symbols after the release, or both run from power-up, in step with
+       one broadcast. STATUS is read every 1/16 symbol, and lock and the
+       first paired frame must come within the limits of interface
+       specification 3.3, counted as it counts them
    * - ``alternate``
      - Branch B gets branch A's samples 2.6 ms ahead of A, so that no symbol
        finds a partner and the branches send each symbol alone in turn.

@@ -191,7 +191,12 @@ module noni_demod_tb;
       "bist_fault":   test_bist_fault();
       "resets":       test_resets();
       "reset_random": test_reset_random();
-      "reset_edges":  test_reset_edges();
+      "reset_edges": begin
+        test_reset_edges();
+        if (!finished)
+          test_clean_starts();
+      end
+      "clean_starts": test_clean_starts();
       "measure":      test_measure();
       default:        report_fatal($sformatf("unknown test %s", test_name));
     endcase

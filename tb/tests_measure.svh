@@ -1,5 +1,5 @@
 // ============================================================================
-// tests_measure.svh  Acquisition times and equalizer error, clean case
+// tests_measure.svh  Acquisition times and equalizer error, clean cases
 // ============================================================================
 
 localparam real MEASURE_SYMBOL_NS     = ADC_SYMBOL * ADC_PERIOD_NS;
@@ -45,7 +45,9 @@ endfunction
 
 // Frames are timed from the start of the branch that started last
 function automatic real measure_frame_symbols(real when);
-  return measure_symbols(measure_watching[1] ? 1 : 0, when);
+  bit later_b;
+  later_b = measure_watching[1] && (!measure_watching[0] || measure_origin[1] >= measure_origin[0]);
+  return measure_symbols(later_b ? 1 : 0, when);
 endfunction
 
 function automatic bit measure_found_all();
@@ -369,4 +371,112 @@ task automatic test_measure();
                   (case_samples - first_index) / ADC_SYMBOL - frames_wanted[2] - 3);
 
   $display("MEASURE done");
+endtask
+
+// ============================================================================
+// Clean starts
+// ============================================================================
+// Each start is a pad reset into a clean case with CONTROL at its reset
+// value. An ADC clock either runs from power-up, taken as the assertion of
+// the pad reset, or starts the given number of symbols after the release.
+// Every clock plays the case in step with a broadcast whose sample 0 comes
+// at power-up. Lock and the first paired frame are held to the
+// specification's limits, and timing lock is only printed, because the
+// specification lets it run late after false peaks.
+localparam int  CLEAN_STARTS       = 6;
+localparam int  CLEAN_LOCK_LIMIT   = 14;
+localparam int  CLEAN_PAIRED_LIMIT = 18;
+localparam real FROM_POWER_UP      = -1.0;
+
+string clean_cases       [CLEAN_STARTS]    = '{"clean_start_1", "clean_start_2", "clean_start_3", "clean_start_4",
+                                               "clean_start_5", "clean_start_6"};
+real   clean_clock_start [CLEAN_STARTS][2] = '{'{FROM_POWER_UP, 1.60},
+                                               '{FROM_POWER_UP, FROM_POWER_UP},
+                                               '{0.49,          FROM_POWER_UP},
+                                               '{FROM_POWER_UP, 1.12},
+                                               '{FROM_POWER_UP, 1.72},
+                                               '{FROM_POWER_UP, 0.77}};
+
+// The origin of a late branch is the first rising edge of its clock
+task automatic start_late_clocks(input real power_up, input real release_time, input real clock_start [2]);
+  int first;
+  int branch;
+  first = (clock_start[1] >= 0.0 && (clock_start[0] < 0.0 || clock_start[1] < clock_start[0])) ? 1 : 0;
+  for (int order = 0; order < 2; order++) begin
+    branch = order == 0 ? first : 1 - first;
+    if (clock_start[branch] < 0.0)
+      continue;
+    wait_until(release_time + clock_start[branch] * MEASURE_SYMBOL_NS);
+    adc_start(branch, SOURCE_CASE, int'(($realtime - power_up) / ADC_PERIOD_NS));
+    wait (adc_clock_pin[branch] === 1'b1);
+    measure_origin[branch] = $realtime;
+  end
+endtask
+
+function automatic string clean_time(real when, int branch);
+  if (when < 0.0)
+    return "none";
+  return $sformatf("%0.2f", branch < 0 ? measure_frame_symbols(when) : measure_symbols(branch, when));
+endfunction
+
+task automatic clean_start(input string name, input real clock_start [2]);
+  real   power_up;
+  real   release_time;
+  int    limit;
+  string branch_name;
+
+  adc_stop_low(0);
+  adc_stop_low(1);
+  deadline_ns = $realtime + 1.0e6;
+  load_case(name);
+  expected_modulation = case_modulation;
+
+  // Power-up and pad reset
+  power_up     = $realtime;
+  release_time = power_up + PAD_RESET_NS;
+  for (int branch = 0; branch < 2; branch++)
+    if (clock_start[branch] < 0.0)
+      adc_start(branch, SOURCE_CASE, 0);
+  restart_stream();
+  measure_origin = '{release_time, release_time};
+  fork
+    start_late_clocks(power_up, release_time, clock_start);
+  join_none
+
+  // Events until the case runs out, a symbol before its last sample
+  limit = int'($floor((power_up + case_samples * ADC_PERIOD_NS - $realtime) / MEASURE_SYMBOL_NS)) - 1;
+  measure_poll_ns = MEASURE_SYMBOL_NS / 16.0;
+  measure_acquire(name, 0, 1'b1, 1'b1, 1'b0, 1'b1, 0, limit);
+
+  $display("[%t] %s: timing lock A %s B %s, lock A %s B %s (limit %0d), first paired frame %s (limit %0d) symbols",
+           $realtime, name, clean_time(measure_event[0][EVENT_TIMING_LOCK], 0),
+           clean_time(measure_event[1][EVENT_TIMING_LOCK], 1), clean_time(measure_event[0][EVENT_LOCK], 0),
+           clean_time(measure_event[1][EVENT_LOCK], 1), CLEAN_LOCK_LIMIT, clean_time(measure_first_paired, -1),
+           CLEAN_PAIRED_LIMIT);
+
+  // Limits
+  for (int branch = 0; branch < 2; branch++) begin
+    branch_name = branch == 0 ? "A" : "B";
+    if (measure_event[branch][EVENT_LOCK] < 0.0)
+      report_error($sformatf("%s: branch %s not locked within %0d symbols of the release", name, branch_name, limit));
+    else if (measure_symbols(branch, measure_event[branch][EVENT_LOCK]) > CLEAN_LOCK_LIMIT)
+      report_error($sformatf("%s: branch %s locked at %s symbols, beyond %0d", name, branch_name,
+                             clean_time(measure_event[branch][EVENT_LOCK], branch), CLEAN_LOCK_LIMIT));
+  end
+  if (measure_first_paired < 0.0)
+    report_error($sformatf("%s: no paired frame within %0d symbols of the release", name, limit));
+  else if (measure_frame_symbols(measure_first_paired) > CLEAN_PAIRED_LIMIT)
+    report_error($sformatf("%s: first paired frame at %s symbols, beyond %0d", name,
+                           clean_time(measure_first_paired, -1), CLEAN_PAIRED_LIMIT));
+endtask
+
+task automatic test_clean_starts();
+  fork
+    measure_watch_frames();
+  join_none
+  for (int index = 0; index < CLEAN_STARTS; index++) begin
+    if (finished)
+      return;
+    clean_start(clean_cases[index], clean_clock_start[index]);
+  end
 endtask
