@@ -59,8 +59,12 @@ detailed_placement
 # placement ends with none, but detours nets round the transform's SRAM
 # (-2.390 ns against -0.718 ns), so slew, load and setup are repaired again
 # on the full route, whose smaller changes the incremental router then takes.
+# On the timing-driven placement of 1e698e7 the full route still held
+# overflow after 30 iterations, at the macros' edges, so it may run longer and
+# leave some to the repairs that follow. The incremental routes after them
+# stop on any overflow that is left.
 global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 30
+global_route -congestion_iterations 100 -allow_congestion
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup -max_iterations 500
