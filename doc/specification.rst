@@ -657,10 +657,10 @@ times that for the synthesized netlist (96,000 cells, against 91,572 at
 the freeze in run ``synth_fifth``). The open item ``cell_count_plan``
 records the count against the first estimate.
 
-The repairs since release 1.0 (runs ``bench_seventh`` and
-``bench_eighth``) give 88,529 logic cells and 15,790 flops, and 94,026 cells
-in the synthesized netlist. The core keeps the outline of the freeze, where
-they fill 53.7% of the core less the keep-out (run ``bench_eighth``).
+The repairs since release 1.0 (runs ``bench_seventh``, ``bench_eighth``
+and ``bench_ninth``) give 89,086 logic cells and 15,816 flops, and 94,675
+cells in the synthesized netlist. The core keeps the outline of the freeze,
+where they fill 53.9% of the core less the keep-out (run ``bench_ninth``).
 
 3 Memories
 ==========

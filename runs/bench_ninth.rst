@@ -104,7 +104,21 @@ b4509f1. In the same harness, 25 noise-free 64QAM static echo cases of 15
 to 20 samples at 0.6 to 0.7, and the bench's three, each with two seeds,
 gave no wrong sign byte.
 
-4 Weaknesses and what was not run
+4 Size
+======
+
+Synthesis of d755849 (``make synth``) gives 89,086 logic cells and 15,816
+flops against 88,529 and 15,790 on 1e698e7, and 94,675 cells in the
+synthesized netlist against the size check's 96,000. With the freeze's
+outline the starting utilization is 53.9% of the core less the keep-out:
+
+.. code-block:: text
+
+   total           89086   15816     1429144       9
+   buffers 5469 (57551 um2), ties 51, pads 60, macro area 1149694 um2
+   core 2358.72 um square, die 3084.48 um, utilization 53.9% of the core less the keep-out
+
+5 Weaknesses and what was not run
 =================================
 
 - In 5 of the 28 trial starts the first frame of a branch came 0.1 to 0.27
