@@ -22,8 +22,17 @@ lock,design,bench -j 4``:
            note: the runs took 1088 s in all; over 40 s makes gatesim and mutants slow
    figures: bench_symbol_cycles=48275
 
-Coverage, the mutant check and the gate-level simulation were not run in
-this record.
+Coverage was run on the same merge with ``signoff run
+signoff/noni_demod.toml --only coverage -j 3``:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 642 s
+           note: lines: 98.4% by the design's own bench alone, which is what binds at a release
+           note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+
+The mutant check and the gate-level simulation were not run in this
+record.
 
 1 Test
 ======

@@ -448,6 +448,24 @@ parasitics are estimated from placement.
      - 0 (router, ECO round 1)
      - 1.423 (1e698e7, synthesis)
      - aff5110, ddaf687, 28a8872, c0c99e5, 0c0efe6
+   * - ``bench_ninth`` (RTL)
+     - bench on the acquisition mend, synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.429 (d755849, synthesis)
+     - b4509f1, d755849
+   * - ``route_ninth``
+     - ROUTE_NINTH_STAGE
+     - ROUTE_NINTH_WNS
+     - ROUTE_NINTH_TNS
+     - ROUTE_NINTH_HOLD
+     - ROUTE_NINTH_OVERFLOW
+     - n/a
+     - 1.423 (1e698e7, synthesis); 1.429 (d755849, synthesis)
+     - 62f3e44, a86e9a3, ROUTE_NINTH_COMMITS
    * - ``acquisition_second`` (RTL)
      - acquisition time and equalized error on the repaired RTL
      - n/a
@@ -511,6 +529,14 @@ The clock-tree repair's iteration bound, the ECO round's stale guides and
 access points and their fixes, the global-route detour after the antenna
 repair, and the clock trees of the merged mends are recorded under run
 ``route_eighth``.
+
+The clean-signal acquisition mend with the six clean starts of the bench,
+and the size of the mended RTL, are recorded under run ``bench_ninth``.
+
+The mutant check of the merged mends and the tests for its new survivors,
+the trial of a larger outline, timing-driven global placement, the balance
+chain in a macro channel and the layout of the mended RTL are recorded
+under run ``route_ninth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.

@@ -33,16 +33,17 @@ and were made cheaper again without changing any output (run
 `synth_sixth`). Two later faults were mended the same way, each with a
 bench test that failed before its mend (run `bench_eighth`): wrong sign
 bytes in the first frames after lock on a noise-free static echo, and the
-TMCC frame index and TMCC_INFO after symbols lost to an output hold.
+TMCC frame index and TMCC_INFO after symbols lost to an output hold. The
+echo mend slowed acquisition on a clean signal past the limits of
+interface specification 3.3. That was mended in turn, with six clean
+starts in the bench timed against those limits (run `bench_ninth`).
 
 The mended RTL has **not yet been laid out to the end or signed off**.
-Laid out to the clock trees at the freeze's outline, it reads -1.805 ns of
-setup at the slow corner after repair, in the shared arithmetic of the
-channel estimators (run `route_eighth`), against -0.286 ns for the RTL
-before the last two mends once the repair's iteration bound was raised.
-The ECO stage now reroutes the changed nets from scratch and checks their
-guides, which took the first ECO round of that earlier RTL to a detailed
-route with no violation. No sign-off has run on the mended RTL. Every figure below that names c8c621f is of the release 1.0
+Global placement is now timing-driven. On the RTL of 1e698e7 at the
+freeze's outline this took setup after the clock trees from -1.805 ns to
+-0.011 ns, and -0.319 ns on the global routes after repair (run
+`route_ninth`). GLOBAL_ROUTE_PLACEHOLDER No sign-off has run on the
+mended RTL. Every figure below that names c8c621f is of the release 1.0
 chip and has not been measured on the current RTL.
 
 On that chip, `make signoff THREADS=8` at c8c621f (run `release_first`)
@@ -69,15 +70,15 @@ commits between them change only documents and records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 45,338 | `signoff run --only lock,design,bench`, runs `synth_sixth`, `route_seventh` | 231929e, aff5110 |
-| Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the eight mended faults | `signoff run --only lock,design,bench`, runs `bench_seventh`, `synth_sixth`, `route_seventh` | b56a24f, 231929e, aff5110 |
+| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 48,275 | `signoff run --only lock,design,bench`, run `bench_ninth` | d755849 |
+| Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the mended faults and six clean starts timed against interface specification 3.3 | `signoff run --only lock,design,bench`, run `bench_ninth` | d755849 |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 25 of 30 over all modules (83.3%, a pending row) and 19 of 20 in control logic (95.0%) by the design's own bench; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `route_seventh`; run `release_first` | aff5110; c8c621f |
-| Coverage | 90% of lines and of branches | 98.6% of lines, 97.5% of branches by the design's own bench (`signoff run --only coverage`) | run `route_seventh` | aff5110 |
-| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 87,718 logic cells with the repairs, every register kept for the `rtl` check (86,264 at the freeze) | run `route_seventh`; `synth_fifth` | aff5110; 4d1ca76 |
-| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 93,143 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `route_seventh`; run `release_first` | aff5110; c8c621f |
-| Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the synthesized RTL's outline is the 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `synth_sixth`, `release_first` | 231929e, c8c621f |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | repaired RTL: -0.593 ns after the clock trees and -0.780 ns on the global routes after repair (placement and global-route estimates), -2.291 ns in the global-route step's last estimate after the antenna repair; release 1.0: -0.584 ns and -0.424 ns, 2.1 ns of whose worst path was a chain of rebuffer cells that the repair strung | run `route_seventh`; runs `route_fourth`, `route_fifth` | aff5110, b8ca1cb; ce47853, fdc63cf |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 23 of 30 over all modules (76.7%, a pending row) and 19 of 20 in control logic (95.0%) by the design's own bench on the RTL of 1e698e7; survivor 28 is now caught by the extra bench's `tmcc_hold` run, not rerun; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `route_ninth`; run `release_first` | 0f2ff6b; c8c621f |
+| Coverage | 90% of lines and of branches | 98.4% of lines, 97.4% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items, 642 s) | run `bench_ninth` | d755849 |
+| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 89,086 logic cells with the mends, every register kept for the `rtl` check (86,264 at the freeze) | run `bench_ninth`; `synth_fifth` | d755849; 4d1ca76 |
+| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,675 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `bench_ninth`; run `release_first` | d755849; c8c621f |
+| Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | SETUP_PLACEHOLDER | run `route_ninth`; runs `route_fourth`, `route_fifth` | SETUP_COMMITS; ce47853, fdc63cf |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
