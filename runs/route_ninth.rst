@@ -130,3 +130,28 @@ same database, the five rounds then routed through:
    clock balance before    G0 1.433/0.872  G1 0.831/0.548  G2 1.491/0.946  G3 0.376/0.237 ns (slow/fast spread)
    clock balance round 5   G0 0.318/0.249  G1 0.318/0.341  G2 0.319/0.368  G3 0.327/0.229 ns (slow/fast spread)
    clock balance: 1018 stages in 270 chains
+
+5 Global routes of the timing-driven placement
+==============================================
+
+With the balance fix, the global-route step on 1e698e7 ran on to the
+repair on the global routes. Its first setup repair, on the incremental
+routes, ended at -0.319 ns (TNS -11.3). The full route that the step then
+makes, kept from aff5110 where the incremental router had stopped on
+overflow, stopped after 30 iterations with GRT-0116 at the macros' edges.
+The same placement before the repairs routes in full with no overflow
+(0 of 4,190,256 resources, 26.6% in use). The full route may now take 100
+iterations and leave overflow to the incremental routes of the repairs
+after it, which stop on any that is left (b410c29). Rerun so, the step
+read after the full route and its repairs:
+
+.. code-block:: text
+
+   final | ... | -0.694 | -54.4 | -65.4 | 373 | u_chest_b/u_search/re_larger/D
+   tns max -59.594
+   worst slack max -0.814
+   hold final | ... | 0.100 | 0.000 | u_chest_b/u_stream/stream_h_im[1]/D
+
+The full route costs about 0.5 ns against the incremental routes, as it
+did on aff5110. A script edited under the running session then stopped it
+before the antenna repair, so this run has no routed database.
