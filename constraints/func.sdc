@@ -118,8 +118,10 @@ foreach other {adc_a_clk adc_b_clk spi_sclk} {
 }
 
 # The ADC and SPI clocks meet each other only at chain links into SCD, which
-# is not read outside shift. Those links keep the same bound.
-foreach {from to} {adc_a_clk spi_sclk spi_sclk adc_a_clk adc_b_clk spi_sclk spi_sclk adc_b_clk} {
+# is not read outside shift. Those links keep the same bound. The chains are
+# stitched by position, so the two ADC clocks share one exception each way,
+# which holds whichever of them a placement links to the SPI clock.
+foreach {from to} {{adc_a_clk adc_b_clk} spi_sclk spi_sclk {adc_a_clk adc_b_clk}} {
   set_max_delay 8.203 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }

@@ -24,8 +24,12 @@ estimate_parasitics -global_routing
 # global routes (run route_fourth), so the trees are built again by position.
 # insert_buffer legalizes each new cell at once, and stopped with signal 8
 # in the detailed placer (pointOffMacro) until the placer had run in the
-# session, so it runs first.
+# session, so it runs first. With global-route parasitics, insert_buffer on
+# a reset net whose buffers had just been taken out stopped with GRT-0703
+# (no route segment at a pin) on the mended RTL of d755849, so the trees are
+# built on placement parasitics.
 source $::env(FLOW_DIR)/reset_tree.tcl
+estimate_parasitics -placement
 global_route -start_incremental
 detailed_placement
 reset_tree::rebuild_all
