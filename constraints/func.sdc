@@ -109,19 +109,15 @@ if {![info exists merged_modes]} {
 # The ADC and SPI clocks are asynchronous to clk. Every crossing goes through
 # a synchronizer or a held register qualified by one, so each path is bounded
 # by one clk period from launch to capture, clock latency aside, and has no
-# hold check.
-foreach other {adc_a_clk adc_b_clk spi_sclk} {
-  set_max_delay 8.203 -ignore_clock_latency -from [get_clocks $other] -to [get_clocks clk]
-  set_max_delay 8.203 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks $other]
-  set_false_path -hold -from [get_clocks $other] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks $other]
-}
-
-# The ADC and SPI clocks meet each other only at chain links into SCD, which
-# is not read outside shift. Those links keep the same bound. The chains are
-# stitched by position, so the two ADC clocks share one exception each way,
-# which holds whichever of them a placement links to the SPI clock.
-foreach {from to} {{adc_a_clk adc_b_clk} spi_sclk spi_sclk {adc_a_clk adc_b_clk}} {
+# hold check. The ADC and SPI clocks meet each other only at chain links into
+# SCD, which is not read outside shift, and those links keep the same bound.
+# The chains are stitched by position, so a placement may link them in one
+# direction only. Each exception therefore also takes the crossing to or
+# from clk, which every placement has, so that none is left without a path.
+foreach {from to} {{adc_a_clk adc_b_clk} {clk spi_sclk}
+                   {clk spi_sclk}           {adc_a_clk adc_b_clk}
+                   spi_sclk                 clk
+                   clk                      spi_sclk} {
   set_max_delay 8.203 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
