@@ -155,3 +155,26 @@ read after the full route and its repairs:
 The full route costs about 0.5 ns against the incremental routes, as it
 did on aff5110. A script edited under the running session then stopped it
 before the antenna repair, so this run has no routed database.
+
+A trial copy of the repair script then made the full route conditional on
+the incremental route's overflow. On the same database the incremental
+route after the first setup repair ended with none, so no full route was
+made, and the step read:
+
+.. code-block:: text
+
+   setup repair: the incremental route ended with no overflow
+   tns max -31.954
+   worst slack max -0.881
+   hold final | ... | 0.102 | 0.000 | u_corr_b/u_delay_ram/read_done/SCD
+   [INFO GRT-0012] Found 252 antenna violations.
+   [INFO GRT-0302] Inserted 231 jumpers for 181 nets.
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max -1.481
+   worst slack min 0.092
+
+The repair's own view of -0.319 ns read -0.881 ns once the changed nets
+were routed, and the antenna repair's jumpers and diodes took it to -1.481
+ns, as the detour after the antenna repair did in run ``route_eighth``.
+Neither was traced further in this run, and the conditional full route was
+not committed.
