@@ -178,3 +178,59 @@ were routed, and the antenna repair's jumpers and diodes took it to -1.481
 ns, as the detour after the antenna repair did in run ``route_eighth``.
 Neither was traced further in this run, and the conditional full route was
 not committed.
+
+6 Layout of the mended RTL
+==========================
+
+The RTL of d755849 (run ``bench_ninth``) was run with ``make grt
+THREADS=4`` on the timing-driven placement and the freeze's outline.
+
+.. code-block:: text
+
+   3_4 repair final | +0.1% | 38 | 109 | 108 | 0
+   0*    | ... | -0.754 | -5.8 | -20.2 | 84 | u_chest_a/u_search/held_re[19]/D
+   final | ... |  0.024 |  0.0 |   0.0 |  2 | u_chest_a/u_search/held_re[17]/D
+   hold final (slow) | 0 | 247 | 0 | +0.6% | -1.836 | -20.119 | u_out/read_pointer[3]/RESET_B
+   hold final (fast) | 0 | 1944 | 0 | +1.0% | 0.100 | 0.000 | u_finterp/u_history_b/window[142]/SCD
+
+Setup after the trees meets the target. The slow corner's hold repair left
+the removal checks of 13 ``u_out`` registers from the core reset
+(``u_clkrst/u_sync_core/release_q``) at up to -1.836 ns. The output
+register clock arrives 6.814 ns after its edge there, against 3.286 ns for
+the synchronizer's clk, and the same reset path has 0.892 ns of recovery
+slack in shift, from ``scan_clk'`` to ``scan_clk``, so no delay on the
+path can meet both. On the timing-driven placement of 1e698e7 the output
+clock arrived at 5.805 ns against 3.739 ns and the removal met by 1.027
+ns. The cause, the output clock's latency against clk, was not mended in
+this run.
+
+The global-route step then stopped in the reset-tree rebuild:
+
+.. code-block:: text
+
+   reset tree rst_mrc_n                  929 sinks,  158 buffers taken out
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: grt_repair.tcl, 31 GRT-0703
+
+``insert_buffer`` under global-route parasitics looked up the route of a
+reset net whose buffers had just been taken out. The trees are now built on
+placement parasitics, and the repair step was started again on the same
+database.
+
+The CI's flow through global placement on this RTL (``make place-global
+THREADS=2``, ``make check-floorplan-global``, ``make early-global``) passed
+the floorplan's 162 checks, and the early sign-off failed ``exceptions``:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 134 s
+           fail paths: 2 of 23 exceptions match no path in any mode: set_max_delay at
+           constraints/func.sdc:123 from constraints/func.sdc:122, set_false_path at
+           constraints/func.sdc:124 from constraints/func.sdc:122
+
+The chains are stitched by position, and on this placement one pair of
+the ADC and SPI clocks has no chain link. Grouping the two ADC clocks in
+one exception each way still failed, in one direction. Each exception
+between the ADC and SPI clocks now also takes the crossing to or from clk,
+with which it shares the bound and the hold waiver, so that every placement
+leaves it a path.

@@ -41,8 +41,11 @@ starts in the bench timed against those limits (run `bench_ninth`).
 The mended RTL has **not yet been laid out to the end or signed off**.
 Global placement is now timing-driven. On the RTL of 1e698e7 at the
 freeze's outline this took setup after the clock trees from -1.805 ns to
--0.011 ns, and -0.319 ns on the global routes after repair (run
-`route_ninth`). GLOBAL_ROUTE_PLACEHOLDER No sign-off has run on the
+-0.011 ns (run `route_ninth`). The mended RTL reads +0.024 ns after the clock trees, but
+at the slow corner the removal checks of `u_out` from the core reset miss by
+up to 1.836 ns, against a recovery slack of 0.892 ns in shift on the same
+path. On the global routes, 1e698e7 reads -0.814 ns after repair, and
+-1.481 ns after the antenna repair in a trial. No sign-off has run on the
 mended RTL. Every figure below that names c8c621f is of the release 1.0
 chip and has not been measured on the current RTL.
 
@@ -78,7 +81,7 @@ commits between them change only documents and records.
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 89,086 logic cells with the mends, every register kept for the `rtl` check (86,264 at the freeze) | run `bench_ninth`; `synth_fifth` | d755849; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,675 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `bench_ninth`; run `release_first` | d755849; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | SETUP_PLACEHOLDER | run `route_ninth`; runs `route_fourth`, `route_fifth` | SETUP_COMMITS; ce47853, fdc63cf |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | mended RTL, timing-driven placement: +0.024 ns after the clock trees (placement estimates); 1e698e7: -0.011 ns after the trees, -0.814 ns on the global routes after repair, -1.481 ns after the antenna repair in a trial; release 1.0: -0.584 ns and -0.424 ns | run `route_ninth`; runs `route_fourth`, `route_fifth` | d755849, 1e698e7; ce47853, fdc63cf |
 | Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
