@@ -234,3 +234,13 @@ one exception each way still failed, in one direction. Each exception
 between the ADC and SPI clocks now also takes the crossing to or from clk,
 with which it shares the bound and the hold waiver, so that every placement
 leaves it a path.
+
+With that change the same CI flow, run again from a clean build folder at
+two threads, passed:
+
+.. code-block:: text
+
+   check_floorplan: 162 passed, 0 failed
+   PASS  constrained  33 of 33 items passed, 92 s
+   PASS  sdc          42 of 42 items passed, 92 s
+   PASS  exceptions   3 of 3 items passed, 92 s

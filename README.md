@@ -112,7 +112,7 @@ Closed:
 
 - The full-size RTL of every unit, with the nine macros and the pad ring, frozen at the fifth round, with the SPI target's release from the pad reset and the eight design faults of run `bench_seventh` mended since.
 - The specification, the interface specification, the integration notes with the pad list, and the review table in `doc/`.
-- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, each mended fault with a test that failed before its repair, and 98.6% line and 97.5% branch coverage from the design's own bench.
+- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, each mended fault with a test that failed before its mend, six clean starts timed against interface specification 3.3, and 98.4% line and 97.4% branch coverage from the design's own bench (run `bench_ninth`).
 - Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check.
 - The flow from synthesis to the final GDS with seal ring and fill, the ECO stage and the hand-off views in make.
 - Synthesis that keeps every register, so that sign-off's `rtl` check proves the final netlist equal to the RTL.
@@ -126,22 +126,23 @@ Open, one row each in `signoff/pending` with its figure:
 |---|---|
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
-| `placed_setup_within_5pct` | repaired RTL: -0.593 ns after the clock trees and -0.780 ns on the global routes after repair (aff5110, run `route_seventh`); release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
-| `noni_demod:mutants:all` | 25 of 30 mutants caught on aff5110 against 26, 19 of 20 in control logic (run `route_seventh`). Survivors 3, 18 and 27 changed no frame or register line in the runs repeated with them; 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB |
-| `cell_count_plan` | 87,718 logic cells with the repairs (run `route_seventh`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
+| `placed_setup_within_5pct` | timing-driven placement: +0.024 ns after the clock trees on the mended RTL (d755849), -0.011 ns on 1e698e7 against -1.805 ns with wire-length placement; 1e698e7 on the global routes -0.814 ns after repair and -1.481 ns after the antenna repair in a trial (run `route_ninth`); release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
+| `noni_demod:mutants:all` | 23 of 30 mutants caught on the RTL of 1e698e7 against 26, 19 of 20 in control logic (run `route_ninth`). Survivor 28 is now caught by the extra bench's `tmcc_hold` run, not by the design's own bench; 22 changes nothing the specification defines within the bench's reach; 3, 18 and 27 changed no frame or register line in the runs repeated with them; 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB. The check was not run again after the new test |
+| `cell_count_plan` | 89,086 logic cells with the mends (run `bench_ninth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 
 Open without a row:
 
-- The repaired RTL's layout and its sign-off. `make eco` on the current RTL routed the chip with no violation. Its first ECO round had repaired every session (+0.050 ns setup at the slow corner, +0.100 ns hold at the fast corner, on the flow's extraction) but the routing of its changes left 154 violations, all on the net `fft_out_im[1]` on Metal4 over `u_cap_b/u_ram`, whose cause was not found. The patch rounds, `make signoff`, the shift record and the hand-off views have not run on it, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip (run `route_seventh`).
+- The mended RTL's layout and its sign-off. With timing-driven placement it reaches the clock trees with setup met, but the slow corner's removal checks of `u_out` from the core reset miss by up to 1.836 ns, which no delay on that path can mend while its shift recovery holds 0.892 ns, so the output clock's latency against clk must come down. Its global-route step stopped in the reset-tree rebuild (GRT-0703), which is now built on placement parasitics, and was started again. On 1e698e7, setup on the global routes after the antenna repair read -1.481 ns in a trial. Detailed routing, the ECO rounds, `make signoff`, the shift record and the hand-off views have not run on the mended RTL, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth` (run `route_ninth`).
 - Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
-- Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`).
+- Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`). After the acquisition mend, the first frame of a branch came up to 0.27 symbol later than before the echo mend in 5 of 28 trial starts, one echo start at 20 samples and 0.7 sent a first frame with 4 wrong magnitude bits, and `bench_symbol_cycles` rose from 45,702 to 48,275 for a cause not traced (run `bench_ninth`).
+- The timing-driven placement left the CI's early check with an exception between the ADC and SPI clocks that matched no path, because the chains are stitched by position. Each such exception now also takes the crossing with clk, and the early check passes all 3 exception items on that placement (run `route_ninth`).
 
 Besides these, the bench takes about 580 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
-to reach its first frame (run `release_first`); the runs took 479 s in all on the current RTL (run `route_seventh`). CI runs the bench, mutant and
+to reach its first frame (run `release_first`); the runs took 1,088 s in all on the current RTL (run `bench_ninth`). CI runs the bench, mutant and
 coverage checks side by side with the flow through global placement, and
-took 1,723 s on the last landing (3846241) against its aim of 20 minutes.
+took 2,814 s on the last landing (0f2ff6b) against its aim of 20 minutes.
 It is bound by the mutant check, which took 9,659 s into `make signoff` on
 eight threads (run `release_first`). Hold in capture at the fast corner is
 met by 0.011 ns only, the thinnest margin on the chip.
