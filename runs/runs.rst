@@ -458,14 +458,14 @@ parasitics are estimated from placement.
      - 1.429 (d755849, synthesis)
      - b4509f1, d755849
    * - ``route_ninth``
-     - ROUTE_NINTH_STAGE
-     - ROUTE_NINTH_WNS
-     - ROUTE_NINTH_TNS
-     - ROUTE_NINTH_HOLD
-     - ROUTE_NINTH_OVERFLOW
+     - 1e698e7: global routes with the antenna repair (trial); d755849: clock trees, repair on the global routes
+     - -0.011 (1e698e7, trees); -0.814 (1e698e7, global routes); -1.481 (1e698e7, antenna repair, trial); +0.024 (d755849, trees)
+     - -0.0; -59.6; n/a; 0.0
+     - +0.100 (1e698e7); -1.836 removal at the slow corner (d755849, u_out)
+     - 0 (1e698e7, full route before repair)
      - n/a
      - 1.423 (1e698e7, synthesis); 1.429 (d755849, synthesis)
-     - 62f3e44, a86e9a3, ROUTE_NINTH_COMMITS
+     - 62f3e44, a86e9a3, b410c29, 3b9e760, 9044f31
    * - ``acquisition_second`` (RTL)
      - acquisition time and equalized error on the repaired RTL
      - n/a
