@@ -41,6 +41,8 @@ class Case:
     sources:    tuple = ("a", "b")
     signal_rms: float = SIGNAL_RMS
     csi_shift:  int = receiver.CSI_SHIFT
+    # delay added to every path of each branch
+    branch_delays_us: tuple = (0.0, BRANCH_DELAY_US)
 
 
 SLOW_FADING = channel.Channel(doppler_hz=5.0)
@@ -109,7 +111,7 @@ class Run:
             if name not in case.sources:
                 continue
             branch = channel.Branch(snr_db=case.snr_db[index], frequency_hz=case.offset_hz[index],
-                                    delay_us=BRANCH_DELAY_US * index, seed=case.seed + 11 * (index + 1))
+                                    delay_us=case.branch_delays_us[index], seed=case.seed + 11 * (index + 1))
             self.signals[name] = channel.BranchSignal(branch, case.medium, self.transmitter, waveform,
                                                       ofdm.SYMBOL, self.adc_count, ADC_ORIGIN)
         self.front_ends = {name: receiver.BranchFrontEnd(signal) for name, signal in self.signals.items()}

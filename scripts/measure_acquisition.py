@@ -6,6 +6,7 @@
 import argparse
 import concurrent.futures
 import json
+import math
 import os
 import pathlib
 import re
@@ -22,55 +23,128 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
+import numpy as np  # noqa: E402
+
 import channel  # noqa: E402
 import generate  # noqa: E402
+import ofdm  # noqa: E402
 from liberty_models import cell_model, read_liberty  # noqa: E402
 
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = [KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
            KIT / "sg13g2_io" / "lib" / "sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+INTERFACE = ROOT / "doc" / "interface.rst"
 
 CORE_PERIOD_NS = 8.203
-RUN_TIMEOUT_S = 1200
+RUN_TIMEOUT_S = 1800
 MODULATIONS = {0: "QPSK", 1: "16QAM", 2: "64QAM"}
 GRID_STEP = {0: 64, 1: 32, 2: 16}
-KINDS = {"reset": "pad reset release", "clock_alone": "ADC clock start, other branch stopped",
+KINDS = {"reset": "pad reset release, both ADC clocks running",
+         "late": "pad reset release, one ADC clock later",
+         "clock_alone": "ADC clock start, other branch stopped",
          "clock_beside": "ADC clock start, other branch locked"}
 
 # Event lines that each start must give: STATUS events once per branch
 # started, the first frame and the first paired frame once
 EVENTS = {"reset":        {"timing_lock": 2, "lock": 2, "frame": 1, "paired": 1},
+          "late":         {"timing_lock": 2, "lock": 2, "frame": 1, "paired": 1},
           "clock_alone":  {"timing_lock": 1, "lock": 1, "frame": 1},
           "clock_beside": {"timing_lock": 1, "lock": 1, "paired": 1}}
 
 # Frames printed after the events of each start
-FRAMES = {"reset": 12, "clock_alone": 4, "clock_beside": 6}
+FRAMES = {"reset": 12, "late": 8, "clock_alone": 4, "clock_beside": 6}
 
 # ----------------------------------------------------------------------------
-# Clean static cases
+# Static cases
 # ----------------------------------------------------------------------------
-# One path, no fading, no carrier or sampling offset and 90 dB SNR, so the
-# 10-bit ADC's rounding is the only noise. Each seed draws its own data,
-# noise and constant channel gain of each branch.
+# One path without fading and no carrier or sampling offset. The clean set
+# has 90 dB SNR, so the 10-bit ADC's rounding is its only noise, and is
+# judged against the interface specification. The noisy set has 28 dB and
+# gives the Doppler class of a static channel with noise. Each seed draws
+# the path delay of each branch over half the guard, and the model draws
+# the path phase, data and noise of each branch.
 CASE_SYMBOLS = 60
-CLEAN = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0,), path_powers_db=(0.0,))
+NOISY_SNR_DB = 28.0
+DELAY_RANGE = 16.0
+STATIC = channel.Channel(doppler_hz=0.0, path_delays_us=(0.0,), path_powers_db=(0.0,), fixed_gains=True)
 
 
-def clean_case(modulation, seed):
-    return generate.Case(symbols=CASE_SYMBOLS, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0),
-                         medium=CLEAN, modulation=modulation)
+def samples_to_us(samples):
+    return samples / ofdm.SEGMENT_RATE * 1e6
 
 
-def write_cases(work, seeds):
-    runs = []
-    for modulation in MODULATIONS:
-        for index in range(seeds):
-            seed = 100 * (modulation + 1) + index + 1
-            name = f"clean_{MODULATIONS[modulation].lower()}_{seed}"
-            run = generate.Run(clean_case(modulation, seed))
+def static_case(modulation, seed, snr_db):
+    delays = np.random.default_rng(seed).uniform(0.0, DELAY_RANGE, 2)
+    case = generate.Case(symbols=CASE_SYMBOLS, seed=seed, snr_db=(snr_db, snr_db), offset_hz=(0.0, 0.0),
+                         medium=STATIC, modulation=modulation,
+                         branch_delays_us=tuple(samples_to_us(delay) for delay in delays))
+    return case, delays
+
+
+def write_cases(work, seeds, noisy):
+    sets = [("clean", modulation, 90.0, seeds) for modulation in MODULATIONS]
+    sets.append(("noisy", 0, NOISY_SNR_DB, noisy))
+    cases = []
+    for label, modulation, snr_db, count in sets:
+        for index in range(count):
+            seed = (1000 if label == "clean" else 11000) * (modulation + 1) + 2 * index + 1
+            name = f"{label}_{MODULATIONS[modulation].lower()}_{seed}"
+            case, delays = static_case(modulation, seed, snr_db)
+            run = generate.Run(case)
             generate.write_case(str(work / "tests" / "cases" / name), run, run.expected())
-            runs.append((name, modulation, seed))
-    return runs
+            phases = [math.degrees(np.angle(run.signals[branch].gains[0][0])) for branch in ("a", "b")]
+            cases.append(dict(name=name, set=label, modulation=modulation, seed=seed,
+                              delays=[float(delay) for delay in delays], phases=phases))
+    return cases
+
+
+# ----------------------------------------------------------------------------
+# Figures of the interface specification
+# ----------------------------------------------------------------------------
+def list_table(title):
+    """Rows of the list-table with this title, as lists of cell texts."""
+    lines = INTERFACE.read_text().splitlines()
+    heading = f".. list-table:: {title}"
+    if heading not in lines:
+        raise SystemExit(f"measure_acquisition: no table '{title}' in {INTERFACE}")
+    rows = []
+    for line in lines[lines.index(heading) + 1:]:
+        if line and not line.startswith(" "):
+            break
+        if line.startswith("   * - "):
+            rows.append([line[7:].strip()])
+        elif line.startswith("     - "):
+            rows[-1].append(line[7:].strip())
+        elif line.startswith("       ") and rows:
+            rows[-1][-1] += " " + line.strip()
+    return rows[1:]
+
+
+def acquisition_limits():
+    names = (("timing lock", "timing_lock"), ("lock", "lock"), ("first frame", "frame"),
+             ("first paired frame", "paired"))
+    limits = {}
+    for cells in list_table("Acquisition on a clean signal"):
+        label = cells[0].split("(")[0].strip().lower()
+        matches = [event for text, event in names if label == text or label.startswith(text + " of")]
+        if len(matches) != 1:
+            raise SystemExit(f"measure_acquisition: acquisition row '{cells[0]}' names no event")
+        limits[matches[0]] = float(cells[-1])
+    if set(limits) != {event for _, event in names}:
+        raise SystemExit("measure_acquisition: the acquisition table lacks an event")
+    return limits
+
+
+def error_limits():
+    limits = {}
+    for cells in list_table("Equalized error on a clean static channel"):
+        modulation = [key for key, name in MODULATIONS.items() if name == cells[0]]
+        if len(modulation) != 1:
+            raise SystemExit(f"measure_acquisition: error row '{cells[0]}' names no modulation")
+        limits[modulation[0]] = (float(cells[2]), float(cells[3]))
+    if set(limits) != set(MODULATIONS):
+        raise SystemExit("measure_acquisition: the error table lacks a modulation")
+    return limits
 
 
 # ----------------------------------------------------------------------------
@@ -146,10 +220,11 @@ def build(work, threads):
 LINE = re.compile(r"^MEASURE (\w+)((?: \w+=\S+)*)$")
 FIELDS = {
     "case":  {"name", "modulation", "seed", "symbols"},
-    "start": {"kind", "first_sample", "limit"},
+    "start": {"kind", "first_sample", "limit", "data_a", "data_b"},
+    "clock": {"kind", "branch", "symbols"},
     "event": {"kind", "branch", "event", "symbols"},
     "frame": {"kind", "index", "symbol", "carries", "modulation", "rms", "peak", "wrong", "gain", "phase", "slope",
-              "residual", "freq_a", "freq_b"},
+              "residual", "freq_a", "freq_b", "class_a", "class_b", "after_a", "after_b"},
     "lost":  {"kind", "branch", "event", "symbols"},
     "miss":  {"kind", "branch", "event", "limit"},
     "done":  set(),
@@ -161,7 +236,7 @@ FIELDS = {
 def simulate(binary, work, name, seed):
     log = work / f"{name}.log"
     command = [str(binary), f"+verilator+seed+{seed}", "+test=measure", f"+case={name}", f"+seed={seed}",
-               f"+period_ns={CORE_PERIOD_NS}", f"+reset_frames={FRAMES['reset']}",
+               f"+period_ns={CORE_PERIOD_NS}", f"+reset_frames={FRAMES['reset']}", f"+late_frames={FRAMES['late']}",
                f"+alone_frames={FRAMES['clock_alone']}", f"+beside_frames={FRAMES['clock_beside']}"]
     started = time.time()
     try:
@@ -194,103 +269,260 @@ def parse(log):
     return records, faults
 
 
-def collect(records, modulation):
-    """Event times by start kind and event, and frame errors, of one run."""
-    times, frames, faults = {}, [], []
+def collect(records, case):
+    """The starts of one run, each with its events, clock starts and frames."""
+    starts, faults = [], []
     for tag, fields in records:
         if tag == "start":
-            times.setdefault((fields["kind"], "limit"), []).append(float(fields["limit"]))
-        elif tag == "event":
-            times.setdefault((fields["kind"], fields["event"]), []).append(float(fields["symbols"]))
+            starts.append(dict(case=case, kind=fields["kind"], events={}, clocks={}, frames=[],
+                               data=(float(fields["data_a"]), float(fields["data_b"]))))
+            continue
+        if tag in ("case", "done"):
+            continue
+        if not starts or fields["kind"] != starts[-1]["kind"]:
+            faults.append(f"{tag} line of start {fields['kind']} outside it")
+            continue
+        start = starts[-1]
+        if tag == "event":
+            start["events"][(fields["branch"], fields["event"])] = float(fields["symbols"])
+        elif tag == "clock":
+            start["clocks"][fields["branch"]] = float(fields["symbols"])
         elif tag == "frame":
-            frames.append(fields)
-        elif tag in ("miss", "lost"):
+            start["frames"].append(fields)
+        else:
             faults.append(f"{tag}: {fields['kind']} branch {fields['branch']} {fields['event']}")
-    for kind, events in EVENTS.items():
-        for event, count in events.items():
-            found = len(times.get((kind, event), []))
+
+    if [start["kind"] for start in starts] != list(EVENTS):
+        faults.append(f"starts {[start['kind'] for start in starts]}, {list(EVENTS)} expected")
+    for start in starts:
+        kind = start["kind"]
+        for event, count in EVENTS.get(kind, {}).items():
+            found = sum(name == event for _, name in start["events"])
             if found != count:
                 faults.append(f"{found} {event} lines for start {kind}, {count} expected")
-    for kind, count in FRAMES.items():
-        found = sum(fields["kind"] == kind for fields in frames)
-        if found < count:
-            faults.append(f"{found} frame lines for start {kind}, at least {count} expected")
-    for fields in frames:
-        if int(fields["modulation"]) != modulation:
-            faults.append(f"frame of modulation {fields['modulation']} in a case of {modulation}")
-        if int(fields["wrong"]) != 0:
-            faults.append(f"{fields['wrong']} wrong decisions in {fields['kind']} frame {fields['index']}")
-    return times, frames, faults
+        if len(start["frames"]) < FRAMES.get(kind, 0):
+            faults.append(f"{len(start['frames'])} frame lines for start {kind}, at least {FRAMES[kind]} expected")
+        for fields in start["frames"]:
+            if int(fields["modulation"]) != case["modulation"]:
+                faults.append(f"frame of modulation {fields['modulation']} in a case of {case['modulation']}")
+            if int(fields["wrong"]) != 0:
+                faults.append(f"{fields['wrong']} wrong decisions in {kind} frame {fields['index']}")
+    return starts, faults
 
 
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
-def spread(values):
-    return (f"{len(values):5d}  {min(values):6.2f}  {statistics.median(values):7.2f}  "
-            f"{statistics.mean(values):6.2f}  {max(values):6.2f}")
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, math.ceil(share * len(ordered)) - 1)]
 
 
-def acquisition_table(all_times):
-    lines = ["Acquisition in symbols (1,056 segment samples, 126,720 core cycles) from the start",
-             f"{'start':40s} {'event':12s} {'count':>5s}  {'best':>6s}  {'typical':>7s}  {'mean':>6s}  {'worst':>6s}"]
-    for kind, label in KINDS.items():
+def upper_bound(failures, count, confidence=0.95):
+    """Clopper-Pearson upper bound of a share, from failures in count trials."""
+    if failures >= count:
+        return 1.0
+
+    def tail(share):
+        return sum(math.comb(count, k) * share ** k * (1 - share) ** (count - k) for k in range(failures + 1))
+
+    low, high = failures / count, 1.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if tail(middle) > 1 - confidence:
+            low = middle
+        else:
+            high = middle
+    return high
+
+
+def event_values(starts, kind, event):
+    return [(start, branch, value) for start in starts if start["kind"] == kind
+            for (branch, name), value in start["events"].items() if name == event]
+
+
+def channel_lines(starts, label):
+    cases = {start["case"]["name"]: start["case"] for start in starts}
+    delays = [delay for case in cases.values() for delay in case["delays"]]
+    phases = [phase for case in cases.values() for phase in case["phases"]]
+    data = [delay for start in starts for delay in start["data"]]
+    clocks = [value for start in starts if start["kind"] == "late" for value in start["clocks"].values()]
+    lines = [f"Channels drawn, {label} set: {len(cases)} cases, path delay {min(delays):.2f} to {max(delays):.2f} "
+             f"segment samples, path phase {min(phases):.0f} to {max(phases):.0f} degrees",
+             f"ADC data delay after the clock edge: {min(data):.1f} to {max(data):.1f} ns over {len(starts)} starts"]
+    if clocks:
+        lines.append(f"Later ADC clock's first edge: {min(clocks):.2f} to {max(clocks):.2f} symbols after the release")
+    return lines
+
+
+def acquisition_table(starts, limits, label):
+    lines = [f"Acquisition in symbols (1,056 segment samples, 126,720 core cycles) from the start, {label} set",
+             f"{'start':44s} {'event':12s} {'count':>5s}  {'best':>6s}  {'typical':>7s}  {'90%':>6s}  {'worst':>6s}  "
+             f"{'limit':>5s}  {'over':>4s}"]
+    for kind, title in KINDS.items():
         for event in EVENTS[kind]:
-            values = [value for times in all_times for value in times.get((kind, event), [])]
+            values = [value for _, _, value in event_values(starts, kind, event)]
             if values:
-                lines.append(f"{label:40s} {event:12s} {spread(values)}")
-    limits = ", ".join(f"{kind} {min(value for times in all_times for value in times.get((kind, 'limit'), [0])):.0f}"
-                       for kind in KINDS)
+                over = sum(value > limits[event] for value in values)
+                lines.append(f"{title:44s} {event:12s} {len(values):5d}  {min(values):6.2f}  "
+                             f"{statistics.median(values):7.2f}  {percentile(values, 0.9):6.2f}  {max(values):6.2f}  "
+                             f"{limits[event]:5.0f}  {over:4d}")
     lines.append("typical is the median. STATUS is read every 1/32 symbol, so lock events are late by up to that.")
-    lines.append(f"Least limit of a start in symbols: {limits}")
+    lines.append("")
+    lines.append("Every start, by whole symbols (n:count for n <= time < n + 1)")
+    for event, limit in limits.items():
+        values = [value for kind in KINDS for _, _, value in event_values(starts, kind, event)]
+        if not values:
+            continue
+        over = sum(value > limit for value in values)
+        counts = {}
+        for value in values:
+            counts[int(value)] = counts.get(int(value), 0) + 1
+        histogram = " ".join(f"{key}:{counts[key]}" for key in sorted(counts))
+        lines.append(f"{event:12s} {len(values):4d}, within {limit:2.0f}: {len(values) - over:4d} "
+                     f"({100 * (len(values) - over) / len(values):6.2f}%), share over at most "
+                     f"{100 * upper_bound(over, len(values)):5.2f}% (95%)  {histogram}")
+
+    # Lock after the same branch's timing lock, and the paired frame after
+    # the later branch's lock
+    gaps = {"lock after timing lock": [], "first frame after lock": [], "paired frame after later lock": []}
+    for start in starts:
+        events = start["events"]
+        for branch in "AB":
+            if (branch, "lock") in events and (branch, "timing_lock") in events:
+                gaps["lock after timing lock"].append(events[(branch, "lock")] - events[(branch, "timing_lock")])
+        frame = [value for (branch, name), value in events.items() if name == "frame"]
+        locks = {branch: value for (branch, name), value in events.items() if name == "lock"}
+        carrier = [branch for (branch, name) in events if name == "frame"]
+        if frame and carrier[0] in locks:
+            gaps["first frame after lock"].append(frame[0] - locks[carrier[0]])
+        paired = [value for (branch, name), value in events.items() if name == "paired"]
+        if paired and locks:
+            later = max(locks.values()) if start["kind"] != "clock_beside" else locks.get("B")
+            if later is not None:
+                gaps["paired frame after later lock"].append(paired[0] - later)
+    lines.append("")
+    lines.append(f"{'interval, symbols':32s} {'count':>5s}  {'best':>6s}  {'typical':>7s}  {'worst':>6s}")
+    for name, values in gaps.items():
+        if values:
+            lines.append(f"{name:32s} {len(values):5d}  {min(values):6.2f}  {statistics.median(values):7.2f}  "
+                         f"{max(values):6.2f}")
+    lines.append("Each start counts from its own origin. Lock follows timing lock on the same branch; a paired frame")
+    lines.append("beside a locked branch A follows B's lock, and a first frame is that of the branch named.")
     return "\n".join(lines)
 
 
-def error_table(all_frames):
-    lines = ["Equalized error in grid units over every frame after lock (typical = median frame)",
-             f"{'modulation':10s} {'frames':8s} {'count':>5s}  {'rms':>7s}  {'typical':>7s}  {'worst':>7s}  "
-             f"{'peak':>6s}  {'LSB':>6s}  {'LSB rms':>7s}"]
+def misses(starts, limits):
+    lines = []
+    for start in starts:
+        events = start["events"]
+        timing = ", ".join(f"{branch} {value:.2f}" for (branch, name), value in sorted(events.items())
+                           if name == "timing_lock")
+        case = start["case"]
+        clocks = "".join(f"; clock {branch} at {value:.2f}" for branch, value in start["clocks"].items())
+        for (branch, event), value in sorted(events.items(), key=lambda item: item[1]):
+            if value > limits[event]:
+                lines.append(f"  {case['name']:22s} {start['kind']:12s} {branch:6s} {event:12s} {value:6.2f}  "
+                             f"timing lock {timing}; path delay A {case['delays'][0]:.2f}, B {case['delays'][1]:.2f}, "
+                             f"phase A {case['phases'][0]:.0f}, B {case['phases'][1]:.0f}{clocks}")
+    return lines
+
+
+def error_table(starts, limits, label):
+    frames_of = {modulation: [] for modulation in MODULATIONS}
+    worst_start = {modulation: (0.0, "") for modulation in MODULATIONS}
+    for start in starts:
+        modulation = start["case"]["modulation"]
+        rms = [float(fields["rms"]) for fields in start["frames"]]
+        frames_of[modulation] += start["frames"]
+        if rms:
+            pooled = math.sqrt(sum(value * value for value in rms) / len(rms))
+            if pooled > worst_start[modulation][0]:
+                worst_start[modulation] = (pooled, f"{start['case']['name']} {start['kind']}")
+    lines = [f"Equalized error in grid units over every frame after lock, {label} set (typical = median frame)",
+             f"{'modulation':10s} {'frames':8s} {'count':>5s}  {'rms':>7s}  {'typical':>7s}  {'99%':>7s}  "
+             f"{'worst':>7s}  {'start':>7s}  {'peak':>6s}  {'LSB rms':>7s}  {'figures':>11s}"]
+    faults = []
     for modulation, name in MODULATIONS.items():
         step = 1.0 / GRID_STEP[modulation]
-        for label, paired in (("paired", True), ("single", False)):
-            frames = [fields for key, fields in all_frames if key == modulation and (fields["carries"] == "AB") == paired]
+        for frames_label in ("paired", "single", "all"):
+            frames = [fields for fields in frames_of[modulation]
+                      if frames_label == "all" or (fields["carries"] == "AB") == (frames_label == "paired")]
             if not frames:
                 continue
             rms = [float(fields["rms"]) for fields in frames]
-            pooled = (sum(value * value for value in rms) / len(rms)) ** 0.5
+            pooled = math.sqrt(sum(value * value for value in rms) / len(rms))
             peak = max(float(fields["peak"]) for fields in frames)
-            lines.append(f"{name:10s} {label:8s} {len(frames):5d}  {pooled:7.4f}  {statistics.median(rms):7.4f}  "
-                         f"{max(rms):7.4f}  {peak:6.4f}  {step:6.4f}  {step / 6 ** 0.5:7.4f}")
-    lines.append("rms is of the complex error against the transmitted point over the 384 data carriers, and peak")
-    lines.append("the largest error of one axis. The soft byte rounds to 1 LSB, so rounding alone gives LSB/sqrt(6).")
+            figures = f"{limits[modulation][0]:.2f}, {limits[modulation][1]:.2f}" if frames_label == "all" else ""
+            start_rms = f"{worst_start[modulation][0]:7.4f}" if frames_label == "all" else ""
+            lines.append(f"{name:10s} {frames_label:8s} {len(frames):5d}  {pooled:7.4f}  {statistics.median(rms):7.4f}  "
+                         f"{percentile(rms, 0.99):7.4f}  {max(rms):7.4f}  {start_rms:>7s}  {peak:6.4f}  "
+                         f"{step / 6 ** 0.5:7.4f}  {figures:>11s}")
+            if frames_label == "all" and label == "clean":
+                if worst_start[modulation][0] > limits[modulation][0]:
+                    faults.append(f"{name}: rms {worst_start[modulation][0]:.4f} over the frames of "
+                                  f"{worst_start[modulation][1]}, over the figure {limits[modulation][0]}")
+                if max(rms) > limits[modulation][1]:
+                    faults.append(f"{name}: worst frame {max(rms):.4f}, over the figure {limits[modulation][1]}")
+    lines.append("rms is of the complex error against the transmitted point over the 384 data carriers, start the")
+    lines.append("largest rms over the frames of one start, and peak the largest error of one axis. The soft byte")
+    lines.append("rounds to 1 LSB, so rounding alone gives LSB/sqrt(6). figures are the rms and worst frame of the")
+    lines.append("interface specification.")
     lines.append("")
     lines.append("Fit of y/x = 1 + gain + j (phase + slope (k - 216)) per frame, largest magnitudes over the frames")
     lines.append(f"{'modulation':10s} {'count':>5s}  {'left rms':>8s}  {'worst':>7s}  {'gain':>7s}  {'phase':>7s}  "
                  f"{'slope':>9s}")
     for modulation, name in MODULATIONS.items():
-        frames = [fields for key, fields in all_frames if key == modulation]
+        frames = frames_of[modulation]
         if not frames:
             continue
         left = [float(fields["residual"]) for fields in frames]
-        pooled = (sum(value * value for value in left) / len(left)) ** 0.5
+        pooled = math.sqrt(sum(value * value for value in left) / len(left))
         largest = {key: max(abs(float(fields[key])) for fields in frames) for key in ("gain", "phase", "slope")}
         lines.append(f"{name:10s} {len(frames):5d}  {pooled:8.4f}  {max(left):7.4f}  {largest['gain']:7.4f}  "
                      f"{largest['phase']:7.2f}  {largest['slope']:9.5f}")
     lines.append("left rms is the error after the fit, gain relative, phase in degrees, slope in degrees a carrier.")
+    return "\n".join(lines), faults
+
+
+DOPPLER_BINS = ((0, 8), (8, 12), (12, 16), (16, 24), (24, 32), (32, 64))
+
+
+def doppler_table(starts, label):
+    counts = {limits: [0, 0, 0, 0] for limits in DOPPLER_BINS}
+    for start in starts:
+        for fields in start["frames"]:
+            for branch in "AB":
+                after = float(fields[f"after_{branch.lower()}"])
+                if branch not in fields["carries"] or after < 0.0:
+                    continue
+                for low, high in DOPPLER_BINS:
+                    if low <= after < high:
+                        counts[(low, high)][int(fields[f"class_{branch.lower()}"])] += 1
+    lines = [f"Doppler class of each branch in the frames it carries, by symbols since that branch's lock, {label} set",
+             f"{'symbols after lock':20s} {'count':>5s}  {'0':>5s}  {'1':>5s}  {'2':>5s}  {'3':>5s}"]
+    for (low, high), classes in counts.items():
+        if sum(classes):
+            lines.append(f"{low:2d} to {high - 1:2d}{'':12s} {sum(classes):5d}  "
+                         + "  ".join(f"{count:5d}" for count in classes))
+    lines.append("DOPPLER is read every 1/32 symbol; a frame takes the last value read before its end.")
     return "\n".join(lines)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--threads", type=int, default=2, help="build jobs and runs at a time")
-    parser.add_argument("--seeds", type=int, default=4, help="cases of each modulation")
+    parser.add_argument("--seeds", type=int, default=4, help="clean cases of each modulation")
+    parser.add_argument("--noisy", type=int, default=0, help="QPSK cases at 28 dB")
     parser.add_argument("--work", default=str(ROOT / "build" / "measure"), help="build and run folder")
     args = parser.parse_args()
 
     started = time.time()
+    acquisition = acquisition_limits()
+    errors = error_limits()
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    cases = write_cases(work, args.seeds)
+    cases = write_cases(work, args.seeds, args.noisy)
     generated = time.time()
     binary = build(work, args.threads)
     built = time.time()
@@ -298,27 +530,40 @@ def main():
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        jobs = [pool.submit(simulate, binary, work, name, seed) for name, _, seed in cases]
+        jobs = [pool.submit(simulate, binary, work, case["name"], case["seed"]) for case in cases]
         for job in concurrent.futures.as_completed(jobs):
             name, status, log, seconds = job.result()
             results[name] = (status, log, seconds)
-            print(f"{name}: exit {status}, {seconds:.0f} s")
+            print(f"{name}: exit {status}, {seconds:.0f} s", flush=True)
 
-    all_times, all_frames, all_faults = [], [], []
-    for name, modulation, seed in cases:
-        status, log, seconds = results[name]
+    sets, all_faults = {}, []
+    for case in cases:
+        status, log, seconds = results[case["name"]]
         records, faults = parse(log)
         if status != 0:
             faults.append(f"exit {status}")
-        times, frames, more = collect(records, modulation)
-        all_times.append(times)
-        all_frames += [(modulation, fields) for fields in frames]
-        all_faults += [f"{name}: {fault} ({log})" for fault in faults + more]
+        starts, more = collect(records, case)
+        sets.setdefault(case["set"], []).extend(starts)
+        all_faults += [f"{case['name']}: {fault} ({log})" for fault in faults + more]
 
-    print()
-    print(acquisition_table(all_times))
-    print()
-    print(error_table(all_frames))
+    for label, starts in sets.items():
+        print()
+        print("\n".join(channel_lines(starts, label)))
+        print()
+        print(acquisition_table(starts, acquisition, label))
+        over = misses(starts, acquisition)
+        print()
+        print(f"Starts over a limit, {label} set, with the timing locks and the channel drawn")
+        print("\n".join(over) if over else "  none")
+        if label == "clean":
+            all_faults += [f"over a limit of the interface specification:{line}" for line in over]
+        print()
+        text, faults = error_table(starts, errors, label)
+        print(text)
+        all_faults += faults
+        print()
+        print(doppler_table(starts, label))
+
     print()
     print(f"{len(cases)} runs, {time.time() - started:.0f} s in all with {args.threads} threads")
     for fault in all_faults:

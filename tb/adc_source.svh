@@ -90,6 +90,7 @@ endtask
 // Branch 0 is A and branch 1 is B. I is put on the pins ADC_DATA_DELAY after
 // the falling edge and Q the same time after the rising edge, so each is valid
 // at the specification's 55 ns input delay before the edge that captures it.
+// A test may set a shorter delay per branch.
 localparam real ADC_PERIOD_NS     = 246.06;
 localparam real ADC_DATA_DELAY_NS = 55.0;
 
@@ -104,6 +105,7 @@ bit  adc_enable      [2] = '{1'b0, 1'b0};
 int  adc_source      [2] = '{SOURCE_ZERO, SOURCE_ZERO};
 real adc_ppm         [2] = '{0.0, 0.0};
 real adc_period_ns   [2] = '{ADC_PERIOD_NS, ADC_PERIOD_NS};
+real adc_data_delay_ns [2] = '{ADC_DATA_DELAY_NS, ADC_DATA_DELAY_NS};
 int  adc_index       [2] = '{0, 0};
 real adc_next_fall   [2] = '{0.0, 0.0};
 real adc_last_fall   [2] = '{0.0, 0.0};
@@ -147,7 +149,7 @@ task automatic adc_generator(input int branch);
   forever begin
     while (!adc_enable[branch])
       #(100.0);
-    edge_time = $realtime + ADC_DATA_DELAY_NS + 10.0 + $urandom_range(0, 100);
+    edge_time = $realtime + adc_data_delay_ns[branch] + 10.0 + $urandom_range(0, 100);
     word = adc_word(branch, adc_index[branch]);
     adc_data_pin[branch] = word[19:10];
     while (adc_enable[branch]) begin
@@ -159,7 +161,7 @@ task automatic adc_generator(input int branch);
 
       // rising edge, I captured
       adc_clock_pin[branch] = 1'b1;
-      wait_until(edge_time + ADC_DATA_DELAY_NS);
+      wait_until(edge_time + adc_data_delay_ns[branch]);
       adc_data_pin[branch] = word[9:0];
       wait_until(edge_time + half);
       if (!adc_enable[branch])
@@ -179,7 +181,7 @@ task automatic adc_generator(input int branch);
         adc_switch[branch] = 1'b0;
       end
       word = adc_word(branch, adc_index[branch]);
-      wait_until(edge_time + half + ADC_DATA_DELAY_NS);
+      wait_until(edge_time + half + adc_data_delay_ns[branch]);
       adc_data_pin[branch] = word[19:10];
       edge_time = edge_time + 2.0 * half;
     end

@@ -29,7 +29,9 @@ int    measure_frames_seen     = 0;
 real   measure_header_latest   = 0.0;
 real   measure_header_previous = 0.0;
 real   measure_poll_ns         = MEASURE_SYMBOL_NS / 32.0;
+real   measure_lock_time [2]   = '{-1.0, -1.0};
 logic [15:0] measure_frequency [2] = '{16'h0000, 16'h0000};
+logic [15:0] measure_doppler       = 16'h0000;
 
 function automatic real measure_symbols(int branch, real when);
   return (when - measure_origin[branch]) / MEASURE_SYMBOL_NS;
@@ -43,9 +45,30 @@ function automatic void measure_note(int branch, int event_index, real when);
            event_name(event_index), measure_symbols(branch, when));
 endfunction
 
-// Frames are timed from the start of the branch that started last
+// A paired frame is timed from the start of the branch that started last
 function automatic real measure_frame_symbols(real when);
-  return measure_symbols(measure_watching[1] ? 1 : 0, when);
+  int latest;
+  latest = measure_watching[0] ? 0 : 1;
+  if (measure_watching[1] && measure_origin[1] > measure_origin[latest])
+    latest = 1;
+  return measure_symbols(latest, when);
+endfunction
+
+// The first frame is timed from the start of the branch that it carries.
+// The header does not name the branch of an unpaired frame while both are
+// locked, so such a frame and a paired one are timed from the earlier start.
+function automatic real measure_first_frame_symbols(string carries, real when);
+  int earliest;
+  if (carries == "A" || carries == "B")
+    return measure_symbols(carries == "B" ? 1 : 0, when);
+  earliest = measure_watching[0] ? 0 : 1;
+  if (measure_watching[1] && measure_origin[1] < measure_origin[earliest])
+    earliest = 1;
+  return measure_symbols(earliest, when);
+endfunction
+
+function automatic real measure_since_lock(int branch, real when);
+  return measure_lock_time[branch] < 0.0 ? -1.0 : (when - measure_lock_time[branch]) / MEASURE_SYMBOL_NS;
 endfunction
 
 function automatic bit measure_found_all();
@@ -189,7 +212,7 @@ function automatic void measure_take_frame(real header_time);
   if (measure_first_frame < 0.0 && measure_want_frame) begin
     measure_first_frame = header_time;
     $display("MEASURE event kind=%s branch=%s event=frame symbols=%0.4f", measure_kind, carries,
-             measure_frame_symbols(header_time));
+             measure_first_frame_symbols(carries, header_time));
   end
   if (measure_first_paired < 0.0 && measure_want_paired && paired) begin
     measure_first_paired = header_time;
@@ -199,10 +222,11 @@ function automatic void measure_take_frame(real header_time);
   if (measure_found_all())
     measure_frames_after++;
 
-  $display("MEASURE frame kind=%s index=%0d symbol=%0d carries=%s modulation=%0d rms=%0.5f peak=%0.5f wrong=%0d gain=%0.5f phase=%0.3f slope=%0.5f residual=%0.5f freq_a=%0d freq_b=%0d",
+  $display("MEASURE frame kind=%s index=%0d symbol=%0d carries=%s modulation=%0d rms=%0.5f peak=%0.5f wrong=%0d gain=%0.5f phase=%0.3f slope=%0.5f residual=%0.5f freq_a=%0d freq_b=%0d class_a=%0d class_b=%0d after_a=%0.2f after_b=%0.2f",
            measure_kind, measure_frame_index, last_symbol, carries, case_modulation,
            $sqrt(squares / DATA_CARRIERS), peak, wrong, gain, phase * 180.0 / 3.14159265358979, slope * 180.0 / 3.14159265358979,
-           $sqrt(residual / DATA_CARRIERS), $signed(measure_frequency[0]), $signed(measure_frequency[1]));
+           $sqrt(residual / DATA_CARRIERS), $signed(measure_frequency[0]), $signed(measure_frequency[1]),
+           measure_doppler[1:0], measure_doppler[5:4], measure_since_lock(0, header_time), measure_since_lock(1, header_time));
   measure_frame_index++;
 endfunction
 
@@ -226,7 +250,8 @@ endtask
 // ============================================================================
 // One acquisition
 // ============================================================================
-// STATUS is read every 1/32 symbol, with the NCO words for the frame lines.
+// STATUS is read every 1/32 symbol, with the NCO words and the Doppler
+// classes for the frame lines.
 // An event is timed at the read's fetch, so it is late by at most one poll
 // interval. The events must come within limit symbols of the start, and the
 // frames wanted after them within as many symbols and two more.
@@ -235,6 +260,7 @@ task automatic measure_acquire(input string kind, input int first_sample, input 
                                input int limit_symbols);
   logic [15:0] status;
   logic [15:0] seen;
+  real         fetched;
   real         next;
   real         limit;
   bit          bit_now;
@@ -253,20 +279,27 @@ task automatic measure_acquire(input string kind, input int first_sample, input 
       measure_event[branch][event_index] = -1.0;
   limit       = $realtime + limit_symbols * MEASURE_SYMBOL_NS;
   deadline_ns = limit + (frames_wanted + 4) * MEASURE_SYMBOL_NS;
-  $display("MEASURE start kind=%s first_sample=%0d limit=%0d", kind, first_sample, limit_symbols);
+  $display("MEASURE start kind=%s first_sample=%0d limit=%0d data_a=%0.1f data_b=%0.1f", kind, first_sample,
+           limit_symbols, adc_data_delay_ns[0], adc_data_delay_ns[1]);
 
   seen     = '0;
   acquired = 1'b0;
   next     = $realtime;
   while ($realtime < limit && !(acquired && measure_frames_after >= frames_wanted)) begin
     read_status(status);
+    fetched = spi_fetch_time;
     spi_read(REG_FREQ_A, measure_frequency[0]);
     spi_read(REG_FREQ_B, measure_frequency[1]);
+    spi_read(REG_DOPPLER, measure_doppler);
     for (int branch = 0; branch < 2; branch++) begin
       if (status[STATUS_TIMING_LOCK_A + branch])
-        measure_note(branch, EVENT_TIMING_LOCK, spi_fetch_time);
+        measure_note(branch, EVENT_TIMING_LOCK, fetched);
       if (status[STATUS_LOCK_A + branch])
-        measure_note(branch, EVENT_LOCK, spi_fetch_time);
+        measure_note(branch, EVENT_LOCK, fetched);
+      if (!status[STATUS_LOCK_A + branch])
+        measure_lock_time[branch] = -1.0;
+      else if (measure_lock_time[branch] < 0.0)
+        measure_lock_time[branch] = fetched;
     end
 
     // Locks lost after they were seen
@@ -274,7 +307,7 @@ task automatic measure_acquire(input string kind, input int first_sample, input 
       bit_now = status[index];
       if (seen[index] && !bit_now)
         $display("MEASURE lost kind=%s branch=%s event=%s symbols=%0.4f", kind, index % 2 == 0 ? "A" : "B",
-                 event_name(index / 2), measure_symbols(index % 2, spi_fetch_time));
+                 event_name(index / 2), measure_symbols(index % 2, fetched));
       seen[index] = bit_now;
     end
 
@@ -310,24 +343,45 @@ endtask
 // ============================================================================
 // Test
 // ============================================================================
+// ADC data comes 0 to 55 ns after each clock edge, drawn for every start
+task automatic measure_draw_data_delays();
+  for (int branch = 0; branch < 2; branch++)
+    adc_data_delay_ns[branch] = real'($urandom_range(0, 550)) / 10.0;
+endtask
+
+// The later branch's clock starts in step with the other branch's samples,
+// as a broadcast gives them, and its times count from its first edge.
+task automatic measure_start_late(input int branch, input real start_time);
+  wait_until(start_time);
+  adc_start(branch, SOURCE_CASE, adc_index[1 - branch]);
+  wait (adc_clock_pin[branch] === 1'b1);
+  measure_origin[branch] = $realtime;
+  $display("MEASURE clock kind=%s branch=%s symbols=%0.4f", measure_kind, branch == 0 ? "A" : "B",
+           ($realtime - measure_origin[1 - branch]) / MEASURE_SYMBOL_NS);
+endtask
+
 // First the pad reset is released with both branches playing the case from a
-// random sample. Then both ADC clocks rest through a second pad reset, branch
-// A's clock starts alone, and branch B's clock starts once A has sent frames,
-// with B's samples in step with A's as a broadcast gives them.
+// random sample. Then one ADC clock rests through a second pad reset and
+// starts 0.2 to 2 symbols after its release. Then both ADC clocks rest
+// through a third pad reset, branch A's clock starts alone, and branch B's
+// clock starts once A has sent frames, with B's samples in step with A's.
 task automatic test_measure();
   string name;
   int    first_index;
+  int    late;
   real   release_time;
-  int    frames_wanted [3];
+  int    frames_wanted [4];
 
   if (!$value$plusargs("case=%s", name))
     report_fatal("+case=NAME missing");
   if (!$value$plusargs("reset_frames=%d", frames_wanted[0]))
     frames_wanted[0] = 12;
-  if (!$value$plusargs("alone_frames=%d", frames_wanted[1]))
-    frames_wanted[1] = 4;
-  if (!$value$plusargs("beside_frames=%d", frames_wanted[2]))
-    frames_wanted[2] = 6;
+  if (!$value$plusargs("late_frames=%d", frames_wanted[1]))
+    frames_wanted[1] = 8;
+  if (!$value$plusargs("alone_frames=%d", frames_wanted[2]))
+    frames_wanted[2] = 4;
+  if (!$value$plusargs("beside_frames=%d", frames_wanted[3]))
+    frames_wanted[3] = 6;
   load_case(name);
   expected_modulation = case_modulation;
   $display("MEASURE case name=%s modulation=%0d seed=%0d symbols=%0d", name, case_modulation, seed, case_symbols);
@@ -336,6 +390,7 @@ task automatic test_measure();
   join_none
 
   // Pad reset release
+  measure_draw_data_delays();
   first_index = $urandom_range(0, ADC_SYMBOL - 1);
   adc_start(0, SOURCE_CASE, first_index);
   adc_start(1, SOURCE_CASE, first_index);
@@ -346,17 +401,34 @@ task automatic test_measure();
   measure_set_modulation();
   measure_acquire("reset", first_index, 1'b1, 1'b1, 1'b1, 1'b1, frames_wanted[0], MEASURE_LIMIT_SYMBOLS);
 
+  // One ADC clock from before the release, the other from after it
+  late = $urandom_range(0, 1);
+  adc_stop_low(late);
+  measure_draw_data_delays();
+  first_index = $urandom_range(0, ADC_SYMBOL - 1);
+  adc_start(1 - late, SOURCE_CASE, first_index);
+  #($urandom_range(1000, 20000));
+  release_time = $realtime + PAD_RESET_NS;
+  pad_reset();
+  measure_origin = '{release_time, release_time};
+  measure_set_modulation();
+  fork
+    measure_start_late(late, release_time + real'($urandom_range(200, 2000)) / 1000.0 * MEASURE_SYMBOL_NS);
+  join_none
+  measure_acquire("late", first_index, 1'b1, 1'b1, 1'b1, 1'b1, frames_wanted[1], MEASURE_LIMIT_SYMBOLS);
+
   // ADC clock of branch A alone
   adc_stop_low(0);
   adc_stop_low(1);
   pad_reset();
   measure_set_modulation();
+  measure_draw_data_delays();
   #($urandom_range(10000, 100000));
   first_index = $urandom_range(0, ADC_SYMBOL - 1);
   adc_start(0, SOURCE_CASE, first_index);
   wait (adc_clock_pin[0] === 1'b1);
   measure_origin[0] = $realtime;
-  measure_acquire("clock_alone", first_index, 1'b1, 1'b0, 1'b1, 1'b0, frames_wanted[1], MEASURE_LIMIT_SYMBOLS);
+  measure_acquire("clock_alone", first_index, 1'b1, 1'b0, 1'b1, 1'b0, frames_wanted[2], MEASURE_LIMIT_SYMBOLS);
 
   // ADC clock of branch B beside a locked branch A, with what is left of the
   // case as its limit
@@ -365,8 +437,8 @@ task automatic test_measure();
   adc_start(1, SOURCE_CASE, first_index);
   wait (adc_clock_pin[1] === 1'b1);
   measure_origin[1] = $realtime;
-  measure_acquire("clock_beside", first_index, 1'b0, 1'b1, 1'b0, 1'b1, frames_wanted[2],
-                  (case_samples - first_index) / ADC_SYMBOL - frames_wanted[2] - 3);
+  measure_acquire("clock_beside", first_index, 1'b0, 1'b1, 1'b0, 1'b1, frames_wanted[3],
+                  (case_samples - first_index) / ADC_SYMBOL - frames_wanted[3] - 3);
 
   $display("MEASURE done");
 endtask
