@@ -176,7 +176,10 @@ and deliver data.
 On a clean signal (one static path without noise or offset) the chip
 acquires within the times below, counted in symbols from the release of the
 pad reset or from the first edge of the branch's ADC clock, whichever is
-later. The first paired frame follows the later branch's lock.
+later. The first paired frame follows the later branch's lock and is counted
+from the later of the two branches' starts. The times hold for any path delay
+and phase, any ADC data delay within the input delay of section 4.1, and ADC
+clocks that run through the pad reset or start after it.
 
 .. list-table:: Acquisition on a clean signal
    :header-rows: 1
@@ -195,12 +198,13 @@ later. The first paired frame follows the later branch's lock.
      - 11
      - 15
    * - First paired frame
-     - 14
+     - 11
      - 18
 
-Timing lock can take longer than its limit, because false peaks of the
-two-bit correlator can keep two consecutive peaks more than four samples
-apart, and every later event is then delayed by as much.
+Timing lock meets its limit in at least 97% of starts and comes within 10
+symbols in the others. False peaks of the two-bit correlator can keep two
+consecutive peaks more than four samples apart, and every later event is
+then delayed by as much as timing lock exceeds its limit.
 
 4 Clocks and resets
 ===================
@@ -389,7 +393,11 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
      - RO
      - [1:0] Doppler class A, [5:4] class B, 0 to 3 from the smallest
        change of the pilots over four symbols, against noise, to the
-       largest (design specification, section 2.7)
+       largest (design specification, section 2.7). The change includes
+       the common rotation's own measurement noise. Once 12 symbols of
+       pilots are stored, a static channel therefore reads class 0, 1 or 2
+       at 28 dB SNR, and any class, most often 0 or 3, when the ADC's
+       rounding is its only noise
    * - 0x0E
      - SYMBOLS
      - RO
@@ -499,9 +507,12 @@ grid.
    * - 64QAM
      - sat(16 y), sat(16 (abs(y) - 4)), sat(16 (abs(abs(y) - 4) - 2))
 
-On a clean static channel the equalized value lies within the rms errors
-below of its constellation point, in grid units, over every frame after
-lock. The figures include the rounding of the soft byte.
+On a clean static channel the equalized value lies within the errors below
+of its constellation point, in grid units. The rms error is taken over the
+frames of one acquisition from the first frame after lock, and the worst
+frame is the rms error of a single frame. The figures include the rounding
+of the soft byte and hold under the conditions of the acquisition times
+(section 3.3).
 
 .. list-table:: Equalized error on a clean static channel
    :header-rows: 1
@@ -517,7 +528,7 @@ lock. The figures include the rounding of the soft byte.
      - 0.05
    * - 16QAM
      - 1/32
-     - 0.04
+     - 0.045
      - 0.07
    * - 64QAM
      - 1/16

@@ -517,7 +517,9 @@ following table, once, with the values that verification needs.
        1 below 19/8, 2 below 28/8, else 3, for the weights (3,3,2), (4,3,1),
        (6,2,0) and (8,0,0) in eighths. (8,0,0) is used until 12 symbols of
        pilots are stored, and while a stored pilot of any class is more than
-       11 broadcast symbols old
+       11 broadcast symbols old. The difference also holds the error of the
+       common rotation's own measurement, so a static channel can give a q
+       above that of noise alone (interface specification, DOPPLER)
    * - First output
      - Four symbols after lock, when every pilot-grid carrier holds a pilot.
        A symbol is sent only while the newest pilot of every class is at

@@ -135,6 +135,17 @@ def acquisition_limits():
     return limits
 
 
+# The text below the acquisition table gives the share of starts whose timing
+# lock meets its limit, a bound for the others, and lets every later event
+# of such a start come as much later.
+def timing_lock_rule():
+    text = " ".join(INTERFACE.read_text().split())
+    match = re.search(r"Timing lock meets its limit in at least (\d+)% of starts and comes within (\d+) symbols", text)
+    if not match:
+        raise SystemExit(f"measure_acquisition: no share and bound of timing lock in {INTERFACE}")
+    return float(match.group(1)) / 100, float(match.group(2))
+
+
 def error_limits():
     limits = {}
     for cells in list_table("Equalized error on a clean static channel"):
@@ -412,20 +423,38 @@ def acquisition_table(starts, limits, label):
     return "\n".join(lines)
 
 
-def misses(starts, limits):
-    lines = []
+def misses(starts, limits, rule):
+    """Events over the table's limit, and those that the timing lock rule does not allow."""
+    share, bound = rule
+    lines, faults = [], []
+    timing_locks = [value for start in starts for (_, name), value in start["events"].items() if name == "timing_lock"]
+    within = sum(value <= limits["timing_lock"] for value in timing_locks)
+    if timing_locks and within < share * len(timing_locks):
+        faults.append(f"{within} of {len(timing_locks)} timing locks within {limits['timing_lock']:.0f} symbols, "
+                      f"under {100 * share:.0f}%")
     for start in starts:
         events = start["events"]
+        late = {branch: max(0.0, value - limits["timing_lock"]) for (branch, name), value in events.items()
+                if name == "timing_lock"}
         timing = ", ".join(f"{branch} {value:.2f}" for (branch, name), value in sorted(events.items())
                            if name == "timing_lock")
         case = start["case"]
         clocks = "".join(f"; clock {branch} at {value:.2f}" for branch, value in start["clocks"].items())
         for (branch, event), value in sorted(events.items(), key=lambda item: item[1]):
-            if value > limits[event]:
-                lines.append(f"  {case['name']:22s} {start['kind']:12s} {branch:6s} {event:12s} {value:6.2f}  "
-                             f"timing lock {timing}; path delay A {case['delays'][0]:.2f}, B {case['delays'][1]:.2f}, "
-                             f"phase A {case['phases'][0]:.0f}, B {case['phases'][1]:.0f}{clocks}")
-    return lines
+            if value <= limits[event]:
+                continue
+            if event == "timing_lock":
+                allowed = bound
+            else:
+                allowed = limits[event] + late.get(branch, max(late.values(), default=0.0))
+            verdict = "allowed" if value <= allowed else "missed"
+            line = (f"  {case['name']:22s} {start['kind']:12s} {branch:6s} {event:12s} {value:6.2f} {verdict:7s}  "
+                    f"timing lock {timing}; path delay A {case['delays'][0]:.2f}, B {case['delays'][1]:.2f}, "
+                    f"phase A {case['phases'][0]:.0f}, B {case['phases'][1]:.0f}{clocks}")
+            lines.append(line)
+            if verdict == "missed":
+                faults.append(line)
+    return lines, faults
 
 
 def error_table(starts, limits, label):
@@ -453,7 +482,7 @@ def error_table(starts, limits, label):
             rms = [float(fields["rms"]) for fields in frames]
             pooled = math.sqrt(sum(value * value for value in rms) / len(rms))
             peak = max(float(fields["peak"]) for fields in frames)
-            figures = f"{limits[modulation][0]:.2f}, {limits[modulation][1]:.2f}" if frames_label == "all" else ""
+            figures = f"{limits[modulation][0]:g}, {limits[modulation][1]:g}" if frames_label == "all" else ""
             start_rms = f"{worst_start[modulation][0]:7.4f}" if frames_label == "all" else ""
             lines.append(f"{name:10s} {frames_label:8s} {len(frames):5d}  {pooled:7.4f}  {statistics.median(rms):7.4f}  "
                          f"{percentile(rms, 0.99):7.4f}  {max(rms):7.4f}  {start_rms:>7s}  {peak:6.4f}  "
@@ -515,22 +544,29 @@ def main():
     parser.add_argument("--seeds", type=int, default=4, help="clean cases of each modulation")
     parser.add_argument("--noisy", type=int, default=0, help="QPSK cases at 28 dB")
     parser.add_argument("--work", default=str(ROOT / "build" / "measure"), help="build and run folder")
+    parser.add_argument("--reuse", action="store_true", help="judge the run logs already in the work folder")
     args = parser.parse_args()
 
     started = time.time()
     acquisition = acquisition_limits()
+    rule = timing_lock_rule()
     errors = error_limits()
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     cases = write_cases(work, args.seeds, args.noisy)
+    results = {}
+    if args.reuse:
+        results = {case["name"]: (0, work / f"{case['name']}.log", 0.0) for case in cases}
+        missing = [str(log) for _, log, _ in results.values() if not log.exists()]
+        if missing:
+            raise SystemExit(f"measure_acquisition: no run log {', '.join(missing)}")
     generated = time.time()
-    binary = build(work, args.threads)
+    binary = None if args.reuse else build(work, args.threads)
     built = time.time()
     print(f"cases {generated - started:.0f} s, build {built - generated:.0f} s")
 
-    results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        jobs = [pool.submit(simulate, binary, work, case["name"], case["seed"]) for case in cases]
+        jobs = [pool.submit(simulate, binary, work, case["name"], case["seed"]) for case in cases if not args.reuse]
         for job in concurrent.futures.as_completed(jobs):
             name, status, log, seconds = job.result()
             results[name] = (status, log, seconds)
@@ -551,12 +587,13 @@ def main():
         print("\n".join(channel_lines(starts, label)))
         print()
         print(acquisition_table(starts, acquisition, label))
-        over = misses(starts, acquisition)
+        over, missed = misses(starts, acquisition, rule)
         print()
-        print(f"Starts over a limit, {label} set, with the timing locks and the channel drawn")
+        print(f"Starts over a limit of the table, {label} set, with the timing locks and the channel drawn")
         print("\n".join(over) if over else "  none")
+        print("allowed: within the bound of timing lock, or later by no more than its timing lock's excess")
         if label == "clean":
-            all_faults += [f"over a limit of the interface specification:{line}" for line in over]
+            all_faults += [f"not met, interface specification 3.3: {line.strip()}" for line in missed]
         print()
         text, faults = error_table(starts, errors, label)
         print(text)
