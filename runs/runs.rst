@@ -457,6 +457,15 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - b56a24f, 1b96d7e
+   * - ``acquisition_third`` (RTL)
+     - acquisition time, equalized error and Doppler class on the mended offset search
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b4509f1, 8ea3c57 (merged at 29e5a85)
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -488,6 +497,14 @@ weaknesses found on the way are recorded under run ``bench_seventh``. The
 same measurement on the repaired RTL, from which the interface
 specification takes its acquisition limits and its equalized error, is
 recorded under run ``acquisition_second``.
+
+The same measurement over path delays, path phases, ADC data delays and an
+ADC clock that starts after the pad reset, on the RTL with window moves
+taken out of the offset search, is recorded under run
+``acquisition_third``. It gives the interface specification's typical
+times, the share of timing locks within their limit, the 16QAM error
+figure and the Doppler class of a static channel, and it lists the three
+events that miss the specification's limits.
 
 The size of the repaired RTL, over the size check and the die-area goal,
 and the changes that took it back under both are recorded under run
