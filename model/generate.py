@@ -44,6 +44,8 @@ class Case:
     # one static path a branch, (delay in ns, phase in rad), in place of the
     # medium and the branch delay
     paths:      tuple = ()
+    # delay added to every path of each branch
+    branch_delays_us: tuple = (0.0, BRANCH_DELAY_US)
 
 
 SLOW_FADING = channel.Channel(doppler_hz=5.0)
@@ -132,7 +134,7 @@ class Run:
             if name not in case.sources:
                 continue
             medium = case.medium
-            delay_us = BRANCH_DELAY_US * index
+            delay_us = case.branch_delays_us[index]
             if case.paths:
                 delay_ns, phase = case.paths[index]
                 medium = channel.Channel(doppler_hz=0.0, path_delays_us=(delay_ns / 1000,), path_powers_db=(0.0,),
