@@ -215,7 +215,19 @@ The global-route step then stopped in the reset-tree rebuild:
 ``insert_buffer`` under global-route parasitics looked up the route of a
 reset net whose buffers had just been taken out. The trees are now built on
 placement parasitics, and the repair step was started again on the same
-database.
+database. The trees were then built, and the first setup repair on the
+global routes ended far from the target, on the recovery checks of a reset
+tree:
+
+.. code-block:: text
+
+   final | 3 | 145 | 61 | 0 | 2 | +0.1% | -3.620 | -43.2 | -4983.1 | 1919 | u_corr_a/u_delay_ram/read_data[12]/RESET_B
+
+On 1e698e7 the same repair had started near -0.95 ns with the trees built
+under global-route parasitics. Whether the parasitics of the rebuild or the
+placement of the mended RTL caused this was not settled, and the step had
+not ended when this record was written, so the mended RTL has no global-route
+figure.
 
 The CI's flow through global placement on this RTL (``make place-global
 THREADS=2``, ``make check-floorplan-global``, ``make early-global``) passed
