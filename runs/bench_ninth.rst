@@ -142,3 +142,9 @@ outline the starting utilization is 53.9% of the core less the keep-out:
 - The run takes 295 s of the bench's 1,088 s, and it stops at the first
   failing start.
 - The first-frame limit and timing lock are printed but not judged.
+
+After the measurement harness of run ``acquisition_third`` was merged, the
+bench was run again on ccc6215 with ``-j 8``: lock 2 of 2, design 14 of 14 and
+bench 19 of 19, the runs taking 850 s in all, with ``bench_symbol_cycles``
+still 48,275. The generator, run into a scratch folder, gave every committed
+case file unchanged.
