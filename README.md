@@ -85,7 +85,7 @@ commits between them change only documents and records.
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,675 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `bench_ninth`; run `release_first` | d755849; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
 | Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | mended RTL, timing-driven placement: +0.024 ns after the clock trees (placement estimates); 1e698e7: -0.011 ns after the trees, -0.814 ns on the global routes after repair, -1.481 ns after the antenna repair in a trial; release 1.0: -0.584 ns and -0.424 ns | run `route_ninth`; runs `route_fourth`, `route_fifth` | d755849, 1e698e7; ce47853, fdc63cf |
-| Hold, slow and fast corners, after the clock trees | met | met with 0.1 ns margin after repair | run `route_second` | 738053a |
+| Hold, slow and fast corners, after the clock trees | met | mended RTL: fast corner met with 0.1 ns margin; slow corner misses the removal checks of 13 `u_out` registers by up to 1.836 ns; RTL of 738053a met both with 0.1 ns margin | run `route_ninth`; run `route_second` | d755849; 738053a |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
 | Clock-pin slew at the typical corner | 150 ps | sign-off `clocks` 50 of 50 items | `make signoff`, run `release_first` | c8c621f |
