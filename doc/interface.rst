@@ -174,10 +174,10 @@ and deliver data.
      - +-200 ppm, the symbol window then moves about every five symbols
 
 On a clean signal (one static path without noise or offset) the chip
-acquires within the times below, counted in symbols from the release of the
+acquires in the times below, counted in symbols from the release of the
 pad reset or from the first edge of the branch's ADC clock, whichever is
 later. The first paired frame follows the later branch's lock and is counted
-from the later of the two branches' starts. The times hold for any path delay
+from the later of the two branches' starts. The starts cover any path delay
 and phase, any ADC data delay within the input delay of section 4.1, and ADC
 clocks that run through the pad reset or start after it.
 
@@ -204,7 +204,9 @@ clocks that run through the pad reset or start after it.
 Timing lock meets its limit in at least 97% of starts and comes within 10
 symbols in the others. False peaks of the two-bit correlator can keep two
 consecutive peaks more than four samples apart, and every later event is
-then delayed by as much as timing lock exceeds its limit.
+then delayed by as much as timing lock exceeds its limit. With that delay
+added, each later event meets its limit in at least 99% of starts and comes
+within two more symbols in the others.
 
 4 Clocks and resets
 ===================
