@@ -792,6 +792,34 @@ report-placed: place
 	  openroad -exit -threads 4 flow/report_placed.tcl
 
 # ----------------------------------------------------------------------------
+# Proofs of timing exceptions
+# ----------------------------------------------------------------------------
+# Each proof runs on the RTL and then on a copy with a planted fault, which
+# must fail. The fault here resets the output divider one count before its
+# wrap, so that out_reg_clk rises at the first edge after the release.
+PROOFS      = $(CURDIR)/build/proofs
+PROOF_FILES = formal/cells.sv formal/out_reset_release.sv rtl/sync_reset.sv rtl/sync_2ff.sv \
+              rtl/clock_mux.sv rtl/clock_inverter.sv
+
+.PHONY: check-proofs
+check-proofs:
+	rm -rf $(PROOFS)
+	mkdir -p $(PROOFS)/bad
+	cd formal && sby -f -d $(PROOFS)/out_reset_release out_reset_release.sby > $(PROOFS)/out_reset_release.log
+	grep -q 'DONE (PASS' $(PROOFS)/out_reset_release.log
+	sed "s/divider <= '0;/divider <= 2'd3;/" rtl/clock_reset.sv > $(PROOFS)/bad/clock_reset.sv
+	! cmp -s rtl/clock_reset.sv $(PROOFS)/bad/clock_reset.sv
+	{ sed '/^\[files\]/,$$d' formal/out_reset_release.sby; echo '[files]'; \
+	  for file in $(addprefix $(CURDIR)/,$(PROOF_FILES)) $(PROOFS)/bad/clock_reset.sv; do echo $$file; done; \
+	} > $(PROOFS)/bad/out_reset_release.sby
+	status=0; sby -f -d $(PROOFS)/bad/out_reset_release $(PROOFS)/bad/out_reset_release.sby \
+	  > $(PROOFS)/bad/out_reset_release.log || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL' $(PROOFS)/bad/out_reset_release.log; then \
+	  echo "check-proofs: the planted divider fault was not caught (sby status $$status)"; exit 1; \
+	fi
+	@echo "check-proofs: out_reset_release proved, and fails with the planted fault"
+
+# ----------------------------------------------------------------------------
 # Stimulus, bench and CI
 # ----------------------------------------------------------------------------
 .PHONY: stimulus bench ci

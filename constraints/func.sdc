@@ -86,6 +86,13 @@ set_output_delay -clock out_clk -min 0.0  [get_ports {out_data* out_valid}]
 set_max_delay 8.203 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# The core reset also clears the output registers, and it holds the divider
+# that makes out_reg_clk, so out_reg_clk stays high through the release and
+# first rises at the fourth clk edge after it (make check-proofs). No
+# out_reg_clk edge meets the release, so its removal check has no edge to
+# hold against. Recovery stays timed.
+set_false_path -hold -from [get_cells u_clkrst/u_sync_core/release_q*] -to [get_clocks out_reg_clk]
+
 # The chip select also enters the core domain, through the SPI target's
 # synchronizer. Its input delay counts against spi_sclk, so the bound is one
 # core period after its latest arrival (20 ns), clock latency aside, and no

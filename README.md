@@ -191,6 +191,7 @@ The project needs the installed tools below and builds from its own checkout.
 | OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with slang | synthesis through routing, and the project's layout checks |
 | Verilator | the testbench, under `signoff`, and the scan shift simulation |
 | Icarus Verilog | the four-state checks after reset and in the scan shift simulation |
+| SymbiYosys with Yices | the proofs of timing exceptions (`make check-proofs`) |
 | KLayout | the seal ring, fill, GDS and the layout picture |
 | Python 3 with NumPy | the reference model and the analysis scripts |
 
@@ -215,6 +216,7 @@ The test command is `.ci/run`, which CI runs on every landing (also
     signoff run signoff/noni_demod.toml --only lock,design,bench   # beside the rest
     signoff run signoff/noni_demod.toml --only mutants             # beside the rest
     signoff run signoff/noni_demod.toml --only coverage            # beside the rest
+    make check-proofs
     make place-global
     make check-floorplan-global
     make early-global
@@ -224,6 +226,7 @@ Other targets:
 | Command | Result |
 |---|---|
 | `make stimulus` | regenerates `tests/cases/` from the reference model |
+| `make check-proofs` | proves the timing exceptions that need a proof (`formal/`), each also on a copy with a planted fault that must fail |
 | `make place` | synthesis through detailed placement, with the scan chains, in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees, global routing with the shift-group balance and repair, detailed routing, and the final GDS with seal ring and fill |
 | `make eco-balance` | shift-group balance on the routed chip with its extraction, in the flow variant `eco_balance` (not run yet) |
