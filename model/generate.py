@@ -76,8 +76,16 @@ def static_echo(delay_samples, amplitude, seed):
 CLEAN_START_SYMBOLS = 26
 
 
-def clean_start(paths, seed):
-    return Case(symbols=CLEAN_START_SYMBOLS, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), paths=paths)
+def clean_start(paths, seed, symbols=CLEAN_START_SYMBOLS):
+    return Case(symbols=symbols, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), paths=paths)
+
+
+# The ADC gap case is played like a clean start with both clocks from
+# power-up. The bench stops both clocks 26.3 symbols after power-up for 3.4
+# symbols, and then the clock of branch A for 2.8 symbols. Each restart may
+# take until the first paired frame's limit of interface specification 3.3
+# and two more frames, so the case lasts 72 symbols.
+ADC_GAP_SYMBOLS = 72
 
 
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
@@ -111,6 +119,7 @@ CASES = {
     "clean_start_4": clean_start(((1216.3, -0.022), (661.9, -2.452)), seed=10403),
     "clean_start_5": clean_start(((577.8, -1.352), (726.7, -3.020)), seed=11003),
     "clean_start_6": clean_start(((696.2, -1.719), (1044.3, 1.045)), seed=11015),
+    "adc_gap":       clean_start(((803.5, 0.912), (1047.8, -2.377)), seed=12100, symbols=ADC_GAP_SYMBOLS),
     "weak_single":   Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
                           sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
 }
