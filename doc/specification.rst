@@ -1557,7 +1557,22 @@ under the sign-off command. Its runs and what each shows are listed below.
      - Window moves at +200 ppm of sampling offset in 16QAM, with the two
        ADC clocks at the edges of the tolerated offset (+200 and -200 ppm)
        and no overrun. After two paired symbols ``adc_b_clk`` stops in
-       mid-stream, and branch A is delivered alone
+       mid-stream, and branch A is delivered alone. With ``+adc_gaps`` a
+       pad reset follows into the ``adc_gap`` case, one static path a
+       branch without noise or offset in QPSK, with CONTROL at its reset
+       value and both ADC clocks from power-up. Both clocks stop 3,338,818
+       cycles after power-up for 429,375 cycles (3.52 ms, about 3,578
+       segment samples lost), and two paired frames after the restart the clock of
+       branch A stops alone for 353,500 cycles (2.90 ms). The broadcast goes
+       on meanwhile. Clock alive and lock of a stopped branch must read 0
+       2,304 cycles after the stop, and the other branch keeps its lock. A
+       restarted branch must lock again no earlier than two symbols after
+       its clock's first edge, because a lock from the new samples needs a
+       peak and two offset decisions on them, and within the limits of
+       interface specification 3.3, counted from that edge. A lock taken
+       again must hold. Every frame after a restart must carry a later
+       transmitted symbol with every decision right, OFFSET must read 0 at
+       every STATUS read, and FREQ must lie within 16 of 0 while locked
    * - ``freq_range``, ``freq_beyond``
      - Frequency offset at both ends of the range, and beyond it with no lock.
        After a pad reset each, the ``freq_beyond`` run then plays three
@@ -1634,10 +1649,10 @@ twiddles of the first stage, whose differences feed the odd bins, puts an
 image of each tone 512 bins away, on a null bin below the band.
 
 The run list holds twelve runs, the most that sign-off allows. The
-``bist`` and ``reset_random`` tests are parts of ``bist_fault`` and
-``resets`` that can still be run alone. Gate-level simulation and the
-mutant check repeat every run, so each run stops as soon as its checks are
-done. A stream run checks the frames given by its ``+frames`` argument from
+``bist``, ``reset_random`` and ``adc_gaps`` tests are parts of
+``bist_fault``, ``resets`` and ``window_move`` that can still be run
+alone. Gate-level simulation and the mutant check repeat every run, so each
+run stops as soon as its checks are done. A stream run checks the frames given by its ``+frames`` argument from
 the first paired symbol (two by default, one in ``freq_range`` and
 ``noisy_branch``, ten in the workload), after the loss of branch B with
 ``+stop_b``, or, in ``alternate`` and ``mirror``, as symbols sent by both
@@ -1651,7 +1666,10 @@ symbols pass before the first output after reset (timing lock, two offset
 decisions, and four symbols until every pilot-grid carrier holds a pilot,
 interface specification 3.3),
 and about fourteen at the 7.7 dB of ``weak_single``, so the eight stream
-runs need about 225 ms of simulated time together.
+runs need about 225 ms of simulated time together. The ADC clock gaps add
+about 60 ms: 26.3 symbols to the first stop, the two gaps of 3.4 and 2.8
+symbols, and about twelve symbols from each restart to the second paired
+frame.
 
 The workload of the run list stops after ten paired frames (symbols 9 to
 18). The time filter takes its Doppler weights once 12 symbols of pilots are

@@ -148,6 +148,7 @@ module noni_demod_tb;
   `include "tests_reset_edges.svh"
   `include "tests_stream.svh"
   `include "tests_measure.svh"
+  `include "tests_gap.svh"
 
   // ==========================================================================
   // Run
@@ -179,7 +180,12 @@ module noni_demod_tb;
         if (!finished)
           test_next_case("weak_single", 99);
       end
-      "window_move":  test_stream("window_move", "window_move");
+      "window_move": begin
+        test_stream("window_move", "window_move");
+        if (!finished && $test$plusargs("adc_gaps"))
+          test_adc_gaps();
+      end
+      "adc_gaps":     test_adc_gaps();
       "alternate": begin
         test_stream("alternate", "noisy_branch");
         if (!finished)
