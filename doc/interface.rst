@@ -350,7 +350,10 @@ The registers are 16 bits wide. Unmapped addresses read 0 and ignore writes.
        [8] TMCC frame sync, [9] BIST busy, [10] BIST done, [11] BIST pass.
        Clock alive is 1 while the branch has delivered a segment sample
        within the last 2,048 core cycles, so it reads 0 while its front
-       end is held in reset or its ADC clock is missing
+       end is held in reset or its ADC clock is missing. Timing lock and
+       lock fall when the ADC clock stops or loses a sample, and rise again
+       only once the branch has acquired on the samples that follow
+       (design specification, section 2.7)
    * - 0x05
      - IRQ_ENABLE
      - RW

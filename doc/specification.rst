@@ -437,7 +437,10 @@ following table, once, with the values that verification needs.
    * - Timing lock
      - Two consecutive 1,056-sample periods with valid peaks within four
        samples of each other. Lost after four tracking decisions without a
-       valid peak, and held while no samples arrive
+       valid peak, and once 136 core cycles pass without a segment sample
+       (a stopped ADC clock or a lost ADC sample). When the samples come
+       back, acquisition starts afresh with a new period, so timing is found
+       again from the samples after the gap alone
    * - Window move
      - Search over the expected peak +-8. A move of one sample is applied
        when the offset has the same nonzero sign in two consecutive
@@ -479,7 +482,11 @@ following table, once, with the values that verification needs.
      - Timing lock, the ADC clock alive, and two consecutive valid
        decisions of d = 0. Lost after four symbols without a valid decision,
        at once on loss of timing lock or of the ADC clock (2,048 cycles
-       without a segment sample)
+       without a segment sample). Either loss also clears the offset
+       search's leaky sums, its pending nonzero decision and its reference
+       symbol. The first symbol after timing lock is then only the
+       reference of the next, so after a gap every decision, and with it
+       lock and any correction, comes from windows placed by the new timing
    * - Drift measurement
      - Terms t(k) = (Y_n(k) conj(Y_{n-1}(k)))^2 of the 13 known carriers,
        scaled to 10 bits a rail. The seven pairs six places apart in carrier

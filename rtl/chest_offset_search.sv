@@ -522,6 +522,12 @@ module chest_offset_search (
 
         default: ;
       endcase
+
+      // No symbol is decided while timing is being acquired again, so the
+      // sums are dropped at the loss itself.
+      if (!timing_lock || !clock_alive) begin
+        row_valid <= '0;
+      end
     end
   end
 
@@ -869,10 +875,17 @@ module chest_offset_search (
           end
         end
       end
+      // Loss of timing or clock
+      // Windows of the new timing are decided only against each other, so
+      // the symbol before the loss stops being a reference, and a candidate
+      // or merged count from before it is dropped.
       if (!timing_lock || !clock_alive) begin
-        lock       <= 1'b0;
-        zero_run   <= 1'b0;
-        miss_count <= '0;
+        lock            <= 1'b0;
+        zero_run        <= 1'b0;
+        miss_count      <= '0;
+        previous_valid  <= 1'b0;
+        candidate_valid <= 1'b0;
+        merged_count    <= '0;
       end
     end
   end

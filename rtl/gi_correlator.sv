@@ -114,6 +114,26 @@ module gi_correlator (
   always_ff @(posedge clk)
     assert ((in_valid && busy) !== 1'b1);
 
+  // Sample gap
+  // Samples come 118 to 122 cycles apart, and each lost ADC sample adds 30.
+  // Position counts only the samples that arrive, so after a gap it no
+  // longer points at the peak, and timing is acquired again from the
+  // samples that follow.
+  localparam int GAP_CYCLES = 136;
+
+  logic [7:0] idle_cycles;
+  logic       sample_gap;
+
+  assign sample_gap = idle_cycles == 8'(GAP_CYCLES);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      idle_cycles <= '0;
+    else if (in_valid)
+      idle_cycles <= '0;
+    else if (!sample_gap)
+      idle_cycles <= idle_cycles + 8'd1;
+
   // --------------------------------------------------------------------------
   // Delay line
   // --------------------------------------------------------------------------
@@ -512,6 +532,13 @@ module gi_correlator (
         end else begin
           position <= (position == 11'(SYMBOL - 1)) ? 11'd0 : position + 11'd1;
         end
+      end
+
+      // acquisition again after a sample gap
+      if (sample_gap) begin
+        locked         <= 1'b0;
+        previous_above <= 1'b0;
+        position       <= '0;
       end
     end
 
