@@ -144,7 +144,7 @@ $(STAMPS)/place_global.done: $(STAMPS)/place.inputs
 # and fast corners, repair at the slow corner and hold at the fast one.
 CTS_INPUTS = $(RESULTS)/3_place.odb constraints/flow.sdc constraints/func.sdc constraints/shift.sdc \
              constraints/test_modes.sdc flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl \
-             flow/cts_hold.tcl $(FLOW_SCRIPTS)
+             flow/cts_hold.tcl flow/reset_tree.tcl $(FLOW_SCRIPTS)
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call hash_inputs,$(CTS_INPUTS),$(CTS_SETTINGS))
@@ -168,7 +168,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 # Routing
 # ----------------------------------------------------------------------------
 GRT_INPUTS   = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/global_route_post.tcl \
-               flow/grt_balance.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/grt_func_align.tcl flow/reset_tree.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
+               flow/grt_balance.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/grt_func_align.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE

@@ -57,6 +57,22 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 repair_design -slew_margin 24 -cap_margin 24 -verbose
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+# The fanout repair after placement spreads each synchronized reset over
+# small buffers, and on the rebuild its recovery paths read -0.82 ns on the
+# global routes (run route_fourth), so the trees are built again by position.
+# They are built here, ahead of the first global route. Built on the global
+# routes, the incremental router kept the old route of each root net: the
+# gate ahead of rst_core_n's new trunk buffer, 3 um away, drove 2.37 pF of
+# its former tree, and shift recovery read -7.08 ns. insert_buffer legalizes
+# each new cell at once, and stopped with signal 8 in the detailed placer
+# (pointOffMacro) until the placer had run in the session, which it has above.
+source $::env(FLOW_DIR)/reset_tree.tcl
+reset_tree::rebuild_all
+detailed_placement
 estimate_parasitics -placement
 
 # The placement estimate misses the nets that global routing takes round the

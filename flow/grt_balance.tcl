@@ -34,6 +34,17 @@ estimate_parasitics -global_routing
 set chain_prefix route_balance
 source $::env(FLOW_DIR)/clock_balance.tcl
 
+# The tree builder gives its nets a non-default rule, which the chains'
+# nets take over. The incremental router stopped in the fourth round on a
+# chain's net with GRT-0183 (heap underflow in the 3D maze route) on the
+# reset-tree rebuild of 07c9131, so the clock nets are routed with the
+# default rule from here on.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------

@@ -17,27 +17,6 @@ set_placement_padding -global \
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
-# Reset trees
-# ----------------------------------------------------------------------------
-# The fanout repair after placement spreads each synchronized reset over
-# small buffers, and on the rebuild its recovery paths read -0.82 ns on the
-# global routes (run route_fourth), so the trees are built again by position.
-# insert_buffer legalizes each new cell at once, and stopped with signal 8
-# in the detailed placer (pointOffMacro) until the placer had run in the
-# session, so it runs first. With global-route parasitics, insert_buffer on
-# a reset net whose buffers had just been taken out stopped with GRT-0703
-# (no route segment at a pin) on the mended RTL of d755849, so the trees are
-# built on placement parasitics.
-source $::env(FLOW_DIR)/reset_tree.tcl
-estimate_parasitics -placement
-global_route -start_incremental
-detailed_placement
-reset_tree::rebuild_all
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-# ----------------------------------------------------------------------------
 # Slew and load
 # ----------------------------------------------------------------------------
 repair_design_helper
