@@ -90,8 +90,10 @@ set_false_path -hold -from [get_ports rst_n]
 # that makes out_reg_clk, so out_reg_clk stays high through the release and
 # first rises at the fourth clk edge after it (make check-proofs). No
 # out_reg_clk edge meets the release, so its removal check has no edge to
-# hold against. Recovery stays timed.
-set_false_path -hold -from [get_cells u_clkrst/u_sync_core/release_q*] -to [get_clocks out_reg_clk]
+# hold against. Recovery stays timed. The exception names the release
+# flop's output net, the only net it drives: the scan swap at floorplan makes
+# every flop anew, and an exception that names the flop itself is lost there.
+set_false_path -hold -through [get_nets u_clkrst/u_sync_core/release_q] -to [get_clocks out_reg_clk]
 
 # The chip select also enters the core domain, through the SPI target's
 # synchronizer. Its input delay counts against spi_sclk, so the bound is one
