@@ -44,6 +44,9 @@ class Case:
     # one static path a branch, (delay in ns, phase in rad), in place of the
     # medium and the branch delay
     paths:      tuple = ()
+    # a second static path a branch after those of paths, (delay after the
+    # first in segment samples, amplitude and phase against the first)
+    echoes:     tuple = ()
     # delay added to every path of each branch
     branch_delays_us: tuple = (0.0, BRANCH_DELAY_US)
 
@@ -80,6 +83,22 @@ def clean_start(paths, seed):
     return Case(symbols=CLEAN_START_SYMBOLS, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), paths=paths)
 
 
+# The echo lock starts have one static path a branch and an echo 15 to 20
+# samples after it at 0.6 to 0.7 of its amplitude, with no noise and no
+# offsets, in 64QAM. Their ADC clocks run from power-up, as in the clean
+# starts. Each branch is given as (delay in ns, phase) and (echo delay in
+# samples, amplitude, phase against the first path), and the third start's
+# paths were drawn at random within those ranges. A start ends two frames
+# after its first paired frame, which a case of 22 symbols leaves room for
+# up to symbol 19.
+ECHO_START_SYMBOLS = 22
+
+
+def echo_start(paths, echoes, seed):
+    return Case(symbols=ECHO_START_SYMBOLS, seed=seed, snr_db=(90.0, 90.0), offset_hz=(0.0, 0.0), modulation=2,
+                paths=paths, echoes=echoes)
+
+
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
 # causal time filter's lag does not hide the feature under test. The
 # workload's frame starts at symbol 10, so that its sync word ends at symbol
@@ -111,6 +130,12 @@ CASES = {
     "clean_start_4": clean_start(((1216.3, -0.022), (661.9, -2.452)), seed=10403),
     "clean_start_5": clean_start(((577.8, -1.352), (726.7, -3.020)), seed=11003),
     "clean_start_6": clean_start(((696.2, -1.719), (1044.3, 1.045)), seed=11015),
+    "echo_start_1":  echo_start(((17.6, 0.0), (838.7, 0.0)), ((19.74, 0.651, -1.14), (17.20, 0.649, -1.75)),
+                                seed=12107),
+    "echo_start_2":  echo_start(((215.4, 0.0), (294.1, 0.0)), ((15.63, 0.672, -0.17), (17.44, 0.666, 0.78)),
+                                seed=12215),
+    "echo_start_3":  echo_start(((506.7, 1.687), (174.3, -2.152)), ((18.64, 0.674, -1.39), (15.07, 0.677, 1.84)),
+                                seed=13016),
     "weak_single":   Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
                           sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
 }
@@ -137,8 +162,16 @@ class Run:
             delay_us = case.branch_delays_us[index]
             if case.paths:
                 delay_ns, phase = case.paths[index]
-                medium = channel.Channel(doppler_hz=0.0, path_delays_us=(delay_ns / 1000,), path_powers_db=(0.0,),
-                                         fixed_gains=True, path_phases=(phase,))
+                delays_us = (delay_ns / 1000,)
+                powers_db = (0.0,)
+                phases = (phase,)
+                if case.echoes:
+                    echo_samples, echo_amplitude, echo_phase = case.echoes[index]
+                    delays_us += (delay_ns / 1000 + echo_samples / ofdm.SEGMENT_RATE * 1e6,)
+                    powers_db += (20 * np.log10(echo_amplitude),)
+                    phases += (phase + echo_phase,)
+                medium = channel.Channel(doppler_hz=0.0, path_delays_us=delays_us, path_powers_db=powers_db,
+                                         fixed_gains=True, path_phases=phases)
                 delay_us = 0.0
             branch = channel.Branch(snr_db=case.snr_db[index], frequency_hz=case.offset_hz[index],
                                     delay_us=delay_us, seed=case.seed + 11 * (index + 1))
