@@ -147,6 +147,7 @@ module noni_demod_tb;
   `include "tests_resets.svh"
   `include "tests_reset_edges.svh"
   `include "tests_stream.svh"
+  `include "tests_echo.svh"
   `include "tests_measure.svh"
 
   // ==========================================================================
@@ -171,6 +172,7 @@ module noni_demod_tb;
       "freq_beyond": begin
         test_stream("freq_beyond", "freq_beyond");
         test_echo_starts('{"static_echo", "static_echo_2", "static_echo_3"});
+        test_echo_lock_starts();
       end
       "noisy_branch": begin
         test_stream("noisy_branch", "noisy_branch");
@@ -197,6 +199,7 @@ module noni_demod_tb;
           test_clean_starts();
       end
       "clean_starts": test_clean_starts();
+      "echo_starts":  test_echo_lock_starts();
       "measure":      test_measure();
       default:        report_fatal($sformatf("unknown test %s", test_name));
     endcase
