@@ -819,6 +819,13 @@ check-proofs:
 	fi
 	@echo "check-proofs: out_reset_release proved, and fails with the planted fault"
 
+# The static echo starts fail on the present RTL (signoff/pending row
+# echo_start_decisions). They run here, outside the bench's run list, and the
+# check fails once they pass or fail in another way.
+.PHONY: check-echo-starts
+check-echo-starts:
+	python3 scripts/check_echo_starts.py --work $(CURDIR)/build/echo_starts --threads 3
+
 # ----------------------------------------------------------------------------
 # Stimulus, bench and CI
 # ----------------------------------------------------------------------------

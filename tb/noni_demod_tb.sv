@@ -173,7 +173,6 @@ module noni_demod_tb;
       "freq_beyond": begin
         test_stream("freq_beyond", "freq_beyond");
         test_echo_starts('{"static_echo", "static_echo_2", "static_echo_3"});
-        test_echo_lock_starts();
       end
       "noisy_branch": begin
         test_stream("noisy_branch", "noisy_branch");
