@@ -484,6 +484,24 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - b4509f1, 8ea3c57 (merged at 29e5a85)
+   * - ``bench_tenth`` (RTL)
+     - bench, coverage and mutants on the ADC clock gap mend; echo starts as a listed miss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6ae4ecb, 3cbf26e, dd2e7b7, df1a287, c4bfc19
+   * - ``route_tenth``
+     - df1a287: clock trees, global routes
+     - -1.162 (trees)
+     - -28.2 (trees)
+     - +0.131 slow, +0.099 fast (trees)
+     - 0 (Metal3 0.45, Metal5 0.05); 67 and 3 before
+     - n/a
+     - 1.431 (synthesis)
+     - df1a287, 07a1c56
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -554,6 +572,14 @@ The mutant check of the merged mends and the tests for its new survivors,
 the trial of a larger outline, timing-driven global placement, the balance
 chain in a macro channel and the layout of the mended RTL are recorded
 under run ``route_ninth``.
+
+The ADC clock gap mend and its test, the static echo starts, their run
+outside the bench's run list, and four trial mends of the static echo
+fault are recorded under run ``bench_tenth``.
+
+The layout of the RTL with every mend through the clock trees and global
+routing, and the layer capacities that took its global routes to no
+overflow, are recorded under run ``route_tenth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.

@@ -39,17 +39,26 @@ interface specification 3.3. That was mended in turn, with six clean
 starts in the bench timed against those limits (run `bench_ninth`).
 Interface specification 3.3 gives the share of starts that meet them and
 the bound that the rest meet, from 240 measured clean starts (run
-`acquisition_third`).
+`acquisition_third`). After an ADC clock gap a branch kept its old timing
+and could send frames of wrong data with its lock bit set; timing is now
+acquired again from the samples after any gap of 136 core cycles or more,
+with a bench test that failed before the mend (run `bench_tenth`).
+
+**One serious fault is open in the RTL**: on a noise-free static echo in
+64QAM, the frames sent right after lock can carry wrong hard decisions.
+Its bench test, three echo starts from power-up, fails on the RTL and runs
+as a listed miss in `make check-echo-starts` (row `echo_start_decisions`);
+four trial mends of the window pull-back were tried and none was taken
+(run `bench_tenth`).
 
 The mended RTL has **not yet been laid out to the end or signed off**.
-Global placement is now timing-driven. On the RTL of 1e698e7 at the
-freeze's outline this took setup after the clock trees from -1.805 ns to
--0.011 ns (run `route_ninth`). The mended RTL reads +0.024 ns after the clock trees, but
-at the slow corner the removal checks of `u_out` from the core reset miss by
-up to 1.836 ns, against a recovery slack of 0.892 ns in shift on the same
-path. On the global routes, 1e698e7 reads -0.814 ns after repair, and
--1.481 ns after the antenna repair in a trial. No sign-off has run on the
-mended RTL. Every figure below that names c8c621f is of the release 1.0
+**The last finished layout is the release 1.0 chip of c8c621f, which has
+none of the mends.** The RTL of df1a287, with every mend, was placed,
+given its clock trees and globally routed (run `route_tenth`). After the
+trees, hold, recovery and removal are met at both corners, but setup at the
+slow corner reads -1.162 ns against the target of -0.41 ns, through delay
+cells of the fast corner's hold repair. On the global routes, with the layer capacities changed to end them without overflow, setup read -0.738 ns after the first repair, -2.530 ns after a full reroute, and -3.488 ns with hold at -0.237 ns after the antenna repair; detailed routing has not run. No sign-off has run on
+the mended RTL. Every figure below that names c8c621f is of the release 1.0
 chip and has not been measured on the current RTL.
 
 On that chip, `make signoff THREADS=8` at c8c621f (run `release_first`)
@@ -76,27 +85,27 @@ commits between them change only documents and records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 48,275 | `signoff run --only lock,design,bench`, run `bench_ninth` | d755849 |
-| Bench runs on the RTL | every run passes | 19 of 19 items, with the tests of the mended faults and six clean starts timed against interface specification 3.3 | `signoff run --only lock,design,bench`, run `bench_ninth` | d755849 |
+| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 48,275 | `signoff run --only lock,design,bench,coverage`, run `bench_tenth` | c4bfc19 |
+| Bench runs on the RTL | every run passes | 19 of 19 items, with the ADC clock gap test and six clean starts timed against interface specification 3.3; the static echo starts fail and run outside the run list as a listed miss (row `echo_start_decisions`) | `signoff run --only lock,design,bench,coverage`, run `bench_tenth` | c4bfc19 |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 23 of 30 over all modules (76.7%, a pending row) and 19 of 20 in control logic (95.0%) by the design's own bench on the RTL of 1e698e7; survivor 28 is now caught by the extra bench's `tmcc_hold` run, not rerun; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `route_ninth`; run `release_first` | 0f2ff6b; c8c621f |
-| Coverage | 90% of lines and of branches | 98.4% of lines, 97.4% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items, 642 s) | run `bench_ninth` | d755849 |
-| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 89,086 logic cells with the mends, every register kept for the `rtl` check (86,264 at the freeze) | run `bench_ninth`; `synth_fifth` | d755849; 4d1ca76 |
-| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,675 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `bench_ninth`; run `release_first` | d755849; c8c621f |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) by the design's own bench; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `bench_tenth`; run `release_first` | c4bfc19; c8c621f |
+| Coverage | 90% of lines and of branches | 98.4% of lines, 97.4% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items) | run `bench_tenth` | c4bfc19 |
+| Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 89,275 logic cells with every mend, every register kept for the `rtl` check (86,264 at the freeze) | run `route_tenth`; `synth_fifth` | df1a287; 4d1ca76 |
+| Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,861 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `route_tenth`; run `release_first` | df1a287; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | mended RTL, timing-driven placement: +0.024 ns after the clock trees (placement estimates); 1e698e7: -0.011 ns after the trees, -0.814 ns on the global routes after repair, -1.481 ns after the antenna repair in a trial; release 1.0: -0.584 ns and -0.424 ns | run `route_ninth`; runs `route_fourth`, `route_fifth` | d755849, 1e698e7; ce47853, fdc63cf |
-| Hold, slow and fast corners, after the clock trees | met | mended RTL: fast corner met with 0.1 ns margin; slow corner misses the removal checks of 13 `u_out` registers by up to 1.836 ns; RTL of 738053a met both with 0.1 ns margin | run `route_ninth`; run `route_second` | d755849; 738053a |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | RTL with every mend: -1.162 ns after the clock trees (placement parasitics), through delay cells of the fast-corner hold repair; 1e698e7: -0.011 ns after the trees, -0.814 ns on the global routes after repair; release 1.0: -0.584 ns and -0.424 ns | run `route_tenth`; run `route_ninth`; runs `route_fourth`, `route_fifth` | df1a287; 1e698e7; ce47853, fdc63cf |
+| Hold, slow and fast corners, after the clock trees | met | RTL with every mend: met at both corners, +0.131 ns slow and +0.099 ns fast (functional constraints, placement parasitics), the removal checks of `u_out` from the core reset under their proven exception | run `route_tenth` | df1a287 |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
 | Clock-pin slew at the typical corner | 150 ps | sign-off `clocks` 50 of 50 items | `make signoff`, run `release_first` | c8c621f |
 | Port budgets | ADC 55 ns input delay of 123 ns, output bus 13 ns of 32.8 ns, SPI 20 ns in and 25 ns out of 50 ns | every slack item passes, with `sdc` 42 of 42 and `constrained` 33 of 33 | `make signoff`, run `release_first` | c8c621f |
-| Scan pad budgets | 16 ns in and 20 ns out of 40 ns, from `scan_clk` at its pad | met on the clock-tree database in shift and capture at the slow and fast corners (placement wires): inputs setup +3.063 ns and hold +1.260 ns at worst, outputs changing 4.57 to 12.72 ns after the edge; the routed chip not yet signed off with these constraints | run `sdc_test_second` | fb4f8e9 |
+| Scan pad budgets | 16 ns in and 20 ns out of 40 ns, from `scan_clk` at its pad | met on the clock-tree database in shift and capture at the slow and fast corners (placement wires): inputs setup +3.063 ns and hold +1.260 ns at worst, outputs changing 4.57 to 12.72 ns after the edge; not measured on a routed chip, since none exists with these constraints (row `scan_pad_budgets_routed`) | run `sdc_test_second` | fb4f8e9 |
 | `scan_en` change against the group clocks | 40 ns from the last fall and to the next rise of `scan_clk` | met at all 15,098 SCE pins at the slow and fast corners with sign-off's extraction | `make shift-record`, run `release_first` | c8c621f |
 | Hold in shift at the fast corner | met on every chain link, links across groups included | every link met: worst +0.073 ns within a group (G0), +5.801 ns G3 to G2, +14.706 ns G2 to G1, +5.457 ns G1 to G0; sign-off's shift hold +0.073 ns | `make shift-record` and sign-off `slack`, run `release_first` | c8c621f |
 | Scan chains | 8, lengths within one, G3 to G0 | 1,863 and 1,864 flops; every chain shifts its traced length on the final netlist | `make check-scan` in `make signoff`, run `release_first` | c8c621f |
 | Starting utilization | 53% | 52.8% of the core less the keep-out | `make check-utilization` in `make signoff`, run `release_first` | c8c621f |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass | `make check-floorplan` in `make signoff`, run `release_first` | c8c621f |
-| Global routing | no overflow | 0 overflow (23.5% of Metal2 to Metal5 in use) | runs `route_fourth`, `route_fifth` | ce47853, fdc63cf |
+| Global routing | no overflow | 0 overflow on the RTL with every mend with Metal3 at 0.45 and Metal5 at 0.05 (27.9% in use), 67 tracks at the earlier 0.50 and 0.15; release 1.0: 0 overflow (23.5% of Metal2 to Metal5 in use) | run `route_tenth`; runs `route_fourth`, `route_fifth` | df1a287; ce47853, fdc63cf |
 | Detailed routing | no violation | sign-off `routing`: every item passes but the `tool:` row's; the router's last report of both patch rounds empty | `make signoff`, run `release_first`; run `eco_seventh` | c8c621f; 01c7772 |
 | Signal layers | Metal1 to Metal5 | 0 of 112,268 routed signal nets above Metal5 (`make check-top-layer`) | `make signoff`, run `release_first` | c8c621f |
 | Sign-off timing, four modes, three corners | no negative slack | all 72 slack items and all 37 electrical items pass: setup +0.037 ns at the slow corner (func, mbist), hold +0.011 ns in capture at the fast corner, recovery +2.026 ns and removal +0.254 ns at worst | `make signoff`, run `release_first` | c8c621f |
@@ -113,9 +122,9 @@ commits between them change only documents and records.
 
 Closed:
 
-- The full-size RTL of every unit, with the nine macros and the pad ring, frozen at the fifth round, with the SPI target's release from the pad reset and the eight design faults of run `bench_seventh` mended since.
+- The full-size RTL of every unit, with the nine macros and the pad ring, frozen at the fifth round, with the SPI target's release from the pad reset and the eight design faults of run `bench_seventh` mended since, and the faults of runs `bench_eighth`, `bench_ninth` and `bench_tenth` (the ADC clock gap) after them.
 - The specification, the interface specification, the integration notes with the pad list, and the review table in `doc/`.
-- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, each mended fault with a test that failed before its mend, six clean starts timed against interface specification 3.3, and 98.4% line and 97.4% branch coverage from the design's own bench (run `bench_ninth`).
+- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, each mended fault with a test that failed before its mend, six clean starts timed against interface specification 3.3, and 98.4% line and 97.4% branch coverage from the design's own bench (run `bench_tenth`). The static echo starts fail and run as a listed miss (`make check-echo-starts`).
 - Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check.
 - The flow from synthesis to the final GDS with seal ring and fill, the ECO stage and the hand-off views in make.
 - Synthesis that keeps every register, so that sign-off's `rtl` check proves the final netlist equal to the RTL.
@@ -129,21 +138,24 @@ Open, one row each in `signoff/pending` with its figure:
 |---|---|
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
-| `placed_setup_within_5pct` | timing-driven placement: +0.024 ns after the clock trees on the mended RTL (d755849), -0.011 ns on 1e698e7 against -1.805 ns with wire-length placement; 1e698e7 on the global routes -0.814 ns after repair and -1.481 ns after the antenna repair in a trial (run `route_ninth`); release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
-| `noni_demod:mutants:all` | 23 of 30 mutants caught on the RTL of 1e698e7 against 26, 19 of 20 in control logic (run `route_ninth`). Survivor 28 is now caught by the extra bench's `tmcc_hold` run, not by the design's own bench; 22 changes nothing the specification defines within the bench's reach; 3, 18 and 27 changed no frame or register line in the runs repeated with them; 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB. The check was not run again after the new test |
-| `cell_count_plan` | 89,086 logic cells with the mends (run `bench_ninth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
+| `placed_setup_within_5pct` | the RTL with every mend reads -1.162 ns at the slow corner after the clock trees, through delay cells of the fast-corner hold repair, with hold met at both corners (run `route_tenth`); 1e698e7 read -0.011 ns after the trees and -0.814 ns on the global routes after repair (run `route_ninth`); release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
+| `noni_demod:mutants:all` | 24 of 30 mutants caught on the RTL with the ADC clock gap mend against 26, 18 of 20 in control logic (run `bench_tenth`). Survivors 1, 3, 16, 18, 22 and 27 are those of run `route_ninth`: 3, 18 and 27 changed no frame or register line in the runs repeated with them, 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB, and 22 changes nothing the specification defines within the bench's reach |
+| `cell_count_plan` | 89,275 logic cells with every mend (run `route_tenth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
+| `echo_start_decisions` | the static echo starts from power-up in 64QAM fail with wrong hard decisions in the frames sent alone after lock (7 wrong sign bytes of 768 at symbol 9 in `echo_start_1`); the fault is not mended, four trial mends were not taken; the starts run in `make check-echo-starts`, outside the bench's run list, since a failing run stops the coverage and mutant checks (run `bench_tenth`) |
+| `mended_layout` | no routed chip holds the mends: the layout of df1a287 stopped at global routing (run `route_tenth`); the last finished layout is release 1.0 at c8c621f, without the mends |
+| `scan_pad_budgets_routed` | the scan pad budgets from the `scan_clk` pad were met on the clock-tree database of fb4f8e9 (run `sdc_test_second`) and are not measured on a routed chip |
 
 Open without a row:
 
-- The mended RTL's layout and its sign-off. With timing-driven placement it reaches the clock trees with setup met, but the slow corner's removal checks of `u_out` from the core reset miss by up to 1.836 ns, which no delay on that path can mend while its shift recovery holds 0.892 ns, so the output clock's latency against clk must come down. Its global-route step stopped in the reset-tree rebuild (GRT-0703), which is now built on placement parasitics, and was started again. On 1e698e7, setup on the global routes after the antenna repair read -1.481 ns in a trial. Detailed routing, the ECO rounds, `make signoff`, the shift record and the hand-off views have not run on the mended RTL, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth` (run `route_ninth`).
+- The mended RTL's layout and its sign-off (row `mended_layout`). After the clock trees the fast corner's hold repair puts delay cells on paths that are critical at the slow corner, so setup falls to -1.162 ns; the repair sees one corner at a time. Its global-route stage ends without overflow since the layer capacities of Metal3 and Metal5 were cut less, but setup there reads -3.488 ns and hold -0.237 ns after the antenna repair, after a full reroute that cost 1.8 ns (run `route_tenth`). Detailed routing, the ECO rounds, `make signoff`, the shift record and the hand-off views have not run on the mended RTL, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth` or `route_tenth`. The ECO scripts and patches of `flow/` (`eco_*.tcl`, `eco_*.py`) were last run on the release 1.0 chip at c8c621f (runs `eco_fourth` to `eco_seventh`, `release_first`) and stay in the tree for the next layout.
 - Sign-off's `record` failed in `make signoff` at c8c621f because `runs/signoff.csv` was stale; the file is renewed, and the next `make signoff` will show whether `record` passes.
-- The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`). The next `make signoff` judges them on a routed chip.
-- Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`). After the acquisition mend, the first frame of a branch came up to 0.27 symbol later than before the echo mend in 5 of 28 trial starts, one echo start at 20 samples and 0.7 sent a first frame with 4 wrong magnitude bits, and `bench_symbol_cycles` rose from 45,702 to 48,275 for a cause not traced (run `bench_ninth`).
+- The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`); their row `scan_pad_budgets_routed` stays until a routed chip is judged.
+- Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`). After the acquisition mend, the first frame of a branch came up to 0.27 symbol later than before the echo mend in 5 of 28 trial starts, one echo start at 20 samples and 0.7 sent a first frame with 4 wrong magnitude bits, and `bench_symbol_cycles` rose from 45,702 to 48,275 for a cause not traced (run `bench_ninth`). After the ADC clock gap mend, one lost ADC sample drops timing lock and costs about nine milliseconds without output, an extra ADC edge is not detected, and the correlator's running sums are not cleared at a gap (run `bench_tenth`).
 - The timing-driven placement left the CI's early check with an exception between the ADC and SPI clocks that matched no path, because the chains are stitched by position. Each such exception now also takes the crossing with clk, and the early check passes all 3 exception items on that placement (run `route_ninth`).
 
 Besides these, the bench takes about 580 s of processor time on the RTL
 against an aim of 40 s, because each run needs about 11 ms of simulated time
-to reach its first frame (run `release_first`); the runs took 1,088 s in all on the current RTL (run `bench_ninth`). CI runs the bench, mutant and
+to reach its first frame (run `release_first`); the runs took 1,185 s in all on the current RTL (run `bench_tenth`). CI runs the bench, mutant and
 coverage checks side by side with the flow through global placement, and
 took 2,814 s on the last landing (0f2ff6b) against its aim of 20 minutes.
 It is bound by the mutant check, which took 9,659 s into `make signoff` on
@@ -217,6 +229,7 @@ The test command is `.ci/run`, which CI runs on every landing (also
     signoff run signoff/noni_demod.toml --only mutants             # beside the rest
     signoff run signoff/noni_demod.toml --only coverage            # beside the rest
     make check-proofs
+    make check-echo-starts
     make place-global
     make check-floorplan-global
     make early-global
@@ -227,6 +240,7 @@ Other targets:
 |---|---|
 | `make stimulus` | regenerates `tests/cases/` from the reference model |
 | `make check-proofs` | proves the timing exceptions that need a proof (`formal/`), each also on a copy with a planted fault that must fail |
+| `make check-echo-starts` | plays the three static echo starts, each in a run of its own, and passes only while each fails in the way that the row `echo_start_decisions` lists (a listed miss); fails once they pass or fail otherwise |
 | `make place` | synthesis through detailed placement, with the scan chains, in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees, global routing with the shift-group balance and repair, detailed routing, and the final GDS with seal ring and fill |
 | `make eco-balance` | shift-group balance on the routed chip with its extraction, in the flow variant `eco_balance` (not run yet) |
