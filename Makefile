@@ -328,7 +328,7 @@ ECO_FINAL   = $(lastword $(ECO_ROUNDS))
 ECO_RESULTS = $(call eco_results,$(ECO_FINAL))
 
 eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.sdc flow/eco_extract.tcl \
-                    $(ECO_SCRIPT_$(1)) flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl \
+                    $(ECO_SCRIPT_$(1)) flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl flow/electrical.tcl \
                     constraints/capture.sdc constraints/shift.sdc constraints/test_modes.sdc $(FLOW_SCRIPTS) \
                     $(ECO_EXTRA_$(1))
 # A round's settings beyond flow/config.mk, hashed with it: its sessions,
@@ -337,7 +337,7 @@ eco_settings      = { $(FINAL_SETTINGS); echo '$(ECO_SETTINGS_$(1))'; }
 eco_route_inputs  = $(call eco_results,$(1))/6_0_eco_$(words $(ECO_SESSIONS_$(1))).odb flow/eco_route.tcl flow/eco_guides.tcl \
                     $(FLOW_SCRIPTS)
 eco_inputs        = $(call eco_results,$(1))/6_0_eco_route.odb flow/eco_fill.tcl flow/eco_extract.tcl \
-                    flow/eco_report.tcl $(FLOW_SCRIPTS)
+                    flow/eco_report.tcl flow/electrical.tcl $(FLOW_SCRIPTS)
 ECO_FINAL_INPUTS  = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_INPUTS)
 
 # Hold is repaired 0.1 ns above zero at both corners, the margin that left
@@ -446,7 +446,7 @@ $(STAMPS)/eco%.done: $(STAMPS)/eco%.inputs
 	  done; \
 	  for pid in $$pids; do wait $$pid; done; \
 	done
-	grep -h '^eco report' $(call eco_logs,$*)/6_2_eco_report_*.log
+	grep -h -E '^(eco report|electrical (fanout|max_))' $(call eco_logs,$*)/6_2_eco_report_*.log
 	touch $@
 
 # The last round's result with the flow's final report, seal ring and fill

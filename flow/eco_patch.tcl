@@ -35,6 +35,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/electrical.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 # As in the repair rounds (eco_repair.tcl): no new or resized cell is an
 # sg13g2_buf_1 or sg13g2_buf_2.
@@ -208,7 +209,7 @@ proc report_state {label} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+  report_electrical $label
 }
 report_state "before, $corner corner, $mode constraints"
 
@@ -492,17 +493,9 @@ proc try_resize {inst endpoint delay} {
 # ----------------------------------------------------------------------------
 # Slew and load
 # ----------------------------------------------------------------------------
+# The pins of one check's violator list (electrical.tcl)
 proc violators {check} {
-  sta::redirect_string_begin
-  report_check_types -$check -violators -format end
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
+  return [lsort -unique [lmap row [electrical_violators $check] { lindex $row 0 }]]
 }
 
 proc driver_of {block name} {
@@ -966,12 +959,18 @@ dict for {name master} $before {
     dict set origin $name [$inst getLocation]
   }
 }
+# A cell given its old master back is legalized with the new cells, not
+# locked: the place it is put back to may be one that legalization could not
+# keep. Every attempt ends with a legalization, so that the database written
+# is legal whatever the attempt; resized cells still more than 10 um away
+# after the third are kept where they are and listed.
+set restored {}
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
+        ![dict exists $restored $name] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -992,18 +991,29 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     }
   }
   if {![llength $far]} break
+  if {$attempt == 3} {
+    foreach name $far {
+      puts "eco patch: $name kept as [[[$block findInst $name] getMaster] getName], moved more than 10 um after the third legalization"
+    }
+    break
+  }
   foreach name $far {
     set inst [$block findInst $name]
     set moved [[$inst getMaster] getName]
     replace_cell $name [dict get $before $name]
     $inst setLocation {*}[dict get $origin $name]
     dict unset origin $name
+    dict set restored $name 1
     incr resized -1
     puts "eco patch: $name back to [dict get $before $name], $moved moved more than 10 um"
   }
 }
 report_state "after legalization, $corner corner, $mode constraints"
 puts "eco patch: $resized cells resized after legalization"
-check_placement -verbose
+# A failed check stops the round, with the database kept for inspection
+if {[catch {check_placement -verbose} message]} {
+  write_db $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_failed.odb
+  error $message
+}
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -18,6 +18,7 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 # platform's, whose Metal5 capacitance reads 2.5 times low.
 source $::env(FLOW_DIR)/set_rc.tcl
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/electrical.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # No new or resized cell is an sg13g2_buf_1 or sg13g2_buf_2. The nets that a
@@ -284,7 +285,7 @@ proc report_state {label} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+  report_electrical $label
 }
 report_state "before, $corner corner, $mode constraints"
 

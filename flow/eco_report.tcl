@@ -28,6 +28,8 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 puts [format "eco report %s %s: setup %.3f ns, hold %.3f ns" $mode $::env(CORNERS) \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical.rpt
+source $::env(FLOW_DIR)/electrical.tcl
+report_electrical "$mode $::env(CORNERS)"
 
 # ----------------------------------------------------------------------------
 # Chain links in shift
