@@ -502,6 +502,15 @@ parasitics are estimated from placement.
      - n/a
      - 1.431 (synthesis)
      - df1a287, 07a1c56
+   * - ``route_eleventh``
+     - d144382: detailed routing, ECO round 1
+     - -8.619 (ECO 1 routed; -1.442 in its session)
+     - n/a
+     - -0.295 slow, -0.244 fast (ECO 1 routed)
+     - 0
+     - 0 (router)
+     - 1.431 (synthesis)
+     - d144382
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -580,6 +589,10 @@ fault are recorded under run ``bench_tenth``.
 The layout of the RTL with every mend through the clock trees and global
 routing, and the layer capacities that took its global routes to no
 overflow, are recorded under run ``route_tenth``.
+
+The same RTL through detailed routing and the first ECO round, the ECO
+sessions' electrical summary and the patch round's legalization are
+recorded under run ``route_eleventh``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.

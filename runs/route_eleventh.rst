@@ -1,0 +1,131 @@
+.. ===========================================================================
+.. route_eleventh.rst  The mended RTL routed, and the first ECO round
+.. ===========================================================================
+
+=====================================================================
+Run route_eleventh: the mended RTL through detailed routing and ECO 1
+=====================================================================
+
+The RTL of d144382 (every mend since release 1.0 and the ADC clock gap mend;
+the static echo fault is not mended) was laid out with ``make eco`` from a
+clean build folder: ``THREADS=8`` through global routing, then stopped and
+started again with ``THREADS=14`` from detailed routing on, to save time.
+The flow is that of d144382 with the ECO changes of this run's commit: the
+patch round's legalization, and the electrical summary lines below. The
+run did not reach the second ECO round before this record was written, so
+the patch round's legalization (the stage that stopped ``make signoff`` at
+``eco2_repair`` with DPL-0033 on d144382) was not run here, and no sign-off
+has run.
+
+1 Synthesis to global routing
+=============================
+
+Synthesis, placement, the clock trees and global routing gave the figures
+of run ``route_tenth`` (89,275 logic cells, 15,832 flops, 53.9% of the core
+less the keep-out; no overflow, 27.93% of Metal2 to Metal5 in use). The
+global-route stage ends as there (``5_1_repair.log``):
+
+.. code-block:: text
+
+   after the setup repairs and the full reroute   worst slack max -2.569, TNS -171.350
+   hold repair                                     676 endpoints, 609 hold buffers
+   after the antenna repair                        worst slack max -3.488, min -0.237
+
+2 Detailed routing
+==================
+
+``detailed_route`` ended with 0 violations after 2,651 s on 14 threads
+(``5_2_route.log``), followed by fill and the flow's filled database, from
+which the ECO stage starts.
+
+3 ECO round 1: repair sessions
+==============================
+
+Each session's figures on sign-off's extraction of the routed chip, with
+its changed nets timed from placement (``6_0_eco_*.log``). The electrical
+lines are those that ``flow/electrical.tcl`` prints:
+
+.. code-block:: text
+
+   session          before: setup   hold     after: setup   hold
+   1 slow flow              -2.913  -0.434          -1.442  +0.101
+   2 slow capture           +1.387  -1.185          +1.387  +0.102
+   3 fast flow              +2.255  -0.348          +1.748  +0.100
+   4 fast capture           +2.853  -0.216          +2.853  +0.046
+   5 fast shift             +8.855  -0.123          +8.855  +0.100
+
+   session 1, before:
+   electrical fanout: 7 over the limit as the timer counts, 7 of them only with antenna diodes, 0 over it without them
+   electrical max_slew: 12 at pads' pins to their ports, ..., 28 elsewhere
+   electrical max_capacitance: 12 at pads' pins to their ports, ..., 7 elsewhere
+   session 5, after:
+   electrical fanout: 0 over the limit as the timer counts, 0 of them only with antenna diodes, 0 over it without them
+   electrical max_slew: 12 at pads' pins to their ports, ..., 0 elsewhere
+   electrical max_capacitance: 12 at pads' pins to their ports, ..., 1 elsewhere: u_hop_bin_b/_234_/Y
+
+Session 1 took out 6 rebuffer cells and 36 diodes of the ``scan_clk`` pad,
+and its setup repair stalled at -1.43 to -1.49 ns over its three passes
+with the unchanged nets extracted again. Session 5 gave 124 scan inputs a
+delay cell. Setup at the slow corner is missed by 1.442 ns after the round,
+against sign-off's bar of no negative slack.
+
+The fanout misses that the timer reports are all antenna diodes on nets of
+eight loads or fewer; the same held on the global routes before repair,
+where 9 of 9 were so (a probe session on ``5_1_0_grt.odb``), and on the
+clock-tree database the timer found none. The slew and load misses at the
+12 pads' pins to their ports are those that the sign-off configuration
+holds to the pads' tables at the board load.
+
+4 ECO round 1: routing
+======================
+
+6,136 nets changed; the router's antenna rounds ended with 0 violations
+(``6_0_eco_route.log``), so the round's route stamp passed its check that
+the router's last report is empty.
+
+The round's fill, extraction and reports (``make`` stamp ``eco1``, one
+session a mode and corner on the flow's extraction, ``6_2_eco_report_*.log``):
+
+.. code-block:: text
+
+   eco report func slow: setup -8.619 ns, hold -0.295 ns
+   eco report mbist slow: setup -8.619 ns, hold -0.295 ns
+   eco report capture slow: setup 3.332 ns, hold 0.084 ns
+   eco report shift slow: setup 5.828 ns, hold -0.078 ns
+   eco report func fast: setup 1.086 ns, hold -0.244 ns
+   eco report mbist fast: setup 1.086 ns, hold -0.244 ns
+   eco report capture fast: setup 4.033 ns, hold -0.036 ns
+   eco report shift fast: setup 9.854 ns, hold -0.053 ns
+   electrical fanout (every session): 9 or 10 over the limit as the timer counts, all only with antenna diodes
+   electrical max_slew, slow: 3 besides the 12 pads' pins to ports (u_hop_bin_b/out_data[28]$_DFF_PN0_/D,
+                              u_hop_bin_b/_234_/Y, u_pad_scan_clk/p2c); fast: 0
+   electrical max_capacitance: 1 besides them (u_hop_bin_b/_234_/Y)
+
+Routed, the round's result misses setup by 8.619 ns at the slow corner,
+against -1.442 ns in its repair session, which timed the 6,136 changed
+nets from placement; hold is missed in every mode at both corners but
+capture at the slow one. The paths behind these figures were not read in
+this run.
+
+5 What was not run
+==================
+
+- The second and third ECO rounds, the final layout, ``make signoff``, the
+  shift record and the hand-off views did not run in this record. Whether
+  the patch round's legalization now passes ``check_placement`` on this
+  chip is not known from this run.
+- The cause of the DPL-0033 stop on d144382 was not read from a log: no
+  log of that stop was at hand. The legalization change removes one way to
+  reach it that reading the script shows (the commit message says which).
+- The paths behind round 1's routed figures (section 4) were not read.
+
+6 The patch round's legalization
+================================
+
+In the flow of this run, a resized cell that legalization moves more than
+10 um gets its old master back and is legalized again with the new cells;
+every attempt ends with a legalization; a resized cell still more than
+10 um away after the third attempt is kept where it is and listed; and a
+failed ``check_placement`` writes the session's database as
+``*_failed.odb`` before the round stops. This was not yet run on a chip
+(section 5).
