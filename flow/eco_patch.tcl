@@ -192,8 +192,10 @@ puts "eco patch: [dict size $hold_slack] pins and [dict size $hold_delay] hold c
 # Cells and masters before the patch, so that only new and resized cells
 # move at legalization
 set before {}
+set before_location {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before_location [$inst getName] [$inst getLocation]
 }
 
 # No placement estimate is set up: a resized cell keeps its nets and their
@@ -959,9 +961,10 @@ dict for {name master} $before {
     dict set origin $name [$inst getLocation]
   }
 }
-# A cell given its old master back is legalized with the new cells, not
-# locked: the place it is put back to may be one that legalization could not
-# keep. Every attempt ends with a legalization, so that the database written
+# Only cells with their old master at their old place are locked. A cell
+# that a resize pushed along its row, or one given its old master back, is
+# legalized with the new cells: the room found in the row's list of spans
+# may lie where the placer has no valid site. Every attempt ends with a legalization, so that the database written
 # is legal whatever the attempt; resized cells still more than 10 um away
 # after the third are kept where they are and listed.
 set restored {}
@@ -970,6 +973,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+        [dict get $before_location $name] eq [$inst getLocation] &&
         ![dict exists $restored $name] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
