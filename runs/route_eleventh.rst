@@ -10,12 +10,10 @@ The RTL of d144382 (every mend since release 1.0 and the ADC clock gap mend;
 the static echo fault is not mended) was laid out with ``make eco`` from a
 clean build folder: ``THREADS=8`` through global routing, then stopped and
 started again with ``THREADS=14`` from detailed routing on, to save time.
-The flow is that of d144382 with the ECO changes of this run's commit: the
-patch round's legalization, and the electrical summary lines below. The
-run did not reach the second ECO round before this record was written, so
-the patch round's legalization (the stage that stopped ``make signoff`` at
-``eco2_repair`` with DPL-0033 on d144382) was not run here, and no sign-off
-has run.
+The flow is that of d144382 with the ECO changes of 0a271e9: the patch
+round's first legalization change and the electrical summary lines below.
+The second ECO round stopped in its patch session (section 5), so no
+sign-off has run.
 
 1 Synthesis to global routing
 =============================
@@ -107,25 +105,47 @@ nets from placement; hold is missed in every mode at both corners but
 capture at the slow one. The paths behind these figures were not read in
 this run.
 
-5 What was not run
+5 ECO round 2: the patch round's legalization
+=============================================
+
+The second round's surveys and patch session ran with the legalization of
+0a271e9. The patch took setup at the slow corner to -2.512 ns (TNS -154.6)
+on the round's input extraction, with 548 cells resized, 2 scan inputs
+given a hold cell and 67 weak drivers buffered, and no resized cell moved
+more than 10 um in legalization. ``check_placement`` then stopped the round:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (5).
+    route_balance_86_443204
+    u_chest_a/u_search/_4228_
+    u_chest_a/u_search/_4321_
+    u_chest_a/u_search/place29733
+    u_chest_b/u_filter/_4643_
+   [ERROR DPL-0033] detailed placement checks failed.
+
+These were neighbours that resizes had pushed along their rows and that the
+legalization had locked. A probe session on the written
+``6_0_eco_1_failed.odb`` locked only the cells with their old master at
+their old place and legalized once: the five moved by 7.6 um at most and
+``check_placement`` passed. The flow now locks only such cells. The round
+was not run again with that change.
+
+6 What was not run
 ==================
 
-- The second and third ECO rounds, the final layout, ``make signoff``, the
-  shift record and the hand-off views did not run in this record. Whether
-  the patch round's legalization now passes ``check_placement`` on this
-  chip is not known from this run.
-- The cause of the DPL-0033 stop on d144382 was not read from a log: no
-  log of that stop was at hand. The legalization change removes one way to
-  reach it that reading the script shows (the commit message says which).
+- ECO round 2 with the last legalization change, round 3, the final layout,
+  ``make signoff``, the shift record and the hand-off views.
 - The paths behind round 1's routed figures (section 4) were not read.
 
-6 The patch round's legalization
+7 The patch round's legalization
 ================================
 
-In the flow of this run, a resized cell that legalization moves more than
-10 um gets its old master back and is legalized again with the new cells;
-every attempt ends with a legalization; a resized cell still more than
-10 um away after the third attempt is kept where it is and listed; and a
-failed ``check_placement`` writes the session's database as
-``*_failed.odb`` before the round stops. This was not yet run on a chip
-(section 5).
+In the flow now, only cells with their old master at their old place are
+locked at legalization; cells that a resize pushed along their row, new
+cells, resized cells and cells given their old master back are legalized.
+A resized cell that legalization moves more than 10 um gets its old master
+back and is legalized again; every attempt ends with a legalization; a
+resized cell still more than 10 um away after the third attempt is kept
+where it is and listed; and a failed ``check_placement`` writes the
+session's database as ``*_failed.odb`` before the round stops.

@@ -63,10 +63,12 @@ fast corner's hold repair (run `route_tenth`); on the global routes it read
 round's repair sessions setup read -1.442 ns at the slow corner, with the
 changed nets timed from placement, and once routed the round's result reads
 -8.619 ns and hold -0.295 ns at the slow corner in function (run
-`route_eleventh`). The second and third ECO
-rounds, where `make signoff` stopped on d144382 (DPL-0033 in the patch
-round's legalization), have not run on the current flow, so `make signoff`
-is not known to run to its end. No sign-off has run on
+`route_eleventh`). The second ECO round's patch
+session stopped on DPL-0033 there (five cells pushed along their rows and
+locked off valid sites); the legalization now locks only cells with their
+old master at their old place, which a probe on that round's database
+showed to pass `check_placement`, but the round was not run again, so
+`make signoff` is not known to run to its end. No sign-off has run on
 the mended RTL. Every figure below that names c8c621f is of the release 1.0
 chip and has not been measured on the current RTL.
 
@@ -151,12 +153,12 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:mutants:all` | 24 of 30 mutants caught on the RTL with the ADC clock gap mend against 26, 18 of 20 in control logic (run `bench_tenth`). Survivors 1, 3, 16, 18, 22 and 27 are those of run `route_ninth`: 3, 18 and 27 changed no frame or register line in the runs repeated with them, 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB, and 22 changes nothing the specification defines within the bench's reach |
 | `cell_count_plan` | 89,275 logic cells with every mend (run `route_tenth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 | `echo_start_decisions` | the static echo starts from power-up in 64QAM fail with wrong hard decisions in the frames sent alone after lock (7 wrong sign bytes of 768 at symbol 9 in `echo_start_1`); the fault is not mended, four trial mends were not taken; the starts run in `make check-echo-starts`, outside the bench's run list, since a failing run stops the coverage and mutant checks (run `bench_tenth`) |
-| `mended_layout` | no finished chip holds the mends: the layout of d144382 went through detailed routing and the first ECO round, with setup at -8.619 ns and hold at -0.295 ns at the slow corner on that round's routed result (run `route_eleventh`); the second and third ECO rounds and `make signoff` have not run on the current flow; the last finished layout is release 1.0 at c8c621f, without the mends |
+| `mended_layout` | no finished chip holds the mends: the layout of d144382 went through detailed routing and the first ECO round, with setup at -8.619 ns and hold at -0.295 ns at the slow corner on that round's routed result (run `route_eleventh`); the second ECO round stopped in its patch session on DPL-0033, mended since but not run again, and the third round and `make signoff` have not run; the last finished layout is release 1.0 at c8c621f, without the mends |
 | `scan_pad_budgets_routed` | the scan pad budgets from the `scan_clk` pad were met on the clock-tree database of fb4f8e9 (run `sdc_test_second`) and are not measured on a routed chip |
 
 Open without a row:
 
-- The mended RTL's layout and its sign-off (row `mended_layout`). After the clock trees the fast corner's hold repair puts delay cells on paths that are critical at the slow corner, so setup falls to -1.162 ns; the repair sees one corner at a time. Its global-route stage ends without overflow since the layer capacities of Metal3 and Metal5 were cut less, but setup there reads -3.488 ns and hold -0.237 ns after the antenna repair, after a full reroute that cost 1.8 ns (run `route_tenth`). Detailed routing and the first ECO round's routing end with no router violation, and setup read -1.442 ns at the slow corner in that round's repair sessions and -8.619 ns (hold -0.295 ns) on its routed result (run `route_eleventh`); those paths were not read. The second and third ECO rounds, the final layout, `make signoff`, the shift record and the hand-off views have not run on the mended RTL, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`. The patch rounds' script (`flow/eco_patch.tcl`) was last run to its end on the release 1.0 chip at c8c621f (runs `eco_fifth` to `eco_seventh`, `release_first`).
+- The mended RTL's layout and its sign-off (row `mended_layout`). After the clock trees the fast corner's hold repair puts delay cells on paths that are critical at the slow corner, so setup falls to -1.162 ns; the repair sees one corner at a time. Its global-route stage ends without overflow since the layer capacities of Metal3 and Metal5 were cut less, but setup there reads -3.488 ns and hold -0.237 ns after the antenna repair, after a full reroute that cost 1.8 ns (run `route_tenth`). Detailed routing and the first ECO round's routing end with no router violation, and setup read -1.442 ns at the slow corner in that round's repair sessions and -8.619 ns (hold -0.295 ns) on its routed result (run `route_eleventh`); those paths were not read. The second ECO round stopped in its patch session on DPL-0033 (five pushed cells off valid sites; the legalization change that a probe showed to pass was not run in the round), and the third round, the final layout, `make signoff`, the shift record and the hand-off views have not run on the mended RTL, so no sign-off figure of the current RTL exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`. The patch rounds' script (`flow/eco_patch.tcl`) was last run to its end on the release 1.0 chip at c8c621f (runs `eco_fifth` to `eco_seventh`, `release_first`).
 - The ECO sessions and reports print, beside the timer's violator lists, one line a check that begins `electrical`: the timer counts antenna diodes as loads, and sign-off's electrical check leaves them aside, so the fanout line gives the misses over the limit of 8 without the diodes; the slew and load lines set apart the 12 pads' pins to their ports, which the sign-off configuration holds to the pads' tables at the board load (`[[timing.macro_pin]]`). On the first ECO round of the mended RTL every fanout miss that the timer reports is one of antenna diodes (run `route_eleventh`).
 - `runs/signoff.csv`, which sign-off's `record` group holds a run's figures to, gives the figures of the release 1.0 chip's sign-off at c8c621f (run `release_first`). No sign-off of the current RTL exists, so a `make signoff` of the mended RTL will fail `record` until a sign-off of it renews the file.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`); their row `scan_pad_budgets_routed` stays until a routed chip is judged.
