@@ -442,11 +442,10 @@ module gi_correlator (
       end
 
       // Two common rotations are taken at gain 1 after lock and after each
-      // integer correction. The two symbols after each are skipped, because
-      // the step lands inside the next one.
-      if (frequency_step) begin
-        rotation_left <= 2'd2;
-      end
+      // integer correction. A rotation measured across a step of the word is
+      // skipped: two after an integer correction or a taken rotation, whose
+      // step lands in the next window or, behind a queued one, the window
+      // after it.
       if (rotation_valid && locked) begin
         if (rotation_skip != 2'd0) begin
           rotation_skip <= rotation_skip - 2'd1;
@@ -455,6 +454,10 @@ module gi_correlator (
           rotation_skip <= 2'd2;
           gear          <= 3'd4;
         end
+      end
+      if (frequency_step) begin
+        rotation_left <= 2'd2;
+        rotation_skip <= 2'd2;
       end
 
       // window of the coming symbol, ready two samples after its last one
@@ -490,7 +493,7 @@ module gi_correlator (
               settle_left  <= 3'd7;
               early_before <= 1'b0;
               rotation_left <= 2'd2;
-              rotation_skip <= 2'd0;
+              rotation_skip <= 2'd1;
             end
           end else begin
             position <= position + 11'd1;
