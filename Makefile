@@ -301,7 +301,7 @@ ECO_SOURCE_1      = $(RESULTS)
 ECO_BEFORE_1      = $(STAMPS)/fill.done
 ECO_SESSIONS_1    = slow:flow slow:capture fast:flow fast:capture fast:shift
 ECO_SCRIPT_1      = flow/eco_repair.tcl
-ECO_SETTINGS_1    = sessions $(ECO_SESSIONS_1) hold_margin $(ECO_HOLD_MARGIN)
+ECO_SETTINGS_1    = sessions $(ECO_SESSIONS_1) hold_margin $(ECO_HOLD_MARGIN) hold_setup_margin $(ECO_HOLD_SETUP_MARGIN)
 
 ECO_PATCH_HOLD_GUARD   = 0.1
 ECO_PATCH_SETUP_MARGIN = 0.05
@@ -341,8 +341,10 @@ eco_inputs        = $(call eco_results,$(1))/6_0_eco_route.odb flow/eco_fill.tcl
 ECO_FINAL_INPUTS  = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_INPUTS)
 
 # Hold is repaired 0.1 ns above zero at both corners, the margin that left
-# nothing at sign-off before detailed routing.
-ECO_HOLD_MARGIN ?= 0.1
+# nothing at sign-off before detailed routing. A fast session also times the
+# slow corner, and its hold repair keeps ECO_HOLD_SETUP_MARGIN of setup there.
+ECO_HOLD_MARGIN       ?= 0.1
+ECO_HOLD_SETUP_MARGIN ?= 0.1
 
 # Extraction of $(1) into $(2).spef, with the corner copies that scale its
 # capacitance unit as sign-off does; $(3) the log folder
@@ -403,9 +405,11 @@ $(STAMPS)/eco%_repair.done: $(STAMPS)/eco%_repair.inputs
 	input=6_0_eco_in.odb; session=1; \
 	for entry in $(ECO_SESSIONS_$*); do \
 	  corner=$${entry%%:*}; mode=$${entry#*:}; \
+	  corners=$$corner; if [ $$corner = fast ]; then corners="slow fast"; fi; \
 	  $(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) \
-	    RUN_LOG_NAME_STEM=6_0_eco_$${session}_$${corner}_$${mode} CORNERS=$$corner ECO_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=6_0_eco_$${session}_$${corner}_$${mode} CORNERS="$$corners" ECO_MODE=$$mode \
 	    ECO_ROUND=$* ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$session.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
 	    ECO_SURVEYS="$(foreach m,$(ECO_SURVEYS_$*),$(call eco_results,$*)/6_0_eco_survey_$(m).txt)" \
 	    ECO_PATCH_HOLD_GUARD=$(ECO_PATCH_HOLD_GUARD) ECO_PATCH_SETUP_MARGIN=$(ECO_PATCH_SETUP_MARGIN); \
 	  input=6_0_eco_$$session.odb; session=$$((session + 1)); \

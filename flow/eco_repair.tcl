@@ -1,7 +1,8 @@
 # ============================================================================
 # eco_repair.tcl  Repair session on the routed chip
 # ============================================================================
-# Run through the flow's own environment with one corner loaded (CORNERS),
+# Run through the flow's own environment with the corners in CORNERS, the
+# last of which is the session's own,
 # under one set of constraints (ECO_MODE: flow, the merged functional and
 # shift constraints, capture or shift). It reads ECO_INPUT and writes
 # ECO_OUTPUT in the flow variant's results, placed but not yet routed again.
@@ -46,7 +47,12 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $delay_cells
 
-set corner $::env(CORNERS)
+# A fast session loads the slow corner as well, so that hold repair keeps
+# slow-corner setup. With the fast corner alone, the first round's fast
+# flow session added 2,346 delay cells, and the fast sessions put 12 on one
+# offset search path, which read -8.619 ns at the slow corner once routed
+# (run route_eleventh).
+set corner [lindex $::env(CORNERS) end]
 set mode   $::env(ECO_MODE)
 set round  $::env(ECO_ROUND)
 if {![string is integer -strict $round] || $round < 1} {
@@ -69,6 +75,19 @@ foreach clock [all_clocks] {
   }
 }
 sta::set_recovery_removal_checks_enabled 1
+
+# With two corners loaded, a divided clock's latency up to its divider is the
+# slow corner's at both, so the crossings between clk and out_reg_clk read
+# hold misses of up to -4.796 ns that each corner alone does not have
+# (+0.107 ns at the fast corner, run route_eleventh). Such a session leaves
+# every path of the divided clocks alone.
+if {[llength $::env(CORNERS)] > 1} {
+  set divided [get_clocks -quiet {out_reg_clk out_clk}]
+  if {[llength $divided]} {
+    set_false_path -from $divided
+    set_false_path -to $divided
+  }
+}
 
 # Nets and their pins before this session
 proc net_pins {block} {
@@ -101,9 +120,15 @@ proc extracted_wires {corner nets} {
   set file [open $list w]
   puts $file [join $nets \n]
   close $file
-  set filtered $::env(RESULTS_DIR)/6_0_eco_session.spef
+  set filtered $::env(RESULTS_DIR)/6_0_eco_session_$corner.spef
   puts [exec python3 $::env(FLOW_DIR)/eco_spef_filter.py --spef $spef --nets $list --output $filtered]
   return $filtered
+}
+
+proc read_wires {nets} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [extracted_wires $corner $nets]
+  }
 }
 
 # Cells and masters before this session, so that only new and resized cells
@@ -278,7 +303,7 @@ if {[file exists $changed_file]} {
   set earlier [lsearch -all -inline -not -exact [split [read $file] \n] ""]
   close $file
 }
-read_spef [extracted_wires $corner [concat $earlier [changed_nets $block $pins_before]]]
+read_wires [concat $earlier [changed_nets $block $pins_before]]
 
 proc report_state {label} {
   puts "eco $label:"
@@ -479,7 +504,7 @@ puts "eco: $macro_fixes macro inputs buffered for slew"
 # nets too and misses the detours that detailed routing took round the
 # SRAMs, which is why it runs on the extracted wires above.
 estimate_parasitics -placement
-read_spef [extracted_wires $corner [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]]
+read_wires [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]
 # Later rounds repair every failing endpoint's path, not only the worst
 # tenth: 115 endpoints missed after the first (run eco_fourth).
 #
@@ -495,7 +520,7 @@ if {$corner eq "slow" && $mode eq "flow"} {
   set tns_bound [expr {$round == 1 ? 10 : 100}]
   repair_timing -setup -setup_margin 0.05 -repair_tns $tns_bound -verbose
   for {set pass 1} {$pass <= 3} {incr pass} {
-    read_spef [extracted_wires $corner [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]]
+    read_wires [lsort -unique [concat $earlier [changed_nets $block $pins_before]]]
     set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
     puts [format "eco: setup %.3f ns with the unchanged nets extracted again, pass %d" $worst $pass]
     if {$worst >= 0.05} break
@@ -559,7 +584,7 @@ if {$mode eq "shift"} {
     if {![llength $pins] || ![delay_at_pins $pins]} break
   }
 } else {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
   # repair_timing -hold can stop with a few endpoints left (RSZ-0064: at the
   # fast corner in capture, u_hop_bin_b/skid_data[14] at -0.072 ns, run
   # route_fifth, where its own buffers on a shared net made it worse). Each
