@@ -511,6 +511,15 @@ parasitics are estimated from placement.
      - 0 (router)
      - 1.431 (synthesis)
      - d144382
+   * - ``eco_eighth``
+     - probe of ECO round 1's fast flow session with the slow corner loaded
+     - -4.056 (session output, estimate; -6.996 as routed)
+     - -329.3 (-766.4)
+     - -0.038 fast (-0.085)
+     - n/a
+     - n/a
+     - n/a
+     - b7c7c34
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
