@@ -141,10 +141,11 @@ $(STAMPS)/place_global.done: $(STAMPS)/place.inputs
 # ----------------------------------------------------------------------------
 # The flow's own tree step is replaced by four scripts run in the flow's
 # environment: the trees, their balance within each shift group at the slow
-# and fast corners, repair at the slow corner and hold at the fast one.
+# and fast corners, repair at the slow corner, and hold at the fast one with
+# the slow one loaded, then for the divided clocks at the fast one alone.
 CTS_INPUTS = $(RESULTS)/3_place.odb constraints/flow.sdc constraints/func.sdc constraints/shift.sdc \
              constraints/test_modes.sdc flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl \
-             flow/cts_hold.tcl flow/reset_tree.tcl $(FLOW_SCRIPTS)
+             flow/cts_hold.tcl flow/hold_scope.tcl flow/reset_tree.tcl $(FLOW_SCRIPTS)
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call hash_inputs,$(CTS_INPUTS),$(CTS_SETTINGS))
@@ -160,7 +161,10 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_0_tree
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_balance.tcl RUN_LOG_NAME_STEM=4_0_balance CORNERS="slow fast"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_0_slow CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_1_cts CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_1_hold CORNERS="slow fast" \
+	  CTS_HOLD_INPUT=4_0_slow.odb CTS_HOLD_OUTPUT=4_1_hold.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_1_cts CORNERS=fast \
+	  HOLD_SCOPE=divided CTS_HOLD_INPUT=4_1_hold.odb CTS_HOLD_OUTPUT=4_1_cts.odb
 	$(ORFS) do-4_cts
 	touch $@
 
@@ -267,10 +271,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # ECO repair on the routed chip
 # ----------------------------------------------------------------------------
 # The routed chip is copied into a flow variant of its own and extracted as
-# sign-off extracts it. Repair sessions follow, one corner and one set of
-# constraints each, since a session with several corners mixes the latencies
-# of the generated clocks: the merged functional and shift constraints and
-# then capture, at the slow and then the fast corner. The changed nets are
+# sign-off extracts it. Repair sessions follow, one set of constraints each:
+# the merged functional and shift constraints and then capture, at the slow
+# corner and then for hold at the fast corner with the slow one loaded, so
+# that hold repair keeps slow-corner setup (run eco_eighth). Such a session
+# leaves the divided clocks out, since with several corners their latency
+# mixes the corners, and a fast session of their own follows. The changed nets are
 # then routed again, with antenna rounds, and the result gets its seal ring
 # and fill as the final stage makes them.
 #
@@ -299,7 +305,7 @@ ECO_ROUNDS        = 1 2 3
 ECO_VARIANT_1     = eco
 ECO_SOURCE_1      = $(RESULTS)
 ECO_BEFORE_1      = $(STAMPS)/fill.done
-ECO_SESSIONS_1    = slow:flow slow:capture fast:flow fast:capture fast:shift
+ECO_SESSIONS_1    = slow:flow slow:capture fast:flow divided:flow fast:capture fast:shift
 ECO_SCRIPT_1      = flow/eco_repair.tcl
 ECO_SETTINGS_1    = sessions $(ECO_SESSIONS_1) hold_margin $(ECO_HOLD_MARGIN) hold_setup_margin $(ECO_HOLD_SETUP_MARGIN)
 
@@ -329,6 +335,7 @@ ECO_RESULTS = $(call eco_results,$(ECO_FINAL))
 
 eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.sdc flow/eco_extract.tcl \
                     $(ECO_SCRIPT_$(1)) flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl flow/electrical.tcl \
+                    flow/hold_scope.tcl \
                     constraints/capture.sdc constraints/shift.sdc constraints/test_modes.sdc $(FLOW_SCRIPTS) \
                     $(ECO_EXTRA_$(1))
 # A round's settings beyond flow/config.mk, hashed with it: its sessions,
@@ -405,9 +412,12 @@ $(STAMPS)/eco%_repair.done: $(STAMPS)/eco%_repair.inputs
 	input=6_0_eco_in.odb; session=1; \
 	for entry in $(ECO_SESSIONS_$*); do \
 	  corner=$${entry%%:*}; mode=$${entry#*:}; \
-	  corners=$$corner; if [ $$corner = fast ]; then corners="slow fast"; fi; \
+	  corners=$$corner; scope=all; \
+	  if [ $$corner = fast ]; then corners="slow fast"; fi; \
+	  if [ $$corner = divided ]; then corners=fast; scope=divided; fi; \
 	  $(call eco_run,$*) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) \
-	    RUN_LOG_NAME_STEM=6_0_eco_$${session}_$${corner}_$${mode} CORNERS="$$corners" ECO_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=6_0_eco_$${session}_$${corner}_$${mode} CORNERS="$$corners" HOLD_SCOPE=$$scope \
+	    ECO_MODE=$$mode \
 	    ECO_ROUND=$* ECO_INPUT=$$input ECO_OUTPUT=6_0_eco_$$session.odb ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
 	    ECO_SURVEYS="$(foreach m,$(ECO_SURVEYS_$*),$(call eco_results,$*)/6_0_eco_survey_$(m).txt)" \

@@ -2,9 +2,9 @@
 # eco_repair.tcl  Repair session on the routed chip
 # ============================================================================
 # Run through the flow's own environment with the corners in CORNERS, the
-# last of which is the session's own,
-# under one set of constraints (ECO_MODE: flow, the merged functional and
-# shift constraints, capture or shift). It reads ECO_INPUT and writes
+# last of which is the session's own, under one set of constraints
+# (ECO_MODE: flow, the merged functional and shift constraints, capture or
+# shift). HOLD_SCOPE narrows a fast session to the divided clocks. It reads ECO_INPUT and writes
 # ECO_OUTPUT in the flow variant's results, placed but not yet routed again.
 # ECO_ROUND is 1 on the routed chip, where the one-time changes below are
 # made, and 2 or more on the last round's routed result, which is repaired
@@ -51,7 +51,7 @@ set_dont_use $delay_cells
 # slow-corner setup. With the fast corner alone, the first round's fast
 # flow session added 2,346 delay cells, and the fast sessions put 12 on one
 # offset search path, which read -8.619 ns at the slow corner once routed
-# (run route_eleventh).
+# (run eco_eighth).
 set corner [lindex $::env(CORNERS) end]
 set mode   $::env(ECO_MODE)
 set round  $::env(ECO_ROUND)
@@ -76,18 +76,8 @@ foreach clock [all_clocks] {
 }
 sta::set_recovery_removal_checks_enabled 1
 
-# With two corners loaded, a divided clock's latency up to its divider is the
-# slow corner's at both, so the crossings between clk and out_reg_clk read
-# hold misses of up to -4.796 ns that each corner alone does not have
-# (+0.107 ns at the fast corner, run route_eleventh). Such a session leaves
-# every path of the divided clocks alone.
-if {[llength $::env(CORNERS)] > 1} {
-  set divided [get_clocks -quiet {out_reg_clk out_clk}]
-  if {[llength $divided]} {
-    set_false_path -from $divided
-    set_false_path -to $divided
-  }
-}
+source $::env(FLOW_DIR)/hold_scope.tcl
+hold_scope
 
 # Nets and their pins before this session
 proc net_pins {block} {

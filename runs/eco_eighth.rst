@@ -60,7 +60,21 @@ misses that neither corner alone has:
    fast alone    u_out/write_pointer[2] -> u_out/read_pointer[0]   +0.107 (MET)
 
 A two-corner session therefore leaves every path of ``out_reg_clk`` and
-``out_clk`` out of its repair.
+``out_clk`` out of its repair, and a fast session of their own follows
+(``HOLD_SCOPE=divided``, ``flow/hold_scope.tcl``), in which hold between
+any other two clocks is set false. Both scopes were timed on the same input
+(``6_0_eco_2.odb``): with two corners the worst hold is
+``u_chest_b/u_metrics/held[20]`` at -0.348 ns and no ``u_out`` crossing is
+listed; at the fast corner alone with the divided scope the hold paths listed
+are the ``u_out`` crossings (``read_pointer[0]`` +0.110 ns), the output
+ports and the removal checks.
+
+The tree stage repaired hold in the same way as the first ECO round's fast
+sessions, with the fast corner alone, and setup after the trees read
+-1.162 ns through such delay cells (run ``route_tenth``). Its hold step
+(``flow/cts_hold.tcl``) now runs twice in the same way: with both corners
+and the divided clocks left out, then at the fast corner for the divided
+clocks alone. It has not run yet.
 
 3 Probe
 =======
