@@ -49,6 +49,8 @@ class Case:
     echoes:     tuple = ()
     # delay added to every path of each branch
     branch_delays_us: tuple = (0.0, BRANCH_DELAY_US)
+    # ADC sample of symbol 0's guard
+    origin:     int = ADC_ORIGIN
 
 
 SLOW_FADING = channel.Channel(doppler_hz=5.0)
@@ -107,6 +109,17 @@ def echo_start(paths, echoes, seed):
                 paths=paths, echoes=echoes)
 
 
+# The early peak case has one static path a branch without noise, in 64QAM
+# at CSI shift 3, with carrier offsets of -402.6 Hz on branch A (0.41
+# carrier) and +1,175.0 Hz on branch B (1.18 carriers, so B also takes an
+# integer correction). Symbol 0's guard starts at ADC sample 2,376, so that
+# with both ADC clocks from power-up the lock peak lies 594 samples into its
+# correlation period and the fractional correction taken at timing lock
+# lands 437 samples into the first window after lock. The data seed is one of
+# three tried at that start, and the only one for which the RTL that took
+# the rotation across that correction gave a wrong decision.
+EARLY_PEAK_ORIGIN = 2376
+
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
 # causal time filter's lag does not hide the feature under test. The
 # workload's frame starts at symbol 10, so that its sync word ends at symbol
@@ -145,6 +158,8 @@ CASES = {
                                 seed=12215),
     "echo_start_3":  echo_start(((506.7, 1.687), (174.3, -2.152)), ((18.64, 0.674, -1.39), (15.07, 0.677, 1.84)),
                                 seed=13016),
+    "early_peak":    Case(symbols=24, seed=14400, snr_db=(90.0, 90.0), offset_hz=(-402.6, 1175.0), modulation=2,
+                          csi_shift=3, paths=((482.2, 0.51), (1652.7, 0.88)), origin=EARLY_PEAK_ORIGIN),
     "weak_single":   Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
                           sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
 }
@@ -161,7 +176,7 @@ class Run:
         self.symbols = self.transmitter.build(-1, case.symbols)
         waveform = self.transmitter.waveform(self.symbols)
         scale = 1 + case.medium.sampling_ppm * 1e-6
-        self.adc_count = int(np.ceil(ADC_ORIGIN + case.symbols * ofdm.ADC_PER_SYMBOL * scale + ADC_TAIL))
+        self.adc_count = int(np.ceil(case.origin + case.symbols * ofdm.ADC_PER_SYMBOL * scale + ADC_TAIL))
 
         self.signals = {}
         for index, name in enumerate(("a", "b")):
@@ -185,7 +200,7 @@ class Run:
             branch = channel.Branch(snr_db=case.snr_db[index], frequency_hz=case.offset_hz[index],
                                     delay_us=delay_us, seed=case.seed + 11 * (index + 1))
             self.signals[name] = channel.BranchSignal(branch, medium, self.transmitter, waveform,
-                                                      ofdm.SYMBOL, self.adc_count, ADC_ORIGIN)
+                                                      ofdm.SYMBOL, self.adc_count, case.origin)
         self.front_ends = {name: receiver.BranchFrontEnd(signal) for name, signal in self.signals.items()}
         self.ideal = receiver.IdealReceiver(self.front_ends, self.symbols)
 
@@ -213,7 +228,7 @@ def write_case(folder, run, expected):
         write_lines(os.path.join(folder, f"adc_{name}.hex"), signal.words(), 5)
 
     flags = sum(1 << index for index, name in enumerate(("a", "b")) if name in run.case.sources)
-    info = [run.adc_count, run.case.symbols, ADC_ORIGIN, ofdm.ADC_PER_SYMBOL,
+    info = [run.adc_count, run.case.symbols, run.case.origin, ofdm.ADC_PER_SYMBOL,
             run.transmitter.position(0), run.case.modulation, flags, run.case.csi_shift]
     write_lines(os.path.join(folder, "info.hex"), info, 8)
 
