@@ -1543,7 +1543,9 @@ under the sign-off command. Its runs and what each shows are listed below.
        activity for power. Without ``+frames`` it also checks the TMCC
        frame sync
    * - ``spi``
-     - Every register class read and written while it updates
+     - Every register class read and written while it updates. With
+       ``+echo_starts`` the three echo starts from power-up follow
+       (``echo_start_1`` to ``echo_start_3``, described below the table)
    * - ``bist_fault``
      - BIST finds a stuck bit injected into the memory model in both 256x32
        macros, in all seven 512x64 macros, and in the transform's work memory
@@ -1589,10 +1591,7 @@ under the sign-off command. Its runs and what each shows are listed below.
        (``static_echo_2``) and 17 samples at 0.65 (``static_echo_3``), each
        with its own path phases. Eight frames from the first after lock are
        checked, frames sent alone included, and every decision and every
-       sign byte must be right. The echo starts from power-up
-       (``echo_start_1`` to ``echo_start_3``, ``+test=echo_starts``) are
-       not in this run while they fail: ``make check-echo-starts`` plays
-       them, as described below the table
+       sign byte must be right
    * - ``noisy_branch``
      - A 3 dB branch combined with a 25 dB one without loss. Branch A starts
        50 us after branch B, so B's symbols are ready first and wait for
@@ -1602,6 +1601,16 @@ under the sign-off command. Its runs and what each shows are listed below.
        ``weak_single`` case, branch A alone with 66 LSB rms of signal and 80
        LSB of noise a rail (7.7 dB a carrier) and CSI shift 0, whose CSI
        must follow its SNR
+   * - ``freq_range`` with ``+early_peak``
+     - After a pad reset the ``early_peak`` case follows, one static path a
+       branch without noise in 64QAM at CSI shift 3, with carrier offsets
+       of -402.6 Hz on branch A and +1,175.0 Hz on branch B and both ADC
+       clocks from power-up. The lock peak lies 594 samples into its
+       correlation period, so the fractional correction taken at timing
+       lock lands 437 samples into the first window after lock, and a
+       common rotation measured across it must not reach the frequency
+       word. Every frame from the first is checked as in the echo starts,
+       and OFFSET must read 0 for A and 0 or +1 for B
    * - ``freq_range`` with ``+lead_b_ns=50000``
      - Branch A 50 us behind branch B at +3 and -3 kHz, so A's window waits
        in the transform queue while its integer correction lands late
@@ -1659,9 +1668,9 @@ twiddles of the first stage, whose differences feed the odd bins, puts an
 image of each tone 512 bins away, on a null bin below the band.
 
 The run list holds twelve runs, the most that sign-off allows. The
-``bist``, ``reset_random`` and ``adc_gaps`` tests are parts of
-``bist_fault``, ``resets`` and ``window_move`` that can still be run
-alone. Gate-level simulation and the mutant check repeat every run, so each
+``bist``, ``reset_random``, ``adc_gaps``, ``early_peak`` and ``echo_starts``
+tests are parts of ``bist_fault``, ``resets``, ``window_move``,
+``freq_range`` and ``spi`` that can still be run alone. Gate-level simulation and the mutant check repeat every run, so each
 run stops as soon as its checks are done. A stream run checks the frames given by its ``+frames`` argument from
 the first paired symbol (two by default, one in ``freq_range`` and
 ``noisy_branch``, ten in the workload), after the loss of branch B with
@@ -1689,12 +1698,13 @@ written to 0x021B after the release. Every frame from the first is checked,
 frames sent alone included, up to two frames after the first paired one,
 and every decision on every data carrier must be right. They fail on the
 present RTL with wrong hard decisions in the frames sent alone after lock, a
-fault that is not mended. A failing run would stop the coverage and mutant
-checks of the sign-off command, which need every run of the bench to pass,
-so ``make check-echo-starts`` plays each start in a run of its own, prints
-its errors, and passes only while every start fails in the way that the
-open row ``echo_start_decisions`` of ``signoff/pending`` describes. Once the
-starts pass it fails, and the starts go back into the ``freq_beyond`` run.
+fault that is not mended (open row ``echo_start_decisions`` of
+``signoff/pending``), so the ``spi`` run fails until it is. They are placed
+in that run, whose own part takes about two seconds, rather than in the
+``freq_beyond`` run, which already takes about seven minutes. ``make
+check-echo-starts`` plays each start in a run of its own, prints its
+errors, and passes only while every start fails in the way that the open
+row describes.
 
 The workload of the run list stops after ten paired frames (symbols 9 to
 18). The time filter takes its Doppler weights once 12 symbols of pilots are

@@ -169,7 +169,12 @@ module noni_demod_tb;
         if (!finished)
           hold_after_frame_sync();
       end
-      "freq_range":   test_stream("freq_range", "freq_range");
+      "freq_range": begin
+        test_stream("freq_range", "freq_range");
+        if (!finished && $test$plusargs("early_peak"))
+          test_early_peak();
+      end
+      "early_peak":   test_early_peak();
       "freq_beyond": begin
         test_stream("freq_beyond", "freq_beyond");
         test_echo_starts('{"static_echo", "static_echo_2", "static_echo_3"});
@@ -193,7 +198,11 @@ module noni_demod_tb;
           hold_over_waiting_symbol();
       end
       "mirror":       test_mirror();
-      "spi":          test_spi();
+      "spi": begin
+        test_spi();
+        if (!finished && $test$plusargs("echo_starts"))
+          test_echo_lock_starts();
+      end
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();
       "resets":       test_resets();

@@ -1,22 +1,20 @@
 // ============================================================================
-// tests_echo.svh  Static echo starts from power-up in 64QAM
+// tests_echo.svh  Starts from power-up in 64QAM, every frame judged
 // ============================================================================
 
 // Each start is a power-up into a noise-free 64QAM case with one static path
-// and an echo inside the guard on each branch, with no offsets. Both ADC
-// clocks play the case from the assertion of the pad reset, and CONTROL is
-// written to 0x021B after the release. Every frame from the first after lock
-// is judged, frames sent alone included, up to the first paired frame and
-// the two after it.
-localparam int          ECHO_LOCK_STARTS   = 3;
-localparam int          ECHO_PAIRED_FRAMES = 3;
-localparam logic [15:0] ECHO_CONTROL       = 16'h021B;
+// on each branch. Both ADC clocks play the case from the assertion of the pad
+// reset, and CONTROL is written after the release with the case's modulation
+// and CSI shift. Every frame from the first after lock is judged, frames sent
+// alone included, up to the first paired frame and the two after it.
+localparam int LOCK_STARTS_ECHO   = 3;
+localparam int LOCK_PAIRED_FRAMES = 3;
 
-string echo_lock_cases [ECHO_LOCK_STARTS] = '{"echo_start_1", "echo_start_2", "echo_start_3"};
+string echo_lock_cases [LOCK_STARTS_ECHO] = '{"echo_start_1", "echo_start_2", "echo_start_3"};
 
 // Every carrier must reach the floor of the hard-decision check, so that
 // hard_percent at 100 holds every decision of every data carrier.
-task automatic echo_check_floor(input string name);
+task automatic lock_check_floor(input string name);
   int weakest;
   weakest = 255;
   for (int index = 0; index < case_symbols * CARRIERS; index++) begin
@@ -29,21 +27,23 @@ task automatic echo_check_floor(input string name);
     report_fatal($sformatf("%s: expected CSI %0d below the hard-decision floor %0d", name, weakest, hard_floor()));
 endtask
 
-task automatic echo_lock_start(input string name);
-  real power_up;
-  real end_time;
-  int  handled;
-  int  frames_at_pairing;
-  int  first_symbol;
+task automatic lock_start(input string name, input int offset_a = 0, input int offset_b = 0);
+  real         power_up;
+  real         end_time;
+  int          handled;
+  int          frames_at_pairing;
+  int          first_symbol;
+  logic [15:0] control;
 
   adc_stop_low(0);
   adc_stop_low(1);
   load_case(name);
   expected_modulation = case_modulation;
-  echo_check_floor(name);
-  if (((CONTROL_RESET & ~16'h0F0C) | 16'(case_modulation << 2) | 16'(case_csi_shift << 8)) != ECHO_CONTROL)
-    report_fatal($sformatf("%s: modulation %0d and CSI shift %0d do not fit CONTROL 0x%04h", name, case_modulation,
-                           case_csi_shift, ECHO_CONTROL));
+  lock_check_floor(name);
+  if (case_modulation != 2 || case_branches != 3)
+    report_fatal($sformatf("%s: modulation %0d and branches %0d, a lock start needs 64QAM on both", name,
+                           case_modulation, case_branches));
+  control = (CONTROL_RESET & ~16'h0F0C) | 16'(case_modulation << 2) | 16'(case_csi_shift << 8);
 
   // Expectations of a two-branch stream
   hard_percent              = 100;
@@ -59,14 +59,14 @@ task automatic echo_lock_start(input string name);
   b_stopped                 = 1'b0;
   noise_limit               = 0;
   freq_expected             = '{1'b0, 1'b0};
-  expected_offset           = '{0, 0};
+  expected_offset           = '{offset_a, offset_b};
 
   // Power-up and pad reset
   power_up = $realtime;
   adc_start(0, SOURCE_CASE, 0);
   adc_start(1, SOURCE_CASE, 0);
   restart_stream();
-  register_write(REG_CONTROL, ECHO_CONTROL);
+  register_write(REG_CONTROL, control);
   register_write(REG_IRQ_ENABLE, 16'h0001 << IRQ_SYMBOL_OUT);
 
   // Frames until two after the first paired one
@@ -74,14 +74,14 @@ task automatic echo_lock_start(input string name);
   deadline_ns       = end_time + 200000.0;
   handled           = 0;
   frames_at_pairing = 0;
-  while (!finished && !(seen_paired && frames_done - frames_at_pairing >= ECHO_PAIRED_FRAMES)
+  while (!finished && !(seen_paired && frames_done - frames_at_pairing >= LOCK_PAIRED_FRAMES)
          && $realtime < end_time) begin
     #(1000.0);
     if (frames_done > handled) begin
       handled = frames_done;
       if (!seen_paired)
         frames_at_pairing = frames_done;
-      follow_frame("echo_start");
+      follow_frame("lock_start");
     end
   end
   if (finished)
@@ -90,24 +90,40 @@ task automatic echo_lock_start(input string name);
   if (!seen_paired)
     report_error($sformatf("%s: no paired frame in %0d frames, the last of symbol %0d of %0d", name, frames_done,
                            last_symbol, case_symbols));
-  else if (frames_done - frames_at_pairing < ECHO_PAIRED_FRAMES)
+  else if (frames_done - frames_at_pairing < LOCK_PAIRED_FRAMES)
     report_error($sformatf("%s: %0d frames from the first paired one before the case ended, %0d wanted", name,
-                           frames_done - frames_at_pairing, ECHO_PAIRED_FRAMES));
+                           frames_done - frames_at_pairing, LOCK_PAIRED_FRAMES));
   first_symbol = frame_symbol.size() > 0 ? frame_symbol[0] : -1;
   $display("[%t] %s: %0d frames, symbols %0d to %0d, %0d sent before the first paired frame", $realtime, name,
            frames_done, first_symbol, last_symbol, frames_at_pairing);
+  policy_every_sign = 1'b0;
 endtask
 
-// +case=NAME plays that case alone
+// ============================================================================
+// Static echo starts
+// ============================================================================
+// Each branch has an echo inside the guard and no offsets. +case=NAME plays
+// that case alone.
 task automatic test_echo_lock_starts();
   string name;
   if ($value$plusargs("case=%s", name))
-    echo_lock_start(name);
+    lock_start(name);
   else
-    for (int index = 0; index < ECHO_LOCK_STARTS; index++) begin
+    for (int index = 0; index < LOCK_STARTS_ECHO; index++) begin
       if (finished)
         return;
-      echo_lock_start(echo_lock_cases[index]);
+      lock_start(echo_lock_cases[index]);
     end
-  policy_every_sign = 1'b0;
+endtask
+
+// ============================================================================
+// Early lock peak
+// ============================================================================
+// The case puts the lock peak early in the correlator's period, so that the
+// fractional correction taken at timing lock lands inside the first window
+// after lock, and branch A's carrier is 0.41 carrier off. A common rotation
+// measured across that correction must not reach the frequency word. Branch
+// B is 1.18 carriers off, so it also takes an integer correction of +1.
+task automatic test_early_peak();
+  lock_start("early_peak", 0, 1);
 endtask
