@@ -511,6 +511,15 @@ parasitics are estimated from placement.
      - 0 (router)
      - 1.431 (synthesis)
      - d144382
+   * - ``bench_twelfth`` (RTL)
+     - bench on 223376f with the early lock peak case and the echo starts in the run list
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 943fd8b, b1c64c9
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -593,6 +602,11 @@ overflow, are recorded under run ``route_tenth``.
 The same RTL through detailed routing and the first ECO round, the ECO
 sessions' electrical summary and the patch round's legalization are
 recorded under run ``route_eleventh``.
+
+The early lock peak case, which fails without the frequency loop's
+rotation skip and passes with it, and the static echo starts in the ``spi``
+run, which fails until the echo mend, are recorded under run
+``bench_twelfth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.

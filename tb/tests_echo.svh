@@ -2,8 +2,8 @@
 // tests_echo.svh  Starts from power-up in 64QAM, every frame judged
 // ============================================================================
 
-// Each start is a power-up into a noise-free 64QAM case with one static path
-// on each branch. Both ADC clocks play the case from the assertion of the pad
+// Each start is a power-up into a noise-free 64QAM case with static paths on
+// both branches. Both ADC clocks play the case from the assertion of the pad
 // reset, and CONTROL is written after the release with the case's modulation
 // and CSI shift. Every frame from the first after lock is judged, frames sent
 // alone included, up to the first paired frame and the two after it.
