@@ -117,8 +117,10 @@ The start at 418 matches the report's rotation and word (-904, and -415 to
 -471 there) with every frame right, so the report's wrong bits came from its
 own data. The start that failed on CSI had NOISE_A at 1,757 in its first
 frame on a noise-free channel, because the noise power is loaded from the
-first symbol transformed after reset, before the fractional correction. It
-was not run with the mend.
+first symbol transformed after reset, before the fractional correction.
+With the mend it fails the same way (NOISE_A 1,754, symbols 9 and 10), so
+this is a second fault or a gap in the specification, not the rotation. The
+``early_peak`` case does not show it.
 
 2 Static echo starts in the run list
 ====================================
@@ -161,6 +163,10 @@ about half (``workload`` took 141 s there against 88 s before).
      - 2 s
      - 83 s, failing in the first start; about 230 s estimated once all
        three starts play to their end, at 70 to 80 s a start
+
+With ``+keep_going`` the ``spi +echo_starts`` run played ``echo_start_1`` to
+its end (15.8 ms simulated) and stopped at 20 errors in ``echo_start_2``
+after 213 s, so its full length with passing starts was not measured.
 
 4 Bench sign-off
 ================
