@@ -223,15 +223,10 @@ offset in carriers. The loop takes the angle of the lock peak with gain 1 and
 skips the next two peaks. On an echo channel that first estimate can be
 several hundredths of a carrier off, because the first D guard samples carry
 the previous symbol. The common rotation that the channel estimator measures
-(section 2.5) is far more precise, so two of the rotations that it passes
+(section 2.5) is far more precise, so the first two rotations that it passes
 after lock are added to the frequency word with gain 1, and the first of them
-lowers the correlator's gain to 1/16. A rotation measured across a step of
-the frequency word is never added. The lock's correction lands inside the
-first window after lock unless the lock peak lies in the last 25 samples of
-its period, so the first rotation passed after lock is skipped. An integer
-correction or a taken rotation lands in the next window, or in the one after
-it when the next window waits in the transform queue, so the two rotations
-passed after each are skipped.
+lowers the correlator's gain to 1/16. The symbol in which a correction lands
+and the one after it span the step, so their rotations are skipped.
 
 An integer offset correction steps the NCO inside a symbol, so the next peak
 correlates guard samples derotated before the step with tail samples
@@ -483,13 +478,11 @@ following table, once, with the values that verification needs.
    * - Fractional frequency
      - 12-step vectoring CORDIC on c at the peak. The loop gain steps 1, 1/2,
        1/4, 1/8 and then stays at 1/16, with the first two decisions after
-       lock skipped. After lock and after each integer correction, two
-       common rotations c passed by the estimator are added to the word as
-       floor((c + 8) / 16) LSB. The first rotation passed after lock, and the
-       two passed after each integer correction and after each taken
-       rotation, are not taken. The first taken rotation sets the gain to
-       1/16 and, like an integer correction, makes the correlator skip the
-       next angle
+       lock skipped. After lock and after each integer correction, the first
+       two common rotations c passed by the estimator are added to the word
+       as floor((c + 8) / 16) LSB, each followed by two rotations that are
+       not taken. The first sets the gain to 1/16 and, like an integer
+       correction, makes the correlator skip the next angle
    * - Noise power
      - Mean of abs(Y)^2 over the 64 null bins. The first symbol
        transformed after the branch's reset is loaded, before lock, and so

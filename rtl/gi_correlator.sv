@@ -536,10 +536,11 @@ module gi_correlator (
       end
 
       // Two common rotations are taken at gain 1 after lock and after each
-      // integer correction. A rotation measured across a step of the word is
-      // skipped: two after an integer correction or a taken rotation, whose
-      // step lands in the next window or, behind a queued one, the window
-      // after it.
+      // integer correction. The two symbols after each are skipped, because
+      // the step lands inside the next one.
+      if (frequency_step) begin
+        rotation_left <= 2'd2;
+      end
       if (rotation_valid && locked) begin
         if (rotation_skip != 2'd0) begin
           rotation_skip <= rotation_skip - 2'd1;
@@ -548,10 +549,6 @@ module gi_correlator (
           rotation_skip <= 2'd2;
           gear          <= 3'd4;
         end
-      end
-      if (frequency_step) begin
-        rotation_left <= 2'd2;
-        rotation_skip <= 2'd2;
       end
 
       // profile symbols since lock or the last move
@@ -597,7 +594,7 @@ module gi_correlator (
               profile_fresh <= 1'b1;
               profile_count <= '0;
               rotation_left <= 2'd2;
-              rotation_skip <= 2'd1;
+              rotation_skip <= 2'd0;
             end
           end else begin
             position <= position + 11'd1;
