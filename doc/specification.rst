@@ -225,8 +225,13 @@ several hundredths of a carrier off, because the first D guard samples carry
 the previous symbol. The common rotation that the channel estimator measures
 (section 2.5) is far more precise, so the first two rotations that it passes
 after lock are added to the frequency word with gain 1, and the first of them
-lowers the correlator's gain to 1/16. The symbol in which a correction lands
-and the one after it span the step, so their rotations are skipped.
+lowers the correlator's gain to 1/16. A taken rotation's step lands in the
+next window, or in the one after it when the next window waits in the
+transform queue, so the two rotations passed after each taken one are
+skipped. The first rotation passed after lock, and the first after an
+integer correction, are added although the window before them holds the
+step of that correction unless it lies wholly after the step (for the lock,
+a lock peak in the last 25 samples of its period).
 
 An integer offset correction steps the NCO inside a symbol, so the next peak
 correlates guard samples derotated before the step with tail samples
