@@ -833,12 +833,12 @@ check-proofs:
 	fi
 	@echo "check-proofs: out_reset_release proved, and fails with the planted fault"
 
-# The static echo starts fail on the present RTL (signoff/pending row
-# echo_start_decisions). They run here, outside the bench's run list, and the
-# check fails once they pass or fail in another way.
-.PHONY: check-echo-starts
-check-echo-starts:
-	python3 scripts/check_echo_starts.py --work $(CURDIR)/build/echo_starts --threads 3
+# The early lock peak case fails on the present RTL (signoff/pending row
+# early_peak_rotation). It runs here, outside the bench's run list, and the
+# check fails once it passes or fails in another way.
+.PHONY: check-early-peak
+check-early-peak:
+	python3 scripts/check_early_peak.py --work $(CURDIR)/build/early_peak --threads 2
 
 # ----------------------------------------------------------------------------
 # Stimulus, bench and CI

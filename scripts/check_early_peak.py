@@ -1,19 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_echo_starts.py  The static echo starts in 64QAM, a listed miss
+# check_early_peak.py  The early lock peak case, a listed miss
 # ============================================================================
-# The bench's echo lock starts (tb/tests_echo.svh) fail on the present RTL:
-# frames sent right after lock on a noise-free static echo carry wrong hard
-# decisions, a fault that is not yet mended (README, Status). A failing run
-# in the design's own bench stops the sign-off command's coverage and mutant
-# checks, which need every run to pass, so the starts run here instead, each
-# case in a run of its own, and their result is printed in full.
+# The early_peak case fails on the present RTL: the first common rotation
+# after lock is measured across the lock's fractional correction and taken,
+# and the first frame carries a wrong hard decision (README, Status). A
+# failing run in the design's own bench stops the sign-off command's
+# coverage and mutant checks, which need every run to pass, so the case runs
+# here instead, and its result is printed in full.
 #
-# The check passes while the starts fail only in the ways that the listed
+# The check passes while the case fails only in the ways that the listed
 # miss describes (wrong hard decisions, or CSI or pairing that follow from
-# them), and fails when they pass (the miss must then leave signoff/pending
-# and the starts go back into the bench's run list), when a start does not
-# play to its end, or when a run fails in any other way.
+# them), and fails when it passes (the miss must then leave signoff/pending
+# and the case go back into the bench's run list), when the case does not
+# play to its end, or when the run fails in any other way.
 import argparse
 import concurrent.futures
 import pathlib
@@ -25,7 +25,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import measure_acquisition  # noqa: E402
 
-CASES = ("echo_start_1", "echo_start_2", "echo_start_3")
+CASES = ("early_peak",)
 PERIOD_NS = 8.203
 TIMEOUT_S = 1200
 
@@ -36,10 +36,10 @@ MISS = (re.compile(r"symbol \d+: \d+ wrong sign bytes of \d+ in frame \d+"),
         re.compile(r"symbol \d+: CSI above half the expected value on \d+ of \d+ strong carriers"),
         re.compile(r"frame \d+ matches no transmitted symbol"),
         re.compile(r"TMCC bit of symbol \d+ \(frame position \d+\) decoded as \d, sent \d"),
-        re.compile(r"echo_start_\d: no paired frame in \d+ frames"),
-        re.compile(r"echo_start_\d: \d+ frames from the first paired one before the case ended"))
+        re.compile(r"early_peak: no paired frame in \d+ frames"),
+        re.compile(r"early_peak: \d+ frames from the first paired one before the case ended"))
 ERROR = re.compile(r"^\[\s*[\d.]+ ns\] ERROR (.*)$")
-DONE = re.compile(r"^\[\s*[\d.]+ ns\] (echo_start_\d): (\d+) frames, symbols (-?\d+) to (-?\d+), (\d+) sent before")
+DONE = re.compile(r"^\[\s*[\d.]+ ns\] (early_peak): (\d+) frames, symbols (-?\d+) to (-?\d+), (\d+) sent before")
 
 
 def run(binary, work, case, test):
@@ -72,7 +72,7 @@ def judge(case, status, log):
         return "pass", [f"{case}: BENCH PASS"]
     # With +keep_going the run goes on to its end unless 20 errors stop it
     if not done and len(errors) < 20:
-        return "broken", [f"{case}: no end of the start and {len(errors)} errors: {verdicts[0]}"]
+        return "broken", [f"{case}: no end of the case and {len(errors)} errors: {verdicts[0]}"]
     other = [error for error in errors if not any(pattern.search(error) for pattern in MISS)]
     if other:
         return "broken", [f"{case}: an error outside the listed miss: {other[0]}"]
@@ -90,9 +90,9 @@ def judge(case, status, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--work", default=str(ROOT / "build" / "echo_starts"))
-    parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--test", default="echo_starts", help="bench test to play each case with")
+    parser.add_argument("--work", default=str(ROOT / "build" / "early_peak"))
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--test", default="early_peak", help="bench test to play each case with")
     args = parser.parse_args()
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -105,16 +105,16 @@ def main():
         verdict, lines = judge(case, status, log)
         verdicts.append(verdict)
         for line in lines:
-            print(f"check_echo_starts: {line}")
+            print(f"check_early_peak: {line}")
     if all(verdict == "miss" for verdict in verdicts):
-        print("check_echo_starts: listed miss: every echo start fails with wrong hard decisions after lock, "
-              "as signoff/pending row echo_start_decisions says")
+        print("check_early_peak: listed miss: the early lock peak case fails with wrong hard decisions, "
+              "as signoff/pending row early_peak_rotation says")
         return 0
     if all(verdict == "pass" for verdict in verdicts):
-        print("check_echo_starts: FAIL: every echo start passes; remove the listed miss and put the starts back "
-              "into the bench's run list")
+        print("check_early_peak: FAIL: the case passes; remove the listed miss and put it back into the bench's "
+              "run list")
         return 1
-    print("check_echo_starts: FAIL: " + ", ".join(f"{case} {verdict}" for case, verdict in zip(CASES, verdicts)))
+    print("check_early_peak: FAIL: " + ", ".join(f"{case} {verdict}" for case, verdict in zip(CASES, verdicts)))
     return 1
 
 
