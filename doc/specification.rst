@@ -177,7 +177,7 @@ phase.
 The correlator quantizes each derotated sample to two bits a rail and keeps
 2,048 of them, eight a word, in its 256x32 delay line. The guard-interval
 correlation over 32 samples peaks at the last sample of each symbol's guard
-copy. Two periods with peaks within twelve samples of each other give timing
+copy. Two periods with peaks within eight samples of each other give timing
 lock, and the later peak becomes the predicted peak. The transform window is
 the 1,024 samples ending eight samples before the predicted peak.
 
@@ -458,7 +458,7 @@ following table, once, with the values that verification needs.
        (12 bits), from 0 after lock and after each window move. The edge is
        the first i with 4p(i) >= min(p) + 3 max(p)
    * - Timing lock
-     - Two consecutive 1,056-sample periods with valid peaks within twelve
+     - Two consecutive 1,056-sample periods with valid peaks within eight
        samples of each other. The first symbol is skipped, with no window
        and no decision, when lock leaves fewer than 36 samples before its
        predicted peak. Lost after four tracking decisions without a valid

@@ -352,10 +352,11 @@ module gi_correlator (
 
   // acquisition: two peaks in a row within ACQUIRE_SPREAD samples, modulo
   // one symbol. The peak of a single symbol can land anywhere on an echo's
-  // plateau, so a tighter test can miss lock for many symbols in a row. The
-  // window is placed from the leading edge after lock, so the spread does
-  // not reach the window.
-  localparam int ACQUIRE_SPREAD = 12;
+  // plateau, so a tighter test can miss lock for many symbols in a row, and
+  // the window is placed from the leading edge after lock. A wider test
+  // can lock on false peaks that recur near one place on some echo
+  // channels.
+  localparam int ACQUIRE_SPREAD = 8;
 
   assign distance = $signed({1'b0, best_position}) - $signed({1'b0, previous_position});
   assign close    = previous_above && best_above &&
