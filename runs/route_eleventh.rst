@@ -102,8 +102,8 @@ session a mode and corner on the flow's extraction, ``6_2_eco_report_*.log``):
 Routed, the round's result misses setup by 8.619 ns at the slow corner,
 against -1.442 ns in its repair session, which timed the 6,136 changed
 nets from placement; hold is missed in every mode at both corners but
-capture at the slow one. The paths behind these figures were not read in
-this run.
+capture at the slow one. The paths behind these figures are read in run
+``eco_eighth``.
 
 5 ECO round 2: the patch round's legalization
 =============================================
@@ -128,17 +128,48 @@ These were neighbours that resizes had pushed along their rows and that the
 legalization had locked. A probe session on the written
 ``6_0_eco_1_failed.odb`` locked only the cells with their old master at
 their old place and legalized once: the five moved by 7.6 um at most and
-``check_placement`` passed. The flow now locks only such cells. The round
-was not run again with that change.
+``check_placement`` passed. The flow now locks only such cells.
 
-6 What was not run
+6 ECO round 2 run again
+=======================
+
+``make signoff THREADS=8`` was started on the same build folder with the
+flow of 223376f, which ran the second round again from its surveys. The
+patch session gave the same repair (548 cells resized, 2 scan inputs given a
+hold cell, 67 weak drivers buffered, setup -8.619 to -2.512 ns on the
+round's input extraction), legalization moved a cell 10.5 um at most, and
+``check_placement`` passed, so DPL-0033 no longer stops the round. Its
+routing of 5,185 changed nets took 3 h 23 min on 8 threads and ended with 0
+violations after two antenna rounds (39 nets, then 1). The round's reports on
+the flow's extraction:
+
+.. code-block:: text
+
+   eco report func slow: setup -5.479 ns, hold 0.053 ns
+   eco report mbist slow: setup -5.479 ns, hold 0.053 ns
+   eco report capture slow: setup 3.581 ns, hold 0.092 ns
+   eco report shift slow: setup 5.771 ns, hold 0.076 ns
+   eco report func fast: setup 2.311 ns, hold -0.304 ns
+   eco report mbist fast: setup 2.311 ns, hold -0.304 ns
+   eco report capture fast: setup 4.102 ns, hold -0.143 ns
+   eco report shift fast: setup 10.008 ns, hold -0.087 ns
+   electrical fanout (func slow): 15 over the limit as the timer counts, all only with antenna diodes
+   electrical max_slew (func slow): 53 besides the 12 pads' pins to ports, most in u_chest_a/u_search
+   electrical max_capacitance (func slow): 11 besides them
+
+Routed, the patch round reads -5.479 ns against -2.512 ns in its session.
+The run was stopped during the third round's surveys to free the machine
+for the layout of the RTL with the echo mend, so the third round, the final
+layout and ``make signoff`` did not run. The cause of the -8.619 ns of
+round 1 is read in run ``eco_eighth``.
+
+7 What was not run
 ==================
 
-- ECO round 2 with the last legalization change, round 3, the final layout,
-  ``make signoff``, the shift record and the hand-off views.
-- The paths behind round 1's routed figures (section 4) were not read.
+- ECO round 3, the final layout, ``make signoff``, the shift record and the
+  hand-off views.
 
-7 The patch round's legalization
+8 The patch round's legalization
 ================================
 
 In the flow now, only cells with their old master at their old place are

@@ -503,10 +503,10 @@ parasitics are estimated from placement.
      - 1.431 (synthesis)
      - df1a287, 07a1c56
    * - ``route_eleventh``
-     - d144382: detailed routing, ECO round 1
-     - -8.619 (ECO 1 routed; -1.442 in its session)
+     - d144382: detailed routing, ECO rounds 1 and 2
+     - -5.479 (ECO 2 routed; -2.512 in its session; ECO 1 routed -8.619)
      - n/a
-     - -0.295 slow, -0.244 fast (ECO 1 routed)
+     - +0.053 slow, -0.304 fast (ECO 2 routed)
      - 0
      - 0 (router)
      - 1.431 (synthesis)
