@@ -207,7 +207,7 @@ and is applied in one step, with the window of the fourth symbol. The
 estimator stores pilots only from the symbol after its own lock, which needs
 three windows, so every stored pilot and every frame comes from a window
 placed by the edge, and the first stored symbol reloads the noise power
-(section 2.5). When the lock leaves less than 36 samples before the first
+(section 2.5). When the lock leaves fewer than 36 samples before the first
 predicted peak, that symbol's profile would be incomplete, so the symbol
 gets neither a window nor a decision. Later moves are of one sample. They
 follow two decisions on the same side of the target, each on a profile of

@@ -369,11 +369,9 @@ module gi_correlator (
   // An echo turns the peak into a plateau on which single peaks scatter, so
   // the window is placed from the leading edge of the metric instead. The
   // profile holds the metric at positions -36 to +8, smoothed over symbols
-  // as p <- p - p/4 + M/2. The edge is the first position whose value reaches
-  // a quarter of the way below the largest value from the smallest, which
-  // lies five to seven samples before the first path's peak with or without
-  // an echo. The tracking loop holds the edge EDGE_LEAD samples before the
-  // predicted peak.
+  // as p <- p - p/4 + M/2. The edge is the first position that reaches three
+  // quarters of the way from the smallest value to the largest, about five
+  // samples before the first path's peak with an echo and seven without.
   localparam int PROFILE_EARLY   = 36;
   localparam int PROFILE_LENGTH  = PROFILE_EARLY + SEARCH_HALF + 1;
   localparam int EDGE_LEAD       = 7;
