@@ -521,14 +521,14 @@ parasitics are estimated from placement.
      - n/a
      - b7c7c34
    * - ``bench_twelfth`` (RTL)
-     - bench on 223376f with the early lock peak case and the echo starts in the run list
+     - bench with the early lock peak case and the echo starts in the run list; with the echo mend 19 of 19, ``early_peak`` a listed miss
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 943fd8b, b1c64c9
+     - 943fd8b, b1c64c9, 88e05aa
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
