@@ -511,6 +511,15 @@ parasitics are estimated from placement.
      - 0 (router)
      - 1.431 (synthesis)
      - d144382
+   * - ``bench_eleventh`` (RTL)
+     - bench, echo starts and clean acquisition on the leading-edge timing mend (taken out again)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 04f8666, dea0577, 35c7fa9, 7e6f2df
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -593,6 +602,11 @@ overflow, are recorded under run ``route_tenth``.
 The same RTL through detailed routing and the first ECO round, the ECO
 sessions' electrical summary and the patch round's legalization are
 recorded under run ``route_eleventh``.
+
+A mend of the wrong decisions after lock on a static echo, symbol timing
+from the leading edge of the metric, which passed the bench and every echo
+start but lost timing lock on one clean case and was taken out again, is
+recorded under run ``bench_eleventh``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
