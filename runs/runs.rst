@@ -520,8 +520,17 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - b7c7c34
+   * - ``bench_eleventh`` (RTL)
+     - bench, echo starts and clean acquisition on the leading-edge timing mend (taken out again)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 04f8666, dea0577, 35c7fa9, 7e6f2df
    * - ``bench_twelfth`` (RTL)
-     - bench with the early lock peak case and the echo starts in the run list; with the echo mend 19 of 19, ``early_peak`` a listed miss
+     - bench with the early lock peak case; with the rotation skip and the echo mend, and without either
      - n/a
      - n/a
      - n/a
@@ -612,10 +621,12 @@ The same RTL through detailed routing and the first ECO round, the ECO
 sessions' electrical summary and the patch round's legalization are
 recorded under run ``route_eleventh``.
 
-The early lock peak case, which fails without the frequency loop's
-rotation skip and passes with it, and the static echo starts in the ``spi``
-run, which fails until the echo mend, are recorded under run
-``bench_twelfth``.
+A mend of the wrong decisions after lock on a static echo, symbol timing
+from the leading edge of the metric, which passed the bench and every echo
+start but lost timing lock on one clean case and was taken out again, is
+recorded under run ``bench_eleventh``. The early lock peak case of the
+frequency loop, and what became of its trial mend and of the echo starts'
+place in the run list, are recorded under run ``bench_twelfth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
