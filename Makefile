@@ -833,10 +833,14 @@ check-proofs:
 	fi
 	@echo "check-proofs: out_reset_release proved, and fails with the planted fault"
 
-# The early lock peak case fails on the present RTL (signoff/pending row
-# early_peak_rotation). It runs here, outside the bench's run list, and the
-# check fails once it passes or fails in another way.
-.PHONY: check-early-peak
+# The static echo starts and the early lock peak case fail on the present
+# RTL (signoff/pending rows echo_start_decisions and early_peak_rotation).
+# They run here, outside the bench's run list, and each check fails once its
+# case passes or fails in another way.
+.PHONY: check-echo-starts check-early-peak
+check-echo-starts:
+	python3 scripts/check_echo_starts.py --work $(CURDIR)/build/echo_starts --threads 3
+
 check-early-peak:
 	python3 scripts/check_early_peak.py --work $(CURDIR)/build/early_peak --threads 2
 

@@ -101,7 +101,7 @@
     "seconds": 150,
     "plusargs": [
       "+test=workload +frames=10",
-      "+test=spi +echo_starts",
+      "+test=spi",
       "+test=bist_fault +seed=3",
       "+test=resets +seed=7",
       "+test=reset_edges +seed=5",

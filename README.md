@@ -42,31 +42,31 @@ the bound that the rest meet, from 240 measured clean starts (run
 `acquisition_third`). After an ADC clock gap a branch kept its old timing
 and could send frames of wrong data with its lock bit set; timing is now
 acquired again from the samples after any gap of 136 core cycles or more,
-with a bench test that failed before the mend (run `bench_tenth`). On a
-noise-free static echo in 64QAM the frames sent right after lock carried
-wrong hard decisions, because the window was placed from single
-correlation peaks, which scatter over the echo's plateau. The window is now
-placed from the leading edge of a correlation profile smoothed over
-symbols, and moved once to it before the first pilot is stored; the three
-echo starts from power-up, which failed before, pass in the bench's `spi`
-run, every frame checked from the first (runs `bench_eleventh`,
-`bench_twelfth`).
+with a bench test that failed before the mend (run `bench_tenth`).
 
-**One serious fault is open in the RTL**: when a carrier offset is
+**Two serious faults are open in the RTL.** On a noise-free static echo in
+64QAM, the frames sent right after lock can carry wrong hard decisions,
+because the window is placed from single correlation peaks, which scatter
+over the echo's plateau. Its test, three echo starts from power-up, fails
+and runs as a listed miss in `make check-echo-starts` (row
+`echo_start_decisions`). A mend that places the window from the leading
+edge of a correlation profile smoothed over symbols passed the three starts,
+32 drawn echo starts and the bench, but lost timing lock on one clean case
+and missed three acquisition limits of interface specification 3.3 there,
+so it was taken out again (run `bench_eleventh`). When a carrier offset is
 acquired with the lock peak early in its correlation period, the first
 common rotation after lock is measured across the lock's own fractional
 correction and added to the frequency word, and the first 64QAM frames can
 carry wrong hard decisions. Its case `early_peak` fails (symbol 9, 383 of
 384 hard decisions right) and runs as a listed miss in
 `make check-early-peak` (row `early_peak_rotation`). Skipping that rotation
-mended the case on the RTL before the echo mend, but with the echo mend it
-made `echo_start_1` fail its first frame (381 of 384), so it was not kept
-(run `bench_twelfth`).
+mended the case, but together with the echo mend it made `echo_start_1`
+fail its first frame (381 of 384), so it was not kept (run
+`bench_twelfth`).
 
 The mended RTL has **not yet been laid out to the end or signed off**.
 **The last finished layout is the release 1.0 chip of c8c621f, which has
-none of the mends.** The current RTL, with the echo mend, has not been laid
-out. The RTL of d144382, with every earlier mend, was placed, given its
+none of the mends.** The RTL of d144382, which is the current RTL, was placed, given its
 clock trees, routed with no router violation and taken through two ECO
 rounds, each routed with no router violation (run `route_eleventh`). After
 the trees setup at the slow corner read -1.162 ns against the target of
@@ -110,10 +110,10 @@ commits between them change only documents and records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 48,279 | `signoff run --only lock,design,bench`, run `bench_twelfth` | 88e05aa |
-| Bench runs on the RTL | every run passes | 19 of 19 items, with the static echo starts in the `spi` run and six clean starts timed against interface specification 3.3; the `early_peak` case fails and runs outside the run list as a listed miss (row `early_peak_rotation`) | `signoff run --only lock,design,bench`, `make check-early-peak`, run `bench_twelfth` | 88e05aa |
+| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 48,275 | `signoff run --only lock,design,bench,coverage`, run `bench_tenth` | c4bfc19 |
+| Bench runs on the RTL | every run passes | 19 of 19 items, with the ADC clock gap test and six clean starts timed against interface specification 3.3; the static echo starts and the `early_peak` case fail and run outside the run list as listed misses (rows `echo_start_decisions`, `early_peak_rotation`) | `signoff run --only lock,design,bench`, `make check-echo-starts`, `make check-early-peak`, run `bench_twelfth` | BENCH_COMMIT |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
-| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | not run on the RTL with the echo mend; 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) on the RTL before it; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `bench_tenth`; run `release_first` | c4bfc19; c8c621f |
+| Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) on the RTL before it; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `bench_tenth`; run `release_first` | c4bfc19; c8c621f |
 | Coverage | 90% of lines and of branches | 98.4% of lines, 97.4% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items) | run `bench_tenth` | c4bfc19 |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 89,275 logic cells with every mend, every register kept for the `rtl` check (86,264 at the freeze) | run `route_tenth`; `synth_fifth` | df1a287; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,861 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `route_tenth`; run `release_first` | df1a287; c8c621f |
@@ -149,7 +149,7 @@ Closed:
 
 - The full-size RTL of every unit, with the nine macros and the pad ring, frozen at the fifth round, with the SPI target's release from the pad reset and the eight design faults of run `bench_seventh` mended since, and the faults of runs `bench_eighth`, `bench_ninth` and `bench_tenth` (the ADC clock gap) after them.
 - The specification, the interface specification, the integration notes with the pad list, and the review table in `doc/`.
-- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, each mended fault with a test that failed before its mend, the static echo starts with every frame checked from the first, and six clean starts timed against interface specification 3.3 (run `bench_twelfth`). The `early_peak` case fails and runs as a listed miss (`make check-early-peak`).
+- The reference model, its generated cases and the testbench: 12 runs, 19 of 19 items pass on the RTL, each mended fault with a test that failed before its mend, and six clean starts timed against interface specification 3.3 (runs `bench_tenth`, `bench_twelfth`). The static echo starts and the `early_peak` case fail and run as listed misses (`make check-echo-starts`, `make check-early-peak`).
 - Constraints for the four modes and for the flow; clock-domain crossings listed and passing sign-off's check.
 - The flow from synthesis to the final GDS with seal ring and fill, the ECO stage and the hand-off views in make.
 - Synthesis that keeps every register, so that sign-off's `rtl` check proves the final netlist equal to the RTL.
@@ -164,19 +164,20 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
 | `placed_setup_within_5pct` | the RTL with every mend reads -1.162 ns at the slow corner after the clock trees, through delay cells of the fast-corner hold repair, with hold met at both corners (run `route_tenth`); the hold step after the trees now keeps slow-corner setup and has not run (run `eco_eighth`); 1e698e7 read -0.011 ns after the trees and -0.814 ns on the global routes after repair (run `route_ninth`); release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
-| `noni_demod:mutants:all` | not run on the RTL with the echo mend; 24 of 30 mutants caught on the RTL with the ADC clock gap mend against 26, 18 of 20 in control logic (run `bench_tenth`). Survivors 1, 3, 16, 18, 22 and 27 are those of run `route_ninth`: 3, 18 and 27 changed no frame or register line in the runs repeated with them, 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB, and 22 changes nothing the specification defines within the bench's reach |
+| `noni_demod:mutants:all` | 24 of 30 mutants caught on the RTL with the ADC clock gap mend against 26, 18 of 20 in control logic (run `bench_tenth`). Survivors 1, 3, 16, 18, 22 and 27 are those of run `route_ninth`: 3, 18 and 27 changed no frame or register line in the runs repeated with them, 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB, and 22 changes nothing the specification defines within the bench's reach |
 | `cell_count_plan` | 89,275 logic cells with every mend (run `route_tenth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
-| `early_peak_rotation` | the `early_peak` case (a carrier offset acquired with the lock peak 594 samples into its period, 64QAM) fails with 383 of 384 hard decisions right at symbol 9, its first frame, because the first common rotation after lock is measured across the lock's correction and taken; the skip that mended it broke `echo_start_1` with the echo mend and was taken out; the case runs in `make check-early-peak`, outside the bench's run list (run `bench_twelfth`) |
-| `mended_layout` | no finished chip holds the mends: the current RTL has not been laid out; the layout of d144382 went through two ECO rounds, each routed clean, and read -5.479 ns setup at the slow corner and -0.304 ns hold at the fast corner after the second (run `route_eleventh`); the third round and `make signoff` have not run; the last finished layout is release 1.0 at c8c621f, without the mends |
+| `echo_start_decisions` | the static echo starts from power-up in 64QAM fail with wrong hard decisions in the frames sent alone after lock (7 wrong sign bytes of 768 at symbol 9 in `echo_start_1`); the leading-edge mend passed them but lost timing lock on a clean case and missed three acquisition limits there (first frame 17.82 symbols against 15), and was taken out (run `bench_eleventh`); the starts run in `make check-echo-starts`, outside the bench's run list (run `bench_twelfth`) |
+| `early_peak_rotation` | the `early_peak` case (a carrier offset acquired with the lock peak 594 samples into its period, 64QAM) fails with 383 of 384 hard decisions right at symbol 9, its first frame, because the first common rotation after lock is measured across the lock's correction and taken; the skip that mended it broke `echo_start_1` together with the leading-edge echo mend and was taken out; the case runs in `make check-early-peak`, outside the bench's run list (run `bench_twelfth`) |
+| `mended_layout` | no finished chip holds the mends: the layout of d144382, the current RTL, went through two ECO rounds, each routed clean, and read -5.479 ns setup at the slow corner and -0.304 ns hold at the fast corner after the second (run `route_eleventh`); the third round and `make signoff` have not run; the last finished layout is release 1.0 at c8c621f, without the mends |
 | `scan_pad_budgets_routed` | the scan pad budgets from the `scan_clk` pad were met on the clock-tree database of fb4f8e9 (run `sdc_test_second`) and are not measured on a routed chip |
 
 Open without a row:
 
-- The mended RTL's layout and its sign-off (row `mended_layout`). The current RTL has not been laid out. On the layout of d144382 (run `route_eleventh`) the first ECO round's fast-corner hold sessions put delay cells on paths that only the slow corner times, 12 of them on the worst offset search path, and its routed result read -8.619 ns (run `eco_eighth`); the tree stage's hold step did the same (-1.162 ns after the trees, run `route_tenth`). Both now load the slow corner with the fast one and leave the divided clocks to a fast session of their own; a probe of one ECO session gave -4.056 ns against -6.996 ns on the same input, but no layout has run with the change. The same probe still added about 2,340 delay cells for 2,760 endpoints under the 0.1 ns hold margin at the fast corner, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced. The second ECO round read -5.479 ns routed against -2.512 ns in its session. The third round, the final layout, `make signoff`, the shift record and the hand-off views have not run on any mended RTL, so no sign-off figure of it exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`.
+- The mended RTL's layout and its sign-off (row `mended_layout`). On the layout of d144382 (run `route_eleventh`) the first ECO round's fast-corner hold sessions put delay cells on paths that only the slow corner times, 12 of them on the worst offset search path, and its routed result read -8.619 ns (run `eco_eighth`); the tree stage's hold step did the same (-1.162 ns after the trees, run `route_tenth`). Both now load the slow corner with the fast one and leave the divided clocks to a fast session of their own; a probe of one ECO session gave -4.056 ns against -6.996 ns on the same input, but no layout has run with the change. The same probe still added about 2,340 delay cells for 2,760 endpoints under the 0.1 ns hold margin at the fast corner, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced. The second ECO round read -5.479 ns routed against -2.512 ns in its session. The third round, the final layout, `make signoff`, the shift record and the hand-off views have not run on any mended RTL, so no sign-off figure of it exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`.
 - The ECO sessions and reports print, beside the timer's violator lists, one line a check that begins `electrical`: the timer counts antenna diodes as loads, and sign-off's electrical check leaves them aside, so the fanout line gives the misses over the limit of 8 without the diodes; the slew and load lines set apart the 12 pads' pins to their ports, which the sign-off configuration holds to the pads' tables at the board load (`[[timing.macro_pin]]`). On the first ECO round of the mended RTL every fanout miss that the timer reports is one of antenna diodes (run `route_eleventh`).
 - `runs/signoff.csv`, which sign-off's `record` group holds a run's figures to, gives the figures of the release 1.0 chip's sign-off at c8c621f (run `release_first`). No sign-off of the current RTL exists, so a `make signoff` of the mended RTL will fail `record` until a sign-off of it renews the file.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`); their row `scan_pad_budgets_routed` stays until a routed chip is judged.
-- Weaknesses found with the echo mend and the `early_peak` case (runs `bench_eleventh`, `bench_twelfth`): the `early_peak` case fails on one carrier of one frame, and of 32 tried starts with early lock peaks only two failed, both with one data seed; one start with its lock peak at position 418 gave CSI below half its expected value in its first two frames, NOISE_A reading 1,754 on a noise-free channel, with and without the rotation skip, and was not run again with the echo mend's noise reload.
+- Weaknesses found with the `early_peak` case (runs `bench_eleventh`, `bench_twelfth`): the `early_peak` case fails on one carrier of one frame, and of 32 tried starts with early lock peaks only two failed, both with one data seed; one start with its lock peak at position 418 gave CSI below half its expected value in its first two frames, NOISE_A reading 1,754 on a noise-free channel, with and without the rotation skip, and was not run with the leading-edge mend's noise reload.
 - Weaknesses found while mending the faults and not mended: acquisition on some noise-free static channels (two seeds of the `quiet` case gave no frame within 19 symbols, and an echo of 0.7 at 20 samples gave no timing lock within 22 symbols), and a bench whose new stream case failed when a trial added 8 cycles to the time filter's pass (runs `bench_seventh`, `synth_sixth`). After the acquisition mend, the first frame of a branch came up to 0.27 symbol later than before the echo mend in 5 of 28 trial starts, one echo start at 20 samples and 0.7 sent a first frame with 4 wrong magnitude bits, and `bench_symbol_cycles` rose from 45,702 to 48,275 for a cause not traced (run `bench_ninth`). After the ADC clock gap mend, one lost ADC sample drops timing lock and costs about nine milliseconds without output, an extra ADC edge is not detected, and the correlator's running sums are not cleared at a gap (run `bench_tenth`).
 - The timing-driven placement left the CI's early check with an exception between the ADC and SPI clocks that matched no path, because the chains are stitched by position. Each such exception now also takes the crossing with clk, and the early check passes all 3 exception items on that placement (run `route_ninth`).
 
@@ -256,6 +257,7 @@ The test command is `.ci/run`, which CI runs on every landing (also
     signoff run signoff/noni_demod.toml --only mutants             # beside the rest
     signoff run signoff/noni_demod.toml --only coverage            # beside the rest
     make check-proofs
+    make check-echo-starts
     make check-early-peak
     make place-global
     make check-floorplan-global
@@ -267,6 +269,7 @@ Other targets:
 |---|---|
 | `make stimulus` | regenerates `tests/cases/` from the reference model |
 | `make check-proofs` | proves the timing exceptions that need a proof (`formal/`), each also on a copy with a planted fault that must fail |
+| `make check-echo-starts` | plays the three static echo starts, each in a run of its own, and passes only while each fails in the way that the row `echo_start_decisions` lists (a listed miss); fails once they pass or fail otherwise |
 | `make check-early-peak` | plays the `early_peak` case alone and passes only while it fails in the way that the row `early_peak_rotation` lists (a listed miss); fails once it passes or fails otherwise |
 | `make place` | synthesis through detailed placement, with the scan chains, in `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees, global routing with the shift-group balance and repair, detailed routing, and the final GDS with seal ring and fill |
