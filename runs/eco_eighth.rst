@@ -74,7 +74,7 @@ sessions, with the fast corner alone, and setup after the trees read
 -1.162 ns through such delay cells (run ``route_tenth``). Its hold step
 (``flow/cts_hold.tcl``) now runs twice in the same way: with both corners
 and the divided clocks left out, then at the fast corner for the divided
-clocks alone. It has not run yet.
+clocks alone.
 
 3 Probe
 =======
@@ -116,11 +116,49 @@ there would break setup. The worst slow path after it, ``u_search/total[2]`` to
 A first probe without the divided clocks left out chased the -4.796 ns
 crossings and ended at -4.796 ns hold.
 
-4 Open
+4 The tree stage with the change
+================================
+
+``make grt THREADS=8`` was started on the build folder of run
+``route_eleventh``, whose synthesis, floorplan and placement stamps held
+(the RTL is that of d144382), so the clock-tree stage ran again from the
+placed database with the new hold step. The two-corner hold session found
+1,753 endpoints under the margin and inserted 1,397 hold buffers, ending at
++0.100 ns; the session for the divided clocks at the fast corner found 7
+endpoints, all ``u_out`` crossings, and inserted 22, ending at +0.150 ns.
+``4_cts.odb`` timed one corner at a time with the functional constraints
+(``4_0_func.sdc``), propagated clocks and placement parasitics, with the
+flow's wire RC:
+
+.. list-table:: After the clock trees, functional constraints
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Hold step
+     - Slow setup (ns)
+     - Slow hold (ns)
+     - Fast hold (ns)
+   * - fast corner alone (run ``route_tenth``)
+     - -1.162 (TNS -28.210)
+     - +0.131
+     - +0.099
+   * - both corners, then the divided clocks
+     - -0.191 (TNS -1.421)
+     - +0.131
+     - +0.099
+
+Fast setup reads +2.219 ns in both. The four failing endpoints are in
+branch A's offset search (``single_others_pass`` -0.191,
+``merged_others_pass`` -0.165, ``merged_spread_pass`` -0.155 ns), with no
+delay cell on the worst path. The target of -0.41 ns after the trees is met
+on this run. Its global routing had not ended when this record was written.
+
+5 Open
 ======
 
-- The probe was not routed, so the routed figure of the change is not
-  known, and sessions 4 and 5 were not probed.
+- The ECO probe was not routed, so the routed figure of the change is not
+  known, and sessions 4 and 5 were not probed. The tree stage's result has
+  not been routed yet.
 - Hold repair still adds about 2,340 delay cells in session 3, for 2,760
   endpoints under the 0.1 ns margin at the fast corner after detailed
   routing. The clock skews in section 1 and 3, of 1.7 and 2.45 ns within

@@ -520,6 +520,15 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - b7c7c34
+   * - ``eco_eighth`` (tree stage)
+     - d144382's RTL, clock trees with the two-corner hold step
+     - -0.191 (after the trees; -1.162 before the change)
+     - -1.421
+     - +0.131 slow, +0.099 fast
+     - n/a
+     - n/a
+     - n/a
+     - 37f5aba
    * - ``bench_eleventh`` (RTL)
      - bench, echo starts and clean acquisition on the leading-edge timing mend (taken out again)
      - n/a

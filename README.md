@@ -80,9 +80,11 @@ session now passes `check_placement` (the DPL-0033 stop is mended), read
 routed. That layout was stopped in the third round's surveys, so
 `make signoff` has still not been seen to run to its end. The hold repair
 after the trees and in the first ECO round now loads the slow corner with
-the fast one, so that it keeps slow-corner setup (a probe of one session:
--4.056 ns against -6.996 ns on the same input, run `eco_eighth`); no layout
-has run with that change. No sign-off has run on the mended RTL. Every
+the fast one, so that it keeps slow-corner setup. With it, setup after the
+trees reads -0.191 ns against -1.162 ns before, within the target of
+-0.41 ns, and a probe of one ECO session gave -4.056 ns against -6.996 ns on
+the same input (run `eco_eighth`); no layout has been routed with the
+change. No sign-off has run on the mended RTL. Every
 figure below that names c8c621f is of the release 1.0 chip and has not been
 measured on the current RTL.
 
@@ -118,8 +120,8 @@ commits between them change only documents and records.
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 89,275 logic cells with every mend, every register kept for the `rtl` check (86,264 at the freeze) | run `route_tenth`; `synth_fifth` | df1a287; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,861 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `route_tenth`; run `release_first` | df1a287; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | RTL with every mend: -1.162 ns after the clock trees (placement parasitics), through delay cells of the fast-corner hold repair; 1e698e7: -0.011 ns after the trees, -0.814 ns on the global routes after repair; release 1.0: -0.584 ns and -0.424 ns | run `route_tenth`; run `route_ninth`; runs `route_fourth`, `route_fifth` | df1a287; 1e698e7; ce47853, fdc63cf |
-| Hold, slow and fast corners, after the clock trees | met | RTL with every mend: met at both corners, +0.131 ns slow and +0.099 ns fast (functional constraints, placement parasitics), the removal checks of `u_out` from the core reset under their proven exception | run `route_tenth` | df1a287 |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | met: -0.191 ns (TNS -1.421 ns) after the clock trees (placement parasitics) with the hold step that keeps slow-corner setup; -1.162 ns with the fast-corner hold step before it; release 1.0: -0.584 ns and -0.424 ns on the global routes | run `eco_eighth`; run `route_tenth`; runs `route_fourth`, `route_fifth` | 37f5aba; df1a287; ce47853, fdc63cf |
+| Hold, slow and fast corners, after the clock trees | met | met at both corners, +0.131 ns slow and +0.099 ns fast (functional constraints, placement parasitics), the removal checks of `u_out` from the core reset under their proven exception | run `eco_eighth` | 37f5aba |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
 | Clock-pin slew at the typical corner | 150 ps | sign-off `clocks` 50 of 50 items | `make signoff`, run `release_first` | c8c621f |
@@ -163,7 +165,6 @@ Open, one row each in `signoff/pending` with its figure:
 |---|---|
 | `noni_demod:routing:top_layer` | `tool:` row, see the sign-off command below; tried again with sign-off 1.6d in `make signoff` and in the release run at c8c621f, with the same 42 bond-pad ports (run `release_first`) |
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
-| `placed_setup_within_5pct` | the RTL with every mend reads -1.162 ns at the slow corner after the clock trees, through delay cells of the fast-corner hold repair, with hold met at both corners (run `route_tenth`); the hold step after the trees now keeps slow-corner setup and has not run (run `eco_eighth`); 1e698e7 read -0.011 ns after the trees and -0.814 ns on the global routes after repair (run `route_ninth`); release 1.0: -0.584 ns and -0.424 ns (runs `route_fourth`, `route_fifth`); against -0.41 ns |
 | `noni_demod:mutants:all` | 24 of 30 mutants caught on the RTL with the ADC clock gap mend against 26, 18 of 20 in control logic (run `bench_tenth`). Survivors 1, 3, 16, 18, 22 and 27 are those of run `route_ninth`: 3, 18 and 27 changed no frame or register line in the runs repeated with them, 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB, and 22 changes nothing the specification defines within the bench's reach |
 | `cell_count_plan` | 89,275 logic cells with every mend (run `route_tenth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 | `echo_start_decisions` | the static echo starts from power-up in 64QAM fail with wrong hard decisions in the frames sent alone after lock (7 wrong sign bytes of 768 at symbol 9 in `echo_start_1`); the leading-edge mend passed them but lost timing lock on a clean case and missed three acquisition limits there (first frame 17.82 symbols against 15), and was taken out (run `bench_eleventh`); the starts run in `make check-echo-starts`, outside the bench's run list (run `bench_twelfth`) |
@@ -173,7 +174,7 @@ Open, one row each in `signoff/pending` with its figure:
 
 Open without a row:
 
-- The mended RTL's layout and its sign-off (row `mended_layout`). On the layout of d144382 (run `route_eleventh`) the first ECO round's fast-corner hold sessions put delay cells on paths that only the slow corner times, 12 of them on the worst offset search path, and its routed result read -8.619 ns (run `eco_eighth`); the tree stage's hold step did the same (-1.162 ns after the trees, run `route_tenth`). Both now load the slow corner with the fast one and leave the divided clocks to a fast session of their own; a probe of one ECO session gave -4.056 ns against -6.996 ns on the same input, but no layout has run with the change. The same probe still added about 2,340 delay cells for 2,760 endpoints under the 0.1 ns hold margin at the fast corner, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced. The second ECO round read -5.479 ns routed against -2.512 ns in its session. The third round, the final layout, `make signoff`, the shift record and the hand-off views have not run on any mended RTL, so no sign-off figure of it exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`.
+- The mended RTL's layout and its sign-off (row `mended_layout`). On the layout of d144382 (run `route_eleventh`) the first ECO round's fast-corner hold sessions put delay cells on paths that only the slow corner times, 12 of them on the worst offset search path, and its routed result read -8.619 ns (run `eco_eighth`); the tree stage's hold step did the same (-1.162 ns after the trees, run `route_tenth`). Both now load the slow corner with the fast one and leave the divided clocks to a fast session of their own. The tree stage then read -0.191 ns, and a probe of one ECO session gave -4.056 ns against -6.996 ns on the same input (run `eco_eighth`), but no layout has been routed with the change. The same probe still added about 2,340 delay cells for 2,760 endpoints under the 0.1 ns hold margin at the fast corner, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced. The second ECO round read -5.479 ns routed against -2.512 ns in its session. The third round, the final layout, `make signoff`, the shift record and the hand-off views have not run on any mended RTL, so no sign-off figure of it exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`.
 - The ECO sessions and reports print, beside the timer's violator lists, one line a check that begins `electrical`: the timer counts antenna diodes as loads, and sign-off's electrical check leaves them aside, so the fanout line gives the misses over the limit of 8 without the diodes; the slew and load lines set apart the 12 pads' pins to their ports, which the sign-off configuration holds to the pads' tables at the board load (`[[timing.macro_pin]]`). On the first ECO round of the mended RTL every fanout miss that the timer reports is one of antenna diodes (run `route_eleventh`).
 - `runs/signoff.csv`, which sign-off's `record` group holds a run's figures to, gives the figures of the release 1.0 chip's sign-off at c8c621f (run `release_first`). No sign-off of the current RTL exists, so a `make signoff` of the mended RTL will fail `record` until a sign-off of it renews the file.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`); their row `scan_pad_budgets_routed` stays until a routed chip is judged.
@@ -215,11 +216,12 @@ whose chip is the release's, where 19 of 19 read-backs pass (run
 | `make signoff` at c8c621f | SIGNOFF FAIL, on `record` alone (a stale figures file, renewed since); `drc` and `routing` open on their pending rows; every other group passes (run `release_first`) |
 | `signoff run signoff/noni_demod.toml --release` at c8c621f | SIGNOFF FAIL: `drc` and `routing` on the items of their pending rows, which a release may not leave open, and `record` on the stale figures file; every other group passes (run `release_first`) |
 
-Release 1.0 is not signed off. Its open rows are the rows of
-`signoff/pending` listed under Status: `noni_demod:routing:top_layer` (a
-`tool:` row), `noni_demod:drc`, `placed_setup_within_5pct` and
-`cell_count_plan`, and the `record` group's stale figures file, renewed
-after the release commit.
+Release 1.0 is not signed off. Its open rows were
+`noni_demod:routing:top_layer` (a `tool:` row), `noni_demod:drc`,
+`placed_setup_within_5pct` and `cell_count_plan`, and the `record` group's
+stale figures file, renewed after the release commit. Setup after the trees
+is within its target on the current RTL's tree stage (run `eco_eighth`), so
+`placed_setup_within_5pct` has left `signoff/pending`.
 
 ## Tools
 
