@@ -195,7 +195,25 @@ The longest runs are ``reset_edges`` (617 s), ``window_move`` (579 s) and
 sign-off's coverage and mutant checks cannot run on this branch until both
 mends are in. No row of ``signoff/pending`` covers the two runs.
 
-5 With the echo mend
+5 The rotation skip in the whole bench
+=====================================
+
+On 223376f's RTL with the skip of 3ae5c6d, the whole bench (``signoff run
+--only lock,design,bench -j 2``, before the run list changes of this run)
+failed one run, in its second static echo case:
+
+.. code-block:: text
+
+   FAIL  bench        18 of 19 items passed, 1435 s
+           fail run/test=freq_beyond: BENCH FAIL symbol 12: hard decisions right on 383 of 384 carriers
+
+``static_echo_2`` reads NOISE 702 and 3,688 in its first frames there
+(28 to 31 in ``static_echo``), which suggests that its windows take in
+samples of the next symbol (row ``echo_start_decisions``); the run without
+the skip was not printed beside it. The symbol that the skip adds before the
+first taken rotation then tips one carrier over.
+
+6 With the echo mend
 ====================
 
 The branches were then merged with the echo mend of run ``bench_eleventh``
@@ -235,7 +253,7 @@ into the first stored pilots, for example by leaving the window that spans
 the correction out of the estimator, at the cost of a symbol of
 acquisition; that was not tried.
 
-6 Not run
+7 Not run
 =========
 
 Coverage, mutants and gate-level simulation were not run on this branch.

@@ -60,8 +60,9 @@ correction and added to the frequency word, and the first 64QAM frames can
 carry wrong hard decisions. Its case `early_peak` fails (symbol 9, 383 of
 384 hard decisions right) and runs as a listed miss in
 `make check-early-peak` (row `early_peak_rotation`). Skipping that rotation
-mended the case, but together with the echo mend it made `echo_start_1`
-fail its first frame (381 of 384), so it was not kept (run
+mended the case, but on its own it made the bench's `static_echo_2` fail
+(symbol 12, 383 of 384) and together with the leading-edge mend
+`echo_start_1` (symbol 9, 381 of 384), so it was not kept (run
 `bench_twelfth`).
 
 The mended RTL has **not yet been laid out to the end or signed off**.
@@ -168,7 +169,7 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:mutants:all` | 24 of 30 mutants caught on the RTL with the ADC clock gap mend against 26, 18 of 20 in control logic (run `bench_tenth`). Survivors 1, 3, 16, 18, 22 and 27 are those of run `route_ninth`: 3, 18 and 27 changed no frame or register line in the runs repeated with them, 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB, and 22 changes nothing the specification defines within the bench's reach |
 | `cell_count_plan` | 89,275 logic cells with every mend (run `route_tenth`) against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
 | `echo_start_decisions` | the static echo starts from power-up in 64QAM fail with wrong hard decisions in the frames sent alone after lock (7 wrong sign bytes of 768 at symbol 9 in `echo_start_1`); the leading-edge mend passed them but lost timing lock on a clean case and missed three acquisition limits there (first frame 17.82 symbols against 15), and was taken out (run `bench_eleventh`); the starts run in `make check-echo-starts`, outside the bench's run list (run `bench_twelfth`) |
-| `early_peak_rotation` | the `early_peak` case (a carrier offset acquired with the lock peak 594 samples into its period, 64QAM) fails with 383 of 384 hard decisions right at symbol 9, its first frame, because the first common rotation after lock is measured across the lock's correction and taken; the skip that mended it broke `echo_start_1` together with the leading-edge echo mend and was taken out; the case runs in `make check-early-peak`, outside the bench's run list (run `bench_twelfth`) |
+| `early_peak_rotation` | the `early_peak` case (a carrier offset acquired with the lock peak 594 samples into its period, 64QAM) fails with 383 of 384 hard decisions right at symbol 9, its first frame, because the first common rotation after lock is measured across the lock's correction and taken; the skip that mended it failed `static_echo_2` in the bench on its own (symbol 12, 383 of 384) and `echo_start_1` together with the leading-edge echo mend, and was taken out; the case runs in `make check-early-peak`, outside the bench's run list (run `bench_twelfth`) |
 | `mended_layout` | no finished chip holds the mends: the layout of d144382, the current RTL, went through two ECO rounds, each routed clean, and read -5.479 ns setup at the slow corner and -0.304 ns hold at the fast corner after the second (run `route_eleventh`); the third round and `make signoff` have not run; the last finished layout is release 1.0 at c8c621f, without the mends |
 | `scan_pad_budgets_routed` | the scan pad budgets from the `scan_clk` pad were met on the clock-tree database of fb4f8e9 (run `sdc_test_second`) and are not measured on a routed chip |
 
