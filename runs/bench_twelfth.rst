@@ -253,11 +253,22 @@ into the first stored pilots, for example by leaving the window that spans
 the correction out of the estimator, at the cost of a symbol of
 acquisition; that was not tried.
 
-7 Not run
+7 Coverage
+==========
+
+On the landed tree (d8f7f4a: the RTL of 223376f, the bench of this run):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 912 s
+           note: lines: 98.4% by the design's own bench alone, which is what binds at a release
+           note: branches: 97.4% by the design's own bench alone, which is what binds at a release
+
+8 Not run
 =========
 
-Coverage, mutants and gate-level simulation were not run on this branch.
-The mend was tried on the ``early_peak`` run alone, not on the whole bench.
+Mutants and gate-level simulation were not run. The rotation skip was run
+in the whole bench only as sections 5 and 6 give.
 The case fails on one carrier of one frame, so the check is weak: another
 data seed, start or random sequence of the bench can hide the fault, and
 gate-level simulation, which reseeds ``$urandom``, moves the ADC clocks'

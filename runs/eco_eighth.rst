@@ -151,7 +151,8 @@ Fast setup reads +2.219 ns in both. The four failing endpoints are in
 branch A's offset search (``single_others_pass`` -0.191,
 ``merged_others_pass`` -0.165, ``merged_spread_pass`` -0.155 ns), with no
 delay cell on the worst path. The target of -0.41 ns after the trees is met
-on this run. Its global routing had not ended when this record was written.
+on this run. Its first global route ran all 30 extra iterations to remove
+overflow, and had not ended when this record was written.
 
 5 Open
 ======

@@ -117,7 +117,7 @@ commits between them change only documents and records.
 | Bench runs on the RTL | every run passes | 19 of 19 items, with the ADC clock gap test and six clean starts timed against interface specification 3.3; the static echo starts and the `early_peak` case fail and run outside the run list as listed misses (rows `echo_start_decisions`, `early_peak_rotation`) | `signoff run --only lock,design,bench`, `make check-echo-starts`, `make check-early-peak`, run `bench_twelfth` | BENCH_COMMIT |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) on the RTL before it; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `bench_tenth`; run `release_first` | c4bfc19; c8c621f |
-| Coverage | 90% of lines and of branches | 98.4% of lines, 97.4% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items) | run `bench_tenth` | c4bfc19 |
+| Coverage | 90% of lines and of branches | 98.4% of lines, 97.4% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items) | runs `bench_tenth`, `bench_twelfth` | c4bfc19, d8f7f4a |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 89,275 logic cells with every mend, every register kept for the `rtl` check (86,264 at the freeze) | run `route_tenth`; `synth_fifth` | df1a287; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000, 1.5 times the locked 64,000 | 94,861 cells in the synthesized netlist, counted by the project (sign-off's `size` not yet run on it; 92,460 on release 1.0) | run `route_tenth`; run `release_first` | df1a287; c8c621f |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
