@@ -151,15 +151,26 @@ Fast setup reads +2.219 ns in both. The four failing endpoints are in
 branch A's offset search (``single_others_pass`` -0.191,
 ``merged_others_pass`` -0.165, ``merged_spread_pass`` -0.155 ns), with no
 delay cell on the worst path. The target of -0.41 ns after the trees is met
-on this run. Its first global route ran all 30 extra iterations to remove
-overflow, and had not ended when this record was written.
+on this run. Its first global route then ran all 30 extra iterations and
+stopped with one track of overflow on Metal3 (``5_1_grt``, 28 min on 8
+threads):
+
+.. code-block:: text
+
+   Metal3          993141        386785           38.95%             1 /  0 /  1
+   Total          4497244       1259072           28.00%             1 /  0 /  1
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With the fast-corner hold step the same placement routed with no overflow
+at these layer capacities (run ``route_tenth``). Where the overflow lies was
+not read.
 
 5 Open
 ======
 
 - The ECO probe was not routed, so the routed figure of the change is not
   known, and sessions 4 and 5 were not probed. The tree stage's result has
-  not been routed yet.
+  not been routed: its global routing stops on one track of overflow.
 - Hold repair still adds about 2,340 delay cells in session 3, for 2,760
   endpoints under the 0.1 ns margin at the fast corner after detailed
   routing. The clock skews in section 1 and 3, of 1.7 and 2.45 ns within

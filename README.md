@@ -85,7 +85,8 @@ the fast one, so that it keeps slow-corner setup. With it, setup after the
 trees reads -0.191 ns against -1.162 ns before, within the target of
 -0.41 ns, and a probe of one ECO session gave -4.056 ns against -6.996 ns on
 the same input (run `eco_eighth`); no layout has been routed with the
-change. No sign-off has run on the mended RTL. Every
+change, and the first global route of that tree stage stopped on one track
+of overflow on Metal3 (GRT-0116). No sign-off has run on the mended RTL. Every
 figure below that names c8c621f is of the release 1.0 chip and has not been
 measured on the current RTL.
 
@@ -175,7 +176,7 @@ Open, one row each in `signoff/pending` with its figure:
 
 Open without a row:
 
-- The mended RTL's layout and its sign-off (row `mended_layout`). On the layout of d144382 (run `route_eleventh`) the first ECO round's fast-corner hold sessions put delay cells on paths that only the slow corner times, 12 of them on the worst offset search path, and its routed result read -8.619 ns (run `eco_eighth`); the tree stage's hold step did the same (-1.162 ns after the trees, run `route_tenth`). Both now load the slow corner with the fast one and leave the divided clocks to a fast session of their own. The tree stage then read -0.191 ns, and a probe of one ECO session gave -4.056 ns against -6.996 ns on the same input (run `eco_eighth`), but no layout has been routed with the change. The same probe still added about 2,340 delay cells for 2,760 endpoints under the 0.1 ns hold margin at the fast corner, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced. The second ECO round read -5.479 ns routed against -2.512 ns in its session. The third round, the final layout, `make signoff`, the shift record and the hand-off views have not run on any mended RTL, so no sign-off figure of it exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`.
+- The mended RTL's layout and its sign-off (row `mended_layout`). On the layout of d144382 (run `route_eleventh`) the first ECO round's fast-corner hold sessions put delay cells on paths that only the slow corner times, 12 of them on the worst offset search path, and its routed result read -8.619 ns (run `eco_eighth`); the tree stage's hold step did the same (-1.162 ns after the trees, run `route_tenth`). Both now load the slow corner with the fast one and leave the divided clocks to a fast session of their own. The tree stage then read -0.191 ns, and a probe of one ECO session gave -4.056 ns against -6.996 ns on the same input (run `eco_eighth`), but no layout has been routed with the change: the global route after that tree stage stopped with one track of overflow on Metal3 (GRT-0116), where the same placement with the old hold step had none. The same probe still added about 2,340 delay cells for 2,760 endpoints under the 0.1 ns hold margin at the fast corner, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced. The second ECO round read -5.479 ns routed against -2.512 ns in its session. The third round, the final layout, `make signoff`, the shift record and the hand-off views have not run on any mended RTL, so no sign-off figure of it exists, and the layout rows of the targets table are those of the release 1.0 chip unless they name `route_ninth`, `route_tenth` or `route_eleventh`.
 - The ECO sessions and reports print, beside the timer's violator lists, one line a check that begins `electrical`: the timer counts antenna diodes as loads, and sign-off's electrical check leaves them aside, so the fanout line gives the misses over the limit of 8 without the diodes; the slew and load lines set apart the 12 pads' pins to their ports, which the sign-off configuration holds to the pads' tables at the board load (`[[timing.macro_pin]]`). On the first ECO round of the mended RTL every fanout miss that the timer reports is one of antenna diodes (run `route_eleventh`).
 - `runs/signoff.csv`, which sign-off's `record` group holds a run's figures to, gives the figures of the release 1.0 chip's sign-off at c8c621f (run `release_first`). No sign-off of the current RTL exists, so a `make signoff` of the mended RTL will fail `record` until a sign-off of it renews the file.
 - The scan pad budgets of the release 1.0 chip were counted from the group-root muxes, not from the `scan_clk` pad. They are now timed from the pad and met on the clock-tree database of the RTL before the repairs, where the core side of the `spi_cs_n` synchronizer had to move into G3 (run `sdc_test_second`); their row `scan_pad_budgets_routed` stays until a routed chip is judged.
