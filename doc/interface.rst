@@ -604,7 +604,7 @@ given below with their outcome.
        for example while the output is held by RESET[3].
    * - Symbols of a branch lost in the transform queue
      - Their window moves are added to that of the branch's next
-       transformed window, limited to -2 to +1 samples, and their number
+       transformed window, limited to -32 to +31 samples, and their number
        travels with it. The estimator's scattered-pilot phase and the ages
        of its stored pilots count them, so the stored pilots stay in the
        right phase frame whatever number is lost. Up to three symbols after

@@ -177,28 +177,43 @@ phase.
 The correlator quantizes each derotated sample to two bits a rail and keeps
 2,048 of them, eight a word, in its 256x32 delay line. The guard-interval
 correlation over 32 samples peaks at the last sample of each symbol's guard
-copy. Two periods with peaks within four samples of each other give timing
-lock. The transform window is the 1,024 samples ending eight samples before
-the peak.
+copy. Two periods with peaks within eight samples of each other give timing
+lock, and the later peak becomes the predicted peak. The transform window is
+the 1,024 samples ending eight samples before the predicted peak.
 
 An echo inside the guard interval turns the peak into a plateau. With a
-second path D samples after the first, the correlation is largest where the
-first path's guard copy ends and falls over the next D samples by the
-difference of the two path powers a sample, which is small for a strong
-echo. The peak of a single symbol can then land anywhere on the plateau. The
-window is clear of both neighbouring symbols when it ends no later than the
-first path's symbol and starts no earlier than D samples into its guard. The
-backoff of eight samples therefore takes a tracked peak up to eight samples
-late, and an exact peak with an echo of up to 24 samples.
+second path D samples after the first, the metric rises over the 32 samples
+before the first path's peak, is largest there and falls over the next D
+samples by the difference of the two path powers a sample, which is small
+for a strong echo. The peak of a single symbol can then land anywhere on the
+plateau. The window is clear of both neighbouring symbols when the predicted
+peak lies from D - 24 to 8 samples after the first path's peak, so a window
+placed from a peak on the late part of the plateau takes in samples of the
+next symbol.
 
-While tracking, the search spans eight samples either side of the expected
-peak, and a move of one sample follows two decisions whose offsets have the
-same sign. A lock taken on the late part of the plateau is pulled back in the
-first eight decisions after lock. There a peak four or more samples early
-moves the window one sample earlier at once, and six or more two samples,
-when the peak before it was also four or more samples early. On a channel
-without echo a single peak of the two-bit correlator can land that early by
-chance, but two in a row rarely do, so such a peak alone moves nothing.
+The window is therefore placed from the leading edge of the metric, which
+the echo hardly moves. While locked, the correlator keeps a profile of the
+metric at the 45 positions from 36 samples before to 8 samples after the
+predicted peak, smoothed over symbols. The edge is the first position whose
+value reaches three quarters of the way from the profile's smallest value to
+its largest. It lies about five samples before the first path's peak with an
+echo of 15 to 20 samples at 0.6 to 0.7 of the first path's amplitude, and
+about seven without an echo. Tracking holds the edge seven samples before
+the predicted peak, so the predicted peak lies about two samples after the
+first path's peak with such an echo, and at it without.
+
+The first move after lock comes from the profile of the first three symbols
+and is applied in one step, with the window of the fourth symbol. The
+estimator stores pilots only from the symbol after its own lock, which needs
+three windows, so every stored pilot and every frame comes from a window
+placed by the edge, and the first stored symbol reloads the noise power
+(section 2.5). When the lock leaves fewer than 36 samples before the first
+predicted peak, that symbol's profile would be incomplete, so the symbol
+gets neither a window nor a decision. Later moves are of one sample. They
+follow two decisions on the same side of the target, each on a profile of
+at least two symbols, and each move starts the profile afresh. The peak
+search over eight samples either side of the predicted peak still gives the
+valid peak of each decision and the correlation for the frequency loop.
 Each move travels with its symbol to the channel estimator, whose offset
 search takes the move out of its terms (section 2.7), so a move costs no
 offset decision.
@@ -254,7 +269,7 @@ lost as well. Both happen only while the branch's estimator stays busy,
 for example behind a stream held by RESET[3].
 
 Each branch counts its lost symbols since its last transformed window and
-adds their window moves, limited to -2 to +1 samples, to the move of the
+adds their window moves, limited to -32 to +31 samples, to the move of the
 next window. The count and the move travel with that window's bins to the
 estimator. The count is exact up to 11. Past 11 it stays between 12 and 15
 and exact modulo four, which is all that the scattered-pilot phase needs.
@@ -329,7 +344,11 @@ of the ADC. Only the 16-bit NOISE register saturates. The smoothing
 s + floor((m - s) / 4) is formed as floor((3s + m) / 4), with the sum of a
 symbol started from 3s on the metrics unit's adder, so the sum register
 holds 34 bits. The combiner normalizes both powers by serial left shifts
-while it waits for its divisions, and takes the top 16 bits of each.
+while it waits for its divisions, and takes the top 16 bits of each. The
+first symbol that stores pilots after lock loads its own mean, because the
+windows before the first move after timing lock (section 2.3) can take in
+samples of a neighbouring symbol, which would stay in the smoothed value for
+many symbols.
 
 When the window moves, pilots stored before the move no longer share the
 current window's phase frame, and between moves the symbol timing keeps
@@ -438,22 +457,29 @@ following table, once, with the values that verification needs.
    * - Correlator metric
      - M = max(abs(Re c), abs(Im c)) + min/2. A peak is valid when 2M >= E
        (the guard's energy), M >= twice the running mean of M (time constant
-       1,024 samples), and 2,047 samples have been seen since reset
+       1,024 samples), and 2,047 samples have been seen since reset. While
+       timing lock holds, the profile p(i) at positions i = -36 to +8 of the
+       predicted peak takes p <- p - floor(p/4) + floor(M/2) once a symbol
+       (12 bits), from 0 after lock and after each window move. The edge is
+       the first i with 4p(i) >= min(p) + 3 max(p)
    * - Timing lock
-     - Two consecutive 1,056-sample periods with valid peaks within four
-       samples of each other. Lost after four tracking decisions without a
-       valid peak, and once 136 core cycles pass without a segment sample
+     - Two consecutive 1,056-sample periods with valid peaks within eight
+       samples of each other. The first symbol is skipped, with no window
+       and no decision, when lock leaves fewer than 36 samples before its
+       predicted peak. Lost after four tracking decisions without a valid
+       peak, and once 136 core cycles pass without a segment sample
        (a stopped ADC clock or a lost ADC sample). When the samples come
        back, acquisition starts afresh with a new period, so timing is found
        again from the samples after the gap alone
    * - Window move
-     - Search over the expected peak +-8. A move of one sample is applied
-       when the offset has the same nonzero sign in two consecutive
-       decisions. In the first eight decisions after lock, a valid peak 4 or
-       5 samples early moves the window one sample earlier and 6 to 8
-       samples early two samples, at once, when the previous decision's
-       peak was valid and 4 or more samples early. The window is samples
-       P-1031 to P-8 of peak P
+     - Decided at position +9 of the predicted peak, from e = edge + 7
+       (e > 0 means a window later). At the third profiled symbol after lock
+       the window moves by e, at most +9 samples, whether or not the peak is
+       valid. Later, with a valid peak and at least two profiled symbols
+       since the last move, a move of one sample is applied when e has the
+       same nonzero sign in two consecutive such decisions. The peak search
+       spans the predicted peak +-8. The window is samples P-1031 to P-8 of
+       the predicted peak P
    * - Fractional frequency
      - 12-step vectoring CORDIC on c at the peak. The loop gain steps 1, 1/2,
        1/4, 1/8 and then stays at 1/16, with the first two decisions after
@@ -464,8 +490,9 @@ following table, once, with the values that verification needs.
        correction, makes the correlator skip the next angle
    * - Noise power
      - Mean of abs(Y)^2 over the 64 null bins. The first symbol
-       transformed after the branch's reset is loaded, before lock, and
-       later symbols are smoothed by 1/4 a symbol. Divided by 16 for the
+       transformed after the branch's reset is loaded, before lock, and so
+       is the first symbol that stores pilots after lock. Other symbols are
+       smoothed by 1/4 a symbol. Divided by 16 for the
        combiner, the Doppler class and NOISE, without saturation. NOISE
        saturates at 0xFFFF
    * - Pilot phase

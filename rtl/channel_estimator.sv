@@ -15,7 +15,7 @@ module channel_estimator (
   input  logic signed [15:0] in_im,
   input  logic               in_first,
   input  logic               in_last,
-  input  logic signed [1:0]  in_window_move,
+  input  logic signed [5:0]  in_window_move,
   input  logic [3:0]         in_lost_count,
 
   input  logic               seg_tick,
@@ -88,13 +88,14 @@ module channel_estimator (
   logic               stream_start;
   logic               pending;
   logic [15:0]        pending_count;
-  logic signed [1:0]  symbol_move;
+  logic signed [5:0]  symbol_move;
   logic [3:0]         symbol_lost;
   logic [4:0]         symbol_step;
   logic               pilots_current;
   logic               history_current;
   logic               store_pilots;
   logic               symbol_stores;
+  logic               noise_restart;
   logic [3:0]         pilot_symbols;
   logic [3:0]         pilot_symbols_next;
   logic [1:0]         symbol_phase;
@@ -205,6 +206,10 @@ module channel_estimator (
       endcase
     end
   end
+
+  // Noise restart
+  // Held from the start to the end of the first symbol that stores pilots
+  assign noise_restart = (pilot_symbols == 4'd0) && ((state == SYMBOL_IDLE) ? store_pilots : symbol_stores);
 
   // Drift rate
   // A symbol after lost symbols is left out, because its terms span more
@@ -455,6 +460,7 @@ module channel_estimator (
     .job_busy      (job_busy),
     .symbol_start  (symbol_start),
     .symbol_end    (symbol_end),
+    .noise_restart (noise_restart),
     .peak_exponent (peak_exponent),
     .window_move   (symbol_move),
     .turn_start    (turn_start),

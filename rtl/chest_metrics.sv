@@ -18,8 +18,9 @@ module chest_metrics (
 
   input  logic               symbol_start,
   input  logic               symbol_end,
+  input  logic               noise_restart,
   input  logic [4:0]         peak_exponent,
-  input  logic signed [1:0]  window_move,
+  input  logic signed [5:0]  window_move,
 
   output logic               turn_start,
   output logic signed [15:0] turn_re,
@@ -153,7 +154,7 @@ module chest_metrics (
     if (!rst_n)
       turning <= 1'b0;
     else if (job_load)
-      turning <= job_offset && (window_move != 2'sd0);
+      turning <= job_offset && (window_move != 6'sd0);
     else if (turn_done)
       turning <= 1'b0;
   end
@@ -354,12 +355,19 @@ module chest_metrics (
   // sum starts each symbol from 3s: 2s is loaded at the symbol start and the
   // shared adder adds s in the next cycle, which is ahead of any job's first
   // sum. The sum then holds up to 2^33.
+  //
+  // The first symbol that stores pilots after lock loads its own mean
+  // instead, because windows placed before the first move after timing lock
+  // can take in samples of the next symbol, which no null bin of a later
+  // symbol holds.
   logic [33:0]        noise_sum;
   logic [31:0]        noise_smooth;
   logic               noise_valid;
   logic               noise_seed;
+  logic               noise_smoothed;
 
-  assign noise_power = noise_smooth[31:4];
+  assign noise_power    = noise_smooth[31:4];
+  assign noise_smoothed = noise_valid && !noise_restart;
 
   logic noise_load;
   logic noise_clk;
@@ -372,7 +380,7 @@ module chest_metrics (
     if (!rst_n)
       noise_seed <= 1'b0;
     else
-      noise_seed <= symbol_start && noise_valid;
+      noise_seed <= symbol_start && noise_smoothed;
   end
 
   clock_gate u_noise_gate (
@@ -393,7 +401,7 @@ module chest_metrics (
     if (!rst_n)
       noise_sum <= '0;
     else
-      noise_sum <= symbol_start ? {1'b0, noise_smooth & {32{noise_valid}}, 1'b0} : add_result[33:0];
+      noise_sum <= symbol_start ? {1'b0, noise_smooth & {32{noise_smoothed}}, 1'b0} : add_result[33:0];
   end
 
   always_ff @(posedge smooth_clk or negedge rst_n) begin
@@ -402,7 +410,7 @@ module chest_metrics (
       noise_smooth <= '0;
     end else begin
       noise_valid  <= 1'b1;
-      noise_smooth <= noise_valid ? noise_sum[33:2] : noise_sum[31:0];
+      noise_smooth <= noise_smoothed ? noise_sum[33:2] : noise_sum[31:0];
     end
   end
 
@@ -678,7 +686,7 @@ module chest_metrics (
     subtract_next = 1'b0;
     select_a[A_HELD]    = 1'b1;
     select_b[B_PRODUCT] = 1'b1;
-    if (symbol_start && noise_valid) begin
+    if (symbol_start && noise_smoothed) begin
       select_a            = '0;
       select_b            = '0;
       select_a[A_NOISE]   = 1'b1;

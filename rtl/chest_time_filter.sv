@@ -17,7 +17,7 @@ module chest_time_filter (
 
   input  logic               symbol_advance,
   input  logic [4:0]         symbol_step,
-  input  logic signed [1:0]  window_move,
+  input  logic signed [5:0]  window_move,
   input  logic               pilot_store,
   output logic               pilots_current,
   output logic               history_current,

@@ -10,10 +10,10 @@ module fft (
 
   input  logic               window_ready_a,
   input  logic        [10:0] window_start_a,
-  input  logic signed  [1:0] window_move_a,
+  input  logic signed  [5:0] window_move_a,
   input  logic               window_ready_b,
   input  logic        [10:0] window_start_b,
-  input  logic signed  [1:0] window_move_b,
+  input  logic signed  [5:0] window_move_b,
 
   output logic               read_request_a,
   output logic         [8:0] read_address_a,
@@ -37,7 +37,7 @@ module fft (
   output logic signed [15:0] out_im,
   output logic               out_first,
   output logic               out_last,
-  output logic signed  [1:0] out_window_move,
+  output logic signed  [5:0] out_window_move,
   output logic         [3:0] out_lost_count,
 
   input  logic               bist_enable,
@@ -62,8 +62,8 @@ module fft (
   logic               pending_b;
   logic        [10:0] pending_start_a;
   logic        [10:0] pending_start_b;
-  logic signed  [1:0] pending_move_a;
-  logic signed  [1:0] pending_move_b;
+  logic signed  [5:0] pending_move_a;
+  logic signed  [5:0] pending_move_b;
   logic        [15:0] pending_age_a;
   logic        [15:0] pending_age_b;
   logic         [3:0] lost_a;
@@ -101,15 +101,15 @@ module fft (
   logic        [63:0] memory_read_data;
 
   // A window lost before it was taken passes its move on to the next
-  function automatic logic signed [1:0] add_move(input logic signed [1:0] earlier, input logic signed [1:0] later);
-    logic signed [2:0] sum;
-    sum = 3'(earlier) + 3'(later);
-    if (sum > 3'sd1)
-      add_move = 2'sd1;
-    else if (sum < -3'sd2)
-      add_move = -2'sd2;
+  function automatic logic signed [5:0] add_move(input logic signed [5:0] earlier, input logic signed [5:0] later);
+    logic signed [6:0] sum;
+    sum = 7'(earlier) + 7'(later);
+    if (sum > 7'sd31)
+      add_move = 6'sd31;
+    else if (sum < -7'sd32)
+      add_move = -6'sd32;
     else
-      add_move = sum[1:0];
+      add_move = sum[5:0];
   endfunction
 
   // The loss count runs to 15 and then steps back to 12, so that it stays

@@ -26,18 +26,18 @@ module gi_correlator (
   output logic               timing_lock,
   output logic               window_ready,
   output logic [10:0]        window_start,
-  output logic signed [1:0]  window_move
+  output logic signed [5:0]  window_move
 );
 
   localparam int SYMBOL      = 1056;
   localparam int SEARCH_HALF = 8;
   localparam int BACKOFF     = 8;
 
-  // The window ends BACKOFF samples before the peak and is announced at
-  // position -2, once the capture buffer holds the word of its last sample.
-  // With an echo the peak lies on a plateau that reaches the echo's end, and
-  // tracking holds it up to five samples late, so the backoff keeps the
-  // window clear of the next symbol.
+  // The window ends BACKOFF samples before the predicted peak and is
+  // announced at position -2, once the capture buffer holds the word of its
+  // last sample. Timing holds the predicted peak a few samples after the
+  // first path's peak, so the backoff keeps the window clear of the next
+  // symbol.
   localparam int WINDOW_LEAD   = 1024 - 1 + BACKOFF - 2;
   localparam int CAPTURE_DEPTH = 1536;
 
@@ -330,56 +330,147 @@ module gi_correlator (
   logic               previous_above;
   logic [1:0]         misses;
   logic signed [1:0]  last_sign;
-  logic signed [1:0]  pending_move;
+  logic signed [5:0]  pending_move;
   logic               search_start;
+  logic               decide;
   logic               take;
   logic signed [11:0] distance;
   logic               close;
   logic signed [1:0]  offset_sign;
-  logic signed [1:0]  move;
+  logic signed [5:0]  move;
   logic               angle_start;
   logic [2:0]         gear;
   logic [1:0]         stale;
   logic [1:0]         skip_angles;
-  logic [2:0]         settle_left;
-  logic               settling;
-  logic               early_four;
-  logic               early_six;
-  logic               early_before;
   logic               rotation_take;
   logic [1:0]         rotation_left;
   logic [1:0]         rotation_skip;
 
   assign search_start = locked ? (position == 11'(SYMBOL - SEARCH_HALF)) : (position == 11'd0);
+  assign decide       = armed && (position == 11'(DECIDE_POSITION));
   assign take         = search_start || ((armed || !locked) && (metric > best_metric));
 
   // acquisition: two peaks in a row within ACQUIRE_SPREAD samples, modulo
-  // one symbol. With two-bit samples and a two-path channel the peak of a
-  // single symbol scatters by three to four samples at 25 dB, so a tighter
-  // test can miss lock for many symbols in a row.
-  localparam int ACQUIRE_SPREAD = 4;
+  // one symbol. The peak of a single symbol can land anywhere on an echo's
+  // plateau, so a tighter test can miss lock for many symbols in a row, and
+  // the window is placed from the leading edge after lock. A wider test
+  // can lock on false peaks that recur near one place on some echo
+  // channels.
+  localparam int ACQUIRE_SPREAD = 8;
 
   assign distance = $signed({1'b0, best_position}) - $signed({1'b0, previous_position});
   assign close    = previous_above && best_above &&
                     ((distance >= -12'(ACQUIRE_SPREAD) && distance <= 12'(ACQUIRE_SPREAD)) ||
                      distance >= 12'(SYMBOL - ACQUIRE_SPREAD) || distance <= -12'(SYMBOL - ACQUIRE_SPREAD));
 
-  // tracking: sign of the measured offset from the predicted peak
-  // A lock on the late part of an echo's plateau is pulled back at once in
-  // the first eight decisions, where a peak four or more samples early moves
-  // the window one sample earlier, and six or more two samples. The peak
-  // before it must have been four or more samples early as well, because a
-  // single peak of the two-bit correlator on a channel without echo lands
-  // that early by chance.
-  assign offset_sign = (best_position == 11'd0) ? 2'sd0 :
-                       (best_position <= 11'(SEARCH_HALF)) ? 2'sd1 : -2'sd1;
-  assign settling    = settle_left != 3'd0;
-  assign early_four  = settling && (best_position > 11'(SEARCH_HALF)) && (best_position <= 11'(SYMBOL - 4));
-  assign early_six   = settling && (best_position > 11'(SEARCH_HALF)) && (best_position <= 11'(SYMBOL - 6));
-  assign move        = !best_above ? 2'sd0 :
-                       (early_six && early_before) ? -2'sd2 :
-                       (early_four && early_before) ? -2'sd1 :
-                       (offset_sign != 2'sd0 && offset_sign == last_sign) ? offset_sign : 2'sd0;
+  // --------------------------------------------------------------------------
+  // Leading-edge profile
+  // --------------------------------------------------------------------------
+  // An echo turns the peak into a plateau on which single peaks scatter, so
+  // the window is placed from the leading edge of the metric instead. The
+  // profile holds the metric at positions -36 to +8, smoothed over symbols
+  // as p <- p - p/4 + M/2. The edge is the first position that reaches three
+  // quarters of the way from the smallest value to the largest, about five
+  // samples before the first path's peak with an echo and seven without.
+  localparam int PROFILE_EARLY   = 36;
+  localparam int PROFILE_LENGTH  = PROFILE_EARLY + SEARCH_HALF + 1;
+  localparam int EDGE_LEAD       = 7;
+  localparam int DECIDE_POSITION = SEARCH_HALF + 1;
+  localparam int SETTLE_LATE     = 9;
+
+  logic [11:0]       profile [PROFILE_LENGTH];
+  logic [11:0]       profile_sum;
+  logic [11:0]       profile_max;
+  logic [11:0]       profile_min;
+  logic [5:0]        profile_index;
+  logic              profiling;
+  logic              profile_fresh;
+  logic [1:0]        profile_count;
+  logic              accumulate;
+  logic              profile_last;
+  logic              edge_pass;
+  logic              edge_found;
+  logic [5:0]        edge_index;
+  logic              edge_reached;
+  logic              started;
+  logic              settled;
+  logic signed [6:0] edge_offset;
+  logic signed [5:0] settle_move;
+  logic              step_move;
+
+  assign accumulate   = busy && (step == 4'd10) && locked &&
+                        (profiling || (position == 11'(SYMBOL - PROFILE_EARLY)));
+  assign profile_last = profile_index == 6'(PROFILE_LENGTH - 1);
+  assign profile_sum  = (profile_fresh ? 12'd0 : profile[0] - {2'b00, profile[0][11:2]}) + {2'b00, metric[10:1]};
+  assign edge_reached = {profile[0], 2'b00} >= 14'(profile_min) + 14'(profile_max) + {1'b0, profile_max, 1'b0};
+
+  logic profile_clk;
+
+  clock_gate u_profile_gate (
+    .clk         (clk),
+    .enable      (accumulate || edge_pass),
+    .test_enable (scan_en),
+    .gated_clk   (profile_clk)
+  );
+
+  // The profile turns once a sample while it is summed and once more, a
+  // cycle an entry, to find the edge, so entry 0 is position -36 whenever a
+  // symbol starts.
+  always_ff @(posedge profile_clk or negedge rst_n)
+    if (!rst_n) begin
+      for (int index = 0; index < PROFILE_LENGTH; index++)
+        profile[index] <= '0;
+    end else begin
+      for (int index = 0; index < PROFILE_LENGTH - 1; index++)
+        profile[index] <= profile[index + 1];
+      profile[PROFILE_LENGTH - 1] <= accumulate ? profile_sum : profile[0];
+    end
+
+  // Sum, extremes and edge pass
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      profile_index <= '0;
+      profiling     <= 1'b0;
+      profile_max   <= '0;
+      profile_min   <= '0;
+      edge_pass     <= 1'b0;
+      edge_found    <= 1'b0;
+      edge_index    <= '0;
+    end else if (accumulate) begin
+      profiling     <= !profile_last;
+      profile_index <= profile_last ? 6'd0 : profile_index + 6'd1;
+      edge_pass     <= profile_last;
+      edge_found    <= 1'b0;
+      if ((profile_index == 6'd0) || (profile_sum > profile_max))
+        profile_max <= profile_sum;
+      if ((profile_index == 6'd0) || (profile_sum < profile_min))
+        profile_min <= profile_sum;
+    end else if (edge_pass) begin
+      profile_index <= profile_last ? 6'd0 : profile_index + 6'd1;
+      edge_pass     <= !profile_last;
+      if (!edge_found && edge_reached) begin
+        edge_found <= 1'b1;
+        edge_index <= profile_index;
+      end
+    end else if (!locked) begin
+      profiling     <= 1'b0;
+      profile_index <= '0;
+    end
+
+  // Window moves
+  // The first move after lock comes from the profile of three symbols and
+  // lands in one step, with the window of the fourth symbol after lock. The
+  // estimator stores its first pilots from that symbol at the earliest, so
+  // every frame is sent from a window placed by the edge. Later moves are of
+  // one sample, after two decisions of the same sign on a profile of at
+  // least two symbols, and each move starts the profile afresh.
+  assign edge_offset = 7'(edge_index) - 7'(PROFILE_EARLY - EDGE_LEAD);
+  assign settle_move = (edge_offset > $signed(7'(SETTLE_LATE))) ? 6'(SETTLE_LATE) : 6'(edge_offset);
+  assign offset_sign = (edge_offset == 7'sd0) ? 2'sd0 : edge_offset[6] ? -2'sd1 : 2'sd1;
+  assign step_move   = settled && best_above && (profile_count >= 2'd2) &&
+                       (offset_sign != 2'sd0) && (offset_sign == last_sign);
+  assign move        = !settled ? ((profile_count == 2'd3) ? settle_move : 6'sd0) :
+                       step_move ? 6'(offset_sign) : 6'sd0;
 
   // common rotation after lock, taken once the estimator has d = 0
   assign rotation_take = rotation_valid && locked && (rotation_skip == 2'd0) && (rotation_left != 2'd0);
@@ -422,8 +513,10 @@ module gi_correlator (
       gear              <= '0;
       stale             <= '0;
       skip_angles       <= '0;
-      settle_left       <= '0;
-      early_before      <= 1'b0;
+      started           <= 1'b0;
+      settled           <= 1'b0;
+      profile_fresh     <= 1'b0;
+      profile_count     <= '0;
       rotation_left     <= '0;
       rotation_skip     <= '0;
       window_ready      <= 1'b0;
@@ -457,8 +550,16 @@ module gi_correlator (
         end
       end
 
+      // profile symbols since lock or the last move
+      if (accumulate && profile_last) begin
+        profile_fresh <= 1'b0;
+        profile_count <= (profile_count == 2'd3) ? 2'd3 : profile_count + 2'd1;
+      end
+
       // window of the coming symbol, ready two samples after its last one
-      if (busy && step == 4'd10 && locked) begin
+      if (accumulate && !profiling)
+        started <= 1'b1;
+      if (busy && step == 4'd10 && locked && started) begin
         if (position == 11'(SYMBOL - SEARCH_HALF))
           armed <= 1'b1;
         if (position == 11'(SYMBOL - 2)) begin
@@ -487,25 +588,29 @@ module gi_correlator (
               angle_start  <= 1'b1;
               gear         <= '0;
               stale        <= 2'd2;
-              settle_left  <= 3'd7;
-              early_before <= 1'b0;
+              started       <= 1'b0;
+              settled       <= 1'b0;
+              profile_fresh <= 1'b1;
+              profile_count <= '0;
               rotation_left <= 2'd2;
               rotation_skip <= 2'd0;
             end
           end else begin
             position <= position + 11'd1;
           end
-        end else if (armed && position == 11'(SEARCH_HALF)) begin
-          armed    <= 1'b0;
-          position <= 11'(SEARCH_HALF + 1) - 11'(move);
-          if (settling) begin
-            settle_left <= settle_left - 3'd1;
+        end else if (decide) begin
+          armed        <= 1'b0;
+          position     <= 11'(DECIDE_POSITION + 1) - 11'(move);
+          pending_move <= move;
+          if (profile_count == 2'd3)
+            settled <= 1'b1;
+          if (move != 6'sd0) begin
+            profile_fresh <= 1'b1;
+            profile_count <= '0;
           end
           if (best_above) begin
-            misses       <= '0;
-            last_sign    <= (move != 2'sd0) ? 2'sd0 : offset_sign;
-            early_before <= early_four;
-            pending_move <= move;
+            misses    <= '0;
+            last_sign <= (settled && (profile_count >= 2'd2) && (move == 6'sd0)) ? offset_sign : 2'sd0;
             if (stale != 2'd0) begin
               stale <= stale - 2'd1;
             end
@@ -521,9 +626,8 @@ module gi_correlator (
               skip_angles <= skip_angles - 2'd1;
             end
           end else begin
-            misses       <= misses + 2'd1;
-            last_sign    <= '0;
-            early_before <= 1'b0;
+            misses    <= misses + 2'd1;
+            last_sign <= '0;
             if (misses == 2'd3) begin
               locked         <= 1'b0;
               previous_above <= 1'b0;

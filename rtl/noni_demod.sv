@@ -498,7 +498,7 @@ module noni_demod #(
   logic        timing_lock_a;
   logic        window_ready_a;
   logic [10:0] window_start_a;
-  logic signed [1:0] window_move_a;
+  logic signed [5:0] window_move_a;
   logic        cap_read_request_a;
   logic [8:0]  cap_read_address_a;
   logic        cap_read_ready_a;
@@ -623,7 +623,7 @@ module noni_demod #(
   logic        timing_lock_b;
   logic        window_ready_b;
   logic [10:0] window_start_b;
-  logic signed [1:0] window_move_b;
+  logic signed [5:0] window_move_b;
   logic        cap_read_request_b;
   logic [8:0]  cap_read_address_b;
   logic        cap_read_ready_b;
@@ -732,10 +732,10 @@ module noni_demod #(
   // together, so they stay aligned.
   logic        fft_window_ready_a;
   logic [10:0] fft_window_start_a;
-  logic signed [1:0] fft_window_move_a;
+  logic signed [5:0] fft_window_move_a;
   logic        fft_window_ready_b;
   logic [10:0] fft_window_start_b;
-  logic signed [1:0] fft_window_move_b;
+  logic signed [5:0] fft_window_move_b;
   logic        chest_seg_tick_a;
   logic        chest_timing_lock_a;
   logic        chest_seg_tick_b;
@@ -749,14 +749,14 @@ module noni_demod #(
   logic        rotation_valid_b;
   logic signed [10:0] rotation_step_b;
 
-  pipeline_register #(.WIDTH(14)) u_hop_window_a (
+  pipeline_register #(.WIDTH(18)) u_hop_window_a (
     .clk   (clk_g1),
     .rst_n (rst_fft_n),
     .d     ({window_ready_a, window_start_a, window_move_a}),
     .q     ({fft_window_ready_a, fft_window_start_a, fft_window_move_a})
   );
 
-  pipeline_register #(.WIDTH(14)) u_hop_window_b (
+  pipeline_register #(.WIDTH(18)) u_hop_window_b (
     .clk   (clk_g1),
     .rst_n (rst_fft_n),
     .d     ({window_ready_b, window_start_b, window_move_b}),
@@ -802,7 +802,7 @@ module noni_demod #(
   logic signed [15:0] fft_out_im;
   logic        fft_out_first;
   logic        fft_out_last;
-  logic signed [1:0] fft_out_window_move;
+  logic signed [5:0] fft_out_window_move;
   logic [3:0]  fft_out_lost_count;
   logic        chest_idle_a;
   logic        chest_idle_b;
@@ -856,7 +856,7 @@ module noni_demod #(
   // --------------------------------------------------------------------------
   // One registered stage per branch beside the estimator, so that only the
   // transform's value crosses the die ahead of the history read.
-  localparam int BIN_WIDTH = 50;
+  localparam int BIN_WIDTH = 54;
 
   logic [BIN_WIDTH-1:0] fft_bin_word;
   logic                 hop_bin_ready_a;
@@ -962,13 +962,13 @@ module noni_demod #(
     .scan_en              (scan_en_core),
     .in_valid             (chest_in_valid_a),
     .in_ready             (chest_in_ready_a),
-    .in_bin               (chest_in_word_a[45:36]),
-    .in_re                (chest_in_word_a[35:20]),
-    .in_im                (chest_in_word_a[19:4]),
-    .in_first             (chest_in_word_a[3]),
-    .in_last              (chest_in_word_a[2]),
-    .in_window_move       (chest_in_word_a[1:0]),
-    .in_lost_count        (chest_in_word_a[49:46]),
+    .in_bin               (chest_in_word_a[49:40]),
+    .in_re                (chest_in_word_a[39:24]),
+    .in_im                (chest_in_word_a[23:8]),
+    .in_first             (chest_in_word_a[7]),
+    .in_last              (chest_in_word_a[6]),
+    .in_window_move       (chest_in_word_a[5:0]),
+    .in_lost_count        (chest_in_word_a[53:50]),
     .seg_tick             (chest_seg_tick_a),
     .timing_lock          (chest_timing_lock_a),
     .idle                 (chest_idle_a),
@@ -1019,13 +1019,13 @@ module noni_demod #(
     .scan_en              (scan_en_core),
     .in_valid             (chest_in_valid_b),
     .in_ready             (chest_in_ready_b),
-    .in_bin               (chest_in_word_b[45:36]),
-    .in_re                (chest_in_word_b[35:20]),
-    .in_im                (chest_in_word_b[19:4]),
-    .in_first             (chest_in_word_b[3]),
-    .in_last              (chest_in_word_b[2]),
-    .in_window_move       (chest_in_word_b[1:0]),
-    .in_lost_count        (chest_in_word_b[49:46]),
+    .in_bin               (chest_in_word_b[49:40]),
+    .in_re                (chest_in_word_b[39:24]),
+    .in_im                (chest_in_word_b[23:8]),
+    .in_first             (chest_in_word_b[7]),
+    .in_last              (chest_in_word_b[6]),
+    .in_window_move       (chest_in_word_b[5:0]),
+    .in_lost_count        (chest_in_word_b[53:50]),
     .seg_tick             (chest_seg_tick_b),
     .timing_lock          (chest_timing_lock_b),
     .idle                 (chest_idle_b),
