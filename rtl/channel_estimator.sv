@@ -17,6 +17,8 @@ module channel_estimator (
   input  logic               in_last,
   input  logic signed [5:0]  in_window_move,
   input  logic [3:0]         in_lost_count,
+  input  logic [1:0]         in_window_index,
+  input  logic               in_window_stepped,
 
   input  logic               seg_tick,
   input  logic               timing_lock,
@@ -25,6 +27,7 @@ module channel_estimator (
   output logic               integer_offset_pulse,
   output logic               rotation_valid,
   output logic signed [10:0] rotation_step,
+  output logic [1:0]         rotation_window,
   output logic               lock,
   output logic               clock_alive,
   output logic [27:0]        noise_power,
@@ -90,6 +93,7 @@ module channel_estimator (
   logic [15:0]        pending_count;
   logic signed [5:0]  symbol_move;
   logic [3:0]         symbol_lost;
+  logic [1:0]         symbol_index;
   logic [4:0]         symbol_step;
   logic               pilots_current;
   logic               history_current;
@@ -132,6 +136,7 @@ module channel_estimator (
       state              <= SYMBOL_IDLE;
       symbol_move        <= '0;
       symbol_lost        <= '0;
+      symbol_index       <= '0;
       symbol_stores      <= 1'b0;
       store_pilots       <= 1'b0;
       pilot_symbols      <= '0;
@@ -151,7 +156,8 @@ module channel_estimator (
             state              <= SYMBOL_WRITEBACK;
             symbol_move        <= in_window_move;
             symbol_lost        <= in_lost_count;
-            symbol_stores      <= store_pilots;
+            symbol_index       <= in_window_index;
+            symbol_stores      <= store_pilots && !(in_window_stepped && (pilot_symbols == 4'd0));
             symbol_phase       <= symbol_phase + 2'd1 + in_lost_count[1:0];
           end
         end
@@ -171,7 +177,8 @@ module channel_estimator (
           end
         end
 
-        // Pilots are stored from the symbol after lock; outputs start once
+        // Pilots are stored from the symbol after lock, from the first one
+        // whose window holds no step of the frequency word; outputs start once
         // every grid carrier holds one, and the full filter once it holds three.
         // After lost symbols the time filter's ages hold both back until the
         // missed pilots are stored again.
@@ -220,12 +227,16 @@ module channel_estimator (
   // Common rotation for the frequency loop
   // A rotation is passed on when the search has just decided d = 0 and no
   // symbol was lost before it, so that it spans one symbol of one carrier grid.
+  // It carries the window index of its symbol, by which the correlator
+  // tells whether the word held still over both windows.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotation_seen  <= 1'b0;
-      rotation_valid <= 1'b0;
+      rotation_seen   <= 1'b0;
+      rotation_valid  <= 1'b0;
+      rotation_window <= '0;
     end else begin
-      rotation_valid <= (state == SYMBOL_DECIDE) && rotation_seen && offset_zero && (symbol_lost == 4'd0);
+      rotation_valid  <= (state == SYMBOL_DECIDE) && rotation_seen && offset_zero && (symbol_lost == 4'd0);
+      rotation_window <= symbol_index;
       if (symbol_start) begin
         rotation_seen <= 1'b0;
       end else if (rotation_done) begin

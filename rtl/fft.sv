@@ -11,9 +11,13 @@ module fft (
   input  logic               window_ready_a,
   input  logic        [10:0] window_start_a,
   input  logic signed  [5:0] window_move_a,
+  input  logic         [1:0] window_index_a,
+  input  logic               window_stepped_a,
   input  logic               window_ready_b,
   input  logic        [10:0] window_start_b,
   input  logic signed  [5:0] window_move_b,
+  input  logic         [1:0] window_index_b,
+  input  logic               window_stepped_b,
 
   output logic               read_request_a,
   output logic         [8:0] read_address_a,
@@ -38,6 +42,8 @@ module fft (
   output logic               out_first,
   output logic               out_last,
   output logic signed  [5:0] out_window_move,
+  output logic         [1:0] out_window_index,
+  output logic               out_window_stepped,
   output logic         [3:0] out_lost_count,
 
   input  logic               bist_enable,
@@ -64,6 +70,10 @@ module fft (
   logic        [10:0] pending_start_b;
   logic signed  [5:0] pending_move_a;
   logic signed  [5:0] pending_move_b;
+  logic         [1:0] pending_index_a;
+  logic         [1:0] pending_index_b;
+  logic               pending_stepped_a;
+  logic               pending_stepped_b;
   logic        [15:0] pending_age_a;
   logic        [15:0] pending_age_b;
   logic         [3:0] lost_a;
@@ -137,6 +147,8 @@ module fft (
       pending_a       <= 1'b0;
       pending_start_a <= '0;
       pending_move_a  <= '0;
+      pending_index_a <= '0;
+      pending_stepped_a <= 1'b0;
       pending_age_a   <= '0;
       lost_a          <= '0;
     end else begin
@@ -144,6 +156,8 @@ module fft (
         pending_a       <= 1'b1;
         pending_start_a <= window_start_a;
         pending_move_a  <= carry_a ? add_move(pending_move_a, window_move_a) : window_move_a;
+        pending_index_a <= window_index_a;
+        pending_stepped_a <= window_stepped_a;
         pending_age_a   <= '0;
       end else if (take_a || expire_a) begin
         pending_a <= 1'b0;
@@ -164,6 +178,8 @@ module fft (
       pending_b       <= 1'b0;
       pending_start_b <= '0;
       pending_move_b  <= '0;
+      pending_index_b <= '0;
+      pending_stepped_b <= 1'b0;
       pending_age_b   <= '0;
       lost_b          <= '0;
     end else begin
@@ -171,6 +187,8 @@ module fft (
         pending_b       <= 1'b1;
         pending_start_b <= window_start_b;
         pending_move_b  <= carry_b ? add_move(pending_move_b, window_move_b) : window_move_b;
+        pending_index_b <= window_index_b;
+        pending_stepped_b <= window_stepped_b;
         pending_age_b   <= '0;
       end else if (take_b || expire_b) begin
         pending_b <= 1'b0;
@@ -195,6 +213,8 @@ module fft (
       out_branch      <= 1'b0;
       job_start       <= '0;
       out_window_move <= '0;
+      out_window_index <= '0;
+      out_window_stepped <= 1'b0;
       out_lost_count  <= '0;
       load_start      <= 1'b0;
       transform_start <= 1'b0;
@@ -211,6 +231,8 @@ module fft (
             out_branch      <= take_b;
             job_start       <= take_b ? pending_start_b : pending_start_a;
             out_window_move <= take_b ? pending_move_b : pending_move_a;
+            out_window_index <= take_b ? pending_index_b : pending_index_a;
+            out_window_stepped <= take_b ? pending_stepped_b : pending_stepped_a;
             out_lost_count  <= take_b ? lost_b : lost_a;
           end
         end

@@ -14,6 +14,7 @@ module gi_correlator (
   input  logic               frequency_step,
   input  logic               rotation_valid,
   input  logic signed [10:0] rotation_step,
+  input  logic        [1:0]  rotation_window,
   input  logic               bist_enable,
   input  logic               bist_request,
   input  logic               bist_write,
@@ -26,7 +27,9 @@ module gi_correlator (
   output logic               timing_lock,
   output logic               window_ready,
   output logic [10:0]        window_start,
-  output logic signed [5:0]  window_move
+  output logic signed [5:0]  window_move,
+  output logic        [1:0]  window_index,
+  output logic               window_stepped
 );
 
   localparam int SYMBOL      = 1056;
@@ -39,6 +42,7 @@ module gi_correlator (
   // first path's peak, so the backoff keeps the window clear of the next
   // symbol.
   localparam int WINDOW_LEAD   = 1024 - 1 + BACKOFF - 2;
+  localparam int WINDOW_OPEN   = SYMBOL - 2 - WINDOW_LEAD - 2;
   localparam int CAPTURE_DEPTH = 1536;
 
   // --------------------------------------------------------------------------
@@ -344,7 +348,10 @@ module gi_correlator (
   logic [1:0]         skip_angles;
   logic               rotation_take;
   logic [1:0]         rotation_left;
-  logic [1:0]         rotation_skip;
+  logic [1:0]         window_count;
+  logic [3:0]         word_held;
+  logic               word_change;
+  logic               correction_valid;
 
   assign search_start = locked ? (position == 11'(SYMBOL - SEARCH_HALF)) : (position == 11'd0);
   assign decide       = armed && (position == 11'(DECIDE_POSITION));
@@ -472,8 +479,15 @@ module gi_correlator (
   assign move        = !settled ? ((profile_count == 2'd3) ? settle_move : 6'sd0) :
                        step_move ? 6'(offset_sign) : 6'sd0;
 
-  // common rotation after lock, taken once the estimator has d = 0
-  assign rotation_take = rotation_valid && locked && (rotation_skip == 2'd0) && (rotation_left != 2'd0);
+  // Common rotation after lock
+  // A rotation is measured between two windows and tagged with the index of
+  // the later one. It is added only while the word has not changed since the
+  // start of the earlier window, so that it holds no step of the word, such
+  // as the lock's correction, an integer correction or a rotation taken
+  // before, and nothing applied since it was measured.
+  assign word_change   = correction_valid || frequency_step;
+  assign rotation_take = rotation_valid && locked && (rotation_left != 2'd0) &&
+                         word_held[rotation_window - 2'd1];
 
   logic best_clk;
 
@@ -518,8 +532,11 @@ module gi_correlator (
       profile_fresh     <= 1'b0;
       profile_count     <= '0;
       rotation_left     <= '0;
-      rotation_skip     <= '0;
+      window_count      <= '0;
+      word_held         <= '0;
       window_ready      <= 1'b0;
+      window_index      <= '0;
+      window_stepped    <= 1'b0;
       window_start      <= '0;
       window_move       <= '0;
     end else begin
@@ -530,25 +547,30 @@ module gi_correlator (
       // next peak correlates samples on both sides of the step and its angle
       // is off by the phase the step adds. That angle is skipped, and one more
       // when the step falls in the peak search, where either peak can span it.
-      if (frequency_step || rotation_take) begin
+      // While a rotation is still to come, three angles are skipped, so that
+      // the word holds still until the estimator has measured two clean
+      // windows after the step.
+      if (frequency_step || (rotation_take && rotation_left != 2'd1)) begin
+        skip_angles <= 2'd3;
+      end else if (rotation_take) begin
         skip_angles <= armed ? 2'd2 : 2'd1;
       end
 
       // Two common rotations are taken at gain 1 after lock and after each
-      // integer correction. The two symbols after each are skipped, because
-      // the step lands inside the next one.
+      // integer correction.
       if (frequency_step) begin
         rotation_left <= 2'd2;
       end
-      if (rotation_valid && locked) begin
-        if (rotation_skip != 2'd0) begin
-          rotation_skip <= rotation_skip - 2'd1;
-        end else if (rotation_left != 2'd0) begin
-          rotation_left <= rotation_left - 2'd1;
-          rotation_skip <= 2'd2;
-          gear          <= 3'd4;
-        end
+      if (rotation_take) begin
+        rotation_left <= rotation_left - 2'd1;
+        gear          <= 3'd4;
       end
+
+      // word held since each window's first sample
+      if (busy && step == 4'd10 && locked && position == 11'(WINDOW_OPEN))
+        word_held[window_count] <= 1'b1;
+      if (word_change)
+        word_held <= '0;
 
       // profile symbols since lock or the last move
       if (accumulate && profile_last) begin
@@ -567,8 +589,11 @@ module gi_correlator (
           window_start <= (sample_address >= 11'(WINDOW_LEAD)) ?
                           sample_address - 11'(WINDOW_LEAD) :
                           sample_address + 11'(CAPTURE_DEPTH - WINDOW_LEAD);
-          window_move  <= pending_move;
-          pending_move <= '0;
+          window_move    <= pending_move;
+          window_index   <= window_count;
+          window_stepped <= !word_held[window_count];
+          window_count   <= window_count + 2'd1;
+          pending_move   <= '0;
         end
       end
 
@@ -587,13 +612,12 @@ module gi_correlator (
               pending_move <= '0;
               angle_start  <= 1'b1;
               gear         <= '0;
-              stale        <= 2'd2;
+              stale        <= 2'd3;
               started       <= 1'b0;
               settled       <= 1'b0;
               profile_fresh <= 1'b1;
               profile_count <= '0;
               rotation_left <= 2'd2;
-              rotation_skip <= 2'd0;
             end
           end else begin
             position <= position + 11'd1;
@@ -615,14 +639,14 @@ module gi_correlator (
               stale <= stale - 2'd1;
             end
             // The first peak after lock correlates against samples derotated
-            // before the lock correction, so its angle is not used. The
-            // second is left out as well, so that the common rotation of the
-            // estimator takes over before the loop gain falls.
+            // before the lock correction, so its angle is not used. The next
+            // two are left out as well, so that the word holds still until
+            // the estimator's first rotation from two clean windows.
             if ((stale == 2'd0) && (skip_angles == 2'd0)) begin
               angle_start <= 1'b1;
               gear        <= ((gear == 3'd4) || rotation_take) ? 3'd4 : gear + 3'd1;
             end
-            if ((skip_angles != 2'd0) && !frequency_step) begin
+            if ((skip_angles != 2'd0) && !frequency_step && !rotation_take) begin
               skip_angles <= skip_angles - 2'd1;
             end
           end else begin
@@ -766,7 +790,6 @@ module gi_correlator (
   // A common rotation taken from the estimator sets the gain to 1/16.
   logic signed [16:0] rounded_angle;
   logic signed [9:0]  correction;
-  logic               correction_valid;
   logic signed [20:0] frac_sum;
 
   assign rounded_angle = 17'($signed(vector_z)) + (17'sd32 <<< angle_gear);

@@ -494,11 +494,14 @@ module noni_demod #(
   logic        nco_offset_pulse_a;
   logic        nco_rotation_valid_a;
   logic signed [10:0] nco_rotation_step_a;
+  logic [1:0]  nco_rotation_window_a;
   logic [10:0] write_index_a;
   logic        timing_lock_a;
   logic        window_ready_a;
   logic [10:0] window_start_a;
   logic signed [5:0] window_move_a;
+  logic [1:0]  window_index_a;
+  logic        window_stepped_a;
   logic        cap_read_request_a;
   logic [8:0]  cap_read_address_a;
   logic        cap_read_ready_a;
@@ -559,6 +562,7 @@ module noni_demod #(
     .frequency_step (nco_offset_pulse_a),
     .rotation_valid (nco_rotation_valid_a),
     .rotation_step  (nco_rotation_step_a),
+    .rotation_window (nco_rotation_window_a),
     .bist_enable  (bist_enable[0]),
     .bist_request (bist_request[0]),
     .bist_write   (bist_write),
@@ -571,7 +575,9 @@ module noni_demod #(
     .timing_lock  (timing_lock_a),
     .window_ready (window_ready_a),
     .window_start (window_start_a),
-    .window_move  (window_move_a)
+    .window_move  (window_move_a),
+    .window_index (window_index_a),
+    .window_stepped (window_stepped_a)
   );
 
   capture_buffer u_cap_a (
@@ -619,11 +625,14 @@ module noni_demod #(
   logic        nco_offset_pulse_b;
   logic        nco_rotation_valid_b;
   logic signed [10:0] nco_rotation_step_b;
+  logic [1:0]  nco_rotation_window_b;
   logic [10:0] write_index_b;
   logic        timing_lock_b;
   logic        window_ready_b;
   logic [10:0] window_start_b;
   logic signed [5:0] window_move_b;
+  logic [1:0]  window_index_b;
+  logic        window_stepped_b;
   logic        cap_read_request_b;
   logic [8:0]  cap_read_address_b;
   logic        cap_read_ready_b;
@@ -684,6 +693,7 @@ module noni_demod #(
     .frequency_step (nco_offset_pulse_b),
     .rotation_valid (nco_rotation_valid_b),
     .rotation_step  (nco_rotation_step_b),
+    .rotation_window (nco_rotation_window_b),
     .bist_enable  (bist_enable[1]),
     .bist_request (bist_request[1]),
     .bist_write   (bist_write),
@@ -696,7 +706,9 @@ module noni_demod #(
     .timing_lock  (timing_lock_b),
     .window_ready (window_ready_b),
     .window_start (window_start_b),
-    .window_move  (window_move_b)
+    .window_move  (window_move_b),
+    .window_index (window_index_b),
+    .window_stepped (window_stepped_b)
   );
 
   capture_buffer u_cap_b (
@@ -733,9 +745,13 @@ module noni_demod #(
   logic        fft_window_ready_a;
   logic [10:0] fft_window_start_a;
   logic signed [5:0] fft_window_move_a;
+  logic [1:0]  fft_window_index_a;
+  logic        fft_window_stepped_a;
   logic        fft_window_ready_b;
   logic [10:0] fft_window_start_b;
   logic signed [5:0] fft_window_move_b;
+  logic [1:0]  fft_window_index_b;
+  logic        fft_window_stepped_b;
   logic        chest_seg_tick_a;
   logic        chest_timing_lock_a;
   logic        chest_seg_tick_b;
@@ -744,23 +760,27 @@ module noni_demod #(
   logic        integer_offset_pulse_a;
   logic        rotation_valid_a;
   logic signed [10:0] rotation_step_a;
+  logic [1:0]  rotation_window_a;
   logic signed [2:0] integer_offset_b;
   logic        integer_offset_pulse_b;
   logic        rotation_valid_b;
   logic signed [10:0] rotation_step_b;
+  logic [1:0]  rotation_window_b;
 
-  pipeline_register #(.WIDTH(18)) u_hop_window_a (
+  pipeline_register #(.WIDTH(21)) u_hop_window_a (
     .clk   (clk_g1),
     .rst_n (rst_fft_n),
-    .d     ({window_ready_a, window_start_a, window_move_a}),
-    .q     ({fft_window_ready_a, fft_window_start_a, fft_window_move_a})
+    .d     ({window_ready_a, window_start_a, window_move_a, window_index_a, window_stepped_a}),
+    .q     ({fft_window_ready_a, fft_window_start_a, fft_window_move_a, fft_window_index_a,
+             fft_window_stepped_a})
   );
 
-  pipeline_register #(.WIDTH(18)) u_hop_window_b (
+  pipeline_register #(.WIDTH(21)) u_hop_window_b (
     .clk   (clk_g1),
     .rst_n (rst_fft_n),
-    .d     ({window_ready_b, window_start_b, window_move_b}),
-    .q     ({fft_window_ready_b, fft_window_start_b, fft_window_move_b})
+    .d     ({window_ready_b, window_start_b, window_move_b, window_index_b, window_stepped_b}),
+    .q     ({fft_window_ready_b, fft_window_start_b, fft_window_move_b, fft_window_index_b,
+             fft_window_stepped_b})
   );
 
   pipeline_register #(.WIDTH(2)) u_hop_tick_a (
@@ -777,18 +797,22 @@ module noni_demod #(
     .q     ({chest_seg_tick_b, chest_timing_lock_b})
   );
 
-  pipeline_register #(.WIDTH(16)) u_hop_offset_a (
+  pipeline_register #(.WIDTH(18)) u_hop_offset_a (
     .clk   (clk_g3),
     .rst_n (rst_front_a_n),
-    .d     ({integer_offset_a, integer_offset_pulse_a, rotation_valid_a, rotation_step_a}),
-    .q     ({nco_offset_a, nco_offset_pulse_a, nco_rotation_valid_a, nco_rotation_step_a})
+    .d     ({integer_offset_a, integer_offset_pulse_a, rotation_valid_a, rotation_step_a,
+             rotation_window_a}),
+    .q     ({nco_offset_a, nco_offset_pulse_a, nco_rotation_valid_a, nco_rotation_step_a,
+             nco_rotation_window_a})
   );
 
-  pipeline_register #(.WIDTH(16)) u_hop_offset_b (
+  pipeline_register #(.WIDTH(18)) u_hop_offset_b (
     .clk   (clk_g2),
     .rst_n (rst_front_b_n),
-    .d     ({integer_offset_b, integer_offset_pulse_b, rotation_valid_b, rotation_step_b}),
-    .q     ({nco_offset_b, nco_offset_pulse_b, nco_rotation_valid_b, nco_rotation_step_b})
+    .d     ({integer_offset_b, integer_offset_pulse_b, rotation_valid_b, rotation_step_b,
+             rotation_window_b}),
+    .q     ({nco_offset_b, nco_offset_pulse_b, nco_rotation_valid_b, nco_rotation_step_b,
+             nco_rotation_window_b})
   );
 
   // ==========================================================================
@@ -804,6 +828,8 @@ module noni_demod #(
   logic        fft_out_last;
   logic signed [5:0] fft_out_window_move;
   logic [3:0]  fft_out_lost_count;
+  logic [1:0]  fft_out_window_index;
+  logic        fft_out_window_stepped;
   logic        chest_idle_a;
   logic        chest_idle_b;
 
@@ -816,9 +842,13 @@ module noni_demod #(
     .window_ready_a  (fft_window_ready_a),
     .window_start_a  (fft_window_start_a),
     .window_move_a   (fft_window_move_a),
+    .window_index_a  (fft_window_index_a),
+    .window_stepped_a (fft_window_stepped_a),
     .window_ready_b  (fft_window_ready_b),
     .window_start_b  (fft_window_start_b),
     .window_move_b   (fft_window_move_b),
+    .window_index_b  (fft_window_index_b),
+    .window_stepped_b (fft_window_stepped_b),
     .read_request_a  (cap_read_request_a),
     .read_address_a  (cap_read_address_a),
     .read_ready_a    (cap_read_ready_a),
@@ -841,6 +871,8 @@ module noni_demod #(
     .out_last        (fft_out_last),
     .out_window_move (fft_out_window_move),
     .out_lost_count  (fft_out_lost_count),
+    .out_window_index (fft_out_window_index),
+    .out_window_stepped (fft_out_window_stepped),
     .bist_enable     (bist_enable[4]),
     .bist_request    (bist_request[4]),
     .bist_write      (bist_write),
@@ -856,7 +888,7 @@ module noni_demod #(
   // --------------------------------------------------------------------------
   // One registered stage per branch beside the estimator, so that only the
   // transform's value crosses the die ahead of the history read.
-  localparam int BIN_WIDTH = 54;
+  localparam int BIN_WIDTH = 57;
 
   logic [BIN_WIDTH-1:0] fft_bin_word;
   logic                 hop_bin_ready_a;
@@ -868,7 +900,7 @@ module noni_demod #(
   logic                 chest_in_ready_b;
   logic [BIN_WIDTH-1:0] chest_in_word_b;
 
-  assign fft_bin_word  = {fft_out_lost_count, fft_out_bin, fft_out_re, fft_out_im, fft_out_first,
+  assign fft_bin_word  = {fft_out_window_stepped, fft_out_window_index, fft_out_lost_count, fft_out_bin, fft_out_re, fft_out_im, fft_out_first,
                           fft_out_last, fft_out_window_move};
   assign fft_out_ready = fft_out_branch ? hop_bin_ready_b : hop_bin_ready_a;
 
@@ -968,6 +1000,8 @@ module noni_demod #(
     .in_first             (chest_in_word_a[7]),
     .in_last              (chest_in_word_a[6]),
     .in_window_move       (chest_in_word_a[5:0]),
+    .in_window_index      (chest_in_word_a[55:54]),
+    .in_window_stepped    (chest_in_word_a[56]),
     .in_lost_count        (chest_in_word_a[53:50]),
     .seg_tick             (chest_seg_tick_a),
     .timing_lock          (chest_timing_lock_a),
@@ -976,6 +1010,7 @@ module noni_demod #(
     .integer_offset_pulse (integer_offset_pulse_a),
     .rotation_valid       (rotation_valid_a),
     .rotation_step        (rotation_step_a),
+    .rotation_window      (rotation_window_a),
     .lock                 (lock_a),
     .clock_alive          (clock_alive_a),
     .noise_power          (noise_power_a),
@@ -1025,6 +1060,8 @@ module noni_demod #(
     .in_first             (chest_in_word_b[7]),
     .in_last              (chest_in_word_b[6]),
     .in_window_move       (chest_in_word_b[5:0]),
+    .in_window_index      (chest_in_word_b[55:54]),
+    .in_window_stepped    (chest_in_word_b[56]),
     .in_lost_count        (chest_in_word_b[53:50]),
     .seg_tick             (chest_seg_tick_b),
     .timing_lock          (chest_timing_lock_b),
@@ -1033,6 +1070,7 @@ module noni_demod #(
     .integer_offset_pulse (integer_offset_pulse_b),
     .rotation_valid       (rotation_valid_b),
     .rotation_step        (rotation_step_b),
+    .rotation_window      (rotation_window_b),
     .lock                 (chest_lock_b),
     .clock_alive          (clock_alive_b),
     .noise_power          (chest_noise_power_b),
