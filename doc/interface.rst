@@ -620,9 +620,9 @@ given below with their outcome.
        0 for it and for each lost symbol. When its place is not known,
        frame sync is dropped and found again on a later sync word. The
        place is known when a branch of the symbol also took part in the
-       previous decoded symbol and has since then lost at most 11 symbols
-       in a row, counted fewer than 64 broadcast symbols and kept its
-       lock.
+       previous decoded symbol, or in the last one before it whose place
+       was known, and has since then lost at most 11 symbols in a row,
+       counted fewer than 64 broadcast symbols and kept its lock.
    * - Capture write against transform read on a capture buffer
      - The write has priority and the read waits one cycle.
    * - Front-end reset of a branch (RESET[0] or [1], or its enable

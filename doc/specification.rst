@@ -220,25 +220,37 @@ offset decision.
 
 The angle of the correlation at the peak gives the fractional frequency
 offset in carriers. The loop takes the angle of the lock peak with gain 1 and
-skips the next two peaks. On an echo channel that first estimate can be
+skips the next three peaks. On an echo channel that first estimate can be
 several hundredths of a carrier off, because the first D guard samples carry
 the previous symbol. The common rotation that the channel estimator measures
-(section 2.5) is far more precise, so the first two rotations that it passes
-after lock are added to the frequency word with gain 1, and the first of them
-lowers the correlator's gain to 1/16. A taken rotation's step lands in the
-next window, or in the one after it when the next window waits in the
-transform queue, so the two rotations passed after each taken one are
-skipped. The first rotation passed after lock, and the first after an
-integer correction, are added although the window before them holds the
-step of that correction unless it lies wholly after the step (for the lock,
-a lock peak in the last 25 samples of its period).
+between two consecutive windows (section 2.5) is far more precise, so the
+first two rotations that it passes after lock, and after each integer
+correction, are added to the frequency word with gain 1. The first of them
+lowers the correlator's gain to 1/16.
+
+No rotation measured across a step of the frequency word is added. Each
+window carries a two-bit index and a flag that is set when the word changed
+during the window, and each rotation comes back from the estimator with the
+index of its later window. The correlator adds the rotation only when the
+word has not changed since the first sample of the earlier window, counted
+from two samples ahead of it. The lock's correction, an integer correction,
+a rotation taken before and any update of the loop since the measurement
+therefore never enter a rotation that is added. The lock's correction lands
+inside the first window after lock unless the lock peak lies in the last 25
+samples of its period, so the first rotation added is normally the one
+between the second and third windows. Its step lands in the fourth window,
+and the estimator stores its first pilots from the first window after its
+own lock whose flag is clear. So that the word holds still for the
+measurement, the loop skips the angles of the three peaks after lock, after
+each integer correction and after a taken rotation that another will follow.
 
 An integer offset correction steps the NCO inside a symbol, so the next peak
 correlates guard samples derotated before the step with tail samples
 derotated after it. Its angle is then off by the correction in carriers times
-the part of the symbol before the step, in turns. The correlator skips the
-angle of the first peak after each correction, and of the second as well
-when the correction arrives during a peak search. Where the step falls
+the part of the symbol before the step, in turns. The three peaks skipped
+after each correction cover that peak. After the last rotation that is
+taken, the correlator skips the angle of the next peak, and of the second as
+well when the rotation arrives during a peak search. Where the step falls
 depends on when the channel estimator decides, and that moves by up to one
 transform when the branch's window waits in the transform queue.
 
@@ -482,12 +494,15 @@ following table, once, with the values that verification needs.
        the predicted peak P
    * - Fractional frequency
      - 12-step vectoring CORDIC on c at the peak. The loop gain steps 1, 1/2,
-       1/4, 1/8 and then stays at 1/16, with the first two decisions after
+       1/4, 1/8 and then stays at 1/16, with the first three decisions after
        lock skipped. After lock and after each integer correction, the first
        two common rotations c passed by the estimator are added to the word
-       as floor((c + 8) / 16) LSB, each followed by two rotations that are
-       not taken. The first sets the gain to 1/16 and, like an integer
-       correction, makes the correlator skip the next angle
+       as floor((c + 8) / 16) LSB, each only when the word has not changed
+       since two samples before the first sample of the earlier of its two
+       windows. The first sets the gain to 1/16. An integer correction, and a
+       taken rotation with another to come, make the correlator skip the next
+       three angles, and the last taken rotation the next one (two during a
+       peak search)
    * - Noise power
      - Mean of abs(Y)^2 over the 64 null bins. The first symbol
        transformed after the branch's reset is loaded, before lock, and so

@@ -75,7 +75,7 @@ for {set round 1} {$round <= 5} {incr round} {
     balance::insert_chain {*}$chain
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   balance::report "round $round"
   puts "clock balance round $round: measured after [expr {[clock seconds] - $start}] s"

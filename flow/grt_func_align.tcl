@@ -83,7 +83,7 @@ foreach group {0 1 2 3} {
   }
 }
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Register arrivals read back in the same session still hold the old
 # latencies, so the check is the worst setup slack and the next session's log.

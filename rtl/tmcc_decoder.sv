@@ -282,9 +282,11 @@ module tmcc_decoder (
         if (!seen_b && !(alone_a && alone_before_b))
           previous_valid_b <= '0;
       end
+      // A counted frame whose place is unknown moves no index, so the
+      // other branch stays a guide for its next frame.
       if (counted_slot) begin
-        last_a <= seen_a;
-        last_b <= seen_b;
+        last_a <= seen_a || (last_a && !place_known);
+        last_b <= seen_b || (last_b && !place_known);
       end
     end
   end
