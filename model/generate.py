@@ -98,9 +98,12 @@ ADC_GAP_SYMBOLS = 72
 # offsets, in 64QAM. Their ADC clocks run from power-up, as in the clean
 # starts. Each branch is given as (delay in ns, phase) and (echo delay in
 # samples, amplitude, phase against the first path), and the third start's
-# paths were drawn at random within those ranges. A start ends two frames
-# after its first paired frame, which a case of 22 symbols leaves room for
-# up to symbol 19.
+# paths were drawn at random within those ranges. The fourth start's channel
+# comes with echo phases alone, so its first paths are at phase 0, as in the
+# first two starts. Of 39 data seeds tried on that channel (12300 to 12338),
+# only 12336 gave wrong decisions on the RTL before the window mend. A start
+# ends two frames after its first paired frame, which a case of 22 symbols
+# leaves room for up to symbol 19.
 ECHO_START_SYMBOLS = 22
 
 
@@ -158,6 +161,8 @@ CASES = {
                                 seed=12215),
     "echo_start_3":  echo_start(((506.7, 1.687), (174.3, -2.152)), ((18.64, 0.674, -1.39), (15.07, 0.677, 1.84)),
                                 seed=13016),
+    "echo_start_4":  echo_start(((1134.9, 0.0), (108.9, 0.0)), ((19.92, 0.682, 3.13), (18.85, 0.615, -2.28)),
+                                seed=12336),
     "early_peak":    Case(symbols=24, seed=14400, snr_db=(90.0, 90.0), offset_hz=(-402.6, 1175.0), modulation=2,
                           csi_shift=3, paths=((482.2, 0.51), (1652.7, 0.88)), origin=EARLY_PEAK_ORIGIN),
     "weak_single":   Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),

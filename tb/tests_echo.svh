@@ -7,10 +7,10 @@
 // reset, and CONTROL is written after the release with the case's modulation
 // and CSI shift. Every frame from the first after lock is judged, frames sent
 // alone included, up to the first paired frame and the two after it.
-localparam int LOCK_STARTS_ECHO   = 3;
+localparam int LOCK_STARTS_ECHO   = 4;
 localparam int LOCK_PAIRED_FRAMES = 3;
 
-string echo_lock_cases [LOCK_STARTS_ECHO] = '{"echo_start_1", "echo_start_2", "echo_start_3"};
+string echo_lock_cases [LOCK_STARTS_ECHO] = '{"echo_start_1", "echo_start_2", "echo_start_3", "echo_start_4"};
 
 // Every carrier must reach the floor of the hard-decision check, so that
 // hard_percent at 100 holds every decision of every data carrier.
