@@ -123,6 +123,21 @@ def echo_start(paths, echoes, seed):
 # the rotation across that correction gave a wrong decision.
 EARLY_PEAK_ORIGIN = 2376
 
+# The BIST case has the early peak case's channel. The bench starts a memory
+# BIST 2,055,535 core cycles after power-up, while both branches are locked,
+# and both acquire again from the end of the run, about 69,890 ADC samples
+# after power-up. Symbol 0's guard starts at ADC sample 4,674, 2,298 samples
+# later than in the early peak case, so that the data path leaves the BIST
+# at the point of a broadcast symbol where it leaves the pad reset in the
+# early peak case, and the lock peak lies late in its correlation period.
+# The case lasts 36 symbols, which leaves room for a first paired frame
+# after the BIST as late as symbol 32. The data seed is one of twelve tried
+# at this start (14500 to 14511), and one of the two whose first frame after
+# the BIST carried a wrong decision on the RTL before the window and
+# frequency-loop mends.
+BIST_REACQUIRE_ORIGIN  = 4674
+BIST_REACQUIRE_SYMBOLS = 36
+
 # Only the workload fades at 20 Hz. The other cases fade slowly, so that the
 # causal time filter's lag does not hide the feature under test. The
 # workload's frame starts at symbol 10, so that its sync word ends at symbol
@@ -165,6 +180,8 @@ CASES = {
                                 seed=12336),
     "early_peak":    Case(symbols=24, seed=14400, snr_db=(90.0, 90.0), offset_hz=(-402.6, 1175.0), modulation=2,
                           csi_shift=3, paths=((482.2, 0.51), (1652.7, 0.88)), origin=EARLY_PEAK_ORIGIN),
+    "bist_reacquire": Case(symbols=BIST_REACQUIRE_SYMBOLS, seed=14509, snr_db=(90.0, 90.0), offset_hz=(-402.6, 1175.0),
+                           modulation=2, csi_shift=3, paths=((482.2, 0.51), (1652.7, 0.88)), origin=BIST_REACQUIRE_ORIGIN),
     "weak_single":   Case(symbols=18, seed=9000, snr_db=(7.7, 7.7), medium=SLOW_FADING, expected=("a",),
                           sources=("a",), signal_rms=66.0 * np.sqrt(2.0), csi_shift=0),
 }

@@ -173,6 +173,8 @@ module noni_demod_tb;
         test_stream("freq_range", "freq_range");
         if (!finished && $test$plusargs("early_peak"))
           test_early_peak();
+        if (!finished && $test$plusargs("bist_reacquire"))
+          test_bist_reacquire();
       end
       "early_peak":   test_early_peak();
       "freq_beyond": begin
@@ -205,6 +207,7 @@ module noni_demod_tb;
       end
       "bist":         test_bist();
       "bist_fault":   test_bist_fault();
+      "bist_reacquire": test_bist_reacquire();
       "resets":       test_resets();
       "reset_random": test_reset_random();
       "reset_edges": begin

@@ -55,6 +55,10 @@ real  policy_lost_after         = 1.0e30;
 bit   policy_twice              = 1'b0;
 bit   policy_every_sign         = 1'b0;
 
+// Frames sent under settings that the case does not model are judged by
+// their headers alone
+bit   policy_headers_only       = 1'b0;
+
 // Frames of a symbol that the other branch has already sent
 int   repeated_frames   = 0;
 int   highest_symbol    = -1;
@@ -272,6 +276,14 @@ function automatic void check_frame();
     report_error($sformatf("frame counter %0d follows %0d", counter, last_counter));
   if (first_counter < 0)
     first_counter = int'(counter);
+  if (policy_headers_only) begin
+    seen_paired |= paired;
+    last_counter = int'(counter);
+    last_flags   = int'(flags);
+    frames_since_reset++;
+    frames_done++;
+    return;
+  end
 
   // Transmitted symbol of this frame
   best_symbol = -1;

@@ -14,6 +14,7 @@ logic [15:0] expected_freq [2];
 bit          freq_expected [2] = '{1'b0, 1'b0};
 int          freq_tolerance   = 16;
 int          noise_limit      = 0;
+logic [2:0]  bist_bits        = 3'b000;
 int          expected_offset [2] = '{0, 0};
 bit          sync_checked     = 1'b0;
 logic [31:0] tmcc_bits_before = '0;
@@ -171,8 +172,8 @@ task automatic follow_frame(input string test);
   read_status(status);
   if (status[STATUS_OVERRUN_B:STATUS_OVERRUN_A] != 2'b00)
     report_error($sformatf("overrun flagged, STATUS 0x%04h", status));
-  if (status[STATUS_BIST_PASS:STATUS_BIST_BUSY] != 3'b000)
-    report_error($sformatf("BIST bits set in STATUS 0x%04h", status));
+  if (status[STATUS_BIST_PASS:STATUS_BIST_BUSY] != bist_bits)
+    report_error($sformatf("BIST bits of STATUS 0x%04h, expected %03b", status, bist_bits));
   if (adc_enable[0] && case_branches[0] && !status[STATUS_ALIVE_A])
     report_error($sformatf("clock alive A low with adc_a_clk running, STATUS 0x%04h", status));
   if (adc_enable[1] && case_branches[1] && !status[STATUS_ALIVE_B])
@@ -421,8 +422,7 @@ endtask
 // the null bins only through a wrong twiddle in the transform's first stage.
 localparam int QUIET_NOISE_LIMIT = 48;
 
-task automatic restart_stream();
-  pad_reset();
+function automatic void clear_stream_results();
   frames_done        = 0;
   frames_after_loss  = 0;
   seen_paired        = 1'b0;
@@ -442,6 +442,12 @@ task automatic restart_stream();
   frame_symbol.delete();
   foreach (frame_kept[symbol])
     frame_kept[symbol] = 1'b0;
+endfunction
+
+task automatic restart_stream();
+  pad_reset();
+  bist_bits = 3'b000;
+  clear_stream_results();
 endtask
 
 task automatic test_mirror();
