@@ -101,15 +101,15 @@
     "seconds": 150,
     "plusargs": [
       "+test=workload +frames=10",
-      "+test=spi",
+      "+test=spi +echo_starts",
       "+test=bist_fault +seed=3",
       "+test=resets +seed=7",
       "+test=reset_edges +seed=5",
       "+test=window_move +ppm_a=200 +ppm_b=-200 +stop_b +stop_after=2 +adc_gaps",
-      "+test=freq_range +offset_a=3 +offset_b=-3 +freq_a=0306 +freq_b=fcfa +freq_tolerance=26 +frames=1",
+      "+test=freq_range +offset_a=3 +offset_b=-3 +freq_a=0306 +freq_b=fcfa +freq_tolerance=26 +frames=1 +early_peak",
       "+test=freq_beyond",
       "+test=noisy_branch +frames=1 +lead_b_ns=50000",
-      "+test=freq_range +offset_a=3 +offset_b=-3 +freq_a=0306 +freq_b=fcfa +freq_tolerance=26 +frames=1 +lead_b_ns=50000",
+      "+test=freq_range +offset_a=3 +offset_b=-3 +freq_a=0306 +freq_b=fcfa +freq_tolerance=26 +frames=1 +lead_b_ns=50000 +bist_reacquire",
       "+test=alternate +lead_b_ns=2600000 +frames=3",
       "+test=mirror +lead_b_ns=2600000 +frames=4"
     ],

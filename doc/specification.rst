@@ -1575,7 +1575,8 @@ under the sign-off command. Its runs and what each shows are listed below.
        activity for power. Without ``+frames`` it also checks the TMCC
        frame sync
    * - ``spi``
-     - Every register class read and written while it updates
+     - Every register class read and written while it updates, then the
+       four echo starts
    * - ``bist_fault``
      - BIST finds a stuck bit injected into the memory model in both 256x32
        macros, in all seven 512x64 macros, and in the transform's work memory
@@ -1614,6 +1615,7 @@ under the sign-off command. Its runs and what each shows are listed below.
        every STATUS read, and FREQ must lie within 16 of 0 while locked
    * - ``freq_range``, ``freq_beyond``
      - Frequency offset at both ends of the range, and beyond it with no lock.
+       The first ``freq_range`` run is followed by the ``early_peak`` case.
        After a pad reset each, the ``freq_beyond`` run then plays three
        static echo starts, 64QAM on both branches through a static,
        noise-free channel with an echo 18 samples late at 0.65 of the first
@@ -1633,7 +1635,9 @@ under the sign-off command. Its runs and what each shows are listed below.
        must follow its SNR
    * - ``freq_range`` with ``+lead_b_ns=50000``
      - Branch A 50 us behind branch B at +3 and -3 kHz, so A's window waits
-       in the transform queue while its integer correction lands late
+       in the transform queue while its integer correction lands late. The
+       ``bist_reacquire`` case follows, in which both branches acquire again
+       after a memory BIST
    * - ``reset_edges``
      - SPI frames across the end of the pad reset, and ``out_clk`` and the
        first access at the edges of every reset. Then six clean starts
@@ -1687,25 +1691,16 @@ exact transform leaves them in their own bins, but an error in the
 twiddles of the first stage, whose differences feed the odd bins, puts an
 image of each tone 512 bins away, on a null bin below the band.
 
-The run list holds twelve runs, the most that sign-off allows. The
-``bist``, ``reset_random`` and ``adc_gaps`` tests are parts of
-``bist_fault``, ``resets`` and ``window_move`` that can still be run alone.
-With ``+echo_starts`` the ``spi`` run is followed by the echo starts
-described below, and with ``+early_peak`` the first ``freq_range`` run by
-the ``early_peak`` case. Both are left out of the run list because they fail
-on the present RTL (open rows ``echo_start_decisions`` and
-``early_peak_rotation`` of ``signoff/pending``). The ``early_peak`` case
-carries one static path a branch without noise in
-64QAM at CSI shift 3, with carrier offsets of -402.6 Hz on branch A and
-+1,175.0 Hz on branch B and both ADC clocks from power-up. The lock peak lies
-594 samples into its correlation period, so the fractional correction taken
-at timing lock lands 437 samples into the first window after lock, and a
-common rotation measured across it must not reach the frequency word. Every
-frame from the first is checked as in the echo starts, and OFFSET must read
-0 for A and 0 or +1 for B. ``make check-early-peak`` plays it alone
-(``+test=early_peak``) and passes only while it fails in the way that the
-open row describes. Gate-level simulation and the mutant check repeat every run, so each
-run stops as soon as its checks are done. A stream run checks the frames given by its ``+frames`` argument from
+The run list holds twelve runs, the most that sign-off allows. The ``bist``,
+``reset_random`` and ``adc_gaps`` tests are parts of ``bist_fault``,
+``resets`` and ``window_move`` that can still be run alone. So are the lock
+starts described below, which follow the ``spi`` run with ``+echo_starts``,
+the first ``freq_range`` run with ``+early_peak`` and the second with
+``+bist_reacquire``. Alone they run as ``+test=echo_starts``,
+``+test=early_peak`` and ``+test=bist_reacquire``, and ``+case=NAME`` then
+plays one echo start or another BIST case. Gate-level simulation and the
+mutant check repeat every run, so each run stops as soon as its checks are
+done. A stream run checks the frames given by its ``+frames`` argument from
 the first paired symbol (two by default, one in ``freq_range`` and
 ``noisy_branch``, ten in the workload), after the loss of branch B with
 ``+stop_b``, or, in ``alternate`` and ``mirror``, as symbols sent by both
@@ -1714,29 +1709,49 @@ branches (``mirror`` four in each part). The second cases of the
 frame's hard decisions must be right on 99% of the carriers whose expected
 SNR is 32 or more, and on all of them in the static echo starts. Until frame
 sync is found, the index in TMCC_STATUS must step by one between the frames
-of two consecutive symbols that share a branch. About eleven
-symbols pass before the first output after reset (timing lock, two offset
-decisions, and four symbols until every pilot-grid carrier holds a pilot,
-interface specification 3.3),
-and about fourteen at the 7.7 dB of ``weak_single``, so the eight stream
-runs need about 225 ms of simulated time together. The ADC clock gaps add
-about 60 ms: 26.3 symbols to the first stop, the two gaps of 3.4 and 2.8
-symbols, and about twelve symbols from each restart to the second paired
-frame.
+of two consecutive symbols that share a branch. About eleven symbols pass
+before the first output after reset (timing lock, two offset decisions, and
+four symbols until every pilot-grid carrier holds a pilot, interface
+specification 3.3), and about fourteen at the 7.7 dB of ``weak_single``, so
+the eight stream runs need about 225 ms of simulated time together. The ADC
+clock gaps add about 60 ms: 26.3 symbols to the first stop, the two gaps of
+3.4 and 2.8 symbols, and about twelve symbols from each restart to the
+second paired frame.
 
-The echo starts from power-up put each branch through one static path
-(17.6 to 838.7 ns) and an echo 15.07 to 19.74 samples after it at 0.649 to
-0.677 of its amplitude, at its own phase, without noise or offset. Both ADC
-clocks play the case from the assertion of the pad reset, and CONTROL is
-written to 0x021B after the release. Every frame from the first is checked,
-frames sent alone included, up to two frames after the first paired one,
-and every decision on every data carrier must be right. They fail on the
-present RTL with wrong hard decisions in the frames sent alone after lock.
-Once mended they join the ``spi`` run, whose own part takes about two
-seconds, rather than the ``freq_beyond`` run, which already takes about
-seven minutes. ``make check-echo-starts`` plays each start in a run of its
-own, prints its errors, and passes only while every start fails in the way
-that the open row describes.
+The lock starts begin at power-up, with both ADC clocks playing a
+noise-free 64QAM case with static paths from the assertion of the pad
+reset. Every frame from the first is checked, frames sent alone included, up
+to two frames after the first paired one. Every decision on every data
+carrier and every sign byte must be right, and no symbol may be sent alone
+after the first paired frame.
+
+The four echo starts (``echo_start_1`` to ``echo_start_4``) put each branch
+through one static path (17.6 to 1,134.9 ns) and an echo 15.07 to 19.92
+samples after it at 0.615 to 0.682 of its amplitude, at its own phase,
+without offset. CONTROL is written to 0x021B after the release.
+
+The ``early_peak`` case carries one static path a branch, 482.2 ns at 0.51
+rad on branch A and 1,652.7 ns at 0.88 rad on branch B, at CSI shift 3, with
+carrier offsets of -402.6 Hz on A and +1,175.0 Hz on B. The lock peak lies
+594 samples into its correlation period, so the fractional correction taken
+at timing lock lands 437 samples into the first window after lock, and a
+common rotation measured across it must not reach the frequency word.
+CONTROL is written to 0x031B after the release, and OFFSET must read 0 for
+A and 0 or +1 for B.
+
+The ``bist_reacquire`` case has the channel of ``early_peak`` and lasts 36
+symbols. Its symbol 0 starts 2,298 ADC samples later, so that the data path
+leaves the BIST at the point of a broadcast symbol where it leaves the pad
+reset in ``early_peak``. CONTROL keeps its reset value, so the records are
+QPSK, and the frames before the BIST are judged by their headers alone.
+Both branches must be locked, with paired frames, when memory BIST is
+started 2,055,535 core cycles after the ADC clocks start (BIST_CONTROL =
+1). STATUS must then show the BIST busy with both locks and timing locks
+low. CONTROL is written to 0x031B during the run and must read 0x0213 until
+the run ends, and 0x031B once BIST_STATUS reads done and pass, about 41,200
+cycles after the start. Both branches then acquire again, and every frame
+after the BIST is checked as in the other lock starts, with OFFSET as in
+``early_peak``.
 
 The workload of the run list stops after ten paired frames (symbols 9 to
 18). The time filter takes its Doppler weights once 12 symbols of pilots are
