@@ -1716,7 +1716,9 @@ specification 3.3), and about fourteen at the 7.7 dB of ``weak_single``, so
 the eight stream runs need about 225 ms of simulated time together. The ADC
 clock gaps add about 60 ms: 26.3 symbols to the first stop, the two gaps of
 3.4 and 2.8 symbols, and about twelve symbols from each restart to the
-second paired frame.
+second paired frame. The lock starts add about 120 ms: 15 to 20 ms for each
+echo start, 18 ms for ``early_peak`` and 35 ms for ``bist_reacquire``, of
+which 17 ms pass before its BIST.
 
 The lock starts begin at power-up, with both ADC clocks playing a
 noise-free 64QAM case with static paths from the assertion of the pad
