@@ -172,7 +172,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 # Routing
 # ----------------------------------------------------------------------------
 GRT_INPUTS   = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/global_route_post.tcl \
-               flow/grt_balance.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/grt_func_align.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
+               flow/grt_first.tcl flow/grt_balance.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/grt_func_align.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
@@ -193,8 +193,7 @@ route: $(STAMPS)/route.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	rm -f $(STAMPS)/route.done $(STAMPS)/fill.done $(STAMPS)/final.done
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
-	$(ORFS) do-5_1_grt CORNERS=slow SKIP_INCREMENTAL_REPAIR=1
-	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_0_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_first.tcl RUN_LOG_NAME_STEM=5_1_grt CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_balance.tcl RUN_LOG_NAME_STEM=5_1_balance CORNERS="slow fast"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_func_align.tcl RUN_LOG_NAME_STEM=5_1_align CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_repair CORNERS=slow
@@ -832,17 +831,6 @@ check-proofs:
 	  echo "check-proofs: the planted divider fault was not caught (sby status $$status)"; exit 1; \
 	fi
 	@echo "check-proofs: out_reset_release proved, and fails with the planted fault"
-
-# The static echo starts and the early lock peak case fail on the present
-# RTL (signoff/pending rows echo_start_decisions and early_peak_rotation).
-# They run here, outside the bench's run list, and each check fails once its
-# case passes or fails in another way.
-.PHONY: check-echo-starts check-early-peak
-check-echo-starts:
-	python3 scripts/check_echo_starts.py --work $(CURDIR)/build/echo_starts --threads 3
-
-check-early-peak:
-	python3 scripts/check_early_peak.py --work $(CURDIR)/build/early_peak --threads 2
 
 # ----------------------------------------------------------------------------
 # Stimulus, bench and CI

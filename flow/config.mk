@@ -99,12 +99,6 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
-# The first route may end with overflow, which the shift-group balance and
-# the full route of the repair step work off. The repair's last incremental
-# routes stop on any overflow that is left, so the stage still ends with
-# none. With the two-corner hold step the first route kept one Metal3 track
-# of overflow beside an SRAM's edge after 30 iterations (run eco_eighth).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Nets that global routing takes round an SRAM come out several times longer
 # than placement estimated (-0.09 ns after the trees, -4.26 ns at global

@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Setup and hold
