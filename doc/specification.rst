@@ -177,9 +177,10 @@ phase.
 The correlator quantizes each derotated sample to two bits a rail and keeps
 2,048 of them, eight a word, in its 256x32 delay line. The guard-interval
 correlation over 32 samples peaks at the last sample of each symbol's guard
-copy. Two periods with peaks within eight samples of each other give timing
-lock, and the later peak becomes the predicted peak. The transform window is
-the 1,024 samples ending eight samples before the predicted peak.
+copy. Two consecutive periods with valid peaks give timing lock when the
+peaks lie within four samples of each other, or within eight when both are
+strong, and the later peak becomes the predicted peak. The transform window
+is the 1,024 samples ending eight samples before the predicted peak.
 
 An echo inside the guard interval turns the peak into a plateau. With a
 second path D samples after the first, the metric rises over the 32 samples
@@ -217,6 +218,13 @@ valid peak of each decision and the correlation for the frequency loop.
 Each move travels with its symbol to the channel estimator, whose offset
 search takes the move out of its terms (section 2.7), so a move costs no
 offset decision.
+
+The wider acquisition test is there for the peaks that scatter over an
+echo's plateau, where the metric mostly stays above 11/16 of the guard's
+energy. A true peak on a path without echo comes close to the energy itself.
+The data also gives false peaks that recur near one place for two or three
+symbols, and their metric barely passes half the energy, so peaks more than
+four samples apart lock only when both are strong.
 
 The angle of the correlation at the peak gives the fractional frequency
 offset in carriers. The loop takes the angle of the lock peak with gain 1 and
@@ -463,14 +471,15 @@ following table, once, with the values that verification needs.
        (12 bits), from 0 after lock and after each window move. The edge is
        the first i with 4p(i) >= min(p) + 3 max(p)
    * - Timing lock
-     - Two consecutive 1,056-sample periods with valid peaks within eight
-       samples of each other. The first symbol is skipped, with no window
-       and no decision, when lock leaves fewer than 36 samples before its
-       predicted peak. Lost after four tracking decisions without a valid
-       peak, and once 136 core cycles pass without a segment sample
-       (a stopped ADC clock or a lost ADC sample). When the samples come
-       back, acquisition starts afresh with a new period, so timing is found
-       again from the samples after the gap alone
+     - Two consecutive 1,056-sample periods with valid peaks within four
+       samples of each other, or within eight when both peaks are strong
+       (16M >= 11E at the peak). The first symbol is skipped, with no
+       window and no decision, when lock leaves fewer than 36 samples
+       before its predicted peak. Lost after four tracking decisions
+       without a valid peak, and once 136 core cycles pass without a
+       segment sample (a stopped ADC clock or a lost ADC sample). When the
+       samples come back, acquisition starts afresh with a new period, so
+       timing is found again from the samples after the gap alone
    * - Window move
      - Decided at position +9 of the predicted peak, from e = edge + 7
        (e > 0 means a window later). At the third profiled symbol after lock

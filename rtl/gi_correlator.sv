@@ -324,10 +324,12 @@ module gi_correlator (
   logic [10:0]        best_position;
   logic [10:0]        best_metric;
   logic               best_above;
+  logic               best_strong;
   logic signed [10:0] best_re;
   logic signed [10:0] best_im;
   logic [10:0]        previous_position;
   logic               previous_above;
+  logic               previous_strong;
   logic [1:0]         misses;
   logic signed [1:0]  last_sign;
   logic signed [5:0]  pending_move;
@@ -335,6 +337,9 @@ module gi_correlator (
   logic               decide;
   logic               take;
   logic signed [11:0] distance;
+  logic               strong_peak;
+  logic               near;
+  logic               wide;
   logic               close;
   logic signed [1:0]  offset_sign;
   logic signed [5:0]  move;
@@ -350,18 +355,23 @@ module gi_correlator (
   assign decide       = armed && (position == 11'(DECIDE_POSITION));
   assign take         = search_start || ((armed || !locked) && (metric > best_metric));
 
-  // acquisition: two peaks in a row within ACQUIRE_SPREAD samples, modulo
-  // one symbol. The peak of a single symbol can land anywhere on an echo's
-  // plateau, so a tighter test can miss lock for many symbols in a row, and
-  // the window is placed from the leading edge after lock. A wider test
-  // can lock on false peaks that recur near one place on some echo
-  // channels.
-  localparam int ACQUIRE_SPREAD = 8;
+  // Acquisition
+  // Two valid peaks in a row give lock when they lie within ACQUIRE_NEAR
+  // samples of each other, modulo one symbol, or within ACQUIRE_WIDE when
+  // both are also strong (16M >= 11E). The wide test catches peaks that
+  // scatter over an echo's plateau. The data can also give false peaks that
+  // recur near one place for a few symbols, and those barely pass 2M >= E,
+  // so the wide test admits strong peaks alone.
+  localparam int ACQUIRE_NEAR = 4;
+  localparam int ACQUIRE_WIDE = 8;
 
-  assign distance = $signed({1'b0, best_position}) - $signed({1'b0, previous_position});
-  assign close    = previous_above && best_above &&
-                    ((distance >= -12'(ACQUIRE_SPREAD) && distance <= 12'(ACQUIRE_SPREAD)) ||
-                     distance >= 12'(SYMBOL - ACQUIRE_SPREAD) || distance <= -12'(SYMBOL - ACQUIRE_SPREAD));
+  assign strong_peak = {metric, 4'b0000} >= 15'(energy) * 15'd11;
+  assign distance    = $signed({1'b0, best_position}) - $signed({1'b0, previous_position});
+  assign near        = (distance >= -12'(ACQUIRE_NEAR) && distance <= 12'(ACQUIRE_NEAR)) ||
+                       distance >= 12'(SYMBOL - ACQUIRE_NEAR) || distance <= -12'(SYMBOL - ACQUIRE_NEAR);
+  assign wide        = (distance >= -12'(ACQUIRE_WIDE) && distance <= 12'(ACQUIRE_WIDE)) ||
+                       distance >= 12'(SYMBOL - ACQUIRE_WIDE) || distance <= -12'(SYMBOL - ACQUIRE_WIDE);
+  assign close       = previous_above && best_above && (near || (wide && previous_strong && best_strong));
 
   // --------------------------------------------------------------------------
   // Leading-edge profile
@@ -489,12 +499,14 @@ module gi_correlator (
       best_position <= '0;
       best_metric   <= '0;
       best_above    <= 1'b0;
+      best_strong   <= 1'b0;
       best_re       <= '0;
       best_im       <= '0;
     end else begin
       best_position <= position;
       best_metric   <= metric;
       best_above    <= above;
+      best_strong   <= strong_peak;
       best_re       <= correlation_re;
       best_im       <= correlation_im;
     end
@@ -506,6 +518,7 @@ module gi_correlator (
       armed             <= 1'b0;
       previous_position <= '0;
       previous_above    <= 1'b0;
+      previous_strong   <= 1'b0;
       misses            <= '0;
       last_sign         <= '0;
       pending_move      <= '0;
@@ -577,6 +590,7 @@ module gi_correlator (
           if (position == 11'(SYMBOL - 1)) begin
             previous_position <= best_position;
             previous_above    <= best_above;
+            previous_strong   <= best_strong;
             position          <= '0;
             if (close) begin
               locked       <= 1'b1;
