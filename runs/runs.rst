@@ -547,6 +547,15 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - 943fd8b, b1c64c9, 88e05aa
+   * - ``bench_thirteenth`` (RTL)
+     - clean acquisition, echo starts and bench with the strong-peak acquisition test on the leading-edge mend
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - f96bb72
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -635,7 +644,10 @@ from the leading edge of the metric, which passed the bench and every echo
 start but lost timing lock on one clean case and was taken out again, is
 recorded under run ``bench_eleventh``. The early lock peak case of the
 frequency loop, and what became of its trial mend and of the echo starts'
-place in the run list, are recorded under run ``bench_twelfth``.
+place in the run list, are recorded under run ``bench_twelfth``. The false
+timing lock that made the leading-edge mend miss the clean acquisition
+limits, and the acquisition test that mends it, are recorded under run
+``bench_thirteenth``.
 
 The first run of the ``scan_en`` check, on the clock-tree database of the
 third RTL round, is recorded under run ``scan_en_first``.
