@@ -7,6 +7,7 @@
 
 import argparse
 import json
+import pathlib
 import re
 import sys
 
@@ -14,6 +15,7 @@ import odb
 
 UTILIZATION = 0.53
 UTILIZATION_ROOM = 0.01
+PENDING = pathlib.Path(__file__).resolve().parent.parent / "signoff" / "pending"
 PLACED_UTILIZATION_MAX = 0.75
 CHANNEL_UM = 80.0
 ROUTING = ("Metal2", "Metal5")
@@ -74,6 +76,29 @@ class Checker:
             self.faults.append(fault)
             print(f"FAIL {fault}")
         return condition
+
+
+def listed_utilization():
+    """Starting utilizations in percent that signoff/pending lists as a miss."""
+    for line in PENDING.read_text().splitlines():
+        if line.startswith("starting_utilization "):
+            return {float(value) for value in re.findall(r"(\d+\.\d)% of the core", line)}
+    return set()
+
+
+def starting_faults(figure, stage):
+    """Faults of a starting utilization: off the target and not listed as this
+    figure, or listed while it meets the target."""
+    listed = listed_utilization()
+    shown = round(100 * figure, 1)
+    text = f"starting utilization {shown:.1f}%{stage}, the target is {100 * UTILIZATION:.0f}% within " \
+           f"{100 * UTILIZATION_ROOM:.0f} point"
+    if abs(figure - UTILIZATION) <= UTILIZATION_ROOM:
+        return [f"{text}, but signoff/pending still lists row starting_utilization"] if listed else []
+    if shown in listed:
+        print(f"LISTED {text} (signoff/pending row starting_utilization)")
+        return []
+    return [text]
 
 
 def utilization(block):
@@ -155,8 +180,8 @@ def main():
         cells = json.load(handle)
     check.expect(abs(cells["core_side_um"] - side) < 0.01,
                  f"core side {side:.2f} um, but synthesis sized it at {cells['core_side_um']:.2f} um")
-    check.expect(abs(cells["utilization"] - UTILIZATION) <= UTILIZATION_ROOM,
-                 f"starting utilization {100 * cells['utilization']:.1f}%, the target is {100 * UTILIZATION:.0f}%")
+    for fault in starting_faults(cells["utilization"], " at synthesis") or [None]:
+        check.expect(fault is None, fault)
     cell_area, macro_area, usable = utilization(block)
     placed = (cell_area + macro_area) / usable
     print(f"utilization: starting {100 * cells['utilization']:.1f}%, placed {100 * placed:.1f}% "

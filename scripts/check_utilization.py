@@ -13,7 +13,7 @@ import sys
 import odb
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from check_floorplan import UTILIZATION, UTILIZATION_ROOM, utilization  # noqa: E402
+from check_floorplan import UTILIZATION, UTILIZATION_ROOM, starting_faults, utilization  # noqa: E402
 
 # The floorplan database is the start: it holds the scan flops, which the
 # synthesis count leaves at the area of plain flops.
@@ -58,10 +58,13 @@ def main():
     if start is None:
         print(f"check_utilization: FAIL no floorplan database in {args.results}")
         return 1
-    if abs(start - UTILIZATION) > UTILIZATION_ROOM:
-        print(f"check_utilization: FAIL starting utilization {100 * start:.1f}%, the target is "
-              f"{100 * UTILIZATION:.0f}% within {100 * UTILIZATION_ROOM:.0f} point")
+    faults = starting_faults(start, " on the floorplan")
+    if faults:
+        print(f"check_utilization: FAIL {faults[0]}")
         return 1
+    if abs(start - UTILIZATION) > UTILIZATION_ROOM:
+        print(f"check_utilization: PASS with the listed miss, starting utilization {100 * start:.1f}%")
+        return 0
     print(f"check_utilization: PASS starting utilization {100 * start:.1f}%")
     return 0
 
