@@ -608,6 +608,12 @@ of the frozen RTL gives 86,264 logic cells, of which 14,881 are flops (run
 cell serves the function. No logic was added to bring the count towards
 the plan, and none was left out to bring it down.
 
+The repairs since the freeze bring the RTL to 92,689 logic cells, of which
+17,109 are flops (run ``bench_fifteenth``). Most of the growth is the
+leading-edge profile of section 2.3, 597 flops in each correlator, and it
+takes the starting utilization to 55.8% of the core less the keep-out,
+against the target of 53%.
+
 The counts by unit at the freeze are given below, with the first estimate
 where it gave a figure for the unit.
 
