@@ -144,7 +144,7 @@ $(STAMPS)/place_global.done: $(STAMPS)/place.inputs
 # and fast corners, repair at the slow corner, and hold at the fast one with
 # the slow one loaded, then for the divided clocks at the fast one alone.
 CTS_INPUTS = $(RESULTS)/3_place.odb constraints/flow.sdc constraints/func.sdc constraints/shift.sdc \
-             constraints/test_modes.sdc flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl \
+             constraints/test_modes.sdc flow/cts.tcl flow/cts_balance.tcl flow/func_align.tcl flow/cts_repair.tcl \
              flow/cts_hold.tcl flow/hold_scope.tcl flow/reset_tree.tcl $(FLOW_SCRIPTS)
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
@@ -160,6 +160,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	cp constraints/flow.sdc $(RESULTS)/4_0_flow.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_0_tree
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_balance.tcl RUN_LOG_NAME_STEM=4_0_balance CORNERS="slow fast"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/func_align.tcl RUN_LOG_NAME_STEM=4_0_align CORNERS=slow \
+	  FUNC_ALIGN_INPUT=4_0_balanced.odb FUNC_ALIGN_OUTPUT=4_0_aligned.odb FUNC_ALIGN_WIRES=placement
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_0_slow CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_1_hold CORNERS="slow fast" \
 	  CTS_HOLD_INPUT=4_0_slow.odb CTS_HOLD_OUTPUT=4_1_hold.odb
@@ -172,7 +174,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 # Routing
 # ----------------------------------------------------------------------------
 GRT_INPUTS   = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/global_route_post.tcl \
-               flow/grt_first.tcl flow/grt_balance.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/grt_func_align.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
+               flow/grt_first.tcl flow/grt_balance.tcl flow/clock_balance.tcl flow/clock_rc.tcl flow/func_align.tcl flow/grt_repair.tcl $(FLOW_SCRIPTS)
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)
 
 $(STAMPS)/grt.inputs: $(STAMPS)/cts.done FORCE
@@ -195,7 +197,8 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_first.tcl RUN_LOG_NAME_STEM=5_1_grt CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_balance.tcl RUN_LOG_NAME_STEM=5_1_balance CORNERS="slow fast"
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_func_align.tcl RUN_LOG_NAME_STEM=5_1_align CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/func_align.tcl RUN_LOG_NAME_STEM=5_1_align CORNERS=slow \
+	  FUNC_ALIGN_INPUT=5_1_1_grt.odb FUNC_ALIGN_OUTPUT=5_1_2_grt.odb FUNC_ALIGN_WIRES=global
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_repair CORNERS=slow
 	touch $@
 

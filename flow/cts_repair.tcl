@@ -2,15 +2,16 @@
 # cts_repair.tcl  Slow-corner repair after the trees
 # ============================================================================
 # Run through the flow's own environment with the slow corner alone loaded
-# (CORNERS=slow), on the balanced trees from flow/cts_balance.tcl, under the
-# merged functional and shift constraints (4_0_flow.sdc). With both corners
-# loaded, OpenSTA gives the forwarded clock's strobe the fast latency against
-# slow data, and repair chases misses that no single corner has. Hold at the
-# fast corner follows in flow/cts_hold.tcl.
+# (CORNERS=slow), on the balanced and aligned trees (flow/cts_balance.tcl,
+# flow/func_align.tcl), under the merged functional and shift constraints
+# (4_0_flow.sdc). With both corners loaded, OpenSTA gives the forwarded
+# clock's strobe the fast latency against slow data, and repair chases misses
+# that no single corner has. Hold at the fast corner follows in
+# flow/cts_hold.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables cts
-load_design 4_0_balanced.odb 4_0_flow.sdc
+load_design 4_0_aligned.odb 4_0_flow.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

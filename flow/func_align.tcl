@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_func_align.tcl  Functional clock of the four groups aligned
+# func_align.tcl  Functional clock of the four groups aligned
 # ============================================================================
 # The shift-group balance evens out each group for shift alone, and in
 # functional mode the four group trees, which all carry clk, then arrive
@@ -8,11 +8,25 @@
 # route_fourth). A chain on the clk input of each early group's root mux
 # brings its mean to the latest group's. The scan input of the mux, and so
 # shift and capture, stay as they are.
+#
+# It runs after the balance of the tree stage, on placement wires, and again
+# after the balance on the global routes. Without the first, the tree stage
+# repaired setup across groups 2.2 ns apart (G0 at 5.28 ns and G3 at 3.05 ns
+# on 249e639) and strung 28 rebuffer cells on one offset search path (run
+# route_twelfth). FUNC_ALIGN_INPUT and FUNC_ALIGN_OUTPUT name the databases,
+# and FUNC_ALIGN_WIRES is placement or global.
+
+set input  $::env(FUNC_ALIGN_INPUT)
+set output $::env(FUNC_ALIGN_OUTPUT)
+set wires  $::env(FUNC_ALIGN_WIRES)
+if {$wires ni {placement global}} {
+  error "FUNC_ALIGN_WIRES is \"$wires\", not placement or global"
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables grt
+erase_non_stage_variables [expr {$wires eq "global" ? "grt" : "cts"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/5_1_1_grt.odb
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/$input
 read_sdc [file join $::env(FLOW_DIR) .. constraints func.sdc]
 source $::env(FLOW_DIR)/setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -25,7 +39,8 @@ if {$::env(CORNERS) ne "slow"} {
 # Clock wires as in the balance
 set clock_rc_scale {slow 1.12}
 source $::env(FLOW_DIR)/clock_rc.tcl
-estimate_parasitics -global_routing
+set parasitics [expr {$wires eq "global" ? "-global_routing" : "-placement"}]
+estimate_parasitics $parasitics
 
 # ----------------------------------------------------------------------------
 # Group means
@@ -65,7 +80,9 @@ set step_cell  sg13g2_buf_4
 set step_delay 0.145
 set block [ord::get_db_block]
 
-global_route -start_incremental
+if {$wires eq "global"} {
+  global_route -start_incremental
+}
 detailed_placement
 foreach group {0 1 2 3} {
   set offset [expr {$latest - [dict get $means $group]}]
@@ -83,11 +100,13 @@ foreach group {0 1 2 3} {
   }
 }
 detailed_placement
-global_route -end_incremental -allow_congestion
+if {$wires eq "global"} {
+  global_route -end_incremental -allow_congestion
+}
 
 # Register arrivals read back in the same session still hold the old
 # latencies, so the check is the worst setup slack and the next session's log.
-estimate_parasitics -global_routing
+estimate_parasitics $parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-orfs_write_db $::env(RESULTS_DIR)/5_1_2_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/$output
