@@ -62,7 +62,15 @@ estimator now waits for. Four seeds a modulation are too few to judge the
 3 Coverage
 ==========
 
-@@COVERAGE@@
+.. code-block:: text
+
+   signoff run signoff/noni_demod.toml --only coverage -j 3 --out build/coverage
+
+   PASS  coverage     3 of 3 items passed, 1669 s
+           note: lines: 98.4% by the design's own bench alone, which is what binds at a release
+           note: branches: 97.7% by the design's own bench alone, which is what binds at a release
+
+The landed tree of 8f55885 gave 98.4% and 97.4% (run ``bench_twelfth``).
 
 4 Size
 ======

@@ -556,6 +556,24 @@ parasitics are estimated from placement.
      - n/a
      - n/a
      - f96bb72
+   * - ``bench_fourteenth`` (RTL)
+     - rotations only across windows without a step of the word; TMCC guide kept over a frame of unknown place; bench 19 of 19
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 698224c, 2b7e6a9
+   * - ``bench_fifteenth`` (RTL)
+     - both timing mends: bench 19 of 19, clean acquisition 12 of 12 cases, coverage 3 of 3, size passes, starting utilization 55.8% (listed miss)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.511 (synthesis, logic and flops)
+     - 249e639
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -748,3 +766,9 @@ The release commit's ``make signoff`` and ``--release`` runs, the renewed
 figures file, the gate-level BIST check, the shift-mode record and the scan
 capture case run beside it, with the shift-mode and functional figures, are
 recorded under run ``release_first``.
+
+The rule that no common rotation measured across a step of the frequency
+word is added, and the TMCC decoder's guide over a frame of unknown place,
+are recorded under run ``bench_fourteenth``. The RTL with both timing mends,
+its bench, clean acquisition, coverage and size, and the listed miss of the
+starting utilization, are recorded under run ``bench_fifteenth``.

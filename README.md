@@ -66,7 +66,7 @@ commits between them change only documents and records.
 | Bench runs on the RTL | every run passes | 19 of 19 items, with the four static echo starts, `early_peak` and `bist_reacquire` judged from the first frame after lock, the ADC clock gap test and six clean starts timed against interface specification 3.3 | `signoff run --only lock,design,bench`, run `bench_fifteenth` | 68bd950 |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | not run on the current RTL; 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) on the RTL of c4bfc19; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `bench_tenth`; run `release_first` | c4bfc19; c8c621f |
-| Coverage | 90% of lines and of branches | @@COVERAGE@@ | `signoff run --only coverage`, run `bench_fifteenth` | 68bd950 |
+| Coverage | 90% of lines and of branches | 98.4% of lines, 97.7% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items) | `signoff run --only coverage`, run `bench_fifteenth` | 68bd950 |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 92,689 logic cells with every repair, every register kept for the `rtl` check (89,275 on 8f55885, 86,264 at the freeze) | run `bench_fifteenth`; `synth_fifth` | 249e639; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000 cells, buffers and ties aside, 1.5 times the locked 64,000 | sign-off `size` passes, 2 of 2 items: 92,663 cells, buffers and ties aside (98,381 with them) | `signoff run --only size`, run `bench_fifteenth` | 249e639 |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
