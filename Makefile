@@ -144,7 +144,7 @@ $(STAMPS)/place_global.done: $(STAMPS)/place.inputs
 # and fast corners, repair at the slow corner, and hold at the fast one with
 # the slow one loaded, then for the divided clocks at the fast one alone.
 CTS_INPUTS = $(RESULTS)/3_place.odb constraints/flow.sdc constraints/func.sdc constraints/shift.sdc \
-             constraints/test_modes.sdc flow/cts.tcl flow/cts_balance.tcl flow/func_align.tcl flow/cts_repair.tcl \
+             constraints/test_modes.sdc flow/cts.tcl flow/cts_balance.tcl flow/func_align.tcl flow/cts_repair.tcl flow/rebuffer_links.tcl \
              flow/cts_hold.tcl flow/hold_scope.tcl flow/reset_tree.tcl $(FLOW_SCRIPTS)
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
@@ -337,7 +337,7 @@ ECO_RESULTS = $(call eco_results,$(ECO_FINAL))
 
 eco_repair_inputs = $(ECO_SOURCE_$(1))/6_1_fill.odb $(ECO_SOURCE_$(1))/6_1_fill.sdc flow/eco_extract.tcl \
                     $(ECO_SCRIPT_$(1)) flow/eco_spef_filter.py flow/reset_tree.tcl flow/chain_links.tcl flow/electrical.tcl \
-                    flow/hold_scope.tcl \
+                    flow/hold_scope.tcl flow/rebuffer_links.tcl \
                     constraints/capture.sdc constraints/shift.sdc constraints/test_modes.sdc $(FLOW_SCRIPTS) \
                     $(ECO_EXTRA_$(1))
 # A round's settings beyond flow/config.mk, hashed with it: its sessions,

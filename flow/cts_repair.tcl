@@ -87,5 +87,21 @@ set ::env(SETUP_SLACK_MARGIN) 0.05
 # iteration 880 and ended there in 231 s (run route_eighth).
 repair_timing_helper -max_iterations 2000
 detailed_placement
+
+# Rebuffer chains
+# The repair strings single-sink rebuffer cells in a row and then stalls on
+# them: 26 sg13g2_buf_1 in one chain, 2.9 ns of an offset search path that
+# read -0.806 ns after the trees (run route_twelfth). Every link of a chain
+# is taken out, and setup is repaired once more without buffering.
+source $::env(FLOW_DIR)/rebuffer_links.tcl
+set links [rebuffer_links [ord::get_db_block]]
+puts "cts: [llength $links] rebuffer cells in chains taken out"
+# remove_buffers with no name strips every buffer, clock trees included
+if {[llength $links]} {
+  remove_buffers {*}$links
+  estimate_parasitics -placement
+  repair_timing_helper -setup -max_iterations 500 -skip_buffering
+  detailed_placement
+}
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/4_0_slow.odb
