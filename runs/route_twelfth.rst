@@ -1,0 +1,120 @@
+.. ===========================================================================
+.. route_twelfth.rst  Layout of the RTL with both timing mends
+.. ===========================================================================
+
+=====================================================================
+Run route_twelfth: first global route and tree stage of 249e639
+=====================================================================
+
+The layout of the RTL with every repair (249e639) was started from a clean
+build with ``make grt THREADS=8``. Beside it, the grt stage of the earlier
+layout (8f55885's RTL, two-corner hold step) was run again to read the
+overflow that stopped it in run ``eco_eighth``. This record gives that
+overflow and its mend, two faults of the tree stage that the new layout
+showed, and how far the layout got. @@STAGE@@
+
+1 First global route
+====================
+
+The stock grt step stopped on one track of Metal3 overflow after its 30
+extra iterations, on the placement of 8f55885, as in run ``eco_eighth``. Two
+runs left the track in the same column of tiles, x 1,497.6 to 1,504.8 um,
+on the east edge of ``u_chest_a``'s history SRAMs, where the tiles' Metal3
+capacity is 0:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: net:clknet_1_1_0_u_chest_a\/u_search\/bound_clk
+     comment: capacity:0 usage:1 overflow:1
+     bbox = (1497.6000, 1886.4000) - (1504.8000, 1893.6000) on Layer -
+
+   violation type: Horizontal congestion
+     srcs: net:u_chest_a/u_search/net42336
+     comment: capacity:0 usage:1 overflow:1
+     bbox = (1497.6000, 1908.0000) - (1504.8000, 1915.2000) on Layer -
+
+The channel beside that edge holds a column of the offset search's clock
+buffers (``sg13g2_buf_16``) against the macro's halo at x 1,506.24 um. Neither
+net has a pin in the overflowing tile. Why the router left one route in it
+was not traced. With ``-allow_congestion`` on the first route alone the stock
+step then stopped in its own next incremental route. The first route is
+therefore a script of its own (``flow/grt_first.tcl``): pin access and a
+global route that may end with overflow. The shift-group balance, the
+functional alignment and the repair's first incremental route take the
+overflow on, and the repair's full route of 100 iterations, written for
+such leftovers at the macros' edges, works it off. Its incremental routes
+after that are strict, so the grt stage still ends with no overflow. On
+8f55885's placement the full route and the strict routes after it passed
+with no overflow warning. @@LAYGRT@@
+
+2 Tree stage
+============
+
+The tree stage of 249e639 read -2.231 ns (TNS -148.2) at the slow corner on
+its placement wires (``report_checks`` on ``4_cts.odb`` with ``4_cts.sdc``).
+The worst path ran from a history read register of ``u_chest_a``, clocked
+in G0 at 5.28 ns behind ten balance stages, to the offset search's
+``held_im`` register in G3 at 3.05 ns, and 28 single-sink ``sg13g2_buf_1``
+rebuffer cells of the setup repair lay on it in a row:
+
+.. code-block:: text
+
+   4.442 ^ clkbuf_leaf_2_clk_g0/X (sg13g2_buf_16)
+   5.285 ^ u_chest_a/u_hist1_ram/read_data[63]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   8.824 ^ u_chest_a/u_search/rebuffer41902/X (sg13g2_buf_1)
+   ...    (27 more sg13g2_buf_1 rebuffer cells)
+  11.996 ^ u_chest_a/u_search/place25965/X (sg13g2_buf_1)
+  12.977 ^ u_chest_a/u_search/held_im[4]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+  11.252 ^ u_chest_a/u_search/held_im[4]$_DFF_PN0_/CLK (capture, less 8.203)
+  -2.231   slack (VIOLATED)
+
+The shift-group balance evens out each group for shift alone, and the four
+groups' functional clocks were aligned only on the global routes, so the
+tree stage's setup repair worked across groups up to 2.2 ns apart. The
+alignment (``flow/func_align.tcl``, formerly ``grt_func_align.tcl``) now runs
+after the tree stage's balance as well, on placement wires:
+
+.. code-block:: text
+
+   func align before: G0 3.674 G1 2.585 G2 2.634 G3 2.170 ns
+   func align G1: offset 1.088 ns, 8 stages
+   func align G2: offset 1.040 ns, 7 stages
+   func align G3: offset 1.504 ns, 10 stages
+
+With it the tree stage's setup repair ended at -0.454 ns (TNS -13.8)
+against -1.661 ns (TNS -135.0), and the tree stage read -0.806 ns (TNS
+-21.1) after its hold steps. The same path then still carried 26 rebuffer
+cells in a row, about 2.9 ns. The links of such chains are now taken out
+after the setup repair, as the first ECO round does, and setup is repaired
+once more with ``-skip_buffering`` (``flow/rebuffer_links.tcl``).
+@@TREE@@
+
+3 Results
+=========
+
+.. list-table:: Tree stage of 249e639, slow corner, placement wires
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tree stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+   * - Stock order (balance, repair, hold)
+     - -2.231
+     - -148.2
+     - +0.047
+   * - Groups aligned before the repair
+     - -0.806
+     - -21.1
+     - +0.093
+   * - Aligned, rebuffer chains taken out
+     - @@T3WNS@@
+     - @@T3TNS@@
+     - @@T3HOLD@@
+
+4 What failed or was not run
+============================
+
+@@NOTRUN@@
