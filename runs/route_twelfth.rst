@@ -87,8 +87,25 @@ against -1.661 ns (TNS -135.0), and the tree stage read -0.806 ns (TNS
 -21.1) after its hold steps. The same path then still carried 26 rebuffer
 cells in a row, about 2.9 ns. The links of such chains are now taken out
 after the setup repair, as the first ECO round does, and setup is repaired
-once more with ``-skip_buffering`` (``flow/rebuffer_links.tcl``).
-@@TREE@@
+once more with ``-skip_buffering`` (``flow/rebuffer_links.tcl``). On 72a0181
+the repair took 32 links out and ended at -0.446 ns (TNS -12.3), and the
+tree stage read -0.384 ns (TNS -9.910) after its hold steps, within the
+target of -0.41 ns. The worst path still launches from a history read
+register of G0 at 5.29 ns into the offset search in G3 at 4.16 ns: the
+alignment evens out the groups' means, not their registers. The hold steps
+put in 1,802 delay cells with both corners loaded, ending at the 0.1 ns
+margin, and 9 for the divided clocks at the fast corner (+0.158 ns).
+
+.. code-block:: text
+
+   cts: 32 rebuffer cells in chains taken out
+   repair_timing ... -setup -max_iterations 500 -skip_buffering -verbose
+       final |  0 |  3 | 57 |  0 |  9 | +0.0% | -0.446 | -5.3 | -12.3 | 53 | u_chest_a/u_search/merged_total\[25\]$_DFF_PN0_/D
+
+   report on 4_cts.odb, slow corner, placement wires:
+   worst slack max -0.384
+   tns max -9.910
+   worst slack min 0.093
 
 3 Results
 =========
@@ -110,9 +127,9 @@ once more with ``-skip_buffering`` (``flow/rebuffer_links.tcl``).
      - -21.1
      - +0.093
    * - Aligned, rebuffer chains taken out
-     - @@T3WNS@@
-     - @@T3TNS@@
-     - @@T3HOLD@@
+     - -0.384
+     - -9.910
+     - +0.093
 
 4 What failed or was not run
 ============================

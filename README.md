@@ -70,8 +70,8 @@ commits between them change only documents and records.
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 92,689 logic cells with every repair, every register kept for the `rtl` check (89,275 on 8f55885, 86,264 at the freeze) | run `bench_fifteenth`; `synth_fifth` | 249e639; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000 cells, buffers and ties aside, 1.5 times the locked 64,000 | sign-off `size` passes, 2 of 2 items: 92,663 cells, buffers and ties aside (98,381 with them) | `signoff run --only size`, run `bench_fifteenth` | 249e639 |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
-| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | met: -0.191 ns (TNS -1.421 ns) after the clock trees (placement parasitics) with the hold step that keeps slow-corner setup; -1.162 ns with the fast-corner hold step before it; release 1.0: -0.584 ns and -0.424 ns on the global routes | run `eco_eighth`; run `route_tenth`; runs `route_fourth`, `route_fifth` | 37f5aba; df1a287; ce47853, fdc63cf |
-| Hold, slow and fast corners, after the clock trees | met | met at both corners, +0.131 ns slow and +0.099 ns fast (functional constraints, placement parasitics), the removal checks of `u_out` from the core reset under their proven exception | run `eco_eighth` | 37f5aba |
+| Setup at the slow corner, after the clock trees | WNS no worse than -0.41 ns | met on the current RTL's tree stage: -0.384 ns (TNS -9.910 ns, placement parasitics) with the groups' functional clocks aligned and the rebuffer chains taken out; -2.231 ns before both; release 1.0: -0.584 ns, and -0.424 ns on the global routes | run `route_twelfth`; runs `route_fourth`, `route_fifth` | 72a0181; ce47853, fdc63cf |
+| Hold, slow and fast corners, after the clock trees | met | slow corner +0.093 ns on the current RTL's tree stage (placement parasitics); the fast corner was read only by the hold steps' own repair, which ended at its 0.1 ns margin with both corners loaded and at +0.158 ns for the divided clocks | run `route_twelfth` | 72a0181 |
 | Hold cells | under 8% of cell area | 3.45% of the final chip's standard-cell area | `make check-hold-area` in `make signoff`, run `release_first` | c8c621f |
 | Skew within a shift group | 0.6 ns at every corner | sign-off's extraction: G0 0.454, G1 0.380, G2 0.417, G3 0.311 ns (slow), 0.342 ns or less (typical), 0.297 ns or less (fast) | `make shift-record`, run `release_first` | c8c621f |
 | Clock-pin slew at the typical corner | 150 ps | sign-off `clocks` 50 of 50 items | `make signoff`, run `release_first` | c8c621f |
