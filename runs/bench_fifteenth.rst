@@ -53,11 +53,25 @@ acquisitions, 36 first paired frames):
    Starts over a limit of the table: none
    measure_acquisition: PASS
 
+With eight seeds a modulation (24 cases, 144 branch acquisitions, 72 first
+paired frames):
+
+.. code-block:: text
+
+   python3 scripts/measure_acquisition.py --threads 5 --seeds 8 --work build/measure8
+
+   timing_lock   144, within  9:  144 (100.00%)   3:4 4:118 5:10 6:11 7:1
+   lock          144, within 14:  144 (100.00%)   6:109 7:21 8:13 10:1
+   frame          72, within 15:   72 (100.00%)   10:2 11:41 12:24 13:5
+   paired         72, within 18:   72 (100.00%)   10:1 11:49 12:13 13:6 14:2 15:1
+   Starts over a limit of the table: none
+   measure_acquisition: PASS
+
 Against the leading-edge mend alone with the strong-peak test (run
 ``bench_thirteenth``: frame 10:18 11:13 12:5), the first frame comes about
 one symbol later, from the window without a step of the word that the
-estimator now waits for. Four seeds a modulation are too few to judge the
-97% and 99% shares of interface specification 3.3.
+estimator now waits for. Eight seeds a modulation are still too few to
+judge the 97% and 99% shares of interface specification 3.3.
 
 3 Coverage
 ==========

@@ -46,7 +46,19 @@ overflow on, and the repair's full route of 100 iterations, written for
 such leftovers at the macros' edges, works it off. Its incremental routes
 after that are strict, so the grt stage still ends with no overflow. On
 8f55885's placement the full route and the strict routes after it passed
-with no overflow warning. @@LAYGRT@@
+with no overflow warning, and the grt stage ran to its end:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion.   (first route, allowed)
+   [WARNING GRT-0115] Global routing finished with congestion.   (after the setup repair, allowed)
+   (full route of 100 iterations and every strict incremental route after it: no warning)
+   worst slack max -6.844
+   worst slack min -1.100
+   touch .../stamps/grt.done
+
+Its timing is that of the tree stage's old order (section 2) and was not
+carried further; that layout was not routed.
 
 2 Tree stage
 ============

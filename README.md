@@ -40,7 +40,7 @@ word. The four static echo starts, the `early_peak` case and the
 `bist_reacquire` case (the same channel acquired again after a memory BIST)
 check every frame from the first after lock and run in the bench's run
 list. The bench passes 19 of 19 items (run `bench_fifteenth`), and clean acquisition meets interface
-specification 3.3 on all 12 clean cases of four seeds a modulation (run `bench_fifteenth`).
+specification 3.3 on all 24 clean cases of eight seeds a modulation (run `bench_fifteenth`).
 
 **No layout of the current RTL has been finished.** The last finished
 layout is the release 1.0 chip of c8c621f, which has none of the repairs,
