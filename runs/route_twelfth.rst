@@ -11,7 +11,8 @@ build with ``make grt THREADS=8``. Beside it, the grt stage of the earlier
 layout (8f55885's RTL, two-corner hold step) was run again to read the
 overflow that stopped it in run ``eco_eighth``. This record gives that
 overflow and its mend, two faults of the tree stage that the new layout
-showed, and how far the layout got. @@STAGE@@
+showed, and how far the layout got: through the tree stage, the first
+global route and the setup repair on the global routes.
 
 1 First global route
 ====================
@@ -119,7 +120,29 @@ margin, and 9 for the divided clocks at the fast corner (+0.158 ns).
    tns max -9.910
    worst slack min 0.093
 
-3 Results
+3 Global routes of 249e639
+==========================
+
+The first route of 249e639 ended with no overflow after 30 extra iterations,
+a second 19 with the clock net ``net37509``'s rule dropped (``GRT-0273``),
+29.23% of Metal2 to Metal5 in use. The shift-group balance on the global
+routes then put in 1,564 stages in 385 chains:
+
+.. code-block:: text
+
+   clock balance before    G0 1.208/0.910  G1 1.301/0.817  G2 1.968/1.307  G3 0.328/0.189 ns (slow/fast spread)
+   clock balance round 5   G0 0.455/0.459  G1 0.307/0.330  G2 0.334/0.251  G3 0.309/0.153 ns (slow/fast spread)
+   func align before: G0 6.838 G1 7.820 G2 8.840 G3 5.749 ns
+   func align G0: offset 2.001 ns, 14 stages
+   func align G3: offset 3.091 ns, 21 stages
+
+With the groups' functional clocks 5.7 to 8.8 ns deep before the alignment,
+the setup repair on the global routes ended at -2.633 ns (TNS -268.9, 395
+endpoints) on the offset search's ``merged_total[25]``. The balance that
+evens out each group for shift on the global routes therefore undoes the
+tree stage's result, and it was not mended in this run.
+
+4 Results
 =========
 
 .. list-table:: Tree stage of 249e639, slow corner, placement wires
@@ -143,7 +166,14 @@ margin, and 9 for the divided clocks at the fast corner (+0.158 ns).
      - -9.910
      - +0.093
 
-4 What failed or was not run
+5 What failed or was not run
 ============================
 
-@@NOTRUN@@
+- The grt stage of 249e639 was still running (full route of the repair,
+  hold and antenna repair) when this was written, and detailed routing, the
+  ECO rounds, the final GDS and ``make signoff`` have not run on it. A
+  ``make signoff THREADS=8`` was left to follow the grt stage.
+- Why the router left one route in a zero-capacity tile (section 1) was not
+  traced.
+- The fast corner after the trees was read only by the hold steps' repair.
+- The shift-group balance on the global routes (section 3) was not mended.

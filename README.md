@@ -44,7 +44,14 @@ specification 3.3 on all 24 clean cases of eight seeds a modulation (run `bench_
 
 **No layout of the current RTL has been finished.** The last finished
 layout is the release 1.0 chip of c8c621f, which has none of the repairs,
-and it is the chip that the hand-off views describe. @@LAYOUT@@
+and it is the chip that the hand-off views describe. The layout of the
+current RTL was started from a clean build in run `route_twelfth`. Its tree
+stage meets the setup target (-0.384 ns at the slow corner) and its first
+global route ended with no overflow, but after the shift-group balance on
+the global routes the four groups' functional clocks reached 5.7 to 8.8 ns
+and the setup repair there ended at -2.633 ns; the rest of that stage,
+detailed routing, the ECO rounds and sign-off had not run when this was
+written.
 `make signoff` has not been seen to run to its end on any RTL after
 release 1.0, so the sign-off rows of the targets table that name c8c621f
 are of the release 1.0 chip.
@@ -115,12 +122,12 @@ Open, one row each in `signoff/pending` with its figure:
 | `noni_demod:drc` | AFil.g2 in 3 and M1Fil.h in 1 of the 800 um windows over the empty keep-out, which the fill cannot reach with the keep-out empty (run `fill_second`); no other rule fails (run `release_first`) |
 | `noni_demod:mutants:all` | 24 of 30 mutants caught on the RTL of c4bfc19 against 26, 18 of 20 in control logic (run `bench_tenth`); not run on the current RTL. Survivors 1, 3, 16, 18, 22 and 27 are those of run `route_ninth`: 3, 18 and 27 changed no frame or register line in the runs repeated with them, 1 and 16 move soft bytes and NOISE by one step, which the specification does not fix to the LSB, and 22 changes nothing the specification defines within the bench's reach |
 | `cell_count_plan` | 92,689 logic cells with every repair on 249e639 (run `bench_fifteenth`), where sign-off's `size` passes against the first estimate of 32,000; the specification takes about 86,000 as the planned size from the freeze on |
-| `mended_layout` | no finished chip holds the repairs; @@LAYOUTROW@@; the last finished layout is release 1.0 at c8c621f |
+| `mended_layout` | no finished chip holds the repairs; the layout of 249e639 (run `route_twelfth`) passed its tree stage at -0.384 ns and its first global route with no overflow, and read -2.633 ns after the setup repair on the global routes; detailed routing, the ECO rounds and `make signoff` have not run on it; the last finished layout is release 1.0 at c8c621f |
 | `scan_pad_budgets_routed` | the scan pad budgets from the `scan_clk` pad were met on the clock-tree database of fb4f8e9 (run `sdc_test_second`) and are not measured on a routed chip |
 
 Open without a row:
 
-- The layout of the current RTL and its sign-off (row `mended_layout`). @@LAYOUTOPEN@@ On the earlier layout of d144382 (run `route_eleventh`) the second ECO round read -5.479 ns setup at the slow corner and -0.304 ns hold at the fast corner once routed. The hold steps of the tree stage and of the first ECO round now load the slow corner with the fast one and leave the divided clocks to a fast session of their own (run `eco_eighth`). Hold repair still adds about 2,340 delay cells in one ECO session, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced.
+- The layout of the current RTL and its sign-off (row `mended_layout`). The grt stage's shift-group balance on the global routes put 1,564 stages in 385 chains and left the groups' functional clocks 5.7 to 8.8 ns deep before their alignment, and the setup repair on those routes ended at -2.633 ns on the offset search (run `route_twelfth`); the cause lies in that balance and was not mended. On the earlier layout of d144382 (run `route_eleventh`) the second ECO round read -5.479 ns setup at the slow corner and -0.304 ns hold at the fast corner once routed. The hold steps of the tree stage and of the first ECO round now load the slow corner with the fast one and leave the divided clocks to a fast session of their own (run `eco_eighth`). Hold repair still adds about 2,340 delay cells in one ECO session, and the worst paths launch 1.7 to 2.45 ns after their capture clocks within one unit; neither cause was traced.
 - The ECO sessions and reports print, beside the timer's violator lists, one line a check that begins `electrical`: the timer counts antenna diodes as loads, and sign-off's electrical check leaves them aside, so the fanout line gives the misses over the limit of 8 without the diodes; the slew and load lines set apart the 12 pads' pins to their ports, which the sign-off configuration holds to the pads' tables at the board load (`[[timing.macro_pin]]`).
 - `runs/signoff.csv`, which sign-off's `record` group holds a run's figures to, gives the figures of the release 1.0 chip's sign-off at c8c621f (run `release_first`). A `make signoff` of the current RTL will fail `record` until a sign-off of it renews the file.
 - The scan pad budgets are timed from the `scan_clk` pad and were met on a clock-tree database (run `sdc_test_second`); their row stays until a routed chip is judged.
