@@ -574,6 +574,15 @@ parasitics are estimated from placement.
      - n/a
      - 1.511 (synthesis, logic and flops)
      - 249e639
+   * - ``route_twelfth``
+     - 249e639's RTL, tree stage with the groups aligned and rebuffer chains taken out; first global route; setup repair on the global routes
+     - -0.384 (tree stage; -2.231 before); -2.633 (global routes, after the balance)
+     - -9.910 (tree stage); -268.9 (global routes)
+     - +0.093 slow (tree stage)
+     - 0 (first route)
+     - n/a
+     - n/a
+     - 72a0181
 
 The bench runs are recorded under runs ``bench_first``, ``bench_second`` and
 ``bench_third``, the second with the first answered mutant check and the
@@ -772,3 +781,7 @@ word is added, and the TMCC decoder's guide over a frame of unknown place,
 are recorded under run ``bench_fourteenth``. The RTL with both timing mends,
 its bench, clean acquisition, coverage and size, and the listed miss of the
 starting utilization, are recorded under run ``bench_fifteenth``.
+
+The first global route in a script of its own, the tree stage's functional
+alignment and rebuffer chains, and the global routes of 249e639 are
+recorded under run ``route_twelfth``.

@@ -69,11 +69,11 @@ commits between them change only documents and records.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 47,043 | `signoff run --only lock,design,bench`, run `bench_fifteenth` | 68bd950 |
-| Bench runs on the RTL | every run passes | 19 of 19 items, with the four static echo starts, `early_peak` and `bist_reacquire` judged from the first frame after lock, the ADC clock gap test and six clean starts timed against interface specification 3.3 | `signoff run --only lock,design,bench`, run `bench_fifteenth` | 68bd950 |
+| Throughput (`bench_symbol_cycles`) | at most 126,720 cycles | 47,043 | `signoff run --only lock,design,bench`, run `bench_fifteenth` | 249e639 |
+| Bench runs on the RTL | every run passes | 19 of 19 items, with the four static echo starts, `early_peak` and `bist_reacquire` judged from the first frame after lock, the ADC clock gap test and six clean starts timed against interface specification 3.3 | `signoff run --only lock,design,bench`, run `bench_fifteenth` | 249e639 |
 | Gate-level simulation (sign-off `gatesim`) | every bench run passes on both netlists from all four starts | 24 of 24 items on the synthesized and on the final netlist, from three random starts and from all ones | `make signoff`, run `release_first` | c8c621f |
 | Mutants caught | 26 of 30 drawn, 14 of 20 in control logic | not run on the current RTL; 24 of 30 over all modules (80.0%, a pending row) and 18 of 20 in control logic (90.0%) on the RTL of c4bfc19; 26 of 30 on release 1.0 | `signoff run --only mutants`, run `bench_tenth`; run `release_first` | c4bfc19; c8c621f |
-| Coverage | 90% of lines and of branches | 98.4% of lines, 97.7% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items) | `signoff run --only coverage`, run `bench_fifteenth` | 68bd950 |
+| Coverage | 90% of lines and of branches | 98.4% of lines, 97.7% of branches by the design's own bench (`signoff run --only coverage`, 3 of 3 items) | `signoff run --only coverage`, run `bench_fifteenth` | 249e639 |
 | Size | about 86,000 logic cells at `INTERP_TAPS` = 6 from the freeze on, against the first estimate of about 32,000 | 92,689 logic cells with every repair, every register kept for the `rtl` check (89,275 on 8f55885, 86,264 at the freeze) | run `bench_fifteenth`; `synth_fifth` | 249e639; 4d1ca76 |
 | Synthesized cells (sign-off `size`) | at most 96,000 cells, buffers and ties aside, 1.5 times the locked 64,000 | sign-off `size` passes, 2 of 2 items: 92,663 cells, buffers and ties aside (98,381 with them) | `signoff run --only size`, run `bench_fifteenth` | 249e639 |
 | Die area (goal `die_area_um2`) | at most 9,520,000 um2 | the outline is the freeze's 3,084.48 um square die of release 1.0, where sign-off read 9,514,017 um2 | runs `bench_eighth`, `release_first` | 0c0efe6, c8c621f |
@@ -89,7 +89,7 @@ commits between them change only documents and records.
 | Scan chains | 8, lengths within one, G3 to G0 | 1,863 and 1,864 flops; every chain shifts its traced length on the final netlist | `make check-scan` in `make signoff`, run `release_first` | c8c621f |
 | Starting utilization | 53% | 55.8% of the core less the keep-out at synthesis and 55.9% on the floorplan, a listed miss (row `starting_utilization`); 52.8% on release 1.0 | `make check-utilization`, run `bench_fifteenth`; run `release_first` | 249e639; c8c621f |
 | Keep-out, pad sides, macro rows, layers, chains, groups | as planned | 162 of 162 checks pass | `make check-floorplan` in `make signoff`, run `release_first` | c8c621f |
-| Global routing | no overflow | 0 overflow on the RTL with every mend with Metal3 at 0.45 and Metal5 at 0.05 (27.9% in use), 67 tracks at the earlier 0.50 and 0.15; release 1.0: 0 overflow (23.5% of Metal2 to Metal5 in use) | run `route_tenth`; runs `route_fourth`, `route_fifth` | df1a287; ce47853, fdc63cf |
+| Global routing | no overflow | 0 overflow at the first global route of the current RTL, 29.23% of Metal2 to Metal5 in use; the grt stage's later routes had not ended (run `route_twelfth`); 0 overflow on release 1.0 (23.5% in use) | run `route_twelfth`; runs `route_fourth`, `route_fifth` | 72a0181; ce47853, fdc63cf |
 | Detailed routing | no violation | sign-off `routing`: every item passes but the `tool:` row's; the router's last report of both patch rounds empty | `make signoff`, run `release_first`; run `eco_seventh` | c8c621f; 01c7772 |
 | Signal layers | Metal1 to Metal5 | 0 of 112,268 routed signal nets above Metal5 (`make check-top-layer`) | `make signoff`, run `release_first` | c8c621f |
 | Sign-off timing, four modes, three corners | no negative slack | all 72 slack items and all 37 electrical items pass: setup +0.037 ns at the slow corner (func, mbist), hold +0.011 ns in capture at the fast corner, recovery +2.026 ns and removal +0.254 ns at worst | `make signoff`, run `release_first` | c8c621f |
