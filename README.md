@@ -39,8 +39,11 @@ the estimator stores its first pilots from a window without a step of the
 word. The four static echo starts, the `early_peak` case and the
 `bist_reacquire` case (the same channel acquired again after a memory BIST)
 check every frame from the first after lock and run in the bench's run
-list. The bench passes 19 of 19 items (run `bench_fifteenth`), and clean acquisition meets interface
-specification 3.3 on all 24 clean cases of eight seeds a modulation (run `bench_fifteenth`).
+list. The bench passes 19 of 19 items, and clean acquisition meets
+interface specification 3.3 on all 24 clean cases of eight seeds a
+modulation (run `bench_fifteenth`). The leading-edge profile adds 597 flops
+to each correlator and takes the starting utilization to 55.8% against the
+target of 53%, a listed miss (row `starting_utilization`).
 
 **No layout of the current RTL has been finished.** The last finished
 layout is the release 1.0 chip of c8c621f, which has none of the repairs,
@@ -51,8 +54,7 @@ global route ended with no overflow, but after the shift-group balance on
 the global routes the four groups' functional clocks reached 5.7 to 8.8 ns
 and the setup repair there ended at -2.633 ns; the rest of that stage,
 detailed routing, the ECO rounds and sign-off had not run when this was
-written.
-`make signoff` has not been seen to run to its end on any RTL after
+written. `make signoff` has not been seen to run to its end on any RTL after
 release 1.0, so the sign-off rows of the targets table that name c8c621f
 are of the release 1.0 chip.
 
