@@ -138,7 +138,8 @@ routes then put in 1,564 stages in 385 chains:
 
 With the groups' functional clocks 5.7 to 8.8 ns deep before the alignment,
 the setup repair on the global routes ended at -2.633 ns (TNS -268.9, 395
-endpoints) on the offset search's ``merged_total[25]``. The balance that
+endpoints) on the offset search's ``merged_total[25]``. The repair's full
+route of 100 iterations after it ended with no overflow warning. The balance that
 evens out each group for shift on the global routes therefore undoes the
 tree stage's result, and it was not mended in this run.
 
